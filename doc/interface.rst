@@ -1,0 +1,348 @@
+Interface of ds_fec
+===================
+
+This page gives everything that is seen at the ports of ``ds_fec``: the
+signals, the transfer rules, the registers, the resets, and the outcome
+wherever two requests meet on one resource. The function behind the ports is
+in the specification (``specification.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 10 56
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Use
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 1.125 GHz core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - none
+     - core domain reset, active low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - 200 MHz register clock, asynchronous to ``core_clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - none
+     - register domain reset, active low
+   * - ``sc_valid``
+     - in
+     - 1
+     - core
+     - a subcarrier is offered
+   * - ``sc_ready``
+     - out
+     - 1
+     - core
+     - the block takes the offered subcarrier
+   * - ``sc_i``, ``sc_q``
+     - in
+     - 12 each
+     - core
+     - equalized I and Q, two's complement
+   * - ``sc_reliability``
+     - in
+     - 8
+     - core
+     - reliability, unsigned
+   * - ``sc_profile``
+     - in
+     - 2
+     - core
+     - profile of the subcarrier
+   * - ``sc_index``
+     - in
+     - 13
+     - core
+     - subcarrier index within the symbol, 0 to 8191
+   * - ``sc_cw_start``
+     - in
+     - 1
+     - core
+     - the subcarrier's first bit starts a codeword
+   * - ``sc_cw_info_bits``
+     - in
+     - 14
+     - core
+     - information bits ``K`` of the codeword, read with ``sc_cw_start``
+   * - ``mac_valid``
+     - out
+     - 1
+     - core
+     - a beat is offered to the MAC
+   * - ``mac_ready``
+     - in
+     - 1
+     - core
+     - the MAC takes the beat
+   * - ``mac_data``
+     - out
+     - 64
+     - core
+     - information bits
+   * - ``mac_first``, ``mac_last``
+     - out
+     - 1 each
+     - core
+     - first and last beat of a codeword
+   * - ``mac_corrected``
+     - out
+     - 4
+     - core
+     - corrected-bit count, with ``mac_last``
+   * - ``mac_failed``
+     - out
+     - 1
+     - core
+     - BCH failure flag, with ``mac_last``
+   * - ``cfg_req``
+     - in
+     - 1
+     - cfg
+     - register access request
+   * - ``cfg_ack``
+     - out
+     - 1
+     - cfg
+     - access done, one cycle
+   * - ``cfg_write``
+     - in
+     - 1
+     - cfg
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 16
+     - cfg
+     - byte address, bits 1:0 ignored
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - cfg
+     - write data
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - cfg
+     - read data, with ``cfg_ack``
+   * - ``thru_in_valid``, ``thru_in_data``, ``thru_in_side``
+     - in
+     - 1, 256, 16
+     - core
+     - upstream-transmit bus from the MAC
+   * - ``thru_out_valid``, ``thru_out_data``, ``thru_out_side``
+     - out
+     - 1, 256, 16
+     - core
+     - the same bus two cycles later
+   * - ``scan_enable``
+     - in
+     - 1
+     - both
+     - scan shift, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - both
+     - chains 0 to 14 on ``core_clk``, chain 15 on ``cfg_clk``
+
+Every output comes straight from a flip-flop. The timing budgets outside the
+block are 355 ps for the subcarrier port, 445 ps for the MAC port, 490 ps in
+and 445 ps out for the through bus and 2.5 ns for the register port.
+
+Subcarrier port
+---------------
+
+A subcarrier is transferred at a rising edge of ``core_clk`` where
+``sc_valid`` and ``sc_ready`` are both 1. The block takes at most one
+subcarrier a cycle. ``sc_ready`` can fall at any time, for example while the
+transposer writes a column block, while the channel buffer holds a codeword
+that the decoder has not yet loaded, or while a profile write is pending. You
+must hold the subcarrier's fields stable while ``sc_valid`` is 1 and
+``sc_ready`` is 0.
+
+Set ``sc_cw_start`` on the subcarrier that carries a codeword's first bit and
+give ``K`` on ``sc_cw_info_bits`` with it. A value of 0 or above 14,232 is
+taken as 14,232. The demapping, framing and shortening rules are in the
+specification.
+
+MAC port
+--------
+
+A beat is transferred at a rising edge where ``mac_valid`` and ``mac_ready``
+are both 1. The block holds every output stable while ``mac_valid`` is 1 and
+``mac_ready`` is 0. A codeword with ``K`` information bits gives
+``ceil(K / 64)`` beats. Bit ``i`` of beat ``b`` is information bit
+``64 b + i``, and the bits after ``K`` in the last beat are 0. ``mac_first`` is
+1 on the first beat, and ``mac_last``, ``mac_corrected`` and ``mac_failed`` are
+valid on the last beat. On other beats ``mac_corrected`` and ``mac_failed``
+are 0. A one-beat codeword has both ``mac_first`` and ``mac_last`` set.
+
+A reset of the core domain ends an open codeword without its last beat. You
+must drop a codeword that meets ``mac_first`` before its ``mac_last``.
+
+Register port
+-------------
+
+An access starts when you raise ``cfg_req`` with ``cfg_write``, ``cfg_addr``
+and ``cfg_wdata``. Hold all of them until you sample ``cfg_ack`` as 1. The
+access completes at that edge, and ``cfg_rdata`` is valid in that cycle for a
+read (0 otherwise). ``cfg_ack`` is 1 for exactly one cycle per access. If
+``cfg_req`` is still 1 in the cycle after the ack, a new access starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 8 52
+
+   * - Address
+     - Register
+     - Access
+     - Content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x0FEC0001
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - bit 0: the core domain is in reset; bit 1: a profile write is pending
+   * - 0x0010
+     - ``PROFILE_ADDRESS``
+     - RW
+     - bits 8:0, profile memory word: ``profile * 128 + index / 64``
+   * - 0x0020 to 0x003C
+     - ``PROFILE_DATA0`` to ``PROFILE_DATA7``
+     - RW
+     - staged word, ``PROFILE_DATAn`` holds bits ``32n + 31`` to ``32n``
+   * - 0x0040
+     - ``PROFILE_COMMIT``
+     - WO
+     - a write copies the staged word to the profile memory
+   * - 0x0080
+     - ``CODEWORDS``
+     - RO
+     - codewords whose last beat the MAC has taken
+   * - 0x0084
+     - ``FAILED``
+     - RO
+     - those with the failure flag
+   * - 0x0088
+     - ``CORRECTED``
+     - RO
+     - sum of their corrected-bit counts
+   * - 0x008C
+     - ``STALL_CYCLES``
+     - RO
+     - cycles in which the APP hazard stall froze the decoder
+   * - 0x0090
+     - ``BANK_CONFLICTS``
+     - RO
+     - cycles in which a read and a write met on one APP bank (always 0)
+   * - 0x0094
+     - ``LAST_CODEWORD_CYCLES``
+     - RO
+     - core cycles between the last two last beats taken by the MAC
+
+Reads of other addresses return 0 and writes to them are ignored, and both are
+acknowledged. The counters are 32 bits wide, wrap, and are cleared by a reset
+of the core domain.
+
+Profile word ``a`` holds the loading codes of 64 subcarriers: the code of
+subcarrier ``index`` of profile ``p`` is at bits ``4 (index mod 64) + 3`` to
+``4 (index mod 64)`` of word ``128 p + index / 64``. The profile memory is not
+cleared by either reset and is undefined after power-up, so you must load all
+profiles that the traffic uses.
+
+A commit and each counter read cross to ``core_clk``, so they are acknowledged
+a few cycles later than the other registers (about 12 ``cfg_clk`` cycles).
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A commit and the demapper on the profile memory
+     - The block stops taking subcarriers while the write is pending and
+       writes in the first cycle without a demapper read, at most 4 cycles
+       after the request reaches the core domain. A subcarrier taken before the
+       commit is acknowledged may be demapped with the old or the new word: the
+       order is free. Change a profile that the traffic is using only between
+       codewords, or write a profile that is not in use and switch to it.
+   * - The load of the next codeword and the output pass of the last
+     - They run together, one APP read and one APP write a cycle, always in
+       different banks. The output pass reads each word before the load
+       overwrites it. Nothing of this is visible at the ports except the
+       cycles per codeword.
+   * - A commit or counter read while the core domain is in reset
+     - The access waits and is acknowledged after the core domain has left
+       reset. A commit is then performed once. A counter read returns the
+       cleared value.
+   * - Any access while the register domain is in reset
+     - ``cfg_ack`` stays 0 and the request is not taken.
+
+Resets
+------
+
+Each reset pin is sampled by its own synchronizer, so the domain enters reset
+on the third rising edge of its clock after the pin falls and leaves it on the
+third edge after the pin rises. Hold each pin low for at least 8 cycles of its
+own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Every codeword in flight is dropped: subcarriers not yet decoded, the
+       decoder's and the BCH decoder's work and the codeword at the MAC port.
+       The counters are cleared. ``sc_ready`` and ``mac_valid`` are 0 while the
+       domain is in reset. The profile memory, the register block and the
+       through bus are not affected. A register access in flight waits for the
+       reset to end (see above).
+   * - ``cfg_rst_n``
+     - The register block and the register side of the crossing are reset,
+       including the staged profile word and ``PROFILE_ADDRESS``. A commit in
+       flight is either performed whole or not at all. Decoding, the MAC port
+       and the through bus are not affected.
+
+After either reset ends, the first access is taken in the first cycle: a
+subcarrier offered in the first core cycle after the domain leaves reset is
+accepted when ``sc_ready`` is 1, and a register request in the first cycle
+after the register domain leaves reset is served.
+
+Through bus
+-----------
+
+``thru_out_valid``, ``thru_out_data`` and ``thru_out_side`` repeat
+``thru_in_valid``, ``thru_in_data`` and ``thru_in_side`` exactly two
+``core_clk`` cycles later, on every bit. The output data and side bits are
+defined only while ``thru_out_valid`` is 1. The stages have no reset, so
+``core_rst_n`` neither drops nor repeats a word. The latency is fixed at two
+cycles.
+
+Scan
+----
+
+``scan_enable`` selects scan shift on every scan flop and opens every clock
+gate. In functional mode it must be 0. Both clocks run at 100 MHz during shift.
+``scan_in`` and ``scan_out`` are unused in the RTL, where ``scan_out`` is tied
+to 0, and are connected by scan insertion after synthesis.

@@ -1,0 +1,1 @@
+"""Bit-true model of ds_fec"""
