@@ -1,0 +1,384 @@
+// Column-block transposer
+
+module ds_fec_transposer
+  import ds_fec_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       reset,
+  input  logic                       in_valid,
+  input  logic [12*LLR_BITS-1:0]     in_llr,
+  input  logic [3:0]                 in_count,
+  input  logic                       in_start,
+  input  logic [13:0]                in_info_bits,
+  output logic                       advance,
+  output logic                       advance_next,
+  output logic                       write_request,
+  output logic [5:0]                 write_block,
+  output logic [2:0]                 write_word,
+  output logic [LANES*LLR_BITS-1:0]  write_data,
+  output logic [13:0]                write_info_bits,
+  input  logic                       write_accept
+);
+
+  localparam int          ITEM_BITS   = 12 * LLR_BITS;
+  localparam int          LANE_BITS   = WORDS * LLR_BITS;
+  localparam int          SLOTS       = 16;
+  localparam int          JOINED      = SLOTS + WORDS - 1;
+  localparam logic [13:0] PARITY_SENT = 14'(CODE_BITS - BCH_INFO);
+
+  typedef enum logic [1:0] {
+    SEGMENT_INFO,
+    SEGMENT_ABSENT,
+    SEGMENT_PARITY,
+    SEGMENT_IDLE
+  } segment_t;
+
+  logic                   head_valid;
+  logic [ITEM_BITS-1:0]   head_llr;
+  logic [3:0]             head_count;
+  logic                   head_start;
+  logic [13:0]            head_info_bits;
+  logic                   tail_valid;
+  logic [ITEM_BITS-1:0]   tail_llr;
+  logic [3:0]             tail_count;
+  logic                   tail_start;
+  logic [13:0]            tail_info_bits;
+  logic                   deliver;
+  logic [1:0]             queue_count_next;
+
+  segment_t               segment;
+  logic [13:0]            remaining;
+  logic                   flush;
+  logic [13:0]            info_bits;
+  logic [13:0]            absent_length;
+  logic                   absent_none;
+
+  logic [5:0]             lane;
+  logic [5:0]             block;
+  logic [5:0]             lanes_left;
+  logic [2:0]             residue_count;
+  logic [LLR_BITS-1:0]    residue [WORDS-1];
+  logic [LANE_BITS-1:0]   store [LANES];
+  logic [2:0]             word;
+  logic [2:0]             data_select;
+
+  logic                   store_open;
+  logic                   last_lane;
+  logic                   pad_mode;
+  logic [LLR_BITS-1:0]    pad_value;
+  logic [4:0]             limit;
+  logic [4:0]             count_in;
+  logic [4:0]             remaining_low;
+  logic [8:0]             block_left;
+  logic                   ends;
+  logic                   whole;
+  logic [4:0]             step;
+  logic [4:0]             total;
+  logic [13:0]            first_operand;
+  logic [13:0]            remaining_minus_first;
+  logic [13:0]            remaining_minus_limit;
+  logic                   fill_block;
+  logic                   fill_ends;
+
+  logic                   pop;
+  logic                   head_begin;
+  logic                   head_take;
+  logic                   flush_set;
+  logic                   push;
+  logic                   pad;
+  logic                   mass_fill;
+  logic                   segment_end;
+
+  logic [SLOTS*LLR_BITS-1:0]  slot_bits;
+  logic [JOINED*LLR_BITS-1:0] shifted;
+  logic [LLR_BITS-1:0]        joined [JOINED];
+  logic [1:0]                 lanes_out;
+  logic [LANE_BITS-1:0]       lane_first;
+  logic [LANE_BITS-1:0]       lane_second;
+  logic [LANE_BITS-1:0]       even_bus;
+  logic [LANE_BITS-1:0]       odd_bus;
+
+  // Item queue
+  assign deliver          = advance & in_valid;
+  assign queue_count_next = 2'(head_valid) + 2'(tail_valid) + 2'(deliver) - 2'(pop);
+  assign advance_next     = queue_count_next <= 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      advance    <= 1'b1;
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else begin
+      advance <= advance_next;
+      if (pop) begin
+        head_valid <= tail_valid | deliver;
+        tail_valid <= tail_valid & deliver;
+      end else begin
+        head_valid <= head_valid | deliver;
+        tail_valid <= tail_valid | (head_valid & deliver);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((pop && !tail_valid) || !head_valid) begin
+      head_llr       <= in_llr;
+      head_count     <= in_count;
+      head_start     <= in_start;
+      head_info_bits <= in_info_bits;
+    end else if (pop) begin
+      head_llr       <= tail_llr;
+      head_count     <= tail_count;
+      head_start     <= tail_start;
+      head_info_bits <= tail_info_bits;
+    end else begin
+      if (head_take) begin
+        head_llr   <= head_llr >> (LLR_BITS * step);
+        head_count <= head_count - 4'(step);
+      end
+      if (head_begin)
+        head_start <= 1'b0;
+    end
+
+    if (deliver) begin
+      tail_llr       <= in_llr;
+      tail_count     <= in_count;
+      tail_start     <= in_start;
+      tail_info_bits <= in_info_bits;
+    end
+  end
+
+  // Size the next step
+  // The three candidates (the rest of the item, the rest of the segment and the
+  // lane limit) are compared side by side, and their sums and differences are
+  // formed in parallel, to keep the step off a chain of adders.
+  assign store_open    = lanes_left != '0;
+  assign last_lane     = lanes_left == 6'd1;
+  assign pad_mode      = flush || segment == SEGMENT_ABSENT;
+  assign pad_value     = segment == SEGMENT_ABSENT ? LLR_ABSENT : '0;
+  assign block_left    = {lanes_left, 3'b000};
+  assign count_in      = 5'(head_count);
+  assign remaining_low = remaining[13:5] == '0 ? remaining[4:0] : 5'd31;
+
+  always_comb begin
+    if (pad_mode)
+      limit = (last_lane ? 5'd8 : 5'd16) - 5'(residue_count);
+    else if (last_lane)
+      limit = 5'd15 - 5'(residue_count);
+    else
+      limit = 5'd12;
+  end
+
+  assign ends  = remaining_low <= limit && (pad_mode || remaining_low <= count_in);
+  assign whole = !pad_mode && count_in <= limit && count_in <= remaining_low;
+
+  always_comb begin
+    if (ends) begin
+      step  = remaining_low;
+      total = 5'(residue_count) + remaining_low;
+    end else if (whole) begin
+      step  = count_in;
+      total = 5'(residue_count) + count_in;
+    end else begin
+      step  = limit;
+      total = 5'(residue_count) + limit;
+    end
+  end
+
+  assign first_operand         = pad_mode ? 14'(block_left) : 14'(head_count);
+  assign remaining_minus_first = remaining - first_operand;
+  assign remaining_minus_limit = remaining - 14'(limit);
+  assign fill_block            = residue_count == '0 && remaining >= 14'(block_left);
+  assign fill_ends             = remaining == 14'(block_left);
+
+  // Choose the step
+  // On the last lane of a block at most one lane may complete, so that nothing
+  // spills into the next block while the store is written out.
+  always_comb begin
+    pop        = 1'b0;
+    head_begin = 1'b0;
+    head_take  = 1'b0;
+    flush_set  = 1'b0;
+    push       = 1'b0;
+    pad        = 1'b0;
+    mass_fill  = 1'b0;
+    if (store_open) begin
+      if (segment == SEGMENT_IDLE) begin
+        if (head_valid && head_start)
+          head_begin = 1'b1;
+        else if (head_valid)
+          pop = 1'b1;
+      end else if (pad_mode) begin
+        if (fill_block) begin
+          mass_fill = 1'b1;
+        end else begin
+          push = 1'b1;
+          pad  = 1'b1;
+        end
+      end else if (head_valid) begin
+        if (head_start) begin
+          flush_set = 1'b1;
+        end else begin
+          push = 1'b1;
+          if (whole || (segment == SEGMENT_PARITY && ends))
+            pop = 1'b1;
+          else
+            head_take = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign segment_end = (push && ends) || (mass_fill && fill_ends);
+
+  // Frame the codeword
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      segment <= SEGMENT_IDLE;
+      flush   <= 1'b0;
+    end else if (head_begin) begin
+      segment <= SEGMENT_INFO;
+    end else if (segment_end) begin
+      case (segment)
+        SEGMENT_INFO: begin
+          if (absent_none)
+            segment <= SEGMENT_PARITY;
+          else
+            segment <= SEGMENT_ABSENT;
+        end
+        SEGMENT_ABSENT: segment <= SEGMENT_PARITY;
+        default: begin
+          segment <= SEGMENT_IDLE;
+          flush   <= 1'b0;
+        end
+      endcase
+    end else if (flush_set) begin
+      flush <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_begin) begin
+      remaining     <= head_info_bits;
+      info_bits     <= head_info_bits;
+      absent_length <= 14'(BCH_INFO) - head_info_bits;
+      absent_none   <= head_info_bits == 14'(BCH_INFO);
+    end else if (segment_end) begin
+      remaining <= (segment == SEGMENT_INFO && !absent_none) ? absent_length : PARITY_SENT;
+    end else if (mass_fill || (push && whole)) begin
+      remaining <= remaining_minus_first;
+    end else if (push) begin
+      remaining <= remaining_minus_limit;
+    end
+  end
+
+  assign write_info_bits = info_bits;
+
+  // Line up the new values behind the residue
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (pad || slot >= 12)
+        slot_bits[LLR_BITS*slot +: LLR_BITS] = pad_value;
+      else
+        slot_bits[LLR_BITS*slot +: LLR_BITS] = head_llr[LLR_BITS*slot +: LLR_BITS];
+    end
+  end
+
+  assign shifted = {{((JOINED-SLOTS)*LLR_BITS){1'b0}}, slot_bits} << (LLR_BITS * residue_count);
+
+  always_comb begin
+    for (int entry = 0; entry < JOINED; entry++) begin
+      if (entry < WORDS - 1 && 3'(entry) < residue_count)
+        joined[entry] = residue[entry % (WORDS - 1)];
+      else
+        joined[entry] = shifted[LLR_BITS*entry +: LLR_BITS];
+    end
+  end
+
+  assign lanes_out = total >= 5'd16 ? 2'd2 : (total >= 5'd8 ? 2'd1 : 2'd0);
+
+  always_comb begin
+    for (int slot = 0; slot < WORDS; slot++) begin
+      lane_first[LLR_BITS*slot +: LLR_BITS]  = joined[slot];
+      lane_second[LLR_BITS*slot +: LLR_BITS] = joined[slot + WORDS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      residue_count <= '0;
+    end else if (push) begin
+      residue_count <= total[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      for (int entry = 0; entry < WORDS - 1; entry++)
+        residue[entry] <= joined[entry + WORDS * lanes_out];
+    end
+  end
+
+  // Fill the store by lanes
+  // Even lanes always take the even bus and odd lanes the odd bus, so a store
+  // flop has no data multiplexer.
+  assign even_bus = mass_fill ? {WORDS{pad_value}} : (lane[0] ? lane_second : lane_first);
+  assign odd_bus  = mass_fill ? {WORDS{pad_value}} : (lane[0] ? lane_first : lane_second);
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < LANES; index++) begin
+      if ((push && lanes_out != 2'd0 && lane == 6'(index))
+          || (push && lanes_out == 2'd2 && lane == 6'(index - 1))
+          || (mass_fill && lane <= 6'(index)))
+        store[index] <= index % 2 == 0 ? even_bus : odd_bus;
+    end
+  end
+
+  // Track the store position
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane       <= '0;
+      lanes_left <= 6'(LANES);
+      block      <= '0;
+      word       <= '0;
+    end else if (write_accept) begin
+      word <= word + 3'd1;
+      if (word == 3'd7) begin
+        lane       <= '0;
+        lanes_left <= 6'(LANES);
+        block      <= block == 6'(COLUMNS-1) ? '0 : block + 6'd1;
+      end
+    end else if (mass_fill) begin
+      lane       <= 6'(LANES);
+      lanes_left <= '0;
+    end else if (push) begin
+      case (lanes_out)
+        2'd1: begin
+          lane       <= lane + 6'd1;
+          lanes_left <= lanes_left - 6'd1;
+        end
+        2'd2: begin
+          lane       <= lane + 6'd2;
+          lanes_left <= lanes_left - 6'd2;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Write the full store out as eight words
+  always_ff @(posedge clk) begin
+    if (write_accept)
+      data_select <= word;
+  end
+
+  assign write_request = !store_open;
+  assign write_block   = block;
+  assign write_word    = word;
+
+  always_comb begin
+    for (int index = 0; index < LANES; index++)
+      write_data[LLR_BITS*index +: LLR_BITS] = store[index][LLR_BITS*data_select +: LLR_BITS];
+  end
+
+endmodule
