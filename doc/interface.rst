@@ -218,7 +218,7 @@ read (0 otherwise). ``cfg_ack`` is 1 for exactly one cycle per access. If
    * - 0x0004
      - ``STATUS``
      - RO
-     - bit 0: the core domain is in reset; bit 1: a profile write is pending
+     - bit 0: the core domain is in reset; other bits read 0
    * - 0x0010
      - ``PROFILE_ADDRESS``
      - RW
@@ -257,7 +257,8 @@ read (0 otherwise). ``cfg_ack`` is 1 for exactly one cycle per access. If
      - core cycles between the last two last beats taken by the MAC
 
 Reads of other addresses return 0 and writes to them are ignored, and both are
-acknowledged. The counters are 32 bits wide, wrap, and are cleared by a reset
+acknowledged. ``LAST_CODEWORD_CYCLES`` reads 0 until the second codeword after
+a core reset. The counters are 32 bits wide, wrap, and are cleared by a reset
 of the core domain.
 
 Profile word ``a`` holds the loading codes of 64 subcarriers: the code of
@@ -267,7 +268,7 @@ cleared by either reset and is undefined after power-up, so you must load all
 profiles that the traffic uses.
 
 A commit and each counter read cross to ``core_clk``, so they are acknowledged
-a few cycles later than the other registers (about 12 ``cfg_clk`` cycles).
+a few cycles later than the other registers (4 to 5 ``cfg_clk`` cycles).
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -302,8 +303,11 @@ Resets
 
 Each reset pin is sampled by its own synchronizer, so the domain enters reset
 on the third rising edge of its clock after the pin falls and leaves it on the
-third edge after the pin rises. Hold each pin low for at least 8 cycles of its
-own clock.
+third edge after the pin rises. The ports close one edge later: a transfer can
+still take place at the fourth edge after the pin falls, and a subcarrier taken
+there is dropped. From the fifth edge ``sc_ready``, ``mac_valid`` and
+``cfg_ack`` stay 0 until the domain has left reset. Hold each pin low for at
+least 8 cycles of its own clock. At power-up, assert both resets together.
 
 .. list-table::
    :header-rows: 1
@@ -319,9 +323,11 @@ own clock.
        through bus are not affected. A register access in flight waits for the
        reset to end (see above).
    * - ``cfg_rst_n``
-     - The register block and the register side of the crossing are reset,
-       including the staged profile word and ``PROFILE_ADDRESS``. A commit in
-       flight is either performed whole or not at all. Decoding, the MAC port
+     - The register block and the register side of the crossing are reset.
+       The staged profile word and ``PROFILE_ADDRESS`` keep their values,
+       because they are the data that the crossing holds, and are undefined
+       after power-up. A commit in flight is either performed whole or not at
+       all, and can be performed a second time with the same data. Decoding, the MAC port
        and the through bus are not affected.
 
 After either reset ends, the first access is taken in the first cycle: a
