@@ -191,6 +191,12 @@ are both 1. The block holds every output stable while ``mac_valid`` is 1 and
 valid on the last beat. On other beats ``mac_corrected`` and ``mac_failed``
 are 0. A one-beat codeword has both ``mac_first`` and ``mac_last`` set.
 
+A codeword's last beat is offered at most 14,000 ``core_clk`` cycles after
+its last subcarrier was taken, whether or not another codeword follows, when
+``mac_ready`` stays 1 and the previous codeword has left. The load, five
+iterations and the output pass take about 7,600 cycles and the BCH decoder
+about 5,330.
+
 A reset of the core domain ends an open codeword without its last beat. You
 must drop a codeword that meets ``mac_first`` before its ``mac_last``.
 

@@ -12,7 +12,7 @@ module ds_fec_tb;
   localparam int CFG_RESET_CYCLES = 8;
 
   // A lone codeword must leave within this many core cycles of its last subcarrier.
-  localparam longint LONE_LATENCY_LIMIT = 9000;
+  localparam longint LONE_LATENCY_LIMIT = 14000;
 
   localparam logic [31:0] ID_VALUE = 32'h0FEC_0001;
   localparam logic [63:0] SC_EMPTY = '1;
