@@ -1,0 +1,107 @@
+#!/usr/bin/env bash
+# Decoder core unit tests
+set -euo pipefail
+
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+BUILD=${BUILD:-$ROOT/build/core/unit}
+JOBS=${JOBS:-4}
+mkdir -p "$BUILD"
+cd "$ROOT"
+
+failures=0
+
+# Check that the committed schedule package is what the generator writes
+echo "== schedule package"
+python3 tools/make_schedule.py --output "$BUILD/ds_fec_schedule_pkg.sv" > "$BUILD/schedule.log"
+grep "lanes:" "$BUILD/schedule.log" | grep -v searching
+if ! diff -q "$BUILD/ds_fec_schedule_pkg.sv" rtl/ds_fec_schedule_pkg.sv > /dev/null; then
+  echo "FAIL: rtl/ds_fec_schedule_pkg.sv differs from the generator's output"
+  failures=$((failures + 1))
+fi
+
+# Write the test schedules that move reads into the stall window
+python3 tools/make_schedule.py --distance 40 --output "$BUILD/schedule_inside.sv" > "$BUILD/schedule_inside.log"
+python3 tools/make_schedule.py --odd-gaps --distance 41 --output "$BUILD/schedule_edge.sv" > "$BUILD/schedule_edge.log"
+python3 tools/make_schedule.py --odd-gaps --output "$BUILD/schedule_outside.sv" > "$BUILD/schedule_outside.log"
+python3 tools/make_schedule.py --odd-gaps --distance 39 --output "$BUILD/schedule_freeze.sv" > "$BUILD/schedule_freeze.log"
+
+# Vectors: the model's decoder case and three codewords of mixed lengths
+if [ ! -f tests/cases/decoder/llr.hex ]; then
+  echo "FAIL: tests/cases/decoder is missing, run tools/make_cases.py"
+  exit 1
+fi
+echo "== vectors"
+python3 tests/unit/make_core_vectors.py "$BUILD/cases/multi" --codewords 3
+
+RTL="rtl/ds_fec_pkg.sv SCHEDULE rtl/ds_fec_sram_256x256.sv rtl/ds_fec_sram_256x128.sv rtl/ds_fec_sram_256x64.sv
+     rtl/ds_fec_sram_256x32.sv rtl/ds_fec_ldpc_app_bank.sv rtl/ds_fec_ldpc_sign_memory.sv
+     rtl/ds_fec_ldpc_magnitude_memory.sv rtl/ds_fec_rotator.sv rtl/ds_fec_lane.sv rtl/ds_fec_output_pass.sv
+     rtl/ds_fec_ldpc_core.sv"
+
+build() {
+  local name=$1 schedule=$2
+  echo "== build $name"
+  verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    --top-module ldpc_core_tb -Mdir "$BUILD/$name" -o ldpc_core_tb \
+    tb/models/*.v ${RTL/SCHEDULE/$schedule} tests/unit/ldpc_core_tb.sv > "$BUILD/$name.build.log" 2>&1 \
+    || { echo "FAIL: build $name, see $BUILD/$name.build.log"; exit 1; }
+}
+
+# Run one case; expect is pass or fail, stalls is any, none or some
+run() {
+  local name=$1 expect=$2 stalls=$3 label=$4
+  shift 4
+  local log="$BUILD/$name.$label.log"
+  echo "== run $name $label"
+  local status=0
+  "$BUILD/$name/ldpc_core_tb" "$@" > "$log" 2>&1 || status=$?
+  grep -E "done in|FIGURE|PASS|FAIL|Error" "$log" | head -20 || true
+  local stall_cycles
+  stall_cycles=$(awk '/FIGURE stall_cycles/ {print $3}' "$log")
+  if [ "$expect" = pass ]; then
+    if [ $status -ne 0 ] || ! grep -q "^PASS" "$log"; then
+      echo "FAIL: $name $label"
+      failures=$((failures + 1))
+    elif [ "$stalls" = some ] && [ "${stall_cycles:-0}" -eq 0 ]; then
+      echo "FAIL: $name $label ran without a stall"
+      failures=$((failures + 1))
+    elif [ "$stalls" = none ] && [ "${stall_cycles:-0}" -ne 0 ]; then
+      echo "FAIL: $name $label stalled"
+      failures=$((failures + 1))
+    elif ! grep -q "FIGURE longest_stall [02]$" "$log"; then
+      echo "FAIL: $name $label has a stall longer than two cycles"
+      failures=$((failures + 1))
+    fi
+  else
+    if [ $status -eq 0 ] && grep -q "^PASS" "$log"; then
+      echo "FAIL: $name $label passed, but its reads fall inside the freeze part"
+      failures=$((failures + 1))
+    else
+      echo "expected failure seen"
+    fi
+  fi
+}
+
+build normal rtl/ds_fec_schedule_pkg.sv
+run normal pass none decoder +case=tests/cases/decoder +codewords=1
+run normal pass none back_to_back +case="$BUILD/cases/multi" +codewords=3 +busy=200
+run normal pass none busy +case="$BUILD/cases/multi" +codewords=3 +busy=16000
+run normal pass none lone +case="$BUILD/cases/multi" +codewords=2 +gap=9000 +busy=200
+
+build inside "$BUILD/schedule_inside.sv"
+run inside pass some distance_40 +case="$BUILD/cases/multi" +codewords=2 +busy=200
+
+build edge "$BUILD/schedule_edge.sv"
+run edge pass some distance_41 +case="$BUILD/cases/multi" +codewords=2 +busy=200
+
+build outside "$BUILD/schedule_outside.sv"
+run outside pass some distance_42 +case=tests/cases/decoder +codewords=1
+
+build freeze "$BUILD/schedule_freeze.sv"
+run freeze fail any distance_39 +case=tests/cases/decoder +codewords=1
+
+if [ $failures -ne 0 ]; then
+  echo "FAILED: $failures checks"
+  exit 1
+fi
+echo "ALL PASSED"
