@@ -1,0 +1,80 @@
+# ds_fec build
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+BUILD := build/flow
+ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/ds_fec/base
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+ORFS = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ORFS_WORK) \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  RTL_FILES="$(RTL_FILES)"
+
+OPENROAD = openroad -exit -no_init -threads $(THREADS)
+.PHONY: synth floorplan macros pdn scan place_global place_detail place early check bench ci picture clean
+
+# Synthesis
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.v: design.json flow/config.mk flow/synth.tcl $(RTL_FILES) flow/constraints/ds_fec_func.sdc
+	mkdir -p $(BUILD)
+	rm -f $(ORFS_RESULTS)/1_*
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/1_synth.odb
+
+# Own stages
+STAGE = cd $(CURDIR) && PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD) THREADS=$(THREADS)
+
+floorplan: $(BUILD)/2_pdn.odb
+macros: $(BUILD)/2_macros.odb
+pdn: $(BUILD)/2_pdn.odb
+scan: $(BUILD)/3_scan.odb
+place_global: $(BUILD)/3_place_global.odb
+place_detail: $(BUILD)/3_place_detail.odb
+place: $(BUILD)/3_place_detail.odb
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/scripts/setup.tcl flow/scripts/floorplan.tcl
+	$(STAGE) STAGE_INPUT=1_synth.odb $(OPENROAD) flow/scripts/floorplan.tcl -log $(BUILD)/2_floorplan.log
+
+$(BUILD)/2_macros.odb: $(BUILD)/2_floorplan.odb flow/scripts/macros.tcl
+	$(STAGE) STAGE_INPUT=2_floorplan.odb $(OPENROAD) flow/scripts/macros.tcl -log $(BUILD)/2_macros.log
+
+$(BUILD)/2_pdn.odb: $(BUILD)/2_macros.odb flow/scripts/pdn.tcl
+	$(STAGE) STAGE_INPUT=2_macros.odb $(OPENROAD) flow/scripts/pdn.tcl -log $(BUILD)/2_pdn.log
+
+$(BUILD)/3_scan.odb: $(BUILD)/2_pdn.odb flow/scripts/scan.tcl
+	$(STAGE) STAGE_INPUT=2_pdn.odb $(OPENROAD) flow/scripts/scan.tcl -log $(BUILD)/3_scan.log
+
+$(BUILD)/3_place_global.odb: $(BUILD)/3_scan.odb flow/scripts/place_global.tcl
+	$(STAGE) STAGE_INPUT=3_scan.odb $(OPENROAD) flow/scripts/place_global.tcl -log $(BUILD)/3_place_global.log
+
+$(BUILD)/3_place_detail.odb: $(BUILD)/3_place_global.odb flow/scripts/place_detail.tcl
+	$(STAGE) STAGE_INPUT=3_place_global.odb $(OPENROAD) flow/scripts/place_detail.tcl -log $(BUILD)/3_place_detail.log
+
+# Floorplan and scan check on the globally placed design
+CHECK_INPUT ?= 3_place_global.odb
+check: $(BUILD)/$(CHECK_INPUT) flow/check_floorplan.tcl
+	$(STAGE) STAGE_INPUT=$(CHECK_INPUT) $(OPENROAD) flow/check_floorplan.tcl -log $(BUILD)/check_floorplan.log
+
+# Sign-off checks
+bench:
+	signoff run signoff/ds_fec.toml --only lock,design,bench
+
+early: $(BUILD)/3_place_global.odb
+	signoff run signoff/ds_fec.toml --early $(BUILD)/3_place_global.odb
+
+ci: bench place_global early check
+
+clean:
+	rm -rf $(BUILD)
+
+# Layout picture of the placed design
+picture: $(BUILD)/3_place_detail.odb flow/scripts/picture_boxes.tcl flow/scripts/picture.py
+	FLOW_BUILD=$(BUILD) openroad -exit -no_init flow/scripts/picture_boxes.tcl
+	klayout -zz -rd boxes_file=$(BUILD)/3_place_detail.boxes -rd png_file=doc/ds_fec_placed.png -r flow/scripts/picture.py

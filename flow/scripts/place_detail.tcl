@@ -1,0 +1,27 @@
+# Port buffers, design repair and detailed placement
+
+source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
+set block [ord::get_db_block]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# Buffer ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# Legalize
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report slack at the slow corner with placement parasitics
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+
+write_db $build/3_place_detail.odb

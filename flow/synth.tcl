@@ -1,0 +1,50 @@
+# ds_fec synthesis
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Elaborate and flatten
+synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$::env(SYNTH_ARGS)
+synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+
+# Drop what has no gates
+chformal -remove
+delete t:\$print
+opt -purge
+
+# Name registers after their outputs
+splitnets
+yosys rename -wire t:\$_*DFF*
+opt_clean -purge
+
+# Map adders when a map is given
+if { [env_var_exists_and_non_empty ADDER_MAP_FILE] } {
+  extract_fa
+  techmap -map $::env(ADDER_MAP_FILE)
+  techmap
+  opt -fast -purge
+}
+
+# Gate every enabled register group
+clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size 2
+
+# Map flops, then logic
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+
+# Tie constants and buffer feedthroughs
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Report and write
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

@@ -1,0 +1,80 @@
+# ds_fec sign-off configuration
+
+include = "signoff/ds_fec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/ds_fec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/ds_fec_shift.sdc"]
+
+# Memories, simulated by their plain-write models
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer flops also load their scan inputs through the scan flop's mux; the reset is held inactive during shift"
+
+# Register handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["cross_request"]
+reason = "request of the register handshake, cfg_clk to core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cross_acknowledge"]
+reason = "acknowledge of the register handshake, core_clk to cfg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset"]
+reason = "core domain reset status for the STATUS register, core_clk to cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cross_write", "cross_select", "profile_address", "profile_data"]
+reason = "held stable by the register block while its request is high; taken by the bridge after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cross_result"]
+reason = "counter value held by the bridge while its acknowledge is high; taken by the register block after the synchronized acknowledge"
+
+# Scan
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and clock-gate test enables are inserted after synthesis"
