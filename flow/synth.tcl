@@ -4,6 +4,12 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Keep replicated registers apart. A register whose output wire carries a keep
+# attribute is a deliberate copy near its loads, and opt_merge would otherwise
+# fold every copy of one broadcast into a single flop.
+proc
+setattr -set keep 1 a:keep %ci1 t:\$dff t:\$sdff t:\$dffe t:\$sdffe t:\$sdffce %u %u %u %u %i
+
 # Elaborate and flatten
 synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$::env(SYNTH_ARGS)
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)

@@ -40,7 +40,7 @@ module ds_fec
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  logic                        core_reset;
+  logic [4:0]                  core_reset;
   logic                        cfg_reset;
 
   logic                        prof_write_req;
@@ -81,7 +81,9 @@ module ds_fec
   logic [31:0]                 cross_result;
 
   // Reset synchronizers
-  ds_fec_reset_sync u_core_reset (
+  ds_fec_reset_sync #(
+    .COPIES (5)
+  ) u_core_reset (
     .clk           (core_clk),
     .reset_n_async (core_rst_n),
     .reset         (core_reset)
@@ -96,7 +98,7 @@ module ds_fec
   // Demapper, transposer and channel buffer
   ds_fec_input u_input (
     .clk                (core_clk),
-    .reset              (core_reset),
+    .reset              (core_reset[0]),
     .sc_valid           (sc_valid),
     .sc_ready           (sc_ready),
     .sc_i               (sc_i),
@@ -122,7 +124,7 @@ module ds_fec
   // Layered LDPC decoder
   ds_fec_ldpc_core u_core (
     .clk             (core_clk),
-    .reset           (core_reset),
+    .reset           (core_reset[1]),
     .cb_cw_ready     (cb_cw_ready),
     .cb_cw_info_bits (cb_cw_info_bits),
     .load_start      (load_start),
@@ -144,7 +146,7 @@ module ds_fec
   // BCH decoder and MAC port
   ds_fec_bch u_bch (
     .clk            (core_clk),
-    .reset          (core_reset),
+    .reset          (core_reset[2]),
     .hd_write       (hd_write),
     .hd_address     (hd_address),
     .hd_data        (hd_data),
@@ -167,7 +169,7 @@ module ds_fec
   // Status counters
   ds_fec_counters u_counters (
     .clk            (core_clk),
-    .reset          (core_reset),
+    .reset          (core_reset[3]),
     .stat_stall     (stat_stall),
     .stat_conflict  (stat_conflict),
     .stat_codeword  (stat_codeword),
@@ -187,7 +189,7 @@ module ds_fec
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata),
     .cfg_rdata         (cfg_rdata),
-    .core_reset        (core_reset),
+    .core_reset        (core_reset[4]),
     .cross_request     (cross_request),
     .cross_write       (cross_write),
     .cross_select      (cross_select),
@@ -200,7 +202,7 @@ module ds_fec
   // Register crossing on core_clk
   ds_fec_cfg_bridge u_bridge (
     .clk                (core_clk),
-    .reset              (core_reset),
+    .reset              (core_reset[3]),
     .cross_request      (cross_request),
     .cross_write        (cross_write),
     .cross_select       (cross_select),
