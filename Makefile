@@ -16,7 +16,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   RTL_FILES="$(RTL_FILES)"
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
-.PHONY: synth floorplan macros pdn scan place_global place_detail place early check bench ci picture clean
+.PHONY: synth floorplan macros pdn scan place_global place_detail place early check bench unit cases schedule ci picture clean
 
 # Synthesis
 synth: $(BUILD)/1_synth.v
@@ -64,12 +64,27 @@ check: $(BUILD)/$(CHECK_INPUT) flow/check_floorplan.tcl
 
 # Sign-off checks
 bench:
-	signoff run signoff/ds_fec.toml --only lock,design,bench
+	signoff run signoff/ds_fec.toml --only lock,design,bench,mutants --out build/signoff/bench
+
+# Model self-test and unit benches
+unit:
+	python3 tests/model/test_model.py
+	tests/unit/run_core.sh
+	python3 tests/unit/input/run_input_test.py
+	python3 tests/unit/bch/run_bch_unit.py
+	tests/unit/regs/run.sh
+
+# Generated files
+cases:
+	python3 tools/make_cases.py
+
+schedule:
+	python3 tools/make_schedule.py
 
 early: $(BUILD)/3_place_global.odb
-	signoff run signoff/ds_fec.toml --early $(BUILD)/3_place_global.odb
+	signoff run signoff/ds_fec.toml --early $(BUILD)/3_place_global.odb --out build/signoff/early
 
-ci: bench place_global early check
+ci: bench unit place_global early check
 
 clean:
 	rm -rf $(BUILD)
