@@ -19,13 +19,17 @@ module ds_fec_reset_sync #(
   );
 
   // Drive each unit from its own copy, so that the placer can put every copy
-  // beside its loads and no single flop spans the die.
-  (* keep *) logic [COPIES-1:0] reset_copy;
+  // beside its loads and no single flop spans the die. Each copy is a register
+  // of its own with a keep attribute, because synthesis merges the bits of one
+  // wide register that share an input.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    (* keep *) logic reset_copy;
 
-  always_ff @(posedge clk) begin
-    reset_copy <= {COPIES{!reset_n_sync}};
+    always_ff @(posedge clk) begin
+      reset_copy <= !reset_n_sync;
+    end
+
+    assign reset[copy] = reset_copy;
   end
-
-  assign reset = reset_copy;
 
 endmodule
