@@ -7,7 +7,7 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Keep replicated registers apart. A register whose output wire carries a keep
 # attribute is a deliberate copy near its loads, and opt_merge would otherwise
 # fold every copy of one broadcast into a single flop.
-proc
+yosys proc
 setattr -set keep 1 a:keep %ci1 t:\$dff t:\$sdff t:\$dffe t:\$sdffe t:\$sdffce %u %u %u %u %i
 
 # Elaborate and flatten
