@@ -86,14 +86,29 @@ module ds_fec_bch_chien (
   end
 
   // Count every root and keep the information positions in order
-  logic [3:0] slot [4];
-  logic [2:0] found;
+  // Keep the stored count in one-hot form as well, so an entry's enable needs
+  // no adder and compare behind the count.
+  logic [2:0]  preceding [4];
+  logic [2:0]  found;
+  logic [15:0] stored_mark;
+  logic [15:0] slot_mark [4];
 
   always_comb begin
     found = '0;
     for (int k = 0; k < 4; k++) begin
-      slot[k] = stored_count + 4'(found);
+      preceding[k] = found;
       found = found + 3'(roots[k]);
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_slot
+    always_comb begin
+      case (preceding[k][1:0])
+        2'd0:    slot_mark[k] = stored_mark;
+        2'd1:    slot_mark[k] = {stored_mark[14:0], stored_mark[15]};
+        2'd2:    slot_mark[k] = {stored_mark[13:0], stored_mark[15:14]};
+        default: slot_mark[k] = {stored_mark[12:0], stored_mark[15:13]};
+      endcase
     end
   end
 
@@ -101,12 +116,16 @@ module ds_fec_bch_chien (
     if (reset || clear) begin
       root_count <= '0;
       stored_count <= '0;
+      stored_mark <= 16'd1;
     end else begin
       root_count <= root_count + 4'(found);
-      if (pop)
+      if (pop) begin
         stored_count <= stored_count - 4'd1;
-      else if (roots_info)
+        stored_mark <= {stored_mark[0], stored_mark[15:1]};
+      end else if (roots_info) begin
         stored_count <= stored_count + 4'(found);
+        stored_mark <= {stored_mark, stored_mark} >> (16 - 5'(found));
+      end
     end
   end
 
@@ -117,7 +136,7 @@ module ds_fec_bch_chien (
           entry[j] <= entry[(j + 1) % 12];
       end else if (roots_info) begin
         for (int k = 0; k < 4; k++)
-          if (roots[k] && slot[k] == 4'(j))
+          if (roots[k] && slot_mark[k][j])
             entry[j] <= {roots_base, 2'(k)};
       end
     end

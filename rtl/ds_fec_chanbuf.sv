@@ -148,10 +148,13 @@ module ds_fec_chanbuf
     end
   end
 
+  // Take K with the delayed last write
+  // The store only reopens at the last accept, so the next codeword's K can
+  // reach write_info_bits one edge after it at the earliest.
   always_ff @(posedge clk) begin
     if (reset)
       cb_cw_info_bits <= '0;
-    else if (write_accept && write_word == 3'd7 && write_block == 6'(COLUMNS-1))
+    else if (last_write)
       cb_cw_info_bits <= write_info_bits;
   end
 

@@ -13,8 +13,8 @@ module ds_fec_demapper
   input  logic [2:0]                in_code_select,
   input  logic                      in_start,
   input  logic [13:0]               in_info_bits,
-  input  logic                      profile_valid,
-  input  logic [31:0]               profile_group,
+  input  logic                      in_group_slot,
+  input  logic [1:0][31:0]          profile_groups,
   output logic                      out_valid,
   output logic [12*LLR_BITS-1:0]    out_llr,
   output logic [3:0]                out_count,
@@ -30,11 +30,10 @@ module ds_fec_demapper
   logic [13:0]       info_bits     [1:LAST-1];
   logic [7:0]        reliability   [1:6];
   logic [2:0]        code_select   [1:2];
+  logic              group_slot    [1:2];
   logic [2:0]        axis_bits     [2][3:LAST-1];
   logic [3:0]        count         [3:LAST-1];
-  logic [31:0]       held_group;
   logic [31:0]       group;
-  logic [31:0]       group_stage;
   logic [3:0]        code;
   logic              code_used;
   logic [LLR_BITS-1:0] llr         [2][6];
@@ -113,24 +112,14 @@ module ds_fec_demapper
 
       code_select[1] <= in_code_select;
       code_select[2] <= code_select[1];
+      group_slot[1]  <= in_group_slot;
+      group_slot[2]  <= group_slot[1];
     end
   end
 
-  // Keep the profile data if the pipeline stands still when it arrives
-  always_ff @(posedge clk) begin
-    if (profile_valid && !advance)
-      held_group <= profile_group;
-  end
-
-  assign group = profile_valid ? profile_group : held_group;
-
-  always_ff @(posedge clk) begin
-    if (advance)
-      group_stage <= group;
-  end
-
   // Decode the loading
-  assign code      = group_stage[4*code_select[2] +: 4];
+  assign group     = group_slot[2] ? profile_groups[1] : profile_groups[0];
+  assign code      = group[4*code_select[2] +: 4];
   assign code_used = code >= 4'd4 && code <= 4'd12;
 
   always_ff @(posedge clk) begin

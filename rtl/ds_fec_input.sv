@@ -37,8 +37,8 @@ module ds_fec_input
   logic [12:0]                input_index;
   logic                       input_start;
   logic [13:0]                input_info_bits;
-  logic                       profile_valid;
-  logic [31:0]                profile_group;
+  logic                       profile_slot;
+  logic [1:0][31:0]           profile_groups;
   logic                       item_valid;
   logic [12*LLR_BITS-1:0]     item_llr;
   logic [3:0]                 item_count;
@@ -87,8 +87,8 @@ module ds_fec_input
     .read          (advance & input_valid),
     .read_profile  (input_profile),
     .read_index    (input_index),
-    .read_valid    (profile_valid),
-    .read_group    (profile_group),
+    .read_slot     (profile_slot),
+    .read_groups   (profile_groups),
     .write_request (prof_write_req),
     .write_address (prof_write_address),
     .write_data    (prof_write_data),
@@ -107,8 +107,8 @@ module ds_fec_input
     .in_code_select (input_index[2:0]),
     .in_start       (input_start),
     .in_info_bits   (input_info_bits),
-    .profile_valid  (profile_valid),
-    .profile_group  (profile_group),
+    .in_group_slot  (profile_slot),
+    .profile_groups (profile_groups),
     .out_valid      (item_valid),
     .out_llr        (item_llr),
     .out_count      (item_count),

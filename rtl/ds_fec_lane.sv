@@ -32,14 +32,22 @@ module ds_fec_lane
   logic [5:0]                  old_index;
   logic [MAG_BITS-1:0]         old_magnitude2;
   logic [MAG_BITS-1:0]         old_magnitude1;
-  logic [MAG_BITS-1:0]         old_magnitude;
+  logic signed [MAG_BITS:0]    old_plus1;
+  logic signed [MAG_BITS:0]    old_plus2;
+  logic signed [MAG_BITS:0]    old_minus1;
+  logic signed [MAG_BITS:0]    old_minus2;
+  logic                        old_match;
   logic signed [MAG_BITS:0]    old_message;
   logic signed [MAG_BITS:0]    read_message;
   logic signed [Q_BITS-1:0]    q_next;
   logic signed [Q_BITS-1:0]    q_value;
-  logic [Q_BITS-1:0]           q_absolute;
+  (* keep *) logic             q_negative;
+  logic [Q_BITS-2:0]           folded;
+  logic                        saturated;
   logic [MAG_BITS-1:0]         magnitude;
-  logic                        negative;
+  logic [MAG_BITS-1:0]         magnitude_offset;
+  logic                        below1;
+  logic                        below2;
   logic [MAG_BITS-1:0]         minimum1;
   logic [MAG_BITS-1:0]         minimum2;
   logic [5:0]                  minimum_index;
@@ -48,14 +56,17 @@ module ds_fec_lane
   logic [MAG_BITS-1:0]         next_minimum2;
   logic [5:0]                  next_index;
   logic                        next_parity;
+  logic [MAG_BITS-1:0]         next_offset1;
+  logic [MAG_BITS-1:0]         next_offset2;
   logic [MAG_BITS-1:0]         result_magnitude1;
   logic [MAG_BITS-1:0]         result_magnitude2;
   logic [5:0]                  result_index;
   logic                        result_parity;
   logic [DELAY:1][Q_BITS-1:0]  delay;
-  logic [MAG_BITS-1:0]         write_magnitude;
+  logic [MAG_BITS-1:0]         new_magnitude;
+  logic                        new_negative;
   logic                        write_negative;
-  logic signed [Q_BITS-1:0]    write_message;
+  logic signed [MAG_BITS:0]    write_message;
   logic signed [Q_BITS-1:0]    sum;
 
   function automatic logic [MAG_BITS-1:0] offset(input logic [MAG_BITS-1:0] value);
@@ -74,15 +85,22 @@ module ds_fec_lane
     end
   end
 
+  // Negate both old magnitudes ahead of the position compare
+  assign old_plus1  = $signed({1'b0, old_magnitude1});
+  assign old_plus2  = $signed({1'b0, old_magnitude2});
+  assign old_minus1 = -old_plus1;
+  assign old_minus2 = -old_plus2;
+
   // Form the old message of the edge
+  assign old_match = position_read == old_index;
+
   always_comb begin
-    old_magnitude = (position_read == old_index) ? old_magnitude2 : old_magnitude1;
     if (first_iteration || !edge_read) begin
       old_message = '0;
-    end else if (sign_old) begin
-      old_message = -$signed({1'b0, old_magnitude});
+    end else if (old_match) begin
+      old_message = sign_old ? old_minus2 : old_plus2;
     end else begin
-      old_message = $signed({1'b0, old_magnitude});
+      old_message = sign_old ? old_minus1 : old_plus1;
     end
   end
 
@@ -95,33 +113,58 @@ module ds_fec_lane
   // Subtract it from the rotated APP value
   assign q_next = $signed({app_in[APP_BITS-1], app_in}) - Q_BITS'(read_message);
 
+  // Copy the sign of Q for the minimum search, since the delay line also loads q_value
   always_ff @(posedge clk) begin
     if (enable) begin
-      q_value <= q_next;
+      q_value    <= q_next;
+      q_negative <= q_next[Q_BITS-1];
+    end
+  end
+
+  // Saturate |Q| to 15. The ones' complement of a negative Q is |Q| - 1.
+  assign folded    = q_value[Q_BITS-2:0] ^ {(Q_BITS-1){q_negative}};
+  assign saturated = folded[Q_BITS-2:MAG_BITS] != 0;
+  assign magnitude = (saturated || (q_negative && folded[MAG_BITS-1:0] == 4'd15)) ? 4'd15
+                     : folded[MAG_BITS-1:0] + MAG_BITS'(q_negative);
+
+  // Offset the magnitude beside the compare
+  always_comb begin
+    if (saturated || (q_negative && folded[MAG_BITS-1:0] >= 4'd14)) begin
+      magnitude_offset = 4'd14;
+    end else if (q_negative) begin
+      magnitude_offset = folded[MAG_BITS-1:0];
+    end else begin
+      magnitude_offset = offset(folded[MAG_BITS-1:0]);
     end
   end
 
   // Track both minima, their position and the sign product
-  assign negative   = q_value[Q_BITS-1];
-  assign q_absolute = negative ? -q_value : q_value;
-  assign magnitude  = (q_absolute > 15) ? 4'd15 : q_absolute[MAG_BITS-1:0];
+  assign below1 = magnitude < minimum1;
+  assign below2 = magnitude < minimum2;
 
   always_comb begin
     next_minimum1 = minimum1;
     next_minimum2 = minimum2;
     next_index    = minimum_index;
-    next_parity   = parity ^ negative;
+    next_parity   = parity ^ q_negative;
+    next_offset1  = offset(minimum1);
+    next_offset2  = offset(minimum2);
     if (first_update) begin
       next_minimum1 = magnitude;
       next_minimum2 = 4'd15;
       next_index    = position_update;
-      next_parity   = negative;
-    end else if (magnitude < minimum1) begin
+      next_parity   = q_negative;
+      next_offset1  = magnitude_offset;
+      next_offset2  = 4'd14;
+    end else if (below1) begin
       next_minimum1 = magnitude;
       next_minimum2 = minimum1;
       next_index    = position_update;
-    end else if (magnitude < minimum2) begin
+      next_offset1  = magnitude_offset;
+      next_offset2  = offset(minimum1);
+    end else if (below2) begin
       next_minimum2 = magnitude;
+      next_offset2  = magnitude_offset;
     end
   end
 
@@ -132,8 +175,8 @@ module ds_fec_lane
       minimum_index <= next_index;
       parity        <= next_parity;
       if (last_update) begin
-        result_magnitude1 <= offset(next_minimum1);
-        result_magnitude2 <= offset(next_minimum2);
+        result_magnitude1 <= next_offset1;
+        result_magnitude2 <= next_offset2;
         result_index      <= next_index;
         result_parity     <= next_parity;
       end
@@ -152,17 +195,19 @@ module ds_fec_lane
     end
   end
 
-  // Form the new message
+  // Form the new message in two's complement, one cycle ahead of the adder
+  assign new_magnitude = (position_write == result_index) ? result_magnitude2 : result_magnitude1;
+  assign new_negative  = result_parity ^ delay[DELAY-1][Q_BITS-1];
+
   always_ff @(posedge clk) begin
     if (enable) begin
-      write_magnitude <= (position_write == result_index) ? result_magnitude2 : result_magnitude1;
-      write_negative  <= result_parity ^ delay[DELAY-1][Q_BITS-1];
+      write_negative <= new_negative;
+      write_message  <= new_negative ? -$signed({1'b0, new_magnitude}) : $signed({1'b0, new_magnitude});
     end
   end
 
   // Add it and saturate the APP value
-  assign write_message = write_negative ? -$signed({4'b0, write_magnitude}) : $signed({4'b0, write_magnitude});
-  assign sum           = $signed(delay[DELAY]) + write_message;
+  assign sum = $signed(delay[DELAY]) + Q_BITS'(write_message);
 
   always_ff @(posedge clk) begin
     if (sum > 63) begin

@@ -72,6 +72,11 @@ module ds_fec_ldpc_core
   logic [1:0]          freeze_count_next;
   logic                hazard;
   logic                stall_start;
+  command_t            command_candidate;
+  logic [3:0]          tail_match;
+  logic                advanced;
+  logic                tail_frozen;
+  logic                write_back_match;
   logic                next_freeze;
   logic                freeze_second;
   logic                advance;
@@ -86,6 +91,7 @@ module ds_fec_ldpc_core
   command_t [4:0]      stage;
   tail_t [LAST_STAGE:5] tail;
   tail_t               write_stage;
+  logic                tail_busy;
 
   // Lane-group copies of the broadcast controls
   (* keep *) logic [GROUPS-1:0]      read_edge;
@@ -99,6 +105,11 @@ module ds_fec_ldpc_core
   (* keep *) logic [GROUPS-1:0]      update_last;
   (* keep *) logic [GROUPS-1:0][5:0] update_position;
   (* keep *) logic [GROUPS-1:0][5:0] write_position;
+  (* keep *) logic [GROUPS-1:0][SIGN_GROUPS-1:0] sign_select;
+
+  // Status flags, kept apart from the freeze replicas
+  (* keep *) logic     stall_flag;
+  (* keep *) logic     conflict_flag;
 
   // Decode sequencer
   logic                decode_running;
@@ -172,7 +183,7 @@ module ds_fec_ldpc_core
   logic [APP_WIDTH-1:0] bank_word;
   logic [APP_WIDTH-1:0] read_data;
   logic [APP_WIDTH-1:0] hold_data;
-  logic                hold_full;
+  (* keep *) logic [GROUPS-1:0] hold_full;
   logic [APP_WIDTH-1:0] rotated;
 
   // Lanes
@@ -220,6 +231,28 @@ module ds_fec_ldpc_core
 
   // Stall decision
 
+  function automatic logic same_word(input command_t read, input tail_t write);
+    return write.edge_read && {write.bank, write.address} == {read.bank, read.address};
+  endfunction
+
+  // Compare both possible next reads with both possible last tail stages a cycle early
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_match  <= '0;
+      advanced    <= 1'b0;
+      tail_frozen <= 1'b0;
+    end else begin
+      tail_match  <= {same_word(command_candidate, tail[LAST_STAGE]),
+                      same_word(command_candidate, tail[LAST_STAGE-1]),
+                      same_word(command, tail[LAST_STAGE]),
+                      same_word(command, tail[LAST_STAGE-1])};
+      advanced    <= advance;
+      tail_frozen <= freeze_control;
+    end
+  end
+
+  assign write_back_match = tail_match[{advanced, tail_frozen}];
+
   // Compare the next read with the write-backs that miss the read cycle
   always_comb begin
     hazard = 1'b0;
@@ -227,8 +260,7 @@ module ds_fec_ldpc_core
       if (write_stage.edge_read && write_stage.bank == command.bank) begin
         hazard = 1'b1;
       end
-      if (tail[LAST_STAGE].edge_read && {tail[LAST_STAGE].bank, tail[LAST_STAGE].address} ==
-          {command.bank, command.address}) begin
+      if (write_back_match) begin
         hazard = 1'b1;
       end
     end
@@ -259,7 +291,7 @@ module ds_fec_ldpc_core
       freeze_lane    <= '0;
       freeze_read    <= 1'b0;
       freeze_control <= 1'b0;
-      stat_stall     <= 1'b0;
+      stall_flag     <= 1'b0;
     end else begin
       freeze_count <= freeze_count_next;
       for (int group = 0; group < GROUPS; group++) begin
@@ -267,21 +299,17 @@ module ds_fec_ldpc_core
       end
       freeze_read    <= stall_start || (freeze_read && !freeze_second);
       freeze_control <= stall_start || (freeze_control && !freeze_second);
-      stat_stall     <= next_freeze;
+      stall_flag     <= next_freeze;
     end
   end
+
+  assign stat_stall    = stall_flag;
+  assign stat_conflict = conflict_flag;
 
   // Controller
 
   assign pipeline_busy = stage[0].slot || stage[1].slot || stage[2].slot || stage[3].slot || stage[4].slot
-                         || (|{tail[5].slot, tail[6].slot, tail[7].slot, tail[8].slot, tail[9].slot,
-                               tail[10].slot, tail[11].slot, tail[12].slot, tail[13].slot, tail[14].slot,
-                               tail[15].slot, tail[16].slot, tail[17].slot, tail[18].slot, tail[19].slot,
-                               tail[20].slot, tail[21].slot, tail[22].slot, tail[23].slot, tail[24].slot,
-                               tail[25].slot, tail[26].slot, tail[27].slot, tail[28].slot, tail[29].slot,
-                               tail[30].slot, tail[31].slot, tail[32].slot, tail[33].slot, tail[34].slot,
-                               tail[35].slot, tail[36].slot, tail[37].slot, tail[38].slot, tail[39].slot})
-                         || write_stage.slot || entry_slot || command.slot;
+                         || tail_busy || write_stage.slot || entry_slot || command.slot;
 
   assign output_go    = output_started && !output_done;
   assign output_start = state == TRANSFER && output_pending && !output_started && output_ready;
@@ -458,11 +486,13 @@ module ds_fec_ldpc_core
     end
   end
 
+  assign command_candidate = output_command.output_read ? output_command : decode_command;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       command <= '0;
     end else if (advance) begin
-      command <= output_command.output_read ? output_command : decode_command;
+      command <= command_candidate;
     end
   end
 
@@ -601,11 +631,11 @@ module ds_fec_ldpc_core
     if (reset) begin
       bank_enable   <= '0;
       bank_write    <= '0;
-      stat_conflict <= 1'b0;
+      conflict_flag <= 1'b0;
     end else begin
       bank_enable   <= write_here | read_here;
       bank_write    <= write_here;
-      stat_conflict <= |(write_here & read_here);
+      conflict_flag <= |(write_here & read_here);
     end
     for (int bank = 0; bank < 2; bank++) begin
       if (write_here[bank]) begin
@@ -679,6 +709,24 @@ module ds_fec_ldpc_core
     end
   end
 
+  // Track the tail's slots a cycle ahead, to keep a wide OR out of the drain decision
+  always_ff @(posedge clk) begin
+    logic moving;
+    logic frozen;
+    moving = stage[4].slot;
+    frozen = 1'b0;
+    for (int index = 5; index < LAST_STAGE; index++) begin
+      moving |= tail[index].slot;
+      frozen |= tail[index].slot;
+    end
+    frozen |= tail[LAST_STAGE].slot;
+    if (reset) begin
+      tail_busy <= 1'b0;
+    end else begin
+      tail_busy <= freeze_control ? frozen : moving;
+    end
+  end
+
   // Copy the controls for each lane group
   always_ff @(posedge clk) begin
     for (int group = 0; group < GROUPS; group++) begin
@@ -704,18 +752,23 @@ module ds_fec_ldpc_core
 
   // Keep the word that leaves the SRAM in the first frozen cycle
   always_ff @(posedge clk) begin
-    if (!freeze_read) begin
-      read_data <= hold_full ? hold_data : bank_word;
-    end else if (!hold_full) begin
-      hold_data <= bank_word;
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int lane = group * GROUP_LANES; lane < (group + 1) * GROUP_LANES; lane++) begin
+        if (!freeze_read) begin
+          read_data[lane*APP_BITS +: APP_BITS] <= hold_full[group] ? hold_data[lane*APP_BITS +: APP_BITS]
+                                                  : bank_word[lane*APP_BITS +: APP_BITS];
+        end else if (!hold_full[group]) begin
+          hold_data[lane*APP_BITS +: APP_BITS] <= bank_word[lane*APP_BITS +: APP_BITS];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      hold_full <= 1'b0;
+      hold_full <= '0;
     end else begin
-      hold_full <= freeze_read;
+      hold_full <= freeze_lane;
     end
   end
 
@@ -737,7 +790,12 @@ module ds_fec_ldpc_core
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int GROUP = lane / GROUP_LANES;
 
-    assign lane_sign_old[lane]     = sign_current[sign_group*LANES + lane];
+    always_comb begin
+      lane_sign_old[lane] = 1'b0;
+      for (int group = 0; group < SIGN_GROUPS; group++) begin
+        lane_sign_old[lane] |= sign_select[GROUP][group] && sign_current[group*LANES + lane];
+      end
+    end
     assign lane_staging_load[lane] = magnitude_read_stage[1] && magnitude_return_index[2] == 3'(lane / MAGNITUDE_LANES);
     assign output_plane[lane]      = rotated[lane*APP_BITS + APP_BITS - 1];
 
@@ -766,6 +824,18 @@ module ds_fec_ldpc_core
   // Sign memory: read ahead of the lanes and written behind them
 
   assign sign_word_done = !freeze_control && stage[2].slot && sign_group == 3'(SIGN_GROUPS - 1);
+
+  // Decode the sign group once for each lane group
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      if (reset || state == START) begin
+        sign_select[group] <= SIGN_GROUPS'(1);
+      end else if (!freeze_lane[group] && stage[2].slot) begin
+        sign_select[group] <= sign_select[group][SIGN_GROUPS-1] ? SIGN_GROUPS'(1)
+                              : {sign_select[group][SIGN_GROUPS-2:0], 1'b0};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || state == START) begin
@@ -937,6 +1007,8 @@ module ds_fec_ldpc_core
 
   always_ff @(posedge clk) begin
     if (!reset) begin
+      assert (write_back_match == same_word(command, tail[LAST_STAGE]))
+        else $error("early write-back compare disagrees with the tail");
       assert (!(hazard && freeze_count == 2'd1))
         else $error("stall did not end within the write stages");
       assert (!stat_conflict)

@@ -1,17 +1,17 @@
 // Profile memory
 
 module ds_fec_profile_mem (
-  input  logic         clk,
-  input  logic         reset,
-  input  logic         read,
-  input  logic [1:0]   read_profile,
-  input  logic [12:0]  read_index,
-  output logic         read_valid,
-  output logic [31:0]  read_group,
-  input  logic         write_request,
-  input  logic [8:0]   write_address,
-  input  logic [255:0] write_data,
-  output logic         write_done
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  read,
+  input  logic [1:0]            read_profile,
+  input  logic [12:0]           read_index,
+  output logic                  read_slot,
+  output logic [1:0][31:0]      read_groups,
+  input  logic                  write_request,
+  input  logic [8:0]            write_address,
+  input  logic [255:0]          write_data,
+  output logic                  write_done
 );
 
   logic         write_now;
@@ -19,11 +19,12 @@ module ds_fec_profile_mem (
   logic         high_enable;
   logic         low_enable;
   logic [7:0]   address;
-  logic         read_high;
-  logic [2:0]   read_slice;
+  logic         read_valid;
+  logic         fill_slot;
+  logic [15:0]  read_slice;
   logic [255:0] low_data;
   logic [255:0] high_data;
-  logic [255:0] word;
+  logic [31:0]  group;
 
   // Write in a cycle without a read
   assign write_now = write_request & ~write_busy & ~read & ~reset;
@@ -65,22 +66,39 @@ module ds_fec_profile_mem (
   );
 
   // Remember which slice to return
+  // Reads fill the two group registers in turn. A register is refilled only by
+  // the read after next, which cannot issue before the demapper has decoded the
+  // code, so the demapper reads the register directly and needs no hold copy.
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       read_valid <= 1'b0;
-    else
+      read_slot  <= 1'b0;
+    end else begin
       read_valid <= read;
+      if (read)
+        read_slot <= ~read_slot;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (read) begin
-      read_high  <= read_profile[1];
-      read_slice <= read_index[5:3];
+      fill_slot  <= read_slot;
+      read_slice <= 16'd1 << {read_profile[1], read_index[5:3]};
     end
   end
 
   // Select eight codes of the word
-  assign word       = read_high ? high_data : low_data;
-  assign read_group = word[32*read_slice +: 32];
+  always_comb begin
+    group = '0;
+    for (int slice = 0; slice < 8; slice++) begin
+      group |= low_data[32*slice +: 32] & {32{read_slice[slice]}};
+      group |= high_data[32*slice +: 32] & {32{read_slice[slice+8]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid)
+      read_groups[fill_slot] <= group;
+  end
 
 endmodule

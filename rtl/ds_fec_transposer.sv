@@ -45,6 +45,10 @@ module ds_fec_transposer
   logic [13:0]            tail_info_bits;
   logic                   deliver;
   logic [1:0]             queue_count_next;
+  logic [ITEM_BITS-1:0]   take_ends_llr;
+  logic [ITEM_BITS-1:0]   take_limit_llr;
+  logic [3:0]             take_ends_count;
+  logic [3:0]             take_limit_count;
 
   segment_t               segment;
   logic [13:0]            remaining;
@@ -95,13 +99,23 @@ module ds_fec_transposer
   logic [1:0]                 lanes_out;
   logic [LANE_BITS-1:0]       lane_first;
   logic [LANE_BITS-1:0]       lane_second;
+  logic [1:0]                 lanes_out_ends;
+  logic [1:0]                 lanes_out_whole;
+  logic [1:0]                 lanes_out_limit;
+  logic [LANE_BITS-1:0]       even_lane;
+  logic [LANE_BITS-1:0]       odd_lane;
+  logic [LANE_BITS-1:0]       even_stage;
+  logic [LANE_BITS-1:0]       odd_stage;
+  logic                       fill_stage;
+  logic [LLR_BITS-1:0]        pad_stage;
+  logic [LANES-1:0]           lane_write;
   logic [LANE_BITS-1:0]       even_bus;
   logic [LANE_BITS-1:0]       odd_bus;
 
   // Item queue
   assign deliver          = advance & in_valid;
-  assign queue_count_next = 2'(head_valid) + 2'(tail_valid) + 2'(deliver) - 2'(pop);
-  assign advance_next     = queue_count_next <= 2'd1;
+  assign queue_count_next = 2'(head_valid) + 2'(tail_valid) + 2'(deliver);
+  assign advance_next     = pop ? queue_count_next <= 2'd2 : queue_count_next <= 2'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -120,21 +134,20 @@ module ds_fec_transposer
     end
   end
 
+  // Refill the head or take a part of it
+  // A taken part is the rest of the segment if the step ends it and the lane
+  // limit otherwise. Both shifts are formed ahead of the late step decision,
+  // and the refill source depends on tail_valid alone.
   always_ff @(posedge clk) begin
-    if ((pop && !tail_valid) || !head_valid) begin
-      head_llr       <= in_llr;
-      head_count     <= in_count;
-      head_start     <= in_start;
-      head_info_bits <= in_info_bits;
-    end else if (pop) begin
-      head_llr       <= tail_llr;
-      head_count     <= tail_count;
-      head_start     <= tail_start;
-      head_info_bits <= tail_info_bits;
+    if (pop || !head_valid) begin
+      head_llr       <= tail_valid ? tail_llr : in_llr;
+      head_count     <= tail_valid ? tail_count : in_count;
+      head_start     <= tail_valid ? tail_start : in_start;
+      head_info_bits <= tail_valid ? tail_info_bits : in_info_bits;
     end else begin
       if (head_take) begin
-        head_llr   <= head_llr >> (LLR_BITS * step);
-        head_count <= head_count - 4'(step);
+        head_llr   <= ends ? take_ends_llr : take_limit_llr;
+        head_count <= ends ? take_ends_count : take_limit_count;
       end
       if (head_begin)
         head_start <= 1'b0;
@@ -152,8 +165,6 @@ module ds_fec_transposer
   // The three candidates (the rest of the item, the rest of the segment and the
   // lane limit) are compared side by side, and their sums and differences are
   // formed in parallel, to keep the step off a chain of adders.
-  assign store_open    = lanes_left != '0;
-  assign last_lane     = lanes_left == 6'd1;
   assign pad_mode      = flush || segment == SEGMENT_ABSENT;
   assign pad_value     = segment == SEGMENT_ABSENT ? LLR_ABSENT : '0;
   assign block_left    = {lanes_left, 3'b000};
@@ -185,9 +196,24 @@ module ds_fec_transposer
     end
   end
 
+  // Count the finished lanes of each candidate
+  // The store enables hang on this count, so it is taken from the three sums
+  // side by side instead of from the selected total.
+  function automatic logic [1:0] lanes_of(input logic [4:0] sum);
+    return sum >= 5'd16 ? 2'd2 : (sum >= 5'd8 ? 2'd1 : 2'd0);
+  endfunction
+
+  assign lanes_out_ends  = lanes_of(5'(residue_count) + remaining_low);
+  assign lanes_out_whole = lanes_of(5'(residue_count) + count_in);
+  assign lanes_out_limit = lanes_of(5'(residue_count) + limit);
+
   assign first_operand         = pad_mode ? 14'(block_left) : 14'(head_count);
   assign remaining_minus_first = remaining - first_operand;
   assign remaining_minus_limit = remaining - 14'(limit);
+  assign take_ends_llr         = head_llr >> (LLR_BITS * remaining_low);
+  assign take_limit_llr        = head_llr >> (LLR_BITS * limit);
+  assign take_ends_count       = head_count - 4'(remaining_low);
+  assign take_limit_count      = head_count - 4'(limit);
   assign fill_block            = residue_count == '0 && remaining >= 14'(block_left);
   assign fill_ends             = remaining == 14'(block_left);
 
@@ -277,7 +303,7 @@ module ds_fec_transposer
   // Line up the new values behind the residue
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (pad || slot >= 12)
+      if (pad_mode || slot >= 12)
         slot_bits[LLR_BITS*slot +: LLR_BITS] = pad_value;
       else
         slot_bits[LLR_BITS*slot +: LLR_BITS] = head_llr[LLR_BITS*slot +: LLR_BITS];
@@ -295,7 +321,7 @@ module ds_fec_transposer
     end
   end
 
-  assign lanes_out = total >= 5'd16 ? 2'd2 : (total >= 5'd8 ? 2'd1 : 2'd0);
+  assign lanes_out = ends ? lanes_out_ends : (whole ? lanes_out_whole : lanes_out_limit);
 
   always_comb begin
     for (int slot = 0; slot < WORDS; slot++) begin
@@ -319,26 +345,53 @@ module ds_fec_transposer
     end
   end
 
+  // Stage the lanes and their write enables
+  // The store is written one cycle after the step that completes its lanes, so
+  // the step logic ends in one enable flop per lane instead of in every store
+  // flop. The write-out reads the store no earlier than the cycle after that.
+  assign even_lane = lane[0] ? lane_second : lane_first;
+  assign odd_lane  = lane[0] ? lane_first : lane_second;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_write <= '0;
+    end else begin
+      for (int index = 0; index < LANES; index++)
+        lane_write[index] <= (push && lanes_out != 2'd0 && lane == 6'(index))
+                             || (push && lanes_out == 2'd2 && lane == 6'(index - 1))
+                             || (mass_fill && lane <= 6'(index));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    even_stage <= even_lane;
+    odd_stage  <= odd_lane;
+    fill_stage <= mass_fill;
+    pad_stage  <= pad_value;
+  end
+
   // Fill the store by lanes
   // Even lanes always take the even bus and odd lanes the odd bus, so a store
   // flop has no data multiplexer.
-  assign even_bus = mass_fill ? {WORDS{pad_value}} : (lane[0] ? lane_second : lane_first);
-  assign odd_bus  = mass_fill ? {WORDS{pad_value}} : (lane[0] ? lane_first : lane_second);
+  assign even_bus = fill_stage ? {WORDS{pad_stage}} : even_stage;
+  assign odd_bus  = fill_stage ? {WORDS{pad_stage}} : odd_stage;
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < LANES; index++) begin
-      if ((push && lanes_out != 2'd0 && lane == 6'(index))
-          || (push && lanes_out == 2'd2 && lane == 6'(index - 1))
-          || (mass_fill && lane <= 6'(index)))
+      if (lane_write[index])
         store[index] <= index % 2 == 0 ? even_bus : odd_bus;
     end
   end
 
   // Track the store position
+  // Keep store_open and last_lane as flags beside lanes_left, to take its
+  // compares off the step logic.
   always_ff @(posedge clk) begin
     if (reset) begin
       lane       <= '0;
       lanes_left <= 6'(LANES);
+      store_open <= 1'b1;
+      last_lane  <= 1'b0;
       block      <= '0;
       word       <= '0;
     end else if (write_accept) begin
@@ -346,20 +399,28 @@ module ds_fec_transposer
       if (word == 3'd7) begin
         lane       <= '0;
         lanes_left <= 6'(LANES);
+        store_open <= 1'b1;
+        last_lane  <= 1'b0;
         block      <= block == 6'(COLUMNS-1) ? '0 : block + 6'd1;
       end
     end else if (mass_fill) begin
       lane       <= 6'(LANES);
       lanes_left <= '0;
+      store_open <= 1'b0;
+      last_lane  <= 1'b0;
     end else if (push) begin
       case (lanes_out)
         2'd1: begin
           lane       <= lane + 6'd1;
           lanes_left <= lanes_left - 6'd1;
+          store_open <= lanes_left != 6'd1;
+          last_lane  <= lanes_left == 6'd2;
         end
         2'd2: begin
           lane       <= lane + 6'd2;
           lanes_left <= lanes_left - 6'd2;
+          store_open <= lanes_left != 6'd2;
+          last_lane  <= lanes_left == 6'd3;
         end
         default: ;
       endcase
