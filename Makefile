@@ -90,6 +90,8 @@ clean:
 	rm -rf $(BUILD)
 
 # Layout picture of the placed design
-picture: $(BUILD)/3_place_detail.odb flow/scripts/picture_boxes.tcl flow/scripts/picture.py
-	FLOW_BUILD=$(BUILD) openroad -exit -no_init flow/scripts/picture_boxes.tcl
-	klayout -zz -rd boxes_file=$(BUILD)/3_place_detail.boxes -rd png_file=doc/ds_fec_placed.png -r flow/scripts/picture.py
+PICTURE_INPUT ?= 3_place_detail.odb
+PICTURE ?= doc/ds_fec_placed.png
+picture: $(BUILD)/$(PICTURE_INPUT) flow/scripts/picture_boxes.tcl flow/scripts/picture.py
+	FLOW_BUILD=$(BUILD) PICTURE_INPUT=$(PICTURE_INPUT) openroad -exit -no_init flow/scripts/picture_boxes.tcl
+	klayout -zz -rd boxes_file=$(BUILD)/picture.boxes -rd png_file=$(PICTURE) -r flow/scripts/picture.py

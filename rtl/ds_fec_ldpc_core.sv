@@ -106,6 +106,7 @@ module ds_fec_ldpc_core
   (* keep *) logic [GROUPS-1:0][5:0] update_position;
   (* keep *) logic [GROUPS-1:0][5:0] write_position;
   (* keep *) logic [GROUPS-1:0][SIGN_GROUPS-1:0] sign_select;
+  (* keep *) logic                                reset_sign;
 
   // Status flags, kept apart from the freeze replicas
   (* keep *) logic     stall_flag;
@@ -823,12 +824,19 @@ module ds_fec_ldpc_core
 
   // Sign memory: read ahead of the lanes and written behind them
 
+  // Copy the reset beside the sign memory's control, which sits at the far
+  // edge of the decoder. It enters and leaves reset a cycle late, which is
+  // harmless because the decoder cannot reach its sign stream that soon.
+  always_ff @(posedge clk) begin
+    reset_sign <= reset;
+  end
+
   assign sign_word_done = !freeze_control && stage[2].slot && sign_group == 3'(SIGN_GROUPS - 1);
 
   // Decode the sign group once for each lane group
   always_ff @(posedge clk) begin
     for (int group = 0; group < GROUPS; group++) begin
-      if (reset || state == START) begin
+      if (reset_sign || state == START) begin
         sign_select[group] <= SIGN_GROUPS'(1);
       end else if (!freeze_lane[group] && stage[2].slot) begin
         sign_select[group] <= sign_select[group][SIGN_GROUPS-1] ? SIGN_GROUPS'(1)
@@ -838,7 +846,7 @@ module ds_fec_ldpc_core
   end
 
   always_ff @(posedge clk) begin
-    if (reset || state == START) begin
+    if (reset_sign || state == START) begin
       sign_group      <= '0;
       sign_next_full  <= 1'b0;
       sign_read_word  <= 8'd1;
@@ -869,7 +877,7 @@ module ds_fec_ldpc_core
                         && !(write_stage.slot && sign_write_group == 3'(SIGN_GROUPS - 1));
 
   always_ff @(posedge clk) begin
-    if (reset || state == START) begin
+    if (reset_sign || state == START) begin
       sign_write_group <= '0;
       sign_write_word  <= '0;
       sign_enable      <= 1'b0;

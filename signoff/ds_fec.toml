@@ -78,3 +78,8 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and clock-gate test enables are inserted after synthesis"
+
+# IR analysis power of the 256x64 halves of the APP banks, interpolated from the
+# specification's 1 mW for a 256x32 and 2 mW for a 256x128
+[power]
+macro_mw.fakeram_256x64 = 1.3

@@ -1,21 +1,24 @@
 # Outline dump for the layout picture
 
-read_db $::env(FLOW_BUILD)/3_place_detail.odb
+read_db $::env(FLOW_BUILD)/$::env(PICTURE_INPUT)
 set block [ord::get_db_block]
-set out [open $::env(FLOW_BUILD)/3_place_detail.boxes w]
+set out [open $::env(FLOW_BUILD)/picture.boxes w]
 
 # Write die, memories, cells and pins in database units
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set name [$inst getName]
   set box [$inst getBBox]
   if {[$master isBlock]} {
     set kind memory
-  } elseif {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+  } elseif {[$master getType] ne "CORE"} {
     continue
-  } elseif {[string match SDFH* [$master getName]]} {
-    set kind flop
+  } elseif {[regexp {^(u_input|u_core|u_bch|u_thru)[./]} $name -> unit]} {
+    set kind $unit
+  } elseif {[regexp {^(u_regs|u_bridge|u_counters)[./]} $name]} {
+    set kind u_regs
   } else {
     set kind cell
   }

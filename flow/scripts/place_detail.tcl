@@ -11,8 +11,15 @@ repair_design
 
 # Legalize
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+# Allow 60 um of displacement, because repair puts some long-wire buffers over
+# an 84 um macro, farther than the default 27 um from the nearest free row.
+detailed_placement -max_displacement {60 60}
 optimize_mirroring
+
+# Repair setup with placement parasitics, then legalize the resized cells
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement -max_displacement {60 60}
 check_placement -verbose
 
 # Report slack at the slow corner with placement parasitics
