@@ -901,8 +901,12 @@ module ds_fec_ldpc_core
         sign_address <= sign_read_word;
       end
     end
-    if (write_stage.slot) begin
-      sign_write_data[sign_write_group*LANES +: LANES] <= lane_sign;
+    // Write each group through a constant part-select. Yosys writes a variable
+    // one out as a select with a negative start, which Verilator simulates wrongly.
+    for (int group = 0; group < SIGN_GROUPS; group++) begin
+      if (write_stage.slot && sign_write_group == 3'(group)) begin
+        sign_write_data[group*LANES +: LANES] <= lane_sign;
+      end
     end
   end
 
