@@ -284,9 +284,6 @@ column's last rotation.
 Schedule and hazard stall
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. note:: The figures of this section come from the schedule generator
-   (``tools/make_schedule.py``) and are filled in from its output.
-
 The address generators, the read stages, the rotator and the lanes form the
 freeze part, a pipeline of fixed latency. At least two write stages follow it
 and never freeze. The latency ``D`` from a read to the write-back of its word
@@ -304,6 +301,19 @@ freeze part stops for an even number of cycles and the write stages drain. The
 schedule generator keeps each read at least the freeze depth away from the
 write-back of its word, because a write still in the freeze part would be
 frozen with the read, and inserts idle slots in pairs where it cannot.
+
+The schedule generator (``tools/make_schedule.py``) writes the column order,
+idle slots, banks and rotations into ``rtl/ds_fec_schedule_pkg.sv``. At 45
+lanes ``D`` is 41 cycles: a freeze part of 40 stages, the lanes' output
+register and the bank input registers. A read 40 or 41 slots after a read of
+the same word is stalled, and one 39 slots or fewer after it is never
+scheduled. The generated schedule keeps every such pair at least 42 slots
+apart, so the sustained workload runs without a stall. Layer 0's idle slot
+sits at position 1 of each row group, so that every row group ends at
+position 33, and two idle slots before layer 0 make an iteration a whole
+number of sign-memory words. An iteration takes 1,362 slots, and a codeword
+takes 7,253 cycles when the next one is buffered and 7,555 from the start of
+its load to its last hard decision when it is alone.
 
 Memories
 --------
@@ -425,14 +435,13 @@ synthesis for every enabled register group, and their test enable is tied to
 Floorplan
 ---------
 
-.. note:: The sizes here are the plan's. They are sized again from the first
-   synthesis, with hold buffers and the clock tree counted.
-
 The core is a rectangle of about 1.6:1 with its long sides north and south,
 sized for a starting utilization of 52% (cells, taps and macros over the
-core). The plan's estimate of 13,000 um2 of cells after scan and 24,100 um2 of
-macros gives a core of about 71,000 um2, about 338 x 211 um. The regions are
-sized by their content, so each is near 52%:
+core). The first synthesis gave about 14,000 um2 of cells. With 2,000 um2 for
+scan, 1,100 um2 for hold buffers, 640 um2 for the clock tree and 24,116 um2 of
+macros, the core is 359.5 x 224.6 um (80,750 um2). A height of at least
+222 um keeps the tallest macro column (84 + 84 + 42 um with halos) inside the
+core. The regions are sized by their content:
 
 .. list-table::
    :header-rows: 1
@@ -441,21 +450,23 @@ sized by their content, so each is near 52%:
      - Width
      - Content
    * - West
-     - about 117 um
+     - 124.4 um
      - profile memories flush west in the north-west and south-west corners,
        pins east; channel buffers in a second column, pins west; demapper and
        transposer between them; ``sc_`` pins in the middle of the west edge
    * - Middle
-     - about 182 um
+     - 173.4 um
      - the two APP banks in two columns facing each other with the rotator
        between; lanes and delay lines beside the rotator, reached over one
        bank on M5 to M7; check-message memories at the north and south edges
    * - East
-     - about 39 um
+     - 61.7 um
      - hard-decision memory, BCH decoder, MAC output registers, register
        block; ``mac_``, ``cfg_``, clock, reset and scan pins
 
-One APP bank stacks 126 um of pin edge (84 um for the 256x256 and 42 um for
+The east region is wider than the 39 um of the first estimate, because the
+273 through-bus pins at two M5 tracks each need a macro-free column of 29 um
+beside the hard-decision memory and its pin channel. One APP bank stacks 126 um of pin edge (84 um for the 256x256 and 42 um for
 the 256x64), so the two banks cannot share a 211 um column. The through bus
 has its 273 pins at the same x on the north and south edges over a column of
 the east region kept clear of macros, with its first register stage near the

@@ -13,14 +13,57 @@ with twelve fakeram SRAMs, on `core_clk` (1.125 GHz) and `cfg_clk` (200 MHz).
 
 ## Targets and results
 
-FIGURES_TABLE
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| `core_clk` at SS, placed | 888.8 ps, WNS within about 45 ps before sign-off | WNS +2.1 ps, TNS 0 after placement repair; -59.1 ps before it | P6, `runs/placement.rst` |
+| Throughput, sustained workload | at most 8,400 cycles per codeword | 7,253 (0 stall cycles, 0 bank conflicts) | bench `test=workload` |
+| Lone codeword latency | at most 14,000 cycles (specified here) | 12,899 | bench `test=lone` |
+| Through-bus latency | fixed, at most 3 cycles, equal on every bit | 2 cycles on every bit | bench `test=thru` |
+| SLVT share | at most 35% of cells | 7.5% after synthesis | P1 |
+| Starting utilization | 52% | 50.1% after global placement | P6 |
+| Region density after global placement | at most about 60% | west 26.5%, middle 37.4%, east 25.2% | P6 |
+| Outline | about 1.6:1, long sides north and south | 359.5 x 224.6 um core | P1 |
+| Cells | about 50,000 (estimate) | 98,400 after synthesis, 107,004 placed | P6 |
+| Signal layers | M1 to M7 | M2 to M7 set; not routed yet | |
+| `core_clk` skew | 80 ps | not measured, no clock tree yet | |
+| Hold at FF | no violation | not measured, no clock tree yet | |
+| Static IR drop | 3% per rail | not measured | |
+| Setup and hold in `shift` mode | no violation | not measured | |
+| Mutants | 26 of 30 and 14 of 20 caught | bars met, 6 survivors listed below | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | passed | `signoff --only coverage` at 299830f |
 
-The figures come from commit FIGURES_COMMIT. Figures that rest on the fakeram
+The figures come from commit af05907 (placement) and the head of main (benches). Figures that rest on the fakeram
 models, which have a typical view only, are estimates.
 
 ## State
 
-STATE_TEXT
+The RTL, the model, the testbench and the flow through detailed placement
+are complete, and the placed design meets setup at the slow corner with
+ideal clocks. The design is not signed off: the clock tree, hold repair,
+routing, GDS and a full `signoff run` have not been made yet, so every check
+after placement is open.
+
+Known weaknesses:
+
+* Six mutants survive the benches (the bars are met): a stuck bit of the
+  decoder's `TRANSFER` state in the output-done logic, one bit of the
+  demapper's axis-bit compare, an inverted lane loop value in the output
+  pass's block count, the profile memory's high-macro enable stuck at 1, the
+  sign-memory control's reset copy stuck at 0, and one lane group's freeze
+  stuck at 0. Each needs a better test.
+* Wrong check-message signs from the second iteration on showed in only one
+  codeword of the top-level testbench (the marginal shortened case). The
+  decoder's unit testbench catches them at once by its bit-exact APP check.
+* Verilator 5.046 reads a part-select with a negative start, as Yosys writes a
+  variable part-select write, as if it started at 0. The decoder writes its
+  sign word through constant part-selects to avoid this.
+* The LANES = 40 configuration is elaborated but not simulated
+  (`runs/lanes.rst`).
+* The positions of the absent bits, the constellation mappings and the BCH
+  generator are not confirmed against the DOCSIS 3.1 Physical Layer
+  Specification (see the specification's open items).
+* The east region is 61.7 um wide, not the plan's 39 um, to fit the 273
+  through-bus pins, and the core is 359.5 x 224.6 um, not 338 x 211 um.
 
 ## Documents
 
