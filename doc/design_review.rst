@@ -89,13 +89,14 @@ the design carries, and the test or run that covers it.
      - medium
      - Regions sized by content (about 117, 182 and 39 um), APP banks in two
        facing columns with the rotator between.
-     - Floorplan check after global placement: density of each region and
-       global-route overflow.
+     - Floorplan check after global placement: density of each region (run
+       P6: 26.5%, 37.4% and 25.2%). Global-route overflow is not measured
+       yet.
    * - R10
      - The cell estimate leaves out hold repair on 2,328 SRAM inputs and the
        clock tree (62,000 to 69,000 cells).
      - medium
      - Core sized from the first synthesis with those counted; SRAM clock pins
        on the register tree; 150 ps budget for SRAM input buffers.
-     - First synthesis, clock tree and hold repair run recording cells by
-       class in ``runs/``.
+     - First synthesis records cells by class (``runs/first_placement.rst``).
+       The clock tree and hold repair have not been run yet.
