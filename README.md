@@ -91,7 +91,8 @@ make ci
 This runs the testbench through `signoff run signoff/ds_fec.toml --only
 lock,design,bench,mutants`, the flow through global placement, `signoff run
 --early` on the placed database, and the floorplan and scan check. `.ci/run`
-calls it on a clean checkout.
+calls it on a clean checkout. On 15 cores with an empty HOME it took 18
+minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
 `make picture`, `make unit` (the unit benches and the model's self-test) and
