@@ -28,65 +28,71 @@ ABSENT_LLR = -16
 APP_MAX = 63
 MESSAGE_MAX = 15
 
-# Circulants (column block, shift) of each layer, DOCSIS 3.1 long codeword (16200, 14400),
-# from the DOCSIS 3.1 Physical Layer Specification, LDPC section.
-# Row r of a layer meets bit (r + shift) mod 360 of the column block.
-BASE_MATRIX = (
-    # layer 0
-    (
-        (0, 93), (1, 271), (3, 83), (4, 26), (5, 208), (6, 245), (7, 200), (9, 175), (10, 331),
-        (11, 17), (12, 86), (14, 337), (16, 238), (17, 81), (19, 307), (21, 165), (23, 47),
-        (24, 76), (25, 73), (26, 150), (27, 349), (28, 139), (29, 331), (30, 118), (31, 345),
-        (32, 27), (33, 294), (35, 145), (36, 279), (37, 97), (38, 106), (39, 160), (40, 143),
-    ),
-    # layer 1
-    (
-        (0, 274), (1, 115), (2, 329), (3, 338), (4, 124), (6, 293), (8, 69), (9, 64), (10, 342),
-        (12, 88), (13, 139), (15, 137), (16, 212), (18, 157), (19, 195), (20, 357), (21, 81),
-        (22, 194), (23, 1), (24, 159), (25, 56), (26, 72), (27, 126), (28, 277), (29, 156),
-        (30, 32), (31, 111), (32, 175), (34, 306), (35, 224), (37, 206), (39, 29), (40, 106),
-        (41, 334),
-    ),
-    # layer 2
-    (
-        (0, 134), (1, 355), (2, 175), (3, 24), (4, 253), (5, 242), (7, 187), (8, 94), (9, 26),
-        (10, 87), (11, 302), (13, 191), (14, 323), (15, 22), (17, 245), (18, 294), (19, 240),
-        (20, 84), (21, 76), (22, 342), (23, 345), (24, 174), (25, 269), (26, 329), (28, 214),
-        (33, 218), (34, 104), (35, 40), (36, 197), (37, 73), (38, 229), (39, 63), (41, 270),
-        (42, 72),
-    ),
-    # layer 3
-    (
-        (2, 184), (3, 70), (4, 247), (5, 14), (6, 22), (7, 7), (8, 285), (9, 54), (11, 352),
-        (12, 26), (13, 108), (14, 10), (15, 298), (16, 123), (17, 139), (18, 117), (20, 336),
-        (21, 49), (22, 202), (23, 359), (24, 342), (26, 224), (27, 106), (29, 273), (30, 177),
-        (31, 245), (32, 98), (33, 355), (34, 178), (35, 176), (36, 147), (38, 280), (42, 221),
-        (43, 208),
-    ),
-    # layer 4
-    (
-        (0, 253), (1, 273), (2, 90), (5, 151), (6, 311), (7, 320), (8, 339), (10, 295), (11, 148),
-        (12, 48), (13, 91), (14, 62), (15, 100), (16, 232), (17, 146), (18, 200), (19, 135),
-        (20, 12), (22, 179), (25, 232), (27, 21), (28, 331), (29, 313), (30, 349), (31, 34),
-        (32, 97), (33, 187), (34, 38), (36, 235), (37, 52), (38, 170), (39, 58), (43, 257), (44, 0),
-    ),
+# Parity-bit accumulator addresses of the rate 8/9 short codeword (16200, 14400), one row for
+# each group of 360 information bits, from the DOCSIS 3.1 Physical Layer Specification,
+# downstream LDPC encoder (the code of the DVB-C2 16K frame at rate 8/9). Information bit m of
+# group g adds into parity accumulator (x + 5 m) mod 1800 for each address x of row g.
+PARITY_ADDRESSES = (
+    (0, 1558, 712, 805), (1, 1450, 873, 1337), (2, 1741, 1129, 1184), (3, 294, 806, 1566),
+    (4, 482, 605, 923), (0, 926, 1578), (1, 777, 1374), (2, 608, 151), (3, 1195, 210),
+    (4, 1484, 692), (0, 427, 488), (1, 828, 1124), (2, 874, 1366), (3, 1500, 835),
+    (4, 1496, 502), (0, 1006, 1701), (1, 1155, 97), (2, 657, 1403), (3, 1453, 624),
+    (4, 429, 1495), (0, 809, 385), (1, 367, 151), (2, 1323, 202), (3, 960, 318),
+    (4, 1451, 1039), (0, 1098, 1722), (1, 1015, 1428), (2, 1261, 1564), (3, 544, 1190),
+    (4, 1472, 1246), (0, 508, 630), (1, 421, 1704), (2, 284, 898), (3, 392, 577),
+    (4, 1155, 556), (0, 631, 1000), (1, 732, 1368), (2, 1328, 329), (3, 1515, 506),
+    (4, 1104, 1172),
 )
+PARITY_ROWS = BLOCKS - INFO_BLOCKS
+CHECK_BITS = PARITY_ROWS * CIRCULANT
+
+
+def decoder_position(bit):
+    """Decoder position of codeword bit n (transmit order). Parity bit j goes to bit j // 5 of
+    parity block 40 + j % 5, so that check rows 5 i + l form layer l."""
+    bit = np.asarray(bit)
+    parity = bit - LDPC_INFO_BITS
+    permuted = LDPC_INFO_BITS + (parity % PARITY_ROWS) * CIRCULANT + parity // PARITY_ROWS
+    return np.where(bit < LDPC_INFO_BITS, bit, permuted)
+
+
+def _base_matrix():
+    layers = [[] for _ in range(LAYERS)]
+    for group, addresses in enumerate(PARITY_ADDRESSES):
+        for address in addresses:
+            layers[address % LAYERS].append((group, -(address // LAYERS) % CIRCULANT))
+
+    # accumulator chain: row 5 i + l meets parity bits 5 i + l and 5 i + l - 1
+    for layer in range(LAYERS):
+        layers[layer].append((INFO_BLOCKS + layer, 0))
+        if layer > 0:
+            layers[layer].append((INFO_BLOCKS + layer - 1, 0))
+        else:
+            layers[layer].append((BLOCKS - 1, CIRCULANT - 1))
+    return tuple(tuple(sorted(circulants)) for circulants in layers)
+
+
+# Circulants (column block, shift) of each layer in decoder positions. Row r of a layer meets
+# bit (r + shift) mod 360 of the column block. A column block can appear twice in one layer.
+BASE_MATRIX = _base_matrix()
+
+# The accumulator chain has no parity bit before the first, so row 0 of layer 0 does not meet
+# bit 359 of block 44, although its circulant (44, 359) would connect them.
+MISSING_EDGE = (0, (BLOCKS - 1, CIRCULANT - 1), 0)
 
 
 def check_base_matrix(matrix=BASE_MATRIX):
-    """Raise ValueError unless the table has the shape of the long codeword's base matrix."""
+    """Raise ValueError unless the table has the shape of the downstream code's base matrix."""
     if len(matrix) != LAYERS:
         raise ValueError(f"{len(matrix)} layers, expected {LAYERS}")
 
     # count circulants per layer and per column
     degree = [0] * BLOCKS
     for layer, circulants in enumerate(matrix):
-        expected = 33 if layer == 0 else 34
-        if len(circulants) != expected:
-            raise ValueError(f"layer {layer} has {len(circulants)} circulants, expected {expected}")
-        columns = [column for column, shift in circulants]
-        if len(set(columns)) != len(columns):
-            raise ValueError(f"layer {layer} uses a column block twice")
+        if len(circulants) != 27:
+            raise ValueError(f"layer {layer} has {len(circulants)} circulants, expected 27")
+        if len(set(circulants)) != len(circulants):
+            raise ValueError(f"layer {layer} repeats a circulant")
         for column, shift in circulants:
             if not (0 <= column < BLOCKS and 0 <= shift < CIRCULANT):
                 raise ValueError(f"layer {layer} circulant ({column}, {shift}) out of range")
@@ -94,21 +100,25 @@ def check_base_matrix(matrix=BASE_MATRIX):
 
     # check the column degrees
     for column in range(BLOCKS):
-        expected = 4 if column < INFO_BLOCKS else 1 if column == BLOCKS - 1 else 2
+        expected = 4 if column < 5 else 3 if column < INFO_BLOCKS else 2
         if degree[column] != expected:
             raise ValueError(f"column block {column} has degree {degree[column]}, expected {expected}")
 
-    if sum(len(circulants) for circulants in matrix) != 169:
-        raise ValueError("circulant count is not 169")
+    if sum(len(circulants) for circulants in matrix) != 135:
+        raise ValueError("circulant count is not 135")
 
 
 def edge_positions(matrix=BASE_MATRIX):
-    """Per layer, an array [row, edge] of the codeword positions that check row meets."""
+    """Per layer, an array [row, edge] of the decoder positions that each check row meets,
+    with -1 for the missing edge."""
     rows = np.arange(CIRCULANT)
     tables = []
-    for circulants in matrix:
+    for layer, circulants in enumerate(matrix):
         columns = [column * CIRCULANT + (rows + shift) % CIRCULANT for column, shift in circulants]
-        tables.append(np.stack(columns, axis=1))
+        table = np.stack(columns, axis=1)
+        if matrix is BASE_MATRIX and layer == MISSING_EDGE[0]:
+            table[MISSING_EDGE[2], circulants.index(MISSING_EDGE[1])] = -1
+        tables.append(table)
     return tables
 
 

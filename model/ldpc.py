@@ -3,69 +3,86 @@
 import numpy as np
 
 from model.code import (
-    ABSENT_LLR, APP_MAX, BASE_MATRIX, CIRCULANT, CODEWORD_BITS, INFO_BLOCKS, ITERATIONS,
-    LDPC_INFO_BITS, MESSAGE_MAX, edge_positions,
+    ABSENT_LLR, APP_MAX, BASE_MATRIX, CHECK_BITS, CIRCULANT, CODEWORD_BITS, ITERATIONS, LANES,
+    LDPC_INFO_BITS, MESSAGE_MAX, PARITY_ADDRESSES, PARITY_ROWS, WORDS, decoder_position,
+    edge_positions,
 )
 
 EDGES = edge_positions()
 
+# APP code of an absent bit of a shortened codeword, outside the saturated range
+ABSENT_APP = -APP_MAX - 1
+
+DECODER_ORDER = decoder_position(np.arange(CODEWORD_BITS))
+
+
+def to_decoder(values):
+    """Values in transmit order rearranged into decoder positions."""
+    values = np.asarray(values)
+    result = np.empty_like(values)
+    result[DECODER_ORDER] = values
+    return result
+
+
+def to_transmit(values):
+    """Values in decoder positions rearranged into transmit order."""
+    return np.asarray(values)[DECODER_ORDER]
+
 
 def syndrome(codeword, matrix=BASE_MATRIX):
-    """Parity of every check row, layer-major (1800 values)."""
-    codeword = np.asarray(codeword, dtype=np.uint8)
+    """Parity of every check row of a transmit-order codeword, layer-major (1800 values)."""
+    permuted = np.append(to_decoder(np.asarray(codeword, dtype=np.uint8)), 0)
     tables = EDGES if matrix is BASE_MATRIX else edge_positions(matrix)
-    return np.concatenate([np.bitwise_xor.reduce(codeword[table], axis=1) for table in tables])
+    return np.concatenate([np.bitwise_xor.reduce(permuted[table], axis=1) for table in tables])
 
 
 def encode(info):
-    """Systematic codeword of 16200 bits from the 14400 bits of a BCH codeword."""
+    """Systematic codeword of 16200 bits in transmit order from the 14400 bits of a BCH codeword."""
     info = np.asarray(info, dtype=np.uint8)
     if info.shape != (LDPC_INFO_BITS,):
         raise ValueError("LDPC information must be 14400 bits")
-    codeword = np.zeros(CODEWORD_BITS, dtype=np.uint8)
-    codeword[:LDPC_INFO_BITS] = info
-    solved = set(range(INFO_BLOCKS))
-    rows = np.arange(CIRCULANT)
 
-    # solve one parity block per layer down the staircase
-    for layer, circulants in enumerate(BASE_MATRIX):
-        unknown = [(column, shift) for column, shift in circulants if column not in solved]
-        if len(unknown) != 1:
-            raise ValueError(f"layer {layer} does not add exactly one parity block")
-        column, shift = unknown[0]
-        known = [position for position, (c, s) in zip(EDGES[layer].T, circulants) if c in solved]
-        parity = np.bitwise_xor.reduce(codeword[np.stack(known, axis=1)], axis=1)
-        codeword[column * CIRCULANT + (rows + shift) % CIRCULANT] = parity
-        solved.add(column)
-
-    return codeword
+    # add each information bit into its accumulators, then run the accumulator chain
+    accumulator = np.zeros(CHECK_BITS, dtype=np.uint8)
+    offsets = PARITY_ROWS * np.arange(CIRCULANT)
+    for group, addresses in enumerate(PARITY_ADDRESSES):
+        bits = info[group * CIRCULANT:(group + 1) * CIRCULANT]
+        for address in addresses:
+            np.bitwise_xor.at(accumulator, (address + offsets) % CHECK_BITS, bits)
+    return np.concatenate([info, np.bitwise_xor.accumulate(accumulator)])
 
 
 def load(channel_llr):
-    """APP values after the load: LLR sign-extended, absent bits at +63."""
+    """APP values in decoder positions after the load: LLR sign-extended, absent bits at -64."""
     channel_llr = np.asarray(channel_llr, dtype=np.int64)
     if channel_llr.shape != (CODEWORD_BITS,):
         raise ValueError("channel LLRs must cover 16200 positions")
     if channel_llr.min() < ABSENT_LLR or channel_llr.max() > -ABSENT_LLR - 1:
         raise ValueError("channel LLR outside 5 bits")
-    return np.where(channel_llr == ABSENT_LLR, APP_MAX, channel_llr)
+    return to_decoder(np.where(channel_llr == ABSENT_LLR, ABSENT_APP, channel_llr))
 
 
-def update_layer(app, messages, layer):
-    """One layer of offset min-sum on all 360 rows at once; updates app and messages in place."""
-    positions = EDGES[layer]
-    q = app[positions] - messages[layer]
-    if np.abs(q).max() > 77:
+def update_row_group(app, messages, layer, row_group):
+    """Offset min-sum on the 45 rows of one row group; updates app and messages in place.
+    An absent bit and the missing edge enter as +15 and keep their APP value."""
+    rows = row_group + WORDS * np.arange(LANES)
+    positions = EDGES[layer][rows]
+    edge_present = positions >= 0
+    values = app[np.where(edge_present, positions, 0)]
+    neutral = ~edge_present | (values == ABSENT_APP)
+    old_messages = messages[layer][rows]
+    q = values - old_messages
+    if np.abs(q[~neutral]).max() > APP_MAX + MESSAGE_MAX - 1:
         raise AssertionError("Q outside -77..77")
 
     # find both minima and the sign product
-    magnitude = np.minimum(np.abs(q), MESSAGE_MAX)
-    negative = q < 0
+    magnitude = np.where(neutral, MESSAGE_MAX, np.minimum(np.abs(q), MESSAGE_MAX))
+    negative = (q < 0) & ~neutral
     smallest_edge = np.argmin(magnitude, axis=1)
-    rows = np.arange(positions.shape[0])
-    minimum1 = magnitude[rows, smallest_edge]
+    lanes = np.arange(LANES)
+    minimum1 = magnitude[lanes, smallest_edge]
     masked = magnitude.copy()
-    masked[rows, smallest_edge] = MESSAGE_MAX + 1
+    masked[lanes, smallest_edge] = MESSAGE_MAX + 1
     minimum2 = masked.min(axis=1)
     parity = np.bitwise_xor.reduce(negative, axis=1)
 
@@ -76,22 +93,30 @@ def update_layer(app, messages, layer):
     new_negative = parity[:, None] ^ negative
     new_messages = np.where(new_negative, -new_magnitude, new_magnitude)
 
-    app[positions] = np.clip(q + new_messages, -APP_MAX, APP_MAX)
-    messages[layer] = new_messages
+    # add every edge's change once, so that a bit met twice in the row group gets both, then saturate
+    live = ~neutral
+    change = np.zeros(app.shape, dtype=np.int64)
+    np.add.at(change, positions[live], (new_messages - old_messages)[live])
+    touched = np.unique(positions[live])
+    app[touched] = np.clip(app[touched] + change[touched], -APP_MAX, APP_MAX)
+    messages[layer][rows] = new_messages
 
 
 def decode(channel_llr, iterations=ITERATIONS, snapshots=None):
-    """Final APP of all 16200 positions. With a list for snapshots, a copy of the APP is
-    appended after every layer (iteration-major)."""
+    """Final APP of all 16200 decoder positions. Row groups run in order inside each layer.
+    With a list for snapshots, a copy of the APP is appended after every layer (iteration-major)."""
     app = load(channel_llr)
     messages = [np.zeros(table.shape, dtype=np.int64) for table in EDGES]
     for iteration in range(iterations):
         for layer in range(len(EDGES)):
-            update_layer(app, messages, layer)
+            for row_group in range(WORDS):
+                update_row_group(app, messages, layer, row_group)
             if snapshots is not None:
                 snapshots.append(app.copy())
     return app
 
 
 def hard_decisions(app):
-    return (np.asarray(app) < 0).astype(np.uint8)
+    """Hard decisions in transmit order from APP values in decoder positions; absent bits are 0."""
+    app = np.asarray(app)
+    return to_transmit(((app < 0) & (app != ABSENT_APP)).astype(np.uint8))
