@@ -105,7 +105,11 @@ def update_row_group(app, messages, layer, row_group):
 def decode(channel_llr, iterations=ITERATIONS, snapshots=None):
     """Final APP of all 16200 decoder positions. Row groups run in order inside each layer.
     With a list for snapshots, a copy of the APP is appended after every layer (iteration-major)."""
-    app = load(channel_llr)
+    return decode_app(load(channel_llr), iterations, snapshots)
+
+
+def decode_app(app, iterations=ITERATIONS, snapshots=None):
+    """Decode from APP values already in decoder positions; app is updated in place."""
     messages = [np.zeros(table.shape, dtype=np.int64) for table in EDGES]
     for iteration in range(iterations):
         for layer in range(len(EDGES)):

@@ -12,7 +12,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import bch, channel, ldpc  # noqa: E402
 from model.code import (  # noqa: E402
-    ABSENT_LLR, BASE_MATRIX, BCH_BITS, BCH_INFO_BITS, CIRCULANT, CODEWORD_BITS, LANES,
+    ABSENT_LLR, BCH_BITS, BCH_INFO_BITS, CIRCULANT, CODEWORD_BITS, LANES,
     PARITY_BITS_SENT, WORDS,
 )
 from model.demapper import PROFILES, SUBCARRIERS, profile_words  # noqa: E402
@@ -165,27 +165,39 @@ def make_loadings(root):
                               codeword[:item.received.info_bits])
 
 
-def find_absent_pair(codeword, info_bits):
-    """An absent position met by layers 0 and 1, and in each of those checks one sent zero bit
-    that no earlier layer has seen, so the wrong bits reach the absent bit at full strength."""
-    edges = ldpc.EDGES
-    first_layer_columns = {column for column, shift in BASE_MATRIX[0]}
+def find_absent_checks(codeword, info_bits):
+    """An absent position of a degree-4 column and, in one check row of each layer that meets
+    it, one sent zero bit that no other chosen row meets, so that four wrong bits pull on it."""
+    transmit_of = np.argsort(ldpc.DECODER_ORDER)
 
     def is_sent_zero(position):
-        return (position < info_bits or position >= BCH_INFO_BITS) and codeword[position] == 0
+        bit = transmit_of[position]
+        return (bit < info_bits or bit >= BCH_INFO_BITS) and codeword[bit] == 0
 
     for absent in range(info_bits, BCH_INFO_BITS):
-        rows = [np.flatnonzero((edges[layer] == absent).any(axis=1)) for layer in (0, 1)]
-        if len(rows[0]) == 0 or len(rows[1]) == 0:
+        rows = []
+        for layer, table in enumerate(ldpc.EDGES):
+            meeting = np.flatnonzero((table == absent).any(axis=1))
+            rows += [set(int(p) for p in table[row] if p >= 0) for row in meeting]
+        if len(rows) < 4:
             continue
-        first_row = set(int(p) for p in edges[0][rows[0][0]])
-        second_row = set(int(p) for p in edges[1][rows[1][0]])
-        first = [p for p in sorted(first_row - second_row) if is_sent_zero(p)]
-        second = [p for p in sorted(second_row - first_row)
-                  if is_sent_zero(p) and p // CIRCULANT not in first_layer_columns]
-        if first and second:
-            return absent, [first[0], second[0]]
-    raise AssertionError("no absent position with two suitable checks")
+        wrong = []
+        for index, row in enumerate(rows):
+            others = set().union(*(r for n, r in enumerate(rows) if n != index))
+            choices = [p for p in sorted(row - others) if is_sent_zero(p)]
+            if not choices:
+                break
+            wrong.append(int(transmit_of[choices[0]]))
+        if len(wrong) == len(rows):
+            return absent, wrong
+    raise AssertionError("no absent position with four suitable checks")
+
+
+def decode_loaded_high(llr, snapshots):
+    """The decoder with absent bits loaded as +63, the rule before the -64 code."""
+    app = ldpc.load(llr)
+    app[app == ldpc.ABSENT_APP] = 63
+    return ldpc.decode_app(app, snapshots=snapshots)
 
 
 def make_shortened(root):
@@ -193,17 +205,22 @@ def make_shortened(root):
     for info_bits in (BCH_INFO_BITS, 8000):
         case.send(random_codeword(case.rng, info_bits), info_bits, 0, 0.4)
 
-    # send two zero bits at -15 in two checks of one absent position
+    # send one zero bit at -15 in each of the four checks of one absent position
     codeword = random_codeword(case.rng, 1000)
-    absent, wrong = find_absent_pair(codeword, 1000)
+    absent, wrong = find_absent_checks(codeword, 1000)
     flips = [p if p < 1000 else p - (BCH_INFO_BITS - 1000) for p in wrong]
     case.send(codeword, 1000, 1, 0, reliability=8, flips=flips)
-    case.notes.append(f"absent_check 2 absent {absent} wrong {wrong[0]} {wrong[1]}")
-    snapshots = []
+    case.notes.append(f"absent_check 2 absent {absent} wrong {' '.join(str(p) for p in wrong)}")
     llr = np.where(codeword == 0, 15, -15)
+    llr[1000:BCH_INFO_BITS] = ABSENT_LLR
     llr[wrong] = -15
+    snapshots = []
     ldpc.decode(llr, snapshots=snapshots)
-    assert snapshots[1][absent] < 0, "the check pair does not flip a +15 absent bit"
+    assert all(snapshot[absent] == ldpc.ABSENT_APP for snapshot in snapshots)
+    high = []
+    decode_loaded_high(llr, high)
+    lowest = min(int(snapshot[absent]) for snapshot in high)
+    case.notes.append(f"absent_check loaded_high_lowest {lowest}")
 
     for info_bits in (64, 65, 1):
         case.send(random_codeword(case.rng, info_bits), info_bits, 0, 0.4)
@@ -212,7 +229,7 @@ def make_shortened(root):
     for item, codeword in zip(decoded, case.sent):
         assert np.array_equal(ldpc.hard_decisions(item.app), codeword)
         assert not item.result.failed and item.result.corrected == 0
-    assert list(decoded[2].received.llr[wrong]) == [-15, -15]
+    assert list(decoded[2].received.llr[wrong]) == [-15] * len(wrong)
 
 
 def insert_errors(rng, info_bits, count, in_last_parity, extremes=False):

@@ -33,15 +33,32 @@ def random_codeword(rng, info_bits=code.BCH_INFO_BITS):
 
 def test_base_matrix():
     code.check_base_matrix()
-    assert sum(len(layer) for layer in code.BASE_MATRIX) == 169
+    assert sum(len(layer) for layer in code.BASE_MATRIX) == 135
 
     # corrupt the table three ways
     dropped = (code.BASE_MATRIX[0][1:],) + code.BASE_MATRIX[1:]
     expect_failure(code.check_base_matrix, dropped)
-    doubled = (code.BASE_MATRIX[0][:-1] + ((0, 5),),) + code.BASE_MATRIX[1:]
+    doubled = (code.BASE_MATRIX[0][:-1] + (code.BASE_MATRIX[0][0],),) + code.BASE_MATRIX[1:]
     expect_failure(code.check_base_matrix, doubled)
-    moved = ((((2, 93),) + code.BASE_MATRIX[0][1:]),) + code.BASE_MATRIX[1:]
+    moved = ((((2, 0),) + code.BASE_MATRIX[0][1:]),) + code.BASE_MATRIX[1:]
     expect_failure(code.check_base_matrix, moved)
+
+    # check the quasi-cyclic form against the accumulator table, bit by bit
+    rows = {}
+    for group, addresses in enumerate(code.PARITY_ADDRESSES):
+        for m in range(code.CIRCULANT):
+            for address in addresses:
+                rows.setdefault((address + 5 * m) % code.CHECK_BITS, set()).add(group * code.CIRCULANT + m)
+    for j in range(code.CHECK_BITS):
+        rows.setdefault(j, set()).add(code.LDPC_INFO_BITS + j)
+        if j:
+            rows[j].add(code.LDPC_INFO_BITS + j - 1)
+    transmit_of = np.argsort(ldpc.DECODER_ORDER)
+    for layer, table in enumerate(ldpc.EDGES):
+        for row in range(code.CIRCULANT):
+            bits = set(int(b) for b in transmit_of[table[row][table[row] >= 0]])
+            assert bits == rows[5 * row + layer], (layer, row)
+    assert code.decoder_position(code.LDPC_INFO_BITS + 7) == code.LDPC_INFO_BITS + 2 * 360 + 1
 
 
 def test_field_and_generator():
@@ -62,11 +79,17 @@ def test_ldpc_encoder():
         codeword = ldpc.encode(rng.integers(0, 2, code.LDPC_INFO_BITS))
         assert not ldpc.syndrome(codeword).any()
 
-    # flip an information bit, then the degree-1 parity bit
+    # flip an information bit of a degree-3 column, then the last parity bit
     codeword[5000] ^= 1
-    assert ldpc.syndrome(codeword).sum() == 4
+    assert ldpc.syndrome(codeword).sum() == 3
     codeword[16199] ^= 1
-    assert ldpc.syndrome(codeword).sum() == 5
+    assert ldpc.syndrome(codeword).sum() == 4
+
+    # parity bit j is the running sum of accumulators 0 to j
+    single = np.zeros(code.LDPC_INFO_BITS, dtype=np.uint8)
+    single[0] = 1
+    parity = ldpc.encode(single)[code.LDPC_INFO_BITS:]
+    assert list(np.flatnonzero(parity ^ np.concatenate([[0], parity[:-1]]))) == [0, 712, 805, 1558]
 
 
 def test_bch_encoder():
@@ -119,12 +142,19 @@ def test_min_sum_rule():
         messages = [rng.integers(-14, 15, table.shape) for table in ldpc.EDGES]
         before = app.copy()
         old = messages[layer].copy()
-        ldpc.update_layer(app, messages, layer)
-        for row in rng.choice(code.CIRCULANT, 20, replace=False):
+        row_group = int(rng.integers(code.WORDS))
+        ldpc.update_row_group(app, messages, layer, row_group)
+        rows = row_group + code.WORDS * np.arange(code.LANES)
+        single = [p for p, n in zip(*np.unique(ldpc.EDGES[layer][rows], return_counts=True)) if n == 1 and p >= 0]
+        for row in rng.choice(rows, 20, replace=False):
+            if layer == 0 and row == 0:
+                continue
             positions = ldpc.EDGES[layer][row]
             new_app, new_messages = reference_row(list(before[positions]), list(old[row]))
-            assert list(app[positions]) == new_app
             assert list(messages[layer][row]) == new_messages
+            for position, value in zip(positions, new_app):
+                if position in single:
+                    assert app[position] == value
 
     # work one row by hand: minima 3 and 3, two negative signs
     new_app, new_messages = reference_row([9, -3, 20, -3], [0, 0, 0, 0])
@@ -134,7 +164,7 @@ def test_min_sum_rule():
 def test_load_and_absent():
     llr = np.zeros(code.CODEWORD_BITS, dtype=np.int64)
     llr[:4] = [-16, -15, 15, 0]
-    assert list(ldpc.load(llr)[:4]) == [63, -15, 15, 0]
+    assert list(ldpc.load(llr)[:4]) == [-64, -15, 15, 0]
     llr[0] = -17
     expect_failure(ldpc.load, llr)
 
@@ -163,25 +193,74 @@ def test_absent_check():
     rng = np.random.default_rng(15)
     info_bits = 1000
     codeword = random_codeword(rng, info_bits)
-    absent, wrong = make_cases.find_absent_pair(codeword, info_bits)
+    absent, wrong = make_cases.find_absent_checks(codeword, info_bits)
     llr = np.where(codeword == 0, 15, -15)
     llr[info_bits:code.BCH_INFO_BITS] = code.ABSENT_LLR
     llr[wrong] = -15
 
-    # keep the absent bit positive after every layer
+    # keep the absent bit at -64 after every layer, and read it as 0
     snapshots = []
     app = ldpc.decode(llr, snapshots=snapshots)
-    assert min(snapshot[absent] for snapshot in snapshots) > 0
+    assert all(snapshot[absent] == ldpc.ABSENT_APP for snapshot in snapshots)
     assert np.array_equal(ldpc.hard_decisions(app), codeword)
+    print(f"  absent bit {absent}, wrong bits {wrong}")
 
-    # show the +15 load turning it to a one after layer 1
-    weak = np.where(llr == code.ABSENT_LLR, 15, llr)
-    weak_snapshots = []
-    ldpc.decode(weak, snapshots=weak_snapshots)
-    print(f"  absent bit {absent} after layers 0, 1 of iteration 1: "
-          f"{snapshots[0][absent]}, {snapshots[1][absent]} loaded as +63, "
-          f"{weak_snapshots[0][absent]}, {weak_snapshots[1][absent]} loaded as +15")
-    assert weak_snapshots[1][absent] == -13
+
+def test_absent_saturation():
+    # work the saturation case: +63 with four stored +14 messages, then four -14
+    app = np.zeros(code.CODEWORD_BITS, dtype=np.int64)
+    absent = 1000
+    layer_rows = [(layer, np.flatnonzero((table == absent).any(axis=1))) for layer, table in enumerate(ldpc.EDGES)]
+    layer_rows = [(layer, row) for layer, rows in layer_rows for row in rows]
+    assert len(layer_rows) == 4
+    for start in (63, ldpc.ABSENT_APP):
+        app[:] = 20
+        app[absent] = start
+        messages = [np.zeros(table.shape, dtype=np.int64) for table in ldpc.EDGES]
+        for layer, row in layer_rows:
+            edges = ldpc.EDGES[layer][row]
+            messages[layer][row, list(edges).index(absent)] = 14
+            # one other bit of the row at -20 makes every message to the absent bit negative
+            other = [p for p in edges if p >= 0 and p != absent][0]
+            app[other] = -20
+        seen = []
+        for layer in sorted({layer for layer, _ in layer_rows}):
+            for row_group in range(code.WORDS):
+                ldpc.update_row_group(app, messages, layer, row_group)
+            seen.append(int(app[absent]))
+        print(f"  start {start}: absent bit after each of its layers {seen}")
+        if start == 63:
+            assert seen[:2] == [35, 7] and seen[-1] < 0, seen
+        else:
+            assert seen == [ldpc.ABSENT_APP] * 3, seen
+
+
+def test_double_edge():
+    # layer 0 meets every bit of block 35 twice in one row group (shifts 0 and 160)
+    rng = np.random.default_rng(24)
+    app = rng.integers(-40, 41, code.CODEWORD_BITS)
+    messages = [rng.integers(-14, 15, table.shape) for table in ldpc.EDGES]
+    before = app.copy()
+    old = [m.copy() for m in messages]
+    ldpc.update_row_group(app, messages, 0, 3)
+    rows = 3 + code.WORDS * np.arange(code.LANES)
+    positions = ldpc.EDGES[0][rows]
+    bit = 35 * code.CIRCULANT + 3 + code.WORDS * 10
+    hits = np.argwhere(positions == bit)
+    assert len(hits) == 2
+    change = sum(int(messages[0][rows[r], e] - old[0][rows[r], e]) for r, e in hits)
+    assert app[bit] == np.clip(before[bit] + change, -63, 63)
+
+
+def test_missing_edge():
+    # row 0 of layer 0 does not meet bit 359 of block 44
+    layer, (column, shift), row = code.MISSING_EDGE
+    bit = column * code.CIRCULANT + (row + shift) % code.CIRCULANT
+    assert (ldpc.EDGES[layer] == -1).sum() == 1 and bit not in ldpc.EDGES[layer][row]
+    app = np.full(code.CODEWORD_BITS, -5, dtype=np.int64)
+    messages = [np.zeros(table.shape, dtype=np.int64) for table in ldpc.EDGES]
+    ldpc.update_row_group(app, messages, layer, 0)
+    assert app[bit] == -5 and app[code.LDPC_INFO_BITS] != -5
 
 
 def test_bch_decoder():
