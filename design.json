@@ -21,6 +21,7 @@
     "rtl/ds_fec_ldpc_app_bank.sv",
     "rtl/ds_fec_ldpc_core.sv",
     "rtl/ds_fec_ldpc_magnitude_memory.sv",
+    "rtl/ds_fec_ldpc_parity_load.sv",
     "rtl/ds_fec_ldpc_sign_memory.sv",
     "rtl/ds_fec_mac_out.sv",
     "rtl/ds_fec_output_pass.sv",
