@@ -71,6 +71,7 @@ unit:
 	python3 tests/model/test_model.py
 	/usr/bin/python3 tests/model/test_downstream_code.py
 	tests/unit/run_core.sh
+	tests/unit/parity_load/run.sh
 	python3 tests/unit/input/run_input_test.py
 	python3 tests/unit/bch/run_bch_unit.py
 	tests/unit/regs/run.sh
