@@ -30,19 +30,29 @@ module ds_fec_ldpc_core
   localparam int BANK_WIDTH      = 320;
   localparam int LAST_STAGE      = READ_TO_WRITE - 2;
   localparam int ROW_GROUPS      = LAYERS * WORDS;
-  localparam int MAGNITUDE_LANES = 9;
+  localparam int MAGNITUDE_LANES = 128 / RESULT_BITS;
   localparam int MAGNITUDE_WORDS = (LANES + MAGNITUDE_LANES - 1) / MAGNITUDE_LANES;
   localparam int SIGN_WIDTH      = SIGN_GROUPS * LANES;
   localparam int START_WAIT      = 3;
+  localparam int PARITY_BLOCKS   = COLUMNS - INFO_COLUMNS;
+  localparam int PARITY_WORDS    = PARITY_BLOCKS * WORDS;
+
+  // APP code of an absent bit, outside the saturated range
+  localparam logic [APP_BITS-1:0] ABSENT_APP = {1'b1, {(APP_BITS-1){1'b0}}};
 
   typedef struct packed {
     logic                 slot;
     logic                 edge_read;
+    logic                 write;
+    logic                 pair_first;
+    logic                 pair_second;
+    logic [1:0]           pair;
+    logic                 mask;
     logic                 output_read;
     logic                 bank;
     logic [7:0]           address;
     logic [5:0]           rotation;
-    logic [5:0]           position;
+    logic [POSITION_BITS-1:0] position;
     logic                 first;
     logic                 last;
     logic                 first_iteration;
@@ -52,10 +62,14 @@ module ds_fec_ldpc_core
 
   typedef struct packed {
     logic       slot;
-    logic       edge_read;
+    logic       write;
+    logic       pair_first;
+    logic       pair_second;
+    logic [1:0] pair;
+    logic       mask;
     logic       bank;
     logic [7:0] address;
-    logic [5:0] position;
+    logic [POSITION_BITS-1:0] position;
   } tail_t;
 
   typedef enum logic [1:0] {
@@ -96,15 +110,21 @@ module ds_fec_ldpc_core
   // Lane-group copies of the broadcast controls
   (* keep *) logic [GROUPS-1:0]      read_edge;
   (* keep *) logic [GROUPS-1:0]      read_first_iteration;
-  (* keep *) logic [GROUPS-1:0][5:0] read_position;
+  (* keep *) logic [GROUPS-1:0][POSITION_BITS-1:0] read_position;
   (* keep *) logic [GROUPS-1:0]      read_swap;
   (* keep *) logic [GROUPS*3-1:0]    rotation_low;
   (* keep *) logic [GROUPS*3-1:0]    rotation_high;
   (* keep *) logic [GROUPS-1:0]      update_edge;
   (* keep *) logic [GROUPS-1:0]      update_first;
   (* keep *) logic [GROUPS-1:0]      update_last;
-  (* keep *) logic [GROUPS-1:0][5:0] update_position;
-  (* keep *) logic [GROUPS-1:0][5:0] write_position;
+  (* keep *) logic [GROUPS-1:0][POSITION_BITS-1:0] update_position;
+  (* keep *) logic [GROUPS-1:0][POSITION_BITS-1:0] write_position;
+  (* keep *) logic [GROUPS-1:0]      update_pair_first;
+  (* keep *) logic [GROUPS-1:0]      write_pair_second;
+  (* keep *) logic [GROUPS-1:0]      write_pair_first;
+  (* keep *) logic [GROUPS-1:0][MAX_PAIRS-1:0] pair_capture;
+  (* keep *) logic                   read_mask;
+  (* keep *) logic                   write_mask;
   (* keep *) logic [GROUPS-1:0][SIGN_GROUPS-1:0] sign_select;
   (* keep *) logic                                reset_sign;
 
@@ -117,14 +137,14 @@ module ds_fec_ldpc_core
   logic [2:0]          iteration;
   logic [2:0]          layer;
   logic [3:0]          row_group;
-  logic [5:0]          position;
+  logic [POSITION_BITS-1:0] position;
   logic [3:0]          gap_left;
   logic                entry_slot;
   logic                entry_idle;
   logic                entry_first_iteration;
   logic [2:0]          entry_layer;
   logic [3:0]          entry_row_group;
-  logic [5:0]          entry_position;
+  logic [POSITION_BITS-1:0] entry_position;
   layer_entry_t        entry;
   logic [1:0]          start_count;
 
@@ -148,12 +168,20 @@ module ds_fec_ldpc_core
   logic                load_bank;
   logic [13:0]         load_info;
   logic [13:0]         decode_info;
+  logic                info_done;
+  logic                parity_pick;
+  logic [2:0]          parity_chunk;
+  logic [WORD_BITS-1:0] parity_word;
+  logic                parity_issued;
+  logic [5:0]          parity_writes;
 
   // Output read pipeline
   logic [3:0]          output_valid;
   logic [5:0]          output_stage_block [1:2];
   logic [WORD_BITS-1:0] output_stage_word [1:3];
   column_entry_t       output_entry;
+  logic                output_second;
+  logic [5:0]          output_lane_shift;
   logic                output_carry;
   logic [5:0]          output_rotation;
   command_t            output_stage3;
@@ -166,9 +194,19 @@ module ds_fec_ldpc_core
   logic [5:0]          load_stage_block;
   logic [WORD_BITS-1:0] load_stage_word;
   logic [5:2]          load_stage_bank;
+  logic [5:2]          load_stage_parity;
   logic [7:0]          load_stage_address [2:5];
   logic [LANES*LLR_BITS-1:0] load_capture;
+  logic [LANES*LLR_BITS-1:0] load_llr;
   logic [APP_WIDTH-1:0] load_app;
+  logic                load_write_bank;
+  logic [7:0]          load_write_address;
+  logic                parity_read;
+  logic                parity_write_valid;
+  logic [5:0]          parity_write_block;
+  logic [WORD_BITS-1:0] parity_write_word;
+  logic [LANES*LLR_BITS-1:0] parity_write_data;
+  column_entry_t       parity_column;
 
   // APP banks
   logic [1:0]          bank_enable;
@@ -190,10 +228,10 @@ module ds_fec_ldpc_core
   // Lanes
   logic [LANES-1:0][APP_BITS-1:0] lane_app;
   logic [LANES-1:0]    lane_sign;
-  logic [LANES-1:0][13:0] lane_result;
+  logic [LANES-1:0][RESULT_BITS-1:0] lane_result;
   logic [LANES-1:0]    lane_sign_old;
   logic [LANES-1:0]    lane_staging_load;
-  logic [LANES-1:0]    output_plane;
+  logic [LANES-1:0][APP_BITS-1:0] pair_delta;
 
   // Sign memory streams
   logic [SIGN_WIDTH-1:0] sign_current;
@@ -233,7 +271,7 @@ module ds_fec_ldpc_core
   // Stall decision
 
   function automatic logic same_word(input command_t read, input tail_t write);
-    return write.edge_read && {write.bank, write.address} == {read.bank, read.address};
+    return write.write && {write.bank, write.address} == {read.bank, read.address};
   endfunction
 
   // Compare both possible next reads with both possible last tail stages a cycle early
@@ -258,7 +296,7 @@ module ds_fec_ldpc_core
   always_comb begin
     hazard = 1'b0;
     if (command.edge_read) begin
-      if (write_stage.edge_read && write_stage.bank == command.bank) begin
+      if (write_stage.write && write_stage.bank == command.bank) begin
         hazard = 1'b1;
       end
       if (write_back_match) begin
@@ -357,7 +395,7 @@ module ds_fec_ldpc_core
             end
           end
 
-          if (load_active && !load_start && queue_place[0] == 5'(BANK0_BLOCKS) && queue_place[1] == 5'(BANK1_BLOCKS)) begin
+          if (load_active && !load_start && parity_writes == 6'(PARITY_WORDS)) begin
             load_done <= 1'b1;
           end
 
@@ -425,7 +463,7 @@ module ds_fec_ldpc_core
         entry                 <= layer_entry({layer, position});
         if (gap_left != 0) begin
           gap_left <= gap_left - 1'b1;
-        end else if (position != 6'(ROW_GROUP_SLOTS - 1)) begin
+        end else if (position != POSITION_BITS'(ROW_GROUP_SLOTS - 1)) begin
           position <= position + 1'b1;
         end else begin
           position <= '0;
@@ -451,11 +489,13 @@ module ds_fec_ldpc_core
     end
   end
 
-  // Word, rotation and address of the read
+  // Word, rotation and address of the read. The stored rotation is that of the word's last
+  // write-back, whose circulant can change with the row group.
   always_comb begin
     logic [4:0]           word_sum;
     logic                 carry;
     logic                 use_load;
+    logic                 second;
     logic                 previous_carry;
     logic [5:0]           base;
     logic [WORD_BITS-1:0] word;
@@ -463,13 +503,20 @@ module ds_fec_ldpc_core
     word_sum       = 5'(entry_row_group) + 5'(entry.word_shift);
     carry          = word_sum >= 5'(WORDS);
     word           = WORD_BITS'(carry ? word_sum - 5'(WORDS) : word_sum);
-    use_load       = entry_first_iteration && entry.first_use;
-    previous_carry = !use_load && (4'(word) < entry.previous_word_shift);
-    base           = use_load ? entry.lane_shift : entry.rotation_later;
+    use_load       = entry_first_iteration && entry.load_rows[entry_row_group];
+    second         = entry.second_rows[entry_row_group];
+    previous_carry = !use_load && (4'(word) < (second ? entry.previous_word_b : entry.previous_word_a));
+    base           = use_load ? entry.lane_shift : second ? entry.rotation_b : entry.rotation_a;
 
     decode_command                 = '0;
     decode_command.slot            = entry_slot;
     decode_command.edge_read       = entry_slot && !entry_idle && entry.valid;
+    decode_command.write           = decode_command.edge_read && !entry.pair_first;
+    decode_command.pair_first      = decode_command.edge_read && entry.pair_first;
+    decode_command.pair_second     = decode_command.edge_read && entry.pair_second;
+    decode_command.pair            = entry.pair;
+    decode_command.mask            = decode_command.edge_read && entry.mask
+                                     && entry_row_group == 4'(MASK_ROW_GROUP);
     decode_command.bank            = entry.bank;
     decode_command.address         = 8'(entry.bank_index * WORDS) + 8'(word);
     decode_command.position        = entry_position;
@@ -512,7 +559,7 @@ module ds_fec_ldpc_core
                && (queue_block[bank] > output_block
                    || (queue_block[bank] == output_block && queue_word[bank] >= output_word));
       queue_ready[bank] = state == TRANSFER && load_active && !load_start && !load_done && !unread
-                          && queue_place[bank] != 5'(bank == 0 ? BANK0_BLOCKS : BANK1_BLOCKS);
+                          && queue_place[bank] != 5'(bank == 0 ? BANK0_QUEUE : BANK1_QUEUE);
     end
     load_pick = 1'b0;
     load_bank = 1'b0;
@@ -544,14 +591,47 @@ module ds_fec_ldpc_core
     end
   end
 
+  // Read the parity blocks last, five chunks of one channel-buffer word at a time, once the
+  // output pass no longer reads the banks
+  assign info_done   = queue_place[0] == 5'(BANK0_QUEUE) && queue_place[1] == 5'(BANK1_QUEUE);
+  assign parity_pick = state == TRANSFER && load_active && !load_start && info_done && !parity_issued
+                       && (!output_pending || output_done);
+
+  always_ff @(posedge clk) begin
+    if (reset || load_start) begin
+      parity_chunk  <= '0;
+      parity_word   <= '0;
+      parity_issued <= 1'b0;
+      parity_writes <= '0;
+    end else begin
+      if (parity_pick) begin
+        if (parity_chunk == 3'(PARITY_BLOCKS - 1)) begin
+          parity_chunk <= '0;
+          parity_word  <= parity_word + 1'b1;
+          if (parity_word == WORD_BITS'(WORDS - 1)) begin
+            parity_issued <= 1'b1;
+          end
+        end else begin
+          parity_chunk <= parity_chunk + 1'b1;
+        end
+      end
+      if (parity_write_valid) begin
+        parity_writes <= parity_writes + 1'b1;
+      end
+    end
+  end
+
   // Issue channel-buffer reads
   always_ff @(posedge clk) begin
     if (reset) begin
       load_read <= 1'b0;
     end else begin
-      load_read <= load_pick;
+      load_read <= load_pick || parity_pick;
     end
-    if (load_pick) begin
+    if (parity_pick) begin
+      load_block <= 6'(INFO_COLUMNS) + 6'(parity_chunk);
+      load_word  <= parity_word;
+    end else if (load_pick) begin
       load_block <= queue_block[load_bank];
       load_word  <= queue_word[load_bank];
     end
@@ -565,20 +645,43 @@ module ds_fec_ldpc_core
       load_valid <= {load_valid[3:1], load_read};
     end
     load_stage_bank[2]    <= load_column.bank;
+    load_stage_parity[2]  <= load_block >= 6'(INFO_COLUMNS);
     load_stage_address[2] <= 8'(load_column.bank_index * WORDS) + 8'(load_word);
     for (int index = 3; index <= 5; index++) begin
       load_stage_bank[index]    <= load_stage_bank[index-1];
+      load_stage_parity[index]  <= load_stage_parity[index-1];
       load_stage_address[index] <= load_stage_address[index-1];
     end
     load_capture <= load_data;
   end
 
+  // Rearrange the parity chunks into APP words
+  assign parity_read = load_valid[4] && load_stage_parity[5];
+
+  ds_fec_ldpc_parity_load u_parity (
+    .clk         (clk),
+    .reset       (reset),
+    .start       (load_start),
+    .read_valid  (parity_read),
+    .read_data   (load_capture),
+    .write_valid (parity_write_valid),
+    .write_block (parity_write_block),
+    .write_word  (parity_write_word),
+    .write_data  (parity_write_data)
+  );
+
+  assign parity_column      = column_entry(parity_write_block);
+  assign load_write_bank    = parity_write_valid ? parity_column.bank : load_stage_bank[5];
+  assign load_write_address = parity_write_valid ? 8'(parity_column.bank_index * WORDS) + 8'(parity_write_word)
+                                                 : load_stage_address[5];
+  assign load_llr           = parity_write_valid ? parity_write_data : load_capture;
+
   // Convert channel LLRs to APP values
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [LLR_BITS-1:0] llr;
-      llr = load_capture[lane*LLR_BITS +: LLR_BITS];
-      load_app[lane*APP_BITS +: APP_BITS] = (llr == LLR_ABSENT) ? 7'sd63 : APP_BITS'($signed(llr));
+      llr = load_llr[lane*LLR_BITS +: LLR_BITS];
+      load_app[lane*APP_BITS +: APP_BITS] = (llr == LLR_ABSENT) ? ABSENT_APP : APP_BITS'($signed(llr));
     end
   end
 
@@ -605,9 +708,13 @@ module ds_fec_ldpc_core
     output_stage4.output_read <= output_stage3.output_read && output_valid[2];
   end
 
-  assign output_carry    = 4'(output_stage_word[2]) < output_entry.word_shift;
-  assign output_rotation = (output_carry && output_entry.lane_shift == 6'(LANES - 1)) ? 6'd0
-                           : output_entry.lane_shift + 6'(output_carry);
+  // Undo the rotation of the word's last write-back
+  assign output_second     = output_entry.second_words[4'(output_stage_word[2])];
+  assign output_lane_shift = output_second ? output_entry.lane_shift_b : output_entry.lane_shift_a;
+  assign output_carry      = 4'(output_stage_word[2]) < (output_second ? output_entry.word_shift_b
+                                                                       : output_entry.word_shift_a);
+  assign output_rotation   = (output_carry && output_lane_shift == 6'(LANES - 1)) ? 6'd0
+                             : output_lane_shift + 6'(output_carry);
 
   always_comb begin
     output_command = output_stage4;
@@ -617,13 +724,13 @@ module ds_fec_ldpc_core
   // APP bank inputs
 
   assign read_now     = advance && (command.edge_read || command.output_read);
-  assign decode_write = write_stage.edge_read;
-  assign load_write   = load_valid[4];
+  assign decode_write = write_stage.write;
+  assign load_write   = (load_valid[4] && !load_stage_parity[5]) || parity_write_valid;
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       write_here[bank] = (decode_write && write_stage.bank == bank[0])
-                         || (load_write && load_stage_bank[5] == bank[0]);
+                         || (load_write && load_write_bank == bank[0]);
       read_here[bank]  = read_now && command.bank == bank[0];
     end
   end
@@ -640,7 +747,7 @@ module ds_fec_ldpc_core
     end
     for (int bank = 0; bank < 2; bank++) begin
       if (write_here[bank]) begin
-        bank_address[bank] <= load_write ? load_stage_address[5] : write_stage.address;
+        bank_address[bank] <= load_write ? load_write_address : write_stage.address;
       end else if (read_here[bank]) begin
         bank_address[bank] <= command.address;
       end
@@ -697,11 +804,15 @@ module ds_fec_ldpc_core
         for (int index = 1; index <= 4; index++) begin
           stage[index] <= stage[index-1];
         end
-        tail[5].slot      <= stage[4].slot;
-        tail[5].edge_read <= stage[4].edge_read;
-        tail[5].bank      <= stage[4].bank;
-        tail[5].address   <= stage[4].address;
-        tail[5].position  <= stage[4].position;
+        tail[5].slot        <= stage[4].slot;
+        tail[5].write       <= stage[4].write;
+        tail[5].pair_first  <= stage[4].pair_first;
+        tail[5].pair_second <= stage[4].pair_second;
+        tail[5].pair        <= stage[4].pair;
+        tail[5].mask        <= stage[4].mask;
+        tail[5].bank        <= stage[4].bank;
+        tail[5].address     <= stage[4].address;
+        tail[5].position    <= stage[4].position;
         for (int index = 6; index <= LAST_STAGE; index++) begin
           tail[index] <= tail[index-1];
         end
@@ -742,7 +853,40 @@ module ds_fec_ldpc_core
         update_first[group]          <= stage[3].first;
         update_last[group]           <= stage[3].last;
         update_position[group]       <= stage[3].position;
+        update_pair_first[group]     <= stage[3].pair_first;
         write_position[group]        <= tail[LAST_STAGE-2].position;
+        write_pair_second[group]     <= tail[LAST_STAGE-2].pair_second;
+        write_pair_first[group]      <= tail[LAST_STAGE-1].pair_first;
+      end
+    end
+    if (!freeze_lane[MASK_LANE / GROUP_LANES]) begin
+      read_mask  <= stage[1].mask;
+      write_mask <= tail[LAST_STAGE-2].mask;
+    end
+  end
+
+  // Same-word pairs: the lane of a bit in the later read takes the change that the earlier read
+  // left in the lane pair_offset further on, when that read reaches the write stage
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int pair = 0; pair < MAX_PAIRS; pair++) begin
+        pair_capture[group][pair] <= !freeze_lane[group] && tail[LAST_STAGE].pair_first
+                                     && tail[LAST_STAGE].pair == 2'(pair);
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pair
+    localparam int GROUP = lane / GROUP_LANES;
+
+    always_ff @(posedge clk) begin
+      if (pair_capture[GROUP] != 0) begin
+        pair_delta[lane] <= '0;
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          if (pair_capture[GROUP][pair]) begin
+            pair_delta[lane] <= lane_app[(lane + int'(pair_offset(2'(pair)))) % LANES];
+          end
+        end
       end
     end
   end
@@ -798,7 +942,6 @@ module ds_fec_ldpc_core
       end
     end
     assign lane_staging_load[lane] = magnitude_read_stage[1] && magnitude_return_index[2] == 3'(lane / MAGNITUDE_LANES);
-    assign output_plane[lane]      = rotated[lane*APP_BITS + APP_BITS - 1];
 
     ds_fec_lane u_lane (
       .clk             (clk),
@@ -808,14 +951,20 @@ module ds_fec_ldpc_core
       .first_iteration (read_first_iteration[GROUP]),
       .position_read   (read_position[GROUP]),
       .swap_old        (read_swap[GROUP]),
+      .mask_read       (lane == MASK_LANE && read_mask),
       .staging_load    (lane_staging_load[lane]),
-      .staging_data    (magnitude_read_data[(lane % MAGNITUDE_LANES)*14 +: 14]),
+      .staging_data    (magnitude_read_data[(lane % MAGNITUDE_LANES)*RESULT_BITS +: RESULT_BITS]),
       .app_in          (rotated[lane*APP_BITS +: APP_BITS]),
       .edge_update     (update_edge[GROUP]),
       .first_update    (update_first[GROUP]),
       .last_update     (update_last[GROUP]),
+      .pair_first_update (update_pair_first[GROUP]),
       .position_update (update_position[GROUP]),
       .position_write  (write_position[GROUP]),
+      .mask_write      (lane == MASK_LANE && write_mask),
+      .pair_second_write (write_pair_second[GROUP]),
+      .pair_first_write  (write_pair_first[GROUP]),
+      .delta_in        (pair_delta[lane]),
       .app_out         (lane_app[lane]),
       .sign_out        (lane_sign[lane]),
       .result          (lane_result[lane])
@@ -979,7 +1128,7 @@ module ds_fec_ldpc_core
         magnitude_write_data <= '0;
         for (int slot = 0; slot < MAGNITUDE_LANES; slot++) begin
           if (word * MAGNITUDE_LANES + slot < LANES) begin
-            magnitude_write_data[slot*14 +: 14] <= lane_result[word * MAGNITUDE_LANES + slot];
+            magnitude_write_data[slot*RESULT_BITS +: RESULT_BITS] <= lane_result[word * MAGNITUDE_LANES + slot];
           end
         end
       end
@@ -1004,7 +1153,7 @@ module ds_fec_ldpc_core
     .info_bits    (decode_info),
     .plane_valid  (stage[3].output_read),
     .plane_word   (stage[3].word),
-    .plane        (output_plane),
+    .plane        (rotated),
     .hd_busy      (hd_busy),
     .ready        (output_ready),
     .hd_write     (hd_write),
@@ -1025,13 +1174,15 @@ module ds_fec_ldpc_core
         else $error("stall did not end within the write stages");
       assert (!stat_conflict)
         else $error("APP bank conflict");
+      assert (!(parity_write_valid && load_valid[4] && !load_stage_parity[5]))
+        else $error("parity write in the cycle of an information-block write");
       if (read_now && command.edge_read) begin
         for (int index = 0; index <= 4; index++) begin
-          assert (!(stage[index].edge_read && {stage[index].bank, stage[index].address} == {command.bank, command.address}))
+          assert (!(stage[index].write && {stage[index].bank, stage[index].address} == {command.bank, command.address}))
             else $error("read of bank %0d word %0d inside the freeze part of its write-back", command.bank, command.address);
         end
         for (int index = 5; index < LAST_STAGE; index++) begin
-          assert (!(tail[index].edge_read && {tail[index].bank, tail[index].address} == {command.bank, command.address}))
+          assert (!(tail[index].write && {tail[index].bank, tail[index].address} == {command.bank, command.address}))
             else $error("read of bank %0d word %0d inside the freeze part of its write-back", command.bank, command.address);
         end
       end

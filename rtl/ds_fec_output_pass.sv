@@ -10,7 +10,7 @@ module ds_fec_output_pass
   input  logic [13:0]          info_bits,
   input  logic                 plane_valid,
   input  logic [WORD_BITS-1:0] plane_word,
-  input  logic [LANES-1:0]     plane,
+  input  logic [LANES*APP_BITS-1:0] plane,
   input  logic [1:0]           hd_busy,
   output logic                 ready,
   output logic                 hd_write,
@@ -41,12 +41,13 @@ module ds_fec_output_pass
 
   assign ready = !hd_busy[half];
 
-  // Collect the bit planes of a block in natural order
+  // Collect the hard decisions of a block in natural order. An absent bit (-64) reads as 0.
   always_ff @(posedge clk) begin
     for (int word = 0; word < WORDS; word++) begin
       if (plane_valid && plane_word == WORD_BITS'(word)) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          block[word + WORDS*lane] <= plane[lane];
+          block[word + WORDS*lane] <= plane[lane*APP_BITS + APP_BITS - 1]
+                                      && plane[lane*APP_BITS +: APP_BITS-1] != 0;
         end
       end
     end

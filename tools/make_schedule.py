@@ -8,20 +8,26 @@ import sys
 import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
-from model.code import BASE_MATRIX, BLOCKS, CIRCULANT, INFO_BLOCKS, ITERATIONS, LAYERS  # noqa: E402
+from model.code import (  # noqa: E402
+    BASE_MATRIX, BLOCKS, CIRCULANT, INFO_BLOCKS, ITERATIONS, LAYERS, MISSING_EDGE,
+)
 
 # Pipeline figures of rtl/ds_fec_ldpc_core.sv
-READ_TO_WRITE = 41
+READ_TO_WRITE = 35
 STALL_CYCLES = 2
-ROW_GROUP_SLOTS = 34
+ROW_GROUP_SLOTS = 28
 SIGN_GROUPS = 6
 COMMAND_STAGES = 3
-LOAD_STAGES = 6
+LOAD_STAGES = 10
+OUTPUT_STAGES = 14
 DECODE_START_WAIT = 4
 BANK_WORDS = 256
+PAIR_SPACING = 4
+MAX_PAIRS = 4
 
 LANE_CHOICES = (45, 40)
-INFO_BYTES_PER_BLOCK = CIRCULANT // 8
+CIRCULANTS = len(BASE_MATRIX[0])
+EVEN_READS = (CIRCULANTS + 1) // 2
 
 
 class Schedule:
@@ -31,10 +37,6 @@ class Schedule:
         self.bank_of = bank_of
         self.orders = orders
         self.gaps = gaps
-        self.shift = {(layer, column): shift
-                      for layer, circulants in enumerate(BASE_MATRIX) for column, shift in circulants}
-        self.uses = {column: [layer for layer in range(LAYERS) if (layer, column) in self.shift]
-                     for column in range(BLOCKS)}
 
         # index of each column inside its bank
         self.bank_index = {}
@@ -44,48 +46,99 @@ class Schedule:
             counts[bank_of[column]] += 1
         self.bank_columns = counts
 
+        # circulant pairs of one layer that read the same word in every row group
+        self.pairs = {}
+        for layer, circulants in enumerate(BASE_MATRIX):
+            for first in circulants:
+                for second in circulants:
+                    if first < second and first[0] == second[0] and (first[1] - second[1]) % self.words == 0:
+                        if layer in self.pairs:
+                            raise SystemExit(f"{lanes} lanes: layer {layer} has two same-word pairs")
+                        self.pairs[layer] = (first, second)
+        if len(self.pairs) > MAX_PAIRS:
+            raise SystemExit(f"{lanes} lanes: {len(self.pairs)} same-word pairs, the core has {MAX_PAIRS}")
+
     def split(self, shift):
         return shift // self.words, shift % self.words
 
-    def previous_layer(self, layer, column):
-        uses = self.uses[column]
-        return uses[uses.index(layer) - 1]
-
-    def first_use(self, layer, column):
-        return self.uses[column][0] == layer
+    def layer_starts(self):
+        starts = []
+        position = 0
+        for layer in range(LAYERS):
+            position += self.gaps[layer]
+            starts.append(position)
+            position += self.words * ROW_GROUP_SLOTS
+        return starts, position
 
     def iteration_slots(self):
-        return sum(self.gaps) + LAYERS * self.words * ROW_GROUP_SLOTS
+        return self.layer_starts()[1]
+
+    def position_of(self, layer, circulant):
+        return self.orders[layer].index(circulant)
+
+    def pair_role(self, layer, circulant):
+        """0 outside a pair, 1 for the earlier read of a same-word pair, 2 for the later one."""
+        if layer not in self.pairs or circulant not in self.pairs[layer]:
+            return 0
+        other = [c for c in self.pairs[layer] if c != circulant][0]
+        return 1 if self.position_of(layer, circulant) < self.position_of(layer, other) else 2
+
+    def pair_offset(self, layer):
+        """Lane distance from the later read's lane of a bit to the earlier read's lane."""
+        first, second = sorted(self.pairs[layer], key=lambda c: self.position_of(layer, c))
+        return ((second[1] - first[1]) % CIRCULANT) // self.words
 
     def slots(self):
-        """Slots of one iteration: None for an idle slot, else (layer, row group, position, column)."""
+        """Slots of one iteration: None for an idle slot, else (layer, row group, position, circulant)."""
         stream = []
         for layer in range(LAYERS):
             stream += [None] * self.gaps[layer]
             for row_group in range(self.words):
                 for position in range(ROW_GROUP_SLOTS):
-                    column = self.orders[layer][position]
-                    stream.append(None if column is None else (layer, row_group, position, column))
+                    circulant = self.orders[layer][position]
+                    stream.append(None if circulant is None else (layer, row_group, position, circulant))
         return stream
 
-    def word_of(self, layer, row_group, column):
-        lane_shift, word_shift = self.split(self.shift[(layer, column)])
+    def word_of(self, row_group, shift):
+        lane_shift, word_shift = self.split(shift)
         word = (row_group + word_shift) % self.words
         rotation = (lane_shift + (1 if row_group + word_shift >= self.words else 0)) % self.lanes
         return word, rotation
 
+    def accesses(self):
+        """Every read of one iteration as (slot, column, word, writes, layer, row group, position, shift),
+        grouped by word and in slot order."""
+        starts, _ = self.layer_starts()
+        by_word = {}
+        for layer, order in enumerate(self.orders):
+            for position, circulant in enumerate(order):
+                if circulant is None:
+                    continue
+                column, shift = circulant
+                writes = self.pair_role(layer, circulant) != 1
+                for row_group in range(self.words):
+                    word, _ = self.word_of(row_group, shift)
+                    slot = starts[layer] + row_group * ROW_GROUP_SLOTS + position
+                    by_word.setdefault((column, word), []).append(
+                        (slot, column, word, writes, layer, row_group, position, shift))
+        for items in by_word.values():
+            items.sort()
+        return by_word
+
 
 def choose_banks(rng):
-    """Column-to-bank map: layer 0 splits 17/16, layers 1 to 4 split 17/17."""
+    """Column-to-bank map with EVEN_READS circulants of every layer in bank 0."""
     members = np.zeros((LAYERS, BLOCKS), dtype=int)
     for layer, circulants in enumerate(BASE_MATRIX):
         for column, _ in circulants:
-            members[layer, column] = 1
-    wanted = np.array([len(c) // 2 for c in BASE_MATRIX])
+            members[layer, column] += 1
+    wanted = np.full(LAYERS, EVEN_READS)
+    limit = BANK_WORDS // (CIRCULANT // min(LANE_CHOICES))
 
     def cost(bank):
-        ones = members @ bank
-        return int(np.abs(ones - wanted).sum()) + max(0, abs(2 * int(bank.sum()) - BLOCKS) - 1)
+        zeros = members @ (1 - bank)
+        columns = BLOCKS - int(bank.sum())
+        return int(np.abs(zeros - wanted).sum()) + max(0, columns - limit) + max(0, BLOCKS - columns - limit)
 
     for _ in range(200):
         bank = rng.integers(0, 2, BLOCKS)
@@ -103,71 +156,61 @@ def choose_banks(rng):
     raise SystemExit("no column-to-bank map found")
 
 
-def pair_distances(schedule):
-    """Smallest read-to-read slot distance for each consecutive use of a column block."""
-    starts = []
-    position = 0
-    for layer in range(LAYERS):
-        position += schedule.gaps[layer]
-        starts.append(position)
-        position += schedule.words * ROW_GROUP_SLOTS
-    period = position
-
-    where = [{column: index for index, column in enumerate(order) if column is not None}
-             for order in schedule.orders]
+def access_distances(schedule):
+    """Slot distance from each read back to the last write-back of its word in schedule order, over
+    the cyclic schedule: (distance, reader, writer) for every read."""
+    _, period = schedule.layer_starts()
     result = []
-    for column in range(BLOCKS):
-        uses = schedule.uses[column]
-        for index, layer in enumerate(uses):
-            writer = uses[index - 1]
-            wrap = period if index == 0 else 0
-            smallest = None
-            for word in range(schedule.words):
-                writer_group = (word - schedule.split(schedule.shift[(writer, column)])[1]) % schedule.words
-                reader_group = (word - schedule.split(schedule.shift[(layer, column)])[1]) % schedule.words
-                write_slot = starts[writer] + writer_group * ROW_GROUP_SLOTS + where[writer][column]
-                read_slot = starts[layer] + reader_group * ROW_GROUP_SLOTS + where[layer][column] + wrap
-                distance = read_slot - write_slot
-                smallest = distance if smallest is None else min(smallest, distance)
-            result.append((column, writer, layer, smallest))
+    for items in schedule.accesses().values():
+        writers = [item for item in items if item[3]]
+        for reader in items:
+            earlier = [w for w in writers if w[0] < reader[0]]
+            writer = earlier[-1] if earlier else writers[-1]
+            distance = reader[0] - writer[0] + (0 if earlier else period)
+            result.append((distance, reader, writer))
     return result
 
 
 def order_cost(schedule, target=None):
     cost = 0
-    distances = [distance for *_, distance in pair_distances(schedule)]
     floor = READ_TO_WRITE - 1 if target is None else target
-    for distance in distances:
+    hits = 0
+    for distance, *_ in access_distances(schedule):
         if distance < floor:
             cost += 1000 + (floor - distance)
         elif target is None and distance <= READ_TO_WRITE:
             cost += 1
+        hits += distance == target
+
+    # the later read of a pair takes the earlier one's change from a register loaded at write-back
+    for layer, pair in schedule.pairs.items():
+        first, second = sorted(schedule.position_of(layer, c) for c in pair)
+        if second - first < PAIR_SPACING:
+            cost += 1000
 
     # a test schedule must meet its target distance a few times
     if target is not None:
-        cost += 100 * max(0, 4 - distances.count(target))
+        cost += 100 * max(0, 4 - hits)
     return cost
 
 
 def choose_orders(rng, bank_of, lanes, gaps, target=None):
-    """Column order per layer: bank 0 on even positions, bank 1 on odd ones."""
+    """Circulant order per layer: bank 0 on even positions, bank 1 on odd ones after an idle position 1."""
     orders = []
     for circulants in BASE_MATRIX:
-        columns = [column for column, _ in circulants]
-        even = [c for c in columns if bank_of[c] == 0]
-        odd = [c for c in columns if bank_of[c] == 1]
-        # leave a short bank's idle slot at position 1 or 0, so that every row group ends at position 33
+        even = [c for c in circulants if bank_of[c[0]] == 0]
+        odd = [c for c in circulants if bank_of[c[0]] == 1]
         order = [None] * ROW_GROUP_SLOTS
-        order[0::2] = [None] * (ROW_GROUP_SLOTS // 2 - len(even)) + even
-        order[1::2] = [None] * (ROW_GROUP_SLOTS // 2 - len(odd)) + odd
+        order[0::2] = even
+        order[1::2] = [None] + odd
         if order[0] is None or order[-1] is None:
             raise SystemExit("a row group must read at its first and last position")
         orders.append(order)
     schedule = Schedule(lanes, bank_of, orders, gaps)
     current = order_cost(schedule, target)
 
-    # swap columns of one bank inside a layer while the cost does not rise
-    for step in range(20000):
+    # swap circulants of one bank inside a layer while the cost does not rise
+    for _ in range(6000):
         if current == 0:
             break
         layer = int(rng.integers(LAYERS))
@@ -184,19 +227,22 @@ def choose_orders(rng, bank_of, lanes, gaps, target=None):
     return schedule, current
 
 
-def simulate_decode(schedule, iterations=ITERATIONS, perturb=None):
-    """Cycle model of the decode pipeline: a freeze part of D - 1 stages, then two write stages."""
+def simulate_decode(schedule, iterations=ITERATIONS):
+    """Cycle model of the decode pipeline: a freeze part of D - 1 stages, then two write stages.
+    An item is (column, word, bank, writes)."""
     slots = []
-    for iteration in range(iterations):
+    for _ in range(iterations):
         for slot in schedule.slots():
             if slot is None:
                 slots.append(None)
                 continue
-            layer, row_group, position, column = slot
-            word, _ = schedule.word_of(layer, row_group, column)
-            slots.append((column, word, schedule.bank_of[column]))
-    if perturb:
-        slots = perturb(slots)
+            layer, row_group, _, circulant = slot
+            word, _ = schedule.word_of(row_group, circulant[1])
+            writes = schedule.pair_role(layer, circulant) != 1
+            slots.append((circulant[0], word, schedule.bank_of[circulant[0]], writes))
+
+    def writing(item):
+        return item is not None and item[0][3]
 
     depth = READ_TO_WRITE - 1
     freeze = [None] * depth
@@ -207,7 +253,7 @@ def simulate_decode(schedule, iterations=ITERATIONS, perturb=None):
     tag = 0
     while index < len(slots) or any(x is not None for x in freeze) or write1 or write2:
         # write-back and read of this cycle
-        if write2 is not None:
+        if writing(write2):
             read_tag = last_read.get(write2[0][:2])
             if read_tag is not None and read_tag > write2[1]:
                 stale += 1
@@ -222,9 +268,9 @@ def simulate_decode(schedule, iterations=ITERATIONS, perturb=None):
             hazard = False
             if command is not None:
                 for item in (write1, freeze[depth - 1]):
-                    if item is not None and item[0][:2] == command[:2]:
+                    if writing(item) and item[0][:2] == command[:2]:
                         hazard = True
-                if write1 is not None and write1[0][2] == command[2]:
+                if writing(write1) and write1[0][2] == command[2]:
                     hazard = True
             if hazard and frozen == 1:
                 raise AssertionError("stall longer than the write stages")
@@ -252,19 +298,19 @@ def simulate_decode(schedule, iterations=ITERATIONS, perturb=None):
 
 
 def simulate_transfer(schedule, output=True, load=True):
-    """Cycles from the start of a transfer until the first decode read can be issued."""
+    """Cycles from the start of a transfer until the first decode read can be issued. The load
+    writes the information blocks behind the output pass and then reads the parity blocks."""
     words = schedule.words
-    queues = [[c for c in range(INFO_BLOCKS, BLOCKS) if schedule.bank_of[c] == b]
-              + [c for c in range(INFO_BLOCKS) if schedule.bank_of[c] == b] for b in (0, 1)]
+    queues = [[c for c in range(INFO_BLOCKS) if schedule.bank_of[c] == b] for b in (0, 1)]
     queue_word = [0, 0]
     queue_index = [0, 0]
     out_block = out_word = 0
     out_done = not output
+    parity_reads = 0 if load else (BLOCKS - INFO_BLOCKS) * words
     cycle = 0
-    loaded = 0
     while True:
-        load_done = not load or (queue_index[0] >= len(queues[0]) and queue_index[1] >= len(queues[1]))
-        if out_done and load_done:
+        info_done = not load or (queue_index[0] >= len(queues[0]) and queue_index[1] >= len(queues[1]))
+        if out_done and info_done and parity_reads == (BLOCKS - INFO_BLOCKS) * words:
             break
 
         def ready(bank):
@@ -272,14 +318,15 @@ def simulate_transfer(schedule, output=True, load=True):
                 return False
             block = queues[bank][queue_index[bank]]
             word = queue_word[bank]
-            return (block >= INFO_BLOCKS or out_done or block < out_block
-                    or (block == out_block and word < out_word))
+            return out_done or block < out_block or (block == out_block and word < out_word)
 
         out_bank = None
         if not out_done:
             out_bank = schedule.bank_of[out_block]
         pick = None
-        if out_bank is not None:
+        if info_done and out_done:
+            parity_reads += 1
+        elif out_bank is not None:
             if ready(1 - out_bank):
                 pick = 1 - out_bank
         elif ready(0):
@@ -287,7 +334,6 @@ def simulate_transfer(schedule, output=True, load=True):
         elif ready(1):
             pick = 1
         if pick is not None:
-            loaded += 1
             queue_word[pick] += 1
             if queue_word[pick] == words:
                 queue_word[pick] = 0
@@ -299,7 +345,7 @@ def simulate_transfer(schedule, output=True, load=True):
                 out_block += 1
                 out_done = out_block == INFO_BLOCKS
         cycle += 1
-    return cycle + LOAD_STAGES + 1
+    return cycle + (LOAD_STAGES if load else OUTPUT_STAGES)
 
 
 def codeword_figures(schedule):
@@ -315,6 +361,70 @@ def codeword_figures(schedule):
         "lone": transfer_load + body + transfer_output,
         "transfer": transfer_both,
     }
+
+
+def last_writers(schedule, layer, circulant):
+    """Writer of the word that each row group of a read finds in the banks, as (lane shift, word shift),
+    in the first iteration and in later ones. The load stores every word at rotation 0."""
+    by_word = schedule.accesses()
+    first, later = [], []
+    for row_group in range(schedule.words):
+        word, _ = schedule.word_of(row_group, circulant[1])
+        items = by_word[(circulant[0], word)]
+        here = [i for i, item in enumerate(items) if item[4] == layer and item[5] == row_group
+                and item[7] == circulant[1]][0]
+        before = [item for item in items[:here] if item[3]]
+        writers = [item for item in items if item[3]]
+        first.append(schedule.split(before[-1][7]) if before else (0, 0))
+        later.append(schedule.split((before or writers)[-1][7]))
+    return first, later
+
+
+def rotation_fields(schedule, layer, circulant):
+    """Two candidate writers {rotation difference, word shift}, the row groups that take the second,
+    and the row groups that find the load's rotation 0 in the first iteration."""
+    lane_shift, _ = schedule.split(circulant[1])
+    _, later = last_writers(schedule, layer, circulant)
+    candidates = []
+    for writer in later:
+        if writer not in candidates:
+            candidates.append(writer)
+    if len(candidates) > 2:
+        raise SystemExit(f"layer {layer} circulant {circulant}: {len(candidates)} previous writers")
+    candidates += candidates[-1:] * (2 - len(candidates))
+    fields = [((lane_shift - writer_lane) % schedule.lanes, writer_word) for writer_lane, writer_word in candidates]
+    second_mask = sum(1 << g for g, writer in enumerate(later) if writer == candidates[1] != candidates[0])
+
+    # row groups whose word is met first in the first iteration
+    by_word = schedule.accesses()
+    load_mask = 0
+    for row_group in range(schedule.words):
+        word, _ = schedule.word_of(row_group, circulant[1])
+        items = by_word[(circulant[0], word)]
+        here = [i for i, item in enumerate(items) if item[4] == layer and item[5] == row_group
+                and item[7] == circulant[1]][0]
+        if not any(item[3] for item in items[:here]):
+            load_mask |= 1 << row_group
+    return fields, second_mask, load_mask
+
+
+def output_fields(schedule, column):
+    """Last writer of each word of a column in an iteration: two candidates {lane shift, word shift}
+    and the words that take the second."""
+    by_word = schedule.accesses()
+    writers = []
+    for word in range(schedule.words):
+        last = [item for item in by_word[(column, word)] if item[3]][-1]
+        writers.append(schedule.split(last[7]))
+    candidates = []
+    for writer in writers:
+        if writer not in candidates:
+            candidates.append(writer)
+    if len(candidates) > 2:
+        raise SystemExit(f"column {column}: {len(candidates)} last writers")
+    candidates += candidates[-1:] * (2 - len(candidates))
+    mask = sum(1 << word for word, writer in enumerate(writers) if writer == candidates[1] != candidates[0])
+    return candidates, mask
 
 
 def sv_table(name, width, selector_width, values, comment):
@@ -334,47 +444,68 @@ def pack(fields):
     return value
 
 
+ENTRY_FIELDS = (
+    ("valid", 1), ("last", 1), ("bank", 1), ("bank_index", 5), ("word_shift", 4), ("lane_shift", 6),
+    ("pair_first", 1), ("pair_second", 1), ("pair", 2), ("mask", 1), ("rotation_a", 6), ("previous_word_a", 4),
+    ("rotation_b", 6), ("previous_word_b", 4), ("second_rows", 9), ("load_rows", 9),
+)
+COLUMN_FIELDS = (
+    ("bank", 1), ("bank_index", 5), ("lane_shift_a", 6), ("word_shift_a", 4), ("lane_shift_b", 6),
+    ("word_shift_b", 4), ("second_words", 9),
+)
+
+
 def entry_values(schedule):
-    """Layer entries {valid, last, first_use, bank, bank_index, word_shift, lane_shift,
-    rotation_later, previous_word_shift}, indexed by layer * 64 + position."""
+    """Layer entries, indexed by layer * 32 + position."""
     values = []
     for layer in range(LAYERS):
         order = schedule.orders[layer]
         last_position = max(p for p, c in enumerate(order) if c is not None)
-        for position, column in enumerate(order):
-            if column is None:
+        for position, circulant in enumerate(order):
+            if circulant is None:
                 continue
-            lane_shift, word_shift = schedule.split(schedule.shift[(layer, column)])
-            previous = schedule.previous_layer(layer, column)
-            previous_lane, previous_word = schedule.split(schedule.shift[(previous, column)])
-            later = (lane_shift - previous_lane) % schedule.lanes
-            value = pack([(1, 1), (1, position == last_position), (1, schedule.first_use(layer, column)),
-                          (1, schedule.bank_of[column]), (5, schedule.bank_index[column]),
-                          (4, word_shift), (6, lane_shift), (6, later), (4, previous_word)])
-            values.append((layer * 64 + position, value))
+            column, shift = circulant
+            lane_shift, word_shift = schedule.split(shift)
+            role = schedule.pair_role(layer, circulant)
+            (first, second), second_rows, load_rows = rotation_fields(schedule, layer, circulant)
+            fields = dict(valid=1, last=position == last_position, bank=schedule.bank_of[column],
+                          bank_index=schedule.bank_index[column], word_shift=word_shift, lane_shift=lane_shift,
+                          pair_first=role == 1, pair_second=role == 2,
+                          pair=sorted(schedule.pairs).index(layer) if role else 0,
+                          mask=(layer, circulant) == MISSING_EDGE[:2],
+                          rotation_a=first[0], previous_word_a=first[1], rotation_b=second[0],
+                          previous_word_b=second[1], second_rows=second_rows, load_rows=load_rows)
+            values.append((layer * 32 + position, pack([(width, fields[name]) for name, width in ENTRY_FIELDS])))
     return values
 
 
 def column_values(schedule):
-    """Column entries {bank, bank_index, last lane shift, last word shift}."""
     values = []
     for column in range(BLOCKS):
-        last = schedule.uses[column][-1]
-        lane_shift, word_shift = schedule.split(schedule.shift[(last, column)])
-        values.append((column, pack([(1, schedule.bank_of[column]), (5, schedule.bank_index[column]),
-                                     (6, lane_shift), (4, word_shift)])))
+        (first, second), mask = output_fields(schedule, column)
+        fields = dict(bank=schedule.bank_of[column], bank_index=schedule.bank_index[column],
+                      lane_shift_a=first[0], word_shift_a=first[1], lane_shift_b=second[0],
+                      word_shift_b=second[1], second_words=mask)
+        values.append((column, pack([(width, fields[name]) for name, width in COLUMN_FIELDS])))
     return values
 
 
 def queue_values(schedule):
-    """Load order of each bank: parity blocks first, then information blocks."""
+    """Load order of the information blocks of each bank."""
     values = []
     for bank in (0, 1):
-        blocks = ([c for c in range(INFO_BLOCKS, BLOCKS) if schedule.bank_of[c] == bank]
-                  + [c for c in range(INFO_BLOCKS) if schedule.bank_of[c] == bank])
+        blocks = [c for c in range(INFO_BLOCKS) if schedule.bank_of[c] == bank]
         for index, block in enumerate(blocks):
             values.append((bank * 32 + index, block))
     return values
+
+
+def struct_lines(name, fields):
+    lines = ["  typedef struct packed {"]
+    for field, width in fields:
+        kind = "logic" if width == 1 else f"logic [{width - 1}:0]"
+        lines.append(f"    {kind:<11} {field};")
+    return lines + [f"  }} {name};", ""]
 
 
 def emit_package(schedules, command):
@@ -390,53 +521,66 @@ def emit_package(schedules, command):
         f"  localparam int STALL_CYCLES    = {STALL_CYCLES};",
         f"  localparam int ROW_GROUP_SLOTS = {ROW_GROUP_SLOTS};",
         f"  localparam int SIGN_GROUPS     = {SIGN_GROUPS};",
+        f"  localparam int MAX_PAIRS       = {MAX_PAIRS};",
+        f"  localparam int POSITION_BITS   = {(ROW_GROUP_SLOTS - 1).bit_length()};",
+        "  localparam int RESULT_BITS     = POSITION_BITS + 2 * MAG_BITS;",
         "  localparam int WORD_BITS       = (WORDS > 8) ? 4 : 3;",
         "",
-        "  typedef struct packed {",
-        "    logic       valid;",
-        "    logic       last;",
-        "    logic       first_use;",
-        "    logic       bank;",
-        "    logic [4:0] bank_index;",
-        "    logic [3:0] word_shift;",
-        "    logic [5:0] lane_shift;",
-        "    logic [5:0] rotation_later;",
-        "    logic [3:0] previous_word_shift;",
-        "  } layer_entry_t;",
-        "",
-        "  typedef struct packed {",
-        "    logic       bank;",
-        "    logic [4:0] bank_index;",
-        "    logic [5:0] lane_shift;",
-        "    logic [3:0] word_shift;",
-        "  } column_entry_t;",
+        "  // Missing edge of the parity chain: layer, row group and lane",
+        f"  localparam int MASK_LAYER      = {MISSING_EDGE[0]};",
         "",
     ]
+    lines += struct_lines("layer_entry_t", ENTRY_FIELDS)
+    lines += struct_lines("column_entry_t", COLUMN_FIELDS)
+    entry_width = sum(width for _, width in ENTRY_FIELDS)
+    column_width = sum(width for _, width in COLUMN_FIELDS)
     for lanes, schedule in schedules.items():
+        words = schedule.words
+        pair_layers = sorted(schedule.pairs)
         lines.append(f"  // {lanes} lanes")
-        lines.append(f"  localparam int SIGN_WORDS_{lanes}   = {schedule.iteration_slots() // SIGN_GROUPS};")
-        lines.append(f"  localparam int BANK0_BLOCKS_{lanes} = {schedule.bank_columns[0]};")
-        lines.append(f"  localparam int BANK1_BLOCKS_{lanes} = {schedule.bank_columns[1]};")
+        lines.append(f"  localparam int SIGN_WORDS_{lanes}      = {schedule.iteration_slots() // SIGN_GROUPS};")
+        for bank in (0, 1):
+            queue = sum(schedule.bank_of[c] == bank for c in range(INFO_BLOCKS))
+            lines.append(f"  localparam int BANK{bank}_QUEUE_{lanes}     = {queue};")
+        lines.append(f"  localparam int MASK_ROW_GROUP_{lanes}  = {MISSING_EDGE[2] % words};")
+        lines.append(f"  localparam int MASK_LANE_{lanes}       = {MISSING_EDGE[2] // words};")
+        lines.append(f"  localparam int PAIRS_{lanes}           = {len(pair_layers)};")
         lines.append("")
+        lines += sv_table(f"pair_layer_{lanes}", 3, 2, list(enumerate(pair_layers)),
+                          "Layer of each same-word pair")
+        lines += sv_table(f"pair_offset_{lanes}", 6, 2,
+                          [(index, schedule.pair_offset(layer)) for index, layer in enumerate(pair_layers)],
+                          "Lane of a bit in a pair's earlier read, counted from its lane in the later one")
         lines += sv_table(f"layer_gap_{lanes}", 4, 3, list(enumerate(schedule.gaps)),
                           "Idle slots before a layer")
-        lines += sv_table(f"layer_entry_{lanes}", 29, 9, entry_values(schedule),
-                          "Read entry of a layer position, indexed by layer * 64 + position")
-        lines += sv_table(f"column_entry_{lanes}", 16, 6, column_values(schedule),
-                          "Bank, index in the bank and last shift of a column block")
+        lines += sv_table(f"layer_entry_{lanes}", entry_width, 8, entry_values(schedule),
+                          "Read entry of a layer position, indexed by layer * 32 + position")
+        lines += sv_table(f"column_entry_{lanes}", column_width, 6, column_values(schedule),
+                          "Bank, index in the bank and last writers of a column block")
         lines += sv_table(f"load_queue_{lanes}", 6, 6, queue_values(schedule),
-                          "Load order of each bank, indexed by bank * 32 + place")
+                          "Information-block load order of each bank, indexed by bank * 32 + place")
     lines += [
         "  // Selection by lane count",
-        "  localparam int SIGN_WORDS   = (LANES == 40) ? SIGN_WORDS_40 : SIGN_WORDS_45;",
-        "  localparam int BANK0_BLOCKS = (LANES == 40) ? BANK0_BLOCKS_40 : BANK0_BLOCKS_45;",
-        "  localparam int BANK1_BLOCKS = (LANES == 40) ? BANK1_BLOCKS_40 : BANK1_BLOCKS_45;",
+        "  localparam int SIGN_WORDS     = (LANES == 40) ? SIGN_WORDS_40 : SIGN_WORDS_45;",
+        "  localparam int BANK0_QUEUE    = (LANES == 40) ? BANK0_QUEUE_40 : BANK0_QUEUE_45;",
+        "  localparam int BANK1_QUEUE    = (LANES == 40) ? BANK1_QUEUE_40 : BANK1_QUEUE_45;",
+        "  localparam int MASK_ROW_GROUP = (LANES == 40) ? MASK_ROW_GROUP_40 : MASK_ROW_GROUP_45;",
+        "  localparam int MASK_LANE      = (LANES == 40) ? MASK_LANE_40 : MASK_LANE_45;",
+        "  localparam int PAIRS          = (LANES == 40) ? PAIRS_40 : PAIRS_45;",
+        "",
+        "  function automatic logic [2:0] pair_layer(input logic [1:0] index);",
+        "    return (LANES == 40) ? pair_layer_40(index) : pair_layer_45(index);",
+        "  endfunction",
+        "",
+        "  function automatic logic [5:0] pair_offset(input logic [1:0] index);",
+        "    return (LANES == 40) ? pair_offset_40(index) : pair_offset_45(index);",
+        "  endfunction",
         "",
         "  function automatic logic [3:0] layer_gap(input logic [2:0] layer);",
         "    return (LANES == 40) ? layer_gap_40(layer) : layer_gap_45(layer);",
         "  endfunction",
         "",
-        "  function automatic layer_entry_t layer_entry(input logic [8:0] index);",
+        "  function automatic layer_entry_t layer_entry(input logic [7:0] index);",
         "    return (LANES == 40) ? layer_entry_40(index) : layer_entry_45(index);",
         "  endfunction",
         "",
@@ -476,9 +620,9 @@ def build(lanes, seed, target=None, odd_gaps=False):
     for _ in range(20):
         if cost < 1000:
             break
-        for column, writer, layer, distance in pair_distances(schedule):
+        for distance, reader, _ in access_distances(schedule):
             if distance <= READ_TO_WRITE - 2:
-                gaps[layer] += 6
+                gaps[reader[4]] += 6
         schedule, cost = choose_orders(rng, bank_of, lanes, gaps)
     if cost >= 1000:
         raise SystemExit(f"{lanes} lanes: a read stays inside the freeze part of its write-back")
@@ -490,7 +634,7 @@ def main():
     parser.add_argument("--output", default="rtl/ds_fec_schedule_pkg.sv")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--distance", type=int,
-                        help="test schedule: place reads exactly this many slots after a read of the same word")
+                        help="test schedule: place reads exactly this many slots after a write-back's read")
     parser.add_argument("--odd-gaps", action="store_true",
                         help="test schedule: one idle slot before layers 2 and 3, so reads meet write-backs in their bank")
     arguments = parser.parse_args()
@@ -498,12 +642,15 @@ def main():
 
     schedules = {}
     for lanes in LANE_CHOICES:
-        print(f"{lanes} lanes: searching bank map and column orders", flush=True)
+        print(f"{lanes} lanes: searching bank map and circulant orders", flush=True)
         schedule = build(lanes, arguments.seed, arguments.distance, arguments.odd_gaps)
         schedules[lanes] = schedule
 
         # check the rules and report the figures
-        distances = pair_distances(schedule)
+        distances = [distance for distance, *_ in access_distances(schedule)]
+        smallest = min(distances)
+        if smallest < READ_TO_WRITE - 1 and not testing:
+            raise SystemExit(f"{lanes} lanes: a read {smallest} slots after its write-back's read")
         try:
             figures = codeword_figures(schedule)
         except AssertionError as error:
@@ -518,12 +665,14 @@ def main():
                 raise SystemExit(message)
             print(message)
         if testing:
-            smallest = min(d for *_, d in distances)
-            print(f"{lanes} lanes: test schedule, {sum(d == smallest for *_, d in distances)} read pairs "
+            print(f"{lanes} lanes: test schedule, {distances.count(smallest)} reads "
                   f"at the smallest distance {smallest}")
+        pairs = ", ".join(f"layer {layer} column {pair[0][0]} offset {schedule.pair_offset(layer)}"
+                          for layer, pair in sorted(schedule.pairs.items()))
         print(f"{lanes} lanes: D {READ_TO_WRITE}, bank columns {schedule.bank_columns}, "
               f"layer gaps {schedule.gaps}, slots per iteration {schedule.iteration_slots()}")
-        print(f"{lanes} lanes: smallest read distance {min(d for *_, d in distances)}, "
+        print(f"{lanes} lanes: same-word pairs: {pairs}")
+        print(f"{lanes} lanes: smallest read distance {smallest}, "
               f"stalls {decode['stalls']}, bank conflicts {decode['conflicts']}, stale reads {decode['stale']}")
         print(f"{lanes} lanes: decode {decode['cycles']} cycles, transfer {figures['transfer']} cycles, "
               f"codeword {figures['sustained']} cycles sustained, {figures['lone']} cycles alone")

@@ -9,8 +9,10 @@ module ldpc_core_tb;
 
   localparam int MAX_CODEWORDS = 4;
   localparam int HD_WORDS      = 113;
-  localparam int ITEMS         = 169 * WORDS;
-  localparam int SNAPSHOTS     = 2 * LAYERS;
+  localparam int MAX_ITEMS     = LAYERS * ROW_GROUP_SLOTS * WORDS;
+  localparam int ROW_GROUPS    = LAYERS * WORDS;
+  localparam int SNAPSHOTS     = 2 * ROW_GROUPS;
+  localparam logic [6:0] ABSENT_APP = 7'h40;
 
   // Run options
   string case_folder;
@@ -79,46 +81,67 @@ module ldpc_core_tb;
     return handle != 0;
   endfunction
 
-  // Schedule in read order
-  int item_column [ITEMS];
-  int item_word [ITEMS];
-  int item_rotation [ITEMS];
-  int item_layer [ITEMS];
+  // Schedule in read order. The earlier read of a same-word pair writes nothing back.
+  int items;
+  int write_items;
+  int item_column [MAX_ITEMS];
+  int item_word [MAX_ITEMS];
+  int item_rotation [MAX_ITEMS];
+  int item_layer [MAX_ITEMS];
+  int item_row_group [MAX_ITEMS];
+  int write_item [MAX_ITEMS];
 
   task automatic build_items();
-    int count;
     int column;
-    count = 0;
+    items       = 0;
+    write_items = 0;
     for (int layer = 0; layer < LAYERS; layer++) begin
       for (int row_group = 0; row_group < WORDS; row_group++) begin
         for (int position = 0; position < ROW_GROUP_SLOTS; position++) begin
           layer_entry_t entry;
           column_entry_t columns;
-          entry = layer_entry(9'(layer * 64 + position));
+          entry = layer_entry(8'(layer * 32 + position));
           if (!entry.valid) continue;
           column = -1;
           for (int candidate = 0; candidate < COLUMNS; candidate++) begin
             columns = column_entry(6'(candidate));
             if (columns.bank == entry.bank && columns.bank_index == entry.bank_index) column = candidate;
           end
-          item_column[count]   = column;
-          item_layer[count]    = layer;
-          item_word[count]     = (row_group + entry.word_shift) % WORDS;
-          item_rotation[count] = (entry.lane_shift + ((row_group + entry.word_shift >= WORDS) ? 1 : 0)) % LANES;
-          count++;
+          item_column[items]    = column;
+          item_layer[items]     = layer;
+          item_row_group[items] = layer * WORDS + row_group;
+          item_word[items]      = (row_group + entry.word_shift) % WORDS;
+          item_rotation[items]  = (entry.lane_shift + ((row_group + entry.word_shift >= WORDS) ? 1 : 0)) % LANES;
+          if (!entry.pair_first) begin
+            write_item[write_items] = items;
+            write_items++;
+          end
+          items++;
         end
       end
     end
-    if (count != ITEMS) $fatal(1, "schedule has %0d reads an iteration, expected %0d", count, ITEMS);
+    $display("testbench: %0d reads and %0d write-backs an iteration", items, write_items);
   endtask
 
+  // Channel LLR of decoder position (column, word, lane). The channel buffer holds the parity
+  // blocks in transmit order, parity bit j in chunk j / 360 at bit j % 360.
   function automatic logic [6:0] load_value(int codeword, int column, int word, int lane);
     logic [4:0] llr;
-    llr = llr_memory[codeword*BLOCK_BITS + column*WORDS + word][lane*LLR_BITS +: LLR_BITS];
-    return (llr == LLR_ABSENT) ? 7'd63 : {{2{llr[4]}}, llr};
+    int block;
+    int bit_index;
+    block     = column;
+    bit_index = word + WORDS * lane;
+    if (column >= INFO_COLUMNS) begin
+      int parity;
+      parity    = (COLUMNS - INFO_COLUMNS) * bit_index + column - INFO_COLUMNS;
+      block     = INFO_COLUMNS + parity / BLOCK_BITS;
+      bit_index = parity % BLOCK_BITS;
+    end
+    llr = llr_memory[codeword*BLOCK_BITS + block*WORDS + bit_index % WORDS][(bit_index / WORDS)*LLR_BITS +: LLR_BITS];
+    return (llr == LLR_ABSENT) ? ABSENT_APP : {{2{llr[4]}}, llr};
   endfunction
 
-  // APP of a bit after snapshot number (-1: as loaded)
+  // APP of a bit after snapshot number, one for each row group (-1: as loaded)
   function automatic logic [6:0] app_value(int codeword, int number, int column, int word, int lane);
     if (number < 0) return load_value(codeword, column, word, lane);
     return snapshot[number][codeword*CODE_BITS + column*BLOCK_BITS + word + WORDS*lane][6:0];
@@ -308,13 +331,13 @@ module ldpc_core_tb;
         int word;
         int rotation;
         logic [319:0] data;
-        item      = read_pending_item % ITEMS;
-        iteration = read_pending_item / ITEMS;
+        item      = read_pending_item % items;
+        iteration = read_pending_item / items;
         column    = item_column[item];
         word      = item_word[item];
         rotation  = stored_rotation[column][word];
         data      = read_pending_bank ? dut.u_app1.read_data : dut.u_app0.read_data;
-        number    = iteration * LAYERS + item_layer[item] - 1;
+        number    = iteration * ROW_GROUPS + item_row_group[item] - 1;
         if (number < SNAPSHOTS && (number < 0 || have_snapshot[number])) begin
           int bad;
           bad = 0;
@@ -322,8 +345,8 @@ module ldpc_core_tb;
             if (data[lane*APP_BITS +: APP_BITS] !== app_value(read_codeword, number, column, word, (lane + rotation) % LANES)) bad++;
           end
           if (bad) begin
-            $error("codeword %0d iteration %0d layer %0d: read of column %0d word %0d differs in %0d lanes",
-                   read_codeword, iteration + 1, item_layer[item], column, word, bad);
+            $error("codeword %0d iteration %0d row group %0d: read of column %0d word %0d differs in %0d lanes",
+                   read_codeword, iteration + 1, item_row_group[item], column, word, bad);
             errors++;
           end
           read_checks <= read_checks + 1;
@@ -363,11 +386,11 @@ module ldpc_core_tb;
             int number;
             int column;
             int word;
-            item      = decode_writes % ITEMS;
-            iteration = decode_writes / ITEMS;
+            item      = write_item[decode_writes % write_items];
+            iteration = decode_writes / write_items;
             column    = item_column[item];
             word      = item_word[item];
-            number    = iteration * LAYERS + item_layer[item];
+            number    = iteration * ROW_GROUPS + item_row_group[item];
             if (item_column_of(bank, address) != column || address % WORDS != word) begin
               $error("write %0d went to bank %0d address %0d, expected column %0d word %0d",
                      decode_writes, bank, address, column, word);
@@ -384,15 +407,15 @@ module ldpc_core_tb;
                 end
               end
               if (bad) begin
-                $error("codeword %0d iteration %0d layer %0d: write of column %0d word %0d differs in %0d lanes",
-                       write_codeword, iteration + 1, item_layer[item], column, word, bad);
+                $error("codeword %0d iteration %0d row group %0d: write of column %0d word %0d differs in %0d lanes",
+                       write_codeword, iteration + 1, item_row_group[item], column, word, bad);
                 errors++;
               end
               write_checks <= write_checks + 1;
             end
             stored_rotation[column][word] = item_rotation[item];
             decode_writes = decode_writes + 1;
-            if (decode_writes == ITERATIONS * ITEMS) begin
+            if (decode_writes == ITERATIONS * write_items) begin
               decode_writes  = 0;
               load_writes    = 0;
               write_codeword <= write_codeword + 1;
@@ -463,9 +486,10 @@ module ldpc_core_tb;
     if (file_exists({case_folder, "/info_bits.hex"})) $readmemh({case_folder, "/info_bits.hex"}, info_expected);
     for (int number = 0; number < SNAPSHOTS; number++) begin
       string name;
-      name = $sformatf("%s/app_i%0d_l%0d.hex", case_folder, number / LAYERS + 1, number % LAYERS);
+      name = $sformatf("%s/app_r%02d.hex", case_folder, number);
       have_snapshot[number] = file_exists(name);
-      if (have_snapshot[number]) $readmemh(name, snapshot[number]);
+      if (!have_snapshot[number]) $fatal(1, "%s is missing", name);
+      $readmemh(name, snapshot[number]);
     end
     if ($isunknown(llr_memory[(codewords - 1) * BLOCK_BITS]) || $isunknown(hd_expected[(codewords - 1) * HD_WORDS]))
       $fatal(1, "%s holds fewer than %0d codewords", case_folder, codewords);

@@ -4,7 +4,7 @@ set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/core/unit}
-JOBS=${JOBS:-4}
+JOBS=${JOBS:-2}
 mkdir -p "$BUILD"
 cd "$ROOT"
 
@@ -20,23 +20,21 @@ if ! diff -q "$BUILD/ds_fec_schedule_pkg.sv" rtl/ds_fec_schedule_pkg.sv > /dev/n
 fi
 
 # Write the test schedules that move reads into the stall window
-python3 tools/make_schedule.py --distance 40 --output "$BUILD/schedule_inside.sv" > "$BUILD/schedule_inside.log"
-python3 tools/make_schedule.py --odd-gaps --distance 41 --output "$BUILD/schedule_edge.sv" > "$BUILD/schedule_edge.log"
+python3 tools/make_schedule.py --distance 34 --output "$BUILD/schedule_inside.sv" > "$BUILD/schedule_inside.log"
+python3 tools/make_schedule.py --odd-gaps --distance 35 --output "$BUILD/schedule_edge.sv" > "$BUILD/schedule_edge.log"
 python3 tools/make_schedule.py --odd-gaps --output "$BUILD/schedule_outside.sv" > "$BUILD/schedule_outside.log"
-python3 tools/make_schedule.py --odd-gaps --distance 39 --output "$BUILD/schedule_freeze.sv" > "$BUILD/schedule_freeze.log"
+python3 tools/make_schedule.py --odd-gaps --distance 33 --output "$BUILD/schedule_freeze.sv" > "$BUILD/schedule_freeze.log"
 
-# Vectors: the model's decoder case and three codewords of mixed lengths
-if [ ! -f tests/cases/decoder/llr.hex ]; then
-  echo "FAIL: tests/cases/decoder is missing, run tools/make_cases.py"
-  exit 1
-fi
+# Write the vectors from the model
 echo "== vectors"
-python3 tests/unit/make_core_vectors.py "$BUILD/cases/multi" --codewords 3
+for name in decoder multi pairs shortened; do
+  python3 tests/unit/make_core_vectors.py "$BUILD/cases/$name" --case "$name"
+done
 
 RTL="rtl/ds_fec_pkg.sv SCHEDULE rtl/ds_fec_sram_256x256.sv rtl/ds_fec_sram_256x128.sv rtl/ds_fec_sram_256x64.sv
      rtl/ds_fec_sram_256x32.sv rtl/ds_fec_ldpc_app_bank.sv rtl/ds_fec_ldpc_sign_memory.sv
-     rtl/ds_fec_ldpc_magnitude_memory.sv rtl/ds_fec_rotator.sv rtl/ds_fec_lane.sv rtl/ds_fec_output_pass.sv
-     rtl/ds_fec_ldpc_core.sv"
+     rtl/ds_fec_ldpc_magnitude_memory.sv rtl/ds_fec_ldpc_parity_load.sv rtl/ds_fec_rotator.sv rtl/ds_fec_lane.sv
+     rtl/ds_fec_output_pass.sv rtl/ds_fec_ldpc_core.sv"
 
 build() {
   local name=$1 schedule=$2
@@ -83,22 +81,24 @@ run() {
 }
 
 build normal rtl/ds_fec_schedule_pkg.sv
-run normal pass none decoder +case=tests/cases/decoder +codewords=1
+run normal pass none decoder +case="$BUILD/cases/decoder" +codewords=1
+run normal pass none pairs +case="$BUILD/cases/pairs" +codewords=1
+run normal pass none shortened +case="$BUILD/cases/shortened" +codewords=1
 run normal pass none back_to_back +case="$BUILD/cases/multi" +codewords=3 +busy=200
 run normal pass none busy +case="$BUILD/cases/multi" +codewords=3 +busy=16000
 run normal pass none lone +case="$BUILD/cases/multi" +codewords=2 +gap=9000 +busy=200
 
 build inside "$BUILD/schedule_inside.sv"
-run inside pass some distance_40 +case="$BUILD/cases/multi" +codewords=2 +busy=200
+run inside pass some distance_34 +case="$BUILD/cases/multi" +codewords=2 +busy=200
 
 build edge "$BUILD/schedule_edge.sv"
-run edge pass some distance_41 +case="$BUILD/cases/multi" +codewords=2 +busy=200
+run edge pass some distance_35 +case="$BUILD/cases/multi" +codewords=2 +busy=200
 
 build outside "$BUILD/schedule_outside.sv"
-run outside pass some distance_42 +case=tests/cases/decoder +codewords=1
+run outside pass some distance_36 +case="$BUILD/cases/decoder" +codewords=1
 
 build freeze "$BUILD/schedule_freeze.sv"
-run freeze fail any distance_39 +case=tests/cases/decoder +codewords=1
+run freeze fail any distance_33 +case="$BUILD/cases/decoder" +codewords=1
 
 if [ $failures -ne 0 ]; then
   echo "FAILED: $failures checks"
