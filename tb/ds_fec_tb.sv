@@ -14,6 +14,10 @@ module ds_fec_tb;
   // A lone codeword must leave within this many core cycles of its last subcarrier.
   localparam longint LONE_LATENCY_LIMIT = 14000;
 
+  // Arrival interval of a codeword at 4096-QAM, and the length of each MAC back-pressure hold
+  localparam int CODEWORD_TIME = 8400;
+  localparam int HOLD_CYCLES = 3 * CODEWORD_TIME;
+
   localparam logic [31:0] ID_VALUE = 32'h0FEC_0001;
   localparam logic [63:0] SC_EMPTY = '1;
   localparam logic [71:0] BEAT_EMPTY = '1;
@@ -332,6 +336,8 @@ module ds_fec_tb;
   int mac_mismatch_prints = 0;
   logic mac_hold_pending = 1'b0;
   logic [71:0] mac_hold_beat = '0;
+  int mac_stop_codeword = -1;
+  int mac_stop_beat = 0;
 
   // Through bus model
 
@@ -582,6 +588,8 @@ module ds_fec_tb;
     feed_step();
     check_mac();
     mac_ready <= mac_ready_percent >= 100 || core_below(100) < mac_ready_percent;
+    if (mac_open && mac_codeword == mac_stop_codeword && mac_beat == mac_stop_beat)
+      mac_ready <= 1'b0;
     drive_thru();
     if (core_cycle > watchdog_limit) begin
       fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, core_cycle));
@@ -959,6 +967,106 @@ module ds_fec_tb;
     check_counters("lone");
   endtask
 
+  // Refuse the given beat, and keep mac_ready low from then on
+  task automatic stop_mac_at(input int codeword, input int beat);
+    longint start;
+    start = core_cycle;
+    mac_stop_codeword = codeword;
+    mac_stop_beat = beat;
+    while (!(mac_open && mac_codeword == codeword && mac_beat == beat) && core_cycle - start < 60000)
+      @(negedge core_clk);
+    mac_ready_percent = 0;
+    mac_stop_codeword = -1;
+    if (!(mac_open && mac_codeword == codeword && mac_beat == beat)) begin
+      fail($sformatf("codeword %0d beat %0d was never offered", codeword, beat));
+      report_state();
+    end
+  endtask
+
+  // Hold mac_ready low, and expect the input to stop in the last codeword time when it must
+  task automatic hold_mac(input string where, input logic input_must_stop);
+    int accepted_start;
+    int accepted_late;
+    int done_start;
+    int ready_cycles;
+    int offered_cycles;
+
+    // Let the refused beat come up to the port
+    ready_cycles = 0;
+    while (!mac_valid && ready_cycles < 64) begin
+      @(negedge core_clk);
+      ready_cycles++;
+    end
+    if (!mac_valid)
+      fail($sformatf("hold %s: no beat is offered", where));
+
+    note($sformatf("mac_ready low %s for %0d cycles", where, HOLD_CYCLES));
+    accepted_start = feed_accepted;
+    done_start = done_total;
+
+    core_wait(HOLD_CYCLES - CODEWORD_TIME);
+    accepted_late = feed_accepted;
+    ready_cycles = 0;
+    offered_cycles = 0;
+    repeat (CODEWORD_TIME) begin
+      @(negedge core_clk);
+      ready_cycles += int'(sc_ready);
+      offered_cycles += int'(sc_valid);
+    end
+
+    note($sformatf("hold %s: %0d subcarriers taken, %0d in the last %0d cycles with sc_ready high in %0d, %0d codewords waiting inside",
+                   where, feed_accepted - accepted_start, feed_accepted - accepted_late, CODEWORD_TIME, ready_cycles,
+                   expected_queue.size() + int'(mac_open)));
+    if (!mac_valid)
+      fail($sformatf("hold %s: mac_valid fell", where));
+    if (done_total != done_start)
+      fail($sformatf("hold %s: a codeword ended while mac_ready was 0", where));
+    if (input_must_stop) begin
+      if (feed_position >= feed_end)
+        fail($sformatf("hold %s: the input ran out before back-pressure reached sc_ready", where));
+      else if (offered_cycles != CODEWORD_TIME || ready_cycles != 0 || feed_accepted != accepted_late)
+        fail($sformatf("hold %s: sc_ready was high in %0d of the last %0d cycles with a subcarrier offered in %0d",
+                       where, ready_cycles, CODEWORD_TIME, offered_cycles));
+    end
+    mac_ready_percent = 100;
+    note($sformatf("mac_ready high again after the hold %s", where));
+  endtask
+
+  // Hold the MAC on a first, a middle and a last beat while codewords arrive at full rate
+  task automatic test_backpressure();
+    longint start;
+    int middle;
+    int last;
+
+    if (codeword_total < 6) begin
+      fail("backpressure needs a case with six codewords");
+      return;
+    end
+    feed_gap_percent = 0;
+    mac_ready_percent = 0;
+    fork
+      load_profiles(0, codeword_total);
+      start_feed(0, codeword_total);
+    join
+
+    start = core_cycle;
+    while (!mac_valid && core_cycle - start < 60000)
+      @(negedge core_clk);
+    hold_mac("on the first beat of codeword 0", 1'b1);
+
+    middle = codeword_beats[1] / 2;
+    stop_mac_at(1, middle);
+    hold_mac($sformatf("on beat %0d of codeword 1", middle), 1'b1);
+
+    last = codeword_beats[3] - 1;
+    stop_mac_at(3, last);
+    hold_mac("on the last beat of codeword 3", 1'b0);
+
+    wait_codewords(codeword_total, 20000 + 12000 * codeword_total, "backpressure");
+    check_drained("backpressure");
+    check_counters("backpressure");
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     logic done;
@@ -1298,7 +1406,7 @@ module ds_fec_tb;
 
     case (test_name)
       "workload", "loadings", "shortened", "bch", "lone": case_name = test_name;
-      "core_reset": case_name = "bch";
+      "core_reset", "backpressure": case_name = "bch";
       "cfg_reset": case_name = "shortened";
       "both_resets": case_name = "shortened";
       "registers": case_name = "workload";
@@ -1313,6 +1421,8 @@ module ds_fec_tb;
     watchdog_limit = 40000 + 14000 * codeword_total;
     if (test_name == "registers" || test_name == "lone")
       watchdog_limit = 60000;
+    if (test_name == "backpressure")
+      watchdog_limit += 3 * HOLD_CYCLES;
 
     // Power-up reset of both domains
     core_rst_n = 1'b0;
@@ -1333,6 +1443,7 @@ module ds_fec_tb;
       "both_resets": test_both_resets();
       "registers": test_registers();
       "thru": test_thru();
+      "backpressure": test_backpressure();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
