@@ -24,7 +24,7 @@ module ds_fec_lane
   input  logic                mask_write,
   input  logic                pair_second_write,
   input  logic                pair_first_write,
-  input  logic [APP_BITS-1:0] delta_in,
+  input  logic [DELTA_BITS-1:0] delta_in,
   output logic [APP_BITS-1:0] app_out,
   output logic                sign_out,
   output logic [RESULT_BITS-1:0] result

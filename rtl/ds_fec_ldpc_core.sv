@@ -231,7 +231,7 @@ module ds_fec_ldpc_core
   logic [LANES-1:0][RESULT_BITS-1:0] lane_result;
   logic [LANES-1:0]    lane_sign_old;
   logic [LANES-1:0]    lane_staging_load;
-  logic [LANES-1:0][APP_BITS-1:0] pair_delta;
+  logic [LANES-1:0][DELTA_BITS-1:0] pair_delta;
 
   // Sign memory streams
   logic [SIGN_WIDTH-1:0] sign_current;
@@ -878,15 +878,20 @@ module ds_fec_ldpc_core
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pair
     localparam int GROUP = lane / GROUP_LANES;
+    logic [MAX_PAIRS-1:0][DELTA_BITS-1:0] offered;
+
+    for (genvar pair = 0; pair < MAX_PAIRS; pair++) begin : g_offset
+      localparam int SOURCE = (lane + int'(pair_offset(2'(pair)))) % LANES;
+      if (pair < PAIRS) begin : g_used
+        assign offered[pair] = {DELTA_BITS{pair_capture[GROUP][pair]}} & lane_app[SOURCE][DELTA_BITS-1:0];
+      end else begin : g_unused
+        assign offered[pair] = '0;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (pair_capture[GROUP] != 0) begin
-        pair_delta[lane] <= '0;
-        for (int pair = 0; pair < PAIRS; pair++) begin
-          if (pair_capture[GROUP][pair]) begin
-            pair_delta[lane] <= lane_app[(lane + int'(pair_offset(2'(pair)))) % LANES];
-          end
-        end
+        pair_delta[lane] <= offered[0] | offered[1] | offered[2] | offered[3];
       end
     end
   end

@@ -12,6 +12,9 @@ package ds_fec_schedule_pkg;
   localparam int MAX_PAIRS       = 4;
   localparam int POSITION_BITS   = 5;
   localparam int RESULT_BITS     = POSITION_BITS + 2 * MAG_BITS;
+
+  // A pair's change R_new - R_old lies in -28..28
+  localparam int DELTA_BITS      = MAG_BITS + 2;
   localparam int WORD_BITS       = (WORDS > 8) ? 4 : 3;
 
   // Missing edge of the parity chain: layer, row group and lane
