@@ -2,47 +2,64 @@ Lane count
 ==========
 
 The plan sets ``LANES`` to 45 and allows 40 only if 40 comes nearer 50,000
-cells and the cycle model gives at most 8,150 cycles per codeword at 40. Both
-figures were measured at the first synthesis of the full RTL.
+cells and the cycle model gives at most 8,150 cycles per codeword at 40. The
+figures below are for the downstream rate 8/9 code, with 27 circulants a layer.
 
 Cells
 -----
 
-The decoder core was synthesized alone with Yosys (``read_slang``, ``synth
--flatten``, generic cells, assertions removed) at both lane counts, from the
-same RTL and schedule package, with only ``LANES`` changed in the package.
+The decoder core was synthesized alone with Yosys (``read_slang``, the kept
+replicas of the flow's synthesis script, ``synth -flatten``, generic cells,
+assertions removed, the fakerams as black boxes). Both lane counts use the same
+RTL and schedule package, with only ``LANES`` changed in a copy of the package.
+The lane and the parity load were also synthesized on their own.
 
-=====================  ========  ========
-Figure                 45 lanes  40 lanes
-=====================  ========  ========
-Decoder core cells     44,072    39,671
-=====================  ========  ========
+============================================  ===========  ========  ========
+Figure                                        Before (45)  45 lanes  40 lanes
+============================================  ===========  ========  ========
+Decoder core cells                            44,006       54,328    49,045
+One lane                                      645          687
+Parity load (``ds_fec_ldpc_parity_load``)     none         6,236
+============================================  ===========  ========  ========
 
-The whole block at 45 lanes came to about 96,000 cells after ORFS synthesis
-on ASAP7 (about 42,000 logic cells, 26,400 buffers and inverters, 27,436 flops
-and 161 clock gates). At 40 lanes it would be about 4,400 cells smaller, so 40
-comes nearer the plan's 50,000 cells by about 5%.
+The before column is commit a6f729a, which decoded the upstream matrix. The
+core grew by 10,322 cells. The parity load accounts for 6,236 of them and the
+lanes for 1,890 (42 a lane). A lane saves six delay stages (48 flops) and adds
+the absent-bit test, the marker, the pair encoding, the pair's adder and the
+output select. The remaining 2,196 cells are the pair network (45 six-bit
+registers behind four fixed lane offsets), the wider schedule entries, the
+tail flags, the parity write path and the output pass's test for -64.
+
+These are generic cell counts, not ASAP7 cells. The whole block synthesized to
+98,400 ASAP7 cells before this change against a locked limit of 100,000, so at
+45 lanes it will exceed the limit unless the parity load or the lanes shrink.
+The block has not been synthesized with the flow since the change.
 
 Cycles
 ------
 
 From the schedule generator's cycle model (``runs/schedule.rst``) and the
-top-level workload run:
+decoder's unit testbench:
 
 ==========================================  ========  ========
 Figure                                      45 lanes  40 lanes
 ==========================================  ========  ========
-Cycles per codeword, sustained (model)      7,260     8,149
-Cycles per codeword, sustained (workload)   7,253     not run
-Cycles per codeword, lone codeword (model)  7,555     8,480
+Cycles per codeword, sustained (model)      6,097     6,841
+Cycles per codeword, sustained (bench)      6,097     6,841
+Cycles per codeword, lone codeword (model)  6,359     7,134
+Cycles per codeword, lone codeword (bench)  6,360     7,135
 ==========================================  ========  ========
 
 Decision
 --------
 
-The design keeps 45 lanes. At 40 lanes the model meets the plan's bound of
-8,150 cycles by one cycle, which is no margin against the 8,400-cycle goal
-(3%), and it misses the plan's aim of 8,000 cycles or less. The 40-lane
-configuration was only elaborated. It was not simulated, because the model's
-vectors are written for 45 lanes. The 5% cell saving does not justify giving
-up 14% of throughput margin.
+The design still uses 45 lanes. With the downstream code, 40 lanes meets the
+plan's bound of 8,150 cycles with 1,309 cycles to spare and is 5,283 cells
+(9.7%) smaller in the core, so the plan's condition for 40 lanes is now met.
+
+The 40-lane core was simulated in the unit testbench, bit-exact against the
+model's row-group update run on the 40-lane row groups (rows ``g + 9k``), for
+three codewords back to back, the pairs case and the shortened case. The model's
+own decoder takes the 45-lane row groups, and the two lane counts give
+different decoding orders. Note that the input unit, the output
+to the BCH unit and the top-level testbench were not run at 40 lanes.

@@ -11,6 +11,7 @@ module ldpc_core_tb;
   localparam int HD_WORDS      = 113;
   localparam int MAX_ITEMS     = LAYERS * ROW_GROUP_SLOTS * WORDS;
   localparam int ROW_GROUPS    = LAYERS * WORDS;
+  localparam int CODEWORD_WORDS = COLUMNS * WORDS;
   localparam int SNAPSHOTS     = 2 * ROW_GROUPS;
   localparam logic [6:0] ABSENT_APP = 7'h40;
 
@@ -68,7 +69,7 @@ module ldpc_core_tb;
   );
 
   // Vectors
-  logic [LANES*LLR_BITS-1:0] llr_memory [MAX_CODEWORDS*BLOCK_BITS];
+  logic [LANES*LLR_BITS-1:0] llr_memory [MAX_CODEWORDS*CODEWORD_WORDS];
   logic [127:0]              hd_expected [MAX_CODEWORDS*HD_WORDS];
   logic [15:0]               info_expected [MAX_CODEWORDS];
   logic [7:0]                snapshot [SNAPSHOTS][MAX_CODEWORDS*CODE_BITS];
@@ -137,7 +138,7 @@ module ldpc_core_tb;
       block     = INFO_COLUMNS + parity / BLOCK_BITS;
       bit_index = parity % BLOCK_BITS;
     end
-    llr = llr_memory[codeword*BLOCK_BITS + block*WORDS + bit_index % WORDS][(bit_index / WORDS)*LLR_BITS +: LLR_BITS];
+    llr = llr_memory[codeword*CODEWORD_WORDS + block*WORDS + bit_index % WORDS][(bit_index / WORDS)*LLR_BITS +: LLR_BITS];
     return (llr == LLR_ABSENT) ? ABSENT_APP : {{2{llr[4]}}, llr};
   endfunction
 
@@ -152,7 +153,7 @@ module ldpc_core_tb;
   int   loading_codeword;
   int   ready_at;
   int   load_reads;
-  logic load_seen [BLOCK_BITS];
+  logic load_seen [CODEWORD_WORDS];
   logic [5:0]           request_block [2];
   logic [WORD_BITS-1:0] request_word [2];
   logic [1:0]           request_valid;
@@ -179,7 +180,7 @@ module ldpc_core_tb;
         buffer_codeword  <= buffer_codeword + 1;
         ready_at         <= 32'h7fffffff;
         load_reads       <= 0;
-        for (int index = 0; index < BLOCK_BITS; index++) load_seen[index] = 1'b0;
+        for (int index = 0; index < CODEWORD_WORDS; index++) load_seen[index] = 1'b0;
       end
       if (load_read) begin
         int index;
@@ -199,7 +200,7 @@ module ldpc_core_tb;
           end
         end
         load_reads <= load_reads + 1;
-        if (load_reads + 1 == BLOCK_BITS) ready_at <= cycle + ready_gap;
+        if (load_reads + 1 == CODEWORD_WORDS) ready_at <= cycle + ready_gap;
       end
 
       // Answer two cycles after the request edge
@@ -209,7 +210,7 @@ module ldpc_core_tb;
       request_block[1] <= request_block[0];
       request_word[1]  <= request_word[0];
       if (request_valid[1]) begin
-        load_data <= llr_memory[loading_codeword*BLOCK_BITS + request_block[1]*WORDS + request_word[1]];
+        load_data <= llr_memory[loading_codeword*CODEWORD_WORDS + request_block[1]*WORDS + request_word[1]];
       end else begin
         load_data <= 'x;
       end
@@ -364,7 +365,7 @@ module ldpc_core_tb;
         address = dut.bank_address[bank];
         data    = dut.bank_write_data;
         if (enable && write) begin
-          if (load_writes < BLOCK_BITS) begin
+          if (load_writes < CODEWORD_WORDS) begin
             // Loaded word, stored at rotation 0
             int column;
             int bad;
@@ -491,7 +492,7 @@ module ldpc_core_tb;
       if (!have_snapshot[number]) $fatal(1, "%s is missing", name);
       $readmemh(name, snapshot[number]);
     end
-    if ($isunknown(llr_memory[(codewords - 1) * BLOCK_BITS]) || $isunknown(hd_expected[(codewords - 1) * HD_WORDS]))
+    if ($isunknown(llr_memory[(codewords - 1) * CODEWORD_WORDS]) || $isunknown(hd_expected[(codewords - 1) * HD_WORDS]))
       $fatal(1, "%s holds fewer than %0d codewords", case_folder, codewords);
     build_items();
     $display("testbench: case %s, %0d codewords, ready gap %0d, BCH busy %0d cycles",

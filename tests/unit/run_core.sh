@@ -25,23 +25,32 @@ python3 tools/make_schedule.py --odd-gaps --distance 35 --output "$BUILD/schedul
 python3 tools/make_schedule.py --odd-gaps --output "$BUILD/schedule_outside.sv" > "$BUILD/schedule_outside.log"
 python3 tools/make_schedule.py --odd-gaps --distance 33 --output "$BUILD/schedule_freeze.sv" > "$BUILD/schedule_freeze.log"
 
-# Write the vectors from the model
+# Write the vectors from the model, also for the 40-lane row groups
 echo "== vectors"
 for name in decoder multi pairs shortened; do
   python3 tests/unit/make_core_vectors.py "$BUILD/cases/$name" --case "$name"
 done
+for name in multi pairs shortened; do
+  python3 tests/unit/make_core_vectors.py "$BUILD/cases_40/$name" --case "$name" --lanes 40
+done
+sed 's/localparam int LANES *= 45;/localparam int LANES         = 40;/' rtl/ds_fec_pkg.sv > "$BUILD/ds_fec_pkg_40.sv"
+if ! grep -q "LANES         = 40;" "$BUILD/ds_fec_pkg_40.sv"; then
+  echo "FAIL: could not set LANES to 40 in a copy of rtl/ds_fec_pkg.sv"
+  exit 1
+fi
 
-RTL="rtl/ds_fec_pkg.sv SCHEDULE rtl/ds_fec_sram_256x256.sv rtl/ds_fec_sram_256x128.sv rtl/ds_fec_sram_256x64.sv
+RTL="PACKAGE SCHEDULE rtl/ds_fec_sram_256x256.sv rtl/ds_fec_sram_256x128.sv rtl/ds_fec_sram_256x64.sv
      rtl/ds_fec_sram_256x32.sv rtl/ds_fec_ldpc_app_bank.sv rtl/ds_fec_ldpc_sign_memory.sv
      rtl/ds_fec_ldpc_magnitude_memory.sv rtl/ds_fec_ldpc_parity_load.sv rtl/ds_fec_rotator.sv rtl/ds_fec_lane.sv
      rtl/ds_fec_output_pass.sv rtl/ds_fec_ldpc_core.sv"
 
 build() {
-  local name=$1 schedule=$2
+  local name=$1 schedule=$2 package=${3:-rtl/ds_fec_pkg.sv}
+  local files=${RTL/SCHEDULE/$schedule}
   echo "== build $name"
   verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     --top-module ldpc_core_tb -Mdir "$BUILD/$name" -o ldpc_core_tb \
-    tb/models/*.v ${RTL/SCHEDULE/$schedule} tests/unit/ldpc_core_tb.sv > "$BUILD/$name.build.log" 2>&1 \
+    tb/models/*.v ${files/PACKAGE/$package} tests/unit/ldpc_core_tb.sv > "$BUILD/$name.build.log" 2>&1 \
     || { echo "FAIL: build $name, see $BUILD/$name.build.log"; exit 1; }
 }
 
@@ -99,6 +108,11 @@ run outside pass some distance_36 +case="$BUILD/cases/decoder" +codewords=1
 
 build freeze "$BUILD/schedule_freeze.sv"
 run freeze fail any distance_33 +case="$BUILD/cases/decoder" +codewords=1
+
+build lanes_40 rtl/ds_fec_schedule_pkg.sv "$BUILD/ds_fec_pkg_40.sv"
+run lanes_40 pass none back_to_back +case="$BUILD/cases_40/multi" +codewords=3 +busy=200
+run lanes_40 pass none pairs +case="$BUILD/cases_40/pairs" +codewords=1
+run lanes_40 pass none shortened +case="$BUILD/cases_40/shortened" +codewords=1
 
 if [ $failures -ne 0 ]; then
   echo "FAILED: $failures checks"
