@@ -108,6 +108,11 @@ Ports
      - 1
      - core
      - BCH failure flag, with ``mac_last``
+   * - ``mac_info_bits``
+     - out
+     - 14
+     - core
+     - information bits ``K`` of the codeword, 1 to 14,232, on every beat
    * - ``cfg_req``
      - in
      - 1
@@ -184,18 +189,35 @@ MAC port
 
 A beat is transferred at a rising edge where ``mac_valid`` and ``mac_ready``
 are both 1. The block holds every output stable while ``mac_valid`` is 1 and
-``mac_ready`` is 0. A codeword with ``K`` information bits gives
-``ceil(K / 64)`` beats. Bit ``i`` of beat ``b`` is information bit
-``64 b + i``, and the bits after ``K`` in the last beat are 0. ``mac_first`` is
-1 on the first beat, and ``mac_last``, ``mac_corrected`` and ``mac_failed`` are
-valid on the last beat. On other beats ``mac_corrected`` and ``mac_failed``
-are 0. A one-beat codeword has both ``mac_first`` and ``mac_last`` set.
+``mac_ready`` is 0. Only the beats that contain information bits are sent. A
+codeword with ``K`` information bits gives ``ceil(K / 64)`` beats, and its BCH
+parity never reaches the port. Bit ``i`` of beat ``b`` is information bit
+``64 b + i``. The last beat therefore carries the last ``K mod 64`` bits in
+its bits 0 up to ``(K mod 64) - 1`` (all 64 bits when ``K`` is a multiple of
+64), and its bits above them are pad bits that are always 0.
+
+``mac_first`` is 1 on the first beat, and ``mac_last``, ``mac_corrected`` and
+``mac_failed`` are valid on the last beat. On other beats ``mac_corrected``
+and ``mac_failed`` are 0. A one-beat codeword has both ``mac_first`` and
+``mac_last`` set. ``mac_info_bits`` gives the ``K`` that the decoder used for
+the codeword, from 1 to 14,232. A value of 0 or above 14,232 on
+``sc_cw_info_bits`` appears here as 14,232. It is valid with ``mac_first`` and
+holds the same value on every beat up to and including ``mac_last``, which
+lets you size the codeword and find its pad bits at the first beat. It changes
+only with the first beat of the next codeword and reads 0 after a reset of the
+core domain.
 
 A codeword's last beat is offered at most 14,000 ``core_clk`` cycles after
 its last subcarrier was taken, whether or not another codeword follows, when
 ``mac_ready`` stays 1 and the previous codeword has left. The load, five
 iterations and the output pass take about 7,600 cycles and the BCH decoder
 about 5,330.
+
+While ``mac_ready`` is 0, the block goes on decoding until the hard-decision
+memory, the decoder and the channel buffer are full. They hold four codewords,
+counting the one at the port, and the transposer holds part of a fifth.
+``sc_ready`` then stays 0 until the MAC takes beats again, and no codeword is
+lost or reordered however long the MAC waits.
 
 A reset of the core domain ends an open codeword without its last beat. You
 must drop a codeword that meets ``mac_first`` before its ``mac_last``.

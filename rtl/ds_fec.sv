@@ -23,6 +23,7 @@ module ds_fec
   output logic                   mac_last,
   output logic [3:0]             mac_corrected,
   output logic                   mac_failed,
+  output logic [13:0]            mac_info_bits,
   input  logic                   cfg_req,
   output logic                   cfg_ack,
   input  logic                   cfg_write,
@@ -161,6 +162,7 @@ module ds_fec
     .mac_last       (mac_last),
     .mac_corrected  (mac_corrected),
     .mac_failed     (mac_failed),
+    .mac_info_bits  (mac_info_bits),
     .stat_codeword  (stat_codeword),
     .stat_failed    (stat_failed),
     .stat_corrected (stat_corrected)

@@ -17,6 +17,7 @@ module ds_fec_bch (
   output logic         mac_last,
   output logic [3:0]   mac_corrected,
   output logic         mac_failed,
+  output logic [13:0]  mac_info_bits,
   output logic         stat_codeword,
   output logic         stat_failed,
   output logic [3:0]   stat_corrected
@@ -306,6 +307,7 @@ module ds_fec_bch (
     .mac_last       (mac_last),
     .mac_corrected  (mac_corrected),
     .mac_failed     (mac_failed),
+    .mac_info_bits  (mac_info_bits),
     .stat_codeword  (stat_codeword),
     .stat_failed    (stat_failed),
     .stat_corrected (stat_corrected)

@@ -24,6 +24,7 @@ module ds_fec_mac_out (
   output logic         mac_last,
   output logic [3:0]   mac_corrected,
   output logic         mac_failed,
+  output logic [13:0]  mac_info_bits,
   output logic         stat_codeword,
   output logic         stat_failed,
   output logic [3:0]   stat_corrected
@@ -32,6 +33,7 @@ module ds_fec_mac_out (
   logic [7:0]  beat;
   logic [7:0]  last_beat;
   logic [5:0]  tail_bits;
+  logic [13:0] info;
   logic        decoded;
   logic [3:0]  count;
   logic        word_held;
@@ -82,6 +84,7 @@ module ds_fec_mac_out (
       beat <= '0;
       last_beat <= 8'((info_bits - 14'd1) >> 6);
       tail_bits <= info_bits[5:0];
+      info <= info_bits;
       decoded <= success;
       count <= corrected;
     end else begin
@@ -122,12 +125,16 @@ module ds_fec_mac_out (
       mac_last <= 1'b0;
       mac_corrected <= '0;
       mac_failed <= 1'b0;
+      mac_info_bits <= '0;
     end else if (move) begin
       mac_valid <= 1'b1;
       mac_first <= (beat == 8'd0);
       mac_last <= last;
       mac_corrected <= (last && decoded) ? count : 4'd0;
       mac_failed <= last && !decoded;
+      // Take K with the first beat, not at start, because the previous last beat can still be waiting
+      if (beat == 8'd0)
+        mac_info_bits <= info;
     end else if (mac_ready) begin
       mac_valid <= 1'b0;
     end

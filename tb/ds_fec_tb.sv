@@ -58,6 +58,7 @@ module ds_fec_tb;
   logic mac_last;
   logic [3:0] mac_corrected;
   logic mac_failed;
+  logic [13:0] mac_info_bits;
 
   logic cfg_req = 1'b0;
   logic cfg_ack;
@@ -98,6 +99,7 @@ module ds_fec_tb;
     .mac_last(mac_last),
     .mac_corrected(mac_corrected),
     .mac_failed(mac_failed),
+    .mac_info_bits(mac_info_bits),
     .cfg_req(cfg_req),
     .cfg_ack(cfg_ack),
     .cfg_write(cfg_write),
@@ -336,6 +338,7 @@ module ds_fec_tb;
   int mac_mismatch_prints = 0;
   logic mac_hold_pending = 1'b0;
   logic [71:0] mac_hold_beat = '0;
+  logic [13:0] mac_hold_info = '0;
   int mac_stop_codeword = -1;
   int mac_stop_beat = 0;
 
@@ -465,6 +468,8 @@ module ds_fec_tb;
   task automatic check_mac();
     logic [71:0] seen;
     logic [71:0] expected;
+    logic [63:0] valid_bits;
+    int info;
 
     seen = {mac_first, mac_last, mac_failed, mac_corrected, 1'b0, mac_data};
 
@@ -472,11 +477,13 @@ module ds_fec_tb;
     if (mac_hold_pending && core_rst_n && core_low_edges == 0 && !core_window) begin
       if (!mac_valid)
         fail("mac_valid fell before the beat was taken");
-      else if (seen != mac_hold_beat)
-        fail($sformatf("MAC outputs changed while mac_ready was 0: %h before, %h now", mac_hold_beat, seen));
+      else if (seen != mac_hold_beat || mac_info_bits != mac_hold_info)
+        fail($sformatf("MAC outputs changed while mac_ready was 0: %h K %0d before, %h K %0d now",
+                       mac_hold_beat, mac_hold_info, seen, mac_info_bits));
     end
     mac_hold_pending = mac_valid && !mac_ready && core_started && !core_window;
     mac_hold_beat = seen;
+    mac_hold_info = mac_info_bits;
 
     if (!(mac_valid && mac_ready && core_started && !core_window))
       return;
@@ -497,9 +504,23 @@ module ds_fec_tb;
       return;
     end
 
+    // Every beat carries the codeword's K
+    info = info_bits_of(sc_vector[codeword_first_sc[mac_codeword]]);
+    if (int'(mac_info_bits) != info)
+      fail($sformatf("codeword %0d beat %0d: mac_info_bits is %0d, K is %0d", mac_codeword, mac_beat, mac_info_bits, info));
+
+    // Compare only the information bits of the last beat, and expect its pad bits at 0
+    valid_bits = '1;
+    if (mac_beat == (info - 1) / 64 && info % 64 != 0)
+      valid_bits = (64'd1 << (info % 64)) - 64'd1;
+    if ((mac_data & ~valid_bits) != 64'd0)
+      fail($sformatf("codeword %0d beat %0d: pad bits above bit %0d are %h, expected 0",
+                     mac_codeword, mac_beat, info % 64 - 1, mac_data & ~valid_bits));
     expected = beat_vector[codeword_first_beat[mac_codeword] + mac_beat];
     if (mac_beat >= codeword_beats[mac_codeword])
       expected = '1;
+    expected[63:0] = expected[63:0] & valid_bits;
+    seen[63:0] = seen[63:0] & valid_bits;
     if (seen != expected) begin
       if (mac_mismatch_prints < 8) begin
         fail($sformatf("codeword %0d beat %0d: expected first %b last %b failed %b corrected %0d data %h, seen first %b last %b failed %b corrected %0d data %h",
@@ -1037,6 +1058,7 @@ module ds_fec_tb;
     longint start;
     int middle;
     int last;
+    int held;
 
     if (codeword_total < 6) begin
       fail("backpressure needs a case with six codewords");
@@ -1058,9 +1080,14 @@ module ds_fec_tb;
     stop_mac_at(1, middle);
     hold_mac($sformatf("on beat %0d of codeword 1", middle), 1'b1);
 
-    last = codeword_beats[3] - 1;
-    stop_mac_at(3, last);
-    hold_mac("on the last beat of codeword 3", 1'b0);
+    // Hold a last beat before a codeword of another K, so that a K taken too early shows
+    held = 3;
+    for (int c = codeword_total - 2; c >= 2; c--)
+      if (info_bits_of(sc_vector[codeword_first_sc[c]]) != info_bits_of(sc_vector[codeword_first_sc[c + 1]]))
+        held = c;
+    last = codeword_beats[held] - 1;
+    stop_mac_at(held, last);
+    hold_mac($sformatf("on the last beat of codeword %0d", held), 1'b0);
 
     wait_codewords(codeword_total, 20000 + 12000 * codeword_total, "backpressure");
     check_drained("backpressure");
