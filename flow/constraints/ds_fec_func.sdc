@@ -44,7 +44,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports sc_ready]
 # MAC port
 set_input_delay {*}$core_outside -max 445 [get_ports mac_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports mac_ready]
-set mac_outputs [get_ports {mac_valid mac_data* mac_first mac_last mac_corrected* mac_failed}]
+set mac_outputs [get_ports {mac_valid mac_data* mac_first mac_last mac_corrected* mac_failed mac_info_bits*}]
 set_output_delay {*}$core_outside -max 445 $mac_outputs
 set_output_delay {*}$core_outside -min 0 $mac_outputs
 

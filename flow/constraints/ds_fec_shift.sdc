@@ -36,7 +36,7 @@ set cfg_outside [at_mean_arrival cfg_clk]
 
 # Ports on the core clock
 set core_inputs [get_ports {sc_valid sc_i* sc_q* sc_reliability* sc_profile* sc_index* sc_cw_start sc_cw_info_bits* mac_ready thru_in_* scan_enable}]
-set core_outputs [get_ports {sc_ready mac_valid mac_data* mac_first mac_last mac_corrected* mac_failed thru_out_*}]
+set core_outputs [get_ports {sc_ready mac_valid mac_data* mac_first mac_last mac_corrected* mac_failed mac_info_bits* thru_out_*}]
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_outputs [get_ports "scan_out\[$chain\]"]
