@@ -23,8 +23,8 @@ module ds_fec_lane
   input  logic [POSITION_BITS-1:0] position_write,
   input  logic                mask_write,
   input  logic                pair_second_write,
-  input  logic                pair_first_write,
   input  logic [DELTA_BITS-1:0] delta_in,
+  output logic [DELTA_BITS-1:0] delta_out,
   output logic [APP_BITS-1:0] app_out,
   output logic                sign_out,
   output logic [RESULT_BITS-1:0] result
@@ -52,6 +52,7 @@ module ds_fec_lane
   logic                        absent_next;
   logic                        absent;
   logic                        neutral;
+  logic                        masked;
   logic                        negative_live;
   logic [5:0]                  old_negated;
   logic [APP_BITS-1:0]         pair_base;
@@ -139,14 +140,16 @@ module ds_fec_lane
       q_negative <= q_next[Q_BITS-1];
       absent     <= absent_next;
       neutral    <= absent_next || mask_stage;
+      masked     <= mask_stage;
       pair_base  <= {!old_negated[5], old_negated};
     end
   end
 
   // Saturate |Q| to 15. The ones' complement of a negative Q is |Q| - 1.
-  // A neutral edge enters as +15.
+  // A neutral edge enters as +15. The Q of an absent bit (-64 - R_old) saturates anyway, so only
+  // the missing edge is forced, which keeps the other lanes' minimum path as it was.
   assign folded        = q_value[Q_BITS-2:0] ^ {(Q_BITS-1){q_negative}};
-  assign saturated     = folded[Q_BITS-2:MAG_BITS] != 0 || neutral;
+  assign saturated     = folded[Q_BITS-2:MAG_BITS] != 0 || masked;
   assign negative_live = q_negative && !neutral;
   assign magnitude = (saturated || (q_negative && folded[MAG_BITS-1:0] == 4'd15)) ? 4'd15
                      : folded[MAG_BITS-1:0] + MAG_BITS'(q_negative);
@@ -249,15 +252,14 @@ module ds_fec_lane
     end
   end
 
-  // Add it and saturate the APP value. The earlier read of a pair leaves R_new - R_old, which is
-  // the sum less 64 in seven bits.
-  assign sum = $signed(delay[DELAY]) + Q_BITS'(write_message);
+  // Add it and saturate the APP value. For the earlier read of a pair the low bits of the sum are
+  // R_new - R_old, which the core takes from delta_out.
+  assign sum       = $signed(delay[DELAY]) + Q_BITS'(write_message);
+  assign delta_out = sum[DELTA_BITS-1:0];
 
   always_ff @(posedge clk) begin
     if (marker) begin
       app_out <= {1'b1, {(APP_BITS-1){1'b0}}};
-    end else if (pair_first_write) begin
-      app_out <= {!sum[APP_BITS-1], sum[APP_BITS-2:0]};
     end else if (sum > 63) begin
       app_out <= 7'sd63;
     end else if (sum < -63) begin

@@ -121,7 +121,6 @@ module ds_fec_ldpc_core
   (* keep *) logic [GROUPS-1:0][POSITION_BITS-1:0] write_position;
   (* keep *) logic [GROUPS-1:0]      update_pair_first;
   (* keep *) logic [GROUPS-1:0]      write_pair_second;
-  (* keep *) logic [GROUPS-1:0]      write_pair_first;
   (* keep *) logic [GROUPS-1:0][MAX_PAIRS-1:0] pair_capture;
   (* keep *) logic                   read_mask;
   (* keep *) logic                   write_mask;
@@ -232,6 +231,7 @@ module ds_fec_ldpc_core
   logic [LANES-1:0]    lane_sign_old;
   logic [LANES-1:0]    lane_staging_load;
   logic [LANES-1:0][DELTA_BITS-1:0] pair_delta;
+  logic [LANES-1:0][DELTA_BITS-1:0] lane_delta;
 
   // Sign memory streams
   logic [SIGN_WIDTH-1:0] sign_current;
@@ -856,7 +856,9 @@ module ds_fec_ldpc_core
         update_pair_first[group]     <= stage[3].pair_first;
         write_position[group]        <= tail[LAST_STAGE-2].position;
         write_pair_second[group]     <= tail[LAST_STAGE-2].pair_second;
-        write_pair_first[group]      <= tail[LAST_STAGE-1].pair_first;
+        for (int pair = 0; pair < MAX_PAIRS; pair++) begin
+          pair_capture[group][pair]  <= tail[LAST_STAGE-1].pair_first && tail[LAST_STAGE-1].pair == 2'(pair);
+        end
       end
     end
     if (!freeze_lane[MASK_LANE / GROUP_LANES]) begin
@@ -866,15 +868,8 @@ module ds_fec_ldpc_core
   end
 
   // Same-word pairs: the lane of a bit in the later read takes the change that the earlier read
-  // left in the lane pair_offset further on, when that read reaches the write stage
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < GROUPS; group++) begin
-      for (int pair = 0; pair < MAX_PAIRS; pair++) begin
-        pair_capture[group][pair] <= !freeze_lane[group] && tail[LAST_STAGE].pair_first
-                                     && tail[LAST_STAGE].pair == 2'(pair);
-      end
-    end
-  end
+  // forms in the lane pair_offset further on, at that read's last adder. A frozen cycle loads the
+  // same change again.
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pair
     localparam int GROUP = lane / GROUP_LANES;
@@ -883,7 +878,7 @@ module ds_fec_ldpc_core
     for (genvar pair = 0; pair < MAX_PAIRS; pair++) begin : g_offset
       localparam int SOURCE = (lane + int'(pair_offset(2'(pair)))) % LANES;
       if (pair < PAIRS) begin : g_used
-        assign offered[pair] = {DELTA_BITS{pair_capture[GROUP][pair]}} & lane_app[SOURCE][DELTA_BITS-1:0];
+        assign offered[pair] = {DELTA_BITS{pair_capture[GROUP][pair]}} & lane_delta[SOURCE];
       end else begin : g_unused
         assign offered[pair] = '0;
       end
@@ -968,8 +963,8 @@ module ds_fec_ldpc_core
       .position_write  (write_position[GROUP]),
       .mask_write      (lane == MASK_LANE && write_mask),
       .pair_second_write (write_pair_second[GROUP]),
-      .pair_first_write  (write_pair_first[GROUP]),
       .delta_in        (pair_delta[lane]),
+      .delta_out       (lane_delta[lane]),
       .app_out         (lane_app[lane]),
       .sign_out        (lane_sign[lane]),
       .result          (lane_result[lane])

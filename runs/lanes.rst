@@ -17,18 +17,20 @@ The lane and the parity load were also synthesized on their own.
 ============================================  ===========  ========  ========
 Figure                                        Before (45)  45 lanes  40 lanes
 ============================================  ===========  ========  ========
-Decoder core cells                            44,006       54,328    49,045
-One lane                                      645          687
+Decoder core cells                            44,006       53,644    48,633
+One lane                                      645          691
 Parity load (``ds_fec_ldpc_parity_load``)     none         6,236
 ============================================  ===========  ========  ========
 
 The before column is commit a6f729a, which decoded the upstream matrix. The
-core grew by 10,322 cells. The parity load accounts for 6,236 of them and the
-lanes for 1,890 (42 a lane). A lane saves six delay stages (48 flops) and adds
-the absent-bit test, the marker, the pair encoding, the pair's adder and the
-output select. The remaining 2,196 cells are the pair network (45 six-bit
+core grew by 9,638 cells. The parity load accounts for 6,236 of them and the
+lanes for about 2,070 (46 a lane, from a lane synthesized alone, which keeps
+the missing-edge logic that only lane 0 has). A lane saves six delay stages
+(48 flops) and adds the absent-bit test, the marker, the pair encoding and the
+pair's adder. The remaining 1,332 cells are the pair network (45 six-bit
 registers behind four fixed lane offsets), the wider schedule entries, the
-tail flags, the parity write path and the output pass's test for -64.
+tail flags, the parity write path and the output pass's test for -64, less
+the sign words of five slots instead of six.
 
 These are generic cell counts, not ASAP7 cells. The whole block synthesized to
 98,400 ASAP7 cells before this change against a locked limit of 100,000, so at
@@ -44,18 +46,18 @@ decoder's unit testbench:
 ==========================================  ========  ========
 Figure                                      45 lanes  40 lanes
 ==========================================  ========  ========
-Cycles per codeword, sustained (model)      6,097     6,841
-Cycles per codeword, sustained (bench)      6,097     6,841
-Cycles per codeword, lone codeword (model)  6,359     7,134
-Cycles per codeword, lone codeword (bench)  6,360     7,135
+Cycles per codeword, sustained (model)      6,087     6,841
+Cycles per codeword, sustained (bench)      6,087     6,841
+Cycles per codeword, lone codeword (model)  6,349     7,134
+Cycles per codeword, lone codeword (bench)  6,350     7,135
 ==========================================  ========  ========
 
 Decision
 --------
 
 The design still uses 45 lanes. With the downstream code, 40 lanes meets the
-plan's bound of 8,150 cycles with 1,309 cycles to spare and is 5,283 cells
-(9.7%) smaller in the core, so the plan's condition for 40 lanes is now met.
+plan's bound of 8,150 cycles with 1,309 cycles to spare and is 5,011 cells
+(9.3%) smaller in the core, so the plan's condition for 40 lanes is now met.
 
 The 40-lane core was simulated in the unit testbench, bit-exact against the
 model's row-group update run on the 40-lane row groups (rows ``g + 9k``), for

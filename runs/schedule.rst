@@ -33,16 +33,17 @@ Same-word pairs
 Four columns appear twice in one layer with shifts that are equal modulo 8, so both circulants
 read the same word in every row group. Both reads go to the SRAM. The earlier one writes
 nothing back and leaves its change ``R_new - R_old`` in its lane, and the later one adds the
-change that it takes from the lane ``offset`` places further on. The generator keeps the two
-reads at least 4 positions apart, which the pair's change register needs.
+change that it takes from the lane ``offset`` places further on. The change is taken one cycle
+after the earlier read's last adder and is needed one cycle before the later read's, so any two
+positions of one bank will do.
 
 =====  ======  ================  =================  ======
 Layer  Column  Earlier read      Later read         Offset
 =====  ======  ================  =================  ======
-0      35      shift 160, pos 4  shift 0, pos 12    25
-1      3       shift 47, pos 9   shift 199, pos 25  19
-2      22      shift 0, pos 3    shift 320, pos 13  40
-4      9       shift 64, pos 6   shift 0, pos 24    37
+0      35      shift 160, pos 0  shift 0, pos 16    25
+1      3       shift 47, pos 17  shift 199, pos 21  19
+2      22      shift 0, pos 11   shift 320, pos 27  40
+4      9       shift 64, pos 16  shift 0, pos 22    37
 =====  ======  ================  =================  ======
 
 Rotations
@@ -64,25 +65,26 @@ Results
 Figure                                       45 lanes       40 lanes
 ===========================================  =============  =============
 Columns in bank 0 / bank 1                   24 / 21        24 / 21
-Idle slots before layers 0 to 4              2, 0, 0, 0, 0  0, 0, 0, 0, 0
-Slots per iteration                          1,122          1,260
+Idle slots before layers 0 to 4              0, 0, 0, 0, 0  0, 0, 0, 0, 0
+Slots per iteration                          1,120          1,260
 Smallest read-to-write-back distance         36             36
 Stall cycles per codeword                    0              0
 Bank conflicts, stale reads                  0, 0           0, 0
-Decode cycles per codeword                   5,646          6,336
+Decode cycles per codeword                   5,636          6,336
 Load and output pass, overlapped             442            496
-Cycles per codeword, sustained               6,097          6,841
-Cycles per codeword, lone codeword           6,359          7,134
+Cycles per codeword, sustained               6,087          6,841
+Cycles per codeword, lone codeword           6,349          7,134
 ===========================================  =============  =============
 
-The two idle slots before layer 0 pad an iteration to a whole number of check-message sign words
-(6 slots each). No other idle slots are needed. The load writes the information blocks behind
+An iteration is a whole number of check-message sign words (5 slots each), so no idle slot
+is needed besides position 1 of each row group. The load writes the information blocks behind
 the output pass and then reads the parity blocks through the parity rearrangement, 40 reads
 that cannot overlap the output pass.
 
-The unit testbench (``tests/unit/run_core.sh``) measured 6,360 cycles from ``load_start`` to
-``hd_done`` for a lone codeword and 6,097 cycles between codewords back to back, with no stall
-and no bank conflict. The cycle model's load and output latencies were set from that run.
+The unit testbench (``tests/unit/run_core.sh``) measured 6,350 cycles from ``load_start`` to
+``hd_done`` for a lone codeword and 6,087 cycles between codewords back to back, with no stall
+and no bank conflict. The cycle model's load and output latencies were set from that run. At
+40 lanes the testbench measured 7,135 and 6,841 cycles.
 
 Test schedules
 --------------
@@ -90,19 +92,19 @@ Test schedules
 ``--distance N`` and ``--odd-gaps`` write schedules for the unit testbench that move reads into
 the stall window. With only even idle gaps, a read and its write-back's read are always an
 even number of slots apart, so the distances 33 and 35 need the odd gaps, which also make reads
-meet the previous layer's write-backs in their own bank.
+meet the previous layer's write-backs in their own bank. The odd-gap schedules put 8 idle slots
+before layer 0 to keep an iteration a whole number of sign words.
 
 ============================  ================  ==========================  ===============
 Schedule                      Distance          Stall cycles in simulation  Result
 ============================  ================  ==========================  ===============
-``--distance 34``             34 (inside)       196 in 2 codewords          pass
+``--distance 34``             34 (inside)       200 in 2 codewords          pass
 ``--odd-gaps --distance 35``  35 (at the edge)  680 in 2 codewords          pass
 ``--odd-gaps``                36 (outside)      340 in 1 codeword           pass
 ``--odd-gaps --distance 33``  33 (freeze part)  none                        assertion fires
 ============================  ================  ==========================  ===============
 
-The cycle model gives the same stall counts (98 and 340 a codeword, and 340). For the schedule
+The cycle model gives the same stall counts (100 and 340 a codeword, and 340). For the schedule
 at distance 33 it stops with a stall longer than the write stages.
 
-Not checked: the 40-lane configuration was not simulated, because the model's row groups are
-those of 45 lanes.
+Not checked: the test schedules were run at 45 lanes only.

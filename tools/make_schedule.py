@@ -16,13 +16,13 @@ from model.code import (  # noqa: E402
 READ_TO_WRITE = 35
 STALL_CYCLES = 2
 ROW_GROUP_SLOTS = 28
-SIGN_GROUPS = 6
+SIGN_GROUPS = 5
 COMMAND_STAGES = 3
 LOAD_STAGES = 10
 OUTPUT_STAGES = 14
 DECODE_START_WAIT = 4
 BANK_WORDS = 256
-PAIR_SPACING = 4
+PAIR_SPACING = 2
 MAX_PAIRS = 4
 
 LANE_CHOICES = (45, 40)
@@ -182,7 +182,7 @@ def order_cost(schedule, target=None):
             cost += 1
         hits += distance == target
 
-    # the later read of a pair takes the earlier one's change from a register loaded at write-back
+    # the later read of a pair takes the earlier one's change one stage after that read's last adder
     for layer, pair in schedule.pairs.items():
         first, second = sorted(schedule.position_of(layer, c) for c in pair)
         if second - first < PAIR_SPACING:
