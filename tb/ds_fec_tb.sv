@@ -381,6 +381,8 @@ module ds_fec_tb;
         fail("sc_ready is 1 while the core domain is in reset");
       if (mac_valid)
         fail("mac_valid is 1 while the core domain is in reset");
+      if (mac_info_bits != 14'd0)
+        fail($sformatf("mac_info_bits is %0d while the core domain is in reset", mac_info_bits));
     end
   endtask
 
