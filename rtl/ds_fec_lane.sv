@@ -130,7 +130,7 @@ module ds_fec_lane
   assign q_next      = $signed({app_in[APP_BITS-1], app_in}) - Q_BITS'(read_message);
   assign absent_next = app_in == {1'b1, {(APP_BITS-1){1'b0}}};
 
-  // Keep 64 - R_old for the earlier read of a pair, which carries it down the delay line
+  // Form 64 - R_old for the earlier read of a pair
   assign old_negated = 6'(-read_message);
 
   // Copy the sign of Q for the minimum search, since the delay line also loads q_value

@@ -870,7 +870,6 @@ module ds_fec_ldpc_core
   // Same-word pairs: the lane of a bit in the later read takes the change that the earlier read
   // forms in the lane pair_offset further on, at that read's last adder. A frozen cycle loads the
   // same change again.
-
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pair
     localparam int GROUP = lane / GROUP_LANES;
     logic [MAX_PAIRS-1:0][DELTA_BITS-1:0] offered;
