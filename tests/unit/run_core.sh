@@ -4,7 +4,7 @@ set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/core/unit}
-JOBS=${JOBS:-2}
+JOBS=${JOBS:-4}
 mkdir -p "$BUILD"
 cd "$ROOT"
 
