@@ -33,12 +33,12 @@ tail flags, the parity write path and the output pass's test for -64, less
 the sign words of five slots instead of six.
 
 These are generic cell counts. The flow's synthesis (``make synth``) of the
-whole block at commit 6f0af7b gave 103,442 ASAP7 cells, against 98,400 before
-the change and a locked limit of 100,000. The same run with the parity load
+whole block at commit 6f0af7b gave 103,442 ASAP7 cells, against 98,058 at
+commit a6f729a and a locked limit of 100,000. The same run with the parity load
 emptied (its outputs tied to 0, so that its write path in the core is removed
 too) gave 97,157 cells. The parity rearrangement therefore costs about 6,300
-cells, and the rest of the change saves about 1,200, mostly in the shorter
-delay lines. At 45 lanes the block stays over the limit until the parity load
+cells, and the rest of the change saves about 900, mostly in the shorter delay
+lines. At 45 lanes the block stays over the limit until the parity load
 or the lanes shrink.
 
 Cycles
