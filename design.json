@@ -84,7 +84,8 @@
       "+test=cfg_reset",
       "+test=both_resets",
       "+test=registers",
-      "+test=thru"
+      "+test=thru",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/specification.rst",
