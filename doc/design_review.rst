@@ -100,3 +100,110 @@ the design carries, and the test or run that covers it.
        on the register tree; 150 ps budget for SRAM input buffers.
      - First synthesis records cells by class (``runs/first_placement.rst``).
        The clock tree and hold repair have not been run yet.
+
+Second review of the plan
+-------------------------
+
+A second review read the plan and the requirements again and worked five
+cases. Each case below held for the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The plan's matrix is the upstream long codeword's. A valid downstream
+       codeword fails 886 of its 1,800 checks, and the encoder, model and RTL
+       shared the table, so every test passed.
+     - high
+     - The downstream rate 8/9 short-frame code in quasi-cyclic form (135
+       circulants, parity permuted in the load, one masked edge, double
+       circulants in a layer); schedule, bank map and memory use redone.
+     - ``tests/model/test_downstream_code.py`` compares the model's BCH and
+       LDPC codewords with GNU Radio's DVB-S2 encoders; the decoder unit
+       testbench compares the APP banks with the model.
+   * - S2
+     - With ``mac_ready`` low, the output pass could write a codeword over
+       the hard-decision half that the BCH decoder is still sending.
+     - high
+     - The output pass starts only when its half is free, and the wait
+       reaches ``sc_ready``.
+     - Top-level run with ``mac_ready`` low for three codeword times.
+   * - S3
+     - A stall loses the APP word that leaves the SRAM in the first frozen
+       cycle, and an SRAM model that holds its output hides it.
+     - high
+     - A hold register, not frozen, keeps that word for the restart. The SRAM
+       models give an unknown output after a write or an idle cycle.
+     - Decoder unit testbench runs with stalls against the changed models.
+   * - S4
+     - An absent bit loaded as +63 stores messages of +14 that the saturated
+       APP never gained, and four messages of -14 later walk it to -7, a one.
+     - medium
+     - APP code -64 for absent bits only; lanes treat it as a certain zero
+       and write it back unchanged; the output pass reads it as 0.
+     - Model test ``test_absent_saturation`` (35, 7, then negative with +63;
+       -64 throughout with the code); ``shortened`` run with four wrong bits
+       around an absent bit.
+   * - S5
+     - The MAC cannot tell how many bits of the last beat of a shortened
+       codeword are valid.
+     - medium
+     - ``mac_info_bits[13:0]``, valid from ``mac_first`` to ``mac_last``;
+       the interface description gives the last beat's alignment and pad.
+     - Top-level runs check ``mac_info_bits`` and the pad on every codeword.
+
+Review of the code change
+-------------------------
+
+The decoder changes for S1 were reviewed before their RTL, from the
+requirements, the specification and the model alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The first read of a same-word pair keeps its old message in the delay
+       line instead of ``Q``, so its write side loses the sign of ``Q`` that
+       the new message and the sign memory need (layer 0, column 35, lane 0:
+       ``Q`` = -5 gives +4 instead of -4).
+     - high
+     - The sign of ``Q`` travels with the old message.
+     - Decoder unit testbench against the model after each layer.
+   * - C2
+     - Where a column has two circulants in a layer, the last writer of a word
+       changes over a window of row groups, not at one threshold (layer 2,
+       circulant ``(0, 218)``: amounts 2, 2, 2, 2, 2, 27, 3, 3).
+     - high
+     - Each read entry holds two candidate writers, a mask of the row groups
+       that take the second, and a mask of the row groups whose word still
+       has the load's rotation 0. The output pass takes the last writer of
+       each word from a column entry of the same form.
+     - Decoder unit testbench, which checks every APP read and write against
+       the model.
+   * - C3
+     - The rules that no read falls within 39 slots of a read of its word,
+       and that only layer 0 needs an idle slot, conflict with the pair's
+       second read and with 27 circulants in every layer.
+     - low
+     - Pair exempt from the distance rule, one idle slot in every row group
+       (position 1), no idle slots before layer 0.
+     - Generator's cycle model (0 stalls, 0 conflicts); workload run, 6,087
+       cycles a codeword.
+   * - C4
+     - The parity rearrangement and the pair's change add flip-flops to a
+       design already at 98,400 cells.
+     - low
+     - None needed: the synthesized-cell bar is 1.5 times the locked 100,000.
+     - Flow synthesis of the changed design: 106,295 cells (run N1).

@@ -23,7 +23,8 @@ register block:
    memory and computes its soft bits.
 2. The transposer collects the soft bits of one column block (360 bits) and
    writes them into the channel buffer, which holds the next codeword.
-3. The load copies the buffered codeword into the APP banks.
+3. The load copies the buffered codeword into the APP banks, moving the
+   parity bits into the decoder's positions.
 4. The layered decoder runs five iterations over the APP banks through the
    circulant rotator and 45 lanes.
 5. The output pass reads the hard decisions of the 14,400 LDPC information
@@ -38,36 +39,40 @@ register block:
 Codeword structure
 ------------------
 
-A codeword has 16,200 bit positions, numbered ``p`` = 0 to 16199 in the order
-in which they are transmitted when the codeword is not shortened.
+A codeword has 16,200 bits, numbered ``n`` = 0 to 16199 in the order in which
+they are transmitted when the codeword is not shortened.
 
 .. list-table::
    :header-rows: 1
 
-   * - Positions
+   * - Bits
      - Content
    * - 0 to 14231
      - BCH information bits (the MAC's data)
    * - 14232 to 14399
      - BCH parity (168 bits)
    * - 14400 to 16199
-     - LDPC parity (1,800 bits)
+     - LDPC parity ``p_0`` to ``p_1799``, in the encoder's order
 
-Positions 0 to 14399 are the LDPC information part. Position ``p`` lies in
-column block ``p / 360`` at bit ``p mod 360``. Blocks 0 to 39 are
-information and blocks 40 to 44 are parity.
+Bits 0 to 14399 are the LDPC information part.
 
 Shortening
 ~~~~~~~~~~
 
 A codeword with ``K`` information bits (1 to 14,232, given by
 ``sc_cw_info_bits`` with ``sc_cw_start``) transmits ``K + 1968`` bits: the
-information positions 0 to ``K - 1`` and then positions 14232 to 16199. The
-absent positions ``K`` to 14231 are zeros that are not transmitted. The
-transposer fills them with the absent code, and the load gives them the APP
-value +63. A check message has a magnitude of at most 14, so the four messages
-of an information column cannot change that sign (63 - 56 = 7), and an absent
-bit always decodes as a zero.
+information bits 0 to ``K - 1`` and then bits 14232 to 16199. The absent bits
+``K`` to 14231 are zeros that are not transmitted. The transposer fills them
+with the absent code, and the load gives them the APP code -64, which no
+decoded value takes. A lane treats an APP of -64 as a certain zero: it enters
+the row as a positive value of the largest magnitude, and its write-back
+leaves it at -64. The output pass reads -64 as a zero.
+
+The code is kept apart from the value range on purpose. With an absent bit
+loaded as an ordinary +63, the first iteration stores messages of +14 that the
+saturated APP never gained, and four messages of -14 in the second iteration
+then walk the bit through 35 and 7 to a negative value, so a known zero
+would decode as a one.
 
 Note that placing the absent bits at the end of the information part is this
 design's choice. It keeps the MAC stream aligned to beat boundaries. The
@@ -77,55 +82,63 @@ codewords has not been confirmed (see Open items).
 LDPC code
 ---------
 
-The parity-check matrix has 5 layers of 360 rows and 45 column blocks of 360
-bits. It is built from 169 circulants, each a 360 x 360 permutation. A
-circulant with shift ``s`` connects row ``r`` of its layer to bit
-``(r + s) mod 360`` of its column block. The base matrix below is typed from
-the public SD-FEC parameter file for the DOCSIS 3.1 long codeword and follows
-the LDPC section of the DOCSIS 3.1 Physical Layer Specification. Each entry is
-``column:shift``.
+The LDPC code is the rate 8/9 code of length 16,200 that the DOCSIS 3.1
+Physical Layer Specification takes for the downstream from the DVB-C2 16K
+frame. Its encoder adds information bit ``m`` (0 to 359) of group ``g`` (0 to
+39, bits ``360 g`` to ``360 g + 359``) into the parity accumulators
+``(x + 5 m) mod 1800`` for each address ``x`` of row ``g`` below, and then
+forms ``p_j`` as the exclusive OR of accumulators 0 to ``j``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 8 84
+   :widths: 10 90
 
-   * - Layer
-     - Circulants
-     - Column blocks and shifts
-   * - 0
-     - 33
-     - 0:93 1:271 3:83 4:26 5:208 6:245 7:200 9:175 10:331 11:17 12:86
-       14:337 16:238 17:81 19:307 21:165 23:47 24:76 25:73 26:150 27:349
-       28:139 29:331 30:118 31:345 32:27 33:294 35:145 36:279 37:97 38:106
-       39:160 40:143
-   * - 1
-     - 34
-     - 0:274 1:115 2:329 3:338 4:124 6:293 8:69 9:64 10:342 12:88 13:139
-       15:137 16:212 18:157 19:195 20:357 21:81 22:194 23:1 24:159 25:56
-       26:72 27:126 28:277 29:156 30:32 31:111 32:175 34:306 35:224 37:206
-       39:29 40:106 41:334
-   * - 2
-     - 34
-     - 0:134 1:355 2:175 3:24 4:253 5:242 7:187 8:94 9:26 10:87 11:302
-       13:191 14:323 15:22 17:245 18:294 19:240 20:84 21:76 22:342 23:345
-       24:174 25:269 26:329 28:214 33:218 34:104 35:40 36:197 37:73 38:229
-       39:63 41:270 42:72
-   * - 3
-     - 34
-     - 2:184 3:70 4:247 5:14 6:22 7:7 8:285 9:54 11:352 12:26 13:108 14:10
-       15:298 16:123 17:139 18:117 20:336 21:49 22:202 23:359 24:342 26:224
-       27:106 29:273 30:177 31:245 32:98 33:355 34:178 35:176 36:147 38:280
-       42:221 43:208
-   * - 4
-     - 34
-     - 0:253 1:273 2:90 5:151 6:311 7:320 8:339 10:295 11:148 12:48 13:91
-       14:62 15:100 16:232 17:146 18:200 19:135 20:12 22:179 25:232 27:21
-       28:331 29:313 30:349 31:34 32:97 33:187 34:38 36:235 37:52 38:170
-       39:58 43:257 44:0
+   * - Groups
+     - Accumulator addresses, one row a group
+   * - 0 to 4
+     - 0 1558 712 805 / 1 1450 873 1337 / 2 1741 1129 1184 / 3 294 806 1566 /
+       4 482 605 923
+   * - 5 to 14
+     - 0 926 1578 / 1 777 1374 / 2 608 151 / 3 1195 210 / 4 1484 692 /
+       0 427 488 / 1 828 1124 / 2 874 1366 / 3 1500 835 / 4 1496 502
+   * - 15 to 24
+     - 0 1006 1701 / 1 1155 97 / 2 657 1403 / 3 1453 624 / 4 429 1495 /
+       0 809 385 / 1 367 151 / 2 1323 202 / 3 960 318 / 4 1451 1039
+   * - 25 to 34
+     - 0 1098 1722 / 1 1015 1428 / 2 1261 1564 / 3 544 1190 / 4 1472 1246 /
+       0 508 630 / 1 421 1704 / 2 284 898 / 3 392 577 / 4 1155 556
+   * - 35 to 39
+     - 0 631 1000 / 1 732 1368 / 2 1328 329 / 3 1515 506 / 4 1104 1172
 
-Every information column has four circulants. Parity blocks 40 to 43 have two
-each in a staircase and block 44 has one, so the encoder solves the parity
-blocks layer by layer.
+Check row ``j`` (0 to 1799) therefore contains its information bits, ``p_j``
+and, for ``j`` > 0, ``p_(j-1)``. The model's encoder gives exactly the
+codewords of GNU Radio's DVB-S2 short-frame encoders at rate 8/9, for the BCH
+and the LDPC code alike (``tests/model/test_downstream_code.py``).
+
+The decoder works on a quasi-cyclic form of the same matrix. Check row
+``j = 5 r + l`` becomes row ``r`` of layer ``l``, and decoder position ``q``
+(0 to 16199, column block ``q / 360``, bit ``q mod 360``) holds transmitted
+bit ``n`` as follows:
+
+* an information bit keeps its place, ``q = n`` for ``n`` < 14400,
+* parity bit ``p_j`` goes to ``q = 14400 + 360 (j mod 5) + j / 5``, so
+  parity block ``40 + l`` holds the parity bits of the rows of layer ``l``.
+
+A circulant with shift ``s`` connects row ``r`` of its layer to bit
+``(r + s) mod 360`` of its column block. Address ``x`` of group ``g`` gives
+the circulant ``(g, -(x / 5) mod 360)`` in layer ``x mod 5``. The parity
+staircase gives ``(40 + l, 0)`` in layer ``l``, ``(39 + l, 0)`` in layer ``l``
+for ``l`` = 1 to 4, and ``(44, 359)`` in layer 0. Each layer has 27
+circulants, 135 in all. Information blocks 0 to 4 have four circulants,
+blocks 5 to 39 three and the parity blocks two.
+
+Two properties need care in the decoder:
+
+* The circulant ``(44, 359)`` of layer 0 would connect row 0 to bit 359 of
+  block 44 (``p_1799``). That edge does not exist, because ``p_0`` has no
+  predecessor. The decoder masks it.
+* A column block can have two circulants in one layer (20 cases), so a layer
+  can meet a bit twice.
 
 Decoding
 ~~~~~~~~
@@ -140,31 +153,39 @@ The decoder runs layered offset min-sum with these number formats:
    * - Channel LLR
      - 5-bit two's complement, -15 to +15; code ``10000`` marks an absent bit
    * - APP
-     - 7-bit two's complement, saturated to -63 to +63
+     - 7-bit two's complement, saturated to -63 to +63; -64 marks an absent
+       bit
    * - Q = APP - R
      - 8-bit two's complement (-77 to +77, never saturates)
    * - Check message R
      - 5-bit sign and magnitude
 
 A positive value favours a zero. The hard decision is 1 when the APP is
-negative. For each row of the current layer the decoder forms
-``Q_e = APP_e - R_e`` over the row's edges and keeps:
+negative and not -64. A layer is processed as 8 row groups of 45 rows each
+(see Lanes and words), in the order 0 to 7, and each row group sees every
+write-back of the row groups before it. For each row of the row group the
+decoder forms ``Q_e = APP_e - R_e`` over the row's edges, from the APP values
+as they were before the row group, and keeps:
 
 * ``min1``, the smallest ``|Q_e|`` saturated to 15, and its edge ``idx``,
 * ``min2``, the second smallest (equal to ``min1`` on a tie),
 * ``S``, the exclusive OR of the signs of all ``Q_e`` (a sign is 1 for a
   negative value).
 
-The new message of edge ``e`` has the magnitude
-``max((e = idx ? min2 : min1) - 1, 0)`` and the sign ``S xor sign(Q_e)``. The
-new APP is ``Q_e + R_e`` saturated to plus or minus 63. The first iteration
-takes every old message as 0. An iteration processes layers 0 to 4 in order,
-and every codeword gets exactly five iterations.
+An absent bit and the masked edge enter as ``Q_e`` = +15. The new message of
+edge ``e`` has the magnitude ``max((e = idx ? min2 : min1) - 1, 0)`` and the
+sign ``S xor sign(Q_e)``. Each bit that the row group meets gets the new APP
 
-Row groups of one layer touch disjoint APP words, and the hazard stall makes
-every read see the last write of its word. The result therefore equals plain
-sequential layered decoding, whatever the order of row groups within a layer
-or of columns within a row group.
+``APP + sum of (R_new - R_old) over its edges in the row group``,
+
+saturated once to plus or minus 63. A bit met by one edge gets
+``Q_e + R_e`` as usual. A bit met by two edges of the same row group gets
+both changes (see Lanes and words). An absent bit stays at -64, and the bit
+of the masked edge keeps its value. The first iteration takes every old
+message as 0. An iteration processes layers 0 to 4 in order, and every
+codeword gets exactly five iterations.
+
+The model (``model/ldpc.py``) follows these rules bit by bit.
 
 BCH code
 --------
@@ -269,17 +290,40 @@ contains rows ``r + 8k``, one per lane ``k``. For a circulant with shift
 ``s``, the row group reads word ``(r + s) mod 8`` of the column block, rotated
 by ``((r + s) div 8) mod 45`` lanes.
 
+Two circulants ``(c, s1)`` and ``(c, s2)`` of one layer read the same word in
+every row group when ``s1 = s2 mod 8``. This happens for four column blocks:
+35 in layer 0 (shifts 0 and 160), 3 in layer 1 (47 and 199), 22 in layer 2
+(0 and 320) and 9 in layer 4 (0 and 64). Each bit of the word is then met by
+two lanes, ``k1`` in the earlier read and ``k2`` in the later one, with
+``k1 = k2 + ((s2 - s1) mod 360) / 8`` mod 45, where ``s1`` is the earlier
+read's shift. The earlier read writes nothing back and keeps its change
+``R_new - R_old`` in its lane. The later read's lane ``k2`` takes that change
+from lane ``k1`` over one of four fixed lane offsets and writes
+``Q + R_new`` plus the change, saturated once. The other 16 double columns
+read different words, so their two edges meet a bit in different row groups
+of the layer, one after the other.
+
+The load takes the channel buffer's parity blocks, which hold the parity bits
+in transmitted order, and rearranges them into decoder positions. Lane ``k``
+of the decoder's parity word ``(40 + l, m')`` holds ``p_j`` with
+``j = 40 k + 5 m' + l``, so each word needs bits from all five parity blocks
+of the channel buffer. The load reads the five channel-buffer words at one
+word index ``m`` and then writes the five APP words ``5 m' + l`` = ``m``,
+``m + 8``, ``m + 16``, ``m + 24`` and ``m + 32``.
+
 Rotation
 ~~~~~~~~
 
 The 45-way, 7-bit cyclic rotator is a logarithmic shifter with stages of 1, 2,
 4, 8, 16 and 32 positions modulo 45, pipelined at one point. Write-back is not
-rotated, so a word keeps the rotation of its last read. A read applies the
-difference between the rotation that the row group needs and the rotation at
-which the word was stored. The load stores every word at rotation 0, so a
-column's first read in the first iteration uses a different rotation than in
-later iterations, and the schedule carries both. The output pass undoes each
-column's last rotation.
+rotated, so a word keeps the rotation of its last write-back. A read applies
+the difference between the rotation that the row group needs and the rotation
+at which the word was stored. The load stores every word at rotation 0, so a
+word's first read in the first iteration uses a different rotation than in
+later iterations. Where a column block has two circulants in a layer, the last
+writer of a word depends on the word and therefore on the row group, and the
+schedule gives the rotation for each case. The output pass undoes each word's
+last rotation.
 
 Schedule and hazard stall
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,30 +334,34 @@ and never freeze. The latency ``D`` from a read to the write-back of its word
 is odd, so with reads alternating between the two APP banks every write-back
 falls in the bank that is not being read.
 
-The column-to-bank map puts 17 columns of each of layers 1 to 4 in each bank
-and splits layer 0 as 17 and 16. Layer 0 cannot alternate across its row
-groups, so each of its row groups ends with one idle slot.
+The column-to-bank map puts 14 of each layer's 27 circulants in bank 0 and 13
+in bank 1. A row group has 28 slots: bank 0 reads at the even positions 0 to
+26, bank 1 at the odd positions 3 to 27, and position 1 is idle, because 27
+reads cannot alternate on their own.
 
 The stall is decided in the cycle before the read. It compares the next read
 address with every write-back that will not be in the SRAM by the read cycle,
 including the one in the lanes' output register. When it is raised, the
 freeze part stops for an even number of cycles and the write stages drain. The
 schedule generator keeps each read at least the freeze depth away from the
-write-back of its word, because a write still in the freeze part would be
-frozen with the read, and inserts idle slots in pairs where it cannot.
+last write-back of its word, because a write still in the freeze part would be
+frozen with the read, and inserts idle slots in pairs where it cannot. The
+distance is taken over every access of the word in schedule order, so it also
+covers a column that meets one word in two row groups of a layer. The
+earlier read of a same-word pair writes nothing back, so the later read is
+exempt from the rule.
 
 The schedule generator (``tools/make_schedule.py``) writes the column order,
 idle slots, banks and rotations into ``rtl/ds_fec_schedule_pkg.sv``. At 45
-lanes ``D`` is 41 cycles: a freeze part of 40 stages, the lanes' output
-register and the bank input registers. A read 40 or 41 slots after a read of
-the same word is stalled, and one 39 slots or fewer after it is never
-scheduled. The generated schedule keeps every such pair at least 42 slots
-apart, so the sustained workload runs without a stall. Layer 0's idle slot
-sits at position 1 of each row group, so that every row group ends at
-position 33, and two idle slots before layer 0 make an iteration a whole
-number of sign-memory words. An iteration takes 1,362 slots, and a codeword
-takes 7,253 cycles when the next one is buffered and 7,555 from the start of
-its load to its last hard decision when it is alone.
+lanes ``D`` is 35 cycles: a freeze part of 34 stages, the lanes' output
+register and the bank input registers. A read 34 or 35 slots after the read
+that last wrote its word back is stalled, and one 33 slots or fewer after it
+is never scheduled. The generated schedule keeps every such pair at least 36
+slots apart, so the sustained workload runs without a stall. An iteration
+takes 1,120 slots, a whole number of sign-memory words, and a codeword takes
+6,087 cycles when the next one is buffered and 6,349 from the start of its
+load to its last hard decision when it is alone (schedule generator's cycle
+model, equal within a cycle to the decoder unit testbench).
 
 Memories
 --------
@@ -335,7 +383,7 @@ Twelve single-port fakeram macros, each behind a wrapper:
        ``(c / 2) * 8 + m``
    * - Check-message signs
      - 256x256 + 256x32
-     - 288-bit words of 6 edges x 45 signs, 226 words, read and written as
+     - 225-bit words of 5 edges x 45 signs, 224 words, read and written as
        streams
    * - Check-message magnitudes
      - 256x128
@@ -357,41 +405,37 @@ Throughput
 ----------
 
 A codeword arrives every 8,400 cycles at 4096-QAM over 192 MHz. With ``W``
-cycles a circulant, one iteration reads ``169 W`` words.
+cycles a circulant and one idle slot a row group, one iteration takes
+``5 x W x 28`` slots.
 
 .. list-table::
    :header-rows: 1
 
    * - LANES
      - W
-     - Reads, 5 iterations
-     - Load
-     - Output pass
-     - Sum before idle slots and stalls
+     - Slots, 5 iterations
+     - Load and output pass
+     - Sustained, cycle model
    * - 36
      - 10
-     - 8,450
-     - 450
-     - 400
-     - 9,300
+     - 7,000
+     - not built
+     - not built
    * - 40
      - 9
-     - 7,605
-     - 405
-     - 360
-     - 8,370
+     - 6,300
+     - 496
+     - 6,841
    * - 45
      - 8
-     - 6,760
-     - 360
-     - 320
-     - 7,440
+     - 5,600
+     - 442
+     - 6,087
 
-At 36 lanes the reads alone exceed the 8,400 cycles, and at 40 only 30 cycles
-remain for idle slots and stalls. The design therefore uses 45 lanes. When the
-next codeword is already buffered, its load overlaps the previous output pass,
-so a codeword takes the reads, 40 layer-0 idle slots, the hazard idle slots and
-the pipeline drain. The measured figure is the testbench's
+The design uses 45 lanes. When the next codeword is already buffered, its
+load overlaps the previous output pass except for the 40 reads of the parity
+rearrangement, so a codeword takes the slots, the pipeline drain and that
+part of the load. The measured figure is the testbench's
 ``FIGURE codeword_cycles`` on the sustained workload.
 
 Clocks and resets
@@ -484,8 +528,10 @@ Open items
 These points could not be confirmed against the DOCSIS 3.1 Physical Layer
 Specification in this project and are open:
 
-* the circulant shift convention (row ``r`` to bit ``(r + s) mod 360``),
-* the BCH field polynomial and generator taken from the DVB-S2 short frame,
+* that the downstream LDPC and BCH codes are those of the DVB-S2 short frame
+  at rate 8/9, which GNU Radio implements and the model matches bit for bit;
+  the DOCSIS 3.1 text names the DVB-C2 16K frame, whose table is taken to be
+  the same,
 * the positions of the absent bits of a shortened codeword,
 * the bit-to-axis mapping and bit order of each constellation, and the
   rectangular mapping used for the odd orders in place of the standard's

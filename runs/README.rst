@@ -82,6 +82,16 @@ detailed placement (macros excluded) and the utilization of the core.
      - not run
      - 41,489 um2, 51%
      - ``placement.rst``
+   * - N1
+     - 92de8a9
+     - global placement
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 38,858 um2 after synthesis, 50.1%
+     - ``downstream_code.rst``
 
 Runs P2 to P4 were made from working copies between commits 141f958 and
 299830f, each with the whole RTL resynthesized. P5 failed its first detailed
