@@ -41,6 +41,21 @@ cells, and the rest of the change saves about 900, mostly in the shorter delay
 lines. At 45 lanes the block stays over the limit until the parity load
 or the lanes shrink.
 
+OpenSTA on the two synthesized netlists (slow corner, no wire load, no
+placement) gives these worst slacks in the core, in ps:
+
+======================================  ===========  ========
+Endpoints                               Before (45)  45 lanes
+======================================  ===========  ========
+Any core register                       200.5        241.7
+Lane APP output (``app_out``)           272.1        266.9
+Lane minima (``result``)                283.0        308.4
+Pair change registers                   none         376.1
+======================================  ===========  ========
+
+The pair change crosses up to 40 lanes from the earlier read's adder, so its
+placed slack will be lower. No placement was run after the change.
+
 Cycles
 ------
 
