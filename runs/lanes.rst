@@ -82,5 +82,5 @@ The 40-lane core was simulated in the unit testbench, bit-exact against the
 model's row-group update run on the 40-lane row groups (rows ``g + 9k``), for
 three codewords back to back, the pairs case and the shortened case. The model's
 own decoder takes the 45-lane row groups, and the two lane counts give
-different decoding orders. Note that the input unit, the output
-to the BCH unit and the top-level testbench were not run at 40 lanes.
+different decoding orders. Note that the input unit and the top-level
+testbench were not run at 40 lanes.
