@@ -31,7 +31,6 @@
     "rtl/ds_fec_rotator.sv",
     "rtl/ds_fec_sram_256x128.sv",
     "rtl/ds_fec_sram_256x256.sv",
-    "rtl/ds_fec_sram_256x32.sv",
     "rtl/ds_fec_sram_256x64.sv",
     "rtl/ds_fec_sync.sv",
     "rtl/ds_fec_thru.sv",
@@ -93,8 +92,7 @@
   "macros": [
     "fakeram7_256x256",
     "fakeram_256x128",
-    "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -366,7 +366,7 @@ model, equal within a cycle to the decoder unit testbench).
 Memories
 --------
 
-Twelve single-port fakeram macros, each behind a wrapper:
+Eleven single-port fakeram macros, each behind a wrapper:
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +382,7 @@ Twelve single-port fakeram macros, each behind a wrapper:
      - 225 bits (45 x 5), block ``c`` in macro ``c mod 2`` at word
        ``(c / 2) * 8 + m``
    * - Check-message signs
-     - 256x256 + 256x32
+     - 256x256
      - 225-bit words of 5 edges x 45 signs, 224 words, read and written as
        streams
    * - Check-message magnitudes
@@ -397,7 +397,9 @@ Twelve single-port fakeram macros, each behind a wrapper:
      - 256x128
      - two codewords of 113 words
 
-The macros have no write mask, so every write is a whole word. Their Liberty
+The sign word of the downstream code (225 bits) fits one 256x256, so the
+256x32 half that the earlier 288-bit word needed is not built. The macros have
+no write mask, so every write is a whole word. Their Liberty
 views are typical only, so timing through them is an estimate and is derated
 by 10%.
 
@@ -519,8 +521,7 @@ north edge and its second near the south edge.
 Signal routing uses M2 to M7. M8 and M9 belong to the chip's grid, so the
 block's supply straps end on M7, where the chip connects to them. The static IR
 drop is at most 3% of the supply on each rail, computed with 4 mW for each
-256x256, 2 mW for each 256x128, 1 mW for each 256x32 macro and 1.3 mW for each
-256x64 (interpolated).
+256x256, 2 mW for each 256x128 and 1.3 mW for each 256x64 (interpolated).
 
 Open items
 ----------

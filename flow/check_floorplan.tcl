@@ -69,12 +69,11 @@ set plan {
   u_core.u_app0.u_ram_narrow       middle MY
   u_core.u_app1.u_ram_wide         middle R0
   u_core.u_app1.u_ram_narrow       middle R0
-  u_core.u_sign.u_ram_wide         middle MY
-  u_core.u_sign.u_ram_narrow       middle R0
+  u_core.u_sign.u_ram              middle MY
   u_core.u_magnitude.u_ram         middle R0
   u_bch.u_hd.u_ram                 east   R0
 }
-check [expr {[llength $macros] == 12}] "[llength $macros] memories placed, 12 planned"
+check [expr {[llength $macros] == [llength $plan] / 3}] "[llength $macros] memories placed, [expr {[llength $plan] / 3}] planned"
 set regions [dict create west [list $left $west_end] middle [list $west_end $east_start] east [list $east_start $right]]
 set halo 2.0
 set channel 12.0

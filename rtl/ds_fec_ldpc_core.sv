@@ -241,13 +241,13 @@ module ds_fec_ldpc_core
   logic [7:0]          sign_read_word;
   logic [1:0]          sign_read_stage;
   logic                sign_request;
-  logic [287:0]        sign_write_data;
+  logic [255:0]        sign_write_data;
   logic [2:0]          sign_write_group;
   logic [7:0]          sign_write_word;
   logic                sign_enable;
   logic                sign_write;
   logic [7:0]          sign_address;
-  logic [287:0]        sign_read_data;
+  logic [255:0]        sign_read_data;
   logic                sign_word_done;
 
   // Magnitude memory streams

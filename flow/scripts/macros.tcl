@@ -58,8 +58,7 @@ set bank0_x [expr {$west_end + $halo}]
 set bank0_pins [expr {$bank0_x + $wide_width}]
 place_memory u_core.u_app0.u_ram_wide $bank0_x $top_row MY
 place_memory u_core.u_app0.u_ram_narrow [expr {$bank0_pins - 16.72}] [expr {$top_row - 2 * $halo - $narrow_height}] MY
-place_memory u_core.u_sign.u_ram_wide $bank0_x $bottom MY
-place_memory u_core.u_sign.u_ram_narrow [expr {$bank0_pins + 16.0}] $bottom R0
+place_memory u_core.u_sign.u_ram $bank0_x $bottom MY
 
 set bank1_x [expr {$east_start - $halo - $wide_width}]
 place_memory u_core.u_app1.u_ram_narrow $bank1_x $bottom R0

@@ -8,7 +8,7 @@ set_thread_count $::env(THREADS)
 foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib*]] {
   read_liberty $lib
 }
-foreach memory {fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
+foreach memory {fakeram7_256x256 fakeram_256x64 fakeram_256x128} {
   read_liberty $platform_dir/lib/NLDM/$memory.lib
 }
 

@@ -40,7 +40,7 @@ if ! grep -q "LANES         = 40;" "$BUILD/ds_fec_pkg_40.sv"; then
 fi
 
 RTL="PACKAGE SCHEDULE rtl/ds_fec_sram_256x256.sv rtl/ds_fec_sram_256x128.sv rtl/ds_fec_sram_256x64.sv
-     rtl/ds_fec_sram_256x32.sv rtl/ds_fec_ldpc_app_bank.sv rtl/ds_fec_ldpc_sign_memory.sv
+     rtl/ds_fec_ldpc_app_bank.sv rtl/ds_fec_ldpc_sign_memory.sv
      rtl/ds_fec_ldpc_magnitude_memory.sv rtl/ds_fec_ldpc_parity_load.sv rtl/ds_fec_rotator.sv rtl/ds_fec_lane.sv
      rtl/ds_fec_output_pass.sv rtl/ds_fec_ldpc_core.sv"
 

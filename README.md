@@ -7,7 +7,7 @@ subcarriers (zero-bit and 16- to 4096-QAM) to 5-bit LLRs, decodes the
 iterations, corrects up to 12 errors with the (14400, 14232) BCH code, and
 streams the information bits to the MAC 64 bits a beat. It also carries two
 register stages of the MAC's upstream-transmit bus. It is a flat ASAP7 macro
-with twelve fakeram SRAMs, on `core_clk` (1.125 GHz) and `cfg_clk` (200 MHz).
+with eleven fakeram SRAMs, on `core_clk` (1.125 GHz) and `cfg_clk` (200 MHz).
 
 ![Placed layout](doc/ds_fec_placed.png)
 
