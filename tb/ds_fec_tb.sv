@@ -1381,6 +1381,25 @@ module ds_fec_tb;
     join
     wait_core_domain_running();
 
+    // Profiles 1 and 3 share macro addresses. Write profile 1 with the inverted codes after
+    // profile 3, so that a write that also lands in the other macro breaks codeword 1.
+    begin
+      logic written [PROFILE_WORDS];
+      int count;
+      foreach (written[k]) written[k] = 1'b0;
+      count = 0;
+      for (int k = codeword_first_sc[1]; k < codeword_end_sc[1]; k++) begin
+        int word;
+        word = word_of(k) - 256;
+        if (!written[word]) begin
+          written[word] = 1'b1;
+          load_profile_word(word, ~profile_source(k));
+          count++;
+        end
+      end
+      note($sformatf("%0d words of profile 1 written after profile 3", count));
+    end
+
     // Switch to profile 3
     start_feed(1, 2);
     wait_codewords(2, 20000, "registers codeword 1");
