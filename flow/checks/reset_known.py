@@ -1,0 +1,173 @@
+#!/usr/bin/env python3
+"""Known control outputs after reset."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from netlist import (REPOSITORY, CheckError, Netlist, bench_ports, main_guard,  # noqa: E402
+                     model_directions, prepare_models, say, simulate)
+
+TAG = "reset"
+DATA_OUTPUTS = {"mac_data", "cfg_rdata", "thru_out_data", "thru_out_side", "scan_out"}
+CONTROL_INPUTS = {"core_clk", "cfg_clk", "core_rst_n", "cfg_rst_n", "sc_valid", "mac_ready",
+                  "cfg_req", "thru_in_valid", "scan_enable"}
+MINIMUM_RESET_CYCLES = 8
+LEAVE_EDGES = 3
+
+
+def write_bench(path, netlist, arguments):
+    lines, inputs, outputs, instance = bench_ports(netlist)
+    controls = [port for port in outputs if port not in DATA_OUTPUTS]
+    missing = {"mac_valid", "mac_first", "mac_last", "sc_ready", "cfg_ack", "thru_out_valid"} - set(controls)
+    if missing:
+        raise CheckError(f"control outputs missing from the netlist: {sorted(missing)}")
+    domain = {port: "cfg" if port.startswith("cfg_") else "core" for port in outputs}
+    checks = []
+    for port in outputs:
+        width = abs(netlist.ranges[port][0] - netlist.ranges[port][1]) + 1 if port in netlist.ranges else 1
+        checks.append((port, width, domain[port], port in controls))
+
+    body = ["`timescale 1ns/1ps", "", "module reset_known_tb;", ""] + lines + [
+        "  integer core_edges = 0;",
+        "  integer cfg_edges = 0;",
+        "  integer core_release = -1;",
+        "  integer cfg_release = -1;",
+    ]
+    for index, (port, width, _, _) in enumerate(checks):
+        body += [f"  integer unknown_{index} = 0;", f"  integer known_from_{index} = -1;",
+                 f"  integer samples_{index} = 0;"]
+    body += ["", instance, "",
+             "  // Idle inputs, data idle as " + ("unknown" if arguments.idle == "x" else "zero"),
+             "  initial begin"]
+    for port in inputs:
+        if port in ("core_clk", "cfg_clk", "core_rst_n", "cfg_rst_n"):
+            body.append(f"    {port} = 1'b0;")
+        elif port == "mac_ready":
+            body.append(f"    {port} = 1'b1;")
+        elif port in CONTROL_INPUTS or arguments.idle == "0":
+            body.append(f"    {port} = '0;")
+        else:
+            body.append(f"    {port} = 'x;")
+    body += [
+        "  end",
+        "",
+        "  // Clocks at their functional periods",
+        "  always #0.4444 core_clk = ~core_clk;",
+        "  initial begin",
+        "    #0.3;",
+        "    forever #2.5 cfg_clk = ~cfg_clk;",
+        "  end",
+        "",
+        "  // Release each reset after its cycles of its own clock",
+        "  always @(posedge core_clk) begin",
+        "    core_edges = core_edges + 1;",
+        f"    if (core_edges == {arguments.core_reset_cycles}) begin",
+        "      #0.1 core_rst_n = 1'b1;",
+        "      core_release = core_edges;",
+        "      $display(\"[reset] core_rst_n released after %0d core_clk cycles\", core_edges);",
+        "    end",
+        "  end",
+        "  always @(posedge cfg_clk) begin",
+        "    cfg_edges = cfg_edges + 1;",
+        f"    if (cfg_edges == {arguments.cfg_reset_cycles}) begin",
+        "      #0.1 cfg_rst_n = 1'b1;",
+        "      cfg_release = cfg_edges;",
+        "      $display(\"[reset] cfg_rst_n released after %0d cfg_clk cycles\", cfg_edges);",
+        "    end",
+        "  end",
+        "",
+        "  // Sample every output before each edge of its clock once its domain has left reset",
+    ]
+    for domain_name in ("core", "cfg"):
+        body.append(f"  always @(negedge {domain_name}_clk) begin")
+        body.append(f"    if ({domain_name}_release >= 0 && {domain_name}_edges >= {domain_name}_release + {LEAVE_EDGES}) begin")
+        for index, (port, width, port_domain, _) in enumerate(checks):
+            if port_domain != domain_name:
+                continue
+            body += [
+                f"      samples_{index} = samples_{index} + 1;",
+                f"      if (^{port} === 1'bx) unknown_{index} = unknown_{index} + 1;",
+                f"      else if (known_from_{index} < 0) known_from_{index} = {domain_name}_edges;",
+            ]
+        body += ["    end", "  end", ""]
+    body += [
+        "  // Report each output",
+        "  initial begin",
+        f"    wait (core_edges >= {arguments.core_cycles} && cfg_edges >= {arguments.cfg_cycles});",
+        "    #0.2;",
+    ]
+    for index, (port, width, port_domain, control) in enumerate(checks):
+        kind = "control" if control else "data"
+        body.append(f"    $display(\"OUTPUT {port} {width} {port_domain} {kind} samples %0d unknown %0d known_from %0d\", "
+                    f"samples_{index}, unknown_{index}, known_from_{index});")
+    body += ["    $finish;", "  end", "", "endmodule"]
+    Path(path).write_text("\n".join(body) + "\n")
+    return controls
+
+
+def run(arguments):
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+
+    # Read the netlist
+    say(TAG, f"netlist {arguments.netlist}, idle data {arguments.idle}")
+    model_files = prepare_models(work / "models")
+    netlist = Netlist(arguments.netlist, model_directions(model_files))
+    say(TAG, f"read {len(netlist.cells)} cells")
+
+    # Write the testbench and simulate
+    bench = work / "reset_known_tb.v"
+    controls = write_bench(bench, netlist, arguments)
+    say(TAG, f"control outputs: {' '.join(controls)}")
+    say(TAG, f"both resets low from power-up, core_rst_n for {arguments.core_reset_cycles} core_clk cycles "
+             f"and cfg_rst_n for {arguments.cfg_reset_cycles} cfg_clk cycles, "
+             f"then {arguments.core_cycles} core_clk and {arguments.cfg_cycles} cfg_clk cycles in all")
+    log = simulate(TAG, work, bench, "reset_known_tb", arguments.netlist, model_files, arguments.timeout)
+
+    # Judge every control output
+    misses = []
+    reported = 0
+    for line in log.splitlines():
+        match = re.match(r"OUTPUT (\S+) (\d+) (\w+) (\w+) samples (\d+) unknown (\d+) known_from (-?\d+)", line)
+        if not match:
+            continue
+        reported += 1
+        port, width, domain, kind = match.group(1), int(match.group(2)), match.group(3), match.group(4)
+        samples, unknown, known_from = (int(match.group(index)) for index in (5, 6, 7))
+        if kind == "control":
+            ok = samples > 0 and unknown == 0
+            say(TAG, f"{'ok  ' if ok else 'MISS'} {port:16s} {domain:4s} {samples} cycles sampled, {unknown} unknown")
+            if not ok:
+                misses.append(f"{port} unknown in {unknown} of {samples} {domain} cycles after reset")
+        else:
+            state = "known" if unknown == 0 else f"unknown in {unknown} of {samples} cycles"
+            say(TAG, f"info {port:16s} {domain:4s} data, {width} bits, {state}")
+    if reported != len(netlist.ports) - sum(1 for kind in netlist.ports.values() if kind == "input"):
+        raise CheckError(f"simulation reported {reported} outputs (log {work / 'simulation.log'})")
+    for miss in misses:
+        say(TAG, f"MISS {miss}")
+    say(TAG, f"RESULT {'FAIL' if misses else 'PASS'}: {len(controls)} control outputs, {len(misses)} unknown after reset")
+    return 1 if misses else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", help="gate netlist (final, placed or synthesized)")
+    parser.add_argument("--work", default=str(REPOSITORY / "build/checks/reset"))
+    parser.add_argument("--idle", choices=("0", "x"), default="0",
+                        help="value of the data inputs while their valid or request is 0")
+    parser.add_argument("--core-reset-cycles", type=int, default=MINIMUM_RESET_CYCLES)
+    parser.add_argument("--cfg-reset-cycles", type=int, default=MINIMUM_RESET_CYCLES)
+    parser.add_argument("--core-cycles", type=int, default=400)
+    parser.add_argument("--cfg-cycles", type=int, default=60)
+    parser.add_argument("--timeout", type=int, default=1800)
+    arguments = parser.parse_args()
+    main_guard(TAG, lambda: run(arguments))
+
+
+if __name__ == "__main__":
+    main()
