@@ -16,7 +16,8 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   RTL_FILES="$(RTL_FILES)"
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
-.PHONY: synth floorplan macros pdn scan place_global place_detail place early check bench unit cases schedule ci picture clean
+.PHONY: synth floorplan macros pdn scan place_global place_detail place early check bench unit cases schedule ci picture clean \
+  checks check_scan check_reset check_vt check_utilization check_thru check_broadcast
 
 # Synthesis
 synth: $(BUILD)/1_synth.v
@@ -85,6 +86,45 @@ early: $(BUILD)/3_place_global.odb
 	signoff run signoff/ds_fec.toml --early $(BUILD)/3_place_global.odb --out build/signoff/early
 
 ci: bench unit place_global early check
+
+# Project checks beside signoff, on the final results unless told otherwise
+CHECKS_STAGE ?= 6_final
+CHECKS_DB ?= $(BUILD)/$(CHECKS_STAGE).odb
+CHECKS_OUT ?= build/checks
+CHECKS_NETLIST ?= $(CHECKS_OUT)/$(CHECKS_STAGE).v
+CHECK_LIST := scan reset vt utilization thru broadcast
+CHECK_ENV = cd $(CURDIR) && PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME)
+
+# Write the netlist of a stage database
+$(CHECKS_OUT)/%.v: $(BUILD)/%.odb flow/checks/write_netlist.tcl
+	$(CHECK_ENV) CHECK_DB=$< CHECK_NETLIST=$@ openroad -exit -no_init -threads 1 flow/checks/write_netlist.tcl
+
+checks:
+	@failed=""; \
+	for name in $(CHECK_LIST); do \
+	  $(MAKE) --no-print-directory check_$$name || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "CHECKS PASS"
+
+check_scan: $(CHECKS_NETLIST)
+	python3 flow/checks/scan_shift.py $(CHECKS_NETLIST) --work $(CHECKS_OUT)/scan
+
+check_reset: $(CHECKS_NETLIST)
+	python3 flow/checks/reset_known.py $(CHECKS_NETLIST) --work $(CHECKS_OUT)/reset
+
+check_vt: $(CHECKS_NETLIST)
+	python3 flow/checks/vt_share.py $(CHECKS_NETLIST)
+
+check_thru: $(CHECKS_NETLIST)
+	python3 flow/checks/thru_latency.py $(CHECKS_NETLIST) --work $(CHECKS_OUT)/thru
+
+check_utilization:
+	$(CHECK_ENV) CHECK_DB=$(CHECKS_DB) openroad -exit -no_init -threads 1 flow/checks/utilization.tcl
+
+check_broadcast:
+	$(CHECK_ENV) CHECK_DB=$(CHECKS_DB) CHECK_REPORT=$(CHECKS_OUT)/broadcast.rpt \
+	  openroad -exit -no_init -threads 1 flow/checks/broadcast_timing.tcl
 
 clean:
 	rm -rf $(BUILD)

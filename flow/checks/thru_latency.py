@@ -95,7 +95,10 @@ def run(arguments):
 
     # Report
     for stages, count in sorted(histogram.items()):
-        say(TAG, f"{count} bits reach their input through {list(stages) or 'no path'} register stages")
+        if stages:
+            say(TAG, f"{count} bits reach their own input through {', '.join(map(str, stages))} register stages")
+        else:
+            say(TAG, f"{count} bits do not reach their own input")
     say(TAG, f"{enables} bits also see thru_in_valid in their data cone, stage registers clocked by {sorted(clocks)}")
     if clocks != {"core_clk"}:
         misses.append(f"stage registers clocked by {sorted(clocks)}, expected core_clk")
