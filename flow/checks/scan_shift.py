@@ -45,8 +45,10 @@ def trace_chain(netlist, chain, problems):
         drivers = netlist.drivers.get(net, [])
         if len(drivers) > 1:
             names = ", ".join(f"{cell}/{pin}" for cell, pin in drivers)
-            problems.append(f"chain {chain}: net {net} has {len(drivers)} drivers ({names})")
-            drivers = [driver for driver in drivers if not constant_driver(netlist, driver)]
+            live = [driver for driver in drivers if not constant_driver(netlist, driver)]
+            tied = f", {len(drivers) - len(live)} fed by a tie cell" if len(live) < len(drivers) else ""
+            problems.append(f"chain {chain}: net {net} has {len(drivers)} drivers ({names}{tied})")
+            drivers = live
         if len(drivers) != 1:
             problems.append(f"chain {chain}: net {net} has no single driver after {len(flops)} flops")
             return None, None

@@ -97,3 +97,13 @@ minutes.
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
 `make picture`, `make unit` (the unit benches and the model's self-test) and
 `make cases` (regenerates `tests/cases/` from the model).
+
+`make checks` runs the project's own checks of what the sign-off does not
+measure, on `build/flow/6_final.odb` and a netlist written from it: a scan
+shift through all 16 chains, known control outputs after the minimum resets,
+the SLVT share, utilization and region density, the register stages of the
+through bus, and the slack and reach of the decoder's stall and broadcast
+nets. Each has a target of its own (`make check_scan`, `check_reset`,
+`check_vt`, `check_utilization`, `check_thru`, `check_broadcast`), and
+`CHECKS_STAGE=3_place_detail` points them at another stage. The whole set
+takes about 15 minutes on one thread, most of it in the scan shift.
