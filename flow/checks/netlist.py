@@ -10,7 +10,6 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 STDCELL_DIR = FLOW_HOME / "platforms/asap7/verilog/stdcell"
 MEMORY_MODELS = sorted((REPOSITORY / "tb/models").glob("*.v"))
 THRESHOLDS = ("R", "L", "SL")
-PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 class CheckError(Exception):
@@ -287,12 +286,6 @@ class Netlist:
                 net = self.find(bit)
                 table = self.drivers if direction == "input" else self.loads
                 table.setdefault(net, []).append(("<port>", bit))
-
-    def port_bits(self, port):
-        return self.bits(port)
-
-    def net(self, bit):
-        return self.find(bit)
 
     def driver(self, net):
         """The one driver of a net; raises on none or several."""

@@ -75,7 +75,7 @@ def trace_chain(netlist, chain, problems):
 
 
 def write_bench(path, netlist, chains, total, pattern_file):
-    port_lines, inputs, outputs, instance = bench_ports(netlist)
+    port_lines, inputs, _, instance = bench_ports(netlist)
     lines = ["`timescale 1ns/1ps", "", "module scan_shift_tb;", ""] + port_lines
     lines += [
         f"  reg [{total - 1}:0] pattern [0:{CHAINS - 1}];",
@@ -239,8 +239,9 @@ def run(arguments):
     for chain, (length, polarity, checked, errors, unknown, first) in sorted(results.items()):
         ok = checked >= EXTRA_BITS and errors == 0 and length > 0
         verdict = "ok" if ok else "MISS"
+        first_wrong = f", first at cycle {first}" if errors else ""
         say(TAG, f"chain {chain:2d}: {verdict:4s} {checked} bits checked after {length} cycles, "
-                 f"{errors} wrong ({unknown} unknown), first wrong at cycle {first}")
+                 f"{errors} wrong ({unknown} unknown){first_wrong}")
         if not ok:
             problems.append(f"chain {chain}: {errors} of {checked} bits wrong at scan_out")
 
