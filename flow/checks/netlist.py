@@ -96,6 +96,7 @@ class Netlist:
         self.directions = directions
         self.ranges = {}
         self.ports = {}
+        self.declared = set()
         self.cells = {}
         self.parent = {}
         self._read(top)
@@ -133,6 +134,11 @@ class Netlist:
         if unparsed:
             raise CheckError(f"{len(unparsed)} netlist statements not understood, first: {unparsed[0]!r}")
 
+        # Stop on an instance named like a net, which Verilog does not allow in one scope
+        clashes = sorted(self.declared & set(self.cells))
+        if clashes:
+            raise CheckError(f"{len(clashes)} instances share their name with a net, e.g. {clashes[0]}")
+
     @staticmethod
     def _name(identifier):
         return identifier[1:] if identifier.startswith("\\") else identifier
@@ -141,6 +147,7 @@ class Netlist:
         match = re.match(rf"{kind}\s+(?:wire\s+)?(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.*)$", statement, re.S)
         names = [self._name(name) for name in re.findall(self.IDENTIFIER, match.group(4))]
         for name in names:
+            self.declared.add(name)
             if match.group(1):
                 self.ranges[name] = (int(match.group(2)), int(match.group(3)))
             if kind != "wire":

@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
     set kind logic
     lappend cells $inst
     set name [$inst getName]
-    if {[regexp {^(clkbuf|clkload)} $name]} {
+    if {[regexp {^(clk|clock)} $name]} {
       dict incr groups clock
     } elseif {[regexp {^hold} $name]} {
       dict incr groups hold
