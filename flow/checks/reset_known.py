@@ -8,7 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from netlist import (REPOSITORY, CheckError, Netlist, bench_ports, main_guard,  # noqa: E402
+from netlist import (FLOP, REPOSITORY, CheckError, Netlist, bench_ports, main_guard,  # noqa: E402
                      model_directions, prepare_models, say, simulate)
 
 TAG = "reset"
@@ -16,7 +16,55 @@ DATA_OUTPUTS = {"mac_data", "cfg_rdata", "thru_out_data", "thru_out_side", "scan
 CONTROL_INPUTS = {"core_clk", "cfg_clk", "core_rst_n", "cfg_rst_n", "sc_valid", "mac_ready",
                   "cfg_req", "thru_in_valid", "scan_enable"}
 MINIMUM_RESET_CYCLES = 8
+PROBE_LIMIT = 400
 LEAVE_EDGES = 3
+
+
+def fan_in_registers(netlist, net):
+    """Registers whose outputs reach a net through logic alone."""
+    registers = set()
+    seen = set()
+    stack = [netlist.find(net)]
+    while stack:
+        net = stack.pop()
+        if net in seen or net.startswith("<"):
+            continue
+        seen.add(net)
+        for cell, pin in netlist.drivers.get(net, []):
+            if cell == "<port>":
+                continue
+            cell_type, _ = netlist.cells[cell]
+            if FLOP.match(cell_type) or cell_type.startswith("fakeram"):
+                registers.add((cell, pin))
+                continue
+            for input_pin, direction in netlist.directions[cell_type].items():
+                if direction == "input" and (cell, input_pin) in netlist.pin_net:
+                    stack.append(netlist.pin_net[(cell, input_pin)])
+    return registers
+
+
+def probes_for(netlist, port):
+    """Register outputs one and two register stages behind an output port."""
+    first = set()
+    for bit in netlist.bits(port):
+        first |= fan_in_registers(netlist, bit)
+    second = set()
+    for cell, _ in first:
+        if (cell, "D") in netlist.pin_net:
+            second |= fan_in_registers(netlist, netlist.pin_net[(cell, "D")])
+    return sorted(first)[:PROBE_LIMIT], sorted(second - first)[:PROBE_LIMIT]
+
+
+def reference(netlist, net):
+    """Hierarchical reference to a net of the instance under test."""
+    match = re.match(r"^(.*)\[(\d+)\]$", net)
+    if match and match.group(1) in netlist.ranges:
+        base, index = match.groups()
+        base = base if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", base) else f"\\{base} "
+        return f"dut.{base}[{index}]"
+    if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", net):
+        return f"dut.{net}"
+    return f"dut.\\{net} "
 
 
 def write_bench(path, netlist, arguments):
@@ -38,7 +86,7 @@ def write_bench(path, netlist, arguments):
         "  integer cfg_release = -1;",
     ]
     for index, (port, width, _, _) in enumerate(checks):
-        body += [f"  integer unknown_{index} = 0;", f"  integer known_from_{index} = -1;",
+        body += [f"  integer unknown_{index} = 0;", f"  integer first_unknown_{index} = -1;",
                  f"  integer samples_{index} = 0;"]
     body += ["", instance, "",
              "  // Idle inputs, data idle as " + ("unknown" if arguments.idle == "x" else "zero"),
@@ -90,8 +138,10 @@ def write_bench(path, netlist, arguments):
                 continue
             body += [
                 f"      samples_{index} = samples_{index} + 1;",
-                f"      if (^{port} === 1'bx) unknown_{index} = unknown_{index} + 1;",
-                f"      else if (known_from_{index} < 0) known_from_{index} = {domain_name}_edges;",
+                f"      if (^{port} === 1'bx) begin",
+                f"        unknown_{index} = unknown_{index} + 1;",
+                f"        if (first_unknown_{index} < 0) first_unknown_{index} = {domain_name}_edges;",
+                "      end",
             ]
         body += ["    end", "  end", ""]
     body += [
@@ -102,8 +152,16 @@ def write_bench(path, netlist, arguments):
     ]
     for index, (port, width, port_domain, control) in enumerate(checks):
         kind = "control" if control else "data"
-        body.append(f"    $display(\"OUTPUT {port} {width} {port_domain} {kind} samples %0d unknown %0d known_from %0d\", "
-                    f"samples_{index}, unknown_{index}, known_from_{index});")
+        body.append(f"    $display(\"OUTPUT {port} {width} {port_domain} {kind} samples %0d unknown %0d first_unknown %0d\", "
+                    f"samples_{index}, unknown_{index}, first_unknown_{index});")
+    probes = {}
+    for port in controls:
+        first, second = probes_for(netlist, port)
+        for cell, pin in first + second:
+            probes[(cell, pin)] = netlist.pin_net[(cell, pin)]
+    for (cell, pin), net in sorted(probes.items()):
+        if not net.startswith("<"):
+            body.append(f"    $display(\"PROBE {cell} %b\", {reference(netlist, net)});")
     body += ["    $finish;", "  end", "", "endmodule"]
     Path(path).write_text("\n".join(body) + "\n")
     return controls
@@ -129,20 +187,28 @@ def run(arguments):
     log = simulate(TAG, work, bench, "reset_known_tb", arguments.netlist, model_files, arguments.timeout)
 
     # Judge every control output
+    unknown_registers = {line.split()[1] for line in log.splitlines()
+                         if line.startswith("PROBE ") and line.split()[-1] in ("x", "z")}
     misses = []
     reported = 0
     for line in log.splitlines():
-        match = re.match(r"OUTPUT (\S+) (\d+) (\w+) (\w+) samples (\d+) unknown (\d+) known_from (-?\d+)", line)
+        match = re.match(r"OUTPUT (\S+) (\d+) (\w+) (\w+) samples (\d+) unknown (\d+) first_unknown (-?\d+)", line)
         if not match:
             continue
         reported += 1
         port, width, domain, kind = match.group(1), int(match.group(2)), match.group(3), match.group(4)
-        samples, unknown, known_from = (int(match.group(index)) for index in (5, 6, 7))
+        samples, unknown, first_unknown = (int(match.group(index)) for index in (5, 6, 7))
         if kind == "control":
             ok = samples > 0 and unknown == 0
-            say(TAG, f"{'ok  ' if ok else 'MISS'} {port:16s} {domain:4s} {samples} cycles sampled, {unknown} unknown")
+            first = f", first at {domain}_clk edge {first_unknown}" if unknown else ""
+            say(TAG, f"{'ok  ' if ok else 'MISS'} {port:16s} {domain:4s} {samples} cycles sampled, {unknown} unknown{first}")
             if not ok:
                 misses.append(f"{port} unknown in {unknown} of {samples} {domain} cycles after reset")
+                for stage, registers in zip(("driving", "one stage behind"), probes_for(netlist, port)):
+                    behind = [cell for cell, _ in registers if cell in unknown_registers]
+                    if behind:
+                        say(TAG, f"     unknown registers {stage} {port}: {', '.join(behind[:6])}"
+                                 + (f" and {len(behind) - 6} more" if len(behind) > 6 else ""))
         else:
             state = "known" if unknown == 0 else f"unknown in {unknown} of {samples} cycles"
             say(TAG, f"info {port:16s} {domain:4s} data, {width} bits, {state}")
