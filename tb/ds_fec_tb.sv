@@ -889,16 +889,14 @@ module ds_fec_tb;
 
   // Read the status counters and compare them with the MAC model
   task automatic check_counters(input string what);
-    logic [31:0] value;
-
     register_expect(ADDR_CODEWORDS, 32'(done_since_reset), '1, {what, " CODEWORDS"});
     register_expect(ADDR_FAILED, 32'(failed_since_reset), '1, {what, " FAILED"});
     register_expect(ADDR_CORRECTED, 32'(corrected_since_reset), '1, {what, " CORRECTED"});
     register_expect(ADDR_BANK_CONFLICTS, 32'h0, '1, {what, " BANK_CONFLICTS"});
     if (done_since_reset >= 2)
       register_expect(ADDR_LAST_CODEWORD_CYCLES, 32'(last_done_cycle - previous_done_cycle), '1, {what, " LAST_CODEWORD_CYCLES"});
-    register_read(ADDR_STALL_CYCLES, value);
-    note($sformatf("%s: counters read, %0d codewords, %0d stall cycles", what, done_since_reset, value));
+    register_expect(ADDR_STALL_CYCLES, 32'h0, '1, {what, " STALL_CYCLES"});
+    note($sformatf("%s: counters read, %0d codewords", what, done_since_reset));
   endtask
 
   // Read a counter while traffic runs and check it against the MAC model
