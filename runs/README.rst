@@ -92,6 +92,16 @@ detailed placement (macros excluded) and the utilization of the core.
      - not run
      - 38,858 um2 after synthesis, 50.1%
      - ``downstream_code.rst``
+   * - N2
+     - 1602f4c
+     - global route
+     - -160.4 (-27.5 on register paths)
+     - -21,784
+     - -88.9 at FF
+     - 0
+     - not run
+     - 46,032 um2, 56%
+     - ``downstream_code.rst``
 
 Runs P2 to P4 were made from working copies between commits 141f958 and
 299830f, each with the whole RTL resynthesized. P5 failed its first detailed

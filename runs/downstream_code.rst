@@ -36,3 +36,45 @@ check passed:
 checks. Timing was not read at this stage, and the commit came before the
 ``mac_info_bits`` port and the decoder's last changes, which the later runs
 carry.
+
+Clock tree and global route of the frozen RTL (N2)
+--------------------------------------------------
+
+Run N2 took commit 1602f4c, the frozen RTL, through synthesis, placement, the
+clock tree and its repair with the tree and repair stages of the flow as they
+stood at 4a4136a, and then through global routing with the routing stage as
+it was being written (the same layer adjustments, 0.50 on M2 down to 0.20 on
+M7). Global routing read the constraints of 15dd3ad, with the reset pins'
+bound at two core periods. It ran on 4 threads.
+
+The tree padded early leaves with 3,346 buffers in the first of five passes,
+to a target of 643.8 ps at SS. Hold repair at both corners inserted 6,707
+buffers and stopped with hold still missed (RSZ-0064). Figures at SS with
+global-route parasitics unless named:
+
+======================================  ==========================================
+Figure                                  N2
+======================================  ==========================================
+Global-route overflow                   0 (M2 39.8%, M3 37.0%, M7 6.5% used)
+Wire length                             1,540,609 um
+Setup WNS, ``core_clk``, all paths      -160.4 ps (``mac_ready`` to the MAC
+                                        output registers' enables)
+Setup WNS, ``core_clk``, register       -27.5 ps
+paths
+Setup TNS                               -21,784 ps
+Hold WNS at FF                          -88.9 ps (scan inputs of the parity
+                                        rearrangement's output registers)
+``core_clk`` skew (``make skew``)       107.7 ps late, 93.6 ps early: fails 80
+Insertion delay at SS                   623.4 to 731.1 ps at the registers
+Cell area                               46,032 um2 (56%)
+======================================  ==========================================
+
+The worst setup path is a port path. ``mac_ready`` has 445 ps of input delay
+counted from the mean clock arrival (672 ps), and it gates the enables of the
+MAC output registers, whose clock arrives 83 ps before the mean. The clock
+gates above the decoder's registers see the same effect on their enables,
+because a gate's clock pin is early by the depth of the tree below it. The
+skew rose from the 49.9 ps that the same tree stage reached on the earlier
+RTL, because padding ended with the latest flops at 729 ps against a target
+of 644 ps. Detailed routing of this database was started; its result is
+not recorded here.
