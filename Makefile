@@ -133,7 +133,7 @@ clean:
 
 # Layout picture of the placed design
 PICTURE_INPUT ?= 3_place_detail.odb
-PICTURE ?= doc/ds_fec_placed.png
+PICTURE ?= doc/ds_fec_layout.png
 picture: $(BUILD)/$(PICTURE_INPUT) flow/scripts/picture_boxes.tcl flow/scripts/picture.py
 	FLOW_BUILD=$(BUILD) PICTURE_INPUT=$(PICTURE_INPUT) openroad -exit -no_init flow/scripts/picture_boxes.tcl
 	klayout -zz -rd boxes_file=$(BUILD)/picture.boxes -rd png_file=$(PICTURE) -r flow/scripts/picture.py

@@ -3,65 +3,77 @@
 `ds_fec` is the downstream forward-error-correction block of a DOCSIS 3.1
 cable-modem chip, one instance per OFDM channel. It demaps equalized
 subcarriers (zero-bit and 16- to 4096-QAM) to 5-bit LLRs, decodes the
-(16200, 14400) LDPC code with layered offset min-sum over 45 lanes and five
-iterations, corrects up to 12 errors with the (14400, 14232) BCH code, and
-streams the information bits to the MAC 64 bits a beat. It also carries two
-register stages of the MAC's upstream-transmit bus. It is a flat ASAP7 macro
-with eleven fakeram SRAMs, on `core_clk` (1.125 GHz) and `cfg_clk` (200 MHz).
+downstream (16200, 14400) rate 8/9 LDPC code with layered offset min-sum over
+45 lanes and five iterations, corrects up to 12 errors with the (14400, 14232)
+BCH code, and streams the information bits to the MAC 64 bits a beat. It also
+carries two register stages of the MAC's upstream-transmit bus. It is a flat
+ASAP7 macro with eleven fakeram SRAMs, on `core_clk` (1.125 GHz) and
+`cfg_clk` (200 MHz).
 
-![Placed layout](doc/ds_fec_placed.png)
+![Layout of the frozen RTL after global route, run N2: cells by unit, SRAMs in brown](doc/ds_fec_layout.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` at SS, placed | 888.8 ps, WNS within about 45 ps before sign-off | WNS +2.1 ps, TNS 0 after placement repair; -59.1 ps before it | P6, `runs/placement.rst` |
-| Throughput, sustained workload | at most 8,400 cycles per codeword | 7,253 (0 stall cycles, 0 bank conflicts) | bench `test=workload` |
-| Lone codeword latency | at most 14,000 cycles (specified here) | 12,899 | bench `test=lone` |
+| Throughput, sustained workload | at most 8,400 cycles per codeword | 6,087 (0 stall cycles, 0 bank conflicts) | bench `test=workload` at 1602f4c |
+| Lone codeword latency | at most 14,000 cycles (specified here) | 11,694 | bench `test=lone` at 1602f4c |
 | Through-bus latency | fixed, at most 3 cycles, equal on every bit | 2 cycles on every bit | bench `test=thru` |
-| SLVT share | at most 35% of cells | 7.5% after synthesis | P1 |
-| Starting utilization | 52% | 50.1% after global placement | P6 |
-| Region density after global placement | at most about 60% | west 26.5%, middle 37.4%, east 25.2% | P6 |
+| Codewords | the downstream code | equal to GNU Radio's DVB-S2 short-frame rate 8/9 encoders, BCH and LDPC | `tests/model/test_downstream_code.py` |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 (3 survivors listed below) | `signoff --only mutants` at a1dad85 |
+| Coverage | 90% of lines and branches | 98.8% of lines, 96.3% of branches | `signoff --only coverage` at 15dd3ad |
+| Cells | about 50,000 (estimate); sign-off bar 1.5 x 100,000 after synthesis | 106,295 after synthesis | N1 |
+| Starting utilization | 52% | 50.1% after global placement | N1 |
+| Region density after global placement | at most about 60% | west 26.8%, middle 37.8%, east 26.7% | N1 |
 | Outline | about 1.6:1, long sides north and south | 359.5 x 224.6 um core | P1 |
-| Cells | about 50,000 (estimate) | 98,400 after synthesis, 107,004 placed | P6 |
-| Signal layers | M1 to M7 | M2 to M7 set; not routed yet | |
-| `core_clk` skew | 80 ps | not measured, no clock tree yet | |
-| Hold at FF | no violation | not measured, no clock tree yet | |
+| `core_clk` at SS | 888.8 ps, no violation | WNS -160.4 ps (port path), -27.5 ps on register paths, after global route | N2 |
+| Hold at FF | no violation | WNS -88.9 ps on scan-shift hops after global route | N2 |
+| `core_clk` skew | 80 ps | 107.7 ps at SS after global route | N2 |
+| Global-route overflow | none | 0 | N2 |
+| Signal layers | M2 to M7 | M2 to M7 | N2 |
+| SLVT share | at most 35% of cells | not measured on the frozen RTL | |
 | Static IR drop | 3% per rail | not measured | |
 | Setup and hold in `shift` mode | no violation | not measured | |
-| Mutants | 26 of 30 and 14 of 20 caught | bars met, 6 survivors listed below | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | passed | `signoff --only coverage` at 299830f |
+| DRC, LVS, full `signoff run` | SIGNOFF PASS | not run: no routed GDS of the frozen RTL yet | |
 
-The figures come from commit af05907 (placement) and the head of main (benches). Figures that rest on the fakeram
-models, which have a typical view only, are estimates.
+Figures that rest on the fakeram models, which have a typical view only, are
+estimates. Runs are recorded in `runs/`.
 
 ## State
 
-The RTL, the model, the testbench and the flow through detailed placement
-are complete, and the placed design meets setup at the slow corner with
-ideal clocks. The design is not signed off: the clock tree, hold repair,
-routing, GDS and a full `signoff run` have not been made yet, so every check
-after placement is open.
+RTL freeze is declared at commit 1602f4c. Later RTL changes need a reason
+from a report, a review or a failing test, recorded in `runs/`.
+
+The block decodes the downstream code: its matrix, encoder and BCH code
+match GNU Radio's DVB encoders bit for bit, and the RTL matches the bit-true
+model in the decoder unit testbench and the top-level testbench. The design
+is not signed off. The frozen RTL has been through synthesis, placement, the
+clock tree and global routing (run N2) with the flow's own stages; detailed
+routing, fill, GDS, the ECO stage and a full `signoff run` are open. The open targets and their
+figures are listed in `signoff/pending`.
 
 Known weaknesses:
 
-* Six mutants survive the benches (the bars are met): a stuck bit of the
-  decoder's `TRANSFER` state in the output-done logic, one bit of the
-  demapper's axis-bit compare, an inverted lane loop value in the output
-  pass's block count, the profile memory's high-macro enable stuck at 1, the
-  sign-memory control's reset copy stuck at 0, and one lane group's freeze
-  stuck at 0. Each needs a better test.
-* Wrong check-message signs from the second iteration on showed in only one
-  codeword of the top-level testbench (the marginal shortened case). The
-  decoder's unit testbench catches them at once by its bit-exact APP check.
+* Three mutants survive the top-level testbench with the bars met: one bit of
+  the demapper's axis-bit compare (it selects only a slot that no 3-bit axis
+  fills), the sign-memory control's reset copy stuck at 0 (every decode passes
+  through the start state, which sets the same value), and one lane group's
+  freeze stuck at 0 (the committed schedule never stalls, so only the decoder
+  unit testbench, with its test schedules, shows it).
+* The top-level testbench never stalls the decoder; stalls and the freeze
+  hold register are exercised only by the decoder unit testbench.
+* The parity-rearrangement test in the `bch` case is tuned to one stuck bit
+  and is not a general check of that module from the ports; its own unit
+  testbench checks every output word.
 * Verilator 5.046 reads a part-select with a negative start, as Yosys writes a
   variable part-select write, as if it started at 0. The decoder writes its
   sign word through constant part-selects to avoid this.
-* The LANES = 40 configuration is elaborated but not simulated
+* LANES = 40 is simulated in the decoder and parity-load unit testbenches only
   (`runs/lanes.rst`).
-* The positions of the absent bits, the constellation mappings and the BCH
-  generator are not confirmed against the DOCSIS 3.1 Physical Layer
-  Specification (see the specification's open items).
+* The positions of the absent bits, the constellation mappings, and the
+  equality of the DVB-C2 16K and DVB-S2 short-frame tables at rate 8/9 are not
+  confirmed against the DOCSIS 3.1 Physical Layer Specification (see the
+  specification's open items).
 * The east region is 61.7 um wide, not the plan's 39 um, to fit the 273
   through-bus pins, and the core is 359.5 x 224.6 um, not 338 x 211 um.
 
@@ -80,7 +92,9 @@ Known weaknesses:
 The project needs these installed tools: the `signoff` command (the project's
 sign-off; only its `SIGNOFF PASS` counts as signed off), OpenROAD-flow-scripts
 in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
+Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and GNU Radio
+(Debian's `gnuradio`, for the system Python), whose DVB encoders check the
+model's codewords. `.ci/run` installs GNU Radio when it is missing.
 
 ## Test command
 
