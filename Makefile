@@ -16,7 +16,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   RTL_FILES="$(RTL_FILES)"
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
-.PHONY: synth floorplan macros pdn scan place_global place_detail place early check bench unit cases schedule ci picture clean
+.PHONY: synth floorplan macros pdn scan place_global place_detail place cts skew early check bench unit cases schedule ci picture clean
 
 # Synthesis
 synth: $(BUILD)/1_synth.v
@@ -56,6 +56,24 @@ $(BUILD)/3_place_global.odb: $(BUILD)/3_scan.odb flow/scripts/place_global.tcl
 
 $(BUILD)/3_place_detail.odb: $(BUILD)/3_place_global.odb flow/scripts/place_detail.tcl
 	$(STAGE) STAGE_INPUT=3_place_global.odb $(OPENROAD) flow/scripts/place_detail.tcl -log $(BUILD)/3_place_detail.log
+
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_1_tree.odb: $(BUILD)/3_place_detail.odb flow/scripts/cts.tcl
+	$(STAGE) STAGE_INPUT=3_place_detail.odb $(OPENROAD) flow/scripts/cts.tcl -log $(BUILD)/4_1_tree.log
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb flow/scripts/cts_repair.tcl
+	$(STAGE) STAGE_INPUT=4_1_tree.odb $(OPENROAD) flow/scripts/cts_repair.tcl -log $(BUILD)/4_cts.log
+
+# core_clk skew at both corners, after the tree or after routing
+SKEW_INPUT ?= 4_1_tree.odb
+SKEW_SPEF ?=
+SKEW_LIMIT ?= 80
+skew: $(BUILD)/$(SKEW_INPUT) flow/scripts/clock_skew.tcl
+	for corner in SS FF; do \
+	  $(STAGE) STAGE_INPUT=$(SKEW_INPUT) SKEW_CORNER=$$corner SKEW_SPEF=$(SKEW_SPEF) SKEW_LIMIT=$(SKEW_LIMIT) \
+	    $(OPENROAD) flow/scripts/clock_skew.tcl -log $(BUILD)/skew_$$corner.log || exit 1; \
+	done
 
 # Floorplan and scan check on the globally placed design
 CHECK_INPUT ?= 3_place_global.odb

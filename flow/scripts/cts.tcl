@@ -1,0 +1,194 @@
+# Clock tree and timing repair
+
+set corner_tags {slow SS fast FF}
+source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# Take the memories off the clock nets
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "" && [sta::is_clock $pin]} {
+      lappend memory_clocks [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "Took [llength $memory_clocks] memory clock pins off the tree"
+
+# Estimate clock wires on M5, where most of the tree will run
+set_wire_rc -clock -layer M5
+
+# Build the trees
+clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets
+
+# Hang each memory on the nearest leaf that clocks flops, off the same root
+proc tree_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set has_sink 0
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUFx* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[string match *DF* [[$inst getMaster] getName]]} {
+        set has_sink 1
+      }
+    }
+    if {$has_sink && $current ne $net} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+foreach entry $memory_clocks {
+  lassign $entry iterm net_name
+  set root [$block findNet $net_name]
+  lassign [$iterm getAvgXY] found x y
+  set best $root
+  set best_distance inf
+  foreach leaf [tree_leaves $root] {
+    set driver [leaf_driver $leaf]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "Clocked %s from %s, %.1f um from its driver" \
+    [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Legalize the tree
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {60 60}
+
+# Pad the early leaves of each tree with delay buffers, because the tree
+# builder balances the clock-gated branches only coarsely. A buffer goes in
+# front of the leaf buffer or clock gate that drives the flops, where its load
+# is a single input and its delay is small.
+proc late_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr {[$path arrival] * 1e12}]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[$iterm isInputSignal] && $pin ne "" && [sta::is_clock $pin]} {
+      return $pin
+    }
+  }
+  return ""
+}
+proc pad_clock {clock share} {
+  global dbu targets
+  sta::worst_slack_cmd max
+
+  # Group the flops by the leaf buffer or clock gate that drives them
+  set loads {}
+  set times {}
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[string match ICG* [$master getName]] || [$master isBlock]} {
+      continue
+    }
+    set time [late_arrival $pin]
+    lappend arrivals $time
+    set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver eq "NULL" || ![string match {[BI]*} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set key [$driver getName]
+    if {![dict exists $loads $key]} {
+      dict set loads $key [list [clock_input $driver] [$driver getLocation]]
+    }
+    dict lappend times $key $time
+  }
+  set arrivals [lsort -real $arrivals]
+  if {![info exists targets($clock)]} {
+    set targets($clock) [lindex $arrivals [expr {int($share * ([llength $arrivals] - 1))}]]
+  }
+  set target $targets($clock)
+
+  # Chain buffers in front of each early group
+  set inserted 0
+  set padded 0
+  dict for {key group_times} $times {
+    set mean [expr {[tcl::mathop::+ {*}$group_times] / [llength $group_times]}]
+    set deficit [expr {$target - $mean}]
+    lassign [dict get $loads $key] pin location
+    if {$deficit <= 12.0 || $pin eq ""} {
+      continue
+    }
+    set count [expr {max(1, int($deficit / 28.0))}]
+    set x [expr {[lindex $location 0] / double($dbu)}]
+    set y [expr {[lindex $location 1] / double($dbu)}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name clock_pad -net_name clock_pad
+    }
+    incr inserted $count
+    incr padded
+  }
+  puts [format "Clock %s: target %.1f ps, flops from %.1f to %.1f ps, %d buffers in %d groups" \
+    $clock $target [lindex $arrivals 0] [lindex $arrivals end] $inserted $padded]
+  return $inserted
+}
+
+# Aim at the 97th percentile of the first arrivals. The first pass adds about
+# one buffer for each 28 ps short, later passes one more where still 12 ps
+# short, so the groups close in on the target from below.
+set_propagated_clock [all_clocks]
+for {set pass 1} {$pass <= 5} {incr pass} {
+  estimate_parasitics -placement
+  set inserted 0
+  foreach clock {core_clk cfg_clk} {
+    incr inserted [pad_clock $clock 0.97]
+  }
+  if {!$inserted} {
+    break
+  }
+}
+detailed_placement -max_displacement {60 60}
+
+write_db $build/4_1_tree.odb

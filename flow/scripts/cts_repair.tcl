@@ -1,0 +1,53 @@
+# Timing repair after the clock tree
+
+set corner_tags {slow SS fast FF}
+set clock_tree_built 1
+source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair setup in functional mode
+repair_timing -setup -repair_tns 100 -verbose
+
+# Repair hold for both modes. Each sign-off mode holds scan_enable constant,
+# so its own paths are cut here and the case analysis is lifted to expose the
+# shift paths through the scan inputs.
+unset_case_analysis [get_ports scan_enable]
+set_false_path -from [get_ports scan_enable]
+
+# Let hold repair use the platform's delay cells, since every scan hop and
+# every memory input needs delay and plain buffers would take tens of
+# thousands of cells.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 60 -verbose
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# Legalize the repairs
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {60 60}
+optimize_mirroring
+check_placement -verbose
+
+# Report both corners in functional mode
+set_case_analysis 0 [get_ports scan_enable]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner {slow fast} {
+  puts "Corner $corner"
+  report_checks -path_delay min_max -scenes $corner -format slack_only
+}
+report_design_area
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end
+
+write_db $build/4_cts.odb
