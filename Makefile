@@ -16,7 +16,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   RTL_FILES="$(RTL_FILES)"
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
-.PHONY: synth floorplan macros pdn scan place_global place_detail place cts skew early check bench unit cases schedule ci picture clean
+.PHONY: synth floorplan macros pdn scan place_global place_detail place cts grt route fill eco final gds views skew signoff checks early check bench unit cases schedule ci picture clean
 
 # Synthesis
 synth: $(BUILD)/1_synth.v
@@ -58,12 +58,60 @@ $(BUILD)/3_place_detail.odb: $(BUILD)/3_place_global.odb flow/scripts/place_deta
 	$(STAGE) STAGE_INPUT=3_place_global.odb $(OPENROAD) flow/scripts/place_detail.tcl -log $(BUILD)/3_place_detail.log
 
 cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+fill: $(BUILD)/6_1_fill.odb
+eco: $(BUILD)/6_2_eco.odb
+final: $(BUILD)/6_final.odb
 
 $(BUILD)/4_1_tree.odb: $(BUILD)/3_place_detail.odb flow/scripts/cts.tcl
 	$(STAGE) STAGE_INPUT=3_place_detail.odb $(OPENROAD) flow/scripts/cts.tcl -log $(BUILD)/4_1_tree.log
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb flow/scripts/cts_repair.tcl
 	$(STAGE) STAGE_INPUT=4_1_tree.odb $(OPENROAD) flow/scripts/cts_repair.tcl -log $(BUILD)/4_cts.log
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/scripts/global_route.tcl
+	$(STAGE) STAGE_INPUT=4_cts.odb $(OPENROAD) flow/scripts/global_route.tcl -log $(BUILD)/5_1_grt.log
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
+	$(STAGE) STAGE_INPUT=5_1_grt.odb $(OPENROAD) flow/scripts/detail_route.tcl -log $(BUILD)/5_2_route.log
+
+$(BUILD)/6_1_fill.odb: $(BUILD)/5_2_route.odb flow/scripts/fill.tcl
+	$(STAGE) STAGE_INPUT=5_2_route.odb $(OPENROAD) flow/scripts/fill.tcl -log $(BUILD)/6_1_fill.log
+
+# ECO on the filled layout; ECO_SPEF_DIR may name a sign-off run's parasitics folder
+$(BUILD)/6_2_eco.odb: $(BUILD)/6_1_fill.odb flow/scripts/eco.tcl
+	$(STAGE) STAGE_INPUT=6_1_fill.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(OPENROAD) flow/scripts/eco.tcl -log $(BUILD)/6_2_eco.log
+
+# FINAL_INPUT=6_1_fill.odb leaves the ECO out
+FINAL_INPUT ?= 6_2_eco.odb
+$(BUILD)/6_final.odb: $(BUILD)/$(FINAL_INPUT) flow/scripts/final.tcl
+	$(STAGE) STAGE_INPUT=$(FINAL_INPUT) $(OPENROAD) flow/scripts/final.tcl -log $(BUILD)/6_final.log
+
+# GDS, merged with the cell libraries by the platform's KLayout script. The
+# fakerams ship no GDS, so they stay empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ds_fec -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/6_gds.log 2>&1; \
+	  status=$$?; cat $(BUILD)/6_gds.log; exit $$status
+
+# Hand-off views, one corner a session
+views: $(BUILD)/6_final.gds flow/scripts/views.tcl
+	for corner in SS TT FF; do \
+	  $(STAGE) STAGE_INPUT=6_final.odb VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl -log $(BUILD)/views_$$corner.log || exit 1; \
+	done
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/views/
+	@echo "Views in $(BUILD)/views"
 
 # core_clk skew at both corners, after the tree or after routing
 SKEW_INPUT ?= 4_1_tree.odb
@@ -74,6 +122,15 @@ skew: $(BUILD)/$(SKEW_INPUT) flow/scripts/clock_skew.tcl
 	  $(STAGE) STAGE_INPUT=$(SKEW_INPUT) SKEW_CORNER=$$corner SKEW_SPEF=$(SKEW_SPEF) SKEW_LIMIT=$(SKEW_LIMIT) \
 	    $(OPENROAD) flow/scripts/clock_skew.tcl -log $(BUILD)/skew_$$corner.log || exit 1; \
 	done
+
+# Full sign-off from synthesis, then the project's own checks
+signoff: $(BUILD)/6_final.gds
+	signoff run signoff/ds_fec.toml --out build/signoff/full; status=$$?; \
+	$(MAKE) checks && exit $$status
+
+checks:
+	@echo "checks: the project's own check scripts are not in this branch yet" >&2
+	@exit 1
 
 # Floorplan and scan check on the globally placed design
 CHECK_INPUT ?= 3_place_global.odb

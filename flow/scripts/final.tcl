@@ -1,0 +1,45 @@
+# Final database, netlist, parasitics and timing
+
+set corner_tags {slow SS fast FF}
+set clock_tree_built 1
+source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
+set db [ord::get_db]
+
+# Connect the supplies of every added cell
+global_connect
+write_db $build/6_final.odb
+write_def $build/6_final.def
+
+# Write the netlist without physical-only cells
+set physical {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {![$master isBlock] && [get_lib_cells -quiet */[$master getName]] eq ""} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/6_final.v
+
+# Extract parasitics. The kit has one set of extraction rules, so both
+# corners read the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final.spef
+}
+
+# Report both corners in functional mode
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner {slow fast} {
+  puts "Corner $corner"
+  report_checks -path_delay min_max -scenes $corner -format slack_only
+}
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
