@@ -2,8 +2,9 @@
 
 source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
 
-# Route on M2 to M7, the layers that setup.tcl sets. Stop after 30 search and repair passes to bound the run
-# time. Markers left then are counted below and fall to the ECO.
+# Route on M2 to M7, the layers that setup.tcl sets. Stop after 30 search and
+# repair passes to bound the run time. Markers left then are counted below and
+# fall to the ECO.
 detailed_route -output_drc $build/5_2_route_drc.rpt -output_maze $build/5_2_maze.log \
   -verbose 1 -drc_report_iter_step 5 -droute_end_iter 30
 
