@@ -76,5 +76,8 @@ gates above the decoder's registers see the same effect on their enables,
 because a gate's clock pin is early by the depth of the tree below it. The
 skew rose from the 49.9 ps that the same tree stage reached on the earlier
 RTL, because padding ended with the latest flops at 729 ps against a target
-of 644 ps. Detailed routing of this database was started; its result is
-not recorded here.
+of 644 ps. Detailed routing of this database was started on 6 threads
+beside another routing run, and the kernel's out-of-memory handler ended it
+after 13 minutes, in pin access, at 26 GB (exit 137). A detailed routing run
+of this block takes 26 to 30 GB, so only one fits in the machine's 47 GB at
+a time. The frozen RTL has no routed database yet.
