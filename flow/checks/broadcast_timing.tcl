@@ -35,14 +35,25 @@ if {$tree_buffers} {
   puts "\[broadcast\] ideal clocks (no clock tree in the database)"
 }
 
-# Take extracted parasitics where they exist, else estimate from placement
+# Take parasitics from a SPEF beside the database, else extract routed wires, else estimate from placement
 set spef [file rootname $::env(CHECK_DB)].spef
 if {[info exists ::env(CHECK_SPEF)]} {
   set spef $::env(CHECK_SPEF)
 }
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 if {[file exists $spef]} {
   read_spef $spef
   puts "\[broadcast\] parasitics from $spef"
+} elseif {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  puts "\[broadcast\] parasitics extracted from the routed wires"
 } else {
   estimate_parasitics -placement
   puts "\[broadcast\] parasitics estimated from placement"
