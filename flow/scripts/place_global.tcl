@@ -50,7 +50,35 @@ proc stitch {chain flops} {
       $output connect $previous
     }
   }
+
+  # Remove the tie-low logic that held the port before scan, net by net back
+  # to the tie cell, so that the written netlist has one driver on the port.
+  set unused [$out_port getNet]
   $out_port disconnect
+  while {$unused ne "NULL" && [llength [$unused getBTerms]] == 0} {
+    set loads 0
+    set driver NULL
+    foreach iterm [$unused getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      break
+    }
+    odb::dbNet_destroy $unused
+    set unused NULL
+    if {$driver ne "NULL"} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set unused [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+  }
   $out_port connect $previous
 }
 
