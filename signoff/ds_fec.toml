@@ -3,10 +3,14 @@
 include = "signoff/ds_fec.limits.toml"
 design = "design.json"
 
+# Layout folder; -D layout=build/scratch judges another build
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -5,7 +5,7 @@ source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
 # Route on M2 to M7. Stop after 30 search and repair passes to bound the run
 # time. Markers left then are counted below and fall to the ECO.
 detailed_route -output_drc $build/5_2_route_drc.rpt -output_maze $build/5_2_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 -drc_report_iter_step 5 -droute_end_iter 30
+  -verbose 1 -drc_report_iter_step 5 -droute_end_iter 30
 
 # The kit has no antenna rules and no diode cell, so the antennas were
 # checked at global route and are not checked again here.

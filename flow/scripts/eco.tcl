@@ -86,9 +86,10 @@ global_route -end_incremental
 
 # Route the touched nets, then fill again
 if {[llength $changed]} {
-  detailed_route -output_drc $build/6_2_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  detailed_route -output_drc $build/6_2_eco_drc.rpt -verbose 1
 }
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
