@@ -165,7 +165,7 @@ proc pad_clock {clock share} {
     set y [expr {[lindex $location 1] / double($dbu)}]
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -location [list $x $y] \
-        -buffer_name clock_pad -net_name clock_pad
+        -buffer_name clock_pad -net_name clock_pad_net
     }
     incr inserted $count
     incr padded

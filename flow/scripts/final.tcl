@@ -4,6 +4,23 @@ set corner_tags {slow SS fast FF}
 set clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
 set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Rename every net that shares its name with an instance, because Verilog
+# readers refuse the pair (Yosys stopped on the clock padding buffers).
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets that shared a name with an instance"
 
 # Connect the supplies of every added cell
 global_connect
