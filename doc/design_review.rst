@@ -90,8 +90,8 @@ the design carries, and the test or run that covers it.
      - Regions sized by content (about 117, 182 and 39 um), APP banks in two
        facing columns with the rotator between.
      - Floorplan check after global placement: density of each region (run
-       P6: 26.5%, 37.4% and 25.2%). Global-route overflow is not measured
-       yet.
+       P6: 26.5%, 37.4% and 25.2%). Global route of run R1: no overflow, at
+       most 39% of M2 used.
    * - R10
      - The cell estimate leaves out hold repair on 2,328 SRAM inputs and the
        clock tree (62,000 to 69,000 cells).
@@ -99,4 +99,6 @@ the design carries, and the test or run that covers it.
      - Core sized from the first synthesis with those counted; SRAM clock pins
        on the register tree; 150 ps budget for SRAM input buffers.
      - First synthesis records cells by class (``runs/first_placement.rst``).
-       The clock tree and hold repair have not been run yet.
+       Run C1 (``runs/clock_tree.rst``): memory clock pins on the register
+       tree, 5,504 hold buffers and delay cells, cell area 41,414 to
+       45,610 um2.

@@ -2,11 +2,12 @@ Runs
 ====
 
 Every run of the flow that decided something, in order. Slack is at SS
-(0.63 V, 100 C) with 5% OCV, the specification's uncertainties, placement
-parasitics and ideal clocks. Hold is the worst hold slack at SS before any hold
-repair. No run has reached global routing or DRC yet, so those columns are
-empty. Area is the standard-cell area that ``report_design_area`` gives after
-detailed placement (macros excluded) and the utilization of the core.
+(0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Up to P7
+it uses placement parasitics and ideal clocks, and hold is the worst hold
+slack at SS before any hold repair. From C1 on the clocks are propagated and
+hold is the worst hold slack over SS and FF, in functional mode. Area is the
+standard-cell area that ``report_design_area`` gives (macros excluded) and the
+utilization of the core.
 
 .. list-table::
    :header-rows: 1
@@ -82,11 +83,45 @@ detailed placement (macros excluded) and the utilization of the core.
      - not run
      - 41,489 um2, 51%
      - ``placement.rst``
+   * - P7
+     - af05907 (flow f89e372)
+     - detailed placement
+     - +8.6
+     - 0
+     - +12.5
+     - not run
+     - not run
+     - 41,414 um2, 51%
+     - ``clock_tree.rst``
+   * - C1
+     - af05907 (flow 4a4136a)
+     - clock tree and repair
+     - -50.7 (-135.8 on the reset input bound)
+     - -823
+     - -27.3
+     - not run
+     - not run
+     - 45,610 um2, 56%
+     - ``clock_tree.rst``
+   * - R1
+     - af05907
+     - global route; detailed route running
+     - -56.0 (-157.1 on the reset input bound)
+     - -3,160
+     - -30.9
+     - 0
+     - not run
+     - 45,610 um2, 56%
+     - ``routing.rst``
 
 Runs P2 to P4 were made from working copies between commits 141f958 and
 299830f, each with the whole RTL resynthesized. P5 failed its first detailed
 placement on one long-wire buffer (DPL-0036) and was legalized again with a
 larger displacement limit.
+
+C1 and R1 were made on the RTL of af05907 with the flow of this branch; the
+slack of C1 is on placement parasitics, that of R1 on global-route
+parasitics. Overflow is the global router's total.
 
 Other records: ``schedule.rst`` (the decoder schedule and its cycle figures)
 and ``lanes.rst`` (the lane count).

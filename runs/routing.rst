@@ -1,0 +1,101 @@
+Routing
+=======
+
+Run R1 routed the repaired clock-tree database of C1 (``clock_tree.rst``)
+on M2 to M7 with 8 threads.
+
+Global route
+------------
+
+The first global route used these resource reductions, chosen because M2 and
+M3 carry the cells' pin access and the local wiring: 0.50 on M2, 0.40 on M3,
+0.25 on M4 and M5, and 0.20 on M6 and M7. It needed three extra iterations
+to remove overflow, and then left none::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              987484        386752           39.17%             0 /  0 /  0
+   M3             1573212        547948           34.83%             0 /  0 /  0
+   M4             1576826        480018           30.44%             0 /  0 /  0
+   M5             1773780        347367           19.58%             0 /  0 /  0
+   M6             1546396        243619           15.75%             0 /  0 /  0
+   M7             1563453         76930            4.92%             0 /  0 /  0
+   Total          9021151       2082634           23.09%             0 /  0 /  0
+
+The congestion picture therefore gives no reason to change the reductions. M7
+is almost empty, because the signal nets are short and the supply straps
+take its width.
+
+On global-route parasitics the worst setup slack was -157.1 ps (TNS
+-3,160 ps) and the worst hold slack -30.9 ps, against -135.8 ps and -27.3 ps
+on placement parasitics after the tree. The setup figure includes the reset
+input bound of ``clock_tree.rst``, which no repair can meet.
+
+By group and corner, on global-route parasitics in functional mode:
+
+==============  ==============  ==============
+Group           SS              FF
+==============  ==============  ==============
+``core_clk``    setup -56.0     hold -30.9
+                hold -15.4      setup +147.8
+``cfg_clk``     setup +1,071.8  hold -4.0
+                hold +16.3      setup +1,721.2
+path delay      -157.1          +92.3
+==============  ==============  ==============
+
+The worst setup endpoints are the NW profile memory's address pins
+(-56.0 ps), one command register (-55.9 ps) and two clock-gate enables
+(-54.7 ps). The memory's clock pin hangs on a leaf 55 um away and arrives
+late, and a gate's enable loses the delay of the branch below the gate.
+
+The stage first repaired on these parasitics, as the clock tree stage does.
+``repair_design`` put 230 buffers on 100 nets (98 slew and 9 capacitance
+violations), and the incremental global route of the nets that the
+legalization then moved was still running after 25 minutes, in the maze
+router (``GlobalRouter::endIncremental`` under ``mazeRouteMSMDOrder3D``). It
+was stopped. The second attempt left out that repair, and then sat in
+``check_antennas`` for over 25 minutes on a kit that has no antenna rules
+and no diode cell (``GRT-0246``), and was stopped too. The stage as committed
+routes, skips antenna repair when the libraries hold no diode cell (it says
+so in its log), and leaves the timing repair after routing to the ECO stage
+on extracted parasitics. It took 13 minutes, and gave the congestion and
+slack figures above.
+
+Detailed route
+--------------
+
+The first detailed route stopped at once, because this OpenROAD refuses the
+router's own layer options (``DRT-0509``); the stage now takes the layers
+that the setup sets. The second started at 01:47 on 8 threads, at most 30
+search and repair passes. At 02:25 it was still in its passes, holding 33 GB,
+and a routing run of another build on the same machine had been ended by the
+out-of-memory handler beside it. No routed database, marker count, GDS of a
+routed layout or layout picture exists yet.
+
+Dry run of the later stages
+---------------------------
+
+To try fill, the final stage, the GDS merge and sign-off before routing
+ends, the globally routed database was taken through them in a scratch
+folder (``build/scratch``) on two pinned cores. Fill first stopped without
+fillers of each threshold::
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+With fillers of all three it placed 1,100,510 cells. The GDS merge took 22 s
+and left only the fakerams empty, as they ship no GDS. Sign-off on that
+layout (``signoff run signoff/ds_fec.toml -D layout=build/scratch``) passed
+design, size, bench, coverage, macros, grid and placement, and failed routing
+and lvs on the open nets, as it must. Every check that reads the final
+netlist stopped on one name::
+
+   ERROR: Cannot add cell `\clock_pad10000' because a signal with the same name was already created
+
+The clock padding had given each buffer and its net the same base name. The
+tree stage now names them apart, and the final stage renames any net that
+shares an instance's name (5,900 on this database, whose tree predates the
+change). The timing checks could not run without routed nets. Gatesim passed
+on the synthesized netlist and failed on the final one for the same name.
+
+Not run: detailed routing to the end, the ECO, extraction of a routed
+layout, routed skew and hold, IR drop, DRC on a routed GDS, the views on a
+routed layout, and a full sign-off run on one.

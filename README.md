@@ -16,6 +16,7 @@ with twelve fakeram SRAMs, on `core_clk` (1.125 GHz) and `cfg_clk` (200 MHz).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | `core_clk` at SS, placed | 888.8 ps, WNS within about 45 ps before sign-off | WNS +2.1 ps, TNS 0 after placement repair; -59.1 ps before it | P6, `runs/placement.rst` |
+| `core_clk` at SS, global route | as above | WNS -56.0 ps with propagated clocks; the reset input bound -157.1 ps | R1, `runs/routing.rst` |
 | Throughput, sustained workload | at most 8,400 cycles per codeword | 7,253 (0 stall cycles, 0 bank conflicts) | bench `test=workload` |
 | Lone codeword latency | at most 14,000 cycles (specified here) | 12,899 | bench `test=lone` |
 | Through-bus latency | fixed, at most 3 cycles, equal on every bit | 2 cycles on every bit | bench `test=thru` |
@@ -24,9 +25,9 @@ with twelve fakeram SRAMs, on `core_clk` (1.125 GHz) and `cfg_clk` (200 MHz).
 | Region density after global placement | at most about 60% | west 26.5%, middle 37.4%, east 25.2% | P6 |
 | Outline | about 1.6:1, long sides north and south | 359.5 x 224.6 um core | P1 |
 | Cells | about 50,000 (estimate) | 98,400 after synthesis, 107,004 placed | P6 |
-| Signal layers | M1 to M7 | M2 to M7 set; not routed yet | |
-| `core_clk` skew | 80 ps | not measured, no clock tree yet | |
-| Hold at FF | no violation | not measured, no clock tree yet | |
+| Signal layers | M1 to M7 | M2 to M7, global route without overflow | R1, `runs/routing.rst` |
+| `core_clk` skew | 80 ps | 49.9 ps at SS, 58.3 ps at FF after the tree (placement parasitics); not measured after routing | C1, `runs/clock_tree.rst` |
+| Hold at FF | no violation | -30.9 ps at global route, after 5,504 hold buffers | C1, R1 |
 | Static IR drop | 3% per rail | not measured | |
 | Setup and hold in `shift` mode | no violation | not measured | |
 | Mutants | 26 of 30 and 14 of 20 caught | bars met, 6 survivors listed below | `signoff --only mutants` |
@@ -37,11 +38,13 @@ models, which have a typical view only, are estimates.
 
 ## State
 
-The RTL, the model, the testbench and the flow through detailed placement
-are complete, and the placed design meets setup at the slow corner with
-ideal clocks. The design is not signed off: the clock tree, hold repair,
-routing, GDS and a full `signoff run` have not been made yet, so every check
-after placement is open.
+The RTL, the model, the testbench and the flow scripts from synthesis to
+GDS, hand-off views and `make signoff` are in place. The design has been
+taken through the clock tree, hold repair and global routing (runs C1 and
+R1). It is not signed off: setup misses by 56 ps at global route, hold at FF
+by 31 ps, the reset input bound cannot be met as constrained, and detailed
+routing, the GDS and a full `signoff run` had not finished when this was
+written (see `runs/routing.rst`).
 
 Known weaknesses:
 
@@ -97,3 +100,12 @@ minutes.
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
 `make picture`, `make unit` (the unit benches and the model's self-test) and
 `make cases` (regenerates `tests/cases/` from the model).
+
+The layout targets follow the stages: `make cts` (tree, padding and repair),
+`make grt`, `make route`, `make fill`, `make eco`, `make final`, `make gds`
+and `make views` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF
+and SDC in `build/flow/views/`). `make skew` checks `core_clk` skew at the
+flops at SS and FF (`SKEW_INPUT`, `SKEW_SPEF`, `SKEW_LIMIT`, default 80 ps).
+`make signoff` builds everything from synthesis to GDS, ECO included, runs
+`signoff run signoff/ds_fec.toml` into `build/signoff/full`, and then
+`make checks`.
