@@ -96,6 +96,17 @@ shares an instance's name (5,900 on this database, whose tree predates the
 change). The timing checks could not run without routed nets. Gatesim passed
 on the synthesized netlist and failed on the final one for the same name.
 
+With the nets renamed, ``--only structure,crossings`` read the final
+netlist and failed on three findings that the layout does not cause:
+
+* ``cfg_addr[0]`` and ``cfg_addr[1]`` are unread inputs with no ``[[allow]]``
+  entry.
+* The 16 ``scan_out`` nets have drivers that can fight, by the structure
+  check's rule.
+* One crossing has no entry, from ``u_core_reset.g_copy[4].reset_copy``
+  (``core_clk``) to ``u_regs.u_core_reset_sync.meta`` (``cfg_clk``); the
+  entry for ``core_reset`` matches no crossing under the synthesized names.
+
 Not run: detailed routing to the end, the ECO, extraction of a routed
 layout, routed skew and hold, IR drop, DRC on a routed GDS, the views on a
 routed layout, and a full sign-off run on one.
