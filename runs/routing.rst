@@ -66,9 +66,15 @@ Detailed route
 The first detailed route stopped at once, because this OpenROAD refuses the
 router's own layer options (``DRT-0509``); the stage now takes the layers
 that the setup sets. The second started at 01:47 on 8 threads, at most 30
-search and repair passes. At 02:25 it was still in its passes, holding 33 GB,
-and a routing run of another build on the same machine had been ended by the
-out-of-memory handler beside it. No routed database, marker count, GDS of a
+search and repair passes. Its first pass alone was 60% done after 29.5
+minutes, with 13,830 markers and 32 GB in use::
+
+   Completing 60% with 13830 violations.
+   elapsed time = 00:29:31, memory = 32003.16 (MB).
+
+A routing run of another build on the same machine was ended by the
+out-of-memory handler beside it. At this pace the route needs a few hours,
+so the ECO and sign-off on a routed layout wait for it. No routed database, marker count, GDS of a
 routed layout or layout picture exists yet.
 
 Dry run of the later stages
