@@ -31,6 +31,7 @@ ASAP7 macro with eleven fakeram SRAMs, on `core_clk` (1.125 GHz) and
 | `core_clk` skew | 80 ps | 107.7 ps at SS after global route | N2 |
 | Global-route overflow | none | 0 | N2 |
 | Signal layers | M2 to M7 | M2 to M7 | N2 |
+| Earlier RTL (upstream code), tree and global route | as above | skew 49.9 ps at SS after the tree; WNS -56.0 ps, hold -30.9 ps at global route | C1, R1, `runs/clock_tree.rst`, `runs/routing.rst` |
 | SLVT share | at most 35% of cells | not measured on the frozen RTL | |
 | Static IR drop | 3% per rail | not measured | |
 | Setup and hold in `shift` mode | no violation | not measured | |
@@ -47,12 +48,26 @@ from a report, a review or a failing test, recorded in `runs/`.
 The block decodes the downstream code: its matrix, encoder and BCH code
 match GNU Radio's DVB encoders bit for bit, and the RTL matches the bit-true
 model in the decoder unit testbench and the top-level testbench. The design
-is not signed off. The frozen RTL has been through synthesis, placement, the
-clock tree and global routing (run N2) with the flow's own stages; detailed
-routing, fill, GDS, the ECO stage and a full `signoff run` are open. The open targets and their
-figures are listed in `signoff/pending`.
+is not signed off. The flow's scripts are written from synthesis to GDS,
+hand-off views and `make signoff`. The frozen RTL has been through synthesis,
+placement, the clock tree and global routing (run N2), and the earlier RTL of
+the upstream code through the tree, global routing and into detailed routing
+(runs C1 and R1). Detailed routing, fill, GDS, the ECO stage and a full
+`signoff run` of the frozen RTL are open. The open targets and their figures
+are listed in `signoff/pending`.
 
 Known weaknesses:
+
+* At the minimum reset lengths of the interface description, the core domain
+  can leave reset before the register domain enters it, and the register
+  bridge then samples an uninitialised request: `sc_ready` went unknown in the
+  four-state check on the placed netlist (`make check_reset`). The RTL is
+  unchanged so far; either the interface's reset rule or the bridge must
+  change.
+* Every written netlist up to run N2 had two drivers on each `scan_out`
+  port, the chain's end and the tie-low buffer that held the port before
+  scan. The stitch now removes that buffer; the scan check has not been run
+  again since.
 
 * Three mutants survive the top-level testbench with the bars met: one bit of
   the demapper's axis-bit compare (it selects only a slot that no 3-bit axis
@@ -121,3 +136,12 @@ nets. Each has a target of its own (`make check_scan`, `check_reset`,
 `check_vt`, `check_utilization`, `check_thru`, `check_broadcast`), and
 `CHECKS_STAGE=3_place_detail` points them at another stage. The whole set
 takes about 15 minutes on one thread, most of it in the scan shift.
+
+The layout targets follow the stages: `make cts` (tree, padding and repair),
+`make grt`, `make route`, `make fill`, `make eco`, `make final`, `make gds`
+and `make views` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF
+and SDC in `build/flow/views/`). `make skew` checks `core_clk` skew at the
+flops at SS and FF (`SKEW_INPUT`, `SKEW_SPEF`, `SKEW_LIMIT`, default 80 ps).
+`make signoff` builds everything from synthesis to GDS, ECO included, runs
+`signoff run signoff/ds_fec.toml` into `build/signoff/full`, and then
+`make checks`.
