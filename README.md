@@ -118,10 +118,10 @@ make ci
 ```
 
 This runs the testbench through `signoff run signoff/ds_fec.toml --only
-lock,design,bench,mutants`, the flow through global placement, `signoff run
---early` on the placed database, and the floorplan and scan check. `.ci/run`
-calls it on a clean checkout. On 15 cores with an empty HOME it took 18
-minutes.
+lock,design,bench,mutants`, the unit testbenches and the model's self-tests,
+the flow through global placement, `signoff run --early` on the placed
+database, and the floorplan and scan check. `.ci/run` calls it on a clean
+checkout. On 15 cores with an empty HOME it took 23 minutes (at 858d0a1).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
 `make picture`, `make unit` (the unit benches and the model's self-test) and
