@@ -335,7 +335,10 @@ third edge after the pin rises. The ports close one edge later: a transfer can
 still take place at the fourth edge after the pin falls, and a subcarrier taken
 there is dropped. From the fifth edge ``sc_ready``, ``mac_valid`` and
 ``cfg_ack`` stay 0 until the domain has left reset. Hold each pin low for at
-least 8 cycles of its own clock. At power-up, assert both resets together.
+least 8 cycles of its own clock. At power-up, assert both resets together and
+release ``core_rst_n`` no earlier than ``cfg_rst_n``. The core domain's side of
+the register crossing samples the register domain's request, which is known
+only once the register domain has been reset.
 
 .. list-table::
    :header-rows: 1

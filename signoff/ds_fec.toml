@@ -40,12 +40,6 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by its own domain's reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops also load their scan inputs through the scan flop's mux; the reset is held inactive during shift"
-
 # Register handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -59,8 +53,8 @@ reason = "acknowledge of the register handshake, core_clk to cfg_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_reset"]
-reason = "core domain reset status for the STATUS register, core_clk to cfg_clk"
+from = ["u_core_reset.g_copy[4].reset_copy"]
+reason = "core domain reset status for the STATUS register, core_clk to cfg_clk; the fifth copy of the core reset synchronizer serves the register block alone"
 
 [[crossing]]
 scheme = "qualified"
@@ -71,6 +65,13 @@ reason = "held stable by the register block while its request is high; taken by 
 scheme = "qualified"
 from = ["cross_result"]
 reason = "counter value held by the bridge while its acknowledge is high; taken by the register block after the synchronized acknowledge"
+
+# The register port takes byte addresses of 32-bit registers, so the two low
+# address bits select nothing
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "byte address of 32-bit registers: the two low bits select no register"
 
 # Scan
 [[inserted]]

@@ -2,6 +2,7 @@
 """Known control outputs after reset."""
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -16,6 +17,9 @@ DATA_OUTPUTS = {"mac_data", "cfg_rdata", "thru_out_data", "thru_out_side", "scan
 CONTROL_INPUTS = {"core_clk", "cfg_clk", "core_rst_n", "cfg_rst_n", "sc_valid", "mac_ready",
                   "cfg_req", "thru_in_valid", "scan_enable"}
 MINIMUM_RESET_CYCLES = 8
+CORE_HALF_PERIOD = 0.4444
+CFG_HALF_PERIOD = 2.5
+CFG_START = 0.3
 PROBE_LIMIT = 400
 LEAVE_EDGES = 3
 
@@ -104,10 +108,10 @@ def write_bench(path, netlist, arguments):
         "  end",
         "",
         "  // Clocks at their functional periods",
-        "  always #0.4444 core_clk = ~core_clk;",
+        f"  always #{CORE_HALF_PERIOD} core_clk = ~core_clk;",
         "  initial begin",
-        "    #0.3;",
-        "    forever #2.5 cfg_clk = ~cfg_clk;",
+        f"    #{CFG_START};",
+        f"    forever #{CFG_HALF_PERIOD} cfg_clk = ~cfg_clk;",
         "  end",
         "",
         "  // Release each reset after its cycles of its own clock",
@@ -220,18 +224,27 @@ def run(arguments):
     return 1 if misses else 0
 
 
+def power_up_core_cycles(cfg_cycles):
+    """First core_clk edge at or after the edge that releases cfg_rst_n."""
+    cfg_release = CFG_START + (2 * cfg_cycles - 1) * CFG_HALF_PERIOD
+    return math.ceil((cfg_release / CORE_HALF_PERIOD + 1) / 2)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="gate netlist (final, placed or synthesized)")
     parser.add_argument("--work", default=str(REPOSITORY / "build/checks/reset"))
     parser.add_argument("--idle", choices=("0", "x"), default="0",
                         help="value of the data inputs while their valid or request is 0")
-    parser.add_argument("--core-reset-cycles", type=int, default=MINIMUM_RESET_CYCLES)
+    parser.add_argument("--core-reset-cycles", type=int,
+                        help="default: released with cfg_rst_n, as the power-up rule allows")
     parser.add_argument("--cfg-reset-cycles", type=int, default=MINIMUM_RESET_CYCLES)
     parser.add_argument("--core-cycles", type=int, default=400)
     parser.add_argument("--cfg-cycles", type=int, default=60)
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
+    if arguments.core_reset_cycles is None:
+        arguments.core_reset_cycles = power_up_core_cycles(arguments.cfg_reset_cycles)
     main_guard(TAG, lambda: run(arguments))
 
 
