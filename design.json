@@ -24,6 +24,7 @@
     "rtl/ds_fec_ldpc_parity_load.sv",
     "rtl/ds_fec_ldpc_sign_memory.sv",
     "rtl/ds_fec_mac_out.sv",
+    "rtl/ds_fec_mac_slice.sv",
     "rtl/ds_fec_output_pass.sv",
     "rtl/ds_fec_profile_mem.sv",
     "rtl/ds_fec_regs.sv",

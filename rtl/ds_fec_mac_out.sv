@@ -43,11 +43,13 @@ module ds_fec_mac_out (
   logic        word_ready;
   logic        last;
   logic        move;
+  logic        slice_ready;
+  logic [63:0] beat_data;
 
   assign word_ready = read_valid || word_held;
   assign last = (beat == last_beat);
   assign error_pop = active && decoded && (error_count != 4'd0) && (error_position[13:6] == beat);
-  assign move = active && word_ready && !error_pop && (!mac_valid || mac_ready);
+  assign move = active && word_ready && !error_pop && slice_ready;
   assign read_final = (read_word == last_beat[7:1]);
   assign half = beat[0] ? read_data[127:64] : read_data[63:0];
 
@@ -117,43 +119,31 @@ module ds_fec_mac_out (
     end
   end
 
-  // Drive the MAC port, holding a beat until it is taken
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      mac_valid <= 1'b0;
-      mac_first <= 1'b0;
-      mac_last <= 1'b0;
-      mac_corrected <= '0;
-      mac_failed <= 1'b0;
-      mac_info_bits <= '0;
-    end else if (move) begin
-      mac_valid <= 1'b1;
-      mac_first <= (beat == 8'd0);
-      mac_last <= last;
-      mac_corrected <= (last && decoded) ? count : 4'd0;
-      mac_failed <= last && !decoded;
-      // Take K with the first beat, not at start, because the previous last beat can still be waiting
-      if (beat == 8'd0)
-        mac_info_bits <= info;
-    end else if (mac_ready) begin
-      mac_valid <= 1'b0;
-    end
+  // Hand each beat to the port slice
+  assign beat_data = (half ^ flip) & (last ? keep : {64{1'b1}});
 
-    if (move)
-      mac_data <= (half ^ flip) & (last ? keep : {64{1'b1}});
-  end
-
-  // Report a codeword once its last beat is taken
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stat_codeword <= 1'b0;
-      stat_failed <= 1'b0;
-      stat_corrected <= '0;
-    end else begin
-      stat_codeword <= mac_valid && mac_ready && mac_last;
-      stat_failed <= mac_valid && mac_ready && mac_last && mac_failed;
-      stat_corrected <= (mac_valid && mac_ready && mac_last) ? mac_corrected : 4'd0;
-    end
-  end
+  ds_fec_mac_slice u_slice (
+    .clk            (clk),
+    .reset          (reset),
+    .beat_valid     (move),
+    .beat_ready     (slice_ready),
+    .beat_data      (beat_data),
+    .beat_first     (beat == 8'd0),
+    .beat_last      (last),
+    .beat_corrected ((last && decoded) ? count : 4'd0),
+    .beat_failed    (last && !decoded),
+    .beat_info_bits (info),
+    .mac_valid      (mac_valid),
+    .mac_ready      (mac_ready),
+    .mac_data       (mac_data),
+    .mac_first      (mac_first),
+    .mac_last       (mac_last),
+    .mac_corrected  (mac_corrected),
+    .mac_failed     (mac_failed),
+    .mac_info_bits  (mac_info_bits),
+    .stat_codeword  (stat_codeword),
+    .stat_failed    (stat_failed),
+    .stat_corrected (stat_corrected)
+  );
 
 endmodule

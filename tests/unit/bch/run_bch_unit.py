@@ -28,6 +28,7 @@ RTL = [
     "rtl/ds_fec_bch_syndrome.sv",
     "rtl/ds_fec_bch_locator.sv",
     "rtl/ds_fec_bch_chien.sv",
+    "rtl/ds_fec_mac_slice.sv",
     "rtl/ds_fec_mac_out.sv",
     "rtl/ds_fec_bch.sv",
     "tb/models/fakeram_256x128.v",
