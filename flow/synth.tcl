@@ -32,6 +32,11 @@ if { [env_var_exists_and_non_empty ADDER_MAP_FILE] } {
   opt -fast -purge
 }
 
+# Leave the MAC port slice ungated, because an enable driven by a port must not
+# be captured at a clock gate whose clock arrives early. Its enables are removed
+# here, since clockgate gates nothing at all under a partial selection.
+dffunmap -ce-only c:mac_* c:u_bch.u_mac_out.u_slice.* %u
+
 # Gate every enabled register group
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size 2
 
