@@ -17,7 +17,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 .PHONY: synth floorplan macros pdn scan place_global place_detail place cts grt route fill eco final gds views skew signoff early check bench unit cases schedule ci picture clean \
-  checks check_scan check_reset check_vt check_utilization check_thru check_broadcast
+  checks check_scan check_reset check_vt check_utilization check_thru check_broadcast check_mac
 
 # Synthesis
 synth: $(BUILD)/1_synth.v
@@ -165,7 +165,7 @@ CHECKS_STAGE ?= 6_final
 CHECKS_DB ?= $(BUILD)/$(CHECKS_STAGE).odb
 CHECKS_OUT ?= build/checks
 CHECKS_NETLIST ?= $(CHECKS_OUT)/$(CHECKS_STAGE).v
-CHECK_LIST := scan reset vt utilization thru broadcast
+CHECK_LIST := scan reset vt utilization thru broadcast mac
 CHECK_ENV = cd $(CURDIR) && PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME)
 
 # Write the netlist of a stage database
@@ -191,6 +191,9 @@ check_vt: $(CHECKS_NETLIST)
 
 check_thru: $(CHECKS_NETLIST)
 	python3 flow/checks/thru_latency.py $(CHECKS_NETLIST) --work $(CHECKS_OUT)/thru
+
+check_mac: $(CHECKS_NETLIST)
+	python3 flow/checks/mac_port.py $(CHECKS_NETLIST) --work $(CHECKS_OUT)/mac
 
 check_utilization:
 	$(CHECK_ENV) CHECK_DB=$(CHECKS_DB) openroad -exit -no_init -threads 1 flow/checks/utilization.tcl
