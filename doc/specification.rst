@@ -30,7 +30,7 @@ register block:
 5. The output pass reads the hard decisions of the 14,400 LDPC information
    bits and writes them to the hard-decision memory.
 6. The BCH decoder corrects up to 12 errors and streams the information bits
-   to the MAC, 64 bits a beat.
+   to the MAC, 64 bits a beat, through a register slice at the port.
 7. The register block on ``cfg_clk`` loads the profiles and reads the status
    counters through a request/acknowledge crossing.
 8. The through bus passes the MAC's upstream-transmit bus through two
@@ -440,6 +440,27 @@ rearrangement, so a codeword takes the slots, the pipeline drain and that
 part of the load. The measured figure is the testbench's
 ``FIGURE codeword_cycles`` on the sustained workload.
 
+MAC port
+--------
+
+The beat logic of the BCH unit hands each beat to a two-entry register slice,
+whose output registers drive every MAC output. A beat is loaded straight into
+the output registers when they are empty or their beat is being taken, and
+into the skid registers when the MAC holds the port. The beat logic sends a
+beat only while the skid registers are empty, and it reads that state from a
+register. ``mac_ready`` therefore reaches only the slice: the select of its
+output registers, its skid-valid register and the three registers that report
+a taken last beat to the counters.
+
+The slice adds no cycle to the latency, and it passes one beat a cycle while
+``mac_ready`` stays 1. Its registers are kept off clock gates, because a
+gate's clock pin is early by the depth of the tree below it, and an enable
+driven by the port would lose that time. The port path has 888.8 - 445 - 27 =
+416.8 ps inside the block for the input buffer, at most three logic cells and
+the register's setup, less any lead of the slice's clock over the mean
+arrival. ``make check_mac`` checks the reach and depth of ``mac_ready`` in a
+stage netlist.
+
 Clocks and resets
 -----------------
 
@@ -475,8 +496,8 @@ Test
 Every flip-flop becomes a scan flop after synthesis, and chains are stitched
 by location, with chains 0 to 14 on ``core_clk`` and chain 15 on ``cfg_clk``.
 No chain ends on the first stage of a synchronizer. Clock gates are inferred in
-synthesis for every enabled register group, and their test enable is tied to
-``scan_enable``.
+synthesis for every enabled register group except those of the MAC port slice
+(see MAC port), and their test enable is tied to ``scan_enable``.
 
 Floorplan
 ---------

@@ -133,6 +133,16 @@ utilization of the core.
      - not run
      - 46,032 um2, 56%
      - ``downstream_code.rst``
+   * - M1
+     - e19b5f2 (flow 664a8eb)
+     - synthesis
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 38,296 um2 after synthesis, macros included
+     - ``mac_port.rst``
 
 Runs P2 to P4 were made from working copies between commits 141f958 and
 299830f, each with the whole RTL resynthesized. P5 failed its first detailed

@@ -16,17 +16,17 @@ ASAP7 macro with eleven fakeram SRAMs, on `core_clk` (1.125 GHz) and
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at most 8,400 cycles per codeword | 6,087 (0 stall cycles, 0 bank conflicts) | bench `test=workload` at 1602f4c |
-| Lone codeword latency | at most 14,000 cycles (specified here) | 11,694 | bench `test=lone` at 1602f4c |
+| Throughput, sustained workload | at most 8,400 cycles per codeword | 6,087 (0 stall cycles, 0 bank conflicts) | bench `test=workload` at e19b5f2 |
+| Lone codeword latency | at most 14,000 cycles (specified here) | 11,694 | bench `test=lone` at e19b5f2 |
 | Through-bus latency | fixed, at most 3 cycles, equal on every bit | 2 cycles on every bit | bench `test=thru` |
 | Codewords | the downstream code | equal to GNU Radio's DVB-S2 short-frame rate 8/9 encoders, BCH and LDPC | `tests/model/test_downstream_code.py` |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 (3 survivors listed below) | `signoff --only mutants` at a1dad85 |
-| Coverage | 90% of lines and branches | 98.8% of lines, 96.3% of branches | `signoff --only coverage` at 15dd3ad |
-| Cells | about 50,000 (estimate); sign-off bar 1.5 x 100,000 after synthesis | 106,295 after synthesis | N1 |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 (3 survivors listed below) | `signoff --only mutants` at 80418f5 |
+| Coverage | 90% of lines and branches | 98.8% of lines, 96.4% of branches | `signoff --only coverage` at 80418f5 |
+| Cells | about 50,000 (estimate); sign-off bar 1.5 x 100,000 after synthesis | 103,808 after synthesis | M1 |
 | Starting utilization | 52% | 50.1% after global placement | N1 |
 | Region density after global placement | at most about 60% | west 26.8%, middle 37.8%, east 26.7% | N1 |
 | Outline | about 1.6:1, long sides north and south | 359.5 x 224.6 um core | P1 |
-| `core_clk` at SS | 888.8 ps, no violation | WNS -160.4 ps (port path), -27.5 ps on register paths, after global route | N2 |
+| `core_clk` at SS | 888.8 ps, no violation | WNS -160.4 ps (port path), -27.5 ps on register paths, after global route; the port path is changed in M1, not yet laid out | N2 |
 | Hold at FF | no violation | WNS -88.9 ps on scan-shift hops after global route | N2 |
 | `core_clk` skew | 80 ps | 107.7 ps at SS after global route | N2 |
 | Global-route overflow | none | 0 | N2 |
@@ -43,7 +43,10 @@ estimates. Runs are recorded in `runs/`.
 ## State
 
 RTL freeze is declared at commit 1602f4c. Later RTL changes need a reason
-from a report, a review or a failing test, recorded in `runs/`.
+from a report, a review or a failing test, recorded in `runs/`. One has been
+made since: a register slice at the MAC port (run M1), because `mac_ready`
+failed setup by 160.4 ps in run N2. It has been simulated and synthesized,
+not laid out.
 
 The block decodes the downstream code: its matrix, encoder and BCH code
 match GNU Radio's DVB encoders bit for bit, and the RTL matches the bit-true
@@ -75,6 +78,10 @@ Known weaknesses:
   through the start state, which sets the same value), and one lane group's
   freeze stuck at 0 (the committed schedule never stalls, so only the decoder
   unit testbench, with its test schedules, shows it).
+* Yosys's `clockgate` gates nothing at all when a module is only partly
+  selected, so synthesis removes the MAC port slice's enables with `dffunmap`
+  before the pass. The slice's registers are found by name, in synthesis and
+  in `check_mac` alike.
 * The top-level testbench never stalls the decoder; stalls and the freeze
   hold register are exercised only by the decoder unit testbench.
 * The parity-rearrangement test in the `bch` case is tuned to one stuck bit
@@ -131,9 +138,11 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
 measure, on `build/flow/6_final.odb` and a netlist written from it: a scan
 shift through all 16 chains, known control outputs after the minimum resets,
 the SLVT share, utilization and region density, the register stages of the
-through bus, and the slack and reach of the decoder's stall and broadcast
-nets. Each has a target of its own (`make check_scan`, `check_reset`,
-`check_vt`, `check_utilization`, `check_thru`, `check_broadcast`), and
+through bus, the slack and reach of the decoder's stall and broadcast nets,
+and the reach of `mac_ready` (only the MAC port slice's registers, at most
+three logic cells, no clock gate). Each has a target of its own (`make
+check_scan`, `check_reset`, `check_vt`, `check_utilization`, `check_thru`,
+`check_broadcast`, `check_mac`), and
 `CHECKS_STAGE=3_place_detail` points them at another stage. The whole set
 takes about 15 minutes on one thread, most of it in the scan shift.
 
