@@ -61,12 +61,15 @@ are listed in `signoff/pending`.
 
 Known weaknesses:
 
-* At the minimum reset lengths of the interface description, the core domain
-  can leave reset before the register domain enters it, and the register
-  bridge then samples an uninitialised request: `sc_ready` went unknown in the
-  four-state check on the placed netlist (`make check_reset`). The RTL is
-  unchanged so far; either the interface's reset rule or the bridge must
-  change.
+* At the minimum reset lengths of the interface description, with both pins
+  released at once, the core domain left reset before the register domain
+  entered it, and the register bridge sampled an uninitialised request:
+  `sc_ready` went unknown in the four-state check on the placed netlist
+  (`make check_reset`). The interface description now requires `core_rst_n`
+  to be released no earlier than `cfg_rst_n` at power-up, as the top-level
+  testbench already did, and the check holds `core_rst_n` until that edge. The
+  bridge is unchanged, so a top that breaks the rule can still start with a
+  spurious register commit.
 * Every written netlist up to run N2 had two drivers on each `scan_out`
   port, the chain's end and the tie-low buffer that held the port before
   scan. The stitch now removes that buffer; the scan check has not been run
