@@ -75,7 +75,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/scripts/global_route.tcl
 	$(STAGE) STAGE_INPUT=4_cts.odb $(OPENROAD) flow/scripts/global_route.tcl -log $(BUILD)/5_1_grt.log
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
-	$(STAGE) STAGE_INPUT=5_1_grt.odb $(OPENROAD) flow/scripts/detail_route.tcl -log $(BUILD)/5_2_route.log
+	$(STAGE) STAGE_INPUT=5_1_grt.odb ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/scripts/detail_route.tcl -log $(BUILD)/5_2_route.log
 
 $(BUILD)/6_1_fill.odb: $(BUILD)/5_2_route.odb flow/scripts/fill.tcl
 	$(STAGE) STAGE_INPUT=5_2_route.odb $(OPENROAD) flow/scripts/fill.tcl -log $(BUILD)/6_1_fill.log
