@@ -8,78 +8,27 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 
-# Order the scan flops of each clock along a serpentine of 20 um columns
-proc serpentine {flops} {
-  global dbu
-  set keyed {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set column [expr {int($x / (20.0 * $dbu))}]
-    set along [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $along [$inst getName] $inst]
-  }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-    lappend ordered [lindex $entry 3]
-  }
-  return $ordered
-}
+# Stitch the chains by location
+source $::env(PROJECT_DIR)/flow/scripts/scan_chain.tcl
 
-# Connect one chain from its scan_in port to its scan_out port. A chain must
-# never end on a synchronizer's first stage, so such a flop trades places with
-# the one before it.
+# Connect one chain from its scan_in port to its scan_out port
 proc stitch {chain flops} {
   global block
-  set last [lindex $flops end]
-  if {[string match *.meta* [$last getName]] && [llength $flops] > 1} {
-    set flops [lreplace $flops end-1 end $last [lindex $flops end-1]]
-  }
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set out_port [$block findBTerm "scan_out\[$chain\]"]
-  set previous [$in_port getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $in_port connect $previous
+  set head [$in_port getNet]
+  if {$head eq "NULL"} {
+    set head [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_port connect $head
   }
-  foreach inst $flops {
-    [$inst findITerm SI] connect $previous
-    set output [$inst findITerm QN]
-    set previous [$output getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_chain_[$inst getName]"]
-      $output connect $previous
-    }
-  }
+  set last [link_chain $head $flops]
 
-  # Remove the tie-low logic that held the port before scan, net by net back
-  # to the tie cell, so that the written netlist has one driver on the port.
+  # Remove the tie-low logic that held the port before scan, so that the
+  # written netlist has one driver on the port.
   set unused [$out_port getNet]
   $out_port disconnect
-  while {$unused ne "NULL" && [llength [$unused getBTerms]] == 0} {
-    set loads 0
-    set driver NULL
-    foreach iterm [$unused getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads > 0} {
-      break
-    }
-    odb::dbNet_destroy $unused
-    set unused NULL
-    if {$driver ne "NULL"} {
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal]} {
-          set unused [$iterm getNet]
-        }
-      }
-      odb::dbInst_destroy $driver
-    }
-  }
-  $out_port connect $previous
+  remove_unused $unused
+  $out_port connect $last
 }
 
 # Split the core clock's flops into 15 chains and give the register clock one
@@ -92,7 +41,12 @@ foreach clock {core_clk cfg_clk} {
       lappend flops $inst
     }
   }
-  set flops [serpentine $flops]
+  set points {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend points [list $x $y [$inst getName] $inst]
+  }
+  set flops [serpentine $points]
   if {$clock eq "core_clk"} {
     set length [expr {int(ceil([llength $flops] / double($chain_count)))}]
     for {set chain 0} {$chain < $chain_count} {incr chain} {
