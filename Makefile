@@ -52,7 +52,7 @@ $(BUILD)/2_pdn.odb: $(BUILD)/2_macros.odb flow/scripts/pdn.tcl
 $(BUILD)/3_scan.odb: $(BUILD)/2_pdn.odb flow/scripts/scan.tcl
 	$(STAGE) STAGE_INPUT=2_pdn.odb $(OPENROAD) flow/scripts/scan.tcl -log $(BUILD)/3_scan.log
 
-$(BUILD)/3_place_global.odb: $(BUILD)/3_scan.odb flow/scripts/place_global.tcl
+$(BUILD)/3_place_global.odb: $(BUILD)/3_scan.odb flow/scripts/place_global.tcl flow/scripts/scan_chain.tcl
 	$(STAGE) STAGE_INPUT=3_scan.odb $(OPENROAD) flow/scripts/place_global.tcl -log $(BUILD)/3_place_global.log
 
 $(BUILD)/3_place_detail.odb: $(BUILD)/3_place_global.odb flow/scripts/place_detail.tcl
@@ -65,7 +65,7 @@ fill: $(BUILD)/6_1_fill.odb
 eco: $(BUILD)/6_2_eco.odb
 final: $(BUILD)/6_final.odb
 
-$(BUILD)/4_1_tree.odb: $(BUILD)/3_place_detail.odb flow/scripts/cts.tcl
+$(BUILD)/4_1_tree.odb: $(BUILD)/3_place_detail.odb flow/scripts/cts.tcl flow/scripts/scan_chain.tcl
 	$(STAGE) STAGE_INPUT=3_place_detail.odb $(OPENROAD) flow/scripts/cts.tcl -log $(BUILD)/4_1_tree.log
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb flow/scripts/cts_repair.tcl

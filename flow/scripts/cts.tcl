@@ -191,4 +191,93 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 }
 detailed_placement -max_displacement {60 60}
 
+# Restitch the scan chains so that the flops of one clock leaf follow each
+# other. A hop between two leaves sees the derates on up to 400 ps of clock
+# path that the leaves do not share, and almost every hop of the chains
+# stitched at placement then misses hold at FF. Only nets change here.
+source $::env(PROJECT_DIR)/flow/scripts/scan_chain.tcl
+
+# Find each chain's head net and end pin, keeping the port buffers
+set heads {}
+set ends {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set loads [$head getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set head [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  dict set heads $chain $head
+  set end [$block findBTerm "scan_out\[$chain\]"]
+  set driver [net_driver [$end getNet]]
+  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]] && [llength [[$end getNet] getITerms]] == 1} {
+    set end [$driver findITerm A]
+  }
+  dict set ends $chain $end
+}
+
+# Unhook every scan input and chain end
+set scan_flops {}
+foreach clock {core_clk cfg_clk} {
+  dict set scan_flops $clock {}
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict lappend scan_flops $clock $inst
+    }
+  }
+}
+set old_nets {}
+foreach flops [dict values $scan_flops] {
+  foreach inst $flops {
+    set input [$inst findITerm SI]
+    if {[$input getNet] ne "NULL"} {
+      lappend old_nets [[$input getNet] getName]
+      $input disconnect
+    }
+  }
+}
+dict for {chain end} $ends {
+  lappend old_nets [[$end getNet] getName]
+  $end disconnect
+}
+
+# Link the chains in tree order, cutting the core clock's flops into 15
+foreach clock {core_clk cfg_clk} {
+  set flops [tree_order [[$block findBTerm $clock] getNet] [dict get $scan_flops $clock]]
+  set chains [expr {$clock eq "core_clk" ? {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} : {15}}]
+  set length [expr {int(ceil([llength $flops] / double([llength $chains])))}]
+  set start 0
+  foreach chain $chains {
+    set members [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+    set last [link_chain [dict get $heads $chain] $members]
+    [dict get $ends $chain] connect $last
+  }
+
+  # Count the hops that change leaf
+  set leaves {}
+  set changes 0
+  foreach inst $flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    dict set leaves [$leaf getName] 1
+    set source [net_driver [[$inst findITerm SI] getNet]]
+    if {$source ne "NULL" && [string match SDFH* [[$source getMaster] getName]] && [[$source findITerm CLK] getNet] ne $leaf} {
+      incr changes
+    }
+  }
+  puts "Restitched [llength $flops] $clock flops on [dict size $leaves] leaves into [llength $chains] chains, $changes hops change leaf"
+}
+
+# Remove the buffers that fed only scan inputs, and the tie-low logic that an
+# older stitch left on the scan_out names
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend old_nets "scan_out\[$chain\]"
+}
+foreach name [lsort -unique $old_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    remove_unused $net
+  }
+}
+
 write_db $build/4_1_tree.odb
