@@ -191,82 +191,111 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 }
 detailed_placement -max_displacement {60 60}
 
-# Restitch the scan chains so that the flops of one clock leaf follow each
+# Restitch each scan chain so that the flops of one clock leaf follow each
 # other. A hop between two leaves sees the derates on up to 400 ps of clock
 # path that the leaves do not share, and almost every hop of the chains
-# stitched at placement then misses hold at FF. Only nets change here.
+# stitched at placement then misses hold at FF. Each chain keeps its flops,
+# ends and port buffers, and only nets change here.
 source $::env(PROJECT_DIR)/flow/scripts/scan_chain.tcl
 
-# Find each chain's head net and end pin, keeping the port buffers
+# Find each chain's head net and end pin past the port buffers and repeaters,
+# which stay where they are
 set heads {}
 set ends {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set loads [$head getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set head [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  while 1 {
+    set loads {}
+    foreach iterm [$head getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set repeater [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![regexp {^(BUF|INV|HB)} [[$repeater getMaster] getName]]} {
+      break
+    }
+    set head [[$repeater findITerm Y] getNet]
   }
   dict set heads $chain $head
   set end [$block findBTerm "scan_out\[$chain\]"]
-  set driver [net_driver [$end getNet]]
-  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]] && [llength [[$end getNet] getITerms]] == 1} {
-    set end [$driver findITerm A]
+  while 1 {
+    set net [$end getNet]
+    set repeater [net_driver $net]
+    if {$repeater eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$repeater getMaster] getName]] ||
+        [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+      break
+    }
+    set end [$repeater findITerm A]
   }
   dict set ends $chain $end
 }
 
-# Unhook every scan input and chain end
-set scan_flops {}
-foreach clock {core_clk cfg_clk} {
-  dict set scan_flops $clock {}
-  foreach cell [all_registers -clock $clock -edge_triggered] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      dict lappend scan_flops $clock $inst
+# Trace each chain from its end back to its head, through buffers and inverters
+set chains {}
+set traced 0
+dict for {chain end} $ends {
+  set flops {}
+  set net [$end getNet]
+  while {$net ne [dict get $heads $chain]} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [llength $flops] > 100000} {
+      error "scan chain $chain breaks at net [$net getName]"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend flops $driver
+      set net [[$driver findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "scan chain $chain passes through $master [$driver getName]"
     }
   }
+  dict set chains $chain [lreverse $flops]
+  incr traced [llength $flops]
 }
+set scan_count 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_count
+  }
+}
+if {$traced != $scan_count} {
+  error "scan chains hold $traced of $scan_count scan flops"
+}
+
+# Unhook every scan input and chain end
 set old_nets {}
-foreach flops [dict values $scan_flops] {
+dict for {chain flops} $chains {
   foreach inst $flops {
     set input [$inst findITerm SI]
-    if {[$input getNet] ne "NULL"} {
-      lappend old_nets [[$input getNet] getName]
-      $input disconnect
-    }
+    lappend old_nets [[$input getNet] getName]
+    $input disconnect
   }
-}
-dict for {chain end} $ends {
+  set end [dict get $ends $chain]
   lappend old_nets [[$end getNet] getName]
   $end disconnect
 }
 
-# Link the chains in tree order, cutting the core clock's flops into 15
-foreach clock {core_clk cfg_clk} {
-  set flops [tree_order [[$block findBTerm $clock] getNet] [dict get $scan_flops $clock]]
-  set chains [expr {$clock eq "core_clk" ? {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} : {15}}]
-  set length [expr {int(ceil([llength $flops] / double([llength $chains])))}]
-  set start 0
-  foreach chain $chains {
-    set members [lrange $flops $start [expr {$start + $length - 1}]]
-    incr start $length
-    set last [link_chain [dict get $heads $chain] $members]
-    [dict get $ends $chain] connect $last
-  }
+# Link each chain in the order of its clock tree
+dict for {chain flops} $chains {
+  set clock [expr {$chain == 15 ? "cfg_clk" : "core_clk"}]
+  set flops [tree_order [[$block findBTerm $clock] getNet] $flops]
+  [dict get $ends $chain] connect [link_chain [dict get $heads $chain] $flops]
+}
 
-  # Count the hops that change leaf
-  set leaves {}
-  set changes 0
+# Count the hops between clock leaves
+set changes 0
+dict for {chain flops} $chains {
   foreach inst $flops {
-    set leaf [[$inst findITerm CLK] getNet]
-    dict set leaves [$leaf getName] 1
     set source [net_driver [[$inst findITerm SI] getNet]]
-    if {$source ne "NULL" && [string match SDFH* [[$source getMaster] getName]] && [[$source findITerm CLK] getNet] ne $leaf} {
+    if {[string match SDFH* [[$source getMaster] getName]] && [[$source findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
       incr changes
     }
   }
-  puts "Restitched [llength $flops] $clock flops on [dict size $leaves] leaves into [llength $chains] chains, $changes hops change leaf"
 }
+puts "Restitched $traced scan flops in 16 chains, $changes hops between clock leaves"
 
 # Remove the buffers that fed only scan inputs, and the tie-low logic that an
 # older stitch left on the scan_out names

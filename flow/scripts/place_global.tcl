@@ -41,12 +41,7 @@ foreach clock {core_clk cfg_clk} {
       lappend flops $inst
     }
   }
-  set points {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    lappend points [list $x $y [$inst getName] $inst]
-  }
-  set flops [serpentine $points]
+  set flops [serpentine $flops]
   if {$clock eq "core_clk"} {
     set length [expr {int(ceil([llength $flops] / double($chain_count)))}]
     for {set chain 0} {$chain < $chain_count} {incr chain} {

@@ -1,17 +1,17 @@
 # Scan chain stitching
 
-# Order points {x y name item} along a serpentine of 20 um columns
-proc serpentine {points} {
+# Order flops along a serpentine of 20 um columns
+proc serpentine {flops} {
   global dbu
   set keyed {}
-  foreach point $points {
-    lassign $point x y name item
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
     set column [expr {int($x / (20.0 * $dbu))}]
     set along [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $along $name $item]
+    lappend keyed [list $column $along [$inst getName] $inst]
   }
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed]]] {
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
     lappend ordered [lindex $entry 3]
   }
   return $ordered
@@ -34,24 +34,26 @@ proc nearest {points x y} {
   return $best
 }
 
-# Order scan flops by a depth-first walk of their clock tree, so that the
-# flops of one leaf follow each other and leaves under one branch stay
-# together. Each net gives its own flops first, nearest neighbour first, and
-# then its branches, nearest centre first, so that the wire stays short.
+# Order the flops of one chain by a depth-first walk of their clock tree, so
+# that the flops of one leaf follow each other and leaves under one branch
+# stay together. The chain keeps its first and last flop, which sit at the
+# ends of its port wiring. The branches of a net are taken in the order of
+# their flops' mean position in the chain, with the branch that holds the
+# first flop first and the one that holds the last flop last.
 namespace eval scan_tree {
-  variable wanted
+  variable rank
   variable own
   variable branches
-  variable centre
-  variable ordered
-  variable here
+  variable mean
+  variable ends
 }
 
 proc scan_tree::collect {net} {
-  variable wanted
+  variable rank
   variable own
   variable branches
-  variable centre
+  variable mean
+  variable ends
   set flops {}
   set outputs {}
   foreach iterm [$net getITerms] {
@@ -59,7 +61,7 @@ proc scan_tree::collect {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[dict exists $wanted $inst]} {
+    if {[dict exists $rank $inst]} {
       lappend flops $inst
     } elseif {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
@@ -79,67 +81,135 @@ proc scan_tree::collect {net} {
       lappend below {*}$reached
     }
   }
-  if {[llength $below]} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $below {
-      lassign [$inst getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+  set last [expr {[dict size $rank] - 1}]
+  set sum 0
+  set ends($net) {}
+  foreach inst $below {
+    set position [dict get $rank $inst]
+    incr sum $position
+    if {$position == 0} {
+      lappend ends($net) first
+    } elseif {$position == $last} {
+      lappend ends($net) last
     }
-    set centre($net) [list [expr {$sum_x / [llength $below]}] [expr {$sum_y / [llength $below]}]]
   }
+  set mean($net) [expr {[llength $below] ? double($sum) / [llength $below] : 0.0}]
   return $below
 }
 
-proc scan_tree::walk {net} {
-  variable own
-  variable branches
-  variable centre
-  variable ordered
-  variable here
-  if {$here eq {}} {
-    set here $centre($net)
+# Flops of one net, nearest neighbour first, from the chain's first flop or
+# the earliest one, and the chain's last flop at the end
+proc scan_tree::own_order {flops} {
+  variable rank
+  set last [expr {[dict size $rank] - 1}]
+  set final {}
+  set rest {}
+  foreach inst [lsort -command scan_tree::by_rank $flops] {
+    if {[dict get $rank $inst] == $last} {
+      set final $inst
+    } else {
+      lappend rest $inst
+    }
   }
-  set flops $own($net)
-  while {[llength $flops]} {
+  set ordered {}
+  if {[llength $rest]} {
+    set rest [lassign $rest inst]
+    lappend ordered $inst
+    set here [$inst getLocation]
+  }
+  while {[llength $rest]} {
     set points {}
-    foreach inst $flops {
+    foreach inst $rest {
       lappend points [$inst getLocation]
     }
     set index [nearest $points {*}$here]
-    lappend ordered [lindex $flops $index]
+    lappend ordered [lindex $rest $index]
     set here [lindex $points $index]
-    set flops [lreplace $flops $index $index]
+    set rest [lreplace $rest $index $index]
   }
-  set outputs $branches($net)
-  while {[llength $outputs]} {
-    set points {}
-    foreach output $outputs {
-      lappend points $centre($output)
+  if {$final ne {}} {
+    lappend ordered $final
+  }
+  return $ordered
+}
+
+proc scan_tree::by_rank {a b} {
+  variable rank
+  return [expr {[dict get $rank $a] - [dict get $rank $b]}]
+}
+
+# Order the flops below one net. Blocks that hold neither end go in the
+# order of their mean position. When one branch holds both ends, the other
+# blocks are put into its order where the positions around them fit.
+proc scan_tree::order {net} {
+  variable rank
+  variable own
+  variable branches
+  variable mean
+  variable ends
+  set blocks {}
+  set spine {}
+  if {[llength $own($net)]} {
+    set sum 0
+    set block_ends {}
+    foreach inst $own($net) {
+      incr sum [dict get $rank $inst]
     }
-    set index [nearest $points {*}$here]
-    walk [lindex $outputs $index]
-    set outputs [lreplace $outputs $index $index]
+    set flops [own_order $own($net)]
+    set key [expr {double($sum) / [llength $flops]}]
+    if {[dict get $rank [lindex $flops 0]] == 0} {
+      set key -inf
+    } elseif {[dict get $rank [lindex $flops end]] == [dict size $rank] - 1} {
+      set key inf
+    }
+    lappend blocks [list $key $flops]
   }
+  foreach branch $branches($net) {
+    set flops [order $branch]
+    if {[llength $ends($branch)] == 2} {
+      set spine $flops
+    } elseif {$ends($branch) eq "first"} {
+      lappend blocks [list -inf $flops]
+    } elseif {$ends($branch) eq "last"} {
+      lappend blocks [list inf $flops]
+    } else {
+      lappend blocks [list $mean($branch) $flops]
+    }
+  }
+  set blocks [lsort -real -index 0 $blocks]
+  if {![llength $spine]} {
+    set ordered {}
+    foreach block $blocks {
+      lappend ordered {*}[lindex $block 1]
+    }
+    return $ordered
+  }
+  foreach block $blocks {
+    lassign $block key flops
+    set index 1
+    while {$index < [llength $spine] - 1 && [dict get $rank [lindex $spine $index]] < $key} {
+      incr index
+    }
+    set spine [linsert $spine $index {*}$flops]
+  }
+  return $spine
 }
 
 proc tree_order {root flops} {
-  set scan_tree::wanted {}
+  set scan_tree::rank {}
+  set index 0
   foreach inst $flops {
-    dict set scan_tree::wanted $inst 1
+    dict set scan_tree::rank $inst $index
+    incr index
   }
-  array unset scan_tree::own
-  array unset scan_tree::branches
-  array unset scan_tree::centre
+  foreach name {own branches mean ends} {
+    array unset scan_tree::$name
+  }
   set reached [llength [scan_tree::collect $root]]
   if {$reached != [llength $flops]} {
     error "clock tree from [$root getName] reaches $reached of [llength $flops] scan flops"
   }
-  set scan_tree::ordered {}
-  set scan_tree::here {}
-  scan_tree::walk $root
-  return $scan_tree::ordered
+  return [scan_tree::order $root]
 }
 
 # Connect the scan inputs of one chain in order from its head net, and return
