@@ -101,7 +101,8 @@ the design carries, and the test or run that covers it.
      - First synthesis records cells by class (``runs/first_placement.rst``).
        Run C1 (``runs/clock_tree.rst``): memory clock pins on the register
        tree, 5,504 hold buffers and delay cells, cell area 41,414 to
-       45,610 um2 on the earlier RTL; run N2 on the frozen RTL, 6,707.
+       45,610 um2 on the earlier RTL; run N2 on the frozen RTL, 21,410,
+       and run S2 with the chains restitched after the tree, 8,695.
 
 Second review of the plan
 -------------------------

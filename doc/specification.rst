@@ -472,9 +472,11 @@ reset. The through-bus stages and the lanes' delay lines have no reset.
 Test
 ~~~~
 
-Every flip-flop becomes a scan flop after synthesis, and chains are stitched
-by location, with chains 0 to 14 on ``core_clk`` and chain 15 on ``cfg_clk``.
-No chain ends on the first stage of a synchronizer. Clock gates are inferred in
+Every flip-flop becomes a scan flop after synthesis, with chains 0 to 14 on
+``core_clk`` and chain 15 on ``cfg_clk``. The chains are stitched by location
+at placement and stitched again after the clock tree, in the order of the
+tree, so that the flops of one clock leaf follow each other. No chain ends on
+the first stage of a synchronizer. Clock gates are inferred in
 synthesis for every enabled register group, and their test enable is tied to
 ``scan_enable``.
 

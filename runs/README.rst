@@ -133,6 +133,26 @@ utilization of the core.
      - not run
      - 46,032 um2, 56%
      - ``downstream_code.rst``
+   * - S1
+     - 1602f4c (flow 15dd822)
+     - clock tree and repair
+     - -176.6 (a restitched scan input)
+     - -10,520
+     - +0.95 at FF
+     - not run
+     - not run
+     - 44,819 um2, 55%
+     - ``clock_tree.rst``
+   * - S2
+     - 1602f4c (flow c82825a)
+     - clock tree and repair
+     - -46.9
+     - -1,293
+     - -40.8 at FF
+     - not run
+     - not run
+     - 44,732 um2, 55%
+     - ``clock_tree.rst``
 
 Runs P2 to P4 were made from working copies between commits 141f958 and
 299830f, each with the whole RTL resynthesized. P5 failed its first detailed
@@ -142,6 +162,10 @@ larger displacement limit.
 C1 and R1 were made on the RTL of af05907 with the flow of this branch; the
 slack of C1 is on placement parasitics, that of R1 on global-route
 parasitics. Overflow is the global router's total.
+
+S1 and S2 took N2's placed database through the tree and repair stages of
+the named flow, which stitch the scan chains again after the tree. Their
+slack is on placement parasitics.
 
 Other records: ``schedule.rst`` (the decoder schedule and its cycle figures)
 and ``lanes.rst`` (the lane count).

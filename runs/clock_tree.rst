@@ -117,3 +117,127 @@ and ``set_max_delay 888.8 -ignore_clock_latency`` then leaves it no room::
 
 No setting of the flow can meet that bound, so the constraint itself needs
 a decision (see the run table's open items).
+
+Scan chains by clock leaf (S1, S2)
+----------------------------------
+
+Run N2 took the frozen RTL through the tree and repair stages with the chains
+that global placement stitches along a serpentine of 20 um columns.
+Consecutive flops of such a chain seldom share a clock leaf, so a hop sees
+the derates on up to 400 ps of insertion that its two clock paths do not
+share. Hold repair found 21,826 endpoints below its margin, and after global
+route the worst hold slack at FF was still -88.9 ps on a scan input
+(``u_core.parity_write_data[199]$_DFF_P_/SI``).
+
+The tree stage now stitches every chain again after the padding, just before
+it writes its database. Each chain keeps its flops, its first and last flop,
+and the port buffers and repeaters that join those to ``scan_in`` and
+``scan_out``. The flops are ordered by a depth-first walk of the clock tree
+from the clock port. At each net the walk takes that net's own flops,
+nearest neighbour first, and then its branches in the order of their flops'
+mean position in the old chain. The branch that holds the first flop goes
+first and the one that holds the last flop goes last. The flops of one leaf
+therefore follow each other, leaves under one branch stay together, and the
+chain keeps its direction. Linking QN to the next SI, the rule that no chain
+ends on a synchronizer's first stage and the removal of tie-low logic are
+the same procedures that the stitch at global placement uses.
+
+Only nets change, except that buffers which fed nothing but scan inputs are
+removed. On N2's placed database these were 7 repeaters and 1 slew buffer of
+old hops, and the 16 tie-low buffers that an older stitch had left on the
+``scan_out`` net names. No cell is placed or moved.
+
+Orders
+~~~~~~
+
+Four orders were tried in separate sessions on N2's tree database, which is
+the same tree that the stage builds from N2's placement. The count is of scan
+inputs with a hold slack under 10 ps (the repair margin) at either corner, on
+placement parasitics, with ``scan_enable`` free. The wire is the sum of the
+Manhattan distances from each scan input to the cell that drives it.
+
+=============================================  ==========  ============  ========
+Order                                          Leaf hops   Under 10 ps   Wire
+=============================================  ==========  ============  ========
+N2's chains                                    not counted 16,775        162 mm
+Leaves along a serpentine, cut into 15 chains  2,327       1,726         75 mm
+Tree walk, nearest branch first, cut into 15   2,325       828           79 mm
+Tree walk inside each chain (S2)               2,959       725           92 mm
+=============================================  ==========  ============  ========
+
+Run S1 took the third order through the tree and repair stages (flow of
+15dd822). Every scan port is on the east edge, and the new chain ends were
+up to 460 um away from the port buffers, on wires whose repeaters the
+restitch had removed. After repair the worst setup path was one of them::
+
+   u_input.u_transposer.store[0][120]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L) 1268.95 1445.56 -176.61 (VIOLATED)
+
+Run S2 (flow of c82825a) keeps each chain's ends and repeaters, which is the
+fourth order. Both runs started from N2's placed database and ran the
+stage commands of the Makefile on 4 threads. The tree came out as N2's, with
+the same five padding passes to a target of 643.8 ps.
+
+Results
+~~~~~~~
+
+Figures after the repair stage, on placement parasitics in functional mode.
+The repair's closing message (RSZ-0032) counts only its last pass. S2's said
+2 hold buffers and N2's said 6,707, so the table gives the instances named
+``hold`` in each database instead.
+
+===================================  ==================  ==================  ==================
+Figure                               N2                  S1                  S2
+===================================  ==================  ==================  ==================
+Hold endpoints before repair         21,826              6,221               6,091
+Hold cells inserted                  21,410              9,687               8,695
+Worst hold at FF after repair        -53.4 ps            +0.95 ps            -40.8 ps
+Setup WNS at SS, ``core_clk``        -133.7 ps           -176.6 ps           -46.9 ps
+TNS at SS                            -10,792 ps          -10,520 ps          -1,293 ps
+Cell area                            46,032 um2 (56%)    44,819 um2 (55%)    44,732 um2 (55%)
+===================================  ==================  ==================  ==================
+
+N2's repair read the constraints of 4a4136a, where the reset pins' bound was
+one core period, so only the ``core_clk`` group compares across the runs.
+S2's worst setup path is a through-bus register's D input
+(``u_thru.stage1_data[245]``). Fewer hold cells on register paths may
+account for much of the setup gain over N2, but this was not analysed.
+
+S2's hold repair stopped with RSZ-0064 on the write data of the channel
+buffer's even memory::
+
+   u_input.u_chanbuf.u_ram_even.u_macro/wd_in[119] (fakeram7_256x256)  522.35  481.54  -40.81 (VIOLATED)
+
+S1 repaired the same pins. Why S2 did not was not found. The cell area is
+still over the 54% that the utilization check allows.
+
+Scan check
+~~~~~~~~~~
+
+``make check_scan CHECKS_STAGE=4_cts CHECKS_OUT=build/checks_cts`` passed on
+S2's repaired database. Every chain traced from ``scan_out`` to ``scan_in``
+with one driver on each port, and 1,985 shift cycles gave no wrong bit::
+
+   [scan] 27672 of 27672 scan flops on the chains, 0 flops without scan
+   [scan] chain 14: ok   173 bits checked after 1812 cycles, 0 wrong (0 unknown)
+   [scan] RESULT PASS: 16 chains, 27672 flops, 0 misses
+
+To see the check fail, one hop was broken by hand in a copy of that netlist.
+The scan input of ``cb_cw_info_bits[10]$_SDFFE_PP0P_`` was moved from the
+output of ``cb_cw_info_bits[4]$_SDFFE_PP0P_`` to the net before it, so the
+chain skips that flop. The check failed with exit status 1::
+
+   [scan] MISS 1 scan flops on no chain, e.g. cb_cw_info_bits[4]$_SDFFE_PP0P_
+   [scan] RESULT FAIL: 16 chains, 27671 flops, 1 misses
+
+The skipped flop leaves the shorter chain consistent, so the shift itself
+passed on every chain and only the count of chained flops caught the break.
+
+Not run
+~~~~~~~
+
+S2 was not taken through global route, so its hold and setup on global-route
+parasitics, its overflow and its wire length are not known. ``make skew`` was
+not run on it, but the tree is N2's and only the scan nets changed. Timing in
+``shift`` mode, the utilization check and the rest of ``make checks`` were not
+run on it. The stitch at global placement now calls the shared procedures but
+was not run again, and neither was ``make check`` on a new placement.

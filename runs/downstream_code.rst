@@ -48,8 +48,9 @@ M7). Global routing read the constraints of 15dd3ad, with the reset pins'
 bound at two core periods. It ran on 4 threads.
 
 The tree padded early leaves with 3,346 buffers in the first of five passes,
-to a target of 643.8 ps at SS. Hold repair at both corners inserted 6,707
-buffers and stopped with hold still missed (RSZ-0064). Figures at SS with
+to a target of 643.8 ps at SS. Hold repair at both corners inserted 21,410
+hold cells and stopped with hold still missed (RSZ-0064). Its closing
+message gave 6,707, which is the count of its last pass only. Figures at SS with
 global-route parasitics unless named:
 
 ======================================  ==========================================

@@ -66,8 +66,13 @@ Known weaknesses:
   change.
 * Every written netlist up to run N2 had two drivers on each `scan_out`
   port, the chain's end and the tie-low buffer that held the port before
-  scan. The stitch now removes that buffer; the scan check has not been run
-  again since.
+  scan. The stitch now removes that buffer, and the scan check passed with
+  one driver on each port after the tree in run S2. It has not been run on a
+  final netlist.
+* After the tree, run S2 still misses hold at FF by 40.8 ps on the channel
+  buffer's memory inputs. Its cell area is 55% of the core by
+  `report_design_area`, over the 54% that the utilization check allows. The
+  check itself was not run on S2.
 
 * Three mutants survive the top-level testbench with the bars met: one bit of
   the demapper's axis-bit compare (it selects only a slot that no 3-bit axis
