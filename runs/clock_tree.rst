@@ -235,9 +235,15 @@ passed on every chain and only the count of chained flops caught the break.
 Not run
 ~~~~~~~
 
-S2 was not taken through global route, so its hold and setup on global-route
-parasitics, its overflow and its wire length are not known. ``make skew`` was
-not run on it, but the tree is N2's and only the scan nets changed. Timing in
-``shift`` mode, the utilization check and the rest of ``make checks`` were not
-run on it. The stitch at global placement now calls the shared procedures but
+``make skew SKEW_INPUT=4_cts.odb`` on S2 failed at SS, as N2 does, because
+the tree is N2's::
+
+   late: 27362 registers, insertion 623.2 to 730.4 ps, skew 107.2 ps
+   FAIL skew 107.2 ps is over the limit of 80.0 ps
+   early: 27362 registers, insertion 539.4 to 631.3 ps, skew 91.8 ps
+
+The target stops at the first failing corner, so FF was not measured. Timing
+in ``shift`` mode, the utilization check and the rest of ``make checks`` were
+not run on S2, and the split of its remaining hold misses between scan inputs
+and memory inputs was not counted. The stitch at global placement now calls the shared procedures but
 was not run again, and neither was ``make check`` on a new placement.
