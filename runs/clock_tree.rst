@@ -232,8 +232,8 @@ chain skips that flop. The check failed with exit status 1::
 The skipped flop leaves the shorter chain consistent, so the shift itself
 passed on every chain and only the count of chained flops caught the break.
 
-Not run
-~~~~~~~
+Skew
+~~~~
 
 ``make skew SKEW_INPUT=4_cts.odb`` on S2 failed at SS, as N2 does, because
 the tree is N2's::
@@ -242,8 +242,17 @@ the tree is N2's::
    FAIL skew 107.2 ps is over the limit of 80.0 ps
    early: 27362 registers, insertion 539.4 to 631.3 ps, skew 91.8 ps
 
-The target stops at the first failing corner, so FF was not measured. Timing
+The target stops at the first failing corner, so FF was not measured.
+
+Not run
+~~~~~~~
+
+Global route of S2 (``make grt THREADS=4``) was stopped after 40 minutes,
+still in its fourth extra iteration to remove overflow, where N2's route had
+finished five in about 27 minutes. S2's hold and setup on global-route
+parasitics, its overflow and its wire length are therefore not known. Timing
 in ``shift`` mode, the utilization check and the rest of ``make checks`` were
-not run on S2, and the split of its remaining hold misses between scan inputs
-and memory inputs was not counted. The stitch at global placement now calls the shared procedures but
-was not run again, and neither was ``make check`` on a new placement.
+not run on S2, and its remaining hold misses were not split between scan
+inputs and memory inputs. The stitch at global placement now calls the
+shared procedures but was not run again, and neither was ``make check`` on a
+new placement.
