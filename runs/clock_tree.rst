@@ -117,3 +117,47 @@ and ``set_max_delay 888.8 -ignore_clock_latency`` then leaves it no room::
 
 No setting of the flow can meet that bound, so the constraint itself needs
 a decision (see the run table's open items).
+
+Leaf padding on the frozen RTL
+------------------------------
+
+Run N2's tree stage padded 6,370 leaves of ``core_clk`` and still missed the
+skew limit (107.7 ps at SS). Its passes raised the latest flop from 682.3 to
+729.1 ps, although every pass aimed at 643.8 ps. The latest flops hung on
+leaves below ``clkbuf_3_7_0__086243_``, a buffer that drives 11 loads, flops
+and leaf buffers together. The padding counted it as a leaf and put six
+buffers in front of it, and then two more in front of each leaf below it::
+
+   clkbuf_1_1_0__086243_/Y (BUFx24_ASAP7_75t_L)   478.1
+   clock_pad6989 ... clock_pad10892 (6 x BUFx2)    611.9
+   clkbuf_3_7_0__086243_/Y (BUFx24_ASAP7_75t_L)   643.1
+   clock_pad6952, clock_pad6953 (2 x BUFx2)        699.3
+   clkbuf_leaf_64__086243_/Y (BUFx24_ASAP7_75t_L) 730.7
+
+The stage now pads only true leaves. The flops of a driver that also feeds
+other clock buffers first get a BUFx4 of their own, and then count as a leaf.
+A group is padded only as far as its latest flop stays under the latest
+arrival of the unpadded tree (682.3 ps here), so padding can no longer raise
+the maximum. The first pass adds one buffer to each short group, and later
+passes divide the remaining shortfall by the gain that the group showed, since
+one buffer added 20 ps in front of a small leaf and up to 70 ps in front of a
+BUFx24.
+
+The forms were compared on N2's tree database with its 6,370 padding buffers
+removed, at SS on placement parasitics with clock wires on M5, with the
+padding part of the stage only:
+
+============================================  ==================  ==========  =======
+Padding                                       Flop arrivals (ps)  Spread      Buffers
+============================================  ==================  ==========  =======
+none (the tree as built)                      525.3 to 682.3      157.0 ps    0
+N2's stage (every driver, 28 ps a buffer)     629.3 to 729.1      99.8 ps     6,370
+true leaves only, one buffer a pass           524.5 to 682.3      157.8 ps    3,821
+as committed                                  606.1 to 682.3      76.2 ps     4,654
+============================================  ==================  ==========  =======
+
+The figures are those that the padding prints at the start of its last pass,
+before legalization. The committed form has not been run as a whole tree
+stage, and its skew has not been measured by ``make skew`` or after routing.
+The flops that stay at 606 ps belong to groups whose latest flop already
+reaches the ceiling, so padding them would raise the maximum.

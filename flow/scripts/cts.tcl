@@ -97,7 +97,9 @@ detailed_placement -max_displacement {60 60}
 # Pad the early leaves of each tree with delay buffers, because the tree
 # builder balances the clock-gated branches only coarsely. A buffer goes in
 # front of the leaf buffer or clock gate that drives the flops, where its load
-# is a single input and its delay is small.
+# is a single input. The flops of a driver that also feeds other clock buffers
+# or gates first get a buffer of their own, because padding the driver would
+# delay every leaf below it as well.
 proc late_arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   return [expr {[$path arrival] * 1e12}]
@@ -119,12 +121,26 @@ proc clock_input {inst} {
   }
   return ""
 }
+proc drives_tree {inst} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match {[BI]*} [[[$iterm getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 proc pad_clock {clock share} {
-  global dbu targets
+  global dbu targets pad_history
   sta::worst_slack_cmd max
 
   # Group the flops by the leaf buffer or clock gate that drives them
   set loads {}
+  set split_pins {}
   set times {}
   set arrivals {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
@@ -138,48 +154,62 @@ proc pad_clock {clock share} {
     if {$driver eq "NULL" || ![string match {[BI]*} [[$driver getMaster] getName]]} {
       continue
     }
-    set key [$driver getName]
-    if {![dict exists $loads $key]} {
-      dict set loads $key [list [clock_input $driver] [$driver getLocation]]
+    if {[drives_tree $driver]} {
+      dict lappend split_pins [$driver getName] $pin
+      set key "split [$driver getName]"
+      dict set loads $key [list [dict get $split_pins [$driver getName]] [$driver getLocation] BUFx4_ASAP7_75t_L]
+    } else {
+      set key [$driver getName]
+      dict set loads $key [list [list [clock_input $driver]] [$driver getLocation] BUFx2_ASAP7_75t_L]
     }
     dict lappend times $key $time
   }
   set arrivals [lsort -real $arrivals]
   if {![info exists targets($clock)]} {
-    set targets($clock) [lindex $arrivals [expr {int($share * ([llength $arrivals] - 1))}]]
+    set targets($clock) [list [lindex $arrivals [expr {int($share * ([llength $arrivals] - 1))}]] [lindex $arrivals end]]
   }
-  set target $targets($clock)
+  lassign $targets($clock) target ceiling
 
-  # Chain buffers in front of each early group
+  # Pad each group whose mean is short of the target, as far as its latest flop
+  # stays under the latest arrival of the unpadded tree. A buffer in front of a
+  # small leaf adds about 20 ps, one in front of a BUFx24 leaf up to 70, and a
+  # split-off buffer up to 60, so the first pass adds one buffer and later
+  # passes use the gain measured.
   set inserted 0
-  set padded 0
   dict for {key group_times} $times {
     set mean [expr {[tcl::mathop::+ {*}$group_times] / [llength $group_times]}]
-    set deficit [expr {$target - $mean}]
-    lassign [dict get $loads $key] pin location
-    if {$deficit <= 12.0 || $pin eq ""} {
+    set latest [tcl::mathfunc::max {*}$group_times]
+    lassign [dict get $loads $key] pins location cell
+    set split [expr {[lindex $key 0] eq "split"}]
+    set gain [expr {$split ? 60.0 : 30.0}]
+    if {!$split && [info exists pad_history($key)]} {
+      lassign $pad_history($key) last_mean last_count
+      set gain [expr {max(5.0, ($mean - $last_mean) / $last_count)}]
+    }
+    set count [expr {min(int(($target - $mean) / $gain + 0.5), int(($ceiling - $latest) / $gain))}]
+    if {$split} {
+      set count [expr {min($count, 1)}]
+    }
+    if {$target - $mean <= 12.0 || $count < 1 || [lindex $pins 0] eq ""} {
       continue
     }
-    set count [expr {max(1, int($deficit / 28.0))}]
+    set pad_history($key) [list $mean $count]
     set x [expr {[lindex $location 0] / double($dbu)}]
     set y [expr {[lindex $location 1] / double($dbu)}]
     for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -location [list $x $y] \
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
         -buffer_name clock_pad -net_name clock_pad_net
     }
     incr inserted $count
-    incr padded
   }
-  puts [format "Clock %s: target %.1f ps, flops from %.1f to %.1f ps, %d buffers in %d groups" \
-    $clock $target [lindex $arrivals 0] [lindex $arrivals end] $inserted $padded]
+  puts [format "Clock %s: target %.1f ps, ceiling %.1f ps, flops from %.1f to %.1f ps, %d buffers" \
+    $clock $target $ceiling [lindex $arrivals 0] [lindex $arrivals end] $inserted]
   return $inserted
 }
 
-# Aim at the 97th percentile of the first arrivals. The first pass adds about
-# one buffer for each 28 ps short, later passes one more where still 12 ps
-# short, so the groups close in on the target from below.
+# Aim at the 97th percentile of the first arrivals
 set_propagated_clock [all_clocks]
-for {set pass 1} {$pass <= 5} {incr pass} {
+for {set pass 1} {$pass <= 8} {incr pass} {
   estimate_parasitics -placement
   set inserted 0
   foreach clock {core_clk cfg_clk} {
