@@ -152,7 +152,7 @@ Padding                                       Flop arrivals (ps)  Spread      Bu
 ============================================  ==================  ==========  =======
 none (the tree as built)                      525.3 to 682.3      157.0 ps    0
 N2's stage (every driver, 28 ps a buffer)     629.3 to 729.1      99.8 ps     6,370
-true leaves only, one buffer a pass           524.5 to 682.3      157.8 ps    3,821
+true leaves only, one buffer a pass           524.5 to 682.3      157.8 ps    1,821
 as committed                                  606.1 to 682.3      76.2 ps     4,654
 ============================================  ==================  ==========  =======
 
