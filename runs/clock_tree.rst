@@ -260,7 +260,7 @@ new placement.
 Leaf padding on the frozen RTL
 ------------------------------
 
-Run N2's tree stage padded 6,370 leaves of ``core_clk`` and still missed the
+Run N2's tree stage put 6,370 padding buffers on ``core_clk`` and still missed the
 skew limit (107.7 ps at SS). Its passes raised the latest flop from 682.3 to
 729.1 ps, although every pass aimed at 643.8 ps. The latest flops hung on
 leaves below ``clkbuf_3_7_0__086243_``, a buffer that drives 11 loads, flops
