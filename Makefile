@@ -119,10 +119,10 @@ SKEW_INPUT ?= 4_1_tree.odb
 SKEW_SPEF ?=
 SKEW_LIMIT ?= 80
 skew: $(BUILD)/$(SKEW_INPUT) flow/scripts/clock_skew.tcl
-	for corner in SS FF; do \
+	status=0; for corner in SS FF; do \
 	  $(STAGE) STAGE_INPUT=$(SKEW_INPUT) SKEW_CORNER=$$corner SKEW_SPEF=$(SKEW_SPEF) SKEW_LIMIT=$(SKEW_LIMIT) \
-	    $(OPENROAD) flow/scripts/clock_skew.tcl -log $(BUILD)/skew_$$corner.log || exit 1; \
-	done
+	    $(OPENROAD) flow/scripts/clock_skew.tcl -log $(BUILD)/skew_$$corner.log || status=1; \
+	done; exit $$status
 
 # Full sign-off from synthesis, then the project's own checks
 signoff: $(BUILD)/6_final.gds
