@@ -205,6 +205,11 @@ check_broadcast:
 clean:
 	rm -rf $(BUILD)
 
+# Layout picture of the routed design, signal layers only
+ROUTED_PICTURE ?= doc/ds_fec_routed.png
+picture_routed: $(BUILD)/6_final.gds flow/scripts/picture_routed.py
+	klayout -zz -rd gds_file=$(BUILD)/6_final.gds -rd png_file=$(ROUTED_PICTURE) -r flow/scripts/picture_routed.py
+
 # Layout picture of the placed design
 PICTURE_INPUT ?= 3_place_detail.odb
 PICTURE ?= doc/ds_fec_layout.png

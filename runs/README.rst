@@ -163,6 +163,26 @@ utilization of the core.
      - not run
      - 44,732 um2, 55%
      - ``clock_tree.rst``
+   * - N3
+     - 1602f4c (N2's database; route and later d7ca656)
+     - detailed route (first pass only), fill, final, GDS, full sign-off
+     - -136.0 (-38.5 in the other ``core_clk`` group), extracted
+     - -18,749
+     - -102.3 at FF
+     - 0 at global route
+     - 44,909 router markers
+     - 46,032 um2, 56%
+     - ``routing.rst``
+   * - N4
+     - e19b5f2 (flow 699a4d7)
+     - global route
+     - -117.8 (-32.6 in the other ``core_clk`` group)
+     - -4,189
+     - -61.2 at FF
+     - 0
+     - not run
+     - 44,568 um2, 55%
+     - ``routing.rst``
 
 Runs P2 to P4 were made from working copies between commits 141f958 and
 299830f, each with the whole RTL resynthesized. P5 failed its first detailed

@@ -116,3 +116,71 @@ netlist and failed on three findings that the layout does not cause:
 Not run: detailed routing to the end, the ECO, extraction of a routed
 layout, routed skew and hold, IR drop, DRC on a routed GDS, the views on a
 routed layout, and a full sign-off run on one.
+
+Detailed route and sign-off of the frozen RTL (N3)
+--------------------------------------------------
+
+Run N3 takes N2's globally routed database (the RTL of 1602f4c, flow scripts
+of a17a16c up to global route) through detailed route, fill, the final stage
+and the GDS merge with the scripts of d7ca656, on 8 threads. The ECO stage
+was left out (``FINAL_INPUT=6_1_fill.odb``).
+
+The first detailed route, with 30 search and repair passes allowed, finished
+its first pass after 1 h 39 min with 44,909 markers and 41.2 GB at its peak.
+Its second pass was 10% done after 16 minutes, so the run could not end
+within hours, and it was stopped. The stage now takes the number of passes
+from ``ROUTE_END_ITER``, and N3 was routed again with ``ROUTE_END_ITER=0``:
+one pass, 1 h 41 min wall time, 42.2 GB, the same 44,909 markers::
+
+   Viol/Layer      M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing   64    903      0   2481      0   1304      0    500
+   Recheck         57  11055      0   6923      0   1688      0    349
+   Short            0   2525     84    711     32   1057     94    458
+   eolKeepOut       0   8034      0    945      0   1900      0    264
+
+Most markers sit on M2 and M3, where the pin access and the local wiring
+run. The layout is therefore routed but not clean, and every figure below
+that rests on the wires (extracted slack, skew, LVS, DRC) carries the
+shorts. The cure is a less crowded placement: fewer hold cells (run S2 and
+N4 cut them by more than half) and a lower density, not more router passes.
+
+The final stage, on OpenROAD's own extraction, reported WNS -136.0 ps at SS
+(-38.5 ps in the other ``core_clk`` group), TNS -18,749 ps and worst hold
+-102.3 ps at FF, with 46,032 um2 of cells (56%). ``make skew`` on the
+extracted layout failed at both corners (SS late 579.9 to 714.1 ps, skew
+134.3 ps, limit 80).
+
+
+Tree, repair and global route with the later changes (N4)
+---------------------------------------------------------
+
+Run N4 builds the RTL with the MAC port slice (e19b5f2) from synthesis to
+global route with the flow of 699a4d7: the scan chains restitched in tree
+order after the tree (runs S1 and S2 in ``clock_tree.rst``) and the leaf
+padding that pads true leaves only, up to the unpadded tree's latest arrival.
+It ran on 4 threads in 1 h 4 min, beside N3's route.
+
+The padding converged in four passes (3,377 buffers), and the restitch left
+2,950 of the scan hops between clock leaves. Against N2 on the same kind of
+database:
+
+===========================  ==============  ==============
+Figure                       N2              N4
+===========================  ==============  ==============
+Skew at SS, ``make skew``    107.7 ps        81.7 ps (early 77.2 ps)
+Hold endpoints before repair 21,826          6,519
+WNS at SS after repair       -155.1 ps       -21.8 ps
+Worst hold at FF, repair     -53.4 ps        -50.3 ps
+WNS at SS, global route      -160.4 ps       -117.8 ps
+TNS at SS, global route      -21,784 ps      -4,189 ps
+Worst hold at FF, global     -88.9 ps        -61.2 ps
+Global-route overflow        0               0
+Cell area                    46,032 um2 56%  44,568 um2 55%
+===========================  ==============  ==============
+
+The ``mac_ready`` path no longer leads the list. The worst setup paths at
+global route end on lane output registers (``u_core.g_lane[18].u_lane.app_out[3]``),
+and the worst hold misses are the channel buffer's write data
+(``u_input.u_chanbuf.u_ram_even.u_macro/wd_in[60]``), where hold repair stopped
+with RSZ-0064. Skew at FF was not measured for N4, and neither were the
+project checks, the scan shift on its netlist or a detailed route.
