@@ -10,7 +10,9 @@ carries two register stages of the MAC's upstream-transmit bus. It is a flat
 ASAP7 macro with eleven fakeram SRAMs, on `core_clk` (1.125 GHz) and
 `cfg_clk` (200 MHz).
 
-![Layout of the frozen RTL after global route, run N2: cells by unit, SRAMs in brown](doc/ds_fec_layout.png)
+![Routed layout of the frozen RTL, run N3: signal wires on M2 to M7, one detailed-route pass](doc/ds_fec_routed.png)
+
+The placement by unit is shown in `doc/ds_fec_layout.png` (run N2).
 
 ## Targets and results
 
@@ -26,16 +28,19 @@ ASAP7 macro with eleven fakeram SRAMs, on `core_clk` (1.125 GHz) and
 | Starting utilization | 52% | 50.1% after global placement | N1 |
 | Region density after global placement | at most about 60% | west 26.8%, middle 37.8%, east 26.7% | N1 |
 | Outline | about 1.6:1, long sides north and south | 359.5 x 224.6 um core | P1 |
-| `core_clk` at SS | 888.8 ps, no violation | WNS -160.4 ps (port path), -27.5 ps on register paths, after global route; the port path is changed in M1, not yet laid out | N2 |
-| Hold at FF | no violation | WNS -88.9 ps on scan-shift hops after global route | N2 |
-| `core_clk` skew | 80 ps | 107.7 ps at SS after global route | N2 |
-| Global-route overflow | none | 0 | N2 |
-| Signal layers | M2 to M7 | M2 to M7 | N2 |
-| Earlier RTL (upstream code), tree and global route | as above | skew 49.9 ps at SS after the tree; WNS -56.0 ps, hold -30.9 ps at global route | C1, R1, `runs/clock_tree.rst`, `runs/routing.rst` |
-| SLVT share | at most 35% of cells | not measured on the frozen RTL | |
-| Static IR drop | 3% per rail | not measured | |
-| Setup and hold in `shift` mode | no violation | not measured | |
-| DRC, LVS, full `signoff run` | SIGNOFF PASS | not run: no routed GDS of the frozen RTL yet | |
+| `core_clk` at SS | 888.8 ps, no violation | sign-off: setup -144.2 ps (`mac_ready` into a clock-gate enable), 585 endpoints; -117.8 ps at global route with the MAC port slice | N3 sign-off; N4 |
+| Hold at FF | no violation | sign-off: -102.3 ps on scan hops, 803 endpoints; -61.2 ps on memory write data at global route | N3 sign-off; N4 |
+| `core_clk` skew | 80 ps | 134.3 ps at SS and 142.5 ps at FF on the extracted layout; 81.7 ps at SS after the tree with the new padding | N3 (`make skew`); N4 |
+| Global-route overflow | none | 0 | N3 (N2's global route), N4 |
+| Detailed route | clean | 44,909 markers after one pass (more passes needed hours) | N3 |
+| Signal layers | M2 to M7 | M2 to M7 | N3 |
+| Utilization | at most 54% (project check) | 56.3%; 55% with the restitched scan | N3 (`check_utilization`); N4 |
+| SLVT share | at most 35% of cells | 5.6% of standard cells | N3 (`check_vt`) |
+| Slew | Liberty's limits | 28,191 pins over, nearly all the `scan_enable` loads, which have no buffer tree | N3 sign-off |
+| Static IR drop | 3% per rail | not measured: the locked power table names a memory the design no longer has | N3 sign-off |
+| Setup and hold in `shift` mode | no violation | setup met; hold as in functional mode | N3 sign-off |
+| DRC, LVS | clean | DRC: 18 of 21 rules fail on the route markers; LVS: 1,851 shorts | N3 sign-off |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL; failures listed in `signoff/pending` | N3 sign-off |
 
 Figures that rest on the fakeram models, which have a typical view only, are
 estimates. Runs are recorded in `runs/`.
@@ -45,19 +50,23 @@ estimates. Runs are recorded in `runs/`.
 RTL freeze is declared at commit 1602f4c. Later RTL changes need a reason
 from a report, a review or a failing test, recorded in `runs/`. One has been
 made since: a register slice at the MAC port (run M1), because `mac_ready`
-failed setup by 160.4 ps in run N2. It has been simulated and synthesized,
-not laid out.
+failed setup by 160.4 ps in run N2. It has been simulated, synthesized and
+taken to global route (run N4), not routed in detail.
 
 The block decodes the downstream code: its matrix, encoder and BCH code
 match GNU Radio's DVB encoders bit for bit, and the RTL matches the bit-true
 model in the decoder unit testbench and the top-level testbench. The design
-is not signed off. The flow's scripts are written from synthesis to GDS,
-hand-off views and `make signoff`. The frozen RTL has been through synthesis,
-placement, the clock tree and global routing (run N2), and the earlier RTL of
-the upstream code through the tree, global routing and into detailed routing
-(runs C1 and R1). Detailed routing, fill, GDS, the ECO stage and a full
-`signoff run` of the frozen RTL are open. The open targets and their figures
-are listed in `signoff/pending`.
+is not signed off. The frozen RTL has been through every stage to GDS (run
+N3, on N2's global route), but its detailed route was stopped after one pass
+with 44,909 markers, since further passes needed hours. A full `signoff run`
+on that GDS, in both modes, passed design, size, bench, coverage, mutants,
+gatesim, equiv, crossings, placement, grid, corners and parasitics, and
+failed structure, rtl, lvs, drc, electrical and slack; power and IR stopped
+on the locked power table. Run N4 then took the MAC port slice, the scan
+chains restitched in clock-tree order and the corrected leaf padding to
+global route, with skew at the tree down from 107.7 to 81.7 ps and TNS from
+-21,784 to -4,189 ps. The open targets and their figures are listed in
+`signoff/pending`; the run table and records are in `runs/`.
 
 Known weaknesses:
 
@@ -73,12 +82,26 @@ Known weaknesses:
 * Every written netlist up to run N2 had two drivers on each `scan_out`
   port, the chain's end and the tie-low buffer that held the port before
   scan. The stitch now removes that buffer, and the scan check passed with
-  one driver on each port after the tree in run S2. It has not been run on a
-  final netlist.
-* After the tree, run S2 still misses hold at FF by 40.8 ps on the channel
-  buffer's memory inputs. Its cell area is 55% of the core by
-  `report_design_area`, over the 54% that the utilization check allows. The
-  check itself was not run on S2.
+  one driver on each port after the tree in run S2. Run N3 was laid out from
+  N2's database, so its final netlist still has both drivers, and its scan
+  check and sign-off structure check fail on them.
+* `scan_enable` reaches 28,085 scan-flop pins with no buffer tree, because
+  the port is held by case analysis in every repair step. Sign-off found
+  28,191 pins over the slew limit in run N3, nearly all of them these.
+* One detailed-route pass left 44,909 markers in run N3, mostly on M2 and M3,
+  and a second pass was 10% done after 16 minutes. The placement is too
+  crowded for the router at 56%, and the LVS shorts and DRC failures of N3
+  come from these markers.
+* The sign-off rtl check left 570 registers of N3's netlist unequal to the
+  RTL and 255 registers without a partner on one side, most in the BCH
+  Chien search and error list, while equiv (netlist against synthesis) and
+  gatesim pass. The cause has not been found.
+* After the tree, runs S2 and N4 still miss hold at FF by 40 to 61 ps on the
+  channel buffer's memory write data, where hold repair stops (RSZ-0064).
+  Their cell area is 55% of the core, over the 54% that the utilization check
+  allows.
+* The locked power table lists `fakeram7_256x32`, which the design no longer
+  has, so sign-off's power and IR checks stop before they start.
 
 * Three mutants survive the top-level testbench with the bars met: one bit of
   the demapper's axis-bit compare (it selects only a slot that no 3-bit axis
