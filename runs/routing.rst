@@ -150,6 +150,55 @@ The final stage, on OpenROAD's own extraction, reported WNS -136.0 ps at SS
 extracted layout failed at both corners (SS late 579.9 to 714.1 ps, skew
 134.3 ps, limit 80).
 
+The full sign-off run (``signoff run signoff/ds_fec.toml --record``) ran on
+this GDS from a checkout of 6531f4a, whose RTL is the frozen one, in both
+modes at every corner:
+
+=============  =======  ====================================================
+Check          Verdict  Finding
+=============  =======  ====================================================
+design, size   pass
+bench          pass     15 of 15 items
+coverage       pass     no exclusion of the project's own
+mutants        pass     the 3 known survivors
+gatesim        pass     22 of 22 runs, synthesized and final netlists
+equiv          pass     final netlist against synthesis, scan_enable 0
+crossings      pass     8 of 8 entries
+placement      pass
+grid, macros   pass
+corners        pass
+parasitics     pass
+sdc            pass
+constrained    pass
+exceptions     pass
+structure      fail     16 scan_out nets with two drivers (N2's stitch)
+rtl            fail     570 of 27,874 registers differ, 255 unpartnered
+lvs            fail     1,851 shorts from the route markers
+drc            fail     18 of 21 rules on the window sample
+electrical     fail     28,191 pins over slew, nearly all scan_enable loads
+slack          fail     setup -144.2 ps (mac_ready), hold -102.3 ps (FF)
+clocks         fail     clock slew 140.5 ps at TT on 268 pins (limit 60)
+power, ir      error    the locked power table names fakeram7_256x32
+routing        fail     4 of 43 items; spacing, cut and short rules on the
+                        route markers, many on scan_enable
+goals          pass
+=============  =======  ====================================================
+
+The project's checks on the final netlist: ``check_reset`` passed (9
+control outputs known after the power-up resets, ``core_rst_n`` released
+with ``cfg_rst_n``), ``check_vt`` passed (SLVT 5.6%), ``check_thru`` passed
+(273 of 273 bits through two stages), and ``check_scan`` (the double
+drivers), ``check_utilization`` (56.3%) and ``check_broadcast`` (3 of 431
+nets, worst -11.0 ps) failed. The reset input bound met: the path-delay
+group, which holds it, has +410 ps at SS.
+
+Lock, frozen, antenna, rebuilt, levels, faults and record had nothing to
+judge (the checkout had no lock folder beside it; the kit has no antenna
+rules). The run took 1 h 44 min and ended ``SIGNOFF FAIL``, with 17 checks
+passed. Its ``--record`` wrote ``runs/signoff.csv`` (WNS -144.2 ps, hold
+-102.3 ps, 103,308 synthesized cells, 1,293,827 um of wire), so the record
+check compares later runs with N3.
+
 
 Tree, repair and global route with the later changes (N4)
 ---------------------------------------------------------
@@ -182,5 +231,7 @@ The ``mac_ready`` path no longer leads the list. The worst setup paths at
 global route end on lane output registers (``u_core.g_lane[18].u_lane.app_out[3]``),
 and the worst hold misses are the channel buffer's write data
 (``u_input.u_chanbuf.u_ram_even.u_macro/wd_in[60]``), where hold repair stopped
-with RSZ-0064. Skew at FF was not measured for N4, and neither were the
+with RSZ-0064. ``make check_mac`` passed on N4's global-route netlist
+(``mac_ready`` reaches 93 slice register pins through at most 3 logic cells,
+none behind a clock gate). Skew at FF was not measured for N4, and neither were the
 project checks, the scan shift on its netlist or a detailed route.

@@ -59,9 +59,10 @@ model in the decoder unit testbench and the top-level testbench. The design
 is not signed off. The frozen RTL has been through every stage to GDS (run
 N3, on N2's global route), but its detailed route was stopped after one pass
 with 44,909 markers, since further passes needed hours. A full `signoff run`
-on that GDS, in both modes, passed design, size, bench, coverage, mutants,
-gatesim, equiv, crossings, placement, grid, corners and parasitics, and
-failed structure, rtl, lvs, drc, electrical and slack; power and IR stopped
+on that GDS, in both modes, passed 17 checks (design, size, bench, coverage,
+mutants, gatesim, equiv, crossings, placement, grid, macros, corners,
+parasitics, sdc, constrained, exceptions and goals) and failed structure,
+rtl, routing, lvs, drc, electrical, slack and clocks; power and IR stopped
 on the locked power table. Run N4 then took the MAC port slice, the scan
 chains restitched in clock-tree order and the corrected leaf padding to
 global route, with skew at the tree down from 107.7 to 81.7 ps and TNS from
