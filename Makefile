@@ -136,7 +136,7 @@ check: $(BUILD)/$(CHECK_INPUT) flow/check_floorplan.tcl
 
 # Sign-off checks
 bench:
-	signoff run signoff/ds_fec.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/ds_fec.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # Model self-test and unit benches
 unit:
