@@ -106,13 +106,32 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/6_gds.log 2>&1; \
 	  status=$$?; cat $(BUILD)/6_gds.log; exit $$status
 
-# Hand-off views, one corner a session
-views: $(BUILD)/6_final.gds flow/scripts/views.tcl
-	for corner in SS TT FF; do \
+# Hand-off views, one corner or mode a session, since a session with several
+# corners loaded gives the fast view the slow clock-to-output. They are built
+# from the final database as it stands, without remaking the stages before it.
+# The kit has one set of extraction rules, so each corner's SPEF is the final
+# stage's.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+views: flow/scripts/views.tcl flow/scripts/views_sdc.tcl
+	@for file in 6_final.odb 6_final.def 6_final.v 6_final.spef; do \
+	  test -f $(BUILD)/$$file || { echo "views: $(BUILD)/$$file not found"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory -o $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
 	  $(STAGE) STAGE_INPUT=6_final.odb VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl -log $(BUILD)/views_$$corner.log || exit 1; \
 	done
-	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/views/
-	@echo "Views in $(BUILD)/views"
+	for mode in $(VIEW_MODES); do \
+	  $(STAGE) STAGE_INPUT=6_final.odb VIEW_MODE=$$mode $(OPENROAD) flow/scripts/views_sdc.tcl -log $(BUILD)/views_$$mode.log || exit 1; \
+	done
+	cp $(BUILD)/6_final.gds $(VIEWS)/ds_fec.gds
+	cp $(BUILD)/6_final.v $(VIEWS)/ds_fec.v
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(BUILD)/6_final.spef $(VIEWS)/ds_fec_$$(echo $$corner | tr A-Z a-z).spef || exit 1; \
+	done
+	@echo "Views in $(VIEWS)"
 
 # core_clk skew at both corners, after the tree or after routing
 SKEW_INPUT ?= 4_1_tree.odb

@@ -28,10 +28,13 @@ foreach {corner tag} $corner_tags {
 # Open the previous stage
 read_db $build/$::env(STAGE_INPUT)
 
-# Read the constraints and stop on a name that matches nothing
+# Read the functional constraints, unless the stage names another mode, and stop on a name that matches nothing
+if {![info exists sdc_mode]} {
+  set sdc_mode func
+}
 proc read_constraints {} {
   sta::redirect_string_begin
-  uplevel #0 [list read_sdc $::env(PROJECT_DIR)/flow/constraints/ds_fec_func.sdc]
+  uplevel #0 [list read_sdc $::env(PROJECT_DIR)/flow/constraints/ds_fec_$::sdc_mode.sdc]
   set sdc_messages [sta::redirect_string_end]
   puts -nonewline $sdc_messages
   if {[regexp -line {^.*not found.*$} $sdc_messages unmatched]} {

@@ -1,40 +1,34 @@
 # Hand-off views of one corner
 
 set corner_tags [list "" $::env(VIEW_CORNER)]
-set clock_tree_built 1
 
-# Keep the SDC's driving cell off the clock ports in this session only,
-# because the timing model would count it into every arc and the chip brings
-# its own clock driver. Neither set_drive nor set_input_transition undoes it.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    lappend clock_ports {*}[get_full_name [get_property $clock sources]]
-  }
-  set ports {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ni $clock_ports} {
-      lappend ports $port
-    }
-  }
-  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
+# Drop every set_driving_cell of the SDC in this session. The timing model
+# counts the clock port's driving cell into every arc (about 25 ps), and the
+# chip brings its own drivers.
+proc set_driving_cell {args} {}
 
 source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
 set views $build/views
 file mkdir $views
-read_spef $build/6_final.spef
-set_clock_latency -source 0 [all_clocks]
 
-# Write the timing model of this corner
+# Propagate the routed tree after reading the budgets against the ideal
+# clocks. The model replaces every port delay, and a delay with a reference
+# pin can't be replaced in OpenSTA.
+set_propagated_clock [all_clocks]
+read_spef $build/6_final.spef
+
+# Report the mean register clock arrival that the port budgets count from
+foreach clock {core_clk cfg_clk} {
+  puts [format "Mean clock arrival of %s at %s: %.1f ps" $clock $::env(VIEW_CORNER) [mean_clock_arrival $clock]]
+}
+
+# Write the timing model
 set tag [string tolower $::env(VIEW_CORNER)]
-write_timing_model -library_name ds_fec_$tag $views/ds_fec_$tag.lib
+write_timing_model -library_name ds_fec_$tag -cell_name ds_fec $views/ds_fec_$tag.lib
 puts "Wrote $views/ds_fec_$tag.lib"
 
-# Write the corner-free views once, from the slow session
+# Write the abstract once, from the slow session
 if {$::env(VIEW_CORNER) eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/ds_fec.lef
-  write_sdc -no_timestamp $views/ds_fec.sdc
-  puts "Wrote $views/ds_fec.lef and $views/ds_fec.sdc"
+  puts "Wrote $views/ds_fec.lef"
 }
