@@ -16,7 +16,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   RTL_FILES="$(RTL_FILES)"
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
-.PHONY: synth floorplan macros pdn scan place_global place_detail place cts grt route fill eco final gds views skew signoff early check bench unit cases schedule ci picture clean \
+.PHONY: synth floorplan macros pdn scan place_global place_detail place cts grt route fill eco final gds views views_check skew signoff early check bench unit cases schedule ci picture clean \
   checks check_scan check_reset check_vt check_utilization check_thru check_broadcast check_mac
 
 # Synthesis
@@ -132,6 +132,16 @@ views: flow/scripts/views.tcl flow/scripts/views_sdc.tcl
 	  cp $(BUILD)/6_final.spef $(VIEWS)/ds_fec_$$(echo $$corner | tr A-Z a-z).spef || exit 1; \
 	done
 	@echo "Views in $(VIEWS)"
+
+# Views against their sources, after make views
+views_check:
+	@failed=""; \
+	python3 flow/checks/lef_pins.py $(VIEWS)/ds_fec.lef $(BUILD)/6_final.def || failed="$$failed lef"; \
+	python3 flow/checks/netlist_ports.py $(VIEWS)/ds_fec.v || failed="$$failed ports"; \
+	$(CHECK_ENV) python3 flow/checks/liberty_arcs.py --views $(VIEWS) --db $(BUILD)/6_final.odb \
+	  --spef $(BUILD)/6_final.spef --work $(CHECKS_OUT)/liberty || failed="$$failed liberty"; \
+	if [ -n "$$failed" ]; then echo "VIEWS CHECK FAIL:$$failed"; exit 1; fi; \
+	echo "VIEWS CHECK PASS"
 
 # core_clk skew at both corners, after the tree or after routing
 SKEW_INPUT ?= 4_1_tree.odb
