@@ -16,7 +16,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   RTL_FILES="$(RTL_FILES)"
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
-.PHONY: synth floorplan macros pdn scan place_global place_detail place cts grt route fill eco final gds views views_check skew signoff early check bench unit cases schedule ci picture clean \
+.PHONY: synth floorplan macros pdn scan place_global place_detail place cts grt route fill eco final gds views views_check pin_map stall_broadcast skew signoff early check bench unit cases schedule ci picture clean \
   checks check_scan check_reset check_vt check_utilization check_thru check_broadcast check_mac
 
 # Synthesis
@@ -143,6 +143,18 @@ views_check:
 	if [ -n "$$failed" ]; then echo "VIEWS CHECK FAIL:$$failed"; exit 1; fi; \
 	echo "VIEWS CHECK PASS"
 
+# Generated pages, from the final DEF and from check_broadcast's report
+PAGE_RUN ?=
+PAGE_COMMIT ?= $(shell git rev-parse --short HEAD)
+pin_map:
+	@test -n "$(PAGE_RUN)" || { echo "pin_map: name the run, PAGE_RUN=..."; exit 1; }
+	python3 tools/make_pin_map.py $(BUILD)/6_final.def --run "$(PAGE_RUN)"
+
+stall_broadcast:
+	@test -n "$(PAGE_RUN)" || { echo "stall_broadcast: name the run, PAGE_RUN=..."; exit 1; }
+	python3 tools/make_stall_broadcast.py $(CHECKS_OUT)/broadcast.rpt $(CHECKS_OUT)/broadcast.out \
+	  --run "$(PAGE_RUN)" --commit $(PAGE_COMMIT)
+
 # core_clk skew at both corners, after the tree or after routing
 SKEW_INPUT ?= 4_1_tree.odb
 SKEW_SPEF ?=
@@ -228,8 +240,10 @@ check_utilization:
 	$(CHECK_ENV) CHECK_DB=$(CHECKS_DB) openroad -exit -no_init -threads 1 flow/checks/utilization.tcl
 
 check_broadcast:
+	mkdir -p $(CHECKS_OUT)
 	$(CHECK_ENV) CHECK_DB=$(CHECKS_DB) CHECK_REPORT=$(CHECKS_OUT)/broadcast.rpt \
-	  openroad -exit -no_init -threads 1 flow/checks/broadcast_timing.tcl
+	  openroad -exit -no_init -threads 1 flow/checks/broadcast_timing.tcl > $(CHECKS_OUT)/broadcast.out 2>&1; \
+	  status=$$?; cat $(CHECKS_OUT)/broadcast.out; exit $$status
 
 clean:
 	rm -rf $(BUILD)
