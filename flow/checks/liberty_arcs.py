@@ -227,9 +227,11 @@ def check_corner(arguments, corner):
         pin = pins[name]
         if direction == "input":
             checks = [("setup", "setup_rising", "rise_constraint", "rise"),
-                      ("setup", "setup_rising", "fall_constraint", "fall"),
-                      ("hold", "hold_rising", "rise_constraint", "rise"),
-                      ("hold", "hold_rising", "fall_constraint", "fall")]
+                      ("setup", "setup_rising", "fall_constraint", "fall")]
+            # A missing hold arc is judged with the bare ports below
+            if arc(pin, "hold_rising"):
+                checks += [("hold", "hold_rising", "rise_constraint", "rise"),
+                           ("hold", "hold_rising", "fall_constraint", "fall")]
         else:
             checks = [("output", "rising_edge", "cell_rise", "rise"),
                       ("output", "rising_edge", "cell_fall", "fall")]
