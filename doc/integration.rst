@@ -103,9 +103,9 @@ the north and south edges:
      - ``cfg_``, ``core_clk``, ``core_rst_n``, ``scan_``
 
 The order and position of every pin are in the pin map (Pin map of ds_fec),
-which is generated from the final DEF and is given for N3. Pins stand 0.096
-um apart on every second M4 or M5 track (N3), and their tracks have the
-block's offset of 0.012 um and pitch of 0.048 um.
+which is generated from the final DEF and is given for N3. Neighbouring
+pins stand at least 0.096 um apart (N3), on M4 and M5 tracks with an offset
+of 0.012 um and a pitch of 0.048 um from the block's origin.
 
 The abstract obstructs M1 to M7 over the whole outline, so your wires can
 cross the block on M8 and M9 only. Keep your standard cells at least 2.16 um

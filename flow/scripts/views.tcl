@@ -2,10 +2,12 @@
 
 set corner_tags [list "" $::env(VIEW_CORNER)]
 
-# Drop every set_driving_cell of the SDC in this session. The timing model
-# counts the clock port's driving cell into every arc (about 25 ps), and the
-# chip brings its own drivers.
+# Drop the SDC's set_driving_cell and set_load in this session. The timing
+# model counts the clock port's driving cell into every arc (about 25 ps), and
+# adds the SDC's load to every load of its clock-to-output tables (about 10 ps
+# at 4 fF in run N3). The chip brings its own drivers and loads.
 proc set_driving_cell {args} {}
+proc set_load {args} {}
 
 source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
 set views $build/views
