@@ -53,7 +53,16 @@ OpenSTA's early clock-to-output lies up to 38.0 ps below its late one
 (``scan_out[0]``), and the view gives the late one only. The LEF check passed
 on 819 pins shape by shape (64 on the west edge and 207 on the east on M4,
 273 each on the north and south on M5, 34 straps each of ``VDD`` and ``VSS``
-on M7), and the netlist check on 36 ports and 817 bits.
+on M7), and the netlist check on 36 ports and 817 bits. The whole ``make
+views_check`` then ended ``VIEWS CHECK PASS``:
+
+======  ========  ===========================================  ====================
+Corner  Figures   Largest difference                           Early below late
+======  ========  ===========================================  ====================
+SS      82        4.06 ps (``sc_ready`` clock-to-output)       up to 38.0 ps
+TT      82        2.82 ps (``sc_ready`` clock-to-output)       up to 28.3 ps
+FF      82        2.14 ps (``sc_ready`` clock-to-output)       up to 22.6 ps
+======  ========  ===========================================  ====================
 
 Not checked by a script: the SDC views (their writer stops on any inner
 object only), the GDS (no LVS or DRC was run on it here), the SPEF copies,
