@@ -16,7 +16,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   RTL_FILES="$(RTL_FILES)"
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
-.PHONY: synth floorplan macros pdn scan place_global place_detail place cts grt route fill eco final gds views skew signoff early check bench unit cases schedule ci picture clean \
+.PHONY: synth floorplan macros pdn scan place_global place_detail place cts grt route fill eco final gds views views_check pin_map stall_broadcast skew signoff early check bench unit cases schedule ci picture clean \
   checks check_scan check_reset check_vt check_utilization check_thru check_broadcast check_mac
 
 # Synthesis
@@ -106,13 +106,54 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/6_gds.log 2>&1; \
 	  status=$$?; cat $(BUILD)/6_gds.log; exit $$status
 
-# Hand-off views, one corner a session
-views: $(BUILD)/6_final.gds flow/scripts/views.tcl
-	for corner in SS TT FF; do \
+# Hand-off views, one corner or mode a session, since a session with several
+# corners loaded gives the fast view the slow clock-to-output. They are built
+# from the final database as it stands, without remaking the stages before it.
+# The kit has one set of extraction rules, so each corner's SPEF is the final
+# stage's.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+views: flow/scripts/views.tcl flow/scripts/views_sdc.tcl
+	@for file in 6_final.odb 6_final.def 6_final.v 6_final.spef; do \
+	  test -f $(BUILD)/$$file || { echo "views: $(BUILD)/$$file not found"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory -o $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
 	  $(STAGE) STAGE_INPUT=6_final.odb VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl -log $(BUILD)/views_$$corner.log || exit 1; \
 	done
-	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/views/
-	@echo "Views in $(BUILD)/views"
+	for mode in $(VIEW_MODES); do \
+	  $(STAGE) STAGE_INPUT=6_final.odb VIEW_MODE=$$mode $(OPENROAD) flow/scripts/views_sdc.tcl -log $(BUILD)/views_$$mode.log || exit 1; \
+	done
+	cp $(BUILD)/6_final.gds $(VIEWS)/ds_fec.gds
+	cp $(BUILD)/6_final.v $(VIEWS)/ds_fec.v
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(BUILD)/6_final.spef $(VIEWS)/ds_fec_$$(echo $$corner | tr A-Z a-z).spef || exit 1; \
+	done
+	@echo "Views in $(VIEWS)"
+
+# Views against their sources, after make views
+views_check:
+	@failed=""; \
+	python3 flow/checks/lef_pins.py $(VIEWS)/ds_fec.lef $(BUILD)/6_final.def || failed="$$failed lef"; \
+	python3 flow/checks/netlist_ports.py $(VIEWS)/ds_fec.v || failed="$$failed ports"; \
+	$(CHECK_ENV) python3 flow/checks/liberty_arcs.py --views $(VIEWS) --db $(BUILD)/6_final.odb \
+	  --spef $(BUILD)/6_final.spef --work $(CHECKS_OUT)/liberty || failed="$$failed liberty"; \
+	if [ -n "$$failed" ]; then echo "VIEWS CHECK FAIL:$$failed"; exit 1; fi; \
+	echo "VIEWS CHECK PASS"
+
+# Generated pages, from the final DEF and from check_broadcast's report
+PAGE_RUN ?=
+PAGE_COMMIT ?= $(shell git rev-parse --short HEAD)
+pin_map:
+	@test -n "$(PAGE_RUN)" || { echo "pin_map: name the run, PAGE_RUN=..."; exit 1; }
+	python3 tools/make_pin_map.py $(BUILD)/6_final.def --run "$(PAGE_RUN)"
+
+stall_broadcast:
+	@test -n "$(PAGE_RUN)" || { echo "stall_broadcast: name the run, PAGE_RUN=..."; exit 1; }
+	python3 tools/make_stall_broadcast.py $(CHECKS_OUT)/broadcast.rpt $(CHECKS_OUT)/broadcast.out \
+	  --run "$(PAGE_RUN)" --commit $(PAGE_COMMIT)
 
 # core_clk skew at both corners, after the tree or after routing
 SKEW_INPUT ?= 4_1_tree.odb
@@ -199,8 +240,10 @@ check_utilization:
 	$(CHECK_ENV) CHECK_DB=$(CHECKS_DB) openroad -exit -no_init -threads 1 flow/checks/utilization.tcl
 
 check_broadcast:
+	mkdir -p $(CHECKS_OUT)
 	$(CHECK_ENV) CHECK_DB=$(CHECKS_DB) CHECK_REPORT=$(CHECKS_OUT)/broadcast.rpt \
-	  openroad -exit -no_init -threads 1 flow/checks/broadcast_timing.tcl
+	  openroad -exit -no_init -threads 1 flow/checks/broadcast_timing.tcl > $(CHECKS_OUT)/broadcast.out 2>&1; \
+	  status=$$?; cat $(CHECKS_OUT)/broadcast.out; exit $$status
 
 clean:
 	rm -rf $(BUILD)
