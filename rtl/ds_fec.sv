@@ -205,6 +205,7 @@ module ds_fec
   ds_fec_cfg_bridge u_bridge (
     .clk                (core_clk),
     .reset              (core_reset[3]),
+    .register_reset_n   (cfg_rst_n),
     .cross_request      (cross_request),
     .cross_write        (cross_write),
     .cross_select       (cross_select),

@@ -3,6 +3,7 @@
 module ds_fec_cfg_bridge (
   input  logic         clk,
   input  logic         reset,
+  input  logic         register_reset_n,
   input  logic         cross_request,
   input  logic         cross_write,
   input  logic [2:0]   cross_select,
@@ -26,17 +27,31 @@ module ds_fec_cfg_bridge (
   } state_t;
 
   state_t state;
+  logic   request_sync;
+  logic   register_running;
   logic   request;
   logic   capture;
   logic   write_access;
   logic   abandoned;
 
-  // Synchronize the register side's request
+  // Synchronize the register side's request and reset pin
   ds_fec_sync u_request_sync (
     .clk      (clk),
     .async_in (cross_request),
-    .sync_out (request)
+    .sync_out (request_sync)
   );
+
+  ds_fec_sync u_register_reset_sync (
+    .clk      (clk),
+    .async_in (register_reset_n),
+    .sync_out (register_running)
+  );
+
+  // Take the request only while the register reset pin is high. The pin is
+  // known from power-up, but the request only once the register domain has
+  // been reset, and the pin's minimum length covers that reset and this
+  // side's synchronizer, whatever the order of the two resets.
+  assign request = request_sync && register_running;
 
   assign capture = state == IDLE && request && !cross_acknowledge;
 

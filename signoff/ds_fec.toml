@@ -38,7 +38,7 @@ model = ["tb/models/fakeram_256x64.v"]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each sampled by its own domain's reset synchronizer"
+reason = "asynchronous reset pins, each sampled by its own domain's reset synchronizer; cfg_rst_n is also sampled on core_clk by a synchronizer in the register crossing, whose output qualifies the crossing request"
 
 # Register handshake
 [[crossing]]

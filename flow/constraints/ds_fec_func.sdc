@@ -85,7 +85,8 @@ set_input_delay {*}$cfg_outside -max 355 [get_ports cfg_rst_n]
 set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
 
 # Bound the reset pins to two core periods and drop their hold check. Both are
-# asynchronous to every clock and are sampled only by the reset synchronizers.
+# asynchronous to every clock and are sampled only by synchronizers: each by its
+# own domain's reset synchronizer, and cfg_rst_n also by the register crossing.
 # After the tree their input delay counts from the mean clock arrival (about
 # 640 ps on core_clk), so one period would leave the pin's own wire no room.
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]

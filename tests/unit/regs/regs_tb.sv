@@ -105,6 +105,7 @@ module regs_tb;
   ds_fec_cfg_bridge u_bridge (
     .clk                (core_clk),
     .reset              (core_reset),
+    .register_reset_n   (cfg_rst_n),
     .cross_request      (cross_request),
     .cross_write        (cross_write),
     .cross_select       (cross_select),
