@@ -22,6 +22,41 @@ CFG_HALF_PERIOD = 2.5
 CFG_START = 0.3
 PROBE_LIMIT = 400
 LEAVE_EDGES = 3
+CFG_CYCLES = 140
+
+
+def core_edge_at(cfg_edge):
+    """First core_clk edge at or after a cfg_clk edge."""
+    cfg_time = CFG_START + (2 * cfg_edge - 1) * CFG_HALF_PERIOD
+    return math.ceil((cfg_time / CORE_HALF_PERIOD + 1) / 2)
+
+
+def pulses():
+    """Resets after power-up at their minimum length: alone, overlapping in both orders, together."""
+    length = MINIMUM_RESET_CYCLES
+    return [
+        ("cfg", 30, 0), ("cfg", 30 + length, 1),
+        ("core", core_edge_at(50), 0), ("core", core_edge_at(50) + length, 1),
+        ("cfg", 70, 0), ("core", core_edge_at(70) + 2, 0),
+        ("core", core_edge_at(70) + 2 + length, 1), ("cfg", 70 + length, 1),
+        ("core", core_edge_at(95), 0), ("cfg", 96, 0),
+        ("cfg", 96 + length, 1), ("core", core_edge_at(96 + length) + 4, 1),
+        ("core", core_edge_at(115), 0), ("cfg", 115, 0),
+        ("cfg", 115 + length, 1), ("core", core_edge_at(115 + length), 1),
+    ]
+
+
+def scenarios(arguments):
+    """Power-up release edges (core, cfg) of each run."""
+    if arguments.core_reset_cycles is not None or arguments.cfg_reset_cycles is not None:
+        cfg = arguments.cfg_reset_cycles or MINIMUM_RESET_CYCLES
+        return {"given": (arguments.core_reset_cycles or MINIMUM_RESET_CYCLES, cfg)}
+    length = MINIMUM_RESET_CYCLES
+    return {
+        "core_first": (length, length),
+        "together": (core_edge_at(length), length),
+        "cfg_first": (core_edge_at(length + 4), length),
+    }
 
 
 def fan_in_registers(netlist, net):
@@ -71,7 +106,7 @@ def reference(netlist, net):
     return f"dut.\\{net} "
 
 
-def write_bench(path, netlist, arguments):
+def write_bench(path, netlist, arguments, release):
     lines, inputs, outputs, instance = bench_ports(netlist)
     controls = [port for port in outputs if port not in DATA_OUTPUTS]
     missing = {"mac_valid", "mac_first", "mac_last", "sc_ready", "cfg_ack", "thru_out_valid"} - set(controls)
@@ -114,26 +149,22 @@ def write_bench(path, netlist, arguments):
         f"    forever #{CFG_HALF_PERIOD} cfg_clk = ~cfg_clk;",
         "  end",
         "",
-        "  // Release each reset after its cycles of its own clock",
-        "  always @(posedge core_clk) begin",
-        "    core_edges = core_edges + 1;",
-        f"    if (core_edges == {arguments.core_reset_cycles}) begin",
-        "      #0.1 core_rst_n = 1'b1;",
-        "      core_release = core_edges;",
-        "      $display(\"[reset] core_rst_n released after %0d core_clk cycles\", core_edges);",
-        "    end",
-        "  end",
-        "  always @(posedge cfg_clk) begin",
-        "    cfg_edges = cfg_edges + 1;",
-        f"    if (cfg_edges == {arguments.cfg_reset_cycles}) begin",
-        "      #0.1 cfg_rst_n = 1'b1;",
-        "      cfg_release = cfg_edges;",
-        "      $display(\"[reset] cfg_rst_n released after %0d cfg_clk cycles\", cfg_edges);",
-        "    end",
-        "  end",
-        "",
-        "  // Sample every output before each edge of its clock once its domain has left reset",
+        "  // Drive each reset pin just after an edge of its own clock",
     ]
+    events = [("core", release[0], 1), ("cfg", release[1], 1)] + pulses()
+    for domain_name in ("core", "cfg"):
+        body += [f"  always @(posedge {domain_name}_clk) begin",
+                 f"    {domain_name}_edges = {domain_name}_edges + 1;"]
+        for edge, value in sorted((edge, value) for name, edge, value in events if name == domain_name):
+            body += [f"    if ({domain_name}_edges == {edge}) begin",
+                     f"      #0.1 {domain_name}_rst_n = 1'b{value};"]
+            if value:
+                body.append(f"      if ({domain_name}_release < 0) {domain_name}_release = {domain_name}_edges;")
+            body += [f"      $display(\"[reset] {domain_name}_rst_n {'released' if value else 'asserted'} "
+                     f"at {domain_name}_clk edge %0d\", {domain_name}_edges);",
+                     "    end"]
+        body += ["  end", ""]
+    body.append("  // Sample every output before each edge of its clock once its domain has first left reset")
     for domain_name in ("core", "cfg"):
         body.append(f"  always @(negedge {domain_name}_clk) begin")
         body.append(f"    if ({domain_name}_release >= 0 && {domain_name}_edges >= {domain_name}_release + {LEAVE_EDGES}) begin")
@@ -171,26 +202,8 @@ def write_bench(path, netlist, arguments):
     return controls
 
 
-def run(arguments):
-    work = Path(arguments.work)
-    work.mkdir(parents=True, exist_ok=True)
-
-    # Read the netlist
-    say(TAG, f"netlist {arguments.netlist}, idle data {arguments.idle}")
-    model_files = prepare_models(work / "models")
-    netlist = Netlist(arguments.netlist, model_directions(model_files))
-    say(TAG, f"read {len(netlist.cells)} cells")
-
-    # Write the testbench and simulate
-    bench = work / "reset_known_tb.v"
-    controls = write_bench(bench, netlist, arguments)
-    say(TAG, f"control outputs: {' '.join(controls)}")
-    say(TAG, f"both resets low from power-up, core_rst_n for {arguments.core_reset_cycles} core_clk cycles "
-             f"and cfg_rst_n for {arguments.cfg_reset_cycles} cfg_clk cycles, "
-             f"then {arguments.core_cycles} core_clk and {arguments.cfg_cycles} cfg_clk cycles in all")
-    log = simulate(TAG, work, bench, "reset_known_tb", arguments.netlist, model_files, arguments.timeout)
-
-    # Judge every control output
+def judge(netlist, log, work, scenario):
+    """Misses of one run: every control output sampled and never unknown."""
     unknown_registers = {line.split()[1] for line in log.splitlines()
                          if line.startswith("PROBE ") and line.split()[-1] in ("x", "z")}
     misses = []
@@ -207,7 +220,7 @@ def run(arguments):
             first = f", first at {domain}_clk edge {first_unknown}" if unknown else ""
             say(TAG, f"{'ok  ' if ok else 'MISS'} {port:16s} {domain:4s} {samples} cycles sampled, {unknown} unknown{first}")
             if not ok:
-                misses.append(f"{port} unknown in {unknown} of {samples} {domain} cycles after reset")
+                misses.append(f"{scenario}: {port} unknown in {unknown} of {samples} {domain} cycles after reset")
                 for stage, registers in zip(("driving", "one stage behind"), probes_for(netlist, port)):
                     behind = [cell for cell, _ in registers if cell in unknown_registers]
                     if behind:
@@ -217,17 +230,41 @@ def run(arguments):
             state = "known" if unknown == 0 else f"unknown in {unknown} of {samples} cycles"
             say(TAG, f"info {port:16s} {domain:4s} data, {width} bits, {state}")
     if reported != len(netlist.ports) - sum(1 for kind in netlist.ports.values() if kind == "input"):
-        raise CheckError(f"simulation reported {reported} outputs (log {work / 'simulation.log'})")
+        raise CheckError(f"{scenario}: simulation reported {reported} outputs (log {work / 'simulation.log'})")
+    return misses
+
+
+def run(arguments):
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+
+    # Read the netlist
+    say(TAG, f"netlist {arguments.netlist}, idle data {arguments.idle}")
+    model_files = prepare_models(work / "models")
+    netlist = Netlist(arguments.netlist, model_directions(model_files))
+    say(TAG, f"read {len(netlist.cells)} cells")
+
+    # Simulate each power-up order, each followed by the same later pulses
+    misses = []
+    runs = scenarios(arguments)
+    for scenario, release in runs.items():
+        scenario_work = work / scenario
+        scenario_work.mkdir(parents=True, exist_ok=True)
+        bench = scenario_work / "reset_known_tb.v"
+        controls = write_bench(bench, netlist, arguments, release)
+        say(TAG, f"{scenario}: both resets low from power-up, core_rst_n released at core_clk edge {release[0]}, "
+                 f"cfg_rst_n at cfg_clk edge {release[1]}, then {len(pulses()) // 2} pulses of "
+                 f"{MINIMUM_RESET_CYCLES} cycles, {arguments.core_cycles} core_clk and "
+                 f"{arguments.cfg_cycles} cfg_clk cycles in all")
+        say(TAG, f"{scenario}: control outputs {' '.join(controls)}")
+        log = simulate(TAG, scenario_work, bench, "reset_known_tb", arguments.netlist, model_files, arguments.timeout)
+        misses += judge(netlist, log, scenario_work, scenario)
+
     for miss in misses:
         say(TAG, f"MISS {miss}")
-    say(TAG, f"RESULT {'FAIL' if misses else 'PASS'}: {len(controls)} control outputs, {len(misses)} unknown after reset")
+    say(TAG, f"RESULT {'FAIL' if misses else 'PASS'}: {len(runs)} power-up orders, {len(controls)} control outputs, "
+             f"{len(misses)} unknown after reset")
     return 1 if misses else 0
-
-
-def power_up_core_cycles(cfg_cycles):
-    """First core_clk edge at or after the edge that releases cfg_rst_n."""
-    cfg_release = CFG_START + (2 * cfg_cycles - 1) * CFG_HALF_PERIOD
-    return math.ceil((cfg_release / CORE_HALF_PERIOD + 1) / 2)
 
 
 def main():
@@ -237,14 +274,13 @@ def main():
     parser.add_argument("--idle", choices=("0", "x"), default="0",
                         help="value of the data inputs while their valid or request is 0")
     parser.add_argument("--core-reset-cycles", type=int,
-                        help="default: released with cfg_rst_n, as the power-up rule allows")
-    parser.add_argument("--cfg-reset-cycles", type=int, default=MINIMUM_RESET_CYCLES)
-    parser.add_argument("--core-cycles", type=int, default=400)
-    parser.add_argument("--cfg-cycles", type=int, default=60)
+                        help="release core_rst_n at this core_clk edge instead of the three standard orders")
+    parser.add_argument("--cfg-reset-cycles", type=int,
+                        help="release cfg_rst_n at this cfg_clk edge instead of the three standard orders")
+    parser.add_argument("--core-cycles", type=int, default=core_edge_at(CFG_CYCLES) + 10)
+    parser.add_argument("--cfg-cycles", type=int, default=CFG_CYCLES)
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
-    if arguments.core_reset_cycles is None:
-        arguments.core_reset_cycles = power_up_core_cycles(arguments.cfg_reset_cycles)
     main_guard(TAG, lambda: run(arguments))
 
 
