@@ -83,6 +83,7 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=both_resets",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+4",
       "+test=registers",
       "+test=thru",
       "+test=backpressure"

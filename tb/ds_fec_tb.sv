@@ -602,10 +602,17 @@ module ds_fec_tb;
     end
   endtask
 
+  // A profile write holds sc_ready low, so before the first commit an idle input must keep it high
+  logic commit_requested = 1'b0;
+
   always @(posedge core_clk) begin
     core_cycle++;
     track_core_reset();
     check_core_window();
+    if (core_started && $isunknown({sc_ready, mac_valid, mac_first, mac_last, mac_corrected, mac_failed, mac_info_bits, thru_out_valid}))
+      fail("a core control output is unknown after reset");
+    if (core_started && core_rst_n && core_high_edges > 5 && !commit_requested && !sc_valid && !sc_ready)
+      fail("sc_ready fell before any profile commit: a profile write that the register port did not request");
     if (core_low_edges == 5)
       flush_after_core_reset();
     feed_step();
@@ -654,6 +661,8 @@ module ds_fec_tb;
 
     if (cfg_window && cfg_ack)
       fail("cfg_ack is 1 while the register domain is in reset");
+    if (cfg_started && $isunknown(cfg_ack))
+      fail("cfg_ack is unknown after reset");
     if (cfg_started && !cfg_window && cfg_low_edges == 0) begin
       if (cfg_rdata != 32'h0 && !(cfg_ack && !cfg_write))
         fail($sformatf("cfg_rdata is %h outside the acknowledge of a read", cfg_rdata));
@@ -699,6 +708,8 @@ module ds_fec_tb;
       @(negedge cfg_clk);
     if (!cfg_rst_n)
       return;
+    if (write && address == ADDR_PROFILE_COMMIT)
+      commit_requested = 1'b1;
     cfg_busy = 1'b1;
     cfg_req = 1'b1;
     cfg_write = write;
@@ -1432,6 +1443,186 @@ module ds_fec_tb;
       fail($sformatf("through bus: %0d words in, %0d out", thru_words_in, thru_words_out));
   endtask
 
+  // Reset sweep over register transfers
+
+  localparam int SWEEP_KINDS = 5;
+  localparam int SWEEP_OFFSETS = 43;
+
+  int sweep_acknowledged = 0;
+  int sweep_cut = 0;
+  logic [8:0] sweep_address = '0;
+  logic [255:0] sweep_data = '0;
+
+  function automatic string sweep_kind_name(input int kind);
+    case (kind)
+      0: return "core_rst_n alone";
+      1: return "cfg_rst_n alone";
+      2: return "both together";
+      3: return "core_rst_n first, released first";
+      default: return "cfg_rst_n first, released first";
+    endcase
+  endfunction
+
+  // Pulse the pins of one kind, each low for exactly its minimum length unless the kind holds it longer
+  task automatic sweep_pulse(input int kind);
+    realtime core_length;
+    realtime cfg_length;
+    realtime lag;
+
+    core_length = real'(CORE_RESET_CYCLES) * core_period_ns;
+    cfg_length = real'(CFG_RESET_CYCLES) * 5.0;
+    lag = real'(sequence_below(1000)) / 1000.0;
+    case (kind)
+      0: begin
+        core_rst_n = 1'b0;
+        #(core_length) core_rst_n = 1'b1;
+      end
+      1: begin
+        cfg_rst_n = 1'b0;
+        #(cfg_length) cfg_rst_n = 1'b1;
+      end
+      2: begin
+        core_rst_n = 1'b0;
+        cfg_rst_n = 1'b0;
+        #(cfg_length);
+        core_rst_n = 1'b1;
+        cfg_rst_n = 1'b1;
+      end
+      3: fork
+        begin
+          core_rst_n = 1'b0;
+          #(core_length) core_rst_n = 1'b1;
+        end
+        begin
+          #(lag * core_length) cfg_rst_n = 1'b0;
+          #(cfg_length) cfg_rst_n = 1'b1;
+        end
+      join
+      default: fork
+        begin
+          cfg_rst_n = 1'b0;
+          #(cfg_length) cfg_rst_n = 1'b1;
+        end
+        begin
+          #(lag * cfg_length / 2.0) core_rst_n = 1'b0;
+          #(cfg_length * (1.0 - lag / 2.0) + real'(1 + sequence_below(8)) * core_period_ns) core_rst_n = 1'b1;
+        end
+      join
+    endcase
+  endtask
+
+  // Cut one transfer with a reset that starts a given number of core cycles after cfg_req rises
+  task automatic sweep_transfer(input int kind, input int offset, input logic commit);
+    logic [31:0] value;
+    logic done;
+    int low;
+    int word;
+
+    low = done_since_reset;
+    fork
+      begin
+        if (commit)
+          cfg_access(1'b1, ADDR_PROFILE_COMMIT, 32'h1, value, done);
+        else
+          cfg_access(1'b0, ADDR_CODEWORDS, 32'h0, value, done);
+      end
+      begin
+        wait (cfg_req);
+        #((real'(offset) + real'(sequence_below(1000)) / 1000.0) * core_period_ns);
+        sweep_pulse(kind);
+      end
+    join
+
+    // Check the cut transfer
+    if (done)
+      sweep_acknowledged++;
+    else
+      sweep_cut++;
+    if (!done && kind == 0)
+      fail($sformatf("%s at core cycle %0d: the transfer was lost across a core reset alone", sweep_kind_name(kind), offset));
+    if (done && !commit && !(kind != 1 && int'(value) <= done_since_reset) && (int'(value) < low - 1 || int'(value) > low + 1))
+      fail($sformatf("%s at core cycle %0d: CODEWORDS read %0d across the reset, the MAC took %0d", sweep_kind_name(kind), offset, value, low));
+
+    // Access in the first cycle after the reset: the staging registers are unchanged
+    word = offset % 8;
+    cfg_access(1'b0, ADDR_PROFILE_ADDRESS, 32'h0, value, done);
+    if (!done || value != {23'h0, sweep_address})
+      fail($sformatf("%s at core cycle %0d: PROFILE_ADDRESS after the reset: done %b value %h, staged %h",
+                     sweep_kind_name(kind), offset, done, value, sweep_address));
+    register_expect(ADDR_PROFILE_DATA + 16'(4 * word), sweep_data[32*word +: 32], '1,
+                    $sformatf("%s at core cycle %0d: PROFILE_DATA%0d after the reset", sweep_kind_name(kind), offset, word));
+    check_codewords_in_traffic();
+  endtask
+
+  task automatic test_reset_sweep();
+    int last;
+    int position;
+    int commit_word;
+    int poison_word;
+    int restart;
+
+    last = codeword_total - 1;
+    if (last < 1) begin
+      fail("reset_sweep needs a case with two codewords");
+      return;
+    end
+    mac_ready_percent = 80;
+    feed_pause_in_reset = 1'b1;
+    feed_restart_on_reset = 1'b1;
+    thru_mode = 1;
+    thru_percent = 50;
+
+    // Load every profile and hold back the last codeword
+    fork
+      load_profiles(0, codeword_total);
+      start_feed(0, last);
+    join
+
+    // Pick two words that only the last codeword's loading decides
+    position = codeword_first_sc[last];
+    commit_word = word_of(position);
+    poison_word = commit_word;
+    while (poison_word == commit_word && position < codeword_end_sc[last] - 64) begin
+      position += 64;
+      poison_word = word_of(position);
+    end
+    if (poison_word == commit_word)
+      fail("reset_sweep needs a last codeword over two profile words");
+
+    // Commits of the word that the memory already holds, so that only a misdirected or partial write shows
+    sweep_address = 9'(commit_word);
+    sweep_data = profile_source(codeword_first_sc[last]);
+    staging_valid = 1'b0;
+    stage_profile_word(commit_word, sweep_data);
+    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+      note($sformatf("commit sweep, %s, %0d assertion points", sweep_kind_name(kind), SWEEP_OFFSETS));
+      for (int offset = 0; offset < SWEEP_OFFSETS; offset++)
+        sweep_transfer(kind, offset, 1'b1);
+    end
+
+    // Counter reads with a wrong word staged, which any unrequested commit would write
+    sweep_address = 9'(poison_word);
+    sweep_data = ~profile_source(position);
+    staging_valid = 1'b0;
+    stage_profile_word(poison_word, sweep_data);
+    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+      note($sformatf("counter read sweep, %s, %0d assertion points", sweep_kind_name(kind), SWEEP_OFFSETS));
+      for (int offset = 0; offset < SWEEP_OFFSETS; offset++)
+        sweep_transfer(kind, offset, 1'b0);
+    end
+    note($sformatf("%0d swept transfers acknowledged, %0d cut by a register reset", sweep_acknowledged, sweep_cut));
+
+    // Decode the held-back codeword, which reads both swept words
+    restart = feed_restart_codeword >= 0 ? feed_restart_codeword : 0;
+    note($sformatf("feeding codewords %0d to %0d after the sweep", restart, last));
+    @(negedge core_clk);
+    feed_end = sc_total;
+    while (done_since_reset < codeword_total - restart && core_cycle < watchdog_limit)
+      @(negedge core_clk);
+    check_drained("reset_sweep");
+    check_counters("reset_sweep");
+  endtask
+
   // Main sequence
 
   initial begin : sequence_main
@@ -1454,7 +1645,7 @@ module ds_fec_tb;
       "workload", "loadings", "shortened", "bch", "lone": case_name = test_name;
       "core_reset", "backpressure": case_name = "bch";
       "cfg_reset": case_name = "shortened";
-      "both_resets": case_name = "shortened";
+      "both_resets", "reset_sweep": case_name = "shortened";
       "registers": case_name = "workload";
       default: case_name = "";
     endcase
@@ -1470,13 +1661,20 @@ module ds_fec_tb;
     if (test_name == "backpressure")
       watchdog_limit += 3 * HOLD_CYCLES;
 
-    // Power-up reset of both domains
+    // Power-up reset of both domains, core_rst_n released first in the reset sweep
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
-    repeat (12) @(posedge cfg_clk);
-    #0.71 cfg_rst_n = 1'b1;
-    repeat (9) @(posedge core_clk);
-    #0.2 core_rst_n = 1'b1;
+    if (test_name == "reset_sweep") begin
+      repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+      #0.2 core_rst_n = 1'b1;
+      repeat (12) @(posedge cfg_clk);
+      #0.71 cfg_rst_n = 1'b1;
+    end else begin
+      repeat (12) @(posedge cfg_clk);
+      #0.71 cfg_rst_n = 1'b1;
+      repeat (9) @(posedge core_clk);
+      #0.2 core_rst_n = 1'b1;
+    end
     wait (core_started && cfg_started);
     note("out of reset");
 
@@ -1487,6 +1685,7 @@ module ds_fec_tb;
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "both_resets": test_both_resets();
+      "reset_sweep": test_reset_sweep();
       "registers": test_registers();
       "thru": test_thru();
       "backpressure": test_backpressure();
