@@ -335,10 +335,13 @@ third edge after the pin rises. The ports close one edge later: a transfer can
 still take place at the fourth edge after the pin falls, and a subcarrier taken
 there is dropped. From the fifth edge ``sc_ready``, ``mac_valid`` and
 ``cfg_ack`` stay 0 until the domain has left reset. Hold each pin low for at
-least 8 cycles of its own clock. At power-up, assert both resets together and
-release ``core_rst_n`` no earlier than ``cfg_rst_n``. The core domain's side of
-the register crossing samples the register domain's request, which is known
-only once the register domain has been reset.
+least 8 cycles of its own clock, which is the minimum length of either reset.
+
+At power-up, assert both resets. You can release them in either order. Later
+you can assert either reset alone, or both with any overlap and in any order
+of release, at any point of a register transfer. The core side of the register
+crossing takes no request while ``cfg_rst_n`` is low, so it never acts on the
+register domain's state before that domain has been reset.
 
 .. list-table::
    :header-rows: 1
@@ -352,14 +355,16 @@ only once the register domain has been reset.
        The counters are cleared. ``sc_ready`` and ``mac_valid`` are 0 while the
        domain is in reset. The profile memory, the register block and the
        through bus are not affected. A register access in flight waits for the
-       reset to end (see above).
+       reset to end (see above). A commit that was already written when the
+       reset arrived is written a second time with the same data.
    * - ``cfg_rst_n``
      - The register block and the register side of the crossing are reset.
        The staged profile word and ``PROFILE_ADDRESS`` keep their values,
        because they are the data that the crossing holds, and are undefined
        after power-up. A commit in flight is either performed whole or not at
-       all, and can be performed a second time with the same data. Decoding, the MAC port
-       and the through bus are not affected.
+       all. If the reset cut off its acknowledge, repeating it performs it a
+       second time with the same data. Decoding, the MAC port and the through
+       bus are not affected.
 
 After either reset ends, the first access is taken in the first cycle: a
 subcarrier offered in the first core cycle after the domain leaves reset is

@@ -490,6 +490,30 @@ synchronizer in its own domain. Every other flip-flop that needs a reset has a
 synchronous one, because no scan flop of the library has an asynchronous
 reset. The through-bus stages and the lanes' delay lines have no reset.
 
+A reset of one domain leaves the other domain running. The register crossing
+is a four-phase handshake: the register block raises a request and holds its
+fields, the core side answers with an acknowledge and holds the counter value,
+and each side sees the other's level through a two-flop synchronizer. The
+core side also samples ``cfg_rst_n`` through a synchronizer of its own and
+takes the request as low while it sees the pin low. The request flop is
+unknown until the register domain has been reset, but the pin is known from
+power-up, so the core side never acts on the register domain's state before
+its reset, in either order of release. The core side's own reset returns it to
+idle and keeps an acknowledge that is already raised until the request falls,
+so the register block never takes a changing counter value, nor an old
+acknowledge for its next request.
+
+The minimum length of each reset is 8 cycles of its own clock. The domain
+enters reset on the third edge after the pin falls, and its flops take their
+reset values on the fourth, so 8 cycles hold the domain in reset for at least
+4 edges and clear every register with a reset. For ``cfg_rst_n`` the length
+must also cover the crossing: the request is 0 from the fourth ``cfg_clk``
+edge, and the core side's request synchronizer then needs 2 ``core_clk``
+cycles (1.8 ns) to carry the 0. Both must happen before the core side sees the
+pin rise, which is at least 8 ``cfg_clk`` cycles after it fell, so the margin is
+about 18 ns. The core side sees the pin fall within 3 ``core_clk`` cycles,
+well before the register block is reset, so it stops taking requests first.
+
 Test
 ~~~~
 
