@@ -183,6 +183,16 @@ utilization of the core.
      - not run
      - 44,568 um2, 55%
      - ``routing.rst``
+   * - B1
+     - 42765a4
+     - synthesis
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read (103,675 cells)
+     - ``reset_bridge.rst``
 
 Runs P2 to P4 were made from working copies between commits 141f958 and
 299830f, each with the whole RTL resynthesized. P5 failed its first detailed
