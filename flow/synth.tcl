@@ -10,6 +10,14 @@ hierarchy -check -top $::env(DESIGN_NAME)
 yosys proc
 setattr -set keep 1 a:keep %ci1 t:\$dff t:\$sdff t:\$dffe t:\$sdffe t:\$sdffce %u %u %u %u %i
 
+# Map register arrays to flops word by word
+# Done ahead of synth, whose memory_share and opt_mem_widen join words written
+# at constant addresses into wider ones. Joined words take the names of other
+# RTL registers (u_bch.u_chien.entry[1] held entries 4 to 7), and the sign-off
+# rtl check pairs flops by name.
+memory_collect
+memory_map
+
 # Elaborate and flatten
 synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$::env(SYNTH_ARGS)
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
