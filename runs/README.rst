@@ -197,5 +197,6 @@ S1 and S2 took N2's placed database through the tree and repair stages of
 the named flow, which stitch the scan chains again after the tree. Their
 slack is on placement parasitics.
 
-Other records: ``schedule.rst`` (the decoder schedule and its cycle figures)
-and ``lanes.rst`` (the lane count).
+Other records: ``schedule.rst`` (the decoder schedule and its cycle figures),
+``lanes.rst`` (the lane count) and ``rtl_check.rst`` (the sign-off rtl check
+and the synthesis of register arrays).
