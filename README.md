@@ -93,10 +93,12 @@ Known weaknesses:
   and a second pass was 10% done after 16 minutes. The placement is too
   crowded for the router at 56%, and the LVS shorts and DRC failures of N3
   come from these markers.
-* The sign-off rtl check left 570 registers of N3's netlist unequal to the
-  RTL and 255 registers without a partner on one side, most in the BCH
-  Chien search and error list, while equiv (netlist against synthesis) and
-  gatesim pass. The cause has not been found.
+* The sign-off rtl check fails on the netlists of N3 and N4 (570 of 27,874
+  registers in N3), because their synthesis joined the words of register
+  arrays, such as the Chien search's error list, into wider words whose flops
+  took the names of other RTL registers. Synthesis now maps every array to
+  flops before `synth`, and the check passes on a fresh synthesis
+  (`runs/rtl_check.rst`), but no layout has been built from it yet.
 * After the tree, runs S2 and N4 still miss hold at FF by 40 to 61 ps on the
   channel buffer's memory write data, where hold repair stops (RSZ-0064).
   Their cell area is 55% of the core, over the 54% that the utilization check
