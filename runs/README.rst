@@ -208,5 +208,6 @@ the named flow, which stitch the scan chains again after the tree. Their
 slack is on placement parasitics.
 
 Other records: ``schedule.rst`` (the decoder schedule and its cycle figures),
-``lanes.rst`` (the lane count) and ``views.rst`` (the hand-off views built
-from N3 and their checks).
+``lanes.rst`` (the lane count), ``views.rst`` (the hand-off views built
+from N3 and their checks) and ``rtl_check.rst`` (the sign-off rtl check
+and the synthesis of register arrays).
