@@ -32,7 +32,6 @@
     "rtl/ds_fec_rotator.sv",
     "rtl/ds_fec_sram_256x128.sv",
     "rtl/ds_fec_sram_256x256.sv",
-    "rtl/ds_fec_sram_256x64.sv",
     "rtl/ds_fec_sync.sv",
     "rtl/ds_fec_thru.sv",
     "rtl/ds_fec_transposer.sv"
@@ -92,8 +91,7 @@
   "model": "model/",
   "macros": [
     "fakeram7_256x256",
-    "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x128"
   ],
   "platform": "asap7",
   "flow": {

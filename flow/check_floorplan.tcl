@@ -65,10 +65,8 @@ set plan {
   u_input.u_profile.u_ram_high     west   MY
   u_input.u_chanbuf.u_ram_even     west   R0
   u_input.u_chanbuf.u_ram_odd      west   R0
-  u_core.u_app0.u_ram_wide         middle MY
-  u_core.u_app0.u_ram_narrow       middle MY
-  u_core.u_app1.u_ram_wide         middle R0
-  u_core.u_app1.u_ram_narrow       middle R0
+  u_core.u_app0.u_ram              middle MY
+  u_core.u_app1.u_ram              middle R0
   u_core.u_sign.u_ram              middle MY
   u_core.u_magnitude.u_ram         middle R0
   u_bch.u_hd.u_ram                 east   R0

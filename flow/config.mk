@@ -14,7 +14,7 @@ export VERILOG_FILES = $(foreach file,$(RTL_FILES),$(if $(filter /%,$(file)),$(f
 export SDC_FILE = $(FLOW_DIR)/constraints/ds_fec_func.sdc
 
 # Memories
-MEMORIES = fakeram7_256x256 fakeram_256x64 fakeram_256x128
+MEMORIES = fakeram7_256x256 fakeram_256x128
 export ADDITIONAL_LEFS = $(foreach macro,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 

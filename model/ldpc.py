@@ -63,7 +63,7 @@ def load(channel_llr):
 
 
 def update_row_group(app, messages, layer, row_group):
-    """Offset min-sum on the 45 rows of one row group; updates app and messages in place.
+    """Offset min-sum on the LANES rows of one row group; updates app and messages in place.
     An absent bit and the missing edge enter as +15 and keep their APP value."""
     rows = row_group + WORDS * np.arange(LANES)
     positions = EDGES[layer][rows]

@@ -54,7 +54,7 @@ module ds_fec
   logic                        load_start;
   logic                        load_read;
   logic [5:0]                  load_block;
-  logic [2:0]                  load_word;
+  logic [WORD_BITS-1:0]        load_word;
   logic [LANES*LLR_BITS-1:0]   load_data;
 
   logic                        hd_write;

@@ -7,7 +7,7 @@ module ds_fec_chanbuf
   input  logic                       reset,
   input  logic                       write_request,
   input  logic [5:0]                 write_block,
-  input  logic [2:0]                 write_word,
+  input  logic [WORD_BITS-1:0]       write_word,
   input  logic [LANES*LLR_BITS-1:0]  write_data,
   input  logic [13:0]                write_info_bits,
   output logic                       write_accept,
@@ -16,11 +16,16 @@ module ds_fec_chanbuf
   input  logic                       load_start,
   input  logic                       load_read,
   input  logic [5:0]                 load_block,
-  input  logic [2:0]                 load_word,
+  input  logic [WORD_BITS-1:0]       load_word,
   output logic [LANES*LLR_BITS-1:0]  load_data
 );
 
   localparam int DATA_BITS = LANES * LLR_BITS;
+
+  // Stop on words that overflow the macros
+  if (DATA_BITS > 256 || (COLUMNS + 1) / 2 * WORDS > 256) begin : g_size_check
+    $fatal(1, "ds_fec_chanbuf: the channel LLRs of a codeword do not fit two 256x256 macros");
+  end
 
   logic [COLUMNS-1:0] occupied;
   logic               block_free;
@@ -34,6 +39,8 @@ module ds_fec_chanbuf
   logic               odd_enable;
   logic               odd_write;
   logic [7:0]         odd_address;
+  logic [7:0]         write_address;
+  logic [7:0]         load_address;
   logic [255:0]       ram_write_data;
   logic [255:0]       even_data;
   logic [255:0]       odd_data;
@@ -57,6 +64,10 @@ module ds_fec_chanbuf
   assign write_even   = write_accept & ~write_block[0];
   assign write_odd    = write_accept & write_block[0];
 
+  // Place block c at word (c / 2) * WORDS of its macro
+  assign write_address = 8'(write_block[5:1] * WORDS) + 8'(write_word);
+  assign load_address  = 8'(load_block[5:1] * WORDS) + 8'(load_word);
+
   // Register the macro inputs
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -74,9 +85,9 @@ module ds_fec_chanbuf
 
   always_ff @(posedge clk) begin
     if (read_even | write_even)
-      even_address <= write_even ? {write_block[5:1], write_word} : {load_block[5:1], load_word};
+      even_address <= write_even ? write_address : load_address;
     if (read_odd | write_odd)
-      odd_address <= write_odd ? {write_block[5:1], write_word} : {load_block[5:1], load_word};
+      odd_address <= write_odd ? write_address : load_address;
   end
 
   // Write data comes straight from the transposer, which holds it for the write cycle
@@ -126,9 +137,9 @@ module ds_fec_chanbuf
       occupied <= '0;
     end else begin
       for (int block = 0; block < COLUMNS; block++) begin
-        if (load_read && load_word == 3'd7 && load_block == 6'(block))
+        if (load_read && load_word == WORD_BITS'(WORDS - 1) && load_block == 6'(block))
           occupied[block] <= 1'b0;
-        else if (write_accept && write_word == 3'd7 && write_block == 6'(block))
+        else if (write_accept && write_word == WORD_BITS'(WORDS - 1) && write_block == 6'(block))
           occupied[block] <= 1'b1;
       end
     end
@@ -140,7 +151,7 @@ module ds_fec_chanbuf
       last_write  <= 1'b0;
       cb_cw_ready <= 1'b0;
     end else begin
-      last_write <= write_accept && write_word == 3'd7 && write_block == 6'(COLUMNS-1);
+      last_write <= write_accept && write_word == WORD_BITS'(WORDS - 1) && write_block == 6'(COLUMNS-1);
       if (last_write)
         cb_cw_ready <= 1'b1;
       else if (load_start)

@@ -23,7 +23,7 @@ module ds_fec_input
   input  logic                       load_start,
   input  logic                       load_read,
   input  logic [5:0]                 load_block,
-  input  logic [2:0]                 load_word,
+  input  logic [WORD_BITS-1:0]       load_word,
   output logic [LANES*LLR_BITS-1:0]  load_data
 );
 
@@ -46,7 +46,7 @@ module ds_fec_input
   logic [13:0]                item_info_bits;
   logic                       write_request;
   logic [5:0]                 write_block;
-  logic [2:0]                 write_word;
+  logic [WORD_BITS-1:0]       write_word;
   logic [LANES*LLR_BITS-1:0]  write_data;
   logic [13:0]                write_info_bits;
   logic                       write_accept;

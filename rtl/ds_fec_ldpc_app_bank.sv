@@ -5,26 +5,17 @@ module ds_fec_ldpc_app_bank (
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
-  input  logic [319:0] write_data,
-  output logic [319:0] read_data
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
 );
 
-  ds_fec_sram_256x256 u_ram_wide (
+  ds_fec_sram_256x256 u_ram (
     .clk        (clk),
     .enable     (enable),
     .write      (write),
     .address    (address),
-    .write_data (write_data[255:0]),
-    .read_data  (read_data[255:0])
-  );
-
-  ds_fec_sram_256x64 u_ram_narrow (
-    .clk        (clk),
-    .enable     (enable),
-    .write      (write),
-    .address    (address),
-    .write_data (write_data[319:256]),
-    .read_data  (read_data[319:256])
+    .write_data (write_data),
+    .read_data  (read_data)
   );
 
 endmodule

@@ -24,10 +24,10 @@ module ds_fec_ldpc_core
   output logic                        stat_conflict
 );
 
-  localparam int GROUP_LANES     = 5;
+  localparam int GROUP_LANES     = 4;
   localparam int GROUPS          = LANES / GROUP_LANES;
   localparam int APP_WIDTH       = LANES * APP_BITS;
-  localparam int BANK_WIDTH      = 320;
+  localparam int BANK_WIDTH      = 256;
   localparam int LAST_STAGE      = READ_TO_WRITE - 2;
   localparam int ROW_GROUPS      = LAYERS * WORDS;
   localparam int MAGNITUDE_LANES = 128 / RESULT_BITS;
@@ -40,13 +40,22 @@ module ds_fec_ldpc_core
   // APP code of an absent bit, outside the saturated range
   localparam logic [APP_BITS-1:0] ABSENT_APP = {1'b1, {(APP_BITS-1){1'b0}}};
 
+  // Stop on a schedule written for another lane count, and on words that overflow the memories
+  if (SCHEDULE_LANES != LANES) begin : g_schedule_check
+    $fatal(1, "ds_fec_ldpc_core: the schedule package was written for another lane count");
+  end
+  if (LANES % GROUP_LANES != 0 || APP_WIDTH > BANK_WIDTH || SIGN_GROUPS * LANES > 256 || SIGN_WORDS > 256
+      || ROW_GROUPS * MAGNITUDE_WORDS > 256) begin : g_width_check
+    $fatal(1, "ds_fec_ldpc_core: LANES does not fit the lane groups or the memory words");
+  end
+
   typedef struct packed {
     logic                 slot;
     logic                 edge_read;
     logic                 write;
     logic                 pair_first;
     logic                 pair_second;
-    logic [1:0]           pair;
+    logic [PAIR_BITS-1:0] pair;
     logic                 mask;
     logic                 output_read;
     logic                 bank;
@@ -65,7 +74,7 @@ module ds_fec_ldpc_core
     logic       write;
     logic       pair_first;
     logic       pair_second;
-    logic [1:0] pair;
+    logic [PAIR_BITS-1:0] pair;
     logic       mask;
     logic       bank;
     logic [7:0] address;
@@ -135,14 +144,14 @@ module ds_fec_ldpc_core
   logic                decode_running;
   logic [2:0]          iteration;
   logic [2:0]          layer;
-  logic [3:0]          row_group;
+  logic [WORD_BITS-1:0] row_group;
   logic [POSITION_BITS-1:0] position;
   logic [3:0]          gap_left;
   logic                entry_slot;
   logic                entry_idle;
   logic                entry_first_iteration;
   logic [2:0]          entry_layer;
-  logic [3:0]          entry_row_group;
+  logic [WORD_BITS-1:0] entry_row_group;
   logic [POSITION_BITS-1:0] entry_position;
   layer_entry_t        entry;
   logic [1:0]          start_count;
@@ -467,7 +476,7 @@ module ds_fec_ldpc_core
           position <= position + 1'b1;
         end else begin
           position <= '0;
-          if (row_group != 4'(WORDS - 1)) begin
+          if (row_group != WORD_BITS'(WORDS - 1)) begin
             row_group <= row_group + 1'b1;
           end else begin
             row_group <= '0;
@@ -505,7 +514,7 @@ module ds_fec_ldpc_core
     word           = WORD_BITS'(carry ? word_sum - 5'(WORDS) : word_sum);
     use_load       = entry_first_iteration && entry.load_rows[entry_row_group];
     second         = entry.second_rows[entry_row_group];
-    previous_carry = !use_load && (4'(word) < (second ? entry.previous_word_b : entry.previous_word_a));
+    previous_carry = !use_load && (word < (second ? entry.previous_word_b : entry.previous_word_a));
     base           = use_load ? entry.lane_shift : second ? entry.rotation_b : entry.rotation_a;
 
     decode_command                 = '0;
@@ -516,7 +525,7 @@ module ds_fec_ldpc_core
     decode_command.pair_second     = decode_command.edge_read && entry.pair_second;
     decode_command.pair            = entry.pair;
     decode_command.mask            = decode_command.edge_read && entry.mask
-                                     && entry_row_group == 4'(MASK_ROW_GROUP);
+                                     && entry_row_group == WORD_BITS'(MASK_ROW_GROUP);
     decode_command.bank            = entry.bank;
     decode_command.address         = 8'(entry.bank_index * WORDS) + 8'(word);
     decode_command.position        = entry_position;
@@ -709,9 +718,9 @@ module ds_fec_ldpc_core
   end
 
   // Undo the rotation of the word's last write-back
-  assign output_second     = output_entry.second_words[4'(output_stage_word[2])];
+  assign output_second     = output_entry.second_words[output_stage_word[2]];
   assign output_lane_shift = output_second ? output_entry.lane_shift_b : output_entry.lane_shift_a;
-  assign output_carry      = 4'(output_stage_word[2]) < (output_second ? output_entry.word_shift_b
+  assign output_carry      = output_stage_word[2] < (output_second ? output_entry.word_shift_b
                                                                        : output_entry.word_shift_a);
   assign output_rotation   = (output_carry && output_lane_shift == 6'(LANES - 1)) ? 6'd0
                              : output_lane_shift + 6'(output_carry);
@@ -857,7 +866,7 @@ module ds_fec_ldpc_core
         write_position[group]        <= tail[LAST_STAGE-2].position;
         write_pair_second[group]     <= tail[LAST_STAGE-2].pair_second;
         for (int pair = 0; pair < MAX_PAIRS; pair++) begin
-          pair_capture[group][pair]  <= tail[LAST_STAGE-1].pair_first && tail[LAST_STAGE-1].pair == 2'(pair);
+          pair_capture[group][pair]  <= tail[LAST_STAGE-1].pair_first && tail[LAST_STAGE-1].pair == PAIR_BITS'(pair);
         end
       end
     end
@@ -873,9 +882,10 @@ module ds_fec_ldpc_core
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pair
     localparam int GROUP = lane / GROUP_LANES;
     logic [MAX_PAIRS-1:0][DELTA_BITS-1:0] offered;
+    logic [DELTA_BITS-1:0]                offered_any;
 
     for (genvar pair = 0; pair < MAX_PAIRS; pair++) begin : g_offset
-      localparam int SOURCE = (lane + int'(pair_offset(2'(pair)))) % LANES;
+      localparam int SOURCE = (lane + int'(pair_offset(PAIR_BITS'(pair)))) % LANES;
       if (pair < PAIRS) begin : g_used
         assign offered[pair] = {DELTA_BITS{pair_capture[GROUP][pair]}} & lane_delta[SOURCE];
       end else begin : g_unused
@@ -883,9 +893,16 @@ module ds_fec_ldpc_core
       end
     end
 
+    always_comb begin
+      offered_any = '0;
+      for (int pair = 0; pair < MAX_PAIRS; pair++) begin
+        offered_any |= offered[pair];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (pair_capture[GROUP] != 0) begin
-        pair_delta[lane] <= offered[0] | offered[1] | offered[2] | offered[3];
+        pair_delta[lane] <= offered_any;
       end
     end
   end

@@ -2,9 +2,10 @@
 
 package ds_fec_pkg;
 
-  localparam int LANES         = 45;
+  localparam int LANES         = 36;
   localparam int BLOCK_BITS    = 360;
   localparam int WORDS         = BLOCK_BITS / LANES;
+  localparam int WORD_BITS     = $clog2(WORDS);
   localparam int COLUMNS       = 45;
   localparam int INFO_COLUMNS  = 40;
   localparam int LAYERS        = 5;

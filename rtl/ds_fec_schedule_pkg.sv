@@ -5,20 +5,28 @@ package ds_fec_schedule_pkg;
 
   import ds_fec_pkg::*;
 
+  localparam int SCHEDULE_LANES  = 36;
   localparam int READ_TO_WRITE   = 35;
   localparam int STALL_CYCLES    = 2;
   localparam int ROW_GROUP_SLOTS = 28;
-  localparam int SIGN_GROUPS     = 5;
-  localparam int MAX_PAIRS       = 4;
+  localparam int SIGN_GROUPS     = 7;
+  localparam int SIGN_WORDS      = 200;
+  localparam int MAX_PAIRS       = 5;
+  localparam int PAIRS           = 5;
+  localparam int PAIR_BITS       = 3;
   localparam int POSITION_BITS   = 5;
   localparam int RESULT_BITS     = POSITION_BITS + 2 * MAG_BITS;
 
   // A pair's change R_new - R_old lies in -28..28
   localparam int DELTA_BITS      = MAG_BITS + 2;
-  localparam int WORD_BITS       = (WORDS > 8) ? 4 : 3;
 
   // Missing edge of the parity chain: layer, row group and lane
   localparam int MASK_LAYER      = 0;
+  localparam int MASK_ROW_GROUP  = 0;
+  localparam int MASK_LANE       = 0;
+
+  localparam int BANK0_QUEUE     = 21;
+  localparam int BANK1_QUEUE     = 19;
 
   typedef struct packed {
     logic       valid;
@@ -29,14 +37,14 @@ package ds_fec_schedule_pkg;
     logic [5:0] lane_shift;
     logic       pair_first;
     logic       pair_second;
-    logic [1:0] pair;
+    logic [2:0] pair;
     logic       mask;
     logic [5:0] rotation_a;
     logic [3:0] previous_word_a;
     logic [5:0] rotation_b;
     logic [3:0] previous_word_b;
-    logic [8:0] second_rows;
-    logic [8:0] load_rows;
+    logic [9:0] second_rows;
+    logic [9:0] load_rows;
   } layer_entry_t;
 
   typedef struct packed {
@@ -46,41 +54,35 @@ package ds_fec_schedule_pkg;
     logic [3:0] word_shift_a;
     logic [5:0] lane_shift_b;
     logic [3:0] word_shift_b;
-    logic [8:0] second_words;
+    logic [9:0] second_words;
   } column_entry_t;
 
-  // 45 lanes
-  localparam int SIGN_WORDS_45      = 224;
-  localparam int BANK0_QUEUE_45     = 21;
-  localparam int BANK1_QUEUE_45     = 19;
-  localparam int MASK_ROW_GROUP_45  = 0;
-  localparam int MASK_LANE_45       = 0;
-  localparam int PAIRS_45           = 4;
-
   // Layer of each same-word pair
-  function automatic logic [2:0] pair_layer_45(input logic [1:0] index);
+  function automatic logic [2:0] pair_layer(input logic [2:0] index);
     case (index)
-      2'd0: return 3'h0;
-      2'd1: return 3'h1;
-      2'd2: return 3'h2;
-      2'd3: return 3'h4;
+      3'd0: return 3'h0;
+      3'd1: return 3'h1;
+      3'd2: return 3'h2;
+      3'd3: return 3'h3;
+      3'd4: return 3'h4;
       default: return 3'h0;
     endcase
   endfunction
 
   // Lane of a bit in a pair's earlier read, counted from its lane in the later one
-  function automatic logic [5:0] pair_offset_45(input logic [1:0] index);
+  function automatic logic [5:0] pair_offset(input logic [2:0] index);
     case (index)
-      2'd0: return 6'h19;
-      2'd1: return 6'h13;
-      2'd2: return 6'h28;
-      2'd3: return 6'h25;
+      3'd0: return 6'h10;
+      3'd1: return 6'h3;
+      3'd2: return 6'h20;
+      3'd3: return 6'h1d;
+      3'd4: return 6'he;
       default: return 6'h0;
     endcase
   endfunction
 
   // Idle slots before a layer
-  function automatic logic [3:0] layer_gap_45(input logic [2:0] index);
+  function automatic logic [3:0] layer_gap(input logic [2:0] index);
     case (index)
       3'd0: return 4'h0;
       3'd1: return 4'h0;
@@ -92,557 +94,244 @@ package ds_fec_schedule_pkg;
   endfunction
 
   // Read entry of a layer position, indexed by layer * 32 + position
-  function automatic logic [60:0] layer_entry_45(input logic [7:0] index);
+  function automatic logic [63:0] layer_entry(input logic [7:0] index);
     case (index)
-      8'd0: return 61'h1240a424290800ff;
-      8'd2: return 61'h102000285a1400ff;
-      8'd3: return 61'h14e00015728df007;
-      8'd4: return 61'h1102c0180451f007;
-      8'd5: return 61'h16600000000000ff;
-      8'd6: return 61'h11e4e82a3741803f;
-      8'd7: return 61'h14000027155d007f;
-      8'd8: return 61'h110838070705c01f;
-      8'd9: return 61'h16028010040000ff;
-      8'd10: return 61'h1140002b469ce0ff;
-      8'd11: return 61'h14a2801354d400ff;
-      8'd12: return 61'h10a0000d735c00ff;
-      8'd13: return 61'h1482780f0559c01f;
-      8'd14: return 61'h1282380701c000ff;
-      8'd15: return 61'h158a980a328c00ff;
-      8'd16: return 61'h12400210240800ff;
-      8'd17: return 61'h140ec0121601fc01;
-      8'd18: return 61'h11a0001c571400ff;
-      8'd19: return 61'h148d38270605f007;
-      8'd20: return 61'h11e0000d3409f803;
-      8'd21: return 61'h15c4781d475000ff;
-      8'd22: return 61'h100c401e278800ff;
-      8'd23: return 61'h146ee81d074000ff;
-      8'd24: return 61'h118a3807048c70ff;
-      8'd25: return 61'h14e7180b78c1c01f;
-      8'd26: return 61'h12ef606c0b0000ff;
-      8'd27: return 61'h1d40a81d1541fcff;
-      8'd32: return 61'h11481002071df000;
-      8'd34: return 61'h10c0001c070000ff;
-      8'd35: return 61'h156c4008088408ff;
-      8'd36: return 61'h10ee5020280800ff;
-      8'd37: return 61'h1620002378dc00ff;
-      8'd38: return 61'h1065480c731c00ff;
-      8'd39: return 61'h1580001a56940000;
-      8'd40: return 61'h112a380701c000ff;
-      8'd41: return 61'h1660000000000000;
-      8'd42: return 61'h102ea81505400000;
-      8'd43: return 61'h150548067a41803f;
-      8'd44: return 61'h11ce680d034000ff;
-      8'd45: return 61'h1500000a7109f803;
-      8'd46: return 61'h1287001916440000;
-      8'd47: return 61'h1428081e77d1f0ff;
-      8'd48: return 61'h120910204881e00f;
-      8'd49: return 61'h144e2c8d635800ff;
-      8'd50: return 61'h1244e81d07400000;
-      8'd51: return 61'h14a0001d17440000;
-      8'd52: return 61'h1000002569580000;
-      8'd53: return 61'h144ec2a0681800ff;
-      8'd54: return 61'h1040002368d800ff;
-      8'd55: return 61'h1602f80f13c40000;
-      8'd56: return 61'h1200002b42d1e00f;
-      8'd57: return 61'h16800000000000ff;
-      8'd58: return 61'h114e98130451c000;
-      8'd59: return 61'h1da8680701c000ff;
-      8'd64: return 61'h1060000421080000;
-      8'd66: return 61'h11a0100200800000;
-      8'd67: return 61'h1420002c4b100000;
-      8'd68: return 61'h104ac81906400000;
-      8'd69: return 61'h1404d80376c04000;
-      8'd70: return 61'h11c440287a1c0000;
-      8'd71: return 61'h14610804711c0000;
-      8'd72: return 61'h116000230455c01f;
-      8'd73: return 61'h164c780f0ad078ff;
-      8'd74: return 61'h12600009725c00ff;
-      8'd75: return 61'h15200521084000ff;
-      8'd76: return 61'h108cd81b06c000ff;
-      8'd77: return 61'h1680000000000000;
-      8'd78: return 61'h1220000701c000ff;
-      8'd79: return 61'h162cd01a06800000;
-      8'd80: return 61'h12a00000000000ff;
-      8'd81: return 61'h15eaf01e0a09c01f;
-      8'd82: return 61'h116ae0120701f007;
-      8'd83: return 61'h14ab502a0a800000;
-      8'd84: return 61'h1129001956540000;
-      8'd85: return 61'h15a0002048100000;
-      8'd86: return 61'h10a7102208800000;
-      8'd87: return 61'h15e518230155f007;
-      8'd88: return 61'h10e0002378dc0000;
-      8'd89: return 61'h150f182309c80c00;
-      8'd90: return 61'h100a580b02c00000;
-      8'd91: return 61'h1d21431c070000ff;
-      8'd96: return 61'h102a281d775c0000;
-      8'd98: return 61'h122ab01605800000;
-      8'd99: return 61'h14400015755c0000;
-      8'd100: return 61'h1280000d334c0000;
-      8'd101: return 61'h1543281009410000;
-      8'd102: return 61'h11e7002000c8c000;
-      8'd103: return 61'h15e0000a23d43800;
-      8'd104: return 61'h11aa880f03c00000;
-      8'd105: return 61'h1586480902400000;
-      8'd106: return 61'h10af002b3acc0000;
-      8'd107: return 61'h1460b02208800000;
-      8'd108: return 61'h12a0000000000000;
-      8'd109: return 61'h14cc40184201f803;
-      8'd110: return 61'h106ee81d07400000;
-      8'd111: return 61'h1480001e11987c00;
-      8'd112: return 61'h1100001519901c00;
-      8'd113: return 61'h1520601104400000;
-      8'd114: return 61'h1004b80c53140000;
-      8'd115: return 61'h154000180205fc00;
-      8'd116: return 61'h12c00000000000ff;
-      8'd117: return 61'h14c000104959803f;
-      8'd118: return 61'h126e580b02c00000;
-      8'd119: return 61'h15c0001e27880000;
-      8'd120: return 61'h10c6c01806000000;
-      8'd121: return 61'h1402301826080000;
-      8'd122: return 61'h1160501b5281c000;
-      8'd123: return 61'h1e2e501d67580000;
-      8'd128: return 61'h11c0002529480000;
-      8'd130: return 61'h10c08826398c0000;
-      8'd131: return 61'h14eec018088c1c00;
-      8'd132: return 61'h120810020351e000;
-      8'd133: return 61'h14c8e81567401800;
-      8'd134: return 61'h1221301054140000;
-      8'd135: return 61'h1460001705c00000;
-      8'd136: return 61'h10e4b81705c00000;
-      8'd137: return 61'h15c8f81f07c00000;
-      8'd138: return 61'h12c0000000000000;
-      8'd139: return 61'h1640001e6711e000;
-      8'd140: return 61'h126f2019765c0000;
-      8'd141: return 61'h1600000e13840000;
-      8'd142: return 61'h1187101b5881c000;
-      8'd143: return 61'h1562980b64c10000;
-      8'd144: return 61'h1080459a66980000;
-      8'd145: return 61'h164888026441e000;
-      8'd146: return 61'h12e00001705c0000;
-      8'd147: return 61'h144d282509400000;
-      8'd148: return 61'h1120000d43500000;
-      8'd149: return 61'h142e80100051c000;
-      8'd150: return 61'h1080039264980000;
-      8'd151: return 61'h156000256685fc00;
-      8'd152: return 61'h104c501e57940000;
-      8'd153: return 61'h1428780f0b1df000;
-      8'd154: return 61'h1180002652cdf000;
-      8'd155: return 61'h1da0300601800000;
-      default: return 61'h0;
+      8'd0: return 64'h8001c065996003ff;
+      8'd2: return 64'h81000081605003ff;
+      8'd3: return 64'ha487c07c131fe007;
+      8'd4: return 64'h8a000056620803ff;
+      8'd5: return 64'ha0000082519801ff;
+      8'd6: return 64'h8c11803d4607c3ff;
+      8'd7: return 64'ha59300384e1003ff;
+      8'd8: return 64'h94714014050003ff;
+      8'd9: return 64'hb3000000000003ff;
+      8'd10: return 64'h8f45c08a570f003f;
+      8'd11: return 64'hac73c021485003ff;
+      8'd12: return 64'h8f00002e4d4fc00f;
+      8'd13: return 64'hae23005c972003ff;
+      8'd14: return 64'h8834c04c0d0e007f;
+      8'd15: return 64'hb09300300c0003ff;
+      8'd16: return 64'h920020350d4003ff;
+      8'd17: return 64'ha395c05c170003ff;
+      8'd18: return 64'h920410751d4003ff;
+      8'd19: return 64'haa8400401777f3ff;
+      8'd20: return 64'h85000028ca3003ff;
+      8'd21: return 64'ha094c03e530ff801;
+      8'd22: return 64'h88018018173fe007;
+      8'd23: return 64'ha7000046483fe007;
+      8'd24: return 64'h8d000058561003ff;
+      8'd25: return 64'ha73700265c0e007f;
+      8'd26: return 64'h9798c18c230003ff;
+      8'd27: return 64'he4130030118e007f;
+      8'd32: return 64'h94964051d4700000;
+      8'd34: return 64'h8308402a4a9003ff;
+      8'd35: return 64'hab01c070c70fe3ff;
+      8'd36: return 64'h89118018060003ff;
+      8'd37: return 64'ha500006258900000;
+      8'd38: return 64'h820000719c6003ff;
+      8'd39: return 64'ha8086215c57003ff;
+      8'd40: return 64'h800000741d000000;
+      8'd41: return 64'ha294c0648f7c00ff;
+      8'd42: return 64'h8a00800817980000;
+      8'd43: return 64'hac000055d5700000;
+      8'd44: return 64'h877200699a6003ff;
+      8'd45: return 64'ha8001221c87003ff;
+      8'd46: return 64'h8600005d976003ff;
+      8'd47: return 64'hb300000000000000;
+      8'd48: return 64'h8e12c02c0b0003ff;
+      8'd49: return 64'hb09600324c900000;
+      8'd50: return 64'h8a93c03c0d0ff800;
+      8'd51: return 64'ha2710028959ff003;
+      8'd52: return 64'h9066c0641b0fc00f;
+      8'd53: return 64'hb4000000000003ff;
+      8'd54: return 64'h9245c01c07000000;
+      8'd55: return 64'hb1000071dc7003ff;
+      8'd56: return 64'h8154404411000000;
+      8'd57: return 64'ha1204065185013ff;
+      8'd58: return 64'h90000088096f003f;
+      8'd59: return 64'hed82801a068003ff;
+      8'd64: return 64'h8255005014000000;
+      8'd66: return 64'h95000000000003ff;
+      8'd67: return 64'ha900246d9b6003ff;
+      8'd68: return 64'h8b0000700e9801ff;
+      8'd69: return 64'ha085400a55000800;
+      8'd70: return 64'h87000071dc700000;
+      8'd71: return 64'ha100008ca3200000;
+      8'd72: return 64'h8556c06c1b000000;
+      8'd73: return 64'hb145405415000000;
+      8'd74: return 64'h9300001d475003ff;
+      8'd75: return 64'hb400000000000000;
+      8'd76: return 64'h8300000c03000000;
+      8'd77: return 64'ha346800e43900000;
+      8'd78: return 64'h842580411603f3ff;
+      8'd79: return 64'ha908145d976003ff;
+      8'd80: return 64'h8b958038160ff801;
+      8'd81: return 64'ha518808822000000;
+      8'd82: return 64'h8906805054100000;
+      8'd83: return 64'haf270070045fe007;
+      8'd84: return 64'h8d60400401000000;
+      8'd85: return 64'hb2630088220003ff;
+      8'd86: return 64'h8e61807c5f100000;
+      8'd87: return 64'haf560060202e007f;
+      8'd88: return 64'h91000019064003ff;
+      8'd89: return 64'ha87700701c000000;
+      8'd90: return 64'h8032402409000000;
+      8'd91: return 64'hed00006a1a800000;
+      8'd96: return 64'h88000044de0fe000;
+      8'd98: return 64'h8f96406402407800;
+      8'd99: return 64'ha2000081d1960000;
+      8'd100: return 64'h8b02005a48080000;
+      8'd101: return 64'hb172005d17400000;
+      8'd102: return 64'h8536808d63500000;
+      8'd103: return 64'ha601e651946003ff;
+      8'd104: return 64'h80648024c9300000;
+      8'd105: return 64'ha364406d1b400000;
+      8'd106: return 64'h8151005d57500000;
+      8'd107: return 64'haf0000208c507000;
+      8'd108: return 64'h9352402409000000;
+      8'd109: return 64'hae00006098200000;
+      8'd110: return 64'h8d1380358d600000;
+      8'd111: return 64'ha60016358d6003ff;
+      8'd112: return 64'h9400002e4b900000;
+      8'd113: return 64'hac51c01c07000000;
+      8'd114: return 64'h8654c04c13000000;
+      8'd115: return 64'haa7740361d0fe000;
+      8'd116: return 64'h9114804812000000;
+      8'd117: return 64'ha40000604583f800;
+      8'd118: return 64'h9500000000000000;
+      8'd119: return 64'ha96240340d000000;
+      8'd120: return 64'h96000000000003ff;
+      8'd121: return 64'haa000052077e0000;
+      8'd122: return 64'h8395c05c17000000;
+      8'd123: return 64'he091004e13800000;
+      8'd128: return 64'h914780304c100000;
+      8'd130: return 64'h890000280a000000;
+      8'd131: return 64'hb00000324c900000;
+      8'd132: return 64'h9000802d820f0000;
+      8'd133: return 64'ha665c05c17000000;
+      8'd134: return 64'h866340795e500000;
+      8'd135: return 64'ha300004d93600000;
+      8'd136: return 64'h840000389e4fc000;
+      8'd137: return 64'ha794c04c1b303800;
+      8'd138: return 64'h8e0000799e600000;
+      8'd139: return 64'hb200286198600000;
+      8'd140: return 64'h8262006158500000;
+      8'd141: return 64'hab000074153fe000;
+      8'd142: return 64'h8c000078495f8000;
+      8'd143: return 64'hab33c0200f0e0000;
+      8'd144: return 64'h8c56c0545b0f8000;
+      8'd145: return 64'ha153403401480000;
+      8'd146: return 64'h9700000641900000;
+      8'd147: return 64'ha22780781e000000;
+      8'd148: return 64'h84418050860f0000;
+      8'd149: return 64'hae26406419000000;
+      8'd150: return 64'h9600000000000000;
+      8'd151: return 64'hb203980982600000;
+      8'd152: return 64'h9357405154500000;
+      8'd153: return 64'had81001004000000;
+      8'd154: return 64'h8764804812000000;
+      8'd155: return 64'he1430030235ff800;
+      default: return 64'h0;
     endcase
   endfunction
 
   // Bank, index in the bank and last writers of a column block
-  function automatic logic [34:0] column_entry_45(input logic [5:0] index);
+  function automatic logic [35:0] column_entry(input logic [5:0] index);
     case (index)
-      6'd0: return 35'h40308c200;
-      6'd1: return 35'hb92e400;
-      6'd2: return 35'h427a20e70;
-      6'd3: return 35'h452b4ac00;
-      6'd4: return 35'h460000000;
-      6'd5: return 35'h22a8aa00;
-      6'd6: return 35'h45314c00;
-      6'd7: return 35'h6ebbae00;
-      6'd8: return 35'h480000000;
-      6'd9: return 35'h80000000;
-      6'd10: return 35'hb03c0e00;
-      6'd11: return 35'hc8822000;
-      6'd12: return 35'heb92e400;
-      6'd13: return 35'h100000000;
-      6'd14: return 35'h120000000;
-      6'd15: return 35'h141226e70;
-      6'd16: return 35'h4b52d4a00;
-      6'd17: return 35'h165014000;
-      6'd18: return 35'h4cea3a800;
-      6'd19: return 35'h1911800f8;
-      6'd20: return 35'h4ec3b0e00;
-      6'd21: return 35'h511bc6e00;
-      6'd22: return 35'h526018000;
-      6'd23: return 35'h5528800fe;
-      6'd24: return 35'h5698800fe;
-      6'd25: return 35'h1a8aa2a00;
-      6'd26: return 35'h584992600;
-      6'd27: return 35'h5a300c000;
-      6'd28: return 35'h5cfa3e800;
-      6'd29: return 35'h1c0000000;
-      6'd30: return 35'h1f01c0600;
-      6'd31: return 35'h201204800;
-      6'd32: return 35'h23304c000;
-      6'd33: return 35'h5e0000000;
-      6'd34: return 35'h600000000;
-      6'd35: return 35'h24e93a400;
-      6'd36: return 35'h625394e00;
-      6'd37: return 35'h2723c8e00;
-      6'd38: return 35'h280000000;
-      6'd39: return 35'h648a000f0;
-      6'd40: return 35'h660000000;
-      6'd41: return 35'h680000000;
-      6'd42: return 35'h2a0000000;
-      6'd43: return 35'h2c0000000;
-      6'd44: return 35'h2e0000000;
-      default: return 35'h0;
+      6'd0: return 36'h804912400;
+      6'd1: return 36'h12649800;
+      6'd2: return 36'h84c435410;
+      6'd3: return 36'h89e278800;
+      6'd4: return 36'h8c0000000;
+      6'd5: return 36'h44511400;
+      6'd6: return 36'h88621800;
+      6'd7: return 36'hd795e400;
+      6'd8: return 36'h900000000;
+      6'd9: return 36'h1064003f0;
+      6'd10: return 36'h15a368c00;
+      6'd11: return 36'h18d635800;
+      6'd12: return 36'h1d2649800;
+      6'd13: return 36'h200000000;
+      6'd14: return 36'h240000000;
+      6'd15: return 36'h28f908200;
+      6'd16: return 36'h962188400;
+      6'd17: return 36'h2c8020000;
+      6'd18: return 36'h99765d800;
+      6'd19: return 36'h31b5003e0;
+      6'd20: return 36'h9d394e400;
+      6'd21: return 36'ha1c771c00;
+      6'd22: return 36'ha49625800;
+      6'd23: return 36'ha9d700380;
+      6'd24: return 36'hacf3003f8;
+      6'd25: return 36'h34e138400;
+      6'd26: return 36'hb0751d400;
+      6'd27: return 36'hb44812000;
+      6'd28: return 36'hb99264800;
+      6'd29: return 36'h380000000;
+      6'd30: return 36'h3d9966400;
+      6'd31: return 36'h402008000;
+      6'd32: return 36'h45e479000;
+      6'd33: return 36'hbc0000000;
+      6'd34: return 36'hc00000000;
+      6'd35: return 36'h49745d000;
+      6'd36: return 36'hc48721c00;
+      6'd37: return 36'h4dd575400;
+      6'd38: return 36'h500000000;
+      6'd39: return 36'hc8e038000;
+      6'd40: return 36'hcc0000000;
+      6'd41: return 36'hd00000000;
+      6'd42: return 36'h540000000;
+      6'd43: return 36'h580000000;
+      6'd44: return 36'h5c0000000;
+      default: return 36'h0;
     endcase
   endfunction
 
   // Information-block load order of each bank, indexed by bank * 32 + place
-  function automatic logic [5:0] load_queue_45(input logic [5:0] index);
-    case (index)
-      6'd0: return 6'h1;
-      6'd1: return 6'h5;
-      6'd2: return 6'h6;
-      6'd3: return 6'h7;
-      6'd4: return 6'h9;
-      6'd5: return 6'ha;
-      6'd6: return 6'hb;
-      6'd7: return 6'hc;
-      6'd8: return 6'hd;
-      6'd9: return 6'he;
-      6'd10: return 6'hf;
-      6'd11: return 6'h11;
-      6'd12: return 6'h13;
-      6'd13: return 6'h19;
-      6'd14: return 6'h1d;
-      6'd15: return 6'h1e;
-      6'd16: return 6'h1f;
-      6'd17: return 6'h20;
-      6'd18: return 6'h23;
-      6'd19: return 6'h25;
-      6'd20: return 6'h26;
-      6'd32: return 6'h0;
-      6'd33: return 6'h2;
-      6'd34: return 6'h3;
-      6'd35: return 6'h4;
-      6'd36: return 6'h8;
-      6'd37: return 6'h10;
-      6'd38: return 6'h12;
-      6'd39: return 6'h14;
-      6'd40: return 6'h15;
-      6'd41: return 6'h16;
-      6'd42: return 6'h17;
-      6'd43: return 6'h18;
-      6'd44: return 6'h1a;
-      6'd45: return 6'h1b;
-      6'd46: return 6'h1c;
-      6'd47: return 6'h21;
-      6'd48: return 6'h22;
-      6'd49: return 6'h24;
-      6'd50: return 6'h27;
-      default: return 6'h0;
-    endcase
-  endfunction
-
-  // 40 lanes
-  localparam int SIGN_WORDS_40      = 252;
-  localparam int BANK0_QUEUE_40     = 21;
-  localparam int BANK1_QUEUE_40     = 19;
-  localparam int MASK_ROW_GROUP_40  = 0;
-  localparam int MASK_LANE_40       = 0;
-  localparam int PAIRS_40           = 3;
-
-  // Layer of each same-word pair
-  function automatic logic [2:0] pair_layer_40(input logic [1:0] index);
-    case (index)
-      2'd0: return 3'h0;
-      2'd1: return 3'h3;
-      2'd2: return 3'h4;
-      default: return 3'h0;
-    endcase
-  endfunction
-
-  // Lane of a bit in a pair's earlier read, counted from its lane in the later one
-  function automatic logic [5:0] pair_offset_40(input logic [1:0] index);
-    case (index)
-      2'd0: return 6'h1a;
-      2'd1: return 6'h7;
-      2'd2: return 6'h17;
-      default: return 6'h0;
-    endcase
-  endfunction
-
-  // Idle slots before a layer
-  function automatic logic [3:0] layer_gap_40(input logic [2:0] index);
-    case (index)
-      3'd0: return 4'h0;
-      3'd1: return 4'h0;
-      3'd2: return 4'h0;
-      3'd3: return 4'h0;
-      3'd4: return 4'h0;
-      default: return 4'h0;
-    endcase
-  endfunction
-
-  // Read entry of a layer position, indexed by layer * 32 + position
-  function automatic logic [60:0] layer_entry_40(input logic [7:0] index);
-    case (index)
-      8'd0: return 61'h110c30060653007f;
-      8'd2: return 61'h1108a81503dbf803;
-      8'd3: return 61'h1606700e038001ff;
-      8'd4: return 61'h118e30060414f9ff;
-      8'd5: return 61'h15ca6819064001ff;
-      8'd6: return 61'h100e381b66d801ff;
-      8'd7: return 61'h16600000000001ff;
-      8'd8: return 61'h11e0040c731c01ff;
-      8'd9: return 61'h1402b011458200ff;
-      8'd10: return 61'h1240000e05df007f;
-      8'd11: return 61'h146ad01a068001ff;
-      8'd12: return 61'h11e0d226799c01ff;
-      8'd13: return 61'h1488680d048e00ff;
-      8'd14: return 61'h12863006018001ff;
-      8'd15: return 61'h15888809324c01ff;
-      8'd16: return 61'h1020002308c001ff;
-      8'd17: return 61'h14e8f80917c3c01f;
-      8'd18: return 61'h124e881f0443f803;
-      8'd19: return 61'h140000234487fc01;
-      8'd20: return 61'h10a0000b22c801ff;
-      8'd21: return 61'h14e000121253e00f;
-      8'd22: return 61'h11a00019665801ff;
-      8'd23: return 61'h148718230593fc01;
-      8'd24: return 61'h12f1386709c001ff;
-      8'd25: return 61'h14a67011846001ff;
-      8'd26: return 61'h1140002625d879ff;
-      8'd27: return 61'h1d4c9012048001ff;
-      8'd32: return 61'h10c00019164401ff;
-      8'd34: return 61'h11c6600c030001ff;
-      8'd35: return 61'h16800000000001ff;
-      8'd36: return 61'h114c881103cbc000;
-      8'd37: return 61'h1444280c55c600ff;
-      8'd38: return 61'h10ec481d675801ff;
-      8'd39: return 61'h14a0001a368c0000;
-      8'd40: return 61'h1028981304c00000;
-      8'd41: return 61'h15000009811b803f;
-      8'd42: return 61'h112e3006018001ff;
-      8'd43: return 61'h1660000000000000;
-      8'd44: return 61'h120cf01c2783f007;
-      8'd45: return 61'h150d20058903f007;
-      8'd46: return 61'h1240d00976830000;
-      8'd47: return 61'h1442b01d544bfc01;
-      8'd48: return 61'h11441002065be000;
-      8'd49: return 61'h1580001745d00000;
-      8'd50: return 61'h1040001f57d401ff;
-      8'd51: return 61'h156e380701c001ff;
-      8'd52: return 61'h12000026229b803f;
-      8'd53: return 61'h160cd80d334c0000;
-      8'd54: return 61'h106d200a529401ff;
-      8'd55: return 61'h1620001f67d801ff;
-      8'd56: return 61'h10000021785c0000;
-      8'd57: return 61'h1426081c768061ff;
-      8'd58: return 61'h128ee016358c0000;
-      8'd59: return 61'h1da0600731cc01ff;
-      8'd64: return 61'h1130e016759c0000;
-      8'd66: return 61'h11ae080100400000;
-      8'd67: return 61'h162eb81705c00000;
-      8'd68: return 61'h12a00000000001ff;
-      8'd69: return 61'h1520001e6157c01f;
-      8'd70: return 61'h11c6382338cc0000;
-      8'd71: return 61'h1420002739cc0000;
-      8'd72: return 61'h1060000461180000;
-      8'd73: return 61'h15a0001c07000000;
-      8'd74: return 61'h10e0001f67d80000;
-      8'd75: return 61'h15e6f81f010a00ff;
-      8'd76: return 61'h1160002083d3e00f;
-      8'd77: return 61'h152b181968c3e00f;
-      8'd78: return 61'h1168c8118643c01f;
-      8'd79: return 61'h1404c01800850000;
-      8'd80: return 61'h1220000771dc01ff;
-      8'd81: return 61'h1680000000000000;
-      8'd82: return 61'h12600008721c01ff;
-      8'd83: return 61'h1466e80350d40000;
-      8'd84: return 61'h1006500a02800000;
-      8'd85: return 61'h164070275383c1ff;
-      8'd86: return 61'h10aaf01e07800000;
-      8'd87: return 61'h14b1282509400000;
-      8'd88: return 61'h108cc018044411ff;
-      8'd89: return 61'h1510f81f08d8fc00;
-      8'd90: return 61'h104eb01605800000;
-      8'd91: return 61'h1de4d81b090ffc01;
-      8'd96: return 61'h1280000c731c0000;
-      8'd98: return 61'h10cca81505400000;
-      8'd99: return 61'h146a981e378c0000;
-      8'd100: return 61'h12c00000000001ff;
-      8'd101: return 61'h152c500a03d5f000;
-      8'd102: return 61'h12a0000000000000;
-      8'd103: return 61'h15e0000d224c0800;
-      8'd104: return 61'h1222a01405000000;
-      8'd105: return 61'h1480000536d01000;
-      8'd106: return 61'h1020281a46900000;
-      8'd107: return 61'h14ce381521c3f803;
-      8'd108: return 61'h126a500a02800000;
-      8'd109: return 61'h15410c8f63d80000;
-      8'd110: return 61'h106ad01a06800000;
-      8'd111: return 61'h15c0001b56d40000;
-      8'd112: return 61'h100ca00a328c0000;
-      8'd113: return 61'h1408281525480000;
-      8'd114: return 61'h1100001348986000;
-      8'd115: return 61'h1440001218c80400;
-      8'd116: return 61'h11ac780e739c0000;
-      8'd117: return 61'h162c481a769c0000;
-      8'd118: return 61'h10a4e82759d40000;
-      8'd119: return 61'h14c0000e285f007f;
-      8'd120: return 61'h11eee00200800000;
-      8'd121: return 61'h1540029665980000;
-      8'd122: return 61'h1170400805d03c00;
-      8'd123: return 61'h1d86400802000000;
-      8'd128: return 61'h12c0000000000000;
-      8'd130: return 61'h104a481b76dc0000;
-      8'd131: return 61'h142e680d0983f800;
-      8'd132: return 61'h1082381761c20000;
-      8'd133: return 61'h1600000d63580000;
-      8'd134: return 61'h126f001655940000;
-      8'd135: return 61'h14e2b01f4581f000;
-      8'd136: return 61'h1204100c6080e000;
-      8'd137: return 61'h15608d0a729c0000;
-      8'd138: return 61'h11c00021384c0000;
-      8'd139: return 61'h1460001555540000;
-      8'd140: return 61'h10eca01405000000;
-      8'd141: return 61'h15a6280501400000;
-      8'd142: return 61'h12e0000180600000;
-      8'd143: return 61'h15600321785c0000;
-      8'd144: return 61'h10c2782268980000;
-      8'd145: return 61'h14c4d0137680c000;
-      8'd146: return 61'h118000227297c000;
-      8'd147: return 61'h1420780f009f0000;
-      8'd148: return 61'h118af0187783e000;
-      8'd149: return 61'h1640001a0657c000;
-      8'd150: return 61'h108000106847fc00;
-      8'd151: return 61'h15c0e01c07000000;
-      8'd152: return 61'h1120000c83200000;
-      8'd153: return 61'h164a780103c3e000;
-      8'd154: return 61'h122f080d13440000;
-      8'd155: return 61'h1c4b082108400000;
-      default: return 61'h0;
-    endcase
-  endfunction
-
-  // Bank, index in the bank and last writers of a column block
-  function automatic logic [34:0] column_entry_40(input logic [5:0] index);
-    case (index)
-      6'd0: return 35'h402a0a800;
-      6'd1: return 35'ha328c00;
-      6'd2: return 35'h426b9e180;
-      6'd3: return 35'h450ac2a00;
-      6'd4: return 35'h460000000;
-      6'd5: return 35'h2280a000;
-      6'd6: return 35'h44a92a00;
-      6'd7: return 35'h6d2b4a00;
-      6'd8: return 35'h480000000;
-      6'd9: return 35'h838801fe;
-      6'd10: return 35'hae93a400;
-      6'd11: return 35'hc789e200;
-      6'd12: return 35'hea328c00;
-      6'd13: return 35'h100000000;
-      6'd14: return 35'h120000000;
-      6'd15: return 35'h141122c3c;
-      6'd16: return 35'h4b2c4b000;
-      6'd17: return 35'h164411000;
-      6'd18: return 35'h4cd134400;
-      6'd19: return 35'h18f2801e0;
-      6'd20: return 35'h4eb0ac200;
-      6'd21: return 35'h50fc3f000;
-      6'd22: return 35'h525314c00;
-      6'd23: return 35'h540000000;
-      6'd24: return 35'h560000000;
-      6'd25: return 35'h1a7b1ec00;
-      6'd26: return 35'h584190600;
-      6'd27: return 35'h5a298a600;
-      6'd28: return 35'h5ce038000;
-      6'd29: return 35'h1c0000000;
-      6'd30: return 35'h1ee3b8e00;
-      6'd31: return 35'h201104400;
-      6'd32: return 35'h230bc2e00;
-      6'd33: return 35'h5e0000000;
-      6'd34: return 35'h600000000;
-      6'd35: return 35'h24d034000;
-      6'd36: return 35'h624b12c00;
-      6'd37: return 35'h2703c0e00;
-      6'd38: return 35'h280000000;
-      6'd39: return 35'h647a801e0;
-      6'd40: return 35'h660000000;
-      6'd41: return 35'h680000000;
-      6'd42: return 35'h2a0000000;
-      6'd43: return 35'h2c0000000;
-      6'd44: return 35'h2e0000000;
-      default: return 35'h0;
-    endcase
-  endfunction
-
-  // Information-block load order of each bank, indexed by bank * 32 + place
-  function automatic logic [5:0] load_queue_40(input logic [5:0] index);
-    case (index)
-      6'd0: return 6'h1;
-      6'd1: return 6'h5;
-      6'd2: return 6'h6;
-      6'd3: return 6'h7;
-      6'd4: return 6'h9;
-      6'd5: return 6'ha;
-      6'd6: return 6'hb;
-      6'd7: return 6'hc;
-      6'd8: return 6'hd;
-      6'd9: return 6'he;
-      6'd10: return 6'hf;
-      6'd11: return 6'h11;
-      6'd12: return 6'h13;
-      6'd13: return 6'h19;
-      6'd14: return 6'h1d;
-      6'd15: return 6'h1e;
-      6'd16: return 6'h1f;
-      6'd17: return 6'h20;
-      6'd18: return 6'h23;
-      6'd19: return 6'h25;
-      6'd20: return 6'h26;
-      6'd32: return 6'h0;
-      6'd33: return 6'h2;
-      6'd34: return 6'h3;
-      6'd35: return 6'h4;
-      6'd36: return 6'h8;
-      6'd37: return 6'h10;
-      6'd38: return 6'h12;
-      6'd39: return 6'h14;
-      6'd40: return 6'h15;
-      6'd41: return 6'h16;
-      6'd42: return 6'h17;
-      6'd43: return 6'h18;
-      6'd44: return 6'h1a;
-      6'd45: return 6'h1b;
-      6'd46: return 6'h1c;
-      6'd47: return 6'h21;
-      6'd48: return 6'h22;
-      6'd49: return 6'h24;
-      6'd50: return 6'h27;
-      default: return 6'h0;
-    endcase
-  endfunction
-
-  // Selection by lane count
-  localparam int SIGN_WORDS     = (LANES == 40) ? SIGN_WORDS_40 : SIGN_WORDS_45;
-  localparam int BANK0_QUEUE    = (LANES == 40) ? BANK0_QUEUE_40 : BANK0_QUEUE_45;
-  localparam int BANK1_QUEUE    = (LANES == 40) ? BANK1_QUEUE_40 : BANK1_QUEUE_45;
-  localparam int MASK_ROW_GROUP = (LANES == 40) ? MASK_ROW_GROUP_40 : MASK_ROW_GROUP_45;
-  localparam int MASK_LANE      = (LANES == 40) ? MASK_LANE_40 : MASK_LANE_45;
-  localparam int PAIRS          = (LANES == 40) ? PAIRS_40 : PAIRS_45;
-
-  function automatic logic [2:0] pair_layer(input logic [1:0] index);
-    return (LANES == 40) ? pair_layer_40(index) : pair_layer_45(index);
-  endfunction
-
-  function automatic logic [5:0] pair_offset(input logic [1:0] index);
-    return (LANES == 40) ? pair_offset_40(index) : pair_offset_45(index);
-  endfunction
-
-  function automatic logic [3:0] layer_gap(input logic [2:0] layer);
-    return (LANES == 40) ? layer_gap_40(layer) : layer_gap_45(layer);
-  endfunction
-
-  function automatic layer_entry_t layer_entry(input logic [7:0] index);
-    return (LANES == 40) ? layer_entry_40(index) : layer_entry_45(index);
-  endfunction
-
-  function automatic column_entry_t column_entry(input logic [5:0] index);
-    return (LANES == 40) ? column_entry_40(index) : column_entry_45(index);
-  endfunction
-
   function automatic logic [5:0] load_queue(input logic [5:0] index);
-    return (LANES == 40) ? load_queue_40(index) : load_queue_45(index);
+    case (index)
+      6'd0: return 6'h1;
+      6'd1: return 6'h5;
+      6'd2: return 6'h6;
+      6'd3: return 6'h7;
+      6'd4: return 6'h9;
+      6'd5: return 6'ha;
+      6'd6: return 6'hb;
+      6'd7: return 6'hc;
+      6'd8: return 6'hd;
+      6'd9: return 6'he;
+      6'd10: return 6'hf;
+      6'd11: return 6'h11;
+      6'd12: return 6'h13;
+      6'd13: return 6'h19;
+      6'd14: return 6'h1d;
+      6'd15: return 6'h1e;
+      6'd16: return 6'h1f;
+      6'd17: return 6'h20;
+      6'd18: return 6'h23;
+      6'd19: return 6'h25;
+      6'd20: return 6'h26;
+      6'd32: return 6'h0;
+      6'd33: return 6'h2;
+      6'd34: return 6'h3;
+      6'd35: return 6'h4;
+      6'd36: return 6'h8;
+      6'd37: return 6'h10;
+      6'd38: return 6'h12;
+      6'd39: return 6'h14;
+      6'd40: return 6'h15;
+      6'd41: return 6'h16;
+      6'd42: return 6'h17;
+      6'd43: return 6'h18;
+      6'd44: return 6'h1a;
+      6'd45: return 6'h1b;
+      6'd46: return 6'h1c;
+      6'd47: return 6'h21;
+      6'd48: return 6'h22;
+      6'd49: return 6'h24;
+      6'd50: return 6'h27;
+      default: return 6'h0;
+    endcase
   endfunction
 
 endpackage

@@ -14,7 +14,7 @@ module ds_fec_transposer
   output logic                       advance_next,
   output logic                       write_request,
   output logic [5:0]                 write_block,
-  output logic [2:0]                 write_word,
+  output logic [WORD_BITS-1:0]       write_word,
   output logic [LANES*LLR_BITS-1:0]  write_data,
   output logic [13:0]                write_info_bits,
   input  logic                       write_accept
@@ -22,7 +22,7 @@ module ds_fec_transposer
 
   localparam int          ITEM_BITS   = 12 * LLR_BITS;
   localparam int          LANE_BITS   = WORDS * LLR_BITS;
-  localparam int          SLOTS       = 16;
+  localparam int          SLOTS       = 2 * WORDS;
   localparam int          JOINED      = SLOTS + WORDS - 1;
   localparam logic [13:0] PARITY_SENT = 14'(CODE_BITS - BCH_INFO);
 
@@ -60,11 +60,11 @@ module ds_fec_transposer
   logic [5:0]             lane;
   logic [5:0]             block;
   logic [5:0]             lanes_left;
-  logic [2:0]             residue_count;
+  logic [WORD_BITS-1:0]   residue_count;
   logic [LLR_BITS-1:0]    residue [WORDS-1];
   logic [LANE_BITS-1:0]   store [LANES];
-  logic [2:0]             word;
-  logic [2:0]             data_select;
+  logic [WORD_BITS-1:0]   word;
+  logic [WORD_BITS-1:0]   data_select;
 
   logic                   store_open;
   logic                   last_lane;
@@ -76,8 +76,6 @@ module ds_fec_transposer
   logic [8:0]             block_left;
   logic                   ends;
   logic                   whole;
-  logic [4:0]             step;
-  logic [4:0]             total;
   logic [13:0]            first_operand;
   logic [13:0]            remaining_minus_first;
   logic [13:0]            remaining_minus_limit;
@@ -102,6 +100,7 @@ module ds_fec_transposer
   logic [1:0]                 lanes_out_ends;
   logic [1:0]                 lanes_out_whole;
   logic [1:0]                 lanes_out_limit;
+  logic [WORD_BITS-1:0]       residue_next;
   logic [LANE_BITS-1:0]       even_lane;
   logic [LANE_BITS-1:0]       odd_lane;
   logic [LANE_BITS-1:0]       even_stage;
@@ -167,15 +166,15 @@ module ds_fec_transposer
   // formed in parallel, to keep the step off a chain of adders.
   assign pad_mode      = flush || segment == SEGMENT_ABSENT;
   assign pad_value     = segment == SEGMENT_ABSENT ? LLR_ABSENT : '0;
-  assign block_left    = {lanes_left, 3'b000};
+  assign block_left    = 9'(lanes_left * WORDS);
   assign count_in      = 5'(head_count);
   assign remaining_low = remaining[13:5] == '0 ? remaining[4:0] : 5'd31;
 
   always_comb begin
     if (pad_mode)
-      limit = (last_lane ? 5'd8 : 5'd16) - 5'(residue_count);
+      limit = (last_lane ? 5'(WORDS) : 5'(2 * WORDS)) - 5'(residue_count);
     else if (last_lane)
-      limit = 5'd15 - 5'(residue_count);
+      limit = 5'(2 * WORDS - 1) - 5'(residue_count);
     else
       limit = 5'd12;
   end
@@ -183,29 +182,35 @@ module ds_fec_transposer
   assign ends  = remaining_low <= limit && (pad_mode || remaining_low <= count_in);
   assign whole = !pad_mode && count_in <= limit && count_in <= remaining_low;
 
-  always_comb begin
-    if (ends) begin
-      step  = remaining_low;
-      total = 5'(residue_count) + remaining_low;
-    end else if (whole) begin
-      step  = count_in;
-      total = 5'(residue_count) + count_in;
-    end else begin
-      step  = limit;
-      total = 5'(residue_count) + limit;
-    end
-  end
-
   // Count the finished lanes of each candidate
   // The store enables hang on this count, so it is taken from the three sums
   // side by side instead of from the selected total.
   function automatic logic [1:0] lanes_of(input logic [4:0] sum);
-    return sum >= 5'd16 ? 2'd2 : (sum >= 5'd8 ? 2'd1 : 2'd0);
+    return sum >= 5'(2 * WORDS) ? 2'd2 : (sum >= 5'(WORDS) ? 2'd1 : 2'd0);
+  endfunction
+
+  function automatic logic [WORD_BITS-1:0] residue_of(input logic [4:0] sum);
+    if (sum >= 5'(2 * WORDS))
+      return WORD_BITS'(sum - 5'(2 * WORDS));
+    else if (sum >= 5'(WORDS))
+      return WORD_BITS'(sum - 5'(WORDS));
+    else
+      return WORD_BITS'(sum);
   endfunction
 
   assign lanes_out_ends  = lanes_of(5'(residue_count) + remaining_low);
   assign lanes_out_whole = lanes_of(5'(residue_count) + count_in);
   assign lanes_out_limit = lanes_of(5'(residue_count) + limit);
+
+  // Keep what is left beyond the finished lanes, again from the three sums side by side
+  always_comb begin
+    if (ends)
+      residue_next = residue_of(5'(residue_count) + remaining_low);
+    else if (whole)
+      residue_next = residue_of(5'(residue_count) + count_in);
+    else
+      residue_next = residue_of(5'(residue_count) + limit);
+  end
 
   assign first_operand         = pad_mode ? 14'(block_left) : 14'(head_count);
   assign remaining_minus_first = remaining - first_operand;
@@ -314,7 +319,7 @@ module ds_fec_transposer
 
   always_comb begin
     for (int entry = 0; entry < JOINED; entry++) begin
-      if (entry < WORDS - 1 && 3'(entry) < residue_count)
+      if (entry < WORDS - 1 && WORD_BITS'(entry) < residue_count)
         joined[entry] = residue[entry % (WORDS - 1)];
       else
         joined[entry] = shifted[LLR_BITS*entry +: LLR_BITS];
@@ -334,7 +339,7 @@ module ds_fec_transposer
     if (reset) begin
       residue_count <= '0;
     end else if (push) begin
-      residue_count <= total[2:0];
+      residue_count <= residue_next;
     end
   end
 
@@ -395,8 +400,8 @@ module ds_fec_transposer
       block      <= '0;
       word       <= '0;
     end else if (write_accept) begin
-      word <= word + 3'd1;
-      if (word == 3'd7) begin
+      word <= (word == WORD_BITS'(WORDS - 1)) ? '0 : word + 1'b1;
+      if (word == WORD_BITS'(WORDS - 1)) begin
         lane       <= '0;
         lanes_left <= 6'(LANES);
         store_open <= 1'b1;
@@ -427,7 +432,7 @@ module ds_fec_transposer
     end
   end
 
-  // Write the full store out as eight words
+  // Write the full store out, one word a cycle
   always_ff @(posedge clk) begin
     if (write_accept)
       data_select <= word;

@@ -29,10 +29,6 @@ model = ["tb/models/fakeram7_256x256.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -79,8 +75,3 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and clock-gate test enables are inserted after synthesis"
-
-# IR analysis power of the 256x64 halves of the APP banks, interpolated from the
-# specification's 1 mW for a 256x32 and 2 mW for a 256x128
-[power]
-macro_mw.fakeram_256x64 = 1.3

@@ -25,9 +25,9 @@ WORKLOAD_NOISE = 0.45
 HEAVY_NOISE = 0.7
 PULL_NOISE = 0.55
 
-# Parity bits p_j that the load takes from lane 25 of channel-buffer parity block 1 and writes to
-# lane 14 of a decoder parity word at the odd word indices
-PULLED_PARITY = [560 + word for word in (1, 3, 5, 7)]
+# Parity bits p_j that the load takes from lane 25 of channel-buffer parity block 1 at the odd word
+# indices 1 to 7, and writes to one lane of four decoder parity words
+PULLED_PARITY = [CIRCULANT + 25 * WORDS + word for word in (1, 3, 5, 7)]
 
 
 def random_codeword(rng, info_bits):
@@ -333,7 +333,7 @@ def make_lone(root):
 
 
 def llr_words(llr):
-    """Channel buffer words of one codeword, block-major: lane k of word m holds bit m + 8k."""
+    """Channel buffer words of one codeword, block-major: lane k of word m holds bit m + W k."""
     values = []
     for block in range(CODEWORD_BITS // CIRCULANT):
         for word in range(WORDS):
@@ -367,7 +367,7 @@ def make_decoder(root):
     folder.mkdir(parents=True, exist_ok=True)
     for stale in list(folder.glob("*.hex")) + list(folder.glob("info.txt")):
         stale.unlink()
-    write_hex(folder / "llr.hex", llr_words(received.llr), 57)
+    write_hex(folder / "llr.hex", llr_words(received.llr), -(-LANES * 5 // 4))
     for iteration in range(2):
         for layer in range(5):
             app = item.snapshots[iteration * 5 + layer]

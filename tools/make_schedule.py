@@ -9,23 +9,25 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
 from model.code import (  # noqa: E402
-    BASE_MATRIX, BLOCKS, CIRCULANT, INFO_BLOCKS, ITERATIONS, LAYERS, MISSING_EDGE,
+    BASE_MATRIX, BLOCKS, CIRCULANT, INFO_BLOCKS, ITERATIONS, LANES, LAYERS, MISSING_EDGE,
 )
 
 # Pipeline figures of rtl/ds_fec_ldpc_core.sv
 READ_TO_WRITE = 35
 STALL_CYCLES = 2
 ROW_GROUP_SLOTS = 28
-SIGN_GROUPS = 5
+SIGN_WORD_BITS = 256
 COMMAND_STAGES = 3
 LOAD_STAGES = 10
 OUTPUT_STAGES = 14
 DECODE_START_WAIT = 4
 BANK_WORDS = 256
 PAIR_SPACING = 2
-MAX_PAIRS = 4
+MAX_PAIRS = 5
+PAIR_BITS = (MAX_PAIRS - 1).bit_length()
 
-LANE_CHOICES = (45, 40)
+# Lane counts whose cycle figures are printed beside the built one
+RECORD_LANES = (45, 40)
 CIRCULANTS = len(BASE_MATRIX[0])
 EVEN_READS = (CIRCULANTS + 1) // 2
 
@@ -34,6 +36,7 @@ class Schedule:
     def __init__(self, lanes, bank_of, orders, gaps):
         self.lanes = lanes
         self.words = CIRCULANT // lanes
+        self.sign_groups = sign_groups(lanes)
         self.bank_of = bank_of
         self.orders = orders
         self.gaps = gaps
@@ -126,14 +129,19 @@ class Schedule:
         return by_word
 
 
-def choose_banks(rng):
+def sign_groups(lanes):
+    """Slots whose signs share one sign-memory word: as many as the word holds."""
+    return SIGN_WORD_BITS // lanes
+
+
+def choose_banks(rng, lanes):
     """Column-to-bank map with EVEN_READS circulants of every layer in bank 0."""
     members = np.zeros((LAYERS, BLOCKS), dtype=int)
     for layer, circulants in enumerate(BASE_MATRIX):
         for column, _ in circulants:
             members[layer, column] += 1
     wanted = np.full(LAYERS, EVEN_READS)
-    limit = BANK_WORDS // (CIRCULANT // min(LANE_CHOICES))
+    limit = BANK_WORDS // (CIRCULANT // lanes)
 
     def cost(bank):
         zeros = members @ (1 - bank)
@@ -440,19 +448,31 @@ def sv_table(name, width, selector_width, values, comment):
 def pack(fields):
     value = 0
     for width, field in fields:
-        value = (value << width) | (field & ((1 << width) - 1))
+        if not 0 <= int(field) < 1 << width:
+            raise SystemExit(f"schedule field value {int(field)} does not fit {width} bits")
+        value = (value << width) | int(field)
     return value
 
 
-ENTRY_FIELDS = (
-    ("valid", 1), ("last", 1), ("bank", 1), ("bank_index", 5), ("word_shift", 4), ("lane_shift", 6),
-    ("pair_first", 1), ("pair_second", 1), ("pair", 2), ("mask", 1), ("rotation_a", 6), ("previous_word_a", 4),
-    ("rotation_b", 6), ("previous_word_b", 4), ("second_rows", 9), ("load_rows", 9),
-)
-COLUMN_FIELDS = (
-    ("bank", 1), ("bank_index", 5), ("lane_shift_a", 6), ("word_shift_a", 4), ("lane_shift_b", 6),
-    ("word_shift_b", 4), ("second_words", 9),
-)
+def entry_fields(schedule):
+    word = (schedule.words - 1).bit_length()
+    lane = (schedule.lanes - 1).bit_length()
+    rows = schedule.words
+    return (
+        ("valid", 1), ("last", 1), ("bank", 1), ("bank_index", 5), ("word_shift", word), ("lane_shift", lane),
+        ("pair_first", 1), ("pair_second", 1), ("pair", PAIR_BITS), ("mask", 1), ("rotation_a", lane),
+        ("previous_word_a", word), ("rotation_b", lane), ("previous_word_b", word), ("second_rows", rows),
+        ("load_rows", rows),
+    )
+
+
+def column_fields(schedule):
+    word = (schedule.words - 1).bit_length()
+    lane = (schedule.lanes - 1).bit_length()
+    return (
+        ("bank", 1), ("bank_index", 5), ("lane_shift_a", lane), ("word_shift_a", word), ("lane_shift_b", lane),
+        ("word_shift_b", word), ("second_words", schedule.words),
+    )
 
 
 def entry_values(schedule):
@@ -475,7 +495,8 @@ def entry_values(schedule):
                           mask=(layer, circulant) == MISSING_EDGE[:2],
                           rotation_a=first[0], previous_word_a=first[1], rotation_b=second[0],
                           previous_word_b=second[1], second_rows=second_rows, load_rows=load_rows)
-            values.append((layer * 32 + position, pack([(width, fields[name]) for name, width in ENTRY_FIELDS])))
+            values.append((layer * 32 + position,
+                           pack([(width, fields[name]) for name, width in entry_fields(schedule)])))
     return values
 
 
@@ -486,7 +507,7 @@ def column_values(schedule):
         fields = dict(bank=schedule.bank_of[column], bank_index=schedule.bank_index[column],
                       lane_shift_a=first[0], word_shift_a=first[1], lane_shift_b=second[0],
                       word_shift_b=second[1], second_words=mask)
-        values.append((column, pack([(width, fields[name]) for name, width in COLUMN_FIELDS])))
+        values.append((column, pack([(width, fields[name]) for name, width in column_fields(schedule)])))
     return values
 
 
@@ -508,7 +529,9 @@ def struct_lines(name, fields):
     return lines + [f"  }} {name};", ""]
 
 
-def emit_package(schedules, command):
+def emit_package(schedule, command):
+    lanes = schedule.lanes
+    pair_layers = sorted(schedule.pairs)
     lines = [
         "// LDPC decoder schedule",
         f"// Generated by tools/make_schedule.py, do not edit. Command: {command}",
@@ -517,93 +540,53 @@ def emit_package(schedules, command):
         "",
         "  import ds_fec_pkg::*;",
         "",
+        f"  localparam int SCHEDULE_LANES  = {lanes};",
         f"  localparam int READ_TO_WRITE   = {READ_TO_WRITE};",
         f"  localparam int STALL_CYCLES    = {STALL_CYCLES};",
         f"  localparam int ROW_GROUP_SLOTS = {ROW_GROUP_SLOTS};",
-        f"  localparam int SIGN_GROUPS     = {SIGN_GROUPS};",
+        f"  localparam int SIGN_GROUPS     = {schedule.sign_groups};",
+        f"  localparam int SIGN_WORDS      = {schedule.iteration_slots() // schedule.sign_groups};",
         f"  localparam int MAX_PAIRS       = {MAX_PAIRS};",
+        f"  localparam int PAIRS           = {len(pair_layers)};",
+        f"  localparam int PAIR_BITS       = {PAIR_BITS};",
         f"  localparam int POSITION_BITS   = {(ROW_GROUP_SLOTS - 1).bit_length()};",
         "  localparam int RESULT_BITS     = POSITION_BITS + 2 * MAG_BITS;",
         "",
         "  // A pair's change R_new - R_old lies in -28..28",
         "  localparam int DELTA_BITS      = MAG_BITS + 2;",
-        "  localparam int WORD_BITS       = (WORDS > 8) ? 4 : 3;",
         "",
         "  // Missing edge of the parity chain: layer, row group and lane",
         f"  localparam int MASK_LAYER      = {MISSING_EDGE[0]};",
+        f"  localparam int MASK_ROW_GROUP  = {MISSING_EDGE[2] % schedule.words};",
+        f"  localparam int MASK_LANE       = {MISSING_EDGE[2] // schedule.words};",
         "",
     ]
-    lines += struct_lines("layer_entry_t", ENTRY_FIELDS)
-    lines += struct_lines("column_entry_t", COLUMN_FIELDS)
-    entry_width = sum(width for _, width in ENTRY_FIELDS)
-    column_width = sum(width for _, width in COLUMN_FIELDS)
-    for lanes, schedule in schedules.items():
-        words = schedule.words
-        pair_layers = sorted(schedule.pairs)
-        lines.append(f"  // {lanes} lanes")
-        lines.append(f"  localparam int SIGN_WORDS_{lanes}      = {schedule.iteration_slots() // SIGN_GROUPS};")
-        for bank in (0, 1):
-            queue = sum(schedule.bank_of[c] == bank for c in range(INFO_BLOCKS))
-            lines.append(f"  localparam int BANK{bank}_QUEUE_{lanes}     = {queue};")
-        lines.append(f"  localparam int MASK_ROW_GROUP_{lanes}  = {MISSING_EDGE[2] % words};")
-        lines.append(f"  localparam int MASK_LANE_{lanes}       = {MISSING_EDGE[2] // words};")
-        lines.append(f"  localparam int PAIRS_{lanes}           = {len(pair_layers)};")
-        lines.append("")
-        lines += sv_table(f"pair_layer_{lanes}", 3, 2, list(enumerate(pair_layers)),
-                          "Layer of each same-word pair")
-        lines += sv_table(f"pair_offset_{lanes}", 6, 2,
-                          [(index, schedule.pair_offset(layer)) for index, layer in enumerate(pair_layers)],
-                          "Lane of a bit in a pair's earlier read, counted from its lane in the later one")
-        lines += sv_table(f"layer_gap_{lanes}", 4, 3, list(enumerate(schedule.gaps)),
-                          "Idle slots before a layer")
-        lines += sv_table(f"layer_entry_{lanes}", entry_width, 8, entry_values(schedule),
-                          "Read entry of a layer position, indexed by layer * 32 + position")
-        lines += sv_table(f"column_entry_{lanes}", column_width, 6, column_values(schedule),
-                          "Bank, index in the bank and last writers of a column block")
-        lines += sv_table(f"load_queue_{lanes}", 6, 6, queue_values(schedule),
-                          "Information-block load order of each bank, indexed by bank * 32 + place")
-    lines += [
-        "  // Selection by lane count",
-        "  localparam int SIGN_WORDS     = (LANES == 40) ? SIGN_WORDS_40 : SIGN_WORDS_45;",
-        "  localparam int BANK0_QUEUE    = (LANES == 40) ? BANK0_QUEUE_40 : BANK0_QUEUE_45;",
-        "  localparam int BANK1_QUEUE    = (LANES == 40) ? BANK1_QUEUE_40 : BANK1_QUEUE_45;",
-        "  localparam int MASK_ROW_GROUP = (LANES == 40) ? MASK_ROW_GROUP_40 : MASK_ROW_GROUP_45;",
-        "  localparam int MASK_LANE      = (LANES == 40) ? MASK_LANE_40 : MASK_LANE_45;",
-        "  localparam int PAIRS          = (LANES == 40) ? PAIRS_40 : PAIRS_45;",
-        "",
-        "  function automatic logic [2:0] pair_layer(input logic [1:0] index);",
-        "    return (LANES == 40) ? pair_layer_40(index) : pair_layer_45(index);",
-        "  endfunction",
-        "",
-        "  function automatic logic [5:0] pair_offset(input logic [1:0] index);",
-        "    return (LANES == 40) ? pair_offset_40(index) : pair_offset_45(index);",
-        "  endfunction",
-        "",
-        "  function automatic logic [3:0] layer_gap(input logic [2:0] layer);",
-        "    return (LANES == 40) ? layer_gap_40(layer) : layer_gap_45(layer);",
-        "  endfunction",
-        "",
-        "  function automatic layer_entry_t layer_entry(input logic [7:0] index);",
-        "    return (LANES == 40) ? layer_entry_40(index) : layer_entry_45(index);",
-        "  endfunction",
-        "",
-        "  function automatic column_entry_t column_entry(input logic [5:0] index);",
-        "    return (LANES == 40) ? column_entry_40(index) : column_entry_45(index);",
-        "  endfunction",
-        "",
-        "  function automatic logic [5:0] load_queue(input logic [5:0] index);",
-        "    return (LANES == 40) ? load_queue_40(index) : load_queue_45(index);",
-        "  endfunction",
-        "",
-        "endpackage",
-        "",
-    ]
+    for bank in (0, 1):
+        queue = sum(schedule.bank_of[c] == bank for c in range(INFO_BLOCKS))
+        lines.append(f"  localparam int BANK{bank}_QUEUE     = {queue};")
+    lines.append("")
+    lines += struct_lines("layer_entry_t", entry_fields(schedule))
+    lines += struct_lines("column_entry_t", column_fields(schedule))
+    entry_width = sum(width for _, width in entry_fields(schedule))
+    column_width = sum(width for _, width in column_fields(schedule))
+    lines += sv_table("pair_layer", 3, PAIR_BITS, list(enumerate(pair_layers)), "Layer of each same-word pair")
+    lines += sv_table("pair_offset", 6, PAIR_BITS,
+                      [(index, schedule.pair_offset(layer)) for index, layer in enumerate(pair_layers)],
+                      "Lane of a bit in a pair's earlier read, counted from its lane in the later one")
+    lines += sv_table("layer_gap", 4, 3, list(enumerate(schedule.gaps)), "Idle slots before a layer")
+    lines += sv_table("layer_entry", entry_width, 8, entry_values(schedule),
+                      "Read entry of a layer position, indexed by layer * 32 + position")
+    lines += sv_table("column_entry", column_width, 6, column_values(schedule),
+                      "Bank, index in the bank and last writers of a column block")
+    lines += sv_table("load_queue", 6, 6, queue_values(schedule),
+                      "Information-block load order of each bank, indexed by bank * 32 + place")
+    lines += ["endpackage", ""]
     return "\n".join(lines)
 
 
 def build(lanes, seed, target=None, odd_gaps=False):
     rng = np.random.default_rng(seed)
-    bank_of = choose_banks(rng)
+    bank_of = choose_banks(rng, lanes)
     words = CIRCULANT // lanes
     if (BLOCKS - sum(bank_of)) * words > BANK_WORDS or sum(bank_of) * words > BANK_WORDS:
         raise SystemExit(f"{lanes} lanes: a bank holds more than {BANK_WORDS} words")
@@ -613,78 +596,95 @@ def build(lanes, seed, target=None, odd_gaps=False):
     gaps = [0] * LAYERS
     if odd_gaps:
         gaps[2] = gaps[3] = 1
-    while (base + sum(gaps)) % SIGN_GROUPS:
+    while (base + sum(gaps)) % sign_groups(lanes):
         gaps[0] += 2
     schedule, cost = choose_orders(rng, bank_of, lanes, gaps, target)
-    if target is not None:
-        return schedule
+    if target is None:
+        # add idle slots where the order alone leaves a read too close to its write-back
+        for _ in range(20):
+            if cost < 1000:
+                break
+            for distance, reader, _ in access_distances(schedule):
+                if distance <= READ_TO_WRITE - 2:
+                    gaps[reader[4]] += 6
+            schedule, cost = choose_orders(rng, bank_of, lanes, gaps)
+        if cost >= 1000:
+            raise SystemExit(f"{lanes} lanes: a read stays inside the freeze part of its write-back")
 
-    # add idle slots where the order alone leaves a read too close to its write-back
-    for _ in range(20):
-        if cost < 1000:
-            break
-        for distance, reader, _ in access_distances(schedule):
-            if distance <= READ_TO_WRITE - 2:
-                gaps[reader[4]] += 6
-        schedule, cost = choose_orders(rng, bank_of, lanes, gaps)
-    if cost >= 1000:
-        raise SystemExit(f"{lanes} lanes: a read stays inside the freeze part of its write-back")
+    sign_words = schedule.iteration_slots() // schedule.sign_groups
+    if sign_words > BANK_WORDS:
+        raise SystemExit(f"{lanes} lanes: {sign_words} sign words, the sign memory has {BANK_WORDS}")
     return schedule
+
+
+def report(schedule, testing):
+    """Check the rules in the cycle model and print the figures; False if the model stopped."""
+    lanes = schedule.lanes
+    distances = [distance for distance, *_ in access_distances(schedule)]
+    smallest = min(distances)
+    if smallest < READ_TO_WRITE - 1 and not testing:
+        raise SystemExit(f"{lanes} lanes: a read {smallest} slots after its write-back's read")
+    try:
+        figures = codeword_figures(schedule)
+    except AssertionError as error:
+        if not testing:
+            raise SystemExit(f"{lanes} lanes: {error}")
+        print(f"{lanes} lanes: cycle model stopped: {error}")
+        return False
+    decode = figures["decode"]
+    if decode["conflicts"] or decode["stale"]:
+        message = f"{lanes} lanes: {decode['conflicts']} bank conflicts, {decode['stale']} stale reads"
+        if not testing:
+            raise SystemExit(message)
+        print(message)
+    if testing:
+        print(f"{lanes} lanes: test schedule, {distances.count(smallest)} reads "
+              f"at the smallest distance {smallest}")
+    pairs = ", ".join(f"layer {layer} column {pair[0][0]} offset {schedule.pair_offset(layer)}"
+                      for layer, pair in sorted(schedule.pairs.items()))
+    print(f"{lanes} lanes: D {READ_TO_WRITE}, bank columns {schedule.bank_columns}, "
+          f"layer gaps {schedule.gaps}, slots per iteration {schedule.iteration_slots()}, "
+          f"sign words {schedule.iteration_slots() // schedule.sign_groups} of {schedule.sign_groups} slots")
+    print(f"{lanes} lanes: same-word pairs: {pairs}")
+    print(f"{lanes} lanes: smallest read distance {smallest}, "
+          f"stalls {decode['stalls']}, bank conflicts {decode['conflicts']}, stale reads {decode['stale']}")
+    print(f"{lanes} lanes: decode {decode['cycles']} cycles, transfer {figures['transfer']} cycles, "
+          f"codeword {figures['sustained']} cycles sustained, {figures['lone']} cycles alone", flush=True)
+    return True
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--output", default="rtl/ds_fec_schedule_pkg.sv")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--lanes", type=int, default=LANES,
+                        help="lane count of the written package, for a core built with another LANES")
     parser.add_argument("--distance", type=int,
                         help="test schedule: place reads exactly this many slots after a write-back's read")
     parser.add_argument("--odd-gaps", action="store_true",
                         help="test schedule: one idle slot before layers 2 and 3, so reads meet write-backs in their bank")
     arguments = parser.parse_args()
     testing = arguments.distance is not None or arguments.odd_gaps
+    if CIRCULANT % arguments.lanes:
+        parser.error(f"{arguments.lanes} lanes do not divide a {CIRCULANT}-bit block")
 
-    schedules = {}
-    for lanes in LANE_CHOICES:
-        print(f"{lanes} lanes: searching bank map and circulant orders", flush=True)
-        schedule = build(lanes, arguments.seed, arguments.distance, arguments.odd_gaps)
-        schedules[lanes] = schedule
+    # build and check the written schedule
+    print(f"{arguments.lanes} lanes: searching bank map and circulant orders", flush=True)
+    schedule = build(arguments.lanes, arguments.seed, arguments.distance, arguments.odd_gaps)
+    report(schedule, testing)
 
-        # check the rules and report the figures
-        distances = [distance for distance, *_ in access_distances(schedule)]
-        smallest = min(distances)
-        if smallest < READ_TO_WRITE - 1 and not testing:
-            raise SystemExit(f"{lanes} lanes: a read {smallest} slots after its write-back's read")
-        try:
-            figures = codeword_figures(schedule)
-        except AssertionError as error:
-            if not testing:
-                raise SystemExit(f"{lanes} lanes: {error}")
-            print(f"{lanes} lanes: cycle model stopped: {error}")
-            continue
-        decode = figures["decode"]
-        if decode["conflicts"] or decode["stale"]:
-            message = f"{lanes} lanes: {decode['conflicts']} bank conflicts, {decode['stale']} stale reads"
-            if not testing:
-                raise SystemExit(message)
-            print(message)
-        if testing:
-            print(f"{lanes} lanes: test schedule, {distances.count(smallest)} reads "
-                  f"at the smallest distance {smallest}")
-        pairs = ", ".join(f"layer {layer} column {pair[0][0]} offset {schedule.pair_offset(layer)}"
-                          for layer, pair in sorted(schedule.pairs.items()))
-        print(f"{lanes} lanes: D {READ_TO_WRITE}, bank columns {schedule.bank_columns}, "
-              f"layer gaps {schedule.gaps}, slots per iteration {schedule.iteration_slots()}")
-        print(f"{lanes} lanes: same-word pairs: {pairs}")
-        print(f"{lanes} lanes: smallest read distance {smallest}, "
-              f"stalls {decode['stalls']}, bank conflicts {decode['conflicts']}, stale reads {decode['stale']}")
-        print(f"{lanes} lanes: decode {decode['cycles']} cycles, transfer {figures['transfer']} cycles, "
-              f"codeword {figures['sustained']} cycles sustained, {figures['lone']} cycles alone")
+    # give the other lane counts' figures for comparison, without writing them
+    if not testing and arguments.lanes == LANES:
+        for lanes in RECORD_LANES:
+            print(f"{lanes} lanes: figures only", flush=True)
+            report(build(lanes, arguments.seed), testing)
 
     options = [f"--seed {arguments.seed}"] if arguments.seed != 1 else []
+    options += [f"--lanes {arguments.lanes}"] if arguments.lanes != LANES else []
     options += [f"--distance {arguments.distance}"] if arguments.distance is not None else []
     options += ["--odd-gaps"] if arguments.odd_gaps else []
     command = " ".join(["python3 tools/make_schedule.py"] + options)
-    pathlib.Path(arguments.output).write_text(emit_package(schedules, command))
+    pathlib.Path(arguments.output).write_text(emit_package(schedule, command))
     print(f"wrote {arguments.output}")
 
 

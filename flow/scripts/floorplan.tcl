@@ -41,7 +41,7 @@ puts [format "Cells %.0f um2 (%d flops), scan %.0f, hold %.0f (%.0f buffers), tr
 # Size the core at 1.6:1 and keep room for the tallest macro column
 set aspect 1.6
 set halo 2.0
-set column_height [expr {84.0 + 84.0 + 42.0 + 4 * $halo + 4.0}]
+set column_height [expr {84.0 + 84.0 + 4 * $halo + 4.0}]
 set core_height [expr {max(sqrt($core_area / $aspect), $column_height)}]
 set core_height [expr {ceil($core_height / 0.27) * 0.27}]
 set core_width [expr {ceil($core_height * $aspect / 0.054) * 0.054}]

@@ -46,7 +46,6 @@ proc place_memory {path x y orient} {
 # West region: profiles flush west, channel buffers facing them
 set wide_width 33.25
 set wide_height 84.0
-set narrow_height 42.0
 place_memory u_input.u_profile.u_ram_low $left $bottom MY
 place_memory u_input.u_profile.u_ram_high $left $top_row MY
 set buffer_x [expr {$west_end - $halo - $wide_width}]
@@ -55,14 +54,11 @@ place_memory u_input.u_chanbuf.u_ram_odd $buffer_x $bottom R0
 
 # Middle region: APP banks facing each other, check messages at the edges
 set bank0_x [expr {$west_end + $halo}]
-set bank0_pins [expr {$bank0_x + $wide_width}]
-place_memory u_core.u_app0.u_ram_wide $bank0_x $top_row MY
-place_memory u_core.u_app0.u_ram_narrow [expr {$bank0_pins - 16.72}] [expr {$top_row - 2 * $halo - $narrow_height}] MY
+place_memory u_core.u_app0.u_ram $bank0_x $top_row MY
 place_memory u_core.u_sign.u_ram $bank0_x $bottom MY
 
 set bank1_x [expr {$east_start - $halo - $wide_width}]
-place_memory u_core.u_app1.u_ram_narrow $bank1_x $bottom R0
-place_memory u_core.u_app1.u_ram_wide $bank1_x [expr {$bottom + $narrow_height + 2 * $halo}] R0
+place_memory u_core.u_app1.u_ram $bank1_x $bottom R0
 place_memory u_core.u_magnitude.u_ram $bank1_x $top_row R0
 
 # East region: hard decisions flush east, clear of the through-bus column

@@ -28,7 +28,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Reach the memories' M4 rails from the M5 straps
 define_pdn_grid -name memories -voltage_domains CORE -macro \
-  -cells {fakeram7_256x256 fakeram_256x64 fakeram_256x128} -halo {2.0 2.0 2.0 2.0}
+  -cells {fakeram7_256x256 fakeram_256x128} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid memories -layers {M4 M5}
 pdngen
 

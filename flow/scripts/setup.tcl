@@ -5,7 +5,7 @@ set build $::env(FLOW_BUILD)
 set_thread_count $::env(THREADS)
 
 # Read the slow corner, unless the stage names its corners first
-set memories {fakeram7_256x256 fakeram_256x64 fakeram_256x128}
+set memories {fakeram7_256x256 fakeram_256x128}
 if {![info exists corner_tags]} {
   set corner_tags {"" SS}
 }

@@ -220,9 +220,10 @@ def test_absent_saturation():
         for layer, row in layer_rows:
             edges = ldpc.EDGES[layer][row]
             messages[layer][row, list(edges).index(absent)] = 14
-            # one other bit of the row at -20 makes every message to the absent bit negative
+            # hold one other bit of the row at -63, so that every message to the absent bit is negative
+            # whatever the row groups before it do to that bit
             other = [p for p in edges if p >= 0 and p != absent][0]
-            app[other] = -20
+            app[other] = -63
         seen = []
         for layer in sorted({layer for layer, _ in layer_rows}):
             for row_group in range(code.WORDS):
@@ -427,10 +428,12 @@ def test_vector_formats():
 
     # check lane placement in the channel buffer words
     llr = np.zeros(code.CODEWORD_BITS, dtype=np.int64)
-    llr[360 * 2 + 3 + 8 * 44] = -16
+    last_lane = code.LANES - 1
+    llr[360 * 2 + 3 + code.WORDS * last_lane] = -16
     llr[360 * 2 + 3] = 5
     lines = make_cases.llr_words(llr)
-    assert len(lines) == 360 and lines[2 * 8 + 3] == (0b10000 << 220) | 5
+    assert len(lines) == code.BLOCKS * code.WORDS
+    assert lines[2 * code.WORDS + 3] == (0b10000 << (5 * last_lane)) | 5
     assert sum(1 for line in lines if line) == 1
 
     hard = np.zeros(code.BCH_BITS, dtype=np.uint8)

@@ -25,27 +25,19 @@ python3 tools/make_schedule.py --odd-gaps --distance 35 --output "$BUILD/schedul
 python3 tools/make_schedule.py --odd-gaps --output "$BUILD/schedule_outside.sv" > "$BUILD/schedule_outside.log"
 python3 tools/make_schedule.py --odd-gaps --distance 33 --output "$BUILD/schedule_freeze.sv" > "$BUILD/schedule_freeze.log"
 
-# Write the vectors from the model, also for the 40-lane row groups
+# Write the vectors from the model
 echo "== vectors"
 for name in decoder multi pairs shortened; do
   python3 tests/unit/make_core_vectors.py "$BUILD/cases/$name" --case "$name"
 done
-for name in multi pairs shortened; do
-  python3 tests/unit/make_core_vectors.py "$BUILD/cases_40/$name" --case "$name" --lanes 40
-done
-sed 's/localparam int LANES *= 45;/localparam int LANES         = 40;/' rtl/ds_fec_pkg.sv > "$BUILD/ds_fec_pkg_40.sv"
-if ! grep -q "LANES         = 40;" "$BUILD/ds_fec_pkg_40.sv"; then
-  echo "FAIL: could not set LANES to 40 in a copy of rtl/ds_fec_pkg.sv"
-  exit 1
-fi
 
-RTL="PACKAGE SCHEDULE rtl/ds_fec_sram_256x256.sv rtl/ds_fec_sram_256x128.sv rtl/ds_fec_sram_256x64.sv
+RTL="PACKAGE SCHEDULE rtl/ds_fec_sram_256x256.sv rtl/ds_fec_sram_256x128.sv
      rtl/ds_fec_ldpc_app_bank.sv rtl/ds_fec_ldpc_sign_memory.sv
      rtl/ds_fec_ldpc_magnitude_memory.sv rtl/ds_fec_ldpc_parity_load.sv rtl/ds_fec_rotator.sv rtl/ds_fec_lane.sv
      rtl/ds_fec_output_pass.sv rtl/ds_fec_ldpc_core.sv"
 
 build() {
-  local name=$1 schedule=$2 package=${3:-rtl/ds_fec_pkg.sv}
+  local name=$1 schedule=$2 package=rtl/ds_fec_pkg.sv
   local files=${RTL/SCHEDULE/$schedule}
   echo "== build $name"
   verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
@@ -109,10 +101,27 @@ run outside pass some distance_36 +case="$BUILD/cases/decoder" +codewords=1
 build freeze "$BUILD/schedule_freeze.sv"
 run freeze fail any distance_33 +case="$BUILD/cases/decoder" +codewords=1
 
-build lanes_40 rtl/ds_fec_schedule_pkg.sv "$BUILD/ds_fec_pkg_40.sv"
-run lanes_40 pass none back_to_back +case="$BUILD/cases_40/multi" +codewords=3 +busy=200
-run lanes_40 pass none pairs +case="$BUILD/cases_40/pairs" +codewords=1
-run lanes_40 pass none shortened +case="$BUILD/cases_40/shortened" +codewords=1
+# Stop elaboration on a schedule of another lane count, and on a lane count whose words overflow
+# the memories (45 lanes with a 45-lane schedule)
+expect_stop() {
+  local name=$1 lanes=$2 schedule=$3 message=$4
+  mkdir -p "$BUILD/$name"
+  sed "s/localparam int LANES *= 36;/localparam int LANES         = $lanes;/" rtl/ds_fec_pkg.sv > "$BUILD/$name/ds_fec_pkg.sv"
+  echo "== elaborate $name"
+  if verilator --lint-only -j 1 -Wno-lint -Wno-style --top-module ds_fec_ldpc_core tb/models/*.v \
+      $(echo "${RTL/SCHEDULE/$schedule}" | sed "s|PACKAGE|$BUILD/$name/ds_fec_pkg.sv|") > "$BUILD/$name.log" 2>&1; then
+    echo "FAIL: $name elaborated"
+    failures=$((failures + 1))
+  elif grep -q "$message" "$BUILD/$name.log"; then
+    echo "expected elaboration stop seen"
+  else
+    echo "FAIL: $name stopped without the expected message, see $BUILD/$name.log"
+    failures=$((failures + 1))
+  fi
+}
+python3 tools/make_schedule.py --lanes 45 --output "$BUILD/schedule_45.sv" > "$BUILD/schedule_45.log"
+expect_stop lanes_40_schedule_36 40 rtl/ds_fec_schedule_pkg.sv "written for another lane count"
+expect_stop lanes_45 45 "$BUILD/schedule_45.sv" "does not fit the lane groups or the memory words"
 
 if [ $failures -ne 0 ]; then
   echo "FAILED: $failures checks"

@@ -7,8 +7,9 @@ module input_tb;
   import ds_fec_pkg::*;
 
   localparam int DATA_BITS     = LANES * LLR_BITS;
+  localparam int CODEWORD_WORDS = COLUMNS * WORDS;
   localparam int SCRIPT_LIMIT  = 1 << 18;
-  localparam int EXPECT_LIMIT  = 64 * 360;
+  localparam int EXPECT_LIMIT  = 64 * CODEWORD_WORDS;
   localparam int TIMEOUT       = 1_000_000;
 
   localparam logic [3:0] COMMAND_SUBCARRIER = 4'd0;
@@ -39,7 +40,7 @@ module input_tb;
   logic                  load_start = 1'b0;
   logic                  load_read = 1'b0;
   logic [5:0]            load_block = '0;
-  logic [2:0]            load_word = '0;
+  logic [WORD_BITS-1:0]  load_word = '0;
   logic [DATA_BITS-1:0]  load_data;
 
   logic [291:0]          script   [SCRIPT_LIMIT];
@@ -177,19 +178,19 @@ module input_tb;
   end
 
   // Emulate the decoder's load
-  int order_block [360];
-  int order_word  [360];
+  int order_block [CODEWORD_WORDS];
+  int order_word  [CODEWORD_WORDS];
 
   task automatic make_order();
     int next_word [COLUMNS];
     int left;
     int block;
-    int perm [7];
-    int words [COLUMNS][8];
+    int perm [WORDS-1];
+    int words [COLUMNS][WORDS];
     for (int b = 0; b < COLUMNS; b++) begin
-      for (int w = 0; w < 7; w++)
+      for (int w = 0; w < WORDS - 1; w++)
         perm[w] = w;
-      for (int w = 6; w > 0; w--) begin
+      for (int w = WORDS - 2; w > 0; w--) begin
         int other;
         int swap;
         other = $urandom_range(0, w);
@@ -197,19 +198,19 @@ module input_tb;
         perm[w] = perm[other];
         perm[other] = swap;
       end
-      for (int w = 0; w < 7; w++)
+      for (int w = 0; w < WORDS - 1; w++)
         words[b][w] = perm[w];
-      words[b][7] = 7;
+      words[b][WORDS-1] = WORDS - 1;
       next_word[b] = 0;
     end
     left = 0;
-    while (left < 360) begin
+    while (left < CODEWORD_WORDS) begin
       if (fast_load == 1) begin
-        block = left / 8;
+        block = left / WORDS;
       end else begin
         do
           block = $urandom_range(0, COLUMNS - 1);
-        while (next_word[block] == 8);
+        while (next_word[block] == WORDS);
       end
       order_block[left] = block;
       order_word[left]  = words[block][next_word[block]];
@@ -240,7 +241,7 @@ module input_tb;
         load_start = 1'b0;
         loading = loaded;
         make_order();
-        for (int request = 0; request < 360; request++) begin
+        for (int request = 0; request < CODEWORD_WORDS; request++) begin
           if (fast_load != 1) begin
             while ($urandom_range(0, 3) == 0) begin
               load_read = 1'b0;
@@ -249,7 +250,7 @@ module input_tb;
           end
           load_read = 1'b1;
           load_block = 6'(order_block[request]);
-          load_word = 3'(order_word[request]);
+          load_word = WORD_BITS'(order_word[request]);
           @(negedge clk);
         end
         load_read = 1'b0;
@@ -263,7 +264,7 @@ module input_tb;
   // Compare load data two cycles after each request
   logic       check_valid [3];
   logic [5:0] check_block [3];
-  logic [2:0] check_word  [3];
+  logic [WORD_BITS-1:0] check_word [3];
 
   always @(posedge clk) begin
     check_valid[0] <= load_read && !reset;
@@ -276,14 +277,14 @@ module input_tb;
     end
     if (check_valid[2]) begin
       int line;
-      line = loading * 360 + check_block[2] * 8 + check_word[2];
+      line = loading * CODEWORD_WORDS + check_block[2] * WORDS + check_word[2];
       if (load_data !== expected[line]) begin
         if (errors < 20) begin
           $display("ERROR: codeword %0d block %0d word %0d differs", loading, check_block[2], check_word[2]);
           for (int lane = 0; lane < LANES; lane++)
             if (load_data[5*lane +: 5] !== expected[line][5*lane +: 5])
               $display("  lane %0d (position %0d): got %0d, expected %0d", lane,
-                       check_block[2] * 360 + lane * 8 + check_word[2],
+                       check_block[2] * 360 + lane * WORDS + check_word[2],
                        $signed(load_data[5*lane +: 5]), $signed(expected[line][5*lane +: 5]));
         end
         errors++;

@@ -188,7 +188,7 @@ def generate(seed, folder, quick):
     with open(folder / "expected.hex", "w") as file:
         for codeword in expected:
             for word in chanbuf_words(codeword.llr):
-                file.write(f"{word:057x}\n")
+                file.write(f"{word:0{-(-LANES * 5 // 4)}x}\n")
     with open(folder / "expected_info.hex", "w") as file:
         for number in range(64):
             value = expected[number].info_bits if number < len(expected) else 0

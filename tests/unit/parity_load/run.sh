@@ -21,8 +21,8 @@ package() {
   local lanes=$1
   local file="$BUILD/pkg_$lanes/ds_fec_pkg.sv"
   mkdir -p "$BUILD/pkg_$lanes"
-  sed "s/localparam int LANES *= 45;/localparam int LANES         = $lanes;/" rtl/ds_fec_pkg.sv > "$file"
-  if [ "$lanes" != 45 ] && ! grep -q "LANES *= $lanes;" "$file"; then
+  sed "s/localparam int LANES *= 36;/localparam int LANES         = $lanes;/" rtl/ds_fec_pkg.sv > "$file"
+  if ! grep -q "LANES *= $lanes;" "$file"; then
     echo "FAIL: could not set LANES = $lanes in the package" >&2
     exit 1
   fi
@@ -68,13 +68,13 @@ fi
 
 # Write vectors from the model
 echo "== vectors"
-for lanes in 45 40 30; do
+for lanes in 36 45 40 30; do
   python3 "$BENCH/make_vectors.py" "$BUILD/cases/full_$lanes" --lanes $lanes --codewords 8 --seed 1 || fail "vectors full_$lanes"
   python3 "$BENCH/make_vectors.py" "$BUILD/cases/cut_$lanes" --lanes $lanes --codewords 16 --cut --seed 2 || fail "vectors cut_$lanes"
 done
 
-# Run every lane count the module accepts
-for lanes in 45 40 30; do
+# Run every lane count from 30 to 45 that divides a block
+for lanes in 36 45 40 30; do
   pkg=$(package $lanes)
   for vectors in full cut; do
     name=${vectors}_$lanes
@@ -91,26 +91,26 @@ for lanes in 45 40 30; do
   done
 done
 
-# Stop elaboration on a lane count that does not split the parity blocks
-echo "== build lanes_36"
-if build lanes_36 "$(package 36)" rtl/ds_fec_ldpc_parity_load.sv "$BUILD/cases/full_45"; then
-  fail "36 lanes elaborated"
-elif grep -q "LANES must be a multiple of 5" "$BUILD/lanes_36.build.log"; then
+# Stop elaboration on a lane count whose cells differ in size across the diagonal (18 lanes)
+echo "== build lanes_18"
+if build lanes_18 "$(package 18)" rtl/ds_fec_ldpc_parity_load.sv "$BUILD/cases/full_36"; then
+  fail "18 lanes elaborated"
+elif grep -q "LANES must split a block" "$BUILD/lanes_18.build.log"; then
   echo "expected elaboration error seen"
 else
-  cat "$BUILD/lanes_36.build.log"
-  fail "36 lanes failed without the lane message"
+  cat "$BUILD/lanes_18.build.log"
+  fail "18 lanes failed without the lane message"
 fi
 
 # Check that Verilator stops too. It reports the stop as a warning, which -Wno-fatal would let through.
-if verilator --lint-only -j 1 -Wno-lint -Wno-style --top-module ds_fec_ldpc_parity_load "$BUILD/pkg_36/ds_fec_pkg.sv" \
-    rtl/ds_fec_ldpc_parity_load.sv > "$BUILD/lanes_36.verilator.log" 2>&1; then
-  fail "36 lanes elaborated in Verilator"
-elif grep -q "LANES must be a multiple of 5" "$BUILD/lanes_36.verilator.log"; then
+if verilator --lint-only -j 1 -Wno-lint -Wno-style --top-module ds_fec_ldpc_parity_load "$BUILD/pkg_18/ds_fec_pkg.sv" \
+    rtl/ds_fec_ldpc_parity_load.sv > "$BUILD/lanes_18.verilator.log" 2>&1; then
+  fail "18 lanes elaborated in Verilator"
+elif grep -q "LANES must split a block" "$BUILD/lanes_18.verilator.log"; then
   echo "expected Verilator stop seen"
 else
-  cat "$BUILD/lanes_36.verilator.log"
-  fail "36 lanes failed in Verilator without the lane message"
+  cat "$BUILD/lanes_18.verilator.log"
+  fail "18 lanes failed in Verilator without the lane message"
 fi
 
 # Fail on wrong mappings: the input split in plain lane order, and row reads only
@@ -124,11 +124,11 @@ mutate() {
     return
   fi
   echo "== build $name"
-  build "$name" rtl/ds_fec_pkg.sv "$file" "$BUILD/cases/full_45" || { fail "build $name"; return; }
+  build "$name" rtl/ds_fec_pkg.sv "$file" "$BUILD/cases/full_36" || { fail "build $name"; return; }
   run "$name" fail back_to_back +gaps=0 +start=1
 }
-mutate lane_order 's/(PARITY_BLOCKS\*slot + index)\*LLR_BITS/(CHUNK_LANES*index + slot)*LLR_BITS/'
-mutate rows_only 's/& store\[index\]\[chunk\]/\& store[chunk][index]/'
+mutate lane_order 's/LANE = cell_first(chunk, index) + PARITY_BLOCKS \* slot;/LANE = CELL_LANES * cell_first(chunk, index) + slot;/'
+mutate rows_only 's/& store\[index\]\[CHUNK\]/\& store[CHUNK][index]/'
 
 if [ $failures -ne 0 ]; then
   echo "FAILED: $failures checks"
