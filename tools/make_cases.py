@@ -29,6 +29,11 @@ PULL_NOISE = 0.55
 # indices 1 to 7, and writes to one lane of four decoder parity words
 PULLED_PARITY = [CIRCULANT + 25 * WORDS + word for word in (1, 3, 5, 7)]
 
+# Parity bits p_j in lane 27 of channel-buffer parity block 0 at even word indices. At 36 lanes the
+# load keeps them in the cells that it writes by rows and passes them to lane 5 of the third word
+# that it writes after each of those indices.
+CLEARED_PARITY = [27 * WORDS + word for word in (0, 2, 4, 6)]
+
 
 def random_codeword(rng, info_bits):
     """LDPC codeword of K random information bits, absent positions zero."""
@@ -257,16 +262,24 @@ def with_bit3_set(llr, positions):
     return changed
 
 
-def sensitive_noise_seed(profiles, first_index, codeword, positions):
+def with_bit3_cleared(llr, positions):
+    """LLRs with bit 3 of the 5-bit code forced to 0 at the given positions."""
+    changed = np.array(llr, copy=True)
+    codes = changed[positions] & 0x17
+    changed[positions] = np.where(codes >= 16, codes - 32, codes)
+    return changed
+
+
+def sensitive_noise_seed(profiles, first_index, codeword, positions, change=with_bit3_set):
     """First noise seed at which a full codeword, sent with the given bits inverted, leaves the
-    MAC with other beats once bit 3 of their LLRs is forced to 1."""
+    MAC with other beats once bit 3 of their LLRs is forced by change."""
     words = profile_words(profiles)
     for seed in range(200):
         trial = channel.Transmitter(profiles, seed, first_index)
         trial.send(channel.transmit_order(codeword, BCH_INFO_BITS), BCH_INFO_BITS, 0, PULL_NOISE,
                    flips=positions)
         received = frame(trial.subcarriers, words)[0]
-        changed = replace(received, llr=with_bit3_set(received.llr, positions))
+        changed = replace(received, llr=change(received.llr, positions))
         if decode_codeword(changed).beats != decode_codeword(received).beats:
             return seed
     raise AssertionError("no noise seed makes the output depend on the pulled parity bits")
@@ -308,6 +321,15 @@ def make_bch(root):
     case.send(codeword, BCH_INFO_BITS, 0, PULL_NOISE, flips=pulled)
     case.notes.append(f"pulled_parity {len(patterns) + 1} noise_seed {seed} "
                       f"positions {' '.join(str(p) for p in pulled)}")
+
+    # do the same with bit 3 forced to 0 on four parity bits of the load's row-order cells
+    codeword = random_codeword(case.rng, BCH_INFO_BITS)
+    cleared = [LDPC_INFO_BITS + j for j in CLEARED_PARITY]
+    seed = sensitive_noise_seed(case.profiles, case.transmitter.index, codeword, cleared, with_bit3_cleared)
+    case.transmitter.rng = np.random.default_rng(seed)
+    case.send(codeword, BCH_INFO_BITS, 0, PULL_NOISE, flips=cleared)
+    case.notes.append(f"cleared_parity {len(patterns) + 2} noise_seed {seed} "
+                      f"positions {' '.join(str(p) for p in cleared)}")
     decoded = case.write(root / "bch")
 
     for item, codeword, (count, positions) in zip(decoded, case.sent, expected):
@@ -320,8 +342,11 @@ def make_bch(root):
     heavy = decoded[len(patterns)]
     assert not np.array_equal(ldpc.hard_decisions(heavy.app), case.sent[len(patterns)])
     assert heavy.result.failed
-    received = decoded[-1].received
+    received = decoded[-2].received
     changed = decode_codeword(replace(received, llr=with_bit3_set(received.llr, pulled)))
+    assert changed.beats != decoded[-2].beats
+    received = decoded[-1].received
+    changed = decode_codeword(replace(received, llr=with_bit3_cleared(received.llr, cleared)))
     assert changed.beats != decoded[-1].beats
 
 
