@@ -210,3 +210,107 @@ requirements, the specification and the model alone.
      - low
      - None needed: the synthesized-cell bar is 1.5 times the locked 100,000.
      - Flow synthesis of the changed design: 106,295 cells (run N1).
+
+Review of the 36-lane change
+----------------------------
+
+The change from 45 to 36 lanes (run record Lane count) was reviewed before its
+RTL was simulated, from the requirements, the specification, the model, the
+schedule generator and the RTL at 45 lanes with ``LANES`` set to 36. Each
+case below held for that source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L36-1
+     - At ``W`` = 10 every layer has a same-word pair, five in all. The
+       generator stops at four, and with a 2-bit pair index layer 4's pair
+       would take its change 16 lanes away (layer 0's offset) instead of 14.
+     - high
+     - Five lane offsets, a 3-bit pair index in the schedule entries and
+       the tail, and a package written for 36 lanes only.
+     - Decoder unit testbench, ``pairs`` case and every other case,
+       bit-exact against the model.
+   * - L36-2
+     - The 9-bit row-group masks lose row group 9. Layer 0, circulant
+       ``(15, 0)``, row group 9 reads at rotation 21 instead of 34, and the
+       first read of ``(1, 70)`` in row group 9 at 25 instead of 7.
+     - high
+     - Mask fields of ``W`` bits, widths taken from the lane count, and a
+       generator that stops on a value wider than its field (seen to stop on
+       512 in 9 bits).
+     - Decoder unit testbench: every APP read and write of the first two
+       iterations and the hard decisions after five.
+   * - L36-3
+     - Five slots a sign word give 280 words an iteration, more than the
+       256 of the macro, and the 8-bit word counters wrap at 23.
+     - high
+     - Seven slots a word (252 bits, 200 words an iteration). The core stops
+       at elaboration when the sign words exceed the macro's width or depth.
+     - Decoder unit testbench over five iterations, with the assertion on
+       the sign fetch; elaboration stop seen at 45 lanes.
+   * - L36-4
+     - Lane groups of 5 make 7 groups that cover lanes 0 to 34, so lane 35
+       is never loaded from the bank and indexes a group that does not exist
+       in the rotator.
+     - high
+     - 9 groups of 4 lanes, and an elaboration stop when the lane groups do
+       not divide ``LANES``.
+     - Decoder unit testbench; elaboration stop seen at 45 lanes. The
+       broadcast-net check on a placed database was not run.
+   * - L36-5
+     - The parity load refuses 36 lanes (36 is not a multiple of 5). Its
+       transpose cells would hold 7 or 8 lanes, not 9, and the five words
+       written after one channel-buffer word index all lie in one parity
+       block.
+     - high
+     - Cells of 7 or 8 lanes, sized equally across the diagonal, so the
+       alternating row and column order still needs one buffer. Lane ``k``
+       of the ``i``-th word written takes value ``5 k + i`` of the five read
+       words. Lane counts whose cells differ across the diagonal stop at
+       elaboration (seen at 18 lanes).
+     - Parity-load unit testbench at 36, 45, 40 and 30 lanes against the
+       model, with two wrong mappings seen to fail; load check of the
+       decoder unit testbench.
+   * - L36-6
+     - The transposer is fixed at ``W`` = 8. After the first 4096-QAM
+       subcarrier it keeps 4 LLRs instead of 2, which shifts every later
+       bit, and it writes only words 0 to 7 of a block.
+     - high
+     - Residue, lane thresholds, pad limits, the block fill and the word
+       counter follow ``W``.
+     - Input unit testbench (every loading, shortened codewords, resets)
+       against the model; top-level testbench.
+   * - L36-7
+     - The channel buffer address ``{block[5:1], word}`` with a 4-bit word
+       puts block 44 word 9 at 361, which wraps onto block 12 word 9.
+     - medium
+     - Address ``(c / 2) * 10 + m`` (at most 229) and 4-bit word ports. The
+       buffer stops at elaboration when a codeword does not fit its two
+       macros (seen at 30 lanes).
+     - Input unit testbench; top-level testbench.
+   * - L36-8
+     - The floorplan keeps a 222 um macro column for the 256x64 halves, so
+       the die is at least 81,445 um2 against the 77,000 um2 goal, and the
+       macro placement and the floorplan check name the removed halves.
+     - medium
+     - Column height 180 um, nine macros placed, with APP bank 1 on the
+       south edge, and nine planned in the floorplan check.
+     - Floorplan and macro stages on the 36-lane synthesis (run L36): nine
+       macros placed, die 77,867 um2, still 867 um2 over the goal through
+       the stage's hold and clock-tree allowances (run record Lane count).
+       The floorplan check after global placement was not run.
+   * - L36-9
+     - The specification, the interface description and the lane record
+       give figures derived from 45 lanes or ``W`` = 8 (eleven macros, 315
+       of 320 APP bits, 224 sign words, 6,087 cycles a codeword).
+     - low
+     - Figures rederived at 36 lanes and named by their run.
+     - This review of the documents against the generator's and the
+       testbenches' output at df8bdef.

@@ -26,7 +26,7 @@ register block:
 3. The load copies the buffered codeword into the APP banks, moving the
    parity bits into the decoder's positions.
 4. The layered decoder runs five iterations over the APP banks through the
-   circulant rotator and 45 lanes.
+   circulant rotator and 36 lanes.
 5. The output pass reads the hard decisions of the 14,400 LDPC information
    bits and writes them to the hard-decision memory.
 6. The BCH decoder corrects up to 12 errors and streams the information bits
@@ -161,8 +161,8 @@ The decoder runs layered offset min-sum with these number formats:
      - 5-bit sign and magnitude
 
 A positive value favours a zero. The hard decision is 1 when the APP is
-negative and not -64. A layer is processed as 8 row groups of 45 rows each
-(see Lanes and words), in the order 0 to 7, and each row group sees every
+negative and not -64. A layer is processed as 10 row groups of 36 rows each
+(see Lanes and words), in the order 0 to 9, and each row group sees every
 write-back of the row groups before it. For each row of the row group the
 decoder forms ``Q_e = APP_e - R_e`` over the row's edges, from the APP values
 as they were before the row group, and keeps:
@@ -283,39 +283,42 @@ Decoder structure
 Lanes and words
 ~~~~~~~~~~~~~~~
 
-``LANES`` (45, a divisor of 360) lanes each compute one check row. A column
-block is stored as ``W = 360 / LANES = 8`` words, and word ``m`` holds bits
-``m, m + 8, ..., m + 352``, one per lane. Row group ``r`` (0 to 7) of a layer
-contains rows ``r + 8k``, one per lane ``k``. For a circulant with shift
-``s``, the row group reads word ``(r + s) mod 8`` of the column block, rotated
-by ``((r + s) div 8) mod 45`` lanes.
+``LANES`` (36, a divisor of 360) lanes each compute one check row. A column
+block is stored as ``W = 360 / LANES = 10`` words, and word ``m`` holds bits
+``m, m + 10, ..., m + 350``, one per lane. Row group ``r`` (0 to 9) of a layer
+contains rows ``r + 10k``, one per lane ``k``. For a circulant with shift
+``s``, the row group reads word ``(r + s) mod 10`` of the column block,
+rotated by ``((r + s) div 10) mod 36`` lanes.
 
 Two circulants ``(c, s1)`` and ``(c, s2)`` of one layer read the same word in
-every row group when ``s1 = s2 mod 8``. This happens for four column blocks:
-35 in layer 0 (shifts 0 and 160), 3 in layer 1 (47 and 199), 22 in layer 2
-(0 and 320) and 9 in layer 4 (0 and 64). Each bit of the word is then met by
-two lanes, ``k1`` in the earlier read and ``k2`` in the later one, with
-``k1 = k2 + ((s2 - s1) mod 360) / 8`` mod 45, where ``s1`` is the earlier
-read's shift. The earlier read writes nothing back and keeps its change
-``R_new - R_old`` in its lane. The later read's lane ``k2`` takes that change
-from lane ``k1`` over one of four fixed lane offsets and writes
-``Q + R_new`` plus the change, saturated once. The other 16 double columns
-read different words, so their two edges meet a bit in different row groups
-of the layer, one after the other.
+every row group when ``s1 = s2 mod 10``. This happens for one column block in
+each layer: 35 in layer 0 (shifts 0 and 160), 21 in layer 1 (0 and 330), 22
+in layer 2 (0 and 320), 18 in layer 3 (0 and 70) and 39 in layer 4 (0 and
+140). Each bit of the word is then met by two lanes, ``k1`` in the earlier
+read and ``k2`` in the later one, with ``k1 = k2 + ((s2 - s1) mod 360) / 10``
+mod 36, where ``s1`` is the earlier read's shift. The earlier read writes
+nothing back and keeps its change ``R_new - R_old`` in its lane. The later
+read's lane ``k2`` takes that change from lane ``k1`` over one of five fixed
+lane offsets and writes ``Q + R_new`` plus the change, saturated once. The
+other 15 double columns read different words, so their two edges meet a bit
+in different row groups of the layer, one after the other.
 
 The load takes the channel buffer's parity blocks, which hold the parity bits
 in transmitted order, and rearranges them into decoder positions. Lane ``k``
 of the decoder's parity word ``(40 + l, m')`` holds ``p_j`` with
-``j = 40 k + 5 m' + l``, so each word needs bits from all five parity blocks
-of the channel buffer. The load reads the five channel-buffer words at one
-word index ``m`` and then writes the five APP words ``5 m' + l`` = ``m``,
-``m + 8``, ``m + 16``, ``m + 24`` and ``m + 32``.
+``j = 50 k + 5 m' + l``. The load reads the five channel-buffer parity words
+at one word index ``m`` and then writes the five APP words ``5 m' + l`` =
+``m``, ``m + 10``, ``m + 20``, ``m + 30`` and ``m + 40``, which all lie in
+parity block ``40 + (m mod 5)``. Laid end to end, the five words read hold 180
+values, and lane ``k`` of the ``i``-th word written takes value ``5 k + i``.
+Each of the five read words therefore gives 7 or 8 lanes to each word
+written.
 
 Rotation
 ~~~~~~~~
 
-The 45-way, 7-bit cyclic rotator is a logarithmic shifter with stages of 1, 2,
-4, 8, 16 and 32 positions modulo 45, pipelined at one point. Write-back is not
+The 36-way, 7-bit cyclic rotator is a logarithmic shifter with stages of 1, 2,
+4, 8, 16 and 32 positions modulo 36, pipelined at one point. Write-back is not
 rotated, so a word keeps the rotation of its last write-back. A read applies
 the difference between the rotation that the row group needs and the rotation
 at which the word was stored. The load stores every word at rotation 0, so a
@@ -352,21 +355,21 @@ earlier read of a same-word pair writes nothing back, so the later read is
 exempt from the rule.
 
 The schedule generator (``tools/make_schedule.py``) writes the column order,
-idle slots, banks and rotations into ``rtl/ds_fec_schedule_pkg.sv``. At 45
-lanes ``D`` is 35 cycles: a freeze part of 34 stages, the lanes' output
-register and the bank input registers. A read 34 or 35 slots after the read
-that last wrote its word back is stalled, and one 33 slots or fewer after it
-is never scheduled. The generated schedule keeps every such pair at least 36
-slots apart, so the sustained workload runs without a stall. An iteration
-takes 1,120 slots, a whole number of sign-memory words, and a codeword takes
-6,087 cycles when the next one is buffered and 6,349 from the start of its
-load to its last hard decision when it is alone (schedule generator's cycle
-model, equal within a cycle to the decoder unit testbench).
+idle slots, banks and rotations into ``rtl/ds_fec_schedule_pkg.sv``, for the
+lane count of the design only. ``D`` is 35 cycles: a freeze part of 34 stages,
+the lanes' output register and the bank input registers. A read 34 or 35 slots
+after the read that last wrote its word back is stalled, and one 33 slots or
+fewer after it is never scheduled. The generated schedule keeps every such
+pair at least 36 slots apart, so the sustained workload runs without a stall.
+An iteration takes 1,400 slots, exactly 200 sign-memory words, and a codeword
+takes 7,595 cycles when the next one is buffered and 7,919 from the start of
+its load to its last hard decision when it is alone (schedule generator's
+cycle model, equal within a cycle to the decoder unit testbench at df8bdef).
 
 Memories
 --------
 
-Eleven single-port fakeram macros, each behind a wrapper:
+Nine single-port fakeram macros, each behind a wrapper:
 
 .. list-table::
    :header-rows: 1
@@ -375,19 +378,20 @@ Eleven single-port fakeram macros, each behind a wrapper:
      - Macros
      - Organization
    * - APP, two banks
-     - 2 x (256x256 + 256x64)
-     - 315 of 320 bits, 360 words split by the column map
+     - 2 x 256x256
+     - 252 of 256 bits (36 x 7), 450 words split by the column map, 240 in
+       bank 0 and 210 in bank 1
    * - Channel LLRs
      - 2 x 256x256
-     - 225 bits (45 x 5), block ``c`` in macro ``c mod 2`` at word
-       ``(c / 2) * 8 + m``
+     - 180 bits (36 x 5), block ``c`` in macro ``c mod 2`` at word
+       ``(c / 2) * 10 + m``, at most word 229
    * - Check-message signs
      - 256x256
-     - 225-bit words of 5 edges x 45 signs, 224 words, read and written as
+     - 252-bit words of 7 slots x 36 signs, 200 words, read and written as
        streams
    * - Check-message magnitudes
      - 256x128
-     - min1, min2 and idx (14 bits) of 9 lanes a word, 5 words a row group,
+     - min1, min2 and idx (13 bits) of 9 lanes a word, 4 words a row group,
        200 words
    * - Profiles
      - 2 x 256x256
@@ -397,18 +401,19 @@ Eleven single-port fakeram macros, each behind a wrapper:
      - 256x128
      - two codewords of 113 words
 
-The sign word of the downstream code (225 bits) fits one 256x256, so the
-256x32 half that the earlier 288-bit word needed is not built. The macros have
-no write mask, so every write is a whole word. Their Liberty
-views are typical only, so timing through them is an estimate and is derated
-by 10%.
+A sign word holds as many slots as fit 256 bits, so an iteration of 1,400
+slots takes 200 words. Five slots a word, as at 45 lanes, would need 280
+words, more than the macro holds. The macros have no write mask, so every
+write is a whole word. Their Liberty views are typical only, so timing
+through them is an estimate and is derated by 10%.
 
 Throughput
 ----------
 
 A codeword arrives every 8,400 cycles at 4096-QAM over 192 MHz. With ``W``
 cycles a circulant and one idle slot a row group, one iteration takes
-``5 x W x 28`` slots.
+``5 x W x 28`` slots. The figures below come from the schedule generator's
+cycle model at df8bdef.
 
 .. list-table::
    :header-rows: 1
@@ -421,8 +426,8 @@ cycles a circulant and one idle slot a row group, one iteration takes
    * - 36
      - 10
      - 7,000
-     - not built
-     - not built
+     - 550
+     - 7,595
    * - 40
      - 9
      - 6,300
@@ -434,11 +439,13 @@ cycles a circulant and one idle slot a row group, one iteration takes
      - 442
      - 6,087
 
-The design uses 45 lanes. When the next codeword is already buffered, its
-load overlaps the previous output pass except for the 40 reads of the parity
-rearrangement, so a codeword takes the slots, the pipeline drain and that
-part of the load. The measured figure is the testbench's
-``FIGURE codeword_cycles`` on the sustained workload.
+The design uses 36 lanes, which meets the 8,400 cycles with 805 to spare (run
+record Lane count). At 30 lanes the iterations alone would take 8,400 slots.
+When the next codeword is already buffered, its load overlaps the previous
+output pass except for the 50 reads of the parity rearrangement, so a codeword
+takes the slots, the pipeline drain and that part of the load. The measured
+figure is the testbench's ``FIGURE codeword_cycles`` on the sustained
+workload, 7,595 cycles at df8bdef.
 
 MAC port
 --------
@@ -506,11 +513,15 @@ Floorplan
 
 The core is a rectangle of about 1.6:1 with its long sides north and south,
 sized for a starting utilization of 52% (cells, taps and macros over the
-core). The first synthesis gave about 14,000 um2 of cells. With 2,000 um2 for
-scan, 1,100 um2 for hold buffers, 640 um2 for the clock tree and 24,116 um2 of
-macros, the core is 359.5 x 224.6 um (80,750 um2). A height of at least
-222 um keeps the tallest macro column (84 + 84 + 42 um with halos) inside the
-core. The regions are sized by their content:
+core). The 36-lane synthesis (run L36, df8bdef) gave 13,453 um2 of cells with
+24,399 flip-flops. With 1,779 um2 for scan, 1,001 um2 for hold buffers, 609
+um2 for the clock tree and 22,360 um2 for the nine macros, the floorplan
+stage makes the core 347.4 x 217.1 um (75,410 um2) and the die 351.7 x 221.4
+um (77,867 um2). That is 867 um2 over the die goal of 77,000 um2, which holds
+only if the hold-buffer and clock-tree allowances shrink. A height of at least
+180 um keeps a macro column (84 + 84 um with halos) inside the core. The
+regions are sized by their content, here as the floorplan stage gave them at
+36 lanes:
 
 .. list-table::
    :header-rows: 1
@@ -519,12 +530,12 @@ core. The regions are sized by their content:
      - Width
      - Content
    * - West
-     - 124.4 um
+     - 120.2 um
      - profile memories flush west in the north-west and south-west corners,
        pins east; channel buffers in a second column, pins west; demapper and
        transposer between them; ``sc_`` pins in the middle of the west edge
    * - Middle
-     - 173.4 um
+     - 165.5 um
      - the two APP banks in two columns facing each other with the rotator
        between; lanes and delay lines beside the rotator, reached over one
        bank on M5 to M7; check-message memories at the north and south edges
@@ -535,8 +546,10 @@ core. The regions are sized by their content:
 
 The east region is wider than the 39 um of the first estimate, because the
 273 through-bus pins at two M5 tracks each need a macro-free column of 29 um
-beside the hard-decision memory and its pin channel. One APP bank stacks 126 um of pin edge (84 um for the 256x256 and 42 um for
-the 256x64), so the two banks cannot share a 211 um column. The through bus
+beside the hard-decision memory and its pin channel. Each APP bank is one
+256x256 with 84 um of pin edge. Bank 0 is placed at the north edge above the
+sign memory and bank 1 at the south edge below the magnitude memory, with
+their pins facing the rotator. The through bus
 has its 273 pins at the same x on the north and south edges over a column of
 the east region kept clear of macros, with its first register stage near the
 north edge and its second near the south edge.
@@ -544,7 +557,7 @@ north edge and its second near the south edge.
 Signal routing uses M2 to M7. M8 and M9 belong to the chip's grid, so the
 block's supply straps end on M7, where the chip connects to them. The static IR
 drop is at most 3% of the supply on each rail, computed with 4 mW for each
-256x256, 2 mW for each 256x128 and 1.3 mW for each 256x64 (interpolated).
+256x256 and 2 mW for each 256x128.
 
 Open items
 ----------

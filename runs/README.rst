@@ -183,6 +183,16 @@ utilization of the core.
      - not run
      - 44,568 um2, 55%
      - ``routing.rst``
+   * - L36
+     - df8bdef (36 lanes)
+     - synthesis, floorplan and macro placement
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 13,449 um2 after synthesis, core 347.4 x 217.1 um
+     - ``lanes.rst``
 
 Runs P2 to P4 were made from working copies between commits 141f958 and
 299830f, each with the whole RTL resynthesized. P5 failed its first detailed
@@ -196,6 +206,9 @@ parasitics. Overflow is the global router's total.
 S1 and S2 took N2's placed database through the tree and repair stages of
 the named flow, which stitch the scan chains again after the tree. Their
 slack is on placement parasitics.
+
+L36 is the first synthesis of the 36-lane RTL with nine SRAMs. Every run
+before it used 45 lanes and eleven SRAMs.
 
 Other records: ``schedule.rst`` (the decoder schedule and its cycle figures)
 and ``lanes.rst`` (the lane count).

@@ -1,86 +1,164 @@
 Lane count
 ==========
 
-The plan sets ``LANES`` to 45 and allows 40 only if 40 comes nearer 50,000
-cells and the cycle model gives at most 8,150 cycles per codeword at 40. The
-figures below are for the downstream rate 8/9 code, with 27 circulants a layer.
+The decoder runs 36 lanes (``W`` = 10 words a column block) with nine SRAMs
+since commit df8bdef, after the RTL freeze. A change after the freeze needs a
+recorded reason, which is given below with the figures at 45, 40 and 36
+lanes.
 
-Cells
+Cause
 -----
 
-The decoder core was synthesized alone with Yosys (``read_slang``, the kept
-replicas of the flow's synthesis script, ``synth -flatten``, generic cells,
-assertions removed, the fakerams as black boxes). Both lane counts use the same
-RTL and schedule package, with only ``LANES`` changed in a copy of the package.
-The lane and the parity load were also synthesized on their own.
+Finding L1: at 45 lanes the block synthesized to 103,808 cells with eleven
+SRAMs (run M1), while the requirements plan 36 lanes and nine SRAMs. They
+accept 30 to 45 lanes after trial synthesis and take the count nearest the
+planned size that meets the throughput of one codeword every 8,400 cycles.
 
-============================================  ===========  ========  ========
-Figure                                        Before (45)  45 lanes  40 lanes
-============================================  ===========  ========  ========
-Decoder core cells                            44,006       53,644    48,633
-One lane                                      645          691
-Parity load (``ds_fec_ldpc_parity_load``)     none         6,236
-============================================  ===========  ========  ========
+With the downstream code the schedule gives 6,087 cycles a codeword at 45
+lanes and 6,841 at 40. The five iterations take ``25 x W x 28`` slots, so 36
+lanes were expected near 7,600 cycles, and 30 lanes (``W`` = 12) would need
+8,400 slots for the iterations alone, with nothing left for the load and the
+drain. At 36 lanes a 252-bit APP word fits one 256x256, so each APP bank
+loses its 256x64 half. At 40 lanes the APP word (280 bits) would still need
+two macros a bank.
 
-The before column is commit a6f729a, which decoded the upstream matrix. The
-core grew by 9,638 cells. The parity load accounts for 6,236 of them and the
-lanes for about 2,070 (46 a lane, from a lane synthesized alone, which keeps
-the missing-edge logic that only lane 0 has). A lane saves six delay stages
-(48 flops) and adds the absent-bit test, the marker, the pair encoding and the
-pair's adder. The remaining 1,332 cells are the pair network (45 six-bit
-registers behind four fixed lane offsets), the wider schedule entries, the
-tail flags, the parity write path and the output pass's test for -64, less
-the sign words of five slots instead of six.
-
-These are generic cell counts. The flow's synthesis (``make synth``) of the
-whole block at commit 6f0af7b gave 103,442 ASAP7 cells, against 98,058 at
-commit a6f729a and a locked limit of 100,000. The same run with the parity load
-emptied (its outputs tied to 0, so that its write path in the core is removed
-too) gave 97,157 cells. The parity rearrangement therefore costs about 6,300
-cells, and the rest of the change saves about 900, mostly in the shorter delay
-lines. At 45 lanes the block stays over the limit until the parity load
-or the lanes shrink.
-
-OpenSTA on the two synthesized netlists (slow corner, no wire load, no
-placement) gives these worst slacks in the core, in ps:
-
-======================================  ===========  ========
-Endpoints                               Before (45)  45 lanes
-======================================  ===========  ========
-Any core register                       200.5        241.7
-Lane APP output (``app_out``)           272.1        266.9
-Lane minima (``result``)                283.0        308.4
-Pair change registers                   none         376.1
-======================================  ===========  ========
-
-The pair change crosses up to 40 lanes from the earlier read's adder, so its
-placed slack will be lower. No placement was run after the change.
-
-Cycles
+Change
 ------
 
-From the schedule generator's cycle model (``runs/schedule.rst``) and the
-decoder's unit testbench:
+Every size that followed from 45 lanes or ``W`` = 8 was rederived:
 
-==========================================  ========  ========
-Figure                                      45 lanes  40 lanes
-==========================================  ========  ========
-Cycles per codeword, sustained (model)      6,087     6,841
-Cycles per codeword, sustained (bench)      6,087     6,841
-Cycles per codeword, lone codeword (model)  6,349     7,134
-Cycles per codeword, lone codeword (bench)  6,350     7,135
-==========================================  ========  ========
+* the sign memory packs ``256 / LANES`` = 7 slots into a 252-bit word, so an
+  iteration of 1,400 slots takes 200 words (five slots a word would need
+  280),
+* the magnitude memory takes 4 words of 9 lanes a row group, 200 words,
+* every layer has one same-word pair, so the core has five lane offsets and
+  a 3-bit pair index,
+* the lane groups of the freeze and broadcast copies are 9 groups of 4
+  lanes,
+* the row-group masks of the schedule entries have 10 bits,
+* the parity load's cells hold 7 or 8 lanes, and all five words written
+  after one channel-buffer word index lie in one parity block,
+* the transposer's residue, lane thresholds, pad limits and word counter,
+  and the channel buffer's address ``(c / 2) * 10 + m``, follow ``W``.
 
-Decision
---------
+The generator writes the 36-lane package only. The core stops at elaboration
+on a package of another lane count and on a lane count whose words do not
+fit the lane groups or the macros, and the parity load and the channel
+buffer stop on lane counts that they cannot serve. Each stop was seen on a
+bad input: a 40-lane package with the 36-lane schedule and 45 lanes with a
+45-lane schedule (decoder unit testbench), 18 lanes (parity load), 30 lanes
+(channel buffer, by hand with Verilator), and a 10-bit mask value in a 9-bit
+field (generator, by hand).
 
-The design still uses 45 lanes. With the downstream code, 40 lanes meets the
-plan's bound of 8,150 cycles with 1,309 cycles to spare and is 5,011 cells
-(9.3%) smaller in the core, so the plan's condition for 40 lanes is now met.
+Figures
+-------
 
-The 40-lane core was simulated in the unit testbench, bit-exact against the
-model's row-group update run on the 40-lane row groups (rows ``g + 9k``), for
-three codewords back to back, the pairs case and the shortened case. The model's
-own decoder takes the 45-lane row groups, and the two lane counts give
-different decoding orders. Note that the input unit and the top-level
-testbench were not run at 40 lanes.
+Cycles are from the schedule generator's cycle model at df8bdef and from the
+testbenches. Cells are from ``make synth THREADS=4``: M1 on e19b5f2 for 45
+lanes and L36 on df8bdef for 36 lanes. The 40-lane block was not
+synthesized in the flow.
+
+=======================================  ===========  ===========  ===========
+Figure                                   45 lanes     40 lanes     36 lanes
+=======================================  ===========  ===========  ===========
+Cycles a codeword, sustained (model)     6,087        6,841        7,595
+Cycles a codeword, sustained (bench)     6,087        6,841        7,595
+Lone codeword, load to last decision     6,349        7,134        7,919
+(model)
+SRAM macros                              11           11           9
+Cells after synthesis                    103,808      not run      94,477
+Flip-flops                               27,758       not run      24,399
+Clock gates                              325          not run      301
+Buffers                                  6,534        not run      6,653
+Inverters                                19,827       not run      17,308
+Other logic cells                        49,351       not run      45,805
+Standard-cell area after synthesis       14,901 um2   not run      13,449 um2
+Synthesis area with macros               38,296 um2   not run      35,468 um2
+=======================================  ===========  ===========  ===========
+
+The bench figures at 45 and 40 lanes are those of the earlier RTL (45 lanes
+in the top-level testbench, 40 in the decoder unit testbench). At 36 lanes
+the top-level testbench gave ``FIGURE codeword_cycles 7595`` with 0 stall
+cycles and 0 bank conflicts on the sustained workload, and a lone codeword
+latency of 13,266 cycles (limit 14,000). The scan flops replace the
+24,399 flip-flops after synthesis, so the flop count is also the scan count.
+
+Synthesis at 36 lanes gave 9,331 cells fewer than at 45 lanes, which is
+9.0%. The requirements' 50,000 cells are an estimate, and the block stays
+about twice that size, now under the locked 100,000.
+
+Floorplan
+---------
+
+The floorplan and macro stages ran on the L36 synthesis with the macro
+column cut to 180 um (84 + 84 um, halos and margin) and APP bank 1 moved
+down to the south edge, where its 256x64 half used to be. The stage's own
+lines::
+
+  Cells 13453 um2 (24399 flops), scan 1779, hold 1001 (13734 buffers), tree 609, macros 22360
+  Core 75389 um2 needed, 347.382 x 217.080 um given
+  Regions: west 120.2, middle 165.5, east 61.7 um wide; through-bus column 29.0 um
+
+==========================  ======================  ======================
+Figure                      45 lanes (P1 to N4)     36 lanes (L36)
+==========================  ======================  ======================
+Macro area                  24,116 um2              22,360 um2
+Macro column height         222 um                  180 um
+Core                        359.5 x 224.6 um        347.4 x 217.1 um
+Die                         363.8 x 228.9 um        351.7 x 221.4 um
+==========================  ======================  ======================
+
+The die (77,867 um2) is 867 um2 over the goal of 77,000 um2. At 52% the goal
+leaves about 16,400 um2 for cells, scan, hold buffers and the clock tree,
+and the stage plans 16,842 um2, of which 1,610 um2 are its hold and tree
+allowances. The outline is therefore left to the floorplan work, which sets
+those allowances. Placement was not run.
+
+Checks
+------
+
+At df8bdef:
+
+* decoder unit testbench (``tests/unit/run_core.sh``): bit-exact against the
+  model on every APP read and write of the first two iterations and on the
+  hard decisions of every codeword, in the decoder, pairs, shortened, back to
+  back, busy and lone cases, and the stall-window schedules at distances 34,
+  35 and 36, with the assertion firing at 33,
+* parity-load unit testbench at 36, 45, 40 and 30 lanes, and the input,
+  BCH and register unit testbenches,
+* the model's self-tests and the comparison with GNU Radio's encoders. The
+  absent-bit saturation case now holds one bit of each row at -63, so that
+  its outcome (35, 7, then negative) no longer depends on the row-group
+  order. With -20 that bit turned positive in an earlier row group at 36
+  lanes, and the case ended at 0.
+
+The first mutant run at df8bdef caught 27 of 30 and 18 of 20, with a stuck
+bit of the parity load's row-order cells among the survivors (mutant 5: lane
+5 of the third word written after an even channel-buffer index, LLR bit 3).
+The ``bch`` case then got a codeword whose output depends on bit 3 of those
+four parity LLRs (fd44e7c), and the mutated bench fails on it::
+
+  ERROR codeword 9 beat 102: expected ... data da34840b3f4d3f5c, seen ... data da34840b3f4d3f1c
+  BENCH FAIL: 1 errors in test bch
+
+``signoff run`` at fd44e7c:
+
+=========================================  =====================================
+Check                                      Result
+=========================================  =====================================
+bench, 11 runs                             pass; 7,595 cycles a codeword, 0
+                                           stalls, 0 bank conflicts; lone
+                                           latency 13,266 cycles
+mutants                                    28 of 30 and 18 of 20 caught
+coverage                                   98.8% of lines, 96.4% of branches
+=========================================  =====================================
+
+Of the four survivors, three are those of the 45-lane RTL (demapper axis
+compare, sign-select reset copy, the freeze of lane group 8). The fourth is
+the decoder state's low bit stuck at 0 in the output-pass step. It makes the
+start state step the output pass, which is never running in that state, so
+no test can show it.
+
+Not run: placement, the floorplan check after global placement and the
+broadcast-net check (``make check_broadcast``) with the new lane groups, and
+any simulation of the core at a lane count other than 36.

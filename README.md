@@ -4,27 +4,28 @@
 cable-modem chip, one instance per OFDM channel. It demaps equalized
 subcarriers (zero-bit and 16- to 4096-QAM) to 5-bit LLRs, decodes the
 downstream (16200, 14400) rate 8/9 LDPC code with layered offset min-sum over
-45 lanes and five iterations, corrects up to 12 errors with the (14400, 14232)
+36 lanes and five iterations, corrects up to 12 errors with the (14400, 14232)
 BCH code, and streams the information bits to the MAC 64 bits a beat. It also
 carries two register stages of the MAC's upstream-transmit bus. It is a flat
-ASAP7 macro with eleven fakeram SRAMs, on `core_clk` (1.125 GHz) and
+ASAP7 macro with nine fakeram SRAMs, on `core_clk` (1.125 GHz) and
 `cfg_clk` (200 MHz).
 
 ![Routed layout of the frozen RTL, run N3: signal wires on M2 to M7, one detailed-route pass](doc/ds_fec_routed.png)
 
-The placement by unit is shown in `doc/ds_fec_layout.png` (run N2).
+The placement by unit is shown in `doc/ds_fec_layout.png` (run N2). Both
+pictures show the 45-lane RTL with eleven SRAMs.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at most 8,400 cycles per codeword | 6,087 (0 stall cycles, 0 bank conflicts) | bench `test=workload` at e19b5f2 |
-| Lone codeword latency | at most 14,000 cycles (specified here) | 11,694 | bench `test=lone` at e19b5f2 |
+| Throughput, sustained workload | at most 8,400 cycles per codeword | 7,595 (0 stall cycles, 0 bank conflicts) | bench `test=workload` at df8bdef |
+| Lone codeword latency | at most 14,000 cycles (specified here) | 13,266 | bench `test=lone` at df8bdef |
 | Through-bus latency | fixed, at most 3 cycles, equal on every bit | 2 cycles on every bit | bench `test=thru` |
 | Codewords | the downstream code | equal to GNU Radio's DVB-S2 short-frame rate 8/9 encoders, BCH and LDPC | `tests/model/test_downstream_code.py` |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 (3 survivors listed below) | `signoff --only mutants` at 80418f5 |
-| Coverage | 90% of lines and branches | 98.8% of lines, 96.4% of branches | `signoff --only coverage` at 80418f5 |
-| Cells | about 50,000 (estimate); sign-off bar 1.5 x 100,000 after synthesis | 103,808 after synthesis | M1 |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 (4 survivors listed below) | `signoff --only mutants` at fd44e7c |
+| Coverage | 90% of lines and branches | 98.8% of lines (1,608 of 1,627), 96.4% of branches (802 of 832) | `signoff --only coverage` at fd44e7c |
+| Cells | about 50,000 (estimate); sign-off bar 1.5 x 100,000 after synthesis | 94,477 after synthesis (24,399 flip-flops), with nine macros | L36 (`make synth` at df8bdef) |
 | Starting utilization | 52% | 50.1% after global placement | N1 |
 | Region density after global placement | at most about 60% | west 26.8%, middle 37.8%, east 26.7% | N1 |
 | Outline | about 1.6:1, long sides north and south | 359.5 x 224.6 um core | P1 |
@@ -43,15 +44,22 @@ The placement by unit is shown in `doc/ds_fec_layout.png` (run N2).
 | Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL; failures listed in `signoff/pending` | N3 sign-off |
 
 Figures that rest on the fakeram models, which have a typical view only, are
-estimates. Runs are recorded in `runs/`.
+estimates. The layout rows (runs N1 to N4, P1 and the sign-off of N3) were
+measured on the 45-lane RTL with eleven SRAMs. The 36-lane RTL has been
+simulated and synthesized (run L36) but not laid out. Runs are recorded in
+`runs/`.
 
 ## State
 
 RTL freeze is declared at commit 1602f4c. Later RTL changes need a reason
-from a report, a review or a failing test, recorded in `runs/`. One has been
-made since: a register slice at the MAC port (run M1), because `mac_ready`
-failed setup by 160.4 ps in run N2. It has been simulated, synthesized and
-taken to global route (run N4), not routed in detail.
+from a report, a review or a failing test, recorded in `runs/`. Two have been
+made since. A register slice at the MAC port (run M1), because `mac_ready`
+failed setup by 160.4 ps in run N2, was simulated, synthesized and taken to
+global route (run N4). The lane count went from 45 to 36 with nine SRAMs
+(run record Lane count), because at 45 lanes the block synthesized to 103,808
+cells with eleven SRAMs against the planned 36 lanes and nine SRAMs. The
+36-lane RTL passes the testbenches and was synthesized (run L36), and its
+floorplan and layout are still to be done.
 
 The block decodes the downstream code: its matrix, encoder and BCH code
 match GNU Radio's DVB encoders bit for bit, and the RTL matches the bit-true
@@ -104,32 +112,39 @@ Known weaknesses:
 * The locked power table lists `fakeram7_256x32`, which the design no longer
   has, so sign-off's power and IR checks stop before they start.
 
-* Three mutants survive the top-level testbench with the bars met: one bit of
+* Four mutants survive the top-level testbench with the bars met: one bit of
   the demapper's axis-bit compare (it selects only a slot that no 3-bit axis
   fills), the sign-memory control's reset copy stuck at 0 (every decode passes
-  through the start state, which sets the same value), and one lane group's
+  through the start state, which sets the same value), one lane group's
   freeze stuck at 0 (the committed schedule never stalls, so only the decoder
-  unit testbench, with its test schedules, shows it).
+  unit testbench, with its test schedules, shows it), and the decoder state's
+  low bit stuck at 0 in the output-pass step, which only makes the start
+  state step an output pass that is never running then.
 * Yosys's `clockgate` gates nothing at all when a module is only partly
   selected, so synthesis removes the MAC port slice's enables with `dffunmap`
   before the pass. The slice's registers are found by name, in synthesis and
   in `check_mac` alike.
 * The top-level testbench never stalls the decoder; stalls and the freeze
   hold register are exercised only by the decoder unit testbench.
-* The parity-rearrangement test in the `bch` case is tuned to one stuck bit
-  and is not a general check of that module from the ports; its own unit
-  testbench checks every output word.
+* The two parity-rearrangement codewords of the `bch` case are each tuned to
+  one stuck bit (the second to a survivor of the 36-lane parity load) and are
+  not a general check of that module from the ports. Its own unit testbench
+  checks every output word.
 * Verilator 5.046 reads a part-select with a negative start, as Yosys writes a
   variable part-select write, as if it started at 0. The decoder writes its
   sign word through constant part-selects to avoid this.
-* LANES = 40 is simulated in the decoder and parity-load unit testbenches only
-  (`runs/lanes.rst`).
+* The decoder core is simulated at 36 lanes only. It stops at elaboration on
+  another lane count, since 45 and 40 lanes need two macros an APP bank. The
+  parity load is simulated at 36, 45, 40 and 30 lanes.
 * The positions of the absent bits, the constellation mappings, and the
   equality of the DVB-C2 16K and DVB-S2 short-frame tables at rate 8/9 are not
   confirmed against the DOCSIS 3.1 Physical Layer Specification (see the
   specification's open items).
 * The east region is 61.7 um wide, not the plan's 39 um, to fit the 273
-  through-bus pins, and the core is 359.5 x 224.6 um, not 338 x 211 um.
+  through-bus pins. With the 36-lane synthesis the floorplan stage gives a
+  die of 351.7 x 221.4 um (77,867 um2), 867 um2 over the 77,000 um2 goal,
+  because of its allowances for hold buffers and the clock tree. The
+  floorplan check after global placement has not been run at 36 lanes.
 
 ## Documents
 
