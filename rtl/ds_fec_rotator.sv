@@ -1,7 +1,7 @@
 // Circulant rotator
 
 module ds_fec_rotator #(
-  parameter int LANES  = 45,
+  parameter int LANES  = 36,
   parameter int BITS   = 7,
   parameter int GROUPS = 9
 ) (
