@@ -9,6 +9,15 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
+# Build the scan enable tree. Its long trunk wires are repaired with the case
+# analysis lifted, because repair skips a net that the constraints hold constant.
+source $::env(PROJECT_DIR)/flow/scripts/scan_enable.tcl
+unset_case_analysis [get_ports scan_enable]
+estimate_parasitics -placement
+repair_design
+report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 [get_ports scan_enable]
+
 # Legalize
 set_placement_padding -global -left 1 -right 1
 # Allow 60 um of displacement, because repair puts some long-wire buffers over
