@@ -19,10 +19,41 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 .PHONY: synth floorplan macros pdn scan place_global place_detail place cts grt route fill eco final gds views skew signoff early check bench unit cases schedule ci picture clean \
   checks check_scan check_reset check_vt check_utilization check_thru check_broadcast check_mac
 
+# Input stamps. Each stage depends on the stamp of its own inputs, which is
+# rewritten only when their content changes, so a checkout laid anew over a
+# kept build folder reruns nothing, and a changed script reruns its stage and
+# the stages after it.
+STAMPS := $(BUILD)/stamps
+INPUTS_synth := design.json flow/config.mk flow/synth.tcl $(RTL_FILES) flow/constraints/ds_fec_func.sdc
+SETTINGS_synth = $(DONT_USE)
+INPUTS_floorplan := flow/scripts/setup.tcl flow/scripts/floorplan.tcl
+INPUTS_macros := flow/scripts/macros.tcl
+INPUTS_pdn := flow/scripts/pdn.tcl
+INPUTS_scan := flow/scripts/scan.tcl
+INPUTS_place_global := flow/scripts/place_global.tcl flow/scripts/scan_chain.tcl
+INPUTS_place_detail := flow/scripts/place_detail.tcl flow/scripts/scan_enable.tcl flow/scripts/cluster.tcl
+INPUTS_tree := flow/scripts/cts.tcl flow/scripts/scan_chain.tcl flow/scripts/cluster.tcl
+INPUTS_cts := flow/scripts/cts_repair.tcl
+INPUTS_grt := flow/scripts/global_route.tcl
+INPUTS_route := flow/scripts/detail_route.tcl
+SETTINGS_route = ROUTE_END_ITER=$(ROUTE_END_ITER)
+INPUTS_fill := flow/scripts/fill.tcl
+INPUTS_eco := flow/scripts/eco.tcl
+SETTINGS_eco = ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+INPUTS_final := flow/scripts/final.tcl
+SETTINGS_final = FINAL_INPUT=$(FINAL_INPUT)
+
+.PHONY: FORCE
+FORCE:
+$(STAMPS)/%: FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(INPUTS_$*) && echo '$(SETTINGS_$*)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of stage $* changed"; fi
+
 # Synthesis
 synth: $(BUILD)/1_synth.v
 
-$(BUILD)/1_synth.v: design.json flow/config.mk flow/synth.tcl $(RTL_FILES) flow/constraints/ds_fec_func.sdc
+$(BUILD)/1_synth.v: $(STAMPS)/synth
 	mkdir -p $(BUILD)
 	rm -f $(ORFS_RESULTS)/1_*
 	$(ORFS) synth
@@ -40,22 +71,22 @@ place_global: $(BUILD)/3_place_global.odb
 place_detail: $(BUILD)/3_place_detail.odb
 place: $(BUILD)/3_place_detail.odb
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/scripts/setup.tcl flow/scripts/floorplan.tcl
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(STAMPS)/floorplan
 	$(STAGE) STAGE_INPUT=1_synth.odb $(OPENROAD) flow/scripts/floorplan.tcl -log $(BUILD)/2_floorplan.log
 
-$(BUILD)/2_macros.odb: $(BUILD)/2_floorplan.odb flow/scripts/macros.tcl
+$(BUILD)/2_macros.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/macros
 	$(STAGE) STAGE_INPUT=2_floorplan.odb $(OPENROAD) flow/scripts/macros.tcl -log $(BUILD)/2_macros.log
 
-$(BUILD)/2_pdn.odb: $(BUILD)/2_macros.odb flow/scripts/pdn.tcl
+$(BUILD)/2_pdn.odb: $(BUILD)/2_macros.odb $(STAMPS)/pdn
 	$(STAGE) STAGE_INPUT=2_macros.odb $(OPENROAD) flow/scripts/pdn.tcl -log $(BUILD)/2_pdn.log
 
-$(BUILD)/3_scan.odb: $(BUILD)/2_pdn.odb flow/scripts/scan.tcl
+$(BUILD)/3_scan.odb: $(BUILD)/2_pdn.odb $(STAMPS)/scan
 	$(STAGE) STAGE_INPUT=2_pdn.odb $(OPENROAD) flow/scripts/scan.tcl -log $(BUILD)/3_scan.log
 
-$(BUILD)/3_place_global.odb: $(BUILD)/3_scan.odb flow/scripts/place_global.tcl flow/scripts/scan_chain.tcl
+$(BUILD)/3_place_global.odb: $(BUILD)/3_scan.odb $(STAMPS)/place_global
 	$(STAGE) STAGE_INPUT=3_scan.odb $(OPENROAD) flow/scripts/place_global.tcl -log $(BUILD)/3_place_global.log
 
-$(BUILD)/3_place_detail.odb: $(BUILD)/3_place_global.odb flow/scripts/place_detail.tcl
+$(BUILD)/3_place_detail.odb: $(BUILD)/3_place_global.odb $(STAMPS)/place_detail
 	$(STAGE) STAGE_INPUT=3_place_global.odb $(OPENROAD) flow/scripts/place_detail.tcl -log $(BUILD)/3_place_detail.log
 
 cts: $(BUILD)/4_cts.odb
@@ -65,28 +96,28 @@ fill: $(BUILD)/6_1_fill.odb
 eco: $(BUILD)/6_2_eco.odb
 final: $(BUILD)/6_final.odb
 
-$(BUILD)/4_1_tree.odb: $(BUILD)/3_place_detail.odb flow/scripts/cts.tcl flow/scripts/scan_chain.tcl
+$(BUILD)/4_1_tree.odb: $(BUILD)/3_place_detail.odb $(STAMPS)/tree
 	$(STAGE) STAGE_INPUT=3_place_detail.odb $(OPENROAD) flow/scripts/cts.tcl -log $(BUILD)/4_1_tree.log
 
-$(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb flow/scripts/cts_repair.tcl
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb $(STAMPS)/cts
 	$(STAGE) STAGE_INPUT=4_1_tree.odb $(OPENROAD) flow/scripts/cts_repair.tcl -log $(BUILD)/4_cts.log
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/scripts/global_route.tcl
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(STAMPS)/grt
 	$(STAGE) STAGE_INPUT=4_cts.odb $(OPENROAD) flow/scripts/global_route.tcl -log $(BUILD)/5_1_grt.log
 
-$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/route
 	$(STAGE) STAGE_INPUT=5_1_grt.odb ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/scripts/detail_route.tcl -log $(BUILD)/5_2_route.log
 
-$(BUILD)/6_1_fill.odb: $(BUILD)/5_2_route.odb flow/scripts/fill.tcl
+$(BUILD)/6_1_fill.odb: $(BUILD)/5_2_route.odb $(STAMPS)/fill
 	$(STAGE) STAGE_INPUT=5_2_route.odb $(OPENROAD) flow/scripts/fill.tcl -log $(BUILD)/6_1_fill.log
 
 # ECO on the filled layout; ECO_SPEF_DIR may name a sign-off run's parasitics folder
-$(BUILD)/6_2_eco.odb: $(BUILD)/6_1_fill.odb flow/scripts/eco.tcl
+$(BUILD)/6_2_eco.odb: $(BUILD)/6_1_fill.odb $(STAMPS)/eco
 	$(STAGE) STAGE_INPUT=6_1_fill.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(OPENROAD) flow/scripts/eco.tcl -log $(BUILD)/6_2_eco.log
 
 # FINAL_INPUT=6_1_fill.odb leaves the ECO out
 FINAL_INPUT ?= 6_2_eco.odb
-$(BUILD)/6_final.odb: $(BUILD)/$(FINAL_INPUT) flow/scripts/final.tcl
+$(BUILD)/6_final.odb: $(BUILD)/$(FINAL_INPUT) $(STAMPS)/final
 	$(STAGE) STAGE_INPUT=$(FINAL_INPUT) $(OPENROAD) flow/scripts/final.tcl -log $(BUILD)/6_final.log
 
 # GDS, merged with the cell libraries by the platform's KLayout script. The
