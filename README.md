@@ -186,3 +186,13 @@ flops at SS and FF (`SKEW_INPUT`, `SKEW_SPEF`, `SKEW_LIMIT`, default 80 ps).
 `make signoff` builds everything from synthesis to GDS, ECO included, runs
 `signoff run signoff/ds_fec.toml` into `build/signoff/full`, and then
 `make checks`.
+
+A stage reruns when the content of its inputs changes, not their dates. Each
+stage depends on a stamp in `build/flow/stamps/` that holds the hash of its
+scripts and of the settings it takes (`ROUTE_END_ITER`, `ECO_SPEF_DIR`,
+`FINAL_INPUT`), and the stamp is rewritten only when that hash changes. A
+checkout laid anew over a kept build folder therefore reruns nothing, and a
+changed script reruns its own stage and the stages after it. A build folder
+without stamps, or one whose databases were copied in, reruns every stage
+once. To adopt copied databases, make the stamps first (for example `make
+build/flow/stamps/synth`) and then touch the databases in stage order.
