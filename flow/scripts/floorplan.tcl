@@ -4,44 +4,37 @@ source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Measure the netlist
+# Measure cells, macros and the scan swap's growth
 set cell_area 0.0
+set scan_area 0.0
 set macro_area 0.0
 set flops 0
-set macro_inputs 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} { incr macro_inputs }
-    }
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-    if {[string match DFFHQN* [$master getName]]} { incr flops }
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} [$master getName] -> drive threshold]} {
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$threshold]
+    set scan_area [expr {$scan_area + [$scan_master getWidth] * [$scan_master getHeight] / 1e6 - $area}]
+    incr flops
   }
 }
-proc master_area {name} {
-  set master [[ord::get_db] findMaster $name]
-  return [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-}
+puts [format "Cells %.0f um2, scan growth %.0f um2 (%d flops), macros %.0f um2" $cell_area $scan_area $flops $macro_area]
 
-# Add scan, hold buffers and the clock tree
-set scan_area [expr {$flops * ([master_area SDFHx1_ASAP7_75t_L] - [master_area DFFHQNx1_ASAP7_75t_L])}]
-set hold_buffers [expr {3 * $macro_inputs + 0.3 * $flops}]
-set hold_area [expr {$hold_buffers * [master_area BUFx2_ASAP7_75t_L]}]
-set tree_area [expr {0.04 * ($cell_area + $scan_area)}]
-set planned_area [expr {$cell_area + $scan_area + $hold_area + $tree_area}]
+# Size the core for 52% at the start of placement
+# Taps take about 0.31% of the core, which is counted in the 52% too.
 set utilization 0.52
-set core_area [expr {($planned_area + $macro_area) / $utilization}]
-puts [format "Cells %.0f um2 (%d flops), scan %.0f, hold %.0f (%.0f buffers), tree %.0f, macros %.0f" \
-  $cell_area $flops $scan_area $hold_area $hold_buffers $tree_area $macro_area]
+set tap_share 0.0031
+set core_area [expr {($cell_area + $scan_area + $macro_area) / ($utilization - $tap_share)}]
 
-# Size the core at 1.6:1 and keep room for the tallest macro column
+# Shape it 1.6:1 and keep two stacked memories with their halos inside
 set aspect 1.6
 set halo 2.0
-set column_height [expr {84.0 + 84.0 + 42.0 + 4 * $halo + 4.0}]
+set column_height [expr {2 * 84.0 + 2 * $halo}]
 set core_height [expr {max(sqrt($core_area / $aspect), $column_height)}]
 set core_height [expr {ceil($core_height / 0.27) * 0.27}]
 set core_width [expr {ceil($core_height * $aspect / 0.054) * 0.054}]
@@ -55,21 +48,31 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
+puts [format "Die %.3f x %.3f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 
-# Size the regions by content
+# Size the east region for the through-bus column and the hard-decision memory
+# The memory's pin channel lies inside the through-bus column, since the bus
+# pins and its register stages sit at the north and south edges only.
 set thru_pins [llength [get_ports {thru_in_*}]]
 set thru_column [expr {ceil($thru_pins * 2 * 0.048) + 2.0}]
-set east_width [expr {$thru_column + 12.0 + 16.72 + 2 * $halo}]
-set west_width [expr {0.346 * $core_width}]
-set dbu [$block getDbUnitsPerMicron]
+set decision_width [expr {[[$db findMaster fakeram_256x128] getWidth] / 1000.0}]
+set east_width [expr {$thru_column + $halo + $decision_width}]
+
+# Split the rest between west and middle by their cells and memories
+set west_share 0.41
+set west_width [expr {$west_share * ($core_width - $east_width)}]
+set middle_width [expr {$core_width - $west_width - $east_width}]
+puts [format "Regions: west %.1f, middle %.1f, east %.1f um wide; through-bus column %.1f um" \
+  $west_width $middle_width $east_width $thru_column]
+
+# Record the bounds for the macro stage and the floorplan check
+set east_start [expr {$margin + $core_width - $east_width}]
 foreach {name value} [list west_end [expr {$margin + $west_width}] \
-                           east_start [expr {$margin + $core_width - $east_width}] \
-                           thru_start [expr {$margin + $core_width - $east_width + $halo}] \
-                           thru_end [expr {$margin + $core_width - $east_width + $halo + $thru_column}] \
+                           east_start $east_start \
+                           thru_start $east_start \
+                           thru_end [expr {$east_start + $thru_column}] \
                            utilization_target $utilization] {
   odb::dbDoubleProperty_create $block $name $value
 }
-puts [format "Regions: west %.1f, middle %.1f, east %.1f um wide; through-bus column %.1f um" \
-  $west_width [expr {$core_width - $west_width - $east_width}] $east_width $thru_column]
 
 write_db $build/2_floorplan.odb

@@ -16,69 +16,96 @@ foreach name {west_end east_start thru_start thru_end} {
 set halo 2.0
 set channel 12.0
 
-# Stand tall macros on the highest row that keeps them inside the core
-set row_height 0.27
-set top_row [expr {$bottom + floor(($top - 84.0 - $bottom) / $row_height) * $row_height}]
-
-# Keep a halo around each macro and a soft channel on its pin side
-proc place_memory {path x y orient} {
-  global block dbu halo channel
-  set inst [$block findInst $path.u_macro]
-  if {$inst eq "NULL"} {
-    error "no memory $path.u_macro in the netlist"
+# Find a memory by its wrapper path and master, exactly once
+proc find_memory {pattern master} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
   }
+  if {[llength $found] != 1} {
+    error "[llength $found] instances of $master match $pattern, expected one"
+  }
+  return [lindex $found 0]
+}
+
+# Keep a hard halo around each memory and a soft channel in front of its pins
+# The fakerams have every signal pin on their west edge, so MY puts them east.
+proc place_memory {inst x y orient} {
+  global block dbu halo channel left
+  set x [expr {$left + floor(($x - $left) / 0.054 + 1e-6) * 0.054}]
+  set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  odb::dbBlockage_create $block \
-    [expr {[$box xMin] - round($halo * $dbu)}] [expr {[$box yMin] - round($halo * $dbu)}] \
-    [expr {[$box xMax] + round($halo * $dbu)}] [expr {[$box yMax] + round($halo * $dbu)}]
+  set grow [expr {round($halo * $dbu)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+    [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+  set depth [expr {round($channel * $dbu)}]
   if {$orient eq "MY"} {
-    set channel_box [list [$box xMax] [expr {[$box xMax] + round($channel * $dbu)}]]
+    set soft [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]]
   } else {
-    set channel_box [list [expr {[$box xMin] - round($channel * $dbu)}] [$box xMin]]
+    set soft [odb::dbBlockage_create $block [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]]
   }
-  set soft [odb::dbBlockage_create $block [lindex $channel_box 0] [$box yMin] [lindex $channel_box 1] [$box yMax]]
   $soft setSoft
-  puts [format "Placed %-36s %-18s at %7.2f %7.2f %s" $path [[$inst getMaster] getName] $x $y $orient]
+  puts [format "Placed %-36s %-18s at %7.2f %7.2f %s, pins %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $orient [expr {$orient eq "MY" ? "east" : "west"}]]
 }
 
+# Find the nine memories
+set profile_low [find_memory u_input.u_profile.u_ram_low.* fakeram7_256x256]
+set profile_high [find_memory u_input.u_profile.u_ram_high.* fakeram7_256x256]
+set buffer_even [find_memory u_input.u_chanbuf.u_ram_even.* fakeram7_256x256]
+set buffer_odd [find_memory u_input.u_chanbuf.u_ram_odd.* fakeram7_256x256]
+set app0 [find_memory u_core.u_app0.* fakeram7_256x256]
+set app1 [find_memory u_core.u_app1.* fakeram7_256x256]
+set sign [find_memory u_core.u_sign.* fakeram7_256x256]
+set magnitude [find_memory u_core.u_magnitude.* fakeram_256x128]
+set decisions [find_memory u_bch.u_hd.* fakeram_256x128]
+set planned [list $profile_low $profile_high $buffer_even $buffer_odd $app0 $app1 $sign $magnitude $decisions]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && $inst ni $planned} {
+    error "memory [$inst getName] has no place in the floorplan"
+  }
+}
+
+# Stand memories on the south edge or under the north edge
+set height 84.0
+set wide 33.25
+set narrow 16.72
+set north [expr {$top - $height}]
+
 # West region: profiles flush west, channel buffers facing them
-set wide_width 33.25
-set wide_height 84.0
-set narrow_height 42.0
-place_memory u_input.u_profile.u_ram_low $left $bottom MY
-place_memory u_input.u_profile.u_ram_high $left $top_row MY
-set buffer_x [expr {$west_end - $halo - $wide_width}]
-place_memory u_input.u_chanbuf.u_ram_even $buffer_x $top_row R0
-place_memory u_input.u_chanbuf.u_ram_odd $buffer_x $bottom R0
+place_memory $profile_low $left $bottom MY
+place_memory $profile_high $left $north MY
+set buffer_x [expr {$west_end - $halo - $wide}]
+place_memory $buffer_even $buffer_x $north R0
+place_memory $buffer_odd $buffer_x $bottom R0
 
-# Middle region: APP banks facing each other, check messages at the edges
+# Middle region: APP banks face the lanes, check messages beside them
 set bank0_x [expr {$west_end + $halo}]
-set bank0_pins [expr {$bank0_x + $wide_width}]
-place_memory u_core.u_app0.u_ram_wide $bank0_x $top_row MY
-place_memory u_core.u_app0.u_ram_narrow [expr {$bank0_pins - 16.72}] [expr {$top_row - 2 * $halo - $narrow_height}] MY
-place_memory u_core.u_sign.u_ram $bank0_x $bottom MY
+place_memory $app0 $bank0_x $north MY
+place_memory $sign $bank0_x $bottom MY
+set bank1_back [expr {$east_start - $halo}]
+place_memory $app1 [expr {$bank1_back - $wide}] $bottom R0
+place_memory $magnitude [expr {$bank1_back - $narrow}] $north R0
 
-set bank1_x [expr {$east_start - $halo - $wide_width}]
-place_memory u_core.u_app1.u_ram_narrow $bank1_x $bottom R0
-place_memory u_core.u_app1.u_ram_wide $bank1_x [expr {$bottom + $narrow_height + 2 * $halo}] R0
-place_memory u_core.u_magnitude.u_ram $bank1_x $top_row R0
-
-# East region: hard decisions flush east, clear of the through-bus column
-set decision_y [expr {$bottom + round(($top - $bottom - $wide_height) / 2.0)}]
-place_memory u_bch.u_hd.u_ram [expr {$right - 16.72}] $decision_y R0
+# East region: hard decisions flush east at mid height
+set decision_y [expr {$bottom + ($top - $bottom - $height) / 2.0}]
+place_memory $decisions [expr {$right - $narrow}] $decision_y R0
+set decision_box [$decisions getBBox]
+set decision_low [expr {[$decision_box yMin] / double($dbu)}]
+set decision_high [expr {[$decision_box yMax] / double($dbu)}]
 
 # Pins by interface
-set die [$block getDieArea]
-set die_top [expr {[$die yMax] / double($dbu)}]
-set profile_clear [expr {$bottom + $wide_height + $halo}]
 set_io_pin_constraint -pin_names [get_ports {sc_*}] \
-  -region [format "left:%.2f-%.2f" $profile_clear [expr {$top - $wide_height - $halo}]]
+  -region [format "left:%.2f-%.2f" [expr {$bottom + $height + $halo}] [expr {$north - $halo}]]
 set_io_pin_constraint -pin_names [get_ports {mac_* cfg_req cfg_ack cfg_write cfg_addr* cfg_wdata* cfg_rdata*}] \
-  -region [format "right:%.2f-%.2f" [expr {$decision_y + $wide_height + $halo}] $top]
+  -region [format "right:%.2f-%.2f" [expr {$decision_high + $halo}] $top]
 set_io_pin_constraint -pin_names [get_ports {core_clk cfg_clk core_rst_n cfg_rst_n scan_*}] \
-  -region [format "right:%.2f-%.2f" $bottom [expr {$decision_y - $halo}]]
+  -region [format "right:%.2f-%.2f" $bottom [expr {$decision_low - $halo}]]
 
 # Through bus enters north and leaves south at the same x
 set mirrored {}
@@ -87,7 +114,8 @@ foreach port [get_ports {thru_in_*}] {
   lappend mirrored $name [string map {thru_in_ thru_out_} $name]
 }
 set_io_pin_constraint -mirrored_pins $mirrored
-set_io_pin_constraint -pin_names [get_ports {thru_in_*}] -region [format "top:%.2f-%.2f" $thru_start $thru_end]
+set_io_pin_constraint -pin_names [get_ports {thru_in_*}] \
+  -region [format "top:%.2f-%.2f" [expr {$thru_start + 1.0}] [expr {$thru_end - 1.0}]]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 write_db $build/2_macros.odb
