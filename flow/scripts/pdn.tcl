@@ -16,7 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# Space the M5 straps 10.8 um apart. Each one stacks vias from the M2 rails
+# every 0.54 um, and these block M3 tracks along the strap and cut across M4.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -26,10 +29,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Space the M6-M7 vias at 0.34 um, because the default array breaks the V6 spacing rule.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Reach the memories' M4 rails from the M5 straps
+# Strap the memories on M5 over their M4 rails and tie them to the M6 straps
+# Their denser pitch costs no signal tracks below M5, which the macros block.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
-  -cells {fakeram7_256x256 fakeram_256x64 fakeram_256x128} -halo {2.0 2.0 2.0 2.0}
+  -cells {fakeram7_256x256 fakeram_256x128} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 pdngen
 
 # Check every supply
