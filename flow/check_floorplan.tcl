@@ -54,34 +54,43 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-check [expr {$utilization <= $utilization_target + 0.02}] \
-  [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), at most %.0f%% before hold repair" \
+check [expr {abs($utilization - $utilization_target) <= 0.01}] \
+  [format "utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2), planned %.0f%% +- 1" \
     [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $utilization_target}]]
 
-# Macros: count, region, orientation and keep-outs
+# Macros: count, region, orientation, flush edges and keep-outs
 puts "Macros"
 set plan {
-  u_input.u_profile.u_ram_low      west   MY
-  u_input.u_profile.u_ram_high     west   MY
-  u_input.u_chanbuf.u_ram_even     west   R0
-  u_input.u_chanbuf.u_ram_odd      west   R0
-  u_core.u_app0.u_ram              middle MY
-  u_core.u_app1.u_ram              middle R0
-  u_core.u_sign.u_ram              middle MY
-  u_core.u_magnitude.u_ram         middle R0
-  u_bch.u_hd.u_ram                 east   R0
+  u_input.u_profile.u_ram_low.*    fakeram7_256x256 west   MY {west south}
+  u_input.u_profile.u_ram_high.*   fakeram7_256x256 west   MY {west north}
+  u_input.u_chanbuf.u_ram_even.*   fakeram7_256x256 west   R0 {north}
+  u_input.u_chanbuf.u_ram_odd.*    fakeram7_256x256 west   R0 {south}
+  u_core.u_app0.*                  fakeram7_256x256 middle MY {north}
+  u_core.u_sign.*                  fakeram7_256x256 middle MY {south}
+  u_core.u_app1.*                  fakeram7_256x256 middle R0 {south}
+  u_core.u_magnitude.*             fakeram_256x128  middle R0 {north}
+  u_bch.u_hd.*                     fakeram_256x128  east   R0 {east}
 }
-check [expr {[llength $macros] == [llength $plan] / 3}] "[llength $macros] memories placed, [expr {[llength $plan] / 3}] planned"
+check [expr {[llength $macros] == [llength $plan] / 5}] "[llength $macros] memories placed, [expr {[llength $plan] / 5}] planned"
 set regions [dict create west [list $left $west_end] middle [list $west_end $east_start] east [list $east_start $right]]
 set halo 2.0
 set channel 12.0
 set blockages [$block getBlockages]
-foreach {path region orient} $plan {
-  set inst [$block findInst $path.u_macro]
-  if {$inst eq "NULL"} {
-    check 0 "$path.u_macro exists"
+set planned {}
+foreach {pattern master region orient edges} $plan {
+  set found {}
+  foreach candidate $macros {
+    if {[[$candidate getMaster] getName] eq $master && [string match $pattern [$candidate getName]]} {
+      lappend found $candidate
+    }
+  }
+  if {[llength $found] != 1} {
+    check 0 "$pattern: [llength $found] instances of $master, planned one"
     continue
   }
+  set inst [lindex $found 0]
+  lappend planned $inst
+  set path [$inst getName]
   set box [$inst getBBox]
   set x0 [um [$box xMin]]
   set x1 [um [$box xMax]]
@@ -91,7 +100,18 @@ foreach {path region orient} $plan {
   set placed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
   set inside [expr {$x0 >= $region_left - 0.01 && $x1 <= $region_right + 0.01 && $y0 >= $bottom - 0.01 && $y1 <= $top + 0.01}]
   check [expr {$placed && $inside}] [format "%s fixed in the %s region at %.1f %.1f" $path $region $x0 $y0]
-  check [expr {[$inst getOrient] eq $orient}] "$path orientation [$inst getOrient], planned $orient (pins facing [expr {$orient eq {MY} ? {east} : {west}}])"
+  set pin_side [expr {[$inst getOrient] eq "MY" ? "east" : ([$inst getOrient] eq "R0" ? "west" : "neither")}]
+  check [expr {[$inst getOrient] eq $orient}] "$path orientation [$inst getOrient], pins $pin_side, planned $orient"
+
+  # Flush with the planned core edges, within a site or a track
+  set gaps [dict create west [expr {$x0 - $left}] east [expr {$right - $x1}] south [expr {$y0 - $bottom}] north [expr {$top - $y1}]]
+  set loose {}
+  foreach edge $edges {
+    if {[dict get $gaps $edge] > 0.3} {
+      lappend loose [format "%s %.2f um" $edge [dict get $gaps $edge]]
+    }
+  }
+  check [expr {[llength $loose] == 0}] "$path flush [join $edges { and }] [join $loose {, }]"
 
   # Find the hard halo and the soft pin channel
   set hard 0
@@ -106,11 +126,11 @@ foreach {path region orient} $plan {
     if {![$blockage isSoft] && $b0 <= $x0 - $halo + 0.01 && $b1 >= $x1 + $halo - 0.01 && $c0 <= $y0 - $halo + 0.01 && $c1 >= $y1 + $halo - 0.01} {
       set hard 1
     }
-    if {[$blockage isSoft] && $b0 <= $pin_x + 0.01 && $b1 >= $pin_x - 0.01 && $c0 <= $y0 + 0.01 && $c1 >= $y1 - 0.01} {
+    if {[$blockage isSoft] && $b1 - $b0 >= $channel - 0.01 && $b0 <= $pin_x + 0.01 && $b1 >= $pin_x - 0.01 && $c0 <= $y0 + 0.01 && $c1 >= $y1 - 0.01} {
       set soft 1
     }
   }
-  check [expr {$hard && $soft}] "$path has a $halo um halo and a soft channel on its pin side"
+  check [expr {$hard && $soft}] "$path has a $halo um halo and a $channel um soft channel on its pin side"
 
   # Keep the pin side clear of other macros
   set clear 1
@@ -130,6 +150,23 @@ foreach {path region orient} $plan {
   }
   check $clear "$path has at least $channel um in front of its pins"
 }
+set unplanned {}
+foreach inst $macros {
+  if {$inst ni $planned} {
+    lappend unplanned [$inst getName]
+  }
+}
+check [expr {[llength $unplanned] == 0}] "no memory outside the plan [lrange $unplanned 0 3]"
+
+# Through-bus column clear of macros
+set crossing {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[um [$box xMax]] > $thru_start + 0.01 && [um [$box xMin]] < $thru_end - 0.01} {
+    lappend crossing [$inst getName]
+  }
+}
+check [expr {[llength $crossing] == 0}] [format "through-bus column %.1f to %.1f um clear of macros %s" $thru_start $thru_end $crossing]
 
 # Pins by interface
 puts "Pins"
@@ -290,11 +327,16 @@ foreach inst $cells {
 check [expr {$placed_cells == [llength $cells]}] "$placed_cells of [llength $cells] cells placed"
 foreach region {west middle east} {
   lassign [dict get $regions $region] region_left region_right
-  set free [expr {($region_right - $region_left) * $core_height}]
+  set area [expr {($region_right - $region_left) * $core_height}]
+  set memory 0.0
+  set kept 0.0
   foreach inst $macros {
     set box [$inst getBBox]
-    set overlap [expr {max(0.0, min([um [$box xMax]] + $halo, $region_right) - max([um [$box xMin]] - $halo, $region_left))}]
-    set free [expr {$free - $overlap * ([um [$box getDY]] + 2 * $halo)}]
+    set width [expr {max(0.0, min([um [$box xMax]], $region_right) - max([um [$box xMin]], $region_left))}]
+    set memory [expr {$memory + $width * [um [$box getDY]]}]
+    set width [expr {max(0.0, min([um [$box xMax]] + $halo, $region_right) - max([um [$box xMin]] - $halo, $region_left))}]
+    set height [expr {min([um [$box yMax]] + $halo, $top) - max([um [$box yMin]] - $halo, $bottom)}]
+    set kept [expr {$kept + $width * $height}]
   }
   set used 0.0
   foreach inst $cells {
@@ -304,9 +346,11 @@ foreach region {west middle east} {
       set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
     }
   }
-  set density [expr {$used / $free}]
-  check [expr {$density <= 0.60}] [format "%s region (%.1f to %.1f um): %.0f um2 of cells in %.0f um2 free, %.1f%%" \
-    $region $region_left $region_right $used $free [expr {100 * $density}]]
+  set share [expr {($used + $memory) / $area}]
+  set density [expr {$used / ($area - $kept)}]
+  check [expr {$density <= 0.60}] \
+    [format "%s region (%.1f to %.1f um): cells %.0f um2 in %.0f um2 free, %.1f%%, at most 60%%; %.1f%% with its memories" \
+      $region $region_left $region_right $used [expr {$area - $kept}] [expr {100 * $density}] [expr {100 * $share}]]
 }
 
 if {[llength $failures]} {
