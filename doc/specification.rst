@@ -504,47 +504,222 @@ port), and their test enable is tied to ``scan_enable``.
 Floorplan
 ---------
 
-The core is a rectangle of about 1.6:1 with its long sides north and south,
-sized for a starting utilization of 52% (cells, taps and macros over the
-core). The first synthesis gave about 14,000 um2 of cells. With 2,000 um2 for
-scan, 1,100 um2 for hold buffers, 640 um2 for the clock tree and 24,116 um2 of
-macros, the core is 359.5 x 224.6 um (80,750 um2). A height of at least
-222 um keeps the tallest macro column (84 + 84 + 42 um with halos) inside the
-core. The regions are sized by their content:
+The core is a rectangle of 1.6:1 with its long sides north and south. It is
+sized so that the cells after scan insertion, the taps and the nine memories
+fill 52% of it when placement starts. Hold buffers and clock-tree cells are
+not planned into the outline. They are placed in the whitespace, which is why
+the utilization rises after the tree.
+
+Outline
+~~~~~~~
+
+The floorplan stage measures the synthesized netlist and adds the growth of
+the scan swap (each DFFHQN becomes the SDFH of the same drive). Taps are
+allowed 0.31% of the core, their share in the first layout of the 45-lane
+design. The figures below are those of the 36-lane netlist (run F1), counted
+again in its scan database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Cells after synthesis
+     - 13,453
+   * - Scan growth, 24,399 flops
+     - 1,779
+   * - Taps (measured after the grid)
+     - 199
+   * - Memories: 7 x 256x256 (33.25 x 84 um), 2 x 256x128 (16.72 x 84 um)
+     - 22,360
+   * - Total
+     - 37,791
+
+Divided by 52% less the tap allowance, this needs 72,726 um2 of core. At
+1.6:1 the height is rounded up to whole rows (0.27 um) and the width to whole
+site pairs (0.054 um), which gives a core of 341.334 x 213.300 um (72,807 um2)
+and a starting utilization of 51.9%. A margin of 2.16 um on each side makes
+the die 345.654 x 217.620 um, or 75,221 um2, which is 1,779 um2 under the
+limit of 77,000 um2. Planning about 1,000 um2 of hold buffers and 600 um2 of
+clock tree into the outline as well, as for the 45-lane design, would have
+given a die of 77,855 um2, over the limit.
+
+Two stacked memories with their halos need 172 um of height, so the core
+height leaves a corridor of about 45 um between the north and south memory
+rows in every column.
+
+Regions
+~~~~~~~
+
+Data flows west to east, and each region is sized by its content. The east
+region is set by the through-bus column and the hard-decision memory. The
+rest is split between west and middle in proportion to their cells and
+memories (41% west), so that both start near 53%.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Width
-     - Content
+     - Cells and memories (run F1)
+     - Share of the region
    * - West
-     - 124.4 um
-     - profile memories flush west in the north-west and south-west corners,
-       pins east; channel buffers in a second column, pins west; demapper and
-       transposer between them; ``sc_`` pins in the middle of the west edge
+     - 120.4 um
+     - input unit 2,523 um2, four 256x256
+     - 53.3%
    * - Middle
-     - 173.4 um
-     - the two APP banks in two columns facing each other with the rotator
-       between; lanes and delay lines beside the rotator, reached over one
-       bank on M5 to M7; check-message memories at the north and south edges
+     - 173.2 um
+     - lanes, rotator, parity load, output pass and decoder control
+       10,287 um2, three 256x256 and one 256x128
+     - 54.3%
    * - East
-     - 61.7 um
-     - hard-decision memory, BCH decoder, MAC output registers, register
-       block; ``mac_``, ``cfg_``, clock, reset and scan pins
+     - 47.7 um
+     - BCH, MAC port slice, register block, counters and through bus
+       2,423 um2, one 256x128
+     - 37.6%
 
-The east region is wider than the 39 um of the first estimate, because the
-273 through-bus pins at two M5 tracks each need a macro-free column of 29 um
-beside the hard-decision memory and its pin channel. One APP bank stacks 126 um of pin edge (84 um for the 256x256 and 42 um for
-the 256x64), so the two banks cannot share a 211 um column. The through bus
-has its 273 pins at the same x on the north and south edges over a column of
-the east region kept clear of macros, with its first register stage near the
-north edge and its second near the south edge.
+The east region is the emptiest, because the 273 through-bus pins need
+26.2 um at two M5 tracks (0.096 um) each. With 1 um at each end the column is
+29 um wide, and with the 2 um halo and the 16.72 um memory the region is
+47.7 um. The hard-decision memory's pin channel lies inside the column, since
+the bus pins and its register stages are only at the north and south edges
+and the memory stands at mid height.
+
+Memories
+~~~~~~~~
+
+Every fakeram has its signal pins on its west edge, on M4. Orientation R0
+keeps them west and MY turns them east. Each memory is found by its wrapper's
+instance path and its master.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Wrapper
+     - Place
+     - Orientation
+   * - Profiles 0 and 1
+     - ``u_input.u_profile.u_ram_low``
+     - flush west and south
+     - MY, pins east to the demapper
+   * - Profiles 2 and 3
+     - ``u_input.u_profile.u_ram_high``
+     - flush west and north
+     - MY, pins east to the demapper
+   * - Channel buffer, even blocks
+     - ``u_input.u_chanbuf.u_ram_even``
+     - flush north, at the west region's east end
+     - R0, pins west to the transposer
+   * - Channel buffer, odd blocks
+     - ``u_input.u_chanbuf.u_ram_odd``
+     - flush south, below it
+     - R0, pins west to the transposer
+   * - APP bank 0
+     - ``u_core.u_app0``
+     - flush north, at the middle region's west end
+     - MY, pins east to the lanes
+   * - Check-message signs
+     - ``u_core.u_sign``
+     - flush south, below bank 0
+     - MY, pins east to the lanes
+   * - APP bank 1
+     - ``u_core.u_app1``
+     - flush south, at the middle region's east end
+     - R0, pins west to the lanes
+   * - Check-message magnitudes
+     - ``u_core.u_magnitude``
+     - flush north, above bank 1, back edges aligned
+     - R0, pins west to the lanes
+   * - Hard decisions
+     - ``u_bch.u_hd``
+     - flush east at mid height
+     - R0, pins west to the BCH decoder
+
+The banks sit diagonally, bank 0 north-west and bank 1 south-east of the
+lanes, so that the reads of both banks reach the rotator over the same
+distance. The channel buffers face the transposer, the larger of the two
+units that use their pins. The load reaches them over the buffer column on M5
+to M7, which the fakerams leave free.
+
+Every memory has a hard placement halo of 2 um, as have the taps, and a soft
+blockage 12 um deep in front of its pins. A 256x256 has 523 pins on its 84 um
+edge. In 12 um the global router's derated M3 and M5 give about 390 vertical
+tracks, so about three quarters of the pins can turn north or south inside
+the channel and the rest leave straight on M4 and M6.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span
+   * - ``sc_*``
+     - west
+     - between the two profile memories
+   * - ``thru_in_*``
+     - north
+     - the through-bus column
+   * - ``thru_out_*``
+     - south
+     - the same x as the bit's ``thru_in_`` pin
+   * - ``mac_*``, ``cfg_*``
+     - east
+     - above the hard-decision memory
+   * - clocks, resets, ``scan_*``
+     - east
+     - below the hard-decision memory
+
+Pins on the west and east edges are on M4, those on the north and south edges
+on M5, at least two tracks apart. The through bus has its first register
+stage near the north edge and its second near the south edge.
+
+Power grid
+~~~~~~~~~~
 
 Signal routing uses M2 to M7. M8 and M9 belong to the chip's grid, so the
-block's supply straps end on M7, where the chip connects to them. The static IR
-drop is at most 3% of the supply on each rail, computed with 4 mW for each
-256x256, 2 mW for each 256x128 and 1.3 mW for each 256x64 (interpolated).
+block's straps end on M7, where the chip connects to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width and spacing (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails on every row boundary
+     - 0.018
+     - 0.54
+   * - M5
+     - straps over the core
+     - 0.12, 0.072 apart
+     - 10.8
+   * - M5
+     - straps over each memory (macro grid), tied to its M4 rails and to M6
+     - 0.12, 0.072 apart
+     - 5.4
+   * - M6
+     - straps
+     - 0.288, 0.096 apart
+     - 5.4
+   * - M7
+     - straps, the block's supply pins
+     - 0.544, 0.224 apart
+     - 10.8
+
+Each M5 strap meets a rail of its own net every 0.54 um and drops a via stack
+to it through M3 and M4. Each stack blocks M3 tracks along the strap and cuts
+across M4, where the cells' pin access and local wiring run. At 10.8 um the
+core has half the stacks that a 5.4 um pitch gives (17,391 against 35,398
+on one test floorplan). Over the memories, which block M1 to M4, the denser
+M5 pitch costs no signal track below M5.
+
+The static IR drop is at most 3% of the supply on each rail, computed with
+4 mW for each 256x256 and 2 mW for each 256x128.
 
 Open items
 ----------
