@@ -112,14 +112,29 @@ Known weaknesses:
 * The locked power table lists `fakeram7_256x32`, which the design no longer
   has, so sign-off's power and IR checks stop before they start.
 
-* Four mutants survive the top-level testbench with the bars met: one bit of
-  the demapper's axis-bit compare (it selects only a slot that no 3-bit axis
-  fills), the sign-memory control's reset copy stuck at 0 (every decode passes
-  through the start state, which sets the same value), one lane group's
-  freeze stuck at 0 (the committed schedule never stalls, so only the decoder
-  unit testbench, with its test schedules, shows it), and the decoder state's
-  low bit stuck at 0 in the output-pass step, which only makes the start
-  state step an output pass that is never running then.
+* Four mutants survive the top-level testbench in the 36-lane mutant run, with
+  the bars met. No input at the ports reaches any of them:
+  * `u_core.state[0]` stuck at 0 in the transfer compare of `output_done`
+    makes the start state step the output pass. The decoder leaves the
+    transfer state only when the output pass is done or was never started,
+    so `output_go` is low throughout the start state and `output_done` holds
+    either way.
+  * Bit 1 of the demapper's in-phase axis size stuck at 0 in the compare with
+    3 clears slot 8 of the item. Only a 32- or 64-QAM subcarrier has a 3-bit
+    in-phase axis, and its item counts 5 or 6 bits. The transposer writes a
+    lane only when all its slots fall within the counted bits, so slot 8 of
+    such an item is never stored.
+  * The sign-memory control's reset copy stuck at 0 leaves `sign_select`
+    unreset. Every decode passes through the start state, which loads the
+    same value, and until then no lane reads an edge, so the selected sign is
+    never used.
+  * Lane group 8's freeze stuck at 0 in its copy of `update_edge` matters only
+    while the decoder stalls. Stalls come from the schedule alone, and the
+    committed schedule never stalls (0 stall cycles in the `workload` run),
+    so only the decoder unit testbench shows it. With this change made to a
+    copy of the core, its three stall schedules fail (`distance_34`: a write
+    of column 37, word 0, differs in one lane) and its committed-schedule
+    runs pass.
 * Yosys's `clockgate` gates nothing at all when a module is only partly
   selected, so synthesis removes the MAC port slice's enables with `dffunmap`
   before the pass. The slice's registers are found by name, in synthesis and
