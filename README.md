@@ -112,8 +112,9 @@ Known weaknesses:
 * The locked power table lists `fakeram7_256x32`, which the design no longer
   has, so sign-off's power and IR checks stop before they start.
 
-* Four mutants survive the top-level testbench in the 36-lane mutant run, with
-  the bars met. No input at the ports reaches any of them:
+* Four mutants survive the top-level testbench in the 36-lane mutant runs at
+  fd44e7c and 1416677, with the bars met. No input at the ports reaches any of
+  them:
   * `u_core.state[0]` stuck at 0 in the transfer compare of `output_done`
     makes the start state step the output pass. The decoder leaves the
     transfer state only when the output pass is done or was never started,
@@ -135,6 +136,10 @@ Known weaknesses:
     copy of the core, its three stall schedules fail (`distance_34`: a write
     of column 37, word 0, differs in one lane) and its committed-schedule
     runs pass.
+
+  Assertions for the first and third reasons (no `output_go` in the start
+  state, no edge read between reset and the first start state) were placed
+  in a copy of the core and held in all eleven top-level runs at 1416677.
 * Yosys's `clockgate` gates nothing at all when a module is only partly
   selected, so synthesis removes the MAC port slice's enables with `dffunmap`
   before the pass. The slice's registers are found by name, in synthesis and
