@@ -185,13 +185,13 @@ utilization of the core.
      - ``routing.rst``
    * - L36
      - df8bdef (36 lanes)
-     - synthesis, floorplan and macro placement
-     - not read
-     - not read
-     - not read
+     - detailed placement
+     - +1.7
+     - 0
+     - +12.8
      - not run
      - not run
-     - 13,449 um2 after synthesis, core 347.4 x 217.1 um
+     - 38,508 um2, 51%
      - ``lanes.rst``
 
 Runs P2 to P4 were made from working copies between commits 141f958 and
@@ -207,8 +207,9 @@ S1 and S2 took N2's placed database through the tree and repair stages of
 the named flow, which stitch the scan chains again after the tree. Their
 slack is on placement parasitics.
 
-L36 is the first synthesis of the 36-lane RTL with nine SRAMs. Every run
-before it used 45 lanes and eleven SRAMs.
+L36 is the first 36-lane RTL with nine SRAMs, synthesized at df8bdef and
+again at 26269c2 (the same 94,477 cells), then placed with the flow of
+26269c2 on 4 threads. Every run before it used 45 lanes and eleven SRAMs.
 
 Other records: ``schedule.rst`` (the decoder schedule and its cycle figures)
 and ``lanes.rst`` (the lane count).

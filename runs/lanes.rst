@@ -112,7 +112,43 @@ The die (77,867 um2) is 867 um2 over the goal of 77,000 um2. At 52% the goal
 leaves about 16,400 um2 for cells, scan, hold buffers and the clock tree,
 and the stage plans 16,842 um2, of which 1,610 um2 are its hold and tree
 allowances. The outline is therefore left to the floorplan work, which sets
-those allowances. Placement was not run.
+those allowances.
+
+Placement
+---------
+
+L36 went on through scan insertion, global and detailed placement at
+26269c2, whose synthesis gave the same cells (ideal clocks, placement
+parasitics). The scan stage made 15 chains
+of up to 1,606 ``core_clk`` flops and one of 310 ``cfg_clk`` flops, and the
+floorplan check passed after global placement::
+
+  ok    utilization 50.1% (cells 15443 um2, macros 22360 um2), at most 52% before hold repair
+  ok    9 memories placed, 9 planned
+  ok    west region (2.2 to 122.4 um): 3449 um2 of cells in 13332 um2 free, 25.9%
+  ok    middle region (122.4 to 287.8 um): 9239 um2 of cells in 24262 um2 free, 38.1%
+  ok    east region (287.8 to 349.5 um): 2755 um2 of cells in 11751 um2 free, 23.4%
+  FLOORPLAN CHECK PASS
+
+``signoff run --early`` on the globally placed database passed placement,
+constrained, exceptions and sdc. After detailed placement and repair the
+worst setup slack was +1.7 ps with no negative slack, hold +12.8 ps, and the
+design area 38,508 um2 (51%).
+
+The broadcast check (``make check_broadcast``) failed on the globally placed
+database, before any repair, with 15 of 458 nets missing setup. The worst was
+``u_core.sign_select[56]`` at -72.2 ps, through an unbuffered 43.5 fF wire
+from the seven-way sign select to lane 34's old-message register. On the
+repaired detailed placement it passed::
+
+  [broadcast]   u_core.freeze_control                       1 nets     152.4 ps   1077 flops
+  [broadcast]   u_core.freeze_lane[]                        9 nets     331.4 ps   1280 flops
+  [broadcast]   u_core.rotation_high[]                     27 nets      10.4 ps    305 flops
+  [broadcast]   u_core.sign_select[]                       63 nets     144.2 ps     23 flops
+  [broadcast] RESULT PASS: 458 nets, 0 misses
+
+These slacks use ideal clocks. The clock tree and routing were not run at 36
+lanes.
 
 Checks
 ------
@@ -159,6 +195,5 @@ the decoder state's low bit stuck at 0 in the output-pass step. It makes the
 start state step the output pass, which is never running in that state, so
 no test can show it.
 
-Not run: placement, the floorplan check after global placement and the
-broadcast-net check (``make check_broadcast``) with the new lane groups, and
-any simulation of the core at a lane count other than 36.
+Not run at 36 lanes: the clock tree, routing and later stages, the project's
+other layout checks, and any simulation of the core at another lane count.

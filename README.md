@@ -26,9 +26,9 @@ pictures show the 45-lane RTL with eleven SRAMs.
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 (4 survivors listed below) | `signoff --only mutants` at fd44e7c |
 | Coverage | 90% of lines and branches | 98.8% of lines (1,608 of 1,627), 96.4% of branches (802 of 832) | `signoff --only coverage` at fd44e7c |
 | Cells | about 50,000 (estimate); sign-off bar 1.5 x 100,000 after synthesis | 94,477 after synthesis (24,399 flip-flops), with nine macros | L36 (`make synth` at df8bdef) |
-| Starting utilization | 52% | 50.1% after global placement | N1 |
-| Region density after global placement | at most about 60% | west 26.8%, middle 37.8%, east 26.7% | N1 |
-| Outline | about 1.6:1, long sides north and south | 359.5 x 224.6 um core | P1 |
+| Starting utilization | 52% | 50.1% after global placement | L36 |
+| Region density after global placement | at most about 60% | west 25.9%, middle 38.1%, east 23.4% | L36 |
+| Outline | about 1.6:1, long sides north and south; die at most 77,000 um2 | 347.4 x 217.1 um core, die 77,867 um2 | L36 |
 | `core_clk` at SS | 888.8 ps, no violation | sign-off: setup -144.2 ps (`mac_ready` into a clock-gate enable), 585 endpoints; -117.8 ps at global route with the MAC port slice | N3 sign-off; N4 |
 | Hold at FF | no violation | sign-off: -102.3 ps on scan hops, 803 endpoints; -61.2 ps on memory write data at global route | N3 sign-off; N4 |
 | `core_clk` skew | 80 ps | 134.3 ps at SS and 142.5 ps at FF on the extracted layout; 81.7 ps at SS after the tree with the new padding | N3 (`make skew`); N4 |
@@ -44,9 +44,10 @@ pictures show the 45-lane RTL with eleven SRAMs.
 | Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL; failures listed in `signoff/pending` | N3 sign-off |
 
 Figures that rest on the fakeram models, which have a typical view only, are
-estimates. The layout rows (runs N1 to N4, P1 and the sign-off of N3) were
-measured on the 45-lane RTL with eleven SRAMs. The 36-lane RTL has been
-simulated and synthesized (run L36) but not laid out. Runs are recorded in
+estimates. The rows of runs N3 and N4 and the sign-off of N3 were measured
+on the 45-lane RTL with eleven SRAMs. The 36-lane RTL has been
+simulated, synthesized and placed (run L36, +1.7 ps with ideal clocks after
+detailed placement), but has no clock tree or route yet. Runs are recorded in
 `runs/`.
 
 ## State
@@ -58,8 +59,8 @@ failed setup by 160.4 ps in run N2, was simulated, synthesized and taken to
 global route (run N4). The lane count went from 45 to 36 with nine SRAMs
 (run record Lane count), because at 45 lanes the block synthesized to 103,808
 cells with eleven SRAMs against the planned 36 lanes and nine SRAMs. The
-36-lane RTL passes the testbenches and was synthesized (run L36), and its
-floorplan and layout are still to be done.
+36-lane RTL passes the testbenches and was taken through detailed placement
+(run L36). Its clock tree, route and sign-off are still to be done.
 
 The block decodes the downstream code: its matrix, encoder and BCH code
 match GNU Radio's DVB encoders bit for bit, and the RTL matches the bit-true
@@ -144,7 +145,7 @@ Known weaknesses:
   through-bus pins. With the 36-lane synthesis the floorplan stage gives a
   die of 351.7 x 221.4 um (77,867 um2), 867 um2 over the 77,000 um2 goal,
   because of its allowances for hold buffers and the clock tree. The
-  floorplan check after global placement has not been run at 36 lanes.
+  floorplan check passes after global placement (run L36).
 
 ## Documents
 
