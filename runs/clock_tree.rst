@@ -300,3 +300,193 @@ before legalization. The committed form has not been run as a whole tree
 stage, and its skew has not been measured by ``make skew`` or after routing.
 The flops that stay at 606 ps belong to groups whose latest flop already
 reaches the ceiling, so padding them would raise the maximum.
+
+Clock slew (N5)
+---------------
+
+The full sign-off of run N3 failed its clocks check on slew::
+
+   slew/func/TT  fail  140.49 ps (at most 60), cfg_rdata[28]$_SDFF_PP0_/CLK; 268 of 27672 pins over
+
+Its timing report of TT names the pins. Of the 272 clock pins over 60 ps
+(memories included), 233 are in ``u_core``, 32 are the ``cfg_rdata``
+registers, 4 are in ``u_input`` and 3 in the ``cfg_clk`` reset synchronizer.
+The worst are a memory clock (``u_core.u_app0.u_ram_wide``, 141.3 ps) and
+the ``cfg_rdata`` registers (128 to 140 ps).
+
+N4's tree shows the same on placement parasitics. Every clock net of the
+tree was walked at TT and SS, with the clock wires estimated on M5 as in the
+tree stage. 161 pins were over 60 ps at TT, on 61 nets, and the slews of a
+net differed by 0 to 10% between SS and TT, so they come from the wires, not
+from the drivers. Three kinds of net carried them:
+
+* The last H-tree level of each tree drives up to 24 leaf buffers over up to
+  240 um (``clknet_4_14_0_core_clk_regs``: 17 loads, 238 um, 118 ps at TT).
+  The tree builder used BUFx24 alone, whose input is 2.3 fF.
+* The memories hung on the nearest leaf. Their wire took a leaf of 21 flops
+  to 135 um and 187 ps (``clknet_leaf_60_core_clk_regs``, the memory
+  ``u_core.u_app0.u_ram_wide`` and 18 flops).
+* ``cfg_clk`` has 310 flops spread over the die, so each of its leaf
+  buffers drives 8 to 13 flops up to 180 um apart
+  (``clknet_2_2_0_cfg_clk_regs``: the reset synchronizer and ``cfg_rdata``,
+  199 ps). Some of its flops hang on long-wire buffers (``max_length4986``,
+  13 flops, 120 ps) whose names and numbers place them in the design repair
+  of detailed placement, which ran on the clock nets before the tree.
+
+Two clock-gate outputs were over 60 ps at TT (67 and 64 ps), each on the
+input of its gate's root buffer, not on a flop. Gates whose output drives
+flops directly were not listed separately.
+
+Fix
+~~~
+
+The tree stage changes in three places, all found by query:
+
+* Each memory hangs on the net that feeds its nearest leaf, through a BUFx8
+  of its own at the clock pin. The long wire then ends on one buffer input,
+  and the memory's clock arrives with the leaf's flops instead of after
+  them.
+* After the first legalization, every clock net whose slowest pin is over
+  50 ps at SS is split. Its loads are grouped by location (up to 6 within
+  20 um) and each group gets a BUFx12 at its centre, so that the loads of
+  the net stay balanced and the padding that follows levels the rest. The
+  target leaves 10 ps for the routed wires, since these slews change little
+  with the corner. A second pass takes the nets that are still slow.
+* The buffer that the padding puts in front of the flops of a driver that
+  also feeds the tree is a BUFx8, not a BUFx4, which had 75 ps on 12 flops.
+
+``cfg_clk`` goes through the same split, so its tree is built by the tree
+builder and finished by the split like ``core_clk``'s. No maximum transition
+was set on the clocks, since the tree builder and its net repair do not read
+it for slew, and sign-off would then hold every corner to it.
+
+Results
+~~~~~~~
+
+Run N5 took N4's global placement through the detailed placement stage of
+this flow (with the scan enable tree) and the tree stage, on 3 threads. The
+tree stage took 24 minutes, against N4's 15, most of it in the padding. Clock
+pins are every register clock pin, clock-gate pin and memory clock pin
+(27,769), read on placement parasitics with the clock wires on M5. Skew is
+``clock_skew.tcl`` at the flops, as ``make skew`` runs it.
+
+=================================  ==================  ==================
+Figure                             N4 tree             N5 tree
+=================================  ==================  ==================
+Clock pins over 60 ps, TT          161                 3
+Clock pins over 60 ps, SS          414                 3
+Clock pins over 60 ps, FF          155                 3
+Worst clock pin, TT                199.2 ps            66.8 ps
+Memory clock pins, late at FF      374.7 to 478.0 ps   381.4 to 441.8 ps
+Skew at SS                         81.7 ps             79.8 ps
+Skew at FF                         83.7 ps (fails)     71.8 ps
+Split buffers                      none                404 on 93 nets
+Padding buffers                    3,377               3,955
+=================================  ==================  ==================
+
+N4's skew at SS is the figure of its own record; its skew at FF was measured
+here for the first time. The tree stage printed::
+
+   Split 93 of 104 clock nets over 50.0 ps with 404 buffers
+   Split 0 of 249 clock nets over 50.0 ps with 0 buffers
+   Clock core_clk: target 619.9 ps, ceiling 668.2 ps, flops from 588.5 to 668.2 ps, 0 buffers
+
+The second pass found 249 nets still over 50 ps at SS, but none that
+grouping would help. Most are nets whose loads are all apart, and their
+slews lie on buffer inputs, not on clock pins.
+
+An earlier trial put one buffer in front of every slow net that formed a
+single group, in three passes. It chained up to three buffers on the same
+207 nets without making them faster, raised the unpadded tree's latest flop
+from 682 to 755 ps, and was stopped.
+
+Three clock pins stay over 60 ps at every corner, on nets whose loads lie
+apart: ``u_regs.core_in_reset`` and ``u_regs.u_core_reset_sync.meta``
+(66.8 ps at TT, ``cfg_clk``, two flops 94 um apart on ``wire4991``, a
+buffer of the design repair before the tree) and
+``u_core.sign_next_full`` (65.0 ps, three loads over 144 um). A rule that
+gives such a far clock pin a buffer of its own was written but its tree run
+was stopped unfinished, so it is not in the flow.
+
+After the repair stage of N5 the same three pins are over 60 ps at TT, the
+worst at 66.2 ps.
+
+Not checked
+~~~~~~~~~~~
+
+Clock slews were not read on global-route or extracted parasitics, and the
+tree has not been through sign-off. Keeping the design repair of detailed
+placement off the clock nets, which would remove ``wire4991`` and its kind,
+was not tried.
+
+Memory write data hold (N5)
+---------------------------
+
+N4's global route left hold at FF on the write data of the channel buffer's
+even memory, where the repair stage had already stopped::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   u_input.u_chanbuf.u_ram_even.u_macro/wd_in[60] (fakeram7_256x256)  560.79  499.55  -61.23 (VIOLATED)
+
+On N4's repaired tree at FF, 182 of the memory's 225 connected ``wd_in``
+pins missed hold. The worst path starts at a transposer register whose
+clock arrives at 334 ps. The memory's clock arrives at 451 ps, at the end of
+a 112 um leaf wire with 143 ps of slew. With the memory's 50 ps hold time
+the data needs 176 ps, and it has 118 ps. Setup on the same pin had
+137.8 ps at SS. One HB4xp67 put in front of the pin by hand took hold to
++3.2 ps at FF and setup to -10.9 ps at SS: the delay cell adds 53 ps at FF
+and 148 ps at SS, so hold repair refused every move on these pins.
+
+Two changes act on this. The tree stage now clocks each memory through a
+buffer of its own from the net above its leaf (see the clock slew section
+above), which took the memory's late clock at FF from 451 to 436 ps and its
+slew to a few picoseconds. The repair stage then repairs hold a second time
+after the delay cells are barred again, so that what they leave is taken by
+plain buffers, whose delay grows less from FF to SS. The second pass found
+198 endpoints and inserted 1,006 buffers without RSZ-0064.
+
+Figures after the repair stage, on placement parasitics, in functional mode:
+
+=====================================  ==================  ==================  ==================
+Figure                                 N4                  N5, one pass        N5, two passes
+=====================================  ==================  ==================  ==================
+``u_ram_even`` ``wd_in`` under 0, FF   182 of 225          not counted         0 of 225
+Worst hold on ``wd_in``, FF            -50.3 ps            -46.7 ps            +10.6 ps
+``wd_in[60]``: hold FF, setup SS       -50.3, +137.8 ps    not read            +25.8, +23.4 ps
+Worst hold, whole design, FF           -50.3 ps            -46.7 ps            +4.7 ps
+WNS at SS                              -21.8 ps            -17.5 ps            -17.5 ps
+TNS at SS                              -141 ps             -172 ps             -179 ps
+Hold cells, last pass                  333                 166                 166 and 1,006
+Cell area                              44,568 um2 (55%)    44,840 um2 (55%)    44,913 um2 (55%)
+=====================================  ==================  ==================  ==================
+
+The one-pass column is the repair stage before the second pass, on the same
+tree. It went on to global route (below). The figures rest on the memories'
+typical-only timing views and are estimates.
+
+Global route of N5
+~~~~~~~~~~~~~~~~~~
+
+The one-pass database of N5 was routed globally with the stage as committed
+(3 threads, 40 minutes, four extra iterations):
+
+=============================  ==============  ==============
+Figure                         N4              N5, one pass
+=============================  ==============  ==============
+Overflow                       0               0
+WNS at SS                      -117.8 ps       -102.1 ps
+TNS at SS                      -4,189 ps       -5,435 ps
+Worst hold at FF               -61.2 ps        -41.9 ps
+=============================  ==============  ==============
+
+The worst hold at global route is still ``u_ram_even`` write data
+(``wd_in[9]``), and ``cfg_rdata[0]`` now misses hold by 9.9 ps at FF. The
+worst setup paths are the lane output registers, as in N4.
+
+Not run
+~~~~~~~
+
+The two-pass repair was not taken to global route, so its hold on routed
+parasitics is not known. The transposer registers' early clock (334 ps at
+FF, against flops from 366 ps) was not traced. The shift-mode hold, the scan
+check and the other project checks were not run on N5.

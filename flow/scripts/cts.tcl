@@ -32,7 +32,10 @@ set_wire_rc -clock -layer M5
 # Build the trees
 clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets
 
-# Hang each memory on the nearest leaf that clocks flops, off the same root
+# Hang each memory on the net that feeds the nearest leaf, through a buffer of
+# its own at the clock pin. On the leaf itself the memory's wire, up to 135 um,
+# slowed the leaf's flops and the memory pin to 190 ps of slew, and its clock
+# came 40 ps later than the leaf's flops.
 proc tree_leaves {net} {
   set leaves {}
   set pending [list $net]
@@ -67,6 +70,8 @@ proc leaf_driver {net} {
   }
   return NULL
 }
+set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set index 0
 foreach entry $memory_clocks {
   lassign $entry iterm net_name
   set root [$block findNet $net_name]
@@ -85,13 +90,102 @@ foreach entry $memory_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "Clocked %s from %s, %.1f um from its driver" \
-    [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  set feed $best
+  if {$best ne $root} {
+    set feed [[[[leaf_driver $best] getInst] findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $memory_buffer memory_clock_$index]
+  $buffer setLocation [expr {$x - [$memory_buffer getWidth]}] [expr {$y - [$memory_buffer getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block memory_clock_${index}_out]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $clock_net
+  $iterm connect $clock_net
+  incr index
+  puts [format "Clocked %s from %s through %s, leaf driver %.1f um away" \
+    [[$iterm getInst] getName] [$feed getName] [$buffer getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # Legalize the tree
 set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {60 60}
+
+# Split the loads of each clock net whose slowest pin is over 50 ps at the slow
+# corner into groups of up to 6 within 20 um, each behind a BUFx12 at its
+# centre. Sign-off allows 60 ps at a clock pin at the typical corner, and
+# these slews come from the wires, so they are nearly equal at both corners.
+# Every load of a split net gets a buffer, so that its loads stay balanced. A
+# net that forms a single group, or whose loads are all apart, is left alone,
+# since another buffer in series would only add delay.
+source $::env(PROJECT_DIR)/flow/scripts/cluster.tcl
+proc clock_nets {} {
+  global block
+  set nets {}
+  set pending {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend pending [[$block findBTerm [get_full_name $source]] getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+proc pin_slew {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set vertex [lindex [$pin vertices] 0]
+  return [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+}
+proc split_slow_nets {target} {
+  global dbu
+  estimate_parasitics -placement
+  set slow {}
+  foreach net [clock_nets] {
+    set points {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [pin_slew $iterm])}]
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      }
+    }
+    if {$worst > $target && [llength $points] > 1} {
+      lappend slow $points
+    }
+  }
+  set inserted 0
+  set split 0
+  foreach points $slow {
+    set groups [split_groups $points 6 20]
+    if {[llength $groups] == 1 || [llength $groups] == [llength $points]} {
+      continue
+    }
+    incr split
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]) / $dbu}]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap point $group {lindex $point 2}] \
+        -location [list $x $y] -buffer_name clock_split -net_name clock_split_net
+      incr inserted
+    }
+  }
+  puts "Split $split of [llength $slow] clock nets over $target ps with $inserted buffers"
+  return $split
+}
+set_propagated_clock [all_clocks]
+for {set pass 1} {$pass <= 2 && [split_slow_nets 50.0]} {incr pass} {}
 detailed_placement -max_displacement {60 60}
 
 # Pad the early leaves of each tree with delay buffers, because the tree
@@ -157,7 +251,7 @@ proc pad_clock {clock share} {
     if {[drives_tree $driver]} {
       dict lappend split_pins [$driver getName] $pin
       set key "split [$driver getName]"
-      dict set loads $key [list [dict get $split_pins [$driver getName]] [$driver getLocation] BUFx4_ASAP7_75t_L]
+      dict set loads $key [list [dict get $split_pins [$driver getName]] [$driver getLocation] BUFx8_ASAP7_75t_L]
     } else {
       set key [$driver getName]
       dict set loads $key [list [list [clock_input $driver]] [$driver getLocation] BUFx2_ASAP7_75t_L]
