@@ -183,6 +183,16 @@ utilization of the core.
      - not run
      - 44,568 um2, 55%
      - ``routing.rst``
+   * - N5
+     - e19b5f2 (N4's global placement, flow of this branch)
+     - clock tree and repair; global route of the one-pass repair
+     - -17.5 at repair, -102.1 at global route
+     - -179 at repair, -5,435 at global route
+     - +4.7 at FF at repair, -41.9 at global route (one pass)
+     - 0
+     - not run
+     - 44,913 um2, 55%
+     - ``clock_tree.rst``, ``scan_enable.rst``
 
 Runs P2 to P4 were made from working copies between commits 141f958 and
 299830f, each with the whole RTL resynthesized. P5 failed its first detailed
@@ -197,5 +207,9 @@ S1 and S2 took N2's placed database through the tree and repair stages of
 the named flow, which stitch the scan chains again after the tree. Their
 slack is on placement parasitics.
 
-Other records: ``schedule.rst`` (the decoder schedule and its cycle figures)
-and ``lanes.rst`` (the lane count).
+N5 ran each stage from detailed placement on 3 threads with the scripts of
+this branch, and its repair stage twice, once before and once after the
+second hold pass. The global route is of the first.
+
+Other records: ``schedule.rst`` (the decoder schedule and its cycle figures),
+``lanes.rst`` (the lane count) and ``build.rst`` (the stage stamps).

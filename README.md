@@ -29,14 +29,15 @@ The placement by unit is shown in `doc/ds_fec_layout.png` (run N2).
 | Region density after global placement | at most about 60% | west 26.8%, middle 37.8%, east 26.7% | N1 |
 | Outline | about 1.6:1, long sides north and south | 359.5 x 224.6 um core | P1 |
 | `core_clk` at SS | 888.8 ps, no violation | sign-off: setup -144.2 ps (`mac_ready` into a clock-gate enable), 585 endpoints; -117.8 ps at global route with the MAC port slice | N3 sign-off; N4 |
-| Hold at FF | no violation | sign-off: -102.3 ps on scan hops, 803 endpoints; -61.2 ps on memory write data at global route | N3 sign-off; N4 |
-| `core_clk` skew | 80 ps | 134.3 ps at SS and 142.5 ps at FF on the extracted layout; 81.7 ps at SS after the tree with the new padding | N3 (`make skew`); N4 |
+| Hold at FF | no violation | sign-off: -102.3 ps on scan hops, 803 endpoints; -61.2 ps on memory write data at global route; +4.7 ps after the repair stage | N3 sign-off; N4; N5 |
+| `core_clk` skew | 80 ps | 134.3 ps at SS and 142.5 ps at FF on the extracted layout; 79.8 ps at SS and 71.8 ps at FF after the tree | N3 (`make skew`); N5 |
+| Clock slew | 60 ps at TT (sign-off) | 140.5 ps on 268 pins; 3 pins over (66.8 ps) after the tree, placement parasitics | N3 sign-off; N5 |
 | Global-route overflow | none | 0 | N3 (N2's global route), N4 |
 | Detailed route | clean | 44,909 markers after one pass (more passes needed hours) | N3 |
 | Signal layers | M2 to M7 | M2 to M7 | N3 |
 | Utilization | at most 54% (project check) | 56.3%; 55% with the restitched scan | N3 (`check_utilization`); N4 |
 | SLVT share | at most 35% of cells | 5.6% of standard cells | N3 (`check_vt`) |
-| Slew | Liberty's limits | 28,191 pins over, nearly all the `scan_enable` loads, which have no buffer tree | N3 sign-off |
+| Slew | Liberty's limits | 28,191 pins over, nearly all the `scan_enable` loads; none on the `scan_enable` tree after repair, placement parasitics | N3 sign-off; N5 |
 | Static IR drop | 3% per rail | not measured: the locked power table names a memory the design no longer has | N3 sign-off |
 | Setup and hold in `shift` mode | no violation | setup met; hold as in functional mode | N3 sign-off |
 | DRC, LVS | clean | DRC: 18 of 21 rules fail on the route markers; LVS: 1,851 shorts | N3 sign-off |
@@ -86,9 +87,14 @@ Known weaknesses:
   one driver on each port after the tree in run S2. Run N3 was laid out from
   N2's database, so its final netlist still has both drivers, and its scan
   check and sign-off structure check fail on them.
-* `scan_enable` reaches 28,085 scan-flop pins with no buffer tree, because
-  the port is held by case analysis in every repair step. Sign-off found
-  28,191 pins over the slew limit in run N3, nearly all of them these.
+* `scan_enable` had no buffer tree up to run N4, because the port is held by
+  case analysis in every repair step, and sign-off found 28,191 pins over
+  the slew limit in run N3. Detailed placement now builds a tree of 1,318
+  buffers (`runs/scan_enable.rst`). It has not been routed or through
+  sign-off.
+* Three clock pins stay at 63 to 67 ps of slew after the tree (run N5), on
+  nets whose loads lie far apart, and the design repair of detailed
+  placement still buffers the clock nets before the tree.
 * One detailed-route pass left 44,909 markers in run N3, mostly on M2 and M3,
   and a second pass was 10% done after 16 minutes. The placement is too
   crowded for the router at 56%, and the LVS shorts and DRC failures of N3
@@ -97,10 +103,12 @@ Known weaknesses:
   RTL and 255 registers without a partner on one side, most in the BCH
   Chien search and error list, while equiv (netlist against synthesis) and
   gatesim pass. The cause has not been found.
-* After the tree, runs S2 and N4 still miss hold at FF by 40 to 61 ps on the
-  channel buffer's memory write data, where hold repair stops (RSZ-0064).
-  Their cell area is 55% of the core, over the 54% that the utilization check
-  allows.
+* Runs S2 and N4 missed hold at FF by 40 to 61 ps on the channel buffer's
+  memory write data, where the delay cells cost more setup at SS than the
+  pins had. The repair stage now repairs the rest with plain buffers, and
+  hold met after repair in run N5 (+4.7 ps), but that repair has not been
+  through global route. The cell area is 55% of the core, over the 54% that
+  the utilization check allows.
 * The locked power table lists `fakeram7_256x32`, which the design no longer
   has, so sign-off's power and IR checks stop before they start.
 
