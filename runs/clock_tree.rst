@@ -329,9 +329,10 @@ from the drivers. Three kinds of net carried them:
 * ``cfg_clk`` has 310 flops spread over the die, so each of its leaf
   buffers drives 8 to 13 flops up to 180 um apart
   (``clknet_2_2_0_cfg_clk_regs``: the reset synchronizer and ``cfg_rdata``,
-  199 ps). Some of its flops hang on long-wire buffers (``max_length4986``,
-  13 flops, 120 ps) whose names and numbers place them in the design repair
-  of detailed placement, which ran on the clock nets before the tree.
+  199 ps). Some of its flops hang on long-wire buffers that the tree
+  builder's own net repair (``-repair_clock_nets``) put in
+  (``max_length4986``, 13 flops, 120 ps). They are not in the placed
+  database.
 
 Two clock-gate outputs were over 60 ps at TT (67 and 64 ps), each on the
 input of its gate's root buffer, not on a flop. Gates whose output drives
@@ -403,7 +404,7 @@ from 682 to 755 ps, and was stopped.
 Three clock pins stay over 60 ps at every corner, on nets whose loads lie
 apart: ``u_regs.core_in_reset`` and ``u_regs.u_core_reset_sync.meta``
 (66.8 ps at TT, ``cfg_clk``, two flops 94 um apart on ``wire4991``, a
-buffer of the design repair before the tree) and
+buffer of the tree builder's net repair) and
 ``u_core.sign_next_full`` (65.0 ps, three loads over 144 um). A rule that
 gives such a far clock pin a buffer of its own was written but its tree run
 was stopped unfinished, so it is not in the flow.
@@ -415,9 +416,7 @@ Not checked
 ~~~~~~~~~~~
 
 Clock slews were not read on global-route or extracted parasitics, and the
-tree has not been through sign-off. Keeping the design repair of detailed
-placement off the clock nets, which would remove ``wire4991`` and its kind,
-was not tried.
+tree has not been through sign-off.
 
 Memory write data hold (N5)
 ---------------------------

@@ -93,8 +93,7 @@ Known weaknesses:
   buffers (`runs/scan_enable.rst`). It has not been routed or through
   sign-off.
 * Three clock pins stay at 63 to 67 ps of slew after the tree (run N5), on
-  nets whose loads lie far apart, and the design repair of detailed
-  placement still buffers the clock nets before the tree.
+  nets whose loads lie far apart.
 * One detailed-route pass left 44,909 markers in run N3, mostly on M2 and M3,
   and a second pass was 10% done after 16 minutes. The placement is too
   crowded for the router at 56%, and the LVS shorts and DRC failures of N3
