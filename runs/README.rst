@@ -185,10 +185,10 @@ utilization of the core.
      - ``routing.rst``
    * - N5
      - e19b5f2 (N4's global placement, flow of this branch)
-     - clock tree and repair; global route of the one-pass repair
-     - -17.5 at repair, -102.1 at global route
-     - -179 at repair, -5,435 at global route
-     - +4.7 at FF at repair, -41.9 at global route (one pass)
+     - global route
+     - -17.5 at repair, -107.4 at global route
+     - -179 at repair, -9,240 at global route
+     - +4.7 at FF at repair, -26.2 at global route
      - 0
      - not run
      - 44,913 um2, 55%
@@ -208,8 +208,8 @@ the named flow, which stitch the scan chains again after the tree. Their
 slack is on placement parasitics.
 
 N5 ran each stage from detailed placement on 3 threads with the scripts of
-this branch, and its repair stage twice, once before and once after the
-second hold pass. The global route is of the first.
+this branch, and its repair stage and global route twice, once before and
+once after the second hold pass. The row gives the second.
 
 Other records: ``schedule.rst`` (the decoder schedule and its cycle figures),
 ``lanes.rst`` (the lane count) and ``build.rst`` (the stage stamps).

@@ -366,7 +366,7 @@ Results
 
 Run N5 took N4's global placement through the detailed placement stage of
 this flow (with the scan enable tree) and the tree stage, on 3 threads. The
-tree stage took 24 minutes, against N4's 15, most of it in the padding. Clock
+tree stage took 18 minutes, against N4's 15. Clock
 pins are every register clock pin, clock-gate pin and memory clock pin
 (27,769), read on placement parasitics with the clock wires on M5. Skew is
 ``clock_skew.tcl`` at the flops, as ``make skew`` runs it.
@@ -460,32 +460,35 @@ Cell area                              44,568 um2 (55%)    44,840 um2 (55%)    4
 =====================================  ==================  ==================  ==================
 
 The one-pass column is the repair stage before the second pass, on the same
-tree. It went on to global route (below). The figures rest on the memories'
+tree. The figures rest on the memories'
 typical-only timing views and are estimates.
 
 Global route of N5
 ~~~~~~~~~~~~~~~~~~
 
-The one-pass database of N5 was routed globally with the stage as committed
-(3 threads, 40 minutes, four extra iterations):
+Both repaired databases of N5 were routed globally with the stage as
+committed (3 threads, about 7 minutes each):
 
-=============================  ==============  ==============
-Figure                         N4              N5, one pass
-=============================  ==============  ==============
-Overflow                       0               0
-WNS at SS                      -117.8 ps       -102.1 ps
-TNS at SS                      -4,189 ps       -5,435 ps
-Worst hold at FF               -61.2 ps        -41.9 ps
-=============================  ==============  ==============
+=================================  ==============  ==============  ==============
+Figure                             N4              N5, one pass    N5, two passes
+=================================  ==============  ==============  ==============
+Overflow                           0               0               0
+WNS at SS                          -117.8 ps       -102.1 ps       -107.4 ps
+TNS at SS                          -4,189 ps       -5,435 ps       -9,240 ps
+Worst hold at FF                   -61.2 ps        -41.9 ps        -26.2 ps
+Worst hold at FF, write data       -61.2 ps        -41.9 ps        +18.2 ps
+=================================  ==============  ==============  ==============
 
-The worst hold at global route is still ``u_ram_even`` write data
-(``wd_in[9]``), and ``cfg_rdata[0]`` now misses hold by 9.9 ps at FF. The
-worst setup paths are the lane output registers, as in N4.
+With two passes no write data pin of the memory misses hold at global route
+(0 of 225). The worst hold is then on register paths, the parity store
+(``u_core.u_parity.store[4][100]``, -26.2 ps) and ``cfg_clk``'s
+``cross_select`` (-15.6 ps). The plain buffers cost setup: TNS at global
+route doubles, while WNS moves by 5 ps. The worst setup paths are the lane
+output registers, as in N4.
 
 Not run
 ~~~~~~~
 
-The two-pass repair was not taken to global route, so its hold on routed
-parasitics is not known. The transposer registers' early clock (334 ps at
-FF, against flops from 366 ps) was not traced. The shift-mode hold, the scan
-check and the other project checks were not run on N5.
+The transposer registers' early clock (334 ps at FF, against flops from
+366 ps) was not traced. The shift-mode hold, the scan check and the other
+project checks were not run on N5, and neither was a detailed route.

@@ -29,7 +29,7 @@ The placement by unit is shown in `doc/ds_fec_layout.png` (run N2).
 | Region density after global placement | at most about 60% | west 26.8%, middle 37.8%, east 26.7% | N1 |
 | Outline | about 1.6:1, long sides north and south | 359.5 x 224.6 um core | P1 |
 | `core_clk` at SS | 888.8 ps, no violation | sign-off: setup -144.2 ps (`mac_ready` into a clock-gate enable), 585 endpoints; -117.8 ps at global route with the MAC port slice | N3 sign-off; N4 |
-| Hold at FF | no violation | sign-off: -102.3 ps on scan hops, 803 endpoints; -61.2 ps on memory write data at global route; +4.7 ps after the repair stage | N3 sign-off; N4; N5 |
+| Hold at FF | no violation | sign-off: -102.3 ps on scan hops, 803 endpoints; -61.2 ps on memory write data at global route; -26.2 ps on register paths and +18.2 ps on memory write data at global route | N3 sign-off; N4; N5 |
 | `core_clk` skew | 80 ps | 134.3 ps at SS and 142.5 ps at FF on the extracted layout; 79.8 ps at SS and 71.8 ps at FF after the tree | N3 (`make skew`); N5 |
 | Clock slew | 60 ps at TT (sign-off) | 140.5 ps on 268 pins; 3 pins over (66.8 ps) after the tree, placement parasitics | N3 sign-off; N5 |
 | Global-route overflow | none | 0 | N3 (N2's global route), N4 |
@@ -105,9 +105,10 @@ Known weaknesses:
 * Runs S2 and N4 missed hold at FF by 40 to 61 ps on the channel buffer's
   memory write data, where the delay cells cost more setup at SS than the
   pins had. The repair stage now repairs the rest with plain buffers, and
-  hold met after repair in run N5 (+4.7 ps), but that repair has not been
-  through global route. The cell area is 55% of the core, over the 54% that
-  the utilization check allows.
+  in run N5 the write data met hold at global route (+18.2 ps), while
+  register paths still miss by up to 26.2 ps and TNS at SS doubled to
+  -9,240 ps. The cell area is 55% of the core, over the 54% that the
+  utilization check allows.
 * The locked power table lists `fakeram7_256x32`, which the design no longer
   has, so sign-off's power and IR checks stop before they start.
 
