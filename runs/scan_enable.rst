@@ -96,6 +96,24 @@ gate whose enable leaf is more than 20 um farther than the nearest leaf on
 that nearest leaf (87 gates in N5), and the figures above are from after
 that step.
 
+Shift mode
+~~~~~~~~~~
+
+With the shift constraints read over the functional ones, on the same
+databases, both modes' worst slacks at each corner after the repair stage:
+
+=============================  ==================  ==================
+Figure (``shift``)             N4                  N5
+=============================  ==================  ==================
+Setup, SS (``core_clk``)       +7,519 ps           +7,533 ps
+Hold, SS (``core_clk``)        +31.0 ps            +32.1 ps
+Hold, FF (``core_clk``)        +9.6 ps             +10.2 ps
+Hold, FF (``cfg_clk``)         +10.4 ps            +11.2 ps
+=============================  ==================  ==================
+
+The scan enable itself has no timed path in shift mode, and the insertion
+delay of the tree was not read.
+
 Not checked
 -----------
 
