@@ -32,7 +32,7 @@ proc input_loads {net} {
   return $loads
 }
 
-# Collect the enable pins behind the port and any buffers left on it
+# Collect the enable pins behind the port, removing any buffers left on it
 set port [$block findBTerm scan_enable]
 set port_net [$port getNet]
 set loads {}
@@ -43,17 +43,13 @@ while {[llength $pending]} {
     set inst [$iterm getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
       lappend pending [[$inst findITerm Y] getNet]
-      $iterm disconnect
       odb::dbInst_destroy $inst
     } else {
+      $iterm disconnect
       lappend loads $iterm
     }
   }
   if {$net ne $port_net} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      lappend loads $iterm
-    }
     odb::dbNet_destroy $net
   }
 }
