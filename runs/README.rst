@@ -203,6 +203,16 @@ utilization of the core.
      - not run
      - 38,508 um2, 51%
      - ``lanes.rst``
+   * - N5
+     - e19b5f2 (N4's global placement, flow of this branch)
+     - global route
+     - -17.5 at repair, -107.4 at global route
+     - -179 at repair, -9,240 at global route
+     - +4.7 at FF at repair, -26.2 at global route
+     - 0
+     - not run
+     - 44,913 um2, 55%
+     - ``clock_tree.rst``, ``scan_enable.rst``
 
 Runs P2 to P4 were made from working copies between commits 141f958 and
 299830f, each with the whole RTL resynthesized. P5 failed its first detailed
@@ -221,7 +231,11 @@ L36 is the first 36-lane RTL with nine SRAMs, synthesized at df8bdef and
 again at 26269c2 (the same 94,477 cells), then placed with the flow of
 26269c2 on 4 threads. Every run before it used 45 lanes and eleven SRAMs.
 
+N5 ran each stage from detailed placement on 3 threads with the scripts of
+this branch, and its repair stage and global route twice, once before and
+once after the second hold pass. The row gives the second.
+
 Other records: ``schedule.rst`` (the decoder schedule and its cycle figures),
 ``lanes.rst`` (the lane count), ``views.rst`` (the hand-off views built
-from N3 and their checks) and ``rtl_check.rst`` (the sign-off rtl check
-and the synthesis of register arrays).
+from N3 and their checks), ``rtl_check.rst`` (the sign-off rtl check
+and the synthesis of register arrays) and ``build.rst`` (the stage stamps).
