@@ -20,6 +20,21 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # Space the M5 straps 10.8 um apart. Each one stacks vias from the M2 rails
 # every 0.54 um, and these block M3 tracks along the strap and cut across M4.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+
+# Add two more M5 straps in each pitch of the east region, 3.6 um apart, since
+# the XOR networks of the BCH decoder there drew a local drop of 7% at 10.8 um
+# in the estimate. The region is the emptiest, so the stacks cost it little.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_width [expr {[[$block getCoreArea] xMax] / double($dbu) - $core_left}]
+set east_start [[odb::dbDoubleProperty_find $block east_start] getValue]
+set base [expr {floor(($east_start - $core_left - 0.3) / 10.8) * 10.8 + 0.3}]
+foreach shift {3.6 7.2} {
+  set offset [expr {$base + $shift}]
+  set count [expr {int(floor(($core_width - $offset) / 10.8)) + 1}]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $offset -number_of_straps $count
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
