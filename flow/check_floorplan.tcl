@@ -77,6 +77,7 @@ set halo 2.0
 set channel 12.0
 set blockages [$block getBlockages]
 set planned {}
+set placed_by {}
 foreach {pattern master region orient edges} $plan {
   set found {}
   foreach candidate $macros {
@@ -90,6 +91,7 @@ foreach {pattern master region orient edges} $plan {
   }
   set inst [lindex $found 0]
   lappend planned $inst
+  dict set placed_by $pattern $inst
   set path [$inst getName]
   set box [$inst getBBox]
   set x0 [um [$box xMin]]
@@ -157,6 +159,22 @@ foreach inst $macros {
   }
 }
 check [expr {[llength $unplanned] == 0}] "no memory outside the plan [lrange $unplanned 0 3]"
+
+# Corridor between the channel buffers and bank 0 kept free of cells
+set corridor_ok 0
+if {[dict exists $placed_by u_input.u_chanbuf.u_ram_odd.*] && [dict exists $placed_by u_core.u_app0.*]} {
+  set low [[dict get $placed_by u_input.u_chanbuf.u_ram_odd.*] getBBox]
+  set high [[dict get $placed_by u_core.u_app0.*] getBBox]
+  set corridor [list [um [$low xMin]] [expr {[um [$low yMax]] + $halo}] [expr {[um [$high xMax]] + $channel}] [expr {[um [$high yMin]] - $halo}]]
+  foreach blockage $blockages {
+    set area [$blockage getBBox]
+    if {[$blockage isSoft] && [um [$area xMin]] <= [lindex $corridor 0] + 0.1 && [um [$area yMin]] <= [lindex $corridor 1] + 0.1 \
+        && [um [$area xMax]] >= [lindex $corridor 2] - 0.1 && [um [$area yMax]] >= [lindex $corridor 3] - 0.1} {
+      set corridor_ok 1
+    }
+  }
+}
+check $corridor_ok "soft blockage over the corridor from the channel buffers to bank 0's pin channel"
 
 # Through-bus column clear of macros
 set crossing {}

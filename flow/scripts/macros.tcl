@@ -92,6 +92,15 @@ set bank1_back [expr {$east_start - $halo}]
 place_memory $app1 [expr {$bank1_back - $wide}] $bottom R0
 place_memory $magnitude [expr {$bank1_back - $narrow}] $north R0
 
+# Keep the corridor between the channel buffers and bank 0 free of cells
+# The placer packs the load into it, and routing demand then peaks where it
+# opens onto the lanes, so the blockage also covers bank 0's pin channel there.
+set corridor [odb::dbBlockage_create $block \
+  [expr {round($buffer_x * $dbu)}] [expr {round(($bottom + $height + $halo) * $dbu)}] \
+  [expr {round(($bank0_x + $wide + $channel) * $dbu)}] [expr {round(($north - $halo) * $dbu)}]]
+$corridor setSoft
+puts [format "Soft blockage over the corridor from %.2f to %.2f um" $buffer_x [expr {$bank0_x + $wide + $channel}]]
+
 # East region: hard decisions flush east at mid height
 set decision_y [expr {$bottom + ($top - $bottom - $height) / 2.0}]
 place_memory $decisions [expr {$right - $narrow}] $decision_y R0
