@@ -648,6 +648,13 @@ edge. In 12 um the global router's derated M3 and M5 give about 390 vertical
 tracks, so about three quarters of the pins can turn north or south inside
 the channel and the rest leave straight on M4 and M6.
 
+The corridor between the stacked channel buffers and the stacked bank 0 and
+sign memory has a soft blockage too, which reaches across bank 0's pin channel
+to where the corridor opens onto the lanes. Without it the placer packs the
+parity load into the corridor, and the router's demand peaks at its mouth
+(run F1). The load is then placed beside the lanes, and the corridor carries
+its wires only.
+
 Pins
 ~~~~
 
@@ -699,6 +706,10 @@ block's straps end on M7, where the chip connects to them.
      - 0.12, 0.072 apart
      - 10.8
    * - M5
+     - straps over the east region
+     - 0.12, 0.072 apart
+     - 3.6
+   * - M5
      - straps over each memory (macro grid), tied to its M4 rails and to M6
      - 0.12, 0.072 apart
      - 5.4
@@ -717,6 +728,12 @@ across M4, where the cells' pin access and local wiring run. At 10.8 um the
 core has half the stacks that a 5.4 um pitch gives (17,391 against 35,398
 on one test floorplan). Over the memories, which block M1 to M4, the denser
 M5 pitch costs no signal track below M5.
+
+The east region gets a 3.6 um pitch, because the XOR networks of the BCH
+syndrome and Chien search there draw the most current per area. In the
+estimate of run F1 (power grid analysis at SS with the tool's default
+activity) their worst drop was 6.96% at 10.8 um and 2.43% at 3.6 um. The
+region is the emptiest, so the extra stacks cost it little.
 
 The static IR drop is at most 3% of the supply on each rail, computed with
 4 mW for each 256x256 and 2 mW for each 256x128.

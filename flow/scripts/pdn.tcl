@@ -35,6 +35,8 @@ foreach shift {3.6 7.2} {
   set count [expr {int(floor(($core_width - $offset) / 10.8)) + 1}]
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $offset -number_of_straps $count
 }
+
+# Strap M6 and M7 and connect the layers
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
