@@ -39,7 +39,7 @@ pictures show the 45-lane RTL with eleven SRAMs.
 | Utilization | at most 54% (project check) | 56.3%; 55% with the restitched scan | N3 (`check_utilization`); N4 |
 | SLVT share | at most 35% of cells | 5.6% of standard cells | N3 (`check_vt`) |
 | Slew | Liberty's limits | 28,191 pins over, nearly all the `scan_enable` loads; none on the `scan_enable` tree after repair, placement parasitics | N3 sign-off; N5 |
-| Static IR drop | 3% per rail | not measured: the locked power table names a memory the design no longer has | N3 sign-off |
+| Static IR drop | 3% per rail | not measured: no routed layout of the 36-lane RTL yet (the locked power table now matches its nine memories) | none |
 | Setup and hold in `shift` mode | no violation | setup met; hold as in functional mode | N3 sign-off |
 | DRC, LVS | clean | DRC: 18 of 21 rules fail on the route markers; LVS: 1,851 shorts | N3 sign-off |
 | Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL; failures listed in `signoff/pending` | N3 sign-off |
@@ -122,8 +122,6 @@ Known weaknesses:
   register paths still miss by up to 26.2 ps and TNS at SS doubled to
   -9,240 ps. The cell area is 55% of the core, over the 54% that the
   utilization check allows.
-* The locked power table lists `fakeram7_256x32`, which the design no longer
-  has, so sign-off's power and IR checks stop before they start.
 
 * Four mutants survive the top-level testbench in the 36-lane mutant runs at
   fd44e7c and 1416677, with the bars met. No input at the ports reaches any of
