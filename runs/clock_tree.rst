@@ -405,9 +405,21 @@ Three clock pins stay over 60 ps at every corner, on nets whose loads lie
 apart: ``u_regs.core_in_reset`` and ``u_regs.u_core_reset_sync.meta``
 (66.8 ps at TT, ``cfg_clk``, two flops 94 um apart on ``wire4991``, a
 buffer of the tree builder's net repair) and
-``u_core.sign_next_full`` (65.0 ps, three loads over 144 um). A rule that
-gives such a far clock pin a buffer of its own was written but its tree run
-was stopped unfinished, so it is not in the flow.
+``u_core.sign_next_full`` (65.0 ps, three loads over 144 um).
+
+A trial of the tree stage (same placed database, 3 threads) changed the split
+so that a clock pin far from the other loads gets a buffer of its own, a lone
+buffer input is left on its net, and a net that forms one group is split only
+when the group lies 20 um or more from the driver. It left no clock pin over
+60 ps at TT, but the unpadded tree's latest flop moved from 668.2 to
+686.6 ps, and the skew at SS went over the limit::
+
+   late: 27448 registers, insertion 601.5 to 686.6 ps, skew 85.0 ps
+   FAIL skew 85.0 ps is over the limit of 80.0 ps
+
+Its skew at FF was 69.8 ps. The flow keeps the split that meets the skew
+limit, and the three pins above stay open. Why the trial's latest flop moved
+was not traced.
 
 After the repair stage of N5 the same three pins are over 60 ps at TT, the
 worst at 66.2 ps.
