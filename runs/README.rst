@@ -213,6 +213,26 @@ utilization of the core.
      - not run
      - 44,913 um2, 55%
      - ``clock_tree.rst``, ``scan_enable.rst``
+   * - N6
+     - 33c9a69 (36 lanes), flow of 03fecce
+     - global route
+     - +1.3 at repair, -96.5 at global route
+     - -7,660 at global route
+     - -102.3 at repair, -39.1 at global route
+     - 0
+     - not run
+     - 41,073 um2, 56%
+     - ``first_36_lanes.rst``
+   * - N7
+     - 33c9a69 (36 lanes), flow of 5e37bba
+     - global route
+     - -9.9 at repair, -34.4 at global route
+     - -150 at repair, -4,147 at global route
+     - +5.1 at repair, -4.5 at global route
+     - 0
+     - not run
+     - 41,300 um2, 57%
+     - ``first_36_lanes.rst``
 
 Runs P2 to P4 were made from working copies between commits 141f958 and
 299830f, each with the whole RTL resynthesized. P5 failed its first detailed
@@ -236,6 +256,7 @@ this branch, and its repair stage and global route twice, once before and
 once after the second hold pass. The row gives the second.
 
 Other records: ``schedule.rst`` (the decoder schedule and its cycle figures),
-``lanes.rst`` (the lane count), ``views.rst`` (the hand-off views built
+``lanes.rst`` (the lane count), ``first_36_lanes.rst`` (runs N6 and N7),
+``views.rst`` (the hand-off views built
 from N3 and their checks), ``rtl_check.rst`` (the sign-off rtl check
 and the synthesis of register arrays) and ``build.rst`` (the stage stamps).

@@ -10,10 +10,10 @@ carries two register stages of the MAC's upstream-transmit bus. It is a flat
 ASAP7 macro with nine fakeram SRAMs, on `core_clk` (1.125 GHz) and
 `cfg_clk` (200 MHz).
 
-![Routed layout of the frozen RTL, run N3: signal wires on M2 to M7, one detailed-route pass](doc/ds_fec_routed.png)
+![Placement of the 36-lane RTL at global route, run N7: the nine memories in brown, input unit green, decoder blue, BCH and MAC port purple, registers orange, through bus red, other logic grey](doc/ds_fec_layout.png)
 
-The placement by unit is shown in `doc/ds_fec_layout.png` (run N2). Both
-pictures show the 45-lane RTL with eleven SRAMs.
+The routed layout of the 45-lane RTL with eleven SRAMs (run N3, one
+detailed-route pass) is shown in `doc/ds_fec_routed.png`.
 
 ## Targets and results
 
@@ -26,17 +26,17 @@ pictures show the 45-lane RTL with eleven SRAMs.
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 (4 survivors listed below) | `signoff --only mutants` at fd44e7c |
 | Coverage | 90% of lines and branches | 98.8% of lines (1,608 of 1,627), 96.4% of branches (802 of 832) | `signoff --only coverage` at fd44e7c |
 | Cells | about 50,000 (estimate); sign-off bar 1.5 x 100,000 after synthesis | 94,477 after synthesis (24,399 flip-flops), with nine macros | L36 (`make synth` at df8bdef) |
-| Starting utilization | 52% | 50.1% after global placement | L36 |
+| Starting utilization | 52% | 51.9% (floorplan check, cells and taps 15,539 um2, macros 22,360 um2) | N7 |
 | Region density after global placement | at most about 60% | west 25.9%, middle 38.1%, east 23.4% | L36 |
-| Outline | about 1.6:1, long sides north and south; die at most 77,000 um2 | 347.4 x 217.1 um core, die 77,867 um2 | L36 |
-| `core_clk` at SS | 888.8 ps, no violation | sign-off: setup -144.2 ps (`mac_ready` into a clock-gate enable), 585 endpoints; -117.8 ps at global route with the MAC port slice | N3 sign-off; N4 |
-| Hold at FF | no violation | sign-off: -102.3 ps on scan hops, 803 endpoints; -61.2 ps on memory write data at global route; -26.2 ps on register paths and +18.2 ps on memory write data at global route | N3 sign-off; N4; N5 |
-| `core_clk` skew | 80 ps | 134.3 ps at SS and 142.5 ps at FF on the extracted layout; 79.8 ps at SS and 71.8 ps at FF after the tree | N3 (`make skew`); N5 |
+| Outline | about 1.6:1, long sides north and south; die at most 77,000 um2 | die 346.1 x 217.9 um, 75,409 um2 | N7 |
+| `core_clk` at SS | 888.8 ps, no violation | -34.4 ps, TNS -4,147 ps at global route (36 lanes); sign-off of the 45-lane N3: -144.2 ps | N7; N3 sign-off |
+| Hold | no violation | -4.5 ps at global route (36 lanes); sign-off of the 45-lane N3: -102.3 ps on scan hops at FF | N7; N3 sign-off |
+| `core_clk` skew | 80 ps | 112.1 ps at SS and 101.4 ps at FF after the tree (36 lanes); 79.8 and 71.8 ps on the 45-lane placement of N5; 134.3 and 142.5 ps extracted in N3 | N7 (`make skew`); N5; N3 |
 | Clock slew | 60 ps at TT (sign-off) | 140.5 ps on 268 pins; 3 pins over (66.8 ps) after the tree, placement parasitics | N3 sign-off; N5 |
-| Global-route overflow | none | 0 | N3 (N2's global route), N4 |
+| Global-route overflow | none | 0 | N7 |
 | Detailed route | clean | 44,909 markers after one pass (more passes needed hours) | N3 |
 | Signal layers | M2 to M7 | M2 to M7 | N3 |
-| Utilization | at most 54% (project check) | 56.3%; 55% with the restitched scan | N3 (`check_utilization`); N4 |
+| Utilization | at most 54% (project check) | 57% at global route (36 lanes); 56.3% in N3 | N7; N3 (`check_utilization`) |
 | SLVT share | at most 35% of cells | 5.6% of standard cells | N3 (`check_vt`) |
 | Slew | Liberty's limits | 28,191 pins over, nearly all the `scan_enable` loads; none on the `scan_enable` tree after repair, placement parasitics | N3 sign-off; N5 |
 | Static IR drop | 3% per rail | not measured: no routed layout of the 36-lane RTL yet (the locked power table now matches its nine memories) | none |
@@ -45,39 +45,38 @@ pictures show the 45-lane RTL with eleven SRAMs.
 | Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL; failures listed in `signoff/pending` | N3 sign-off |
 
 Figures that rest on the fakeram models, which have a typical view only, are
-estimates. The rows of runs N3 and N4 and the sign-off of N3 were measured
-on the 45-lane RTL with eleven SRAMs. The 36-lane RTL has been
-simulated, synthesized and placed (run L36, +1.7 ps with ideal clocks after
-detailed placement), but has no clock tree or route yet. Runs are recorded in
-`runs/`.
+estimates. Runs N6 and N7 took the 36-lane RTL with nine SRAMs to global
+route. The rows of runs N3, N4 and N5 and the sign-off of N3 were measured
+on the 45-lane RTL with eleven SRAMs. Runs are recorded in `runs/`.
 
 ## State
 
-RTL freeze is declared at commit 1602f4c. Later RTL changes need a reason
-from a report, a review or a failing test, recorded in `runs/`. Two have been
-made since. A register slice at the MAC port (run M1), because `mac_ready`
-failed setup by 160.4 ps in run N2, was simulated, synthesized and taken to
-global route (run N4). The lane count went from 45 to 36 with nine SRAMs
-(run record Lane count), because at 45 lanes the block synthesized to 103,808
-cells with eleven SRAMs against the planned 36 lanes and nine SRAMs. The
-36-lane RTL passes the testbenches and was taken through detailed placement
-(run L36). Its clock tree, route and sign-off are still to be done.
+The design is not signed off. RTL freeze is declared again at commit
+33c9a69, which holds 36 lanes with nine SRAMs and the register bridge that
+takes either reset first. Later RTL changes need a reason from a report, a
+review or a failing test, recorded in `runs/`. The lane count went from 45
+to 36 because at 45 lanes the block synthesized to 103,808 cells with eleven
+SRAMs against the planned 36 lanes and nine SRAMs (`runs/lanes.rst`). The
+change was reviewed before its RTL and its nine findings are in the design
+review. The bridge change removed the interface's rule on the order in which
+the resets are released (run B1, `runs/reset_bridge.rst`).
 
 The block decodes the downstream code: its matrix, encoder and BCH code
 match GNU Radio's DVB encoders bit for bit, and the RTL matches the bit-true
-model in the decoder unit testbench and the top-level testbench. The design
-is not signed off. The frozen RTL has been through every stage to GDS (run
-N3, on N2's global route), but its detailed route was stopped after one pass
-with 44,909 markers, since further passes needed hours. A full `signoff run`
-on that GDS, in both modes, passed 17 checks (design, size, bench, coverage,
-mutants, gatesim, equiv, crossings, placement, grid, macros, corners,
-parasitics, sdc, constrained, exceptions and goals) and failed structure,
-rtl, routing, lvs, drc, electrical, slack and clocks; power and IR stopped
-on the locked power table. Run N4 then took the MAC port slice, the scan
-chains restitched in clock-tree order and the corrected leaf padding to
-global route, with skew at the tree down from 107.7 to 81.7 ps and TNS from
--21,784 to -4,189 ps. The open targets and their figures are listed in
-`signoff/pending`; the run table and records are in `runs/`.
+model in the decoder unit testbench and the top-level testbench, which
+passes every run at 36 lanes with 7,595 cycles a codeword. The sign-off rtl
+check passes on a fresh synthesis since register arrays are mapped to flops
+before `synth` (`runs/rtl_check.rst`).
+
+The 36-lane design has been taken to global route twice (runs N6 and N7,
+`runs/first_36_lanes.rst`) with the floorplan sized for 52% at the start of
+placement, the `scan_enable` buffer tree, the split clock nets and the
+second hold pass. N7 has no overflow, setup -34.4 ps and hold -4.5 ps at
+global route, and a tree skew of 112.1 ps at SS. It has not been
+detailed-routed, and no sign-off run has been made on the 36-lane design.
+The last full `signoff run` is that of the 45-lane run N3 (SIGNOFF FAIL, 17
+checks passed). The open targets and their figures are listed in
+`signoff/pending`, and the run table and records are in `runs/`.
 
 Known weaknesses:
 
@@ -103,6 +102,12 @@ Known weaknesses:
   the slew limit in run N3. Detailed placement now builds a tree of 1,318
   buffers (`runs/scan_enable.rst`). It has not been routed or through
   sign-off.
+* The 36-lane tree misses the skew limit (112.1 ps at SS, 101.4 ps at FF in
+  run N7), with a lane delay-line flop latest, although the same scripts met
+  it on the 45-lane placement of run N5. Hold and tree cells take the
+  36-lane placement from 51.9% to 57%.
+* The layout picture shows units by colour but not yet the memories' names,
+  the pin sides or the through-bus column.
 * Three clock pins stay at 63 to 67 ps of slew after the tree (run N5), on
   nets whose loads lie far apart.
 * One detailed-route pass left 44,909 markers in run N3, mostly on M2 and M3,
