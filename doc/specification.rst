@@ -535,9 +535,10 @@ again in its scan database.
    * - Total
      - 37,791
 
-Divided by 52% less the tap allowance, this needs 72,726 um2 of core. At
+The cells, scan growth and memories (37,592 um2) divided by 52% less the tap
+allowance need 72,726 um2 of core. At
 1.6:1 the height is rounded up to whole rows (0.27 um) and the width to whole
-site pairs (0.054 um), which gives a core of 341.334 x 213.300 um (72,807 um2)
+sites (0.054 um), which gives a core of 341.334 x 213.300 um (72,807 um2)
 and a starting utilization of 51.9%. A margin of 2.16 um on each side makes
 the die 345.654 x 217.620 um, or 75,221 um2, which is 1,779 um2 under the
 limit of 77,000 um2. Planning about 1,000 um2 of hold buffers and 600 um2 of
