@@ -183,6 +183,26 @@ utilization of the core.
      - not run
      - 44,568 um2, 55%
      - ``routing.rst``
+   * - F1
+     - df8bdef (flow 7133b3c, floorplan a7a2772)
+     - global route
+     - -36.2
+     - -2,071
+     - -1.6 at FF
+     - 0
+     - not run
+     - 40,757 um2, 56% (51.9% at the start)
+     - ``floorplan36.rst``
+   * - F2
+     - df8bdef (flow 7133b3c, floorplan 9243702)
+     - global route
+     - -35.0
+     - -1,813
+     - -32.3 at FF
+     - 0
+     - not run
+     - 40,881 um2, 56% (51.9% at the start)
+     - ``floorplan36.rst``
 
 Runs P2 to P4 were made from working copies between commits 141f958 and
 299830f, each with the whole RTL resynthesized. P5 failed its first detailed
@@ -196,6 +216,9 @@ parasitics. Overflow is the global router's total.
 S1 and S2 took N2's placed database through the tree and repair stages of
 the named flow, which stitch the scan chains again after the tree. Their
 slack is on placement parasitics.
+
+F1 and F2 are the 36-lane design with nine memories, whose core is 11% smaller
+than the 45-lane one.
 
 Other records: ``schedule.rst`` (the decoder schedule and its cycle figures)
 and ``lanes.rst`` (the lane count).

@@ -12,7 +12,7 @@ ASAP7 macro with eleven fakeram SRAMs, on `core_clk` (1.125 GHz) and
 
 ![Routed layout of the frozen RTL, run N3: signal wires on M2 to M7, one detailed-route pass](doc/ds_fec_routed.png)
 
-The placement by unit is shown in `doc/ds_fec_layout.png` (run N2).
+The placement by unit is shown in `doc/ds_fec_layout.png` (run F2, 36 lanes, after global route).
 
 ## Targets and results
 
@@ -25,13 +25,13 @@ The placement by unit is shown in `doc/ds_fec_layout.png` (run N2).
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 (3 survivors listed below) | `signoff --only mutants` at 80418f5 |
 | Coverage | 90% of lines and branches | 98.8% of lines, 96.4% of branches | `signoff --only coverage` at 80418f5 |
 | Cells | about 50,000 (estimate); sign-off bar 1.5 x 100,000 after synthesis | 103,808 after synthesis | M1 |
-| Starting utilization | 52% | 50.1% after global placement | N1 |
-| Region density after global placement | at most about 60% | west 26.8%, middle 37.8%, east 26.7% | N1 |
-| Outline | about 1.6:1, long sides north and south | 359.5 x 224.6 um core | P1 |
-| `core_clk` at SS | 888.8 ps, no violation | sign-off: setup -144.2 ps (`mac_ready` into a clock-gate enable), 585 endpoints; -117.8 ps at global route with the MAC port slice | N3 sign-off; N4 |
-| Hold at FF | no violation | sign-off: -102.3 ps on scan hops, 803 endpoints; -61.2 ps on memory write data at global route | N3 sign-off; N4 |
+| Starting utilization | 52% | 51.9% (36 lanes, nine memories) | F1 |
+| Region density after global placement | at most about 60% | west 24.1%, middle 36.2%, east 35.0% of the free area (36 lanes) | F2 |
+| Outline | about 1.6:1, long sides north and south; die at most 77,000 um2 | 341.3 x 213.3 um core, die 345.7 x 217.6 um (75,221 um2) for 36 lanes | F1 |
+| `core_clk` at SS | 888.8 ps, no violation | sign-off: setup -144.2 ps (`mac_ready` into a clock-gate enable), 585 endpoints; -117.8 ps at global route with the MAC port slice; -35.0 ps at global route with 36 lanes (channel-buffer write data) | N3 sign-off; N4; F2 |
+| Hold at FF | no violation | sign-off: -102.3 ps on scan hops, 803 endpoints; -61.2 ps on memory write data at global route; -32.3 ps at global route with 36 lanes (channel-buffer write data) | N3 sign-off; N4; F2 |
 | `core_clk` skew | 80 ps | 134.3 ps at SS and 142.5 ps at FF on the extracted layout; 81.7 ps at SS after the tree with the new padding | N3 (`make skew`); N4 |
-| Global-route overflow | none | 0 | N3 (N2's global route), N4 |
+| Global-route overflow | none | 0 | N3 (N2's global route), N4, F2 |
 | Detailed route | clean | 44,909 markers after one pass (more passes needed hours) | N3 |
 | Signal layers | M2 to M7 | M2 to M7 | N3 |
 | Utilization | at most 54% (project check) | 56.3%; 55% with the restitched scan | N3 (`check_utilization`); N4 |
@@ -128,8 +128,12 @@ Known weaknesses:
   equality of the DVB-C2 16K and DVB-S2 short-frame tables at rate 8/9 are not
   confirmed against the DOCSIS 3.1 Physical Layer Specification (see the
   specification's open items).
-* The east region is 61.7 um wide, not the plan's 39 um, to fit the 273
-  through-bus pins, and the core is 359.5 x 224.6 um, not 338 x 211 um.
+* The east region is 47.7 um wide, for the 273 through-bus pins, and starts
+  at about 38% with its memory against 53% in the other regions. Global
+  placement packs cells to its density target of 60% in places, while the
+  free area holds them at 33% on average.
+* The static drop has only been estimated (run F1, the tool's default
+  activity): 2.43% at worst with the east region's denser M5 straps.
 
 ## Documents
 
