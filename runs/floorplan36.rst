@@ -157,6 +157,25 @@ The worst hold misses are the north channel buffer's write data at FF
 (-32.3 ps), where hold repair had stopped. The scripts of the branch build F2.
 Its database is the better one for routing, F1's the better one for hold.
 
+Floorplan check
+---------------
+
+``make check`` holds the placed design to this floorplan: the nine memories by
+wrapper path and master, each in its region with its orientation, pin side,
+flush edges, halo and pin channel, the corridor blockage, the through-bus
+column, starting utilization within a point of 52%, each region's cell density
+at most 60%, the pins, layers and scan chains. It passed on F2's globally
+placed database and failed on three bad inputs (the first before the
+corridor blockage was checked):
+
+=========================================  ==========================================
+Input                                      Failures
+=========================================  ==========================================
+F1 with bank 0 turned to R0                orientation (pins west) and pin channel
+F1 (no corridor blockage)                  corridor blockage
+45-lane netlist, eleven memories           memory count, two memories outside the plan
+=========================================  ==========================================
+
 Not run
 -------
 
