@@ -233,6 +233,26 @@ utilization of the core.
      - not run
      - 41,300 um2, 57%
      - ``first_36_lanes.rst``
+   * - F1
+     - df8bdef (flow 7133b3c, floorplan a7a2772)
+     - global route
+     - -36.2
+     - -2,071
+     - -1.6 at FF
+     - 0
+     - not run
+     - 40,757 um2, 56% (51.9% at the start)
+     - ``floorplan36.rst``
+   * - F2
+     - df8bdef (flow 7133b3c, floorplan 9243702)
+     - global route
+     - -35.0
+     - -1,813
+     - -32.3 at FF
+     - 0
+     - not run
+     - 40,881 um2, 56% (51.9% at the start)
+     - ``floorplan36.rst``
 
 Runs P2 to P4 were made from working copies between commits 141f958 and
 299830f, each with the whole RTL resynthesized. P5 failed its first detailed
@@ -255,8 +275,11 @@ N5 ran each stage from detailed placement on 3 threads with the scripts of
 this branch, and its repair stage and global route twice, once before and
 once after the second hold pass. The row gives the second.
 
+F1 and F2 are the 36-lane design with nine memories, whose core is 11% smaller
+than the 45-lane one.
+
 Other records: ``schedule.rst`` (the decoder schedule and its cycle figures),
-``lanes.rst`` (the lane count), ``first_36_lanes.rst`` (runs N6 and N7),
-``views.rst`` (the hand-off views built
+``lanes.rst`` (the lane count), ``floorplan36.rst`` (the 36-lane floorplan,
+runs F1 and F2), ``first_36_lanes.rst`` (runs N6 and N7), ``views.rst`` (the hand-off views built
 from N3 and their checks), ``rtl_check.rst`` (the sign-off rtl check
 and the synthesis of register arrays) and ``build.rst`` (the stage stamps).

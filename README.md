@@ -27,7 +27,7 @@ detailed-route pass) is shown in `doc/ds_fec_routed.png`.
 | Coverage | 90% of lines and branches | 98.8% of lines (1,608 of 1,627), 96.4% of branches (802 of 832) | `signoff --only coverage` at fd44e7c |
 | Cells | about 50,000 (estimate); sign-off bar 1.5 x 100,000 after synthesis | 94,477 after synthesis (24,399 flip-flops), with nine macros | L36 (`make synth` at df8bdef) |
 | Starting utilization | 52% | 51.9% (floorplan check, cells and taps 15,539 um2, macros 22,360 um2) | N7 |
-| Region density after global placement | at most about 60% | west 25.9%, middle 38.1%, east 23.4% | L36 |
+| Region density after global placement | at most about 60% | west 24.1%, middle 36.2%, east 35.0% of the free area (36 lanes) | F2 |
 | Outline | about 1.6:1, long sides north and south; die at most 77,000 um2 | die 346.1 x 217.9 um, 75,409 um2 | N7 |
 | `core_clk` at SS | 888.8 ps, no violation | -34.4 ps, TNS -4,147 ps at global route (36 lanes); sign-off of the 45-lane N3: -144.2 ps | N7; N3 sign-off |
 | Hold | no violation | -4.5 ps at global route (36 lanes); sign-off of the 45-lane N3: -102.3 ps on scan hops at FF | N7; N3 sign-off |
@@ -176,11 +176,12 @@ Known weaknesses:
   equality of the DVB-C2 16K and DVB-S2 short-frame tables at rate 8/9 are not
   confirmed against the DOCSIS 3.1 Physical Layer Specification (see the
   specification's open items).
-* The east region is 61.7 um wide, not the plan's 39 um, to fit the 273
-  through-bus pins. With the 36-lane synthesis the floorplan stage gives a
-  die of 351.7 x 221.4 um (77,867 um2), 867 um2 over the 77,000 um2 goal,
-  because of its allowances for hold buffers and the clock tree. The
-  floorplan check passes after global placement (run L36).
+* The east region is 47.7 um wide, for the 273 through-bus pins, and starts
+  at about 38% with its memory against 53% in the other regions. Global
+  placement packs cells to its density target of 60% in places, while the
+  free area holds them at 33% on average.
+* The static drop has only been estimated (run F1, the tool's default
+  activity): 2.43% at worst with the east region's denser M5 straps.
 
 ## Documents
 
