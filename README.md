@@ -39,7 +39,7 @@ detailed-route pass) is shown in `doc/ds_fec_routed.png`.
 | Utilization | at most 54% (project check) | 57% at global route (36 lanes); 56.3% in N3 | N7; N3 (`check_utilization`) |
 | SLVT share | at most 35% of cells | 5.6% of standard cells | N3 (`check_vt`) |
 | Slew | Liberty's limits | 28,191 pins over, nearly all the `scan_enable` loads; none on the `scan_enable` tree after repair, placement parasitics | N3 sign-off; N5 |
-| Static IR drop | 3% per rail | not measured: no routed layout of the 36-lane RTL yet (the locked power table now matches its nine memories) | none |
+| Static IR drop | 3% per rail | 2.43% at worst, an estimate on the placed floorplan with the tool's default activity; not measured by sign-off, since the 36-lane design has no routed layout yet | F1 |
 | Setup and hold in `shift` mode | no violation | setup met; hold as in functional mode | N3 sign-off |
 | DRC, LVS | clean | DRC: 18 of 21 rules fail on the route markers; LVS: 1,851 shorts | N3 sign-off |
 | Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL; failures listed in `signoff/pending` | N3 sign-off |
