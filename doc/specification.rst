@@ -734,7 +734,9 @@ The east region gets a 3.6 um pitch, because the XOR networks of the BCH
 syndrome and Chien search there draw the most current per area. In the
 estimate of run F1 (power grid analysis at SS with the tool's default
 activity) their worst drop was 6.96% at 10.8 um and 2.43% at 3.6 um. The
-region is the emptiest, so the extra stacks cost it little.
+region is the emptiest, so the extra stacks cost it little. With the clock
+tree and hold cells of run F2 the estimate is 4.04%, still in those networks,
+so the 3% limit is not yet shown to be met.
 
 The static IR drop is at most 3% of the supply on each rail, computed with
 4 mW for each 256x256 and 2 mW for each 256x128.

@@ -92,8 +92,13 @@ M5 straps                                   Worst VSS drop    99.9th pct
 ==========================================  ================  ===========
 
 The grid of F2 therefore adds two M5 straps in each pitch of the east region,
-which is the emptiest, and keeps 10.8 um elsewhere. These are estimates: the
-activity is not the workload's, and sign-off's IR check has not been run.
+which is the emptiest, and keeps 10.8 um elsewhere. On F2's global-route
+database, with the clock tree and hold cells (196 mW in all), the same
+analysis gives 4.04% on VDD and 3.91% on VSS at worst. The worst nodes are
+again in the BCH's XOR networks, 66 of them over 3%, while the 99.9th
+percentile is 18.5 mV (2.9%). The grid therefore does not yet meet 3% in this
+estimate. These are estimates: the activity is not the workload's, and
+sign-off's IR check has not been run.
 
 F2
 --

@@ -132,8 +132,10 @@ Known weaknesses:
   at about 38% with its memory against 53% in the other regions. Global
   placement packs cells to its density target of 60% in places, while the
   free area holds them at 33% on average.
-* The static drop has only been estimated (run F1, the tool's default
-  activity): 2.43% at worst with the east region's denser M5 straps.
+* The static drop has only been estimated, with the tool's default activity:
+  4.04% at worst on F2's global route, in the BCH decoder's XOR networks,
+  although the east region has denser M5 straps (2.9% at the 99.9th
+  percentile). The limit is 3%.
 
 ## Documents
 
