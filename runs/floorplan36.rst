@@ -181,6 +181,10 @@ F1 (no corridor blockage)                  corridor blockage
 45-lane netlist, eleven memories           memory count, two memories outside the plan
 =========================================  ==========================================
 
+``signoff run --early`` on F2's globally placed database passed placement
+(taps), constrained, exceptions and sdc (SIGNOFF PARTIAL). It does not judge
+the die area goal, which rests on the figures above.
+
 Not run
 -------
 
