@@ -121,9 +121,8 @@ Cell and memory area after repair           40,757 um2, 56%     40,881 um2, 56%
 Extra global-route iterations               1                   5
 ==========================================  ==================  ==================
 
-The blockage emptied the corridor as intended, but the load and part of the
-decoder control moved into the lanes' column and over the east region, which
-gained 550 um2 of cells. After the tree the worst setup paths in both runs end
+The blockage emptied the corridor as intended. The west and middle regions
+lost 242 and 304 um2 of cells, and the east region gained 546 um2. After the tree the worst setup paths in both runs end
 on the through bus's first stage, whose inputs have 490 ps of the period
 outside the block. In F2 hold repair stopped (RSZ-0064) with the north channel
 buffer's write data 17.4 ps short. The cause has not been traced.
