@@ -92,8 +92,13 @@ M5 straps                                   Worst VSS drop    99.9th pct
 ==========================================  ================  ===========
 
 The grid of F2 therefore adds two M5 straps in each pitch of the east region,
-which is the emptiest, and keeps 10.8 um elsewhere. These are estimates: the
-activity is not the workload's, and sign-off's IR check has not been run.
+which is the emptiest, and keeps 10.8 um elsewhere. On F2's global-route
+database, with the clock tree and hold cells (196 mW in all), the same
+analysis gives 4.04% on VDD and 3.91% on VSS at worst. The worst nodes are
+again in the BCH's XOR networks, 66 of them over 3%, while the 99.9th
+percentile is 18.5 mV (2.9%). The grid therefore does not yet meet 3% in this
+estimate. These are estimates: the activity is not the workload's, and
+sign-off's IR check has not been run.
 
 F2
 --
@@ -116,9 +121,8 @@ Cell and memory area after repair           40,757 um2, 56%     40,881 um2, 56%
 Extra global-route iterations               1                   5
 ==========================================  ==================  ==================
 
-The blockage emptied the corridor as intended, but the load and part of the
-decoder control moved into the lanes' column and over the east region, which
-gained 550 um2 of cells. After the tree the worst setup paths in both runs end
+The blockage emptied the corridor as intended. The west and middle regions
+lost 242 and 304 um2 of cells, and the east region gained 546 um2. After the tree the worst setup paths in both runs end
 on the through bus's first stage, whose inputs have 490 ps of the period
 outside the block. In F2 hold repair stopped (RSZ-0064) with the north channel
 buffer's write data 17.4 ps short. The cause has not been traced.
@@ -175,6 +179,10 @@ F1 with bank 0 turned to R0                orientation (pins west) and pin chann
 F1 (no corridor blockage)                  corridor blockage
 45-lane netlist, eleven memories           memory count, two memories outside the plan
 =========================================  ==========================================
+
+``signoff run --early`` on F2's globally placed database passed placement
+(taps), constrained, exceptions and sdc (SIGNOFF PARTIAL). It does not judge
+the die area goal, which rests on the figures above.
 
 Not run
 -------

@@ -39,7 +39,7 @@ detailed-route pass) is shown in `doc/ds_fec_routed.png`.
 | Utilization | at most 54% (project check) | 57% at global route (36 lanes); 56.3% in N3 | N7; N3 (`check_utilization`) |
 | SLVT share | at most 35% of cells | 5.6% of standard cells | N3 (`check_vt`) |
 | Slew | Liberty's limits | 28,191 pins over, nearly all the `scan_enable` loads; none on the `scan_enable` tree after repair, placement parasitics | N3 sign-off; N5 |
-| Static IR drop | 3% per rail | 2.43% at worst, an estimate on the placed floorplan with the tool's default activity; not measured by sign-off, since the 36-lane design has no routed layout yet | F1 |
+| Static IR drop | 3% per rail | 4.04% on VDD and 3.91% on VSS, an estimate at global route with the tool's default activity; not measured by sign-off | F2 |
 | Setup and hold in `shift` mode | no violation | setup met; hold as in functional mode | N3 sign-off |
 | DRC, LVS | clean | DRC: 18 of 21 rules fail on the route markers; LVS: 1,851 shorts | N3 sign-off |
 | Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL; failures listed in `signoff/pending` | N3 sign-off |
@@ -180,8 +180,10 @@ Known weaknesses:
   at about 38% with its memory against 53% in the other regions. Global
   placement packs cells to its density target of 60% in places, while the
   free area holds them at 33% on average.
-* The static drop has only been estimated (run F1, the tool's default
-  activity): 2.43% at worst with the east region's denser M5 straps.
+* The static drop has only been estimated, with the tool's default activity:
+  4.04% at worst on F2's global route, in the BCH decoder's XOR networks,
+  although the east region has denser M5 straps (2.9% at the 99.9th
+  percentile). The limit is 3%.
 
 ## Documents
 
