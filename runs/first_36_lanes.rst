@@ -75,11 +75,28 @@ scripts gave 79.8 ps on the 45-lane placement of run N5, so the padding and
 the clock-net split have to be judged again on the 36-lane floorplan, whose
 decoder is denser.
 
+Project checks
+--------------
+
+``make checks CHECKS_STAGE=5_1_grt`` on N7's global route (18 min 37 s)::
+
+    [scan] RESULT PASS: 16 chains, 24393 flops, 0 misses
+    [reset] RESULT PASS: 3 power-up orders, 9 control outputs, 0 unknown after reset
+    [vt] RESULT PASS: SLVT 6.6% within 35%
+    [util] RESULT FAIL: utilization 56.6%, 1 misses
+    [thru] RESULT PASS: 273 of 273 bits through exactly 2 register stages
+    [broadcast] MISS u_core.rotation_high[18]: setup slack -43.3 ps
+    [broadcast] MISS u_core.rotation_high[3]: setup slack -10.0 ps
+    [mac] MISS 4 logic cells before mac_info_bits[0]$_SDFFE_PP0P_ pin D
+    [mac] RESULT FAIL: 14 misses
+
+The reset check is the first on a placed netlist with scan since the bridge
+change. The 14 ``check_mac`` misses are the ``mac_info_bits`` registers, one
+for each bit, and their cause has not been traced.
+
 Not done
 --------
 
-Neither run was detailed-routed, extracted or taken through sign-off, and the
-project's checks other than the floorplan check and the skew were not run on
-them. The slack figures rest on the fakerams' typical-only models and are
+Neither run was detailed-routed, extracted or taken through sign-off. The slack figures rest on the fakerams' typical-only models and are
 estimates. The utilization at global route is over the 54% that
 ``check_utilization`` allows.
