@@ -32,13 +32,13 @@ INPUTS_pdn := flow/scripts/pdn.tcl
 INPUTS_scan := flow/scripts/scan.tcl
 INPUTS_place_global := flow/scripts/place_global.tcl flow/scripts/scan_chain.tcl
 INPUTS_place_detail := flow/scripts/place_detail.tcl flow/scripts/scan_enable.tcl flow/scripts/cluster.tcl
-INPUTS_tree := flow/scripts/cts.tcl flow/scripts/scan_chain.tcl flow/scripts/cluster.tcl
-INPUTS_cts := flow/scripts/cts_repair.tcl
-INPUTS_grt := flow/scripts/global_route.tcl
+INPUTS_tree := flow/scripts/cts.tcl flow/scripts/scan_chain.tcl flow/scripts/cluster.tcl flow/scripts/clock_network.tcl
+INPUTS_cts := flow/scripts/cts_repair.tcl flow/scripts/clock_network.tcl
+INPUTS_grt := flow/scripts/global_route.tcl flow/scripts/clock_network.tcl
 INPUTS_route := flow/scripts/detail_route.tcl
 SETTINGS_route = ROUTE_END_ITER=$(ROUTE_END_ITER)
 INPUTS_fill := flow/scripts/fill.tcl
-INPUTS_eco := flow/scripts/eco.tcl
+INPUTS_eco := flow/scripts/eco.tcl flow/scripts/clock_network.tcl
 SETTINGS_eco = ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 INPUTS_final := flow/scripts/final.tcl
 SETTINGS_final = FINAL_INPUT=$(FINAL_INPUT)

@@ -114,44 +114,31 @@ detailed_placement -max_displacement {60 60}
 # corner into groups of up to 6 within 20 um, each behind a BUFx12 at its
 # centre. Sign-off allows 60 ps at a clock pin at the typical corner, and
 # these slews come from the wires, so they are nearly equal at both corners.
-# Every load of a split net gets a buffer, so that its loads stay balanced. A
-# net that forms a single group, or whose loads are all apart, is left alone,
-# since another buffer in series would only add delay.
+# Every group of a split net that holds a register gets a buffer, so that its
+# loads stay balanced. A group of clock buffers and gates alone stays on the
+# net: their input slew only changes their own delay, and a buffer in series
+# there delays their whole subtree. In run N7 three such buffers in series under one clock gate made
+# its 60 flops 40 to 70 ps later than the rest of the tree (112 ps of skew),
+# and the padding below can only delay the early leaves. A net that forms a
+# single group, or whose loads are all apart, is left alone, since another
+# buffer in series would only add delay.
 source $::env(PROJECT_DIR)/flow/scripts/cluster.tcl
-proc clock_nets {} {
-  global block
-  set nets {}
-  set pending {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend pending [[$block findBTerm [get_full_name $source]] getNet]
-    }
-  }
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $nets
-}
+source $::env(PROJECT_DIR)/flow/scripts/clock_network.tcl
 proc pin_slew {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set vertex [lindex [$pin vertices] 0]
   return [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
 }
+set split_done {}
 proc split_slow_nets {target} {
-  global dbu
+  global dbu split_done
   estimate_parasitics -placement
   set slow {}
   foreach net [clock_nets] {
+    # A net split once keeps its loads that were left on it
+    if {[$net getName] in $split_done} {
+      continue
+    }
     set points {}
     set worst 0.0
     foreach iterm [$net getITerms] {
@@ -162,18 +149,32 @@ proc split_slow_nets {target} {
       }
     }
     if {$worst > $target && [llength $points] > 1} {
-      lappend slow $points
+      lappend slow [list [$net getName] $points]
     }
   }
   set inserted 0
   set split 0
-  foreach points $slow {
+  set kept 0
+  foreach entry $slow {
+    lassign $entry net_name points
     set groups [split_groups $points 6 20]
     if {[llength $groups] == 1 || [llength $groups] == [llength $points]} {
       continue
     }
     incr split
+    lappend split_done $net_name
     foreach group $groups {
+      set registers 0
+      foreach point $group {
+        set load_master [[sta::sta_to_db_inst [[lindex $point 2] instance]] getMaster]
+        if {![regexp {^(BUF|INV|CKINV|ICG|HB)} [$load_master getName]]} {
+          incr registers
+        }
+      }
+      if {!$registers} {
+        incr kept [llength $group]
+        continue
+      }
       set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group]) / $dbu}]
       set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]) / $dbu}]
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap point $group {lindex $point 2}] \
@@ -181,7 +182,7 @@ proc split_slow_nets {target} {
       incr inserted
     }
   }
-  puts "Split $split of [llength $slow] clock nets over $target ps with $inserted buffers"
+  puts "Split $split of [llength $slow] clock nets over $target ps with $inserted buffers, $kept clock buffer and gate loads left on their nets"
   return $split
 }
 set_propagated_clock [all_clocks]

@@ -53,6 +53,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Keep the clock trees as built
+source $::env(PROJECT_DIR)/flow/scripts/clock_network.tcl
+protect_clock_network
+
 # Repair setup in functional mode
 repair_timing -setup -repair_tns 100 -verbose
 

@@ -34,6 +34,10 @@ proc unchanged {inst} {
   return [expr {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
 }
 
+# Keep the clock trees as built
+source $::env(PROJECT_DIR)/flow/scripts/clock_network.tcl
+protect_clock_network
+
 # Repair setup, then hold for both modes, on the free sites
 remove_fillers
 global_route -start_incremental

@@ -36,6 +36,33 @@ if {$diodes} {
   puts "No diode cell in the libraries, antenna repair skipped"
 }
 
+# Repair setup and hold on the global routes' parasitics, which see the
+# detours that placement estimates miss (in run N7 setup fell from -9.9 ps
+# after the tree's repair to -34.4 ps here, on the transposer residue and the
+# core's command registers). Hold is repaired for both modes as after the tree.
+# Cells that move are placed again and only their nets are routed again.
+estimate_parasitics -global_routing
+puts "Before repair at global route"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+# Keep the clock trees as built
+source $::env(PROJECT_DIR)/flow/scripts/clock_network.tcl
+protect_clock_network
+
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_enable]
+set_false_path -from [get_ports scan_enable]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 60 -verbose
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_case_analysis 0 [get_ports scan_enable]
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {60 60}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/5_1_grt_incremental_congestion.rpt
+
 # Report both corners in functional mode
 estimate_parasitics -global_routing
 report_clock_skew
