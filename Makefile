@@ -285,8 +285,13 @@ picture_routed: $(BUILD)/6_final.gds flow/scripts/picture_routed.py
 	klayout -zz -rd gds_file=$(BUILD)/6_final.gds -rd png_file=$(ROUTED_PICTURE) -r flow/scripts/picture_routed.py
 
 # Layout picture of the placed design
+# Draw the database found in the build folder, and build it only when it is
+# missing. A database copied from another run has no stamps, and listing it
+# as a prerequisite would rerun the flow over it.
 PICTURE_INPUT ?= 3_place_detail.odb
 PICTURE ?= doc/ds_fec_layout.png
-picture: $(BUILD)/$(PICTURE_INPUT) flow/scripts/picture_boxes.tcl flow/scripts/picture.py
-	FLOW_BUILD=$(BUILD) PICTURE_INPUT=$(PICTURE_INPUT) openroad -exit -no_init flow/scripts/picture_boxes.tcl
-	klayout -zz -rd boxes_file=$(BUILD)/picture.boxes -rd png_file=$(PICTURE) -r flow/scripts/picture.py
+PICTURE_TITLE ?= ds_fec, $(PICTURE_INPUT)
+PICTURE_DATABASE := $(BUILD)/$(PICTURE_INPUT)
+picture: flow/scripts/picture_boxes.tcl flow/scripts/picture.py $(if $(wildcard $(PICTURE_DATABASE)),,$(PICTURE_DATABASE))
+	FLOW_BUILD=$(BUILD) PICTURE_INPUT=$(PICTURE_INPUT) $(OPENROAD) flow/scripts/picture_boxes.tcl
+	klayout -zz -rd boxes_file=$(BUILD)/picture.boxes -rd png_file=$(PICTURE) -rd title="$(PICTURE_TITLE)" -r flow/scripts/picture.py

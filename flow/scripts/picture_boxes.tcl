@@ -6,17 +6,22 @@ set out [open $::env(FLOW_BUILD)/picture.boxes w]
 
 # Write die, memories, cells and pins in database units
 set die [$block getDieArea]
+puts $out "dbu [$block getDefUnits]"
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
   set box [$inst getBBox]
   if {[$master isBlock]} {
-    set kind memory
+    puts $out "memory [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name [$master getName]"
+    continue
   } elseif {[$master getType] ne "CORE"} {
     continue
   } elseif {[regexp {^(u_input|u_core|u_bch|u_thru)[./]} $name -> unit]} {
     set kind $unit
+  } elseif {[string match {thru_out_*} $name]} {
+    # Synthesis names the second through-bus stage after the output ports.
+    set kind u_thru
   } elseif {[regexp {^(u_regs|u_bridge|u_counters)[./]} $name]} {
     set kind u_regs
   } else {
@@ -30,7 +35,8 @@ foreach bterm [$block getBTerms] {
   }
   foreach pin [$bterm getBPins] {
     set box [$pin getBBox]
-    puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bterm getName]"
   }
 }
 close $out
+puts "Wrote $::env(FLOW_BUILD)/picture.boxes"
