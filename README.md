@@ -10,7 +10,7 @@ carries two register stages of the MAC's upstream-transmit bus. It is a flat
 ASAP7 macro with nine fakeram SRAMs, on `core_clk` (1.125 GHz) and
 `cfg_clk` (200 MHz).
 
-![Placement of the 36-lane RTL at global route, run N7: the nine memories in brown, input unit green, decoder blue, BCH and MAC port purple, registers orange, through bus red, other logic grey](doc/ds_fec_layout.png)
+![Placement of the 36-lane RTL at global route, run N7, drawn by make picture: the nine memories in brown with their names, input unit green, decoder blue, BCH and MAC port purple, registers orange, through bus red in its outlined column, other logic grey, and the ports at the die edges labelled by interface](doc/ds_fec_layout.png)
 
 The routed layout of the 45-lane RTL with eleven SRAMs (run N3, one
 detailed-route pass) is shown in `doc/ds_fec_routed.png`.
@@ -106,8 +106,9 @@ Known weaknesses:
   run N7), with a lane delay-line flop latest, although the same scripts met
   it on the 45-lane placement of run N5. Hold and tree cells take the
   36-lane placement from 51.9% to 57%.
-* The layout picture shows units by colour but not yet the memories' names,
-  the pin sides or the through-bus column.
+* The layout picture writes its labels in capitals, because KLayout's
+  built-in font has no lower case, so the port prefixes read `SC_`, `MAC_`
+  and so on.
 * Three clock pins stay at 63 to 67 ps of slew after the tree (run N5), on
   nets whose loads lie far apart.
 * One detailed-route pass left 44,909 markers in run N3, mostly on M2 and M3,
