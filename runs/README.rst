@@ -233,6 +233,16 @@ utilization of the core.
      - not run
      - 41,300 um2, 57%
      - ``first_36_lanes.rst``
+   * - N8
+     - 33c9a69 (36 lanes), N7's placement, flow of ff249ab
+     - detailed route (in progress)
+     - -15.1 at repair, -13.4 at global route
+     - -46 at repair, -467 at global route
+     - -11.8 at repair, -9.7 at global route
+     - 0
+     - not read yet
+     - 41,386 um2, 57%
+     - ``closure_n8.rst``
    * - F1
      - df8bdef (flow 7133b3c, floorplan a7a2772)
      - global route
@@ -280,6 +290,6 @@ than the 45-lane one.
 
 Other records: ``schedule.rst`` (the decoder schedule and its cycle figures),
 ``lanes.rst`` (the lane count), ``floorplan36.rst`` (the 36-lane floorplan,
-runs F1 and F2), ``first_36_lanes.rst`` (runs N6 and N7), ``views.rst`` (the hand-off views built
+runs F1 and F2), ``first_36_lanes.rst`` (runs N6 and N7), ``closure_n8.rst`` (run N8, the clock tree's skew and the repair at global route), ``views.rst`` (the hand-off views built
 from N3 and their checks), ``rtl_check.rst`` (the sign-off rtl check
 and the synthesis of register arrays) and ``build.rst`` (the stage stamps).

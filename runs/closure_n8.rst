@@ -1,0 +1,83 @@
+Closure run N8
+==============
+
+Run N8 took N7's placement (the 36-lane RTL of 33c9a69, flow of 5e37bba up to
+detailed placement) through the clock tree, its repair and global route with
+the flow of ff249ab, on 8 threads. Slack is at SS with 5% OCV and the
+specification's uncertainties, on placement or global-route parasitics.
+Every figure rests on the fakerams' typical-only models and is an estimate.
+
+Clock skew
+----------
+
+N7's skew of 112.1 ps at SS came from one gated branch. Its latest flops, 60
+delay-line registers of lane 12 under one clock gate, arrived at 690 to
+738 ps while 99% of the registers were between 626 and 667 ps. The trace of
+the latest one showed three split buffers in series below the gate::
+
+    clock_split4630/A    554.7 ps  (split buffer, one load: a wire buffer)
+    clock_split4751/A    627.5 ps  (split buffer, one load: a leaf buffer)
+    clock_split4777/A    705.8 ps  (split buffer, one load: the flop)
+    delay[204]/CLK       738.2 ps
+
+The slow-net split gave every group of a split net its own buffer, also
+groups that held only clock buffers. A buffer there delays the whole subtree
+below it, and the padding that follows can only delay the early leaves. The
+split now buffers only groups that hold a register, and leaves clock buffers
+and gates on their net, since their input slew only changes their own delay.
+
+================================  ================  ================
+Tree stage, ``core_clk`` at SS    N7                N8
+================================  ================  ================
+Split buffers                     348               32
+Padding buffers                   2,788             3,278
+Flops after padding               626.1 to 738.2    623.6 to 690.7
+Skew                              112.1 ps          67.1 ps
+================================  ================  ================
+
+The first attempt of N8 then lost this in the repair after the tree. The
+skew script on that repaired database read 113.2 ps at SS (562.5 to
+675.6 ps), with a transposer register earliest. Its clock path now ran
+through ``BUFx24_ASAP7_75t_SL`` where the tree had built ``_L``, because
+``repair_timing`` swaps threshold voltage on any cell of a failing path,
+clock buffers included. The repair stages (after the tree, at global route
+and in the ECO) now mark every cell of the clock network dont_touch first
+(6,370 cells in N8), and the run was repeated from the tree.
+
+Repair at global route
+----------------------
+
+In N7 setup fell from -9.9 ps after the tree's repair to -34.4 ps on the
+global routes' parasitics. The global route stage now repairs setup and hold
+on those parasitics, legalizes the changed cells and routes their nets again
+incrementally (about 5 minutes for both). An earlier attempt at such a repair
+on the 45-lane design stalled in the incremental route (``routing.rst``); this
+one did not.
+
+===========================  ============  ============  ============
+Figure                       N7            N8, before    N8, after
+===========================  ============  ============  ============
+After the tree's repair      -9.9 / +5.1   -15.1 / -11.8
+WNS at global route          -34.4 ps      -33.6 ps      -13.4 ps
+TNS at global route          -4,147 ps     -2,494 ps     -467 ps
+Worst hold at global route   -4.5 ps       -16.8 ps      -9.7 ps
+Overflow                     0             0             0
+Cell area                    41,300 um2    41,322 um2    41,386 um2
+===========================  ============  ============  ============
+
+The first row gives setup and hold after the tree's repair. The worst setup
+path left is a parity store register (``u_core.u_parity.store[0][6]``,
+-13.4 ps); the worst hold endpoints are a channel buffer's write data
+(-9.7 ps) and one through-bus register (-7.9 ps).
+
+Skew on N8's global route, with placement-estimated clock wires on M5::
+
+    SS late: 24083 registers, insertion 623.6 to 691.9 ps, skew 68.3 ps
+    FF late: 24083 registers, insertion 394.0 to 458.6 ps, skew 64.6 ps
+
+Not done here
+-------------
+
+The split's rule leaves some clock buffer inputs above 50 ps of slew at SS.
+Sign-off's clock slew limit (60 ps at TT) applies at clock pins, and this run
+does not show whether it counts buffer inputs.
