@@ -75,6 +75,45 @@ Skew on N8's global route, with placement-estimated clock wires on M5::
     SS late: 24083 registers, insertion 623.6 to 691.9 ps, skew 68.3 ps
     FF late: 24083 registers, insertion 394.0 to 458.6 ps, skew 64.6 ps
 
+Detailed route
+--------------
+
+The globally routed database was routed in detail on M2 to M7 with 10
+threads. The router converged in nine passes and left no marker, in 2 h 15
+min with a peak of 41.8 GB::
+
+    [INFO DRT-0199]   Number of violations = 31234.     (first pass, 33 min)
+    [INFO DRT-0199]   Number of violations = 3368.
+    [INFO DRT-0199]   Number of violations = 1847.
+    [INFO DRT-0199]   Number of violations = 56.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    Router markers left: 0
+    Total wire length = 1123686 um.
+    Total number of vias = 1179627.
+
+N3's route of the 45-lane design had left 44,909 markers after one pass of
+1 h 41 min. The 36-lane floorplan, the ``scan_enable`` tree and the lower
+local density are the differences between the two runs; this run does not
+separate their shares.
+
+ECO
+---
+
+On parasitics extracted from the filled layout (OpenRCX, the kit's rules),
+before the ECO::
+
+    worst slack max -29.13
+    worst slack min -8.89
+    tns max -265.89
+
+The ECO repaired 38 setup and 72 hold endpoints (98 cells and 207 nets
+changed, 73 hold buffers). Its first run did the repair and the routing in
+one session and was stopped by the out-of-memory handler in the router at
+49 GB, because the extracted parasitics and the timing graph stayed loaded
+beside the router. The routing now runs in a session of its own
+(``eco_route.tcl``).
+
 Not done here
 -------------
 

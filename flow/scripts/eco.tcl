@@ -88,13 +88,7 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-# Route the touched nets, then fill again
-if {[llength $changed]} {
-  detailed_route -output_drc $build/6_2_eco_drc.rpt -verbose 1
-}
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-
-write_db $build/6_2_eco.odb
+# Hand the routing to a session of its own. With the parasitics and timing
+# of this one still loaded, the router went past the machine's 47 GB in run
+# N8 and was stopped by the out-of-memory handler.
+write_db $build/6_2_eco_placed.odb
