@@ -111,8 +111,12 @@ The ECO repaired 38 setup and 72 hold endpoints (98 cells and 207 nets
 changed, 73 hold buffers). Its first run did the repair and the routing in
 one session and was stopped by the out-of-memory handler in the router at
 49 GB, because the extracted parasitics and the timing graph stayed loaded
-beside the router. The routing now runs in a session of its own
-(``eco_route.tcl``).
+beside the router. The second run routed in a session of its own, and its
+router started over on the whole block: 1,534,320 markers at 30% of its first
+pass after 12 minutes, at 41.6 GB. It was stopped, since it could not
+converge in the time left. The ECO stage now swaps threshold voltage only
+(``repair_timing -sequence vt_swap``), which keeps every footprint and the
+routing, and the hold misses stay open.
 
 Not done here
 -------------
