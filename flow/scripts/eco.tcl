@@ -32,7 +32,11 @@ protect_clock_network
 # run N8 an ECO that inserted 73 hold buffers and routed their nets again
 # made the router start over on the whole block (1.5 million markers in its
 # first pass), so buffers and resizing are left out here.
+# The global router must be in incremental mode while cells change, or the
+# swap stops in its callback (signal 11 in GlobalRouter::addDirtyNet).
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -repair_tns 100 -verbose
+global_route -end_incremental
 
 puts "After the ECO"
 report_worst_slack -max
