@@ -118,6 +118,45 @@ converge in the time left. The ECO stage now swaps threshold voltage only
 (``repair_timing -sequence vt_swap``), which keeps every footprint and the
 routing, and the hold misses stay open.
 
+The third run swapped 24 cells to a faster flavour, and setup closed on the
+flow's own extraction::
+
+    After the ECO
+    worst slack max 0.04
+    tns max 0.00
+
+Final layout
+------------
+
+The final stage's report on its own extraction (OpenRCX, one set of rules
+for both corners), functional mode:
+
+==================================  ==============  ==============
+Figure                              SS              FF
+==================================  ==============  ==============
+Worst setup slack                   +0.14 ps        met
+TNS                                 0               0
+Worst hold slack                    -8.9 ps         -28.0 ps
+Cell area                           41,386 um2, 57% of the core
+==================================  ==============  ==============
+
+The hold misses at FF are the channel buffers' memory write data
+(``u_input.u_chanbuf.u_ram_even.u_macro/wd_in[40]`` at -28.0 ps and its
+neighbours). At global route the same pins missed by 9.7 ps. The ECO that
+would have mended them with delay cells is the one whose routing did not
+converge, so they are open.
+
+``make skew`` on the final layout with its extracted parasitics::
+
+    SS late: 24083 registers, insertion 572.6 to 656.0 ps, skew 83.4 ps  (FAIL, limit 80)
+    FF late: 24083 registers, insertion 371.1 to 437.4 ps, skew 66.3 ps
+
+The extracted figure at SS is 15 ps over the placement estimate (68.3 ps).
+The earliest register is ``load_data[155]`` and the latest
+``u_core.read_position[8]``. The tree was built with M5 wire estimates and
+was routed on M4 to M7; the spread between the two has not been traced per
+layer.
+
 Not done here
 -------------
 
