@@ -234,13 +234,13 @@ utilization of the core.
      - 41,300 um2, 57%
      - ``first_36_lanes.rst``
    * - N8
-     - 33c9a69 (36 lanes), N7's placement, flow of ff249ab
-     - detailed route (in progress)
-     - -15.1 at repair, -13.4 at global route
-     - -46 at repair, -467 at global route
-     - -11.8 at repair, -9.7 at global route
+     - 33c9a69 (36 lanes), N7's placement, flow of 4d4c117
+     - detailed route, VT-swap ECO, final, GDS, full sign-off
+     - -13.4 at global route, +0.14 final (flow's extraction)
+     - -467 at global route, 0 final
+     - -9.7 at global route, -28.0 at FF final
      - 0
-     - not read yet
+     - 0 router markers
      - 41,386 um2, 57%
      - ``closure_n8.rst``
    * - F1

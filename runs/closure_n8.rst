@@ -157,6 +157,36 @@ The earliest register is ``load_data[155]`` and the latest
 was routed on M4 to M7; the spread between the two has not been traced per
 layer.
 
+Sign-off
+--------
+
+``make signoff`` ran from a clean checkout of 4d4c117 over the kept build
+folder, so that every stage was reused by its stamp and only the sign-off
+and the project checks ran. The checkout did not sit beside the locked
+limits, so the lock check read nothing (N/A). Lines of the summary::
+
+SIGNOFF_LINES
+
+The 61 nets without parasitics are the same 61 nets that LVS finds open:
+each has no wire at all in the routed database (``thru_in_data[101]``,
+from its port to the hold buffer ``hold8713``, has no ROUTED statement in
+the DEF). The detailed router reported no marker for them, since it checks
+spacing, not connectivity, and how they lost their guides has not been
+traced. The worst slew pins of the electrical check are on these nets.
+
+The 12,144 floating supply pins belong to the clock network's 6,370 cells.
+The repair stages mark those cells dont_touch, and the final stage's
+``global_connect`` skipped them. The final stage now clears the marks before
+it connects the supplies. Built again from N8's ECO database with that
+change, the grid check passes (``signoff run --only grid`` with
+``-D layout=build/ecofix``, 7 of 7). The IR-drop analysis could not count
+those cells' current in the full run.
+
+An ECO that stopped short of ending the global router's incremental mode was
+tried as well, on the idea that ending it had dropped the swapped cells'
+wires. Its final DEF was identical to N8's, so that was not the cause, and
+the ECO script was left as it ran.
+
 Not done here
 -------------
 

@@ -22,7 +22,20 @@ foreach net [$block getNets] {
 }
 puts "Renamed $renamed nets that shared a name with an instance"
 
-# Connect the supplies of every added cell
+# Connect the supplies of every added cell. The repair stages mark the clock
+# network dont_touch, and global_connect skips such cells, so sign-off found
+# 12,144 supply pins of clock cells on no net in run N8. The marks are
+# cleared first.
+set cleared 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr cleared
+  }
+}
+puts "Cleared dont_touch on $cleared cells"
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 write_db $build/6_final.odb
 write_def $build/6_final.def

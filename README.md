@@ -10,10 +10,10 @@ carries two register stages of the MAC's upstream-transmit bus. It is a flat
 ASAP7 macro with nine fakeram SRAMs, on `core_clk` (1.125 GHz) and
 `cfg_clk` (200 MHz).
 
-![Placement of the 36-lane RTL at global route, run N7, drawn by make picture: the nine memories in brown with their names, input unit green, decoder blue, BCH and MAC port purple, registers orange, through bus red in its outlined column, other logic grey, and the ports at the die edges labelled by interface](doc/ds_fec_layout.png)
+![Final layout of the 36-lane RTL, run N8, drawn by make picture: the nine memories in brown with their names, input unit green, decoder blue, BCH and MAC port purple, registers orange, through bus red in its outlined column, other logic grey, and the ports at the die edges labelled by interface](doc/ds_fec_layout.png)
 
-The routed layout of the 45-lane RTL with eleven SRAMs (run N3, one
-detailed-route pass) is shown in `doc/ds_fec_routed.png`.
+The signal layers of N8's routed GDS are shown in `doc/ds_fec_routed.png`
+(`make picture_routed`).
 
 ## Targets and results
 
@@ -26,28 +26,28 @@ detailed-route pass) is shown in `doc/ds_fec_routed.png`.
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 (4 survivors listed below) | `signoff --only mutants` at fd44e7c |
 | Coverage | 90% of lines and branches | 98.8% of lines (1,608 of 1,627), 96.4% of branches (802 of 832) | `signoff --only coverage` at fd44e7c |
 | Cells | about 50,000 (estimate); sign-off bar 1.5 x 100,000 after synthesis | 94,477 after synthesis (24,399 flip-flops), with nine macros | L36 (`make synth` at df8bdef) |
-| Starting utilization | 52% | 51.9% (floorplan check, cells and taps 15,539 um2, macros 22,360 um2) | N7 |
+| Starting utilization | 52% | 51.9% (floorplan check, cells and taps 15,539 um2, macros 22,360 um2) | N7's placement, used by N8 |
 | Region density after global placement | at most about 60% | west 24.1%, middle 36.2%, east 35.0% of the free area (36 lanes) | F2 |
-| Outline | about 1.6:1, long sides north and south; die at most 77,000 um2 | die 346.1 x 217.9 um, 75,409 um2 | N7 |
-| `core_clk` at SS | 888.8 ps, no violation | -34.4 ps, TNS -4,147 ps at global route (36 lanes); sign-off of the 45-lane N3: -144.2 ps | N7; N3 sign-off |
-| Hold | no violation | -4.5 ps at global route (36 lanes); sign-off of the 45-lane N3: -102.3 ps on scan hops at FF | N7; N3 sign-off |
-| `core_clk` skew | 80 ps | 112.1 ps at SS and 101.4 ps at FF after the tree (36 lanes); 79.8 and 71.8 ps on the 45-lane placement of N5; 134.3 and 142.5 ps extracted in N3 | N7 (`make skew`); N5; N3 |
-| Clock slew | 60 ps at TT (sign-off) | 140.5 ps on 268 pins; 3 pins over (66.8 ps) after the tree, placement parasitics | N3 sign-off; N5 |
-| Global-route overflow | none | 0 | N7 |
-| Detailed route | clean | 44,909 markers after one pass (more passes needed hours) | N3 |
-| Signal layers | M2 to M7 | M2 to M7 | N3 |
-| Utilization | at most 54% (project check) | 57% at global route (36 lanes); 56.3% in N3 | N7; N3 (`check_utilization`) |
-| SLVT share | at most 35% of cells | 5.6% of standard cells | N3 (`check_vt`) |
-| Slew | Liberty's limits | 28,191 pins over, nearly all the `scan_enable` loads; none on the `scan_enable` tree after repair, placement parasitics | N3 sign-off; N5 |
-| Static IR drop | 3% per rail | 4.04% on VDD and 3.91% on VSS, an estimate at global route with the tool's default activity; not measured by sign-off | F2 |
-| Setup and hold in `shift` mode | no violation | setup met; hold as in functional mode | N3 sign-off |
-| DRC, LVS | clean | DRC: 18 of 21 rules fail on the route markers; LVS: 1,851 shorts | N3 sign-off |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL; failures listed in `signoff/pending` | N3 sign-off |
+| Outline | about 1.6:1, long sides north and south; die at most 77,000 um2 | die 346.1 x 217.9 um, 75,409 um2 | N8 |
+| `core_clk` at SS | 888.8 ps, no violation | +0.14 ps, TNS 0 on the flow's extraction after the ECO; sign-off: -4.8 ps, 24 endpoints (`thru_in_data[18]` into the through bus's first stage) | N8 (final stage); N8 sign-off |
+| Hold | no violation | -8.9 ps at SS and -28.0 ps at FF on the channel buffers' write data (flow's extraction); sign-off: -28.0 ps at FF (28 endpoints) and -8.9 ps at SS (1) | N8 (final stage); N8 sign-off |
+| `core_clk` skew | 80 ps | 83.4 ps at SS and 66.3 ps at FF extracted; 68.3 and 64.6 ps on the global route's estimate | N8 (`make skew`) |
+| Clock slew | 60 ps at TT (sign-off) | within the limit on every clock pin (the clocks check passes) | N8 sign-off |
+| Global-route overflow | none | 0 | N8 |
+| Detailed route | clean | 0 markers after nine passes (2 h 15 min on 10 threads, 41.8 GB) | N8 |
+| Signal layers | M2 to M7 | M2 to M7 | N8 |
+| Utilization | at most 54% (project check) | 56.7% on the final layout (hold and tree cells on top of 51.9% at the start) | N8 (`check_utilization`) |
+| SLVT share | at most 35% of cells | 6.7% of standard cells | N8 (`check_vt`) |
+| Slew | Liberty's limits | 297 pins over the slew limit at SS, the worst on the 61 unrouted nets (5.99 ns); 2 pins over the capacitance limit (`cfg_rdata[31]`, 58.7 fF) | N8 sign-off |
+| Static IR drop | 3% per rail | IR_DROP | N8 sign-off |
+| Setup and hold in `shift` mode | no violation | setup met; hold as in functional mode | N8 sign-off |
+| DRC, LVS | clean | DRC: 6 of 8 window-sample items fail (38,298 V1.M2.EN.2, 2,272 M3.S.6, 312 M2.S.6 and others); LVS: 61 nets without any wire, 23 database wires missing from the GDS | N8 sign-off |
+| Full `signoff run` | SIGNOFF PASS | VERDICT | N8 sign-off (`make signoff` from a clean checkout of 4d4c117) |
 
 Figures that rest on the fakeram models, which have a typical view only, are
-estimates. Runs N6 and N7 took the 36-lane RTL with nine SRAMs to global
-route. The rows of runs N3, N4 and N5 and the sign-off of N3 were measured
-on the 45-lane RTL with eleven SRAMs. Runs are recorded in `runs/`.
+estimates. Run N8 is the 36-lane RTL of 33c9a69 laid out with the flow of
+4d4c117, and its sign-off is `make signoff` from a clean checkout of that
+commit. Runs are recorded in `runs/`.
 
 ## State
 
@@ -68,67 +68,64 @@ passes every run at 36 lanes with 7,595 cycles a codeword. The sign-off rtl
 check passes on a fresh synthesis since register arrays are mapped to flops
 before `synth` (`runs/rtl_check.rst`).
 
-The 36-lane design has been taken to global route twice (runs N6 and N7,
-`runs/first_36_lanes.rst`) with the floorplan sized for 52% at the start of
-placement, the `scan_enable` buffer tree, the split clock nets and the
-second hold pass. N7 has no overflow, setup -34.4 ps and hold -4.5 ps at
-global route, and a tree skew of 112.1 ps at SS. It has not been
-detailed-routed, and no sign-off run has been made on the 36-lane design.
-The last full `signoff run` is that of the 45-lane run N3 (SIGNOFF FAIL, 17
-checks passed). The open targets and their figures are listed in
-`signoff/pending`, and the run table and records are in `runs/`.
+The last full sign-off is that of run N8, `make signoff` from a clean
+checkout of 4d4c117 (the frozen RTL laid out by that commit's flow), and it
+gave VERDICT_LINE. N8 is the first routed layout of the 36-lane design. Its
+detailed route converged with no marker left (nine passes,
+`runs/closure_n8.rst`), setup closed on the flow's own extraction after an
+ECO of 24 threshold-voltage swaps, and the project's scan, reset, SLVT,
+through-bus and broadcast checks pass on its final layout. Open on N8, each
+with its figure and cause in `signoff/pending`: OPEN_LIST. Release 1.0 has
+not been made, because its run must pass the views check and a layout with
+open nets is not one to hand over.
 
 Known weaknesses:
 
-* The register bridge now ignores the crossing request while `cfg_rst_n` is
+* The register bridge ignores the crossing request while `cfg_rst_n` is
   low, so the resets can be released in either order (run B1,
-  `runs/reset_bridge.rst`). The four-state reset check of that fix ran on the
-  synthesized netlist only, not on a placed netlist with scan, and it drives
-  no register traffic. The top-level testbench is two-state, so in the
-  `reset_sweep` run an unrequested commit shows only as a wrong decode or as
-  `sc_ready` falling before the first commit.
+  `runs/reset_bridge.rst`). The four-state reset check passes on N8's final
+  netlist with scan, but it drives no register traffic. The top-level
+  testbench is two-state, so in the `reset_sweep` run an unrequested commit
+  shows only as a wrong decode or as `sc_ready` falling before the first
+  commit.
 * A random start fires some of the decoder's assertions before its reset
   arrives (6 of the first 12 seeds of the `reset_sweep` run), because they are
   gated by a reset copy that is random at time 0. The run uses seed 4, which
   passes them and is the seed that exposed the old bridge.
-* Every written netlist up to run N2 had two drivers on each `scan_out`
-  port, the chain's end and the tie-low buffer that held the port before
-  scan. The stitch now removes that buffer, and the scan check passed with
-  one driver on each port after the tree in run S2. Run N3 was laid out from
-  N2's database, so its final netlist still has both drivers, and its scan
-  check and sign-off structure check fail on them.
-* `scan_enable` had no buffer tree up to run N4, because the port is held by
-  case analysis in every repair step, and sign-off found 28,191 pins over
-  the slew limit in run N3. Detailed placement now builds a tree of 1,318
-  buffers (`runs/scan_enable.rst`). It has not been routed or through
-  sign-off.
-* The 36-lane tree misses the skew limit (112.1 ps at SS, 101.4 ps at FF in
-  run N7), with a lane delay-line flop latest, although the same scripts met
-  it on the 45-lane placement of run N5. Hold and tree cells take the
-  36-lane placement from 51.9% to 57%.
+* The scan check passes on N8's final netlist (16 chains, 24,393 flops,
+  one driver on each `scan_out`).
+* `scan_enable` is driven by a tree of 1,318 buffers built in detailed
+  placement (`runs/scan_enable.rst`), routed in N8. Its slew at sign-off is
+  in the table's slew row.
+* `core_clk` skew on N8's extracted layout is 83.4 ps at SS, 3.4 ps over
+  the limit, against 68.3 ps on the global route's estimate. The tree was
+  built and padded with M5 wire estimates and routed on M4 to M7, and the
+  difference has not been traced per layer (`runs/closure_n8.rst`). Hold and
+  tree cells take the placement from 51.9% to 56.7%, over the 54% that the
+  utilization check allows.
 * The layout picture writes its labels in capitals, because KLayout's
   built-in font has no lower case, so the port prefixes read `SC_`, `MAC_`
   and so on.
-* Three clock pins stay at 63 to 67 ps of slew after the tree (run N5), on
-  nets whose loads lie far apart.
-* One detailed-route pass left 44,909 markers in run N3, mostly on M2 and M3,
-  and a second pass was 10% done after 16 minutes. The placement is too
-  crowded for the router at 56%, and the LVS shorts and DRC failures of N3
-  come from these markers.
-* The sign-off rtl check fails on the netlists of N3 and N4 (570 of 27,874
-  registers in N3), because their synthesis joined the words of register
-  arrays, such as the Chien search's error list, into wider words whose flops
-  took the names of other RTL registers. Synthesis now maps every array to
-  flops before `synth`, and the check passes on a fresh synthesis
-  (`runs/rtl_check.rst`), but no layout has been built from it yet.
-* Runs S2 and N4 missed hold at FF by 40 to 61 ps on the channel buffer's
-  memory write data, where the delay cells cost more setup at SS than the
-  pins had. The repair stage now repairs the rest with plain buffers, and
-  in run N5 the write data met hold at global route (+18.2 ps), while
-  register paths still miss by up to 26.2 ps and TNS at SS doubled to
-  -9,240 ps. The cell area is 55% of the core, over the 54% that the
-  utilization check allows.
-
+* The ECO stage swaps threshold voltage only. An ECO that inserted 73 hold
+  buffers and routed their nets again made the router start over on the
+  whole block (1.5 million markers in its first pass), and with the
+  parasitics loaded beside it the router was stopped at 49 GB by the
+  out-of-memory handler. So the hold misses of N8 (-28.0 ps at FF on the
+  channel buffers' write data) have no repair on the routed layout yet.
+* The sign-off rtl check passes on N8's final netlist, since synthesis maps
+  every register array to flops before `synth` (`runs/rtl_check.rst`).
+* `check_mac` fails on N8: each of the 14 `mac_info_bits` registers has
+  four logic cells after `mac_ready` (NOR2 for the port's open term, AO21 for
+  the load, NAND2 and OA211 for the hold mux and the synchronous reset),
+  where the specification allows three. The other slice registers have three.
+  The RTL describes every slice register alike, so the depth is the mapper's
+  choice. A fix must let `mac_ready` select between two next values computed
+  from registered state, which is an RTL change after the freeze.
+* The views check's Liberty comparison cannot run on N8: since the bridge
+  change, `cfg_rst_n` also reaches a synchronizer on `core_clk`, and that
+  path keeps the bound between the two clocks, which the check takes for an
+  unlifted port bound (`[liberty] ERROR cfg_rst_n is still bounded by a path
+  delay`). The LEF and netlist-port comparisons pass.
 * Four mutants survive the top-level testbench in the 36-lane mutant runs at
   fd44e7c and 1416677, with the bars met. No input at the ports reaches any of
   them:
@@ -219,7 +216,7 @@ This runs the testbench through `signoff run signoff/ds_fec.toml --only
 lock,design,bench,mutants`, the unit testbenches and the model's self-tests,
 the flow through global placement, `signoff run --early` on the placed
 database, and the floorplan and scan check. `.ci/run` calls it on a clean
-checkout. On 15 cores with an empty HOME it took 23 minutes (at 858d0a1).
+checkout. On 15 cores with an empty HOME it took 22 minutes (at 8086aa2).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
 `make picture`, `make unit` (the unit benches and the model's self-test) and
