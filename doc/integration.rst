@@ -8,12 +8,10 @@ downstream OFDM channel. This guide tells you what the block needs from the
 chip and what it gives you in return: its views, pins, clocks, resets,
 through bus, scan, power and memories.
 
-Every figure names the run that made it. Figures marked N3 come from run N3,
-the frozen RTL with 45 lanes and eleven memories, routed with one detailed
-route pass and not signed off. The release moves to 36 lanes and nine
-memories, so you must take the N3 figures as indications of size and will
-get the release run's figures in their place. Figures that rest on the
-memories' timing models, which have a typical view only, are estimates.
+The figures of this guide come from run N8, the release run: the 36-lane
+RTL of commit 33c9a69 with nine memories, taken through the flow of commit
+4d4c117. Every timing figure rests on the memories' timing models, which
+have a typical view only, and is therefore an estimate.
 
 Views
 -----
@@ -53,11 +51,13 @@ leaves both out of a timing model. You must apply the chip's own at
 the top: the block was closed with 5% early and late derates on cells and
 nets and the uncertainties under Clocks.
 
-A view's clock-to-output is the late one. The early clock-to-output of the
-block is lower, by up to 38.0 ps at SS on the sampled outputs (N3, measured
-by ``make views_check`` without derates), so hold at the top on paths from the block's
-outputs is optimistic by up to that much when you time against the views.
-Time hold on those paths flat, with the netlist and SPEF, or keep that margin.
+A view's clock-to-output is the late one, and the block's early
+clock-to-output is lower. Hold at the top on paths from the block's outputs
+is therefore optimistic when you time against the views. The difference was
+not measured on N8, because the Liberty comparison of ``make views_check``
+could not run to its end on N8 and reported no figure (see the release
+notes). Time hold on those paths flat, with the netlist and SPEF, or keep a
+margin of your own.
 
 The kit has one set of extraction rules, so the three SPEF files are the
 same extraction under three names.
@@ -65,13 +65,12 @@ same extraction under three names.
 Outline and pins
 ----------------
 
-The outline of N3 is 365.958 x 230.310 um (84,284 um2). The release is held
-to at most 77,000 um2 by the sign-off's outline goal, so plan space for the
-N3 outline and expect a smaller one. The block's standard-cell rows start
-2.16 um inside the outline on every side.
+The outline of N8 is 346.086 x 217.890 um (75,409 um2), within the
+sign-off's outline goal of 77,000 um2. The block's standard-cell rows start
+2.16 um inside the outline on every side (N8).
 
 The pins lie on the outline, on M4 on the west and east edges and on M5 on
-the north and south edges:
+the north and south edges (N8):
 
 .. list-table::
    :header-rows: 1
@@ -103,9 +102,9 @@ the north and south edges:
      - ``cfg_``, ``core_clk``, ``core_rst_n``, ``scan_``
 
 The order and position of every pin are in the pin map (Pin map of ds_fec),
-which is generated from the final DEF and is given for N3. Neighbouring
-pins stand at least 0.096 um apart (N3), on M4 and M5 tracks with an offset
-of 0.012 um and a pitch of 0.048 um from the block's origin.
+which is generated from the final DEF of N8. Neighbouring pins stand at
+least 0.096 um apart (N8), on M4 and M5 tracks with an offset of 0.012 um
+and a pitch of 0.048 um from the block's origin.
 
 The abstract obstructs M1 to M7 over the whole outline, so your wires can
 cross the block on M8 and M9 only. Keep your standard cells at least 2.16 um
@@ -113,7 +112,8 @@ from the outline on every side, the same distance that the block keeps
 between its rows and the outline, so that cells on both sides of the edge
 stand as far apart as they do inside the block. Leave your router the tracks
 just outside each pin edge to reach the pins, in particular the 64
-subcarrier pins, which lie within 6.1 um of the west edge (N3).
+subcarrier pins, which fill 6.05 um of the west edge, from y = 104.41 to
+110.46 um (N8).
 
 Clocks
 ------
@@ -159,39 +159,43 @@ the clock pin to the registers, is:
      - Mean, for the budgets (ps)
    * - ``core_clk``
      - SS
-     - 515.2
-     - 665.1
-     - 566.0
+     - 493.8
+     - 597.7
+     - 554.2
    * - ``core_clk``
      - TT
-     - 409.9
-     - 550.5
-     - 442.9
+     - 388.9
+     - 475.6
+     - 434.6
    * - ``core_clk``
      - FF
-     - 342.0
-     - 491.9
-     - 372.7
+     - 329.0
+     - 406.8
+     - 366.6
    * - ``cfg_clk``
      - SS
-     - 249.0
-     - 287.7
-     - 273.2
+     - 254.6
+     - 350.7
+     - 277.1
    * - ``cfg_clk``
      - TT
-     - 200.1
-     - 229.7
-     - 218.7
+     - 205.1
+     - 283.4
+     - 221.9
    * - ``cfg_clk``
      - FF
-     - 173.2
-     - 200.4
-     - 188.6
+     - 176.6
+     - 246.6
+     - 190.5
 
-All figures of this table are from N3, the first two columns from the Liberty
-views' clock tree paths and the mean from the views sessions. Balance your
-tree so that the registers that exchange data with the block are clocked at
-the block's mean arrival of that corner.
+All figures of this table are estimates from N8. The first two columns are
+the rising clock tree paths of the Liberty views, and the mean is the one
+that each corner's views session prints. Balance your tree so that the
+registers that exchange data with the block are clocked at the block's mean
+arrival of that corner.
+
+Inside the block, ``core_clk`` skew on N8's extracted layout (``make skew``)
+is 83.4 ps at SS, over the block's limit of 80 ps, and 66.3 ps at FF.
 
 The block was closed against these budgets outside it, each counted from the
 mean clock arrival at the block's registers, not from the clock pin:
@@ -246,6 +250,10 @@ give the exact requirement at each pin against the clock pin, so you should
 time the chip with them and read the budgets as the block's side of the
 contract. In shift mode every port has 2 ns.
 
+The through bus's input budget has no margin left in N8. Its worst path,
+from ``thru_in_data[18]`` to the first stage, meets setup at SS by 0.14 ps
+(estimate), so your logic must not take more than the 490 ps.
+
 Resets
 ------
 
@@ -290,9 +298,9 @@ stages. ``thru_out_valid``, ``thru_out_data`` and ``thru_out_side`` repeat
 first stage sits near the north edge and the second near the south edge.
 
 The 273 ``thru_in_`` pins on the north edge stand at the same x as their
-``thru_out_`` pins on the south edge (N3, checked by the pin map's
-generator). An instance placed directly south of another, in the same
-orientation and at the same x, therefore meets the upper instance's
+``thru_out_`` pins on the south edge, from x = 297.276 to 323.388 um (N8,
+checked by the pin map's generator). An instance placed directly south of
+another, in the same orientation and at the same x, therefore meets the upper instance's
 ``thru_out_`` pins with its own ``thru_in_`` pins, and the bus passes both
 instances in four cycles. The budgets of the through bus (490 ps in, 445 ps
 out) no longer apply between the two, and the path from the upper instance's
@@ -315,37 +323,40 @@ Hold it at 0 in functional mode. During shift both clocks run at 100 MHz.
      - Ports
    * - 0 to 13
      - ``core_clk``
-     - 1,825
+     - 1,606
      - ``scan_in[0]`` to ``[13]``, ``scan_out[0]`` to ``[13]``
    * - 14
      - ``core_clk``
-     - 1,812
+     - 1,599
      - ``scan_in[14]``, ``scan_out[14]``
    * - 15
      - ``cfg_clk``
      - 310
      - ``scan_in[15]``, ``scan_out[15]``
 
-These lengths are from the scan check on N3's final netlist, 27,672 flops in
-all. The scan flops have an inverting output, so a chain with an odd number
-of inversions delivers its data inverted at ``scan_out``, which the N3 check
-found for chains 0 to 13.
+These lengths are from the scan check on N8's final netlist, 24,393 flops in
+all, which shifted every chain with no wrong bit. The scan flops have an
+inverting output, so a chain with an odd number of inversions delivers its
+data inverted at ``scan_out``. In N8 this is chain 14 (1,599 inversions),
+and the other chains deliver their data true.
 
-``scan_enable`` has no buffer tree in N3. It reaches 28,085 flop pins
-directly, and its pin capacitance in the views is 33.0 pF at SS (N3). Unless
-the release's views give a smaller load, you must drive it from a buffer
-tree of your own sized for that load. N3's final netlist also has two drivers on each
-``scan_out`` port (the chain's end and the tie cell that held the port before
-scan), which the later stitch removes.
+``scan_enable`` is buffered inside the block. A tree of 1,317 buffers (one
+root at the east-edge pin, 25 trunk, 137 branch and 1,154 leaf buffers)
+drives its 24,691 loads in N8, and the pin capacitance in the SS Liberty
+view is 3.38 fF (N8), so an ordinary cell of yours can drive it. Each
+``scan_out`` port has one driver in N8, as both the scan check and the
+sign-off's structure check find.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, as straps on M7 across
-the whole height of the outline: 34 straps of each, 0.544 um wide, one pair
-every 10.8 um (N3). Connect the chip's M8 grid to every strap with vias
-on V7. The block's signal wiring ends at M7, so M8 and M9 over the outline
-are yours.
+The block has one supply pair, ``VDD`` and ``VSS``, as vertical straps on
+M7 over the height of the standard-cell rows (y from 2.151 to 215.739 um).
+N8 has 32 straps of each, 0.544 um wide, with one pair every 10.8 um. The
+first ``VSS`` strap is centred at x = 4.160 um and the first ``VDD`` strap
+at x = 4.928 um. Connect the chip's M8 grid to every strap with vias on V7.
+The block's signal wiring ends at M7, so M8 and M9 over the outline are
+yours.
 
 .. list-table::
    :header-rows: 1
@@ -355,19 +366,19 @@ are yours.
      - Value
      - Run
    * - Static IR drop inside the block
-     - not yet measured (limit 3% of the supply on each rail)
-     - the release run's ``make signoff`` (its ir check)
+     - not yet measured by sign-off on N8 (limit 3% of the supply on each
+       rail)
+     - N8, ``make signoff`` (its ir check)
    * - Share of the chip's drop budget used by the block
-     - not yet measured
-     - follows from the release run's IR drop
+     - not yet measured by sign-off on N8
+     - follows from N8's IR drop
    * - Power on the sustained workload
-     - not yet measured
-     - the release run's ``make signoff`` (its power check)
+     - not yet measured by sign-off on N8
+     - N8, ``make signoff`` (its power check)
 
-The drop is computed with 4 mW for each 256x256 memory, 2 mW for each
-256x128 and 1.3 mW for each 256x64 (the last interpolated), as the
-specification gives them. Two instances draw from the chip's grid, so budget
-the drop of both where they stand side by side.
+The drop is computed with 4 mW for each 256x256 memory and 2 mW for each
+256x128, as the specification gives them. Two instances draw from the
+chip's grid, so budget the drop of both where they stand side by side.
 
 Memories
 --------
@@ -381,10 +392,10 @@ wrapper:
 
    * - Memory
      - Macro
-     - Count in N3 (45 lanes)
+     - Count in N8
    * - APP, two banks
-     - ``fakeram7_256x256``, ``fakeram_256x64``
-     - 2 and 2
+     - ``fakeram7_256x256``
+     - 2
    * - Channel LLRs
      - ``fakeram7_256x256``
      - 2
@@ -401,13 +412,13 @@ wrapper:
      - ``fakeram_256x128``
      - 1
 
-The release has nine memories. The fakerams ship no layout, so
-``ds_fec.gds`` holds each of them as an empty cell named after its macro
-(``fakeram7_256x256``, ``fakeram_256x128``, ``fakeram_256x64``) at its place.
-You must merge a layout for each of these three cells into the chip's GDS
-before DRC and LVS of the chip. Their Liberty views are typical only, so the
-block derates their delays by 10%, and every timing figure through a memory
-is an estimate. The timing views carry the memories' delays without that
+The nine memories of N8 are seven ``fakeram7_256x256`` and two
+``fakeram_256x128``. The fakerams ship no layout, so ``ds_fec.gds`` holds
+each of them as an empty cell named after its macro at its place. You must
+merge a layout for each of these two cells into the chip's GDS before DRC
+and LVS of the chip. Their Liberty views are typical only, so the block
+derates their delays by 10%, and every timing figure through a memory is an
+estimate. The timing views carry the memories' delays without that
 derate.
 
 Two instances
@@ -420,9 +431,14 @@ origin on a multiple of 0.048 um in x and y, so that its M4 and M5 pins sit
 on the chip's tracks, and keep the 2.16 um keep-out around each outline. The
 two instances may abut north to south to chain the through bus, as described
 under Through bus, or stand apart, each with its own through-bus wiring.
+Note that the outline's height in N8 (217.890 um) is not a multiple of
+0.048 um, so of two abutting instances only one can have its origin on that
+grid in y, and the other's M4 pins on the west and east edges stand off the
+chip's M4 tracks.
 
 Each instance's subcarrier port faces west and its MAC, register, clock,
 reset and scan pins face east, so the logic that drives the subcarrier port
-belongs to the west of each instance and the MAC to the east. Clock each instance from its own branch of the
-chip's tree, balanced to the mean arrivals under Clocks, and give each its
-own reset pins or a reset tree that meets the minimum length at both.
+belongs to the west of each instance and the MAC to the east. Clock each
+instance from its own branch of the chip's tree, balanced to the mean
+arrivals under Clocks, and give each its own reset pins or a reset tree that
+meets the minimum length at both.
