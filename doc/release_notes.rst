@@ -11,8 +11,11 @@ the MAC's upstream-transmit bus. The chip holds two instances.
 Contents
 --------
 
-The release is a commit of the project, named below by the release run, and
-the views that you build from it.
+Release 1.0 is commit 4d4c117 of the project with its run N8. N8 took the
+RTL of commit 33c9a69 (36 lanes, nine memories), which 4d4c117 carries
+unchanged along with its constraints, through the flow of 4d4c117. N8 is
+signed off by ``make signoff`` from a clean checkout of 4d4c117, and you
+build the views from that commit's final database.
 
 .. list-table::
    :header-rows: 1
@@ -29,6 +32,10 @@ the views that you build from it.
    * - Documents
      - the specification, the interface description, the integration guide,
        the pin map, and the stall and broadcast nets
+   * - Memories
+     - seven ``fakeram7_256x256`` (APP, channel LLRs, check-message signs,
+       profiles) and two ``fakeram_256x128`` (check-message magnitudes,
+       hard decisions), each behind a wrapper
    * - Views (built, not committed)
      - GDS, abstract LEF, Liberty at SS, TT and FF, final netlist with the
        scan chains, SPEF for each corner, SDC for each mode
@@ -52,6 +59,18 @@ OpenROAD session of its own, with one corner loaded. The integration guide
 (Integrating ds_fec, Views) says what each view holds and what it leaves to
 the top.
 
+On N8's views ``make views_check`` ended ``VIEWS CHECK FAIL: liberty``. The
+LEF matched the DEF on all 819 pins (346.086 x 217.890 um, 32 straps each of
+``VDD`` and ``VSS`` on M7), and the netlist matched the RTL on its 36 ports.
+The Liberty comparison could not run, so the N8 Liberty views are not
+checked against OpenSTA::
+
+   [liberty] ERROR cfg_rst_n is still bounded by a path delay
+   [liberty] RESULT FAIL (check could not run)
+
+The check lifts the constraints' path delay on the reset pins before it
+compares them, and on N8 the bound on ``cfg_rst_n`` remained.
+
 What is closed
 --------------
 
@@ -62,74 +81,135 @@ These hold for the release independently of its layout:
   matches the bit-true model in the unit and top-level testbenches.
 * The interface is that of the interface description, including the through
   bus's fixed two cycles on every bit and the reset rules.
-* The MAC port slice keeps ``mac_ready`` to its own registers, at most three
-  logic cells deep (run M1, ``make check_mac``).
-* The views are built and checked by ``make views`` and ``make views_check``
-  from any final database.
+* The views are built by ``make views`` from any final database. Their
+  check closes only for the LEF and the netlist on N8 (see above).
+
+These are closed on N8's layout:
+
+* Detailed route converged to 0 markers in nine passes (2 h 15 min at 10
+  threads).
+* Setup in functional mode at SS is met in the flow's final timing, by
+  +0.14 ps with a TNS of 0 (estimate, OpenRCX extraction). The worst path is the through-bus input
+  ``thru_in_data[18]`` into the first stage.
+* The scan check passed on N8's final netlist: 16 chains, 24,393 flops, 0
+  misses. ``scan_enable`` is driven by its own tree of 1,317 buffers, and
+  each ``scan_out`` has one driver.
+* The die is 75,409 um2, within the 77,000 um2 goal.
 
 Release figures
 ---------------
 
-The figures of this table come from the release run's ``make signoff``
-(which runs ``make checks`` after sign-off) and ``make views_check``, and are
-entered from that run's records. The run that made them is named in the last
-row.
+Every figure of this table is from run N8. The timing, skew and power
+figures rest on the memories' typical-only models and are estimates. Slack
+is the flow's final timing on OpenRCX parasitics in functional mode, skew
+is ``make skew`` on the same extraction, the cycle counts are from the
+sign-off's testbench, and the checks ran on N8's final layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 24 42
 
    * - Target
      - Limit
-     - Release run
+     - N8
    * - Sign-off verdict
      - ``SIGNOFF PASS``
-     -
+     - not yet entered, because the sign-off of N8 had not ended
    * - Cycles per codeword, sustained workload
      - at most 8,400
-     -
+     - 7,595
    * - Lone codeword latency
      - at most 14,000 cycles
-     -
-   * - Setup slack at SS, both modes
+     - 13,266 cycles
+   * - Setup slack at SS
      - no violation
-     -
-   * - Hold slack at FF, both modes
+     - +0.14 ps, TNS 0 (functional mode). The flow does not time shift
+       mode.
+   * - Hold slack
      - no violation
-     -
-   * - ``core_clk`` skew at SS and FF (``make skew``)
+     - -8.9 ps at SS and -28.0 ps at FF (functional mode), on the channel
+       buffer memory's write data ``wd_in``. The flow does not time shift
+       mode.
+   * - ``core_clk`` skew (``make skew``)
      - 80 ps
-     -
+     - 83.4 ps at SS (fails), 66.3 ps at FF
+   * - Detailed route
+     - no marker
+     - 0 markers after nine passes
    * - Die area
      - at most 77,000 um2
-     -
+     - 75,409 um2 (346.086 x 217.890 um)
    * - Utilization (``check_utilization``)
      - at most 54%
-     -
+     - 56.7% (fails)
+   * - SLVT share (``check_vt``)
+     - at most 35% of standard cells
+     - 6.7%
    * - Static IR drop
      - 3% of the supply on each rail
-     -
+     - not yet measured by sign-off on N8
    * - Power on the sustained workload
      - reported
-     -
+     - not yet measured by sign-off on N8
    * - DRC and LVS
      - clean
-     -
+     - not yet entered (see What is open for the items reported so far)
    * - Project checks (``make checks``)
      - ``CHECKS PASS``
-     -
+     - ``CHECKS FAIL: utilization mac``
    * - View checks (``make views_check``)
      - ``VIEWS CHECK PASS``
-     -
-   * - Stall and broadcast nets (generated page)
+     - ``VIEWS CHECK FAIL: liberty``
+   * - Stall and broadcast nets (``check_broadcast``)
      - no negative slack
-     -
+     - 0 of 458 nets miss, worst ``u_core.rotation_high[18]`` at +2.9 ps
    * - Release run and commit
      -
-     -
+     - N8, commit 4d4c117 (RTL of 33c9a69)
+
+The design is not signed off. Release 1.0 counts as signed off only once
+the verdict line of its ``make signoff`` reads ``SIGNOFF PASS``, and N8
+already misses the skew, utilization, hold, MAC port and view checks above.
 
 What is open
 ------------
+
+These points are open on N8:
+
+* Hold fails in functional mode by up to 28.0 ps at FF on the channel
+  buffer memory's write data. The ECO of N8 swaps threshold voltage only,
+  because rerouting its nets made the router start over on the whole block,
+  so it inserted no hold buffer.
+* ``core_clk`` skew is 83.4 ps at SS, 3.4 ps over its limit.
+* Utilization is 56.7% against the project's limit of 54%.
+* ``check_mac`` finds 14 misses on N8. Each ``mac_info_bits`` register has
+  4 logic cells before its D pin, where the MAC port slice allows 3. Whether
+  the check takes these registers for the slice's by mistake or logic was
+  moved in front of them has not been traced.
+* The Liberty views of N8 are not checked against OpenSTA, because the
+  comparison stopped on the path delay of ``cfg_rst_n`` (see Building the
+  views).
+* The stall and broadcast page (Stall and broadcast nets) is not generated
+  from N8. ``check_broadcast`` passed on N8 with the figures above.
+
+The sign-off of N8 had not ended when these notes were entered. The checks that
+had reported by then show these faults, which the verdict will carry:
+
+* The grid check fails. 12,144 supply pins of cells added late in the flow
+  are on no net of their kind (for example those of
+  ``clkbuf_regs_0_core_clk``).
+* The LVS check is open. 61 of 117,458 nets are open, among them
+  ``thru_in_data[101]``, whose hold buffer's input on M1 does not reach the
+  port, and 23 wires, vias or pins of the database are missing from the
+  GDS. The kit has no LVS deck, so the check traced the GDS's metal and vias
+  to the cells' pins and extracted no device.
+* The DRC check is open with 6 of its 8 items failing on the sampled
+  windows, for example 38,298 markers of V1.M2.EN.2 and 2,272 of M3.S.6.
+* The structure check fails only on the pending list's row for the
+  ``scan_out`` drivers, under which nothing fails any more.
+
+The timing, electrical, clock, power and IR results of that sign-off are
+not entered here.
 
 These points are open whatever the release run gives:
 
@@ -147,7 +227,3 @@ These points are open whatever the release run gives:
   cells that the chip must fill.
 * The Liberty views carry no clock uncertainty or on-chip variation and one
   clock-to-output per output (the late one), as OpenSTA writes them.
-
-Items that only the release run can close or leave open, such as routing,
-slack, skew, IR drop and the check results, are listed with that run's
-figures in ``signoff/pending`` and in the table above.
