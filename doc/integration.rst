@@ -10,8 +10,8 @@ through bus, scan, power and memories.
 
 The figures of this guide come from run N8, the release run: the 36-lane
 RTL of commit 33c9a69 with nine memories, taken through the flow of commit
-4d4c117. Every timing figure rests on the memories' timing models, which
-have a typical view only, and is therefore an estimate.
+4d4c117. Every timing, power and memory figure rests on the memories'
+models, which have a typical view only, and is therefore an estimate.
 
 Views
 -----
@@ -55,8 +55,7 @@ A view's clock-to-output is the late one, and the block's early
 clock-to-output is lower. Hold at the top on paths from the block's outputs
 is therefore optimistic when you time against the views. The difference was
 not measured on N8, because the Liberty comparison of ``make views_check``
-could not run to its end on N8 and reported no figure (see the release
-notes). Time hold on those paths flat, with the netlist and SPEF, or keep a
+could not run to its end and reported no figure (see the release notes). Time hold on those paths flat, with the netlist and SPEF, or keep a
 margin of your own.
 
 The kit has one set of extraction rules, so the three SPEF files are the
