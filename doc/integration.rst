@@ -259,11 +259,10 @@ Resets
 Each reset pin is asynchronous to both clocks and is sampled by a two-flop
 synchronizer in its own domain. The domain enters reset on the third rising
 edge of its clock after the pin falls and leaves it on the third edge after
-the pin rises. Hold each pin low for at least 8 cycles of its own clock. At
-power-up, assert both resets together and release ``core_rst_n`` no earlier
-than ``cfg_rst_n``, because the core domain's side of the register crossing
-samples a request that is known only once the register domain has been
-reset.
+the pin rises. Hold each pin low for at least 8 cycles of its own clock. The
+resets can be released in either order: the core side of the register
+crossing ignores the crossing request while ``cfg_rst_n``, synchronized on
+``core_clk``, is low.
 
 .. list-table::
    :header-rows: 1

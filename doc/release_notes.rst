@@ -11,11 +11,12 @@ the MAC's upstream-transmit bus. The chip holds two instances.
 Contents
 --------
 
-Release 1.0 is commit 4d4c117 of the project with its run N8. N8 took the
-RTL of commit 33c9a69 (36 lanes, nine memories), which 4d4c117 carries
-unchanged along with its constraints, through the flow of 4d4c117. N8 is
-signed off by ``make signoff`` from a clean checkout of 4d4c117, and you
-build the views from that commit's final database.
+Release 1.0 has not been made yet. Its candidate is run N8, which took the
+RTL of commit 33c9a69 (36 lanes, nine memories) through the flow of commit
+4d4c117, and whose sign-off is ``make signoff`` from a clean checkout of
+4d4c117. N8's layout has 61 nets without wires and its Liberty views are not
+checked, so it is not handed over. This page gives what the release holds and
+the state of N8.
 
 .. list-table::
    :header-rows: 1
@@ -183,43 +184,34 @@ These points are open on N8:
 * ``core_clk`` skew is 83.4 ps at SS, 3.4 ps over its limit.
 * Utilization is 56.7% against the project's limit of 54%.
 * ``check_mac`` finds 14 misses on N8. Each ``mac_info_bits`` register has
-  4 logic cells before its D pin, where the MAC port slice allows 3. Whether
-  the check takes these registers for the slice's by mistake or logic was
-  moved in front of them has not been traced.
+  4 logic cells after ``mac_ready`` (the port's open term, the load, the hold
+  mux and the synchronous reset), where the specification allows 3. The fix
+  is an RTL change that lets ``mac_ready`` select between next values
+  computed from registered state.
 * The Liberty views of N8 are not checked against OpenSTA, because the
   comparison stopped on the path delay of ``cfg_rst_n`` (see Building the
   views).
-* The stall and broadcast page (Stall and broadcast nets) is not generated
-  from N8. ``check_broadcast`` passed on N8 with the figures above.
 
-The sign-off of N8 had not ended when these notes were entered. The checks that
-had reported by then show these faults, which the verdict will carry:
+The sign-off of N8 adds these faults (its verdict and figures are in the
+README):
 
-* The grid check fails. 12,144 supply pins of cells added late in the flow
-  are on no net of their kind (for example those of
-  ``clkbuf_regs_0_core_clk``).
-* The LVS check is open. 61 of 117,458 nets are open, among them
-  ``thru_in_data[101]``, whose hold buffer's input on M1 does not reach the
-  port, and 23 wires, vias or pins of the database are missing from the
-  GDS. The kit has no LVS deck, so the check traced the GDS's metal and vias
-  to the cells' pins and extracted no device.
-* The DRC check is open with 6 of its 8 items failing on the sampled
-  windows, for example 38,298 markers of V1.M2.EN.2 and 2,272 of M3.S.6.
-* The structure check fails only on the pending list's row for the
-  ``scan_out`` drivers, under which nothing fails any more.
-
-The timing, electrical, clock, power and IR results of that sign-off are
-not entered here.
+* LVS and parasitics: 61 of 117,458 nets have no wire at all, among them
+  ``thru_in_data[101]`` from its port to its hold buffer, and 23 wires of the
+  database are missing from the GDS. The kit has no LVS deck, so the check
+  traced the GDS's metal and vias to the cells' pins and extracted no device.
+* DRC: 6 of 8 items fail on the sampled windows, for example 38,298
+  markers of V1.M2.EN.2 and 2,272 of M3.S.6.
+* Setup misses by 4.8 ps at SS on 24 through-bus input paths.
+* Slew is over the limit on 297 pins at SS, the worst on the unrouted nets.
+* Grid and IR drop: 12,144 supply pins of clock cells were on no net, so the
+  IR drop was not measured. The flow has connected them since N8.
 
 These points are open whatever the release run gives:
 
 * The code tables, the positions of the absent bits of a shortened codeword
   and the constellation mappings are not confirmed against the DOCSIS 3.1
   Physical Layer Specification (specification, Open items).
-* A top that releases ``core_rst_n`` before ``cfg_rst_n`` at power-up can
-  start with a spurious register commit, because the register bridge samples
-  an uninitialised request. The interface description forbids that order.
-* Three mutants survive the top-level testbench with the bars met, and the
+* Four mutants survive the top-level testbench with the bars met, and the
   top-level testbench never stalls the decoder. Stalls are exercised by the
   decoder unit testbench only.
 * The memories' Liberty views are typical only, so every timing figure
