@@ -364,14 +364,15 @@ yours.
      - Value
      - Run
    * - Static IR drop inside the block
-     - not yet measured by sign-off on N8 (limit 3% of the supply on each
-       rail)
+     - not measured on N8, because the clock cells' supply pins were on no
+       net in its final database (limit 3% of the supply on each rail)
      - N8, ``make signoff`` (its ir check)
    * - Share of the chip's drop budget used by the block
-     - not yet measured by sign-off on N8
+     - not measured on N8
      - follows from N8's IR drop
    * - Power on the sustained workload
-     - not yet measured by sign-off on N8
+     - 150.7 mW, of which 62.1 mW in the memories and 38.1 mW in the clock
+       network (an estimate)
      - N8, ``make signoff`` (its power check)
 
 The drop is computed with 4 mW for each 256x256 memory and 2 mW for each

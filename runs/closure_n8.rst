@@ -165,7 +165,41 @@ folder, so that every stage was reused by its stamp and only the sign-off
 and the project checks ran. The checkout did not sit beside the locked
 limits, so the lock check read nothing (N/A). Lines of the summary::
 
-SIGNOFF_LINES
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  size         2 of 2 items passed, 64 s
+    FAIL  structure    7 of 8 items passed, 69 s
+    PASS  design       14 of 14 items passed, 77 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 157 s
+    PASS  bench        16 of 16 items passed, 194 s
+    PASS  coverage     3 of 3 items passed, 268 s
+    FAIL  grid         6 of 7 items passed, 356 s
+    PASS  mutants      2 of 2 items passed, 541 s
+    PASS  gatesim      24 of 24 items passed, 611 s
+    OPEN  lvs          5 of 7 items passed, 661 s
+    PASS  placement    4 of 4 items passed, 897 s
+    PASS  crossings    8 of 8 items passed, 900 s
+    OPEN  drc          2 of 8 items passed, 1172 s
+    PASS  rtl          7 of 7 items passed, 1282 s
+    PASS  macros       11 of 11 items passed, 2061 s
+    OPEN  electrical   1 of 13 items passed, 2492 s
+    FAIL  parasitics   0 of 3 items passed, 2495 s
+    OPEN  slack        29 of 36 items passed, 2501 s
+    PASS  corners      11 of 11 items passed, 2501 s
+    FAIL  power        4 of 5 items passed, 3549 s
+    OPEN  ir           0 of 1 items passed, 3550 s
+    PASS  exceptions   3 of 3 items passed, 4274 s
+    PASS  constrained  19 of 19 items passed, 4275 s
+    FAIL  clocks       16 of 17 items passed, 4275 s
+    PASS  sdc          21 of 21 items passed, 4276 s
+    OPEN  routing      4 of 20 items passed, 5033 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       6 of 18 items passed, 0 s
+    SIGNOFF FAIL ds_fec (not signed off): 16 passed; failed: structure, grid, p
 
 The 61 nets without parasitics are the same 61 nets that LVS finds open:
 each has no wire at all in the routed database (``thru_in_data[101]``,
@@ -186,6 +220,14 @@ An ECO that stopped short of ending the global router's incremental mode was
 tried as well, on the idea that ending it had dropped the swapped cells'
 wires. Its final DEF was identical to N8's, so that was not the cause, and
 the ECO script was left as it ran.
+
+Sign-off's figures: setup -4.8 ps at SS (24 through-bus input endpoints),
+hold -28.0 ps at FF, core_clk skew 81.3 ps, clock slew 54.6 ps at worst,
+workload power 150.7 mW (62.1 mW of it the memories, an estimate), 37,456
+router-rule markers found by the routing check (23,926 M2 minimum area,
+6,103 M3 corner spacing, 1,829 M4 and 709 M2 corner spacing and a few
+end-of-line), although the router itself reported none. The record check
+fails because ``runs/signoff.csv`` still holds N3's figures.
 
 Not done here
 -------------

@@ -39,10 +39,11 @@ The signal layers of N8's routed GDS are shown in `doc/ds_fec_routed.png`
 | Utilization | at most 54% (project check) | 56.7% on the final layout (hold and tree cells on top of 51.9% at the start) | N8 (`check_utilization`) |
 | SLVT share | at most 35% of cells | 6.7% of standard cells | N8 (`check_vt`) |
 | Slew | Liberty's limits | 297 pins over the slew limit at SS, the worst on the 61 unrouted nets (5.99 ns); 2 pins over the capacitance limit (`cfg_rdata[31]`, 58.7 fF) | N8 sign-off |
-| Static IR drop | 3% per rail | IR_DROP | N8 sign-off |
+| Static IR drop | 3% per rail | not measured: the clock cells' supply pins were on no net (fixed in the flow since) | N8 sign-off |
+| Workload power | reported | 150.7 mW (62.1 mW of memories, an estimate) | N8 sign-off |
 | Setup and hold in `shift` mode | no violation | setup met; hold as in functional mode | N8 sign-off |
 | DRC, LVS | clean | DRC: 6 of 8 window-sample items fail (38,298 V1.M2.EN.2, 2,272 M3.S.6, 312 M2.S.6 and others); LVS: 61 nets without any wire, 23 database wires missing from the GDS | N8 sign-off |
-| Full `signoff run` | SIGNOFF PASS | VERDICT | N8 sign-off (`make signoff` from a clean checkout of 4d4c117) |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 16 checks passed; failed or open: structure and clocks (stale pending rows, now removed), grid, power (stale row), parasitics, record, routing, IR, DRC, LVS, slack, electrical | N8 sign-off (`make signoff` from a clean checkout of 4d4c117) |
 
 Figures that rest on the fakeram models, which have a typical view only, are
 estimates. Run N8 is the 36-lane RTL of 33c9a69 laid out with the flow of
@@ -70,12 +71,12 @@ before `synth` (`runs/rtl_check.rst`).
 
 The last full sign-off is that of run N8, `make signoff` from a clean
 checkout of 4d4c117 (the frozen RTL laid out by that commit's flow), and it
-gave VERDICT_LINE. N8 is the first routed layout of the 36-lane design. Its
+gave SIGNOFF FAIL with 16 checks passed. N8 is the first routed layout of the 36-lane design. Its
 detailed route converged with no marker left (nine passes,
 `runs/closure_n8.rst`), setup closed on the flow's own extraction after an
 ECO of 24 threshold-voltage swaps, and the project's scan, reset, SLVT,
 through-bus and broadcast checks pass on its final layout. Open on N8, each
-with its figure and cause in `signoff/pending`: OPEN_LIST. Release 1.0 has
+with its figure and cause in `signoff/pending`: 61 nets without wires (LVS, parasitics and the worst slew pins), 37,456 router-rule markers that the sign-off finds in the routed database and the DRC window failures, setup -4.8 ps and hold -28.0 ps, the supply pins of the clock cells (fixed in the flow after the run), the IR drop that those pins kept from being measured, skew 81.3 ps in sign-off and 83.4 ps by `make skew`, utilization 56.7%, `check_mac` and the views check's Liberty comparison. Release 1.0 has
 not been made, because its run must pass the views check and a layout with
 open nets is not one to hand over.
 
