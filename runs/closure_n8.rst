@@ -232,6 +232,13 @@ fails because ``runs/signoff.csv`` still holds N3's figures.
 Not done here
 -------------
 
+``make signoff`` runs the project's checks after the sign-off, and that part
+was still writing its netlist when the session's runs were stopped. The same
+checks had run on the same final database beside the sign-off (``make
+checks CHECKS_OUT=build/checks_n8final``), with the results given in the
+README. The IR-drop analysis of the rebuilt final stage with its supplies
+connected was started and had not finished either.
+
 The split's rule leaves some clock buffer inputs above 50 ps of slew at SS.
 Sign-off's clock slew limit (60 ps at TT) applies at clock pins, and this run
 does not show whether it counts buffer inputs.
