@@ -107,9 +107,19 @@ def read_liberty(path):
     return pins
 
 
-def arc(pin, kind):
-    found = [entry for entry in pin["arcs"] if entry["type"] == kind]
+def arc(pin, kind, related=None):
+    found = [entry for entry in pin["arcs"]
+             if entry["type"] == kind and (related is None or entry["related"] == related)]
     return found[0] if found else None
+
+
+def related_clocks(pin):
+    """The clocks that an input's setup arcs count from, in the Liberty's order."""
+    clocks = []
+    for entry in pin["arcs"]:
+        if entry["type"] == "setup_rising" and entry["related"] not in clocks:
+            clocks.append(entry["related"])
+    return clocks
 
 
 def interface(name):
@@ -205,7 +215,9 @@ def check_corner(arguments, corner):
         say(TAG, f"  {group} {direction}s: {len(names)} with arcs, sampled {', '.join(chosen)}")
     for direction, name in samples:
         if direction == "input":
-            lines.append(f"input {name} {arc(pins[name], 'setup_rising')['related']}")
+            # An input with arcs to both clocks (cfg_rst_n) is measured against each
+            for clock in related_clocks(pins[name]):
+                lines.append(f"input {name} {clock}")
         else:
             index, _ = arc(pins[name], "rising_edge")["tables"]["cell_rise"]
             if not index:
@@ -226,17 +238,20 @@ def check_corner(arguments, corner):
     for direction, name in samples:
         pin = pins[name]
         if direction == "input":
-            checks = [("setup", "setup_rising", "rise_constraint", "rise"),
-                      ("setup", "setup_rising", "fall_constraint", "fall")]
-            # A missing hold arc is judged with the bare ports below
-            if arc(pin, "hold_rising"):
-                checks += [("hold", "hold_rising", "rise_constraint", "rise"),
-                           ("hold", "hold_rising", "fall_constraint", "fall")]
+            checks = []
+            for clock in related_clocks(pin):
+                checks += [("setup", "setup_rising", "rise_constraint", "rise", clock),
+                           ("setup", "setup_rising", "fall_constraint", "fall", clock)]
+                # A missing hold arc is judged with the bare ports below
+                if arc(pin, "hold_rising", clock):
+                    checks += [("hold", "hold_rising", "rise_constraint", "rise", clock),
+                               ("hold", "hold_rising", "fall_constraint", "fall", clock)]
         else:
-            checks = [("output", "rising_edge", "cell_rise", "rise"),
-                      ("output", "rising_edge", "cell_fall", "fall")]
-        for kind, liberty_type, table, transition in checks:
-            entry = arc(pin, liberty_type)
+            checks = [("output", "rising_edge", "cell_rise", "rise", None),
+                      ("output", "rising_edge", "cell_fall", "fall", None)]
+        for base_kind, liberty_type, table, transition, clock in checks:
+            kind = base_kind if clock is None else f"{base_kind}:{clock}"
+            entry = arc(pin, liberty_type, clock)
             if entry is None:
                 misses.append(f"{corner} {name}: no {liberty_type} arc")
                 continue
@@ -269,7 +284,7 @@ def check_corner(arguments, corner):
             if difference > allowed:
                 misses.append(f"{corner} {name}: {kind} {transition} {liberty_value:.2f} ps in the Liberty, "
                               f"{sta_value:.2f} ps in OpenSTA ({difference:.2f} ps apart, {allowed:.2f} allowed)")
-            if kind == "output":
+            if base_kind == "output":
                 early = measured.get((name, "output_early", transition))
                 if early and early[0] not in ("none", "missing"):
                     gap = sta_value - float(early[0])

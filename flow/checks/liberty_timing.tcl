@@ -56,11 +56,13 @@ puts "\[liberty\] clock uncertainty and derates set to none, as in the timing mo
 unset_path_exceptions -setup -from [all_inputs]
 puts "\[liberty\] path delays from the ports lifted"
 
-# Worst path end of one transition at a port, or none
-proc worst_end {side direction transition port} {
+# Worst path end of one transition at a port, or none; from an input, only
+# to the registers of the clock given
+proc worst_end {side direction transition port {clock ""}} {
   set option [expr {$direction eq "from" ? "-${transition}_from" : "-${transition}_to"}]
+  set to [expr {$clock eq "" ? {} : [list -to [get_clocks $clock]]}]
   set worst ""
-  foreach end [find_timing_paths $option [get_ports $port] -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+  foreach end [find_timing_paths $option [get_ports $port] {*}$to -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
     if {[$end is_unconstrained]} continue
     if {$worst eq "" || [$end slack] < [$worst slack]} {
       set worst $end
@@ -96,22 +98,25 @@ foreach line $lines {
       puts "\[liberty\] MEASURE $port bare $kind timed $found held [expr {$held in {"" X} ? "none" : $held}] use $use"
     }
   } elseif {$direction eq "input"} {
+    # Counted from the clock of the arc, so that a path to that clock's
+    # registers is a path within one clock, and measured to those registers
+    # only: the bounds between the clocks stay on paths to the other clock's.
     set_input_delay 0 -clock $detail [get_ports $port]
     foreach transition {rise fall} {
-      set end [worst_end max from $transition $port]
+      set end [worst_end max from $transition $port $detail]
       if {$end ne "" && [$end is_path_delay]} {
         fail_to_run "$port is still bounded by a path delay"
       }
       if {$end eq ""} {
-        puts "\[liberty\] MEASURE $port setup $transition none"
+        puts "\[liberty\] MEASURE $port setup:$detail $transition none"
       } else {
-        puts "\[liberty\] MEASURE $port setup $transition [picoseconds [expr {[[$end target_clk] period] - [$end slack]}]]"
+        puts "\[liberty\] MEASURE $port setup:$detail $transition [picoseconds [expr {[[$end target_clk] period] - [$end slack]}]]"
       }
-      set end [worst_end min from $transition $port]
+      set end [worst_end min from $transition $port $detail]
       if {$end eq ""} {
-        puts "\[liberty\] MEASURE $port hold $transition none"
+        puts "\[liberty\] MEASURE $port hold:$detail $transition none"
       } else {
-        puts "\[liberty\] MEASURE $port hold $transition [picoseconds [expr {-[$end slack]}]]"
+        puts "\[liberty\] MEASURE $port hold:$detail $transition [picoseconds [expr {-[$end slack]}]]"
       }
     }
   } else {
