@@ -38,7 +38,8 @@ INPUTS_grt := flow/scripts/global_route.tcl flow/scripts/clock_network.tcl
 INPUTS_route := flow/scripts/detail_route.tcl
 SETTINGS_route = ROUTE_END_ITER=$(ROUTE_END_ITER)
 INPUTS_fill := flow/scripts/fill.tcl
-INPUTS_eco := flow/scripts/eco.tcl flow/scripts/clock_network.tcl
+INPUTS_eco_extract := flow/scripts/eco_extract.tcl
+INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/clock_network.tcl flow/scripts/skew_eco.tcl
 SETTINGS_eco = ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 INPUTS_final := flow/scripts/final.tcl
 SETTINGS_final = FINAL_INPUT=$(FINAL_INPUT)
@@ -112,8 +113,14 @@ $(BUILD)/6_1_fill.odb: $(BUILD)/5_2_route.odb $(STAMPS)/fill
 	$(STAGE) STAGE_INPUT=5_2_route.odb $(OPENROAD) flow/scripts/fill.tcl -log $(BUILD)/6_1_fill.log
 
 # ECO on the filled layout; ECO_SPEF_DIR may name a sign-off run's parasitics folder
-$(BUILD)/6_2_eco.odb: $(BUILD)/6_1_fill.odb $(STAMPS)/eco
+# The ECO's own extraction is a file of its own, so that a changed ECO script
+# reads the same parasitics again
+$(BUILD)/6_2_eco_input.spef: $(BUILD)/6_1_fill.odb $(STAMPS)/eco_extract
+	$(STAGE) STAGE_INPUT=6_1_fill.odb $(OPENROAD) flow/scripts/eco_extract.tcl -log $(BUILD)/6_2_eco_extract.log
+
+$(BUILD)/6_2_eco.odb: $(BUILD)/6_1_fill.odb $(if $(ECO_SPEF_DIR),,$(BUILD)/6_2_eco_input.spef) $(STAMPS)/eco
 	$(STAGE) STAGE_INPUT=6_1_fill.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(OPENROAD) flow/scripts/eco.tcl -log $(BUILD)/6_2_eco.log
+	$(STAGE) STAGE_INPUT=6_2_eco_placed.odb $(OPENROAD) flow/scripts/eco_route.tcl -log $(BUILD)/6_2_eco_route.log
 
 # FINAL_INPUT=6_1_fill.odb leaves the ECO out
 FINAL_INPUT ?= 6_2_eco.odb
