@@ -39,7 +39,7 @@ INPUTS_route := flow/scripts/detail_route.tcl
 SETTINGS_route = ROUTE_END_ITER=$(ROUTE_END_ITER)
 INPUTS_fill := flow/scripts/fill.tcl
 INPUTS_eco_extract := flow/scripts/eco_extract.tcl
-INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/clock_network.tcl flow/scripts/skew_eco.tcl
+INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/hold_vt.tcl flow/scripts/clock_network.tcl
 SETTINGS_eco = ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 INPUTS_final := flow/scripts/final.tcl
 SETTINGS_final = FINAL_INPUT=$(FINAL_INPUT)
@@ -120,7 +120,7 @@ $(BUILD)/6_2_eco_input.spef: $(BUILD)/6_1_fill.odb $(STAMPS)/eco_extract
 
 $(BUILD)/6_2_eco.odb: $(BUILD)/6_1_fill.odb $(if $(ECO_SPEF_DIR),,$(BUILD)/6_2_eco_input.spef) $(STAMPS)/eco
 	$(STAGE) STAGE_INPUT=6_1_fill.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(OPENROAD) flow/scripts/eco.tcl -log $(BUILD)/6_2_eco.log
-	$(STAGE) STAGE_INPUT=6_2_eco_placed.odb $(OPENROAD) flow/scripts/eco_route.tcl -log $(BUILD)/6_2_eco_route.log
+	$(STAGE) STAGE_INPUT=6_1_fill.odb $(OPENROAD) flow/scripts/eco_apply.tcl -log $(BUILD)/6_2_eco_apply.log
 
 # FINAL_INPUT=6_1_fill.odb leaves the ECO out
 FINAL_INPUT ?= 6_2_eco.odb
