@@ -204,8 +204,10 @@ skew: $(BUILD)/$(SKEW_INPUT) flow/scripts/clock_skew.tcl
 	done; exit $$status
 
 # Full sign-off from synthesis, then the project's own checks
+# The run writes its figures to runs/signoff.csv (--record), which is
+# committed with the run that made it
 signoff: $(BUILD)/6_final.gds
-	signoff run signoff/ds_fec.toml --out build/signoff/full; status=$$?; \
+	signoff run signoff/ds_fec.toml --record --out build/signoff/full; status=$$?; \
 	$(MAKE) checks && exit $$status
 
 # Floorplan and scan check on the globally placed design
