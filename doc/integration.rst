@@ -8,10 +8,14 @@ downstream OFDM channel. This guide tells you what the block needs from the
 chip and what it gives you in return: its views, pins, clocks, resets,
 through bus, scan, power and memories.
 
-The figures of this guide come from run N8, the release run: the 36-lane
-RTL of commit 33c9a69 with nine memories, taken through the flow of commit
-4d4c117. Every timing, power and memory figure rests on the memories'
-models, which have a typical view only, and is therefore an estimate.
+The figures of this guide come from run N9, the release run. N9 is run N8's
+layout (the 36-lane RTL of commit 33c9a69 with nine memories, taken through
+detailed routing and fill by the flow of commit 4d4c117) with the ECO and
+final stage of commit 318ec7f, which swap the threshold voltage of 132 cells
+and change no place, pin or wire. Figures marked N8 (outline, pins, straps,
+clock tree, scan chains) are therefore those of N9 as well. Every timing,
+power and memory figure rests on the memories' models, which have a typical
+view only, and is therefore an estimate.
 
 Views
 -----
@@ -53,10 +57,11 @@ nets and the uncertainties under Clocks.
 
 A view's clock-to-output is the late one, and the block's early
 clock-to-output is lower. Hold at the top on paths from the block's outputs
-is therefore optimistic when you time against the views. The difference was
-not measured on N8, because the Liberty comparison of ``make views_check``
-could not run to its end and reported no figure (see the release notes). Time hold on those paths flat, with the netlist and SPEF, or keep a
-margin of your own.
+is therefore optimistic when you time against the views. On N9's views the
+early clock-to-output lies up to 34.9 ps below the late one at SS, 25.5 ps
+at TT and 20.4 ps at FF, at ``scan_out[0]`` (``make views_check``). Time
+hold on those paths flat, with the netlist and SPEF, or keep a margin of
+that size.
 
 The kit has one set of extraction rules, so the three SPEF files are the
 same extraction under three names.
@@ -164,13 +169,13 @@ the clock pin to the registers, is:
    * - ``core_clk``
      - TT
      - 388.9
-     - 475.6
+     - 476.3
      - 434.6
    * - ``core_clk``
      - FF
      - 329.0
-     - 406.8
-     - 366.6
+     - 407.4
+     - 366.7
    * - ``cfg_clk``
      - SS
      - 254.6
@@ -187,14 +192,14 @@ the clock pin to the registers, is:
      - 246.6
      - 190.5
 
-All figures of this table are estimates from N8. The first two columns are
+All figures of this table are estimates from N9. The first two columns are
 the rising clock tree paths of the Liberty views, and the mean is the one
 that each corner's views session prints. Balance your tree so that the
 registers that exchange data with the block are clocked at the block's mean
 arrival of that corner.
 
-Inside the block, ``core_clk`` skew on N8's extracted layout (``make skew``)
-is 83.4 ps at SS, over the block's limit of 80 ps, and 66.3 ps at FF.
+Inside the block, ``core_clk`` skew on N9's extracted layout (``make skew``)
+is 83.4 ps at SS, over the block's limit of 80 ps, and 66.9 ps at FF.
 
 The block was closed against these budgets outside it, each counted from the
 mean clock arrival at the block's registers, not from the clock pin:

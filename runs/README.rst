@@ -243,6 +243,16 @@ utilization of the core.
      - 0 router markers
      - 41,386 um2, 57%
      - ``closure_n8.rst``
+   * - N9
+     - 33c9a69 (36 lanes), N8's route and fill, flow of 318ec7f
+     - ECO (threshold voltage, two sessions), final, GDS, full sign-off
+     - -29.1 before the ECO, +10.1 after (flow's extraction)
+     - -265.9 before the ECO, 0 after
+     - -8.9 (a scan hop at SS)
+     - not rerun
+     - N8's route, unchanged
+     - 41,386 um2, 57%
+     - ``closure_n9.rst``
    * - F1
      - df8bdef (flow 7133b3c, floorplan a7a2772)
      - global route
@@ -290,6 +300,8 @@ than the 45-lane one.
 
 Other records: ``schedule.rst`` (the decoder schedule and its cycle figures),
 ``lanes.rst`` (the lane count), ``floorplan36.rst`` (the 36-lane floorplan,
-runs F1 and F2), ``first_36_lanes.rst`` (runs N6 and N7), ``closure_n8.rst`` (run N8, the clock tree's skew and the repair at global route), ``views.rst`` (the hand-off views built
+runs F1 and F2), ``first_36_lanes.rst`` (runs N6 and N7), ``closure_n8.rst`` (run N8, the clock tree's skew and the repair at global route), ``closure_n9.rst`` (run N9, the causes of N8's routing and LVS failures and the ECO), ``views.rst`` (the hand-off views built
 from N3 and their checks), ``rtl_check.rst`` (the sign-off rtl check
 and the synthesis of register arrays) and ``build.rst`` (the stage stamps).
+``signoff.csv`` is written by the sign-off's ``--record`` (``make signoff``)
+and holds the figures of the last full sign-off, run N9's.

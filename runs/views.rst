@@ -81,3 +81,29 @@ LEF, missing file          no LEF                                      ``[lef] E
 The damaged Liberty run also failed the two reset pins on their missing hold
 arcs, which was a fault of the check: it now judges a missing hold arc
 against OpenSTA with the other bare ports.
+
+Inputs with arcs to both clocks
+-------------------------------
+
+Since the register bridge samples ``cfg_rst_n`` on ``core_clk`` as well,
+the Liberty gives that pin a setup arc to each clock, and the check on N8's
+views stopped with ``[liberty] ERROR cfg_rst_n is still bounded by a path
+delay``: it counted the port from the first arc's clock and took the worst
+path from it, which ran to the other clock's registers under the bound
+between the clocks. The check now measures each of an input's setup and hold
+arcs against the arc's own clock, counting the port from that clock and
+taking only paths to that clock's registers, where no bound between the
+clocks applies.
+
+Run again on N8's views at SS, it compared 84 figures with no miss, among
+them both of ``cfg_rst_n``'s arcs::
+
+    [liberty]   cfg_rst_n              setup:core_clk rise Liberty   -385.68 ps, OpenSTA   -385.68 ps
+    [liberty]   cfg_rst_n              setup:cfg_clk rise Liberty   -146.12 ps, OpenSTA   -146.12 ps
+    [liberty]   SS: 84 figures compared, largest difference 5.418 ps (sc_ready output rise)
+
+With the ``core_clk`` setup rise of ``cfg_rst_n`` raised by 10 ps in a copy of
+the view, the same run failed::
+
+    [liberty] MISS SS cfg_rst_n: setup:core_clk rise -375.68 ps in the Liberty, -385.68 ps in OpenSTA (10.00 ps apart, 3.86 allowed)
+    [liberty] RESULT FAIL: 1 corners, 1 misses
