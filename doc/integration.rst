@@ -106,7 +106,7 @@ the north and south edges (N8):
      - ``cfg_``, ``core_clk``, ``core_rst_n``, ``scan_``
 
 The order and position of every pin are in the pin map (Pin map of ds_fec),
-which is generated from the final DEF of N8. Neighbouring pins stand at
+which is generated from the final DEF of N9. Neighbouring pins stand at
 least 0.096 um apart (N8), on M4 and M5 tracks with an offset of 0.012 um
 and a pitch of 0.048 um from the block's origin.
 
@@ -254,9 +254,11 @@ give the exact requirement at each pin against the clock pin, so you should
 time the chip with them and read the budgets as the block's side of the
 contract. In shift mode every port has 2 ns.
 
-The through bus's input budget has no margin left in N8. Its worst path,
-from ``thru_in_data[18]`` to the first stage, meets setup at SS by 0.14 ps
-(estimate), so your logic must not take more than the 490 ps.
+The through bus's input budget has little margin left. In N8 its worst
+path, from ``thru_in_data[18]`` to the first stage, missed setup at SS by
+4.8 ps at sign-off; N9's ECO took the block's worst setup slack at SS to
++7.7 ps at sign-off (estimate), so your logic must not take more than the
+490 ps.
 
 Resets
 ------
@@ -369,16 +371,16 @@ yours.
      - Value
      - Run
    * - Static IR drop inside the block
-     - not measured on N8, because the clock cells' supply pins were on no
-       net in its final database (limit 3% of the supply on each rail)
-     - N8, ``make signoff`` (its ir check)
+     - VDD 1.52%, VSS 1.58% of the supply (limit 3% on each rail), static,
+       with ideal supplies on the 32 M7 pin shapes of each rail
+     - N9, ``make signoff`` (its ir check)
    * - Share of the chip's drop budget used by the block
-     - not measured on N8
-     - follows from N8's IR drop
+     - about half of the 3% that the specification allows each rail,
+       leaving the rest to the chip's grid down to the block's straps
+     - follows from N9's IR drop
    * - Power on the sustained workload
-     - 150.7 mW, of which 62.1 mW in the memories and 38.1 mW in the clock
-       network (an estimate)
-     - N8, ``make signoff`` (its power check)
+     - 150.75 mW (an estimate)
+     - N9, ``make signoff`` (its power check)
 
 The drop is computed with 4 mW for each 256x256 memory and 2 mW for each
 256x128, as the specification gives them. Two instances draw from the

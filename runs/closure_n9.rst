@@ -150,3 +150,23 @@ constant loads across the die (unused memory write-data bits and that
 register, 954 fF), because the floorplan stage does not split tie fanout.
 The next are register-port nets on ``cfg_clk`` (``u_regs.core_in_reset`` SI
 at 0.84 ns, ``cfg_rdata[31]`` QN at 0.76 ns), whose cause was not traced.
+
+Project checks
+--------------
+
+``make checks`` after the sign-off of 318ec7f, on N9's final layout::
+
+    [scan] RESULT PASS: 16 chains, 24393 flops, 0 misses
+    [reset] RESULT PASS: 3 power-up orders, 9 control outputs, 0 unknown after reset
+    [vt] RESULT PASS: SLVT 6.8% within 35%
+    [util] RESULT FAIL: utilization 56.7%, 1 misses
+    [thru] RESULT PASS: 273 of 273 bits through exactly 2 register stages
+    [broadcast] RESULT PASS: 458 nets, 0 misses
+    [mac] RESULT FAIL: 14 misses
+    CHECKS FAIL: utilization mac
+
+``make skew`` on the final layout with its extraction: 83.4 ps at SS (fails)
+and 66.9 ps at FF, N8's tree unchanged. ``make views`` and ``make
+views_check`` on the final database: ``VIEWS CHECK PASS`` (LEF 819 pins,
+netlist 36 ports, Liberty 84 figures at each of SS, TT and FF, largest
+difference 5.4, 3.7 and 2.8 ps).

@@ -10,7 +10,7 @@ carries two register stages of the MAC's upstream-transmit bus. It is a flat
 ASAP7 macro with nine fakeram SRAMs, on `core_clk` (1.125 GHz) and
 `cfg_clk` (200 MHz).
 
-![Final layout of the 36-lane RTL, run N8, drawn by make picture: the nine memories in brown with their names, input unit green, decoder blue, BCH and MAC port purple, registers orange, through bus red in its outlined column, other logic grey, and the ports at the die edges labelled by interface](doc/ds_fec_layout.png)
+![Final layout of the 36-lane RTL, run N8 (run N9 keeps every place and wire of it), drawn by make picture: the nine memories in brown with their names, input unit green, decoder blue, BCH and MAC port purple, registers orange, through bus red in its outlined column, other logic grey, and the ports at the die edges labelled by interface](doc/ds_fec_layout.png)
 
 The signal layers of N8's routed GDS are shown in `doc/ds_fec_routed.png`
 (`make picture_routed`).
@@ -29,30 +29,37 @@ The signal layers of N8's routed GDS are shown in `doc/ds_fec_routed.png`
 | Starting utilization | 52% | 51.9% (floorplan check, cells and taps 15,539 um2, macros 22,360 um2) | N7's placement, used by N8 |
 | Region density after global placement | at most about 60% | west 24.1%, middle 36.2%, east 35.0% of the free area (36 lanes) | F2 |
 | Outline | about 1.6:1, long sides north and south; die at most 77,000 um2 | die 346.1 x 217.9 um, 75,409 um2 | N8 |
-| `core_clk` at SS | 888.8 ps, no violation | +0.14 ps, TNS 0 on the flow's extraction after the ECO; sign-off: -4.8 ps, 24 endpoints (`thru_in_data[18]` into the through bus's first stage) | N8 (final stage); N8 sign-off |
-| Hold | no violation | -8.9 ps at SS and -28.0 ps at FF on the channel buffers' write data (flow's extraction); sign-off: -28.0 ps at FF (28 endpoints) and -8.9 ps at SS (1) | N8 (final stage); N8 sign-off |
-| `core_clk` skew | 80 ps | 83.4 ps at SS and 66.3 ps at FF extracted; 68.3 and 64.6 ps on the global route's estimate | N8 (`make skew`) |
-| Clock slew | 60 ps at TT (sign-off) | within the limit on every clock pin (the clocks check passes) | N8 sign-off |
+| `core_clk` at SS | 888.8 ps, no violation | sign-off: +7.7 ps (met at every corner, both modes); +10.1 ps on the flow's extraction after the ECO | N9 sign-off; N9 (final stage) |
+| Hold | no violation | sign-off: -8.9 ps at SS and -2.0 ps at TT on one scan hop (a lane register straight into `cross_result[26]`'s SI), -5.8 ps at FF on 22 channel-buffer write-data endpoints | N9 sign-off |
+| `core_clk` skew | 80 ps | 83.4 ps at SS and 66.9 ps at FF extracted; 68.3 and 64.6 ps on the global route's estimate | N9 (`make skew`, N8's tree) |
+| Clock slew | 60 ps at TT (sign-off) | within the limit on every clock pin (the clocks check passes) | N9 sign-off |
 | Global-route overflow | none | 0 | N8 |
-| Detailed route | clean | 0 markers after nine passes (2 h 15 min on 10 threads, 41.8 GB) | N8 |
+| Detailed route | clean | 0 markers after nine passes (2 h 15 min on 10 threads, 41.8 GB); sign-off's routing check: 0 markers, 0 opens, 0 shorts | N8; N9 sign-off |
 | Signal layers | M2 to M7 | M2 to M7 | N8 |
-| Utilization | at most 54% (project check) | 56.7% on the final layout (hold and tree cells on top of 51.9% at the start) | N8 (`check_utilization`) |
-| SLVT share | at most 35% of cells | 6.7% of standard cells | N8 (`check_vt`) |
-| Slew | Liberty's limits | 297 pins over the slew limit at SS, the worst on the 61 unrouted nets (5.99 ns); 2 pins over the capacitance limit (`cfg_rdata[31]`, 58.7 fF) | N8 sign-off |
-| Static IR drop | 3% per rail | not measured: the clock cells' supply pins were on no net (fixed in the flow since) | N8 sign-off |
-| Workload power | reported | 150.7 mW (62.1 mW of memories, an estimate) | N8 sign-off |
-| Setup and hold in `shift` mode | no violation | setup met; hold as in functional mode | N8 sign-off |
-| DRC, LVS | clean | DRC: 6 of 8 window-sample items fail (38,298 V1.M2.EN.2, 2,272 M3.S.6, 312 M2.S.6 and others); LVS: 61 nets without any wire, 23 database wires missing from the GDS | N8 sign-off |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 16 checks passed; failed or open: structure and clocks (stale pending rows, now removed), grid, power (stale row), parasitics, record, routing, IR, DRC, LVS, slack, electrical | N8 sign-off (`make signoff` from a clean checkout of 4d4c117) |
-
+| Utilization | at most 54% (project check) | 56.7% on the final layout (hold and tree cells on top of 51.9% at the start) | N9 (`check_utilization`) |
+| SLVT share | at most 35% of cells | 6.8% of standard cells | N9 (`check_vt`) |
+| Slew | Liberty's limits | 297 pins over the slew limit at SS, the worst one tie cell driving 176 constant loads (5.99 ns); 2 pins over the capacitance limit (`cfg_rdata[31]`, 58.7 fF) | N9 sign-off |
+| Static IR drop | 3% per rail | VDD 1.52%, VSS 1.58% (static, ideal supplies on the M7 pins; an estimate) | N9 sign-off |
+| Workload power | reported | 150.75 mW (an estimate: the memories' power is the specification's) | N9 sign-off |
+| Setup and hold in `shift` mode | no violation | setup met; hold as in functional mode | N9 sign-off |
+| DRC, LVS | clean | DRC passes on the window sample (154 of 770 windows); LVS: no open or short, no database wire missing from the GDS (the kit has no LVS deck; metal traced to the cells' pins) | N9 sign-off |
+| Views | built and checked | `VIEWS CHECK PASS`: LEF 819 pins, netlist 36 ports, Liberty 84 figures a corner at SS, TT and FF (largest difference 5.4 ps) | N9 (`make views_check`) |
+| Full `signoff run` | SIGNOFF PASS | see the state below | N9 sign-off (`make signoff` from a clean checkout) |
 Figures that rest on the fakeram models, which have a typical view only, are
 estimates. Run N8 is the 36-lane RTL of 33c9a69 laid out with the flow of
-4d4c117, and its sign-off is `make signoff` from a clean checkout of that
-commit. Runs are recorded in `runs/`.
+4d4c117. Run N9 takes N8's detailed route and fill through the ECO and final
+stages of 318ec7f (132 threshold-voltage swaps, no place or wire changed),
+and its sign-off is `make signoff` from a clean checkout (`runs/closure_n9.rst`).
+Runs are recorded in `runs/`.
 
 ## State
 
-The design is not signed off. RTL freeze is declared again at commit
+The design is not signed off. Release 1.0 is commit da42b29, released from
+the best routed layout with these items open: hold -8.9 ps at SS and
+-5.8 ps at FF, 297 pins over the slew limit and 2 over the capacitance
+limit, `core_clk` skew 83.4 ps at SS (limit 80 ps), utilization 56.7%
+(limit 54%) and `check_mac` (14 misses); each has its figure and cause in
+`signoff/pending` and below, and the release notes list them. RTL freeze is declared again at commit
 33c9a69, which holds 36 lanes with nine SRAMs and the register bridge that
 takes either reset first. Later RTL changes need a reason from a report, a
 review or a failing test, recorded in `runs/`. The lane count went from 45
@@ -69,22 +76,28 @@ passes every run at 36 lanes with 7,595 cycles a codeword. The sign-off rtl
 check passes on a fresh synthesis since register arrays are mapped to flops
 before `synth` (`runs/rtl_check.rst`).
 
-The last full sign-off is that of run N8, `make signoff` from a clean
-checkout of 4d4c117 (the frozen RTL laid out by that commit's flow), and it
-gave SIGNOFF FAIL with 16 checks passed. N8 is the first routed layout of the 36-lane design. Its
-detailed route converged with no marker left (nine passes,
-`runs/closure_n8.rst`), setup closed on the flow's own extraction after an
-ECO of 24 threshold-voltage swaps, and the project's scan, reset, SLVT,
-through-bus and broadcast checks pass on its final layout. Open on N8, each
-with its figure and cause in `signoff/pending`: 61 nets without wires (LVS, parasitics and the worst slew pins), 37,456 router-rule markers that the sign-off finds in the routed database and the DRC window failures, setup -4.8 ps and hold -28.0 ps, the supply pins of the clock cells (fixed in the flow after the run), the IR drop that those pins kept from being measured, skew 81.3 ps in sign-off and 83.4 ps by `make skew`, utilization 56.7%, `check_mac` and the views check's Liberty comparison. Release 1.0 has
-not been made, because its run must pass the views check and a layout with
-open nets is not one to hand over.
+The last full sign-off is that of run N9, `make signoff` from a clean
+checkout of the release commit da42b29, which had not ended when this was written; the last that ended is that of 318ec7f, on the same layout (below). N9 is N8's detailed
+route and fill with a new ECO and final stage. N8's sign-off had found
+37,456 router-rule markers, 61 nets without wires and a hold miss of
+28.0 ps at FF; all three came from N8's ECO session, which extracted
+parasitics into the database that it then wrote (OpenRCX drops the router's
+patches) and left 61 nets without wires, one of them the write-data net
+behind the FF hold miss (`runs/closure_n9.rst`). The ECO now chooses
+threshold-voltage swaps on parasitics extracted in a session of its own and
+applies them to the filled database, failing on any net without a wire.
+On N9 sign-off passes setup at every corner (+7.7 ps at SS), routing, LVS,
+DRC on its window sample, the grid, parasitics, IR drop (VDD 1.52%,
+VSS 1.58%), clocks and the views check passes on all three Liberty corners.
+An earlier sign-off of the same layout from 318ec7f read SIGNOFF FAIL only
+because `signoff/pending` still held rows for checks that now pass; those
+rows are gone. The project's checks on N9's final layout: scan shift (16 chains, 24,393 flops), reset (three power-up orders, 9 control outputs known), SLVT 6.8%, through bus (273 bits, 2 stages) and broadcast (458 nets, worst +12.1 ps, no exception) pass; utilization (56.7%) and `check_mac` (14 misses) fail.
 
 Known weaknesses:
 
 * The register bridge ignores the crossing request while `cfg_rst_n` is
   low, so the resets can be released in either order (run B1,
-  `runs/reset_bridge.rst`). The four-state reset check passes on N8's final
+  `runs/reset_bridge.rst`). The four-state reset check passes on N9's final
   netlist with scan, but it drives no register traffic. The top-level
   testbench is two-state, so in the `reset_sweep` run an unrequested commit
   shows only as a wrong decode or as `sc_ready` falling before the first
@@ -93,40 +106,44 @@ Known weaknesses:
   arrives (6 of the first 12 seeds of the `reset_sweep` run), because they are
   gated by a reset copy that is random at time 0. The run uses seed 4, which
   passes them and is the seed that exposed the old bridge.
-* The scan check passes on N8's final netlist (16 chains, 24,393 flops,
+* The scan check passes on N9's final netlist (16 chains, 24,393 flops,
   one driver on each `scan_out`).
 * `scan_enable` is driven by a tree of 1,318 buffers built in detailed
   placement (`runs/scan_enable.rst`), routed in N8. Its slew at sign-off is
   in the table's slew row.
-* `core_clk` skew on N8's extracted layout is 83.4 ps at SS, 3.4 ps over
-  the limit, against 68.3 ps on the global route's estimate. The tree was
-  built and padded with M5 wire estimates and routed on M4 to M7, and the
-  difference has not been traced per layer (`runs/closure_n8.rst`). Hold and
+* `core_clk` skew on the extracted final layout is 83.4 ps at SS, 3.4 ps
+  over the limit, against 68.3 ps on the global route's estimate. Its
+  earliest 76 registers are `load_data` registers under six leaf buffers of
+  one gated branch (572.6 to 575.2 ps, the next register at 586.5 ps). An
+  ECO that put a pad ahead of each of those leaves gave 70.4 ps before
+  routing, but its route did not converge (`runs/closure_n9.rst`). Hold and
   tree cells take the placement from 51.9% to 56.7%, over the 54% that the
   utilization check allows.
 * The layout picture writes its labels in capitals, because KLayout's
   built-in font has no lower case, so the port prefixes read `SC_`, `MAC_`
   and so on.
-* The ECO stage swaps threshold voltage only. An ECO that inserted 73 hold
-  buffers and routed their nets again made the router start over on the
-  whole block (1.5 million markers in its first pass), and with the
-  parasitics loaded beside it the router was stopped at 49 GB by the
-  out-of-memory handler. So the hold misses of N8 (-28.0 ps at FF on the
-  channel buffers' write data) have no repair on the routed layout yet.
-* The sign-off rtl check passes on N8's final netlist, since synthesis maps
+* The ECO stage swaps threshold voltage only, chosen on extracted
+  parasitics in one session and applied to the filled database in another
+  (run N9). An ECO that inserted 383 hold buffers and 6 clock pads and routed
+  their 1,046 nets again did not converge: each router pass took 39 minutes
+  over the whole block, 4,538 markers were left after two passes (2,999 of
+  them M1 spacing, which no pass reduced), and the third pass stopped on a
+  pin without access point (DRT-1231). So the hold misses of N9 (-8.9 ps at
+  SS on a scan hop, -5.8 ps at FF on 22 channel-buffer write-data endpoints)
+  and the slew misses have no repair on the routed layout.
+* One `TIELOx1` drives 176 constant loads across the die (unused memory
+  write-data bits and one register, 954 fF, 5.99 ns of slew), because the
+  floorplan stage does not split tie fanout. The other slew misses are on
+  register-port nets of `cfg_clk`, whose cause is not traced.
+* The sign-off rtl check passes on N9's final netlist, since synthesis maps
   every register array to flops before `synth` (`runs/rtl_check.rst`).
-* `check_mac` fails on N8: each of the 14 `mac_info_bits` registers has
+* `check_mac` fails on N8 and N9: each of the 14 `mac_info_bits` registers has
   four logic cells after `mac_ready` (NOR2 for the port's open term, AO21 for
   the load, NAND2 and OA211 for the hold mux and the synchronous reset),
   where the specification allows three. The other slice registers have three.
   The RTL describes every slice register alike, so the depth is the mapper's
   choice. A fix must let `mac_ready` select between two next values computed
   from registered state, which is an RTL change after the freeze.
-* The views check's Liberty comparison cannot run on N8: since the bridge
-  change, `cfg_rst_n` also reaches a synchronizer on `core_clk`, and that
-  path keeps the bound between the two clocks, which the check takes for an
-  unlifted port bound (`[liberty] ERROR cfg_rst_n is still bounded by a path
-  delay`). The LEF and netlist-port comparisons pass.
 * Four mutants survive the top-level testbench in the 36-lane mutant runs at
   fd44e7c and 1416677, with the bars met. No input at the ports reaches any of
   them:
@@ -217,7 +234,7 @@ This runs the testbench through `signoff run signoff/ds_fec.toml --only
 lock,design,bench,mutants`, the unit testbenches and the model's self-tests,
 the flow through global placement, `signoff run --early` on the placed
 database, and the floorplan and scan check. `.ci/run` calls it on a clean
-checkout. On 15 cores with an empty HOME it took 22 minutes (at 8086aa2).
+checkout. On 15 cores with an empty HOME and `THREADS=4` it took 19 minutes (at 1bfa870).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
 `make picture`, `make unit` (the unit benches and the model's self-test) and
