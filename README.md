@@ -196,10 +196,11 @@ Known weaknesses:
   at about 38% with its memory against 53% in the other regions. Global
   placement packs cells to its density target of 60% in places, while the
   free area holds them at 33% on average.
-* The static drop has only been estimated, with the tool's default activity:
-  4.04% at worst on F2's global route, in the BCH decoder's XOR networks,
-  although the east region has denser M5 straps (2.9% at the 99.9th
-  percentile). The limit is 3%.
+* The static drop of N9's sign-off (VDD 1.52%, VSS 1.58%) is computed with
+  ideal supplies on the 32 M7 pin shapes of each rail and the
+  specification's memory power. An earlier estimate on F2's global route,
+  with the tool's default activity, read 4.04% in the BCH decoder's XOR
+  networks.
 
 ## Documents
 
