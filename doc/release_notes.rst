@@ -8,8 +8,8 @@ hard macro. It decodes the downstream (16200, 14400) LDPC code and the
 ``core_clk`` (1.125 GHz) and ``cfg_clk`` (200 MHz), and carries two stages of
 the MAC's upstream-transmit bus. The chip holds two instances.
 
-**Release 1.0 is not signed off.** Its sign-off verdict is not SIGNOFF PASS:
-hold misses by up to 8.9 ps and 297 pins are over the slew limit (see What
+**Release 1.0 is not signed off.** Its sign-off verdict is SIGNOFF OPEN, not
+SIGNOFF PASS: hold misses by up to 8.9 ps and 297 pins are over the slew limit (see What
 is open). It is the best routed layout of the design, and it is released so
 that the top level can start with real views.
 
@@ -111,9 +111,8 @@ figures rest on the memories' typical-only models and are estimates.
      - N9
    * - Sign-off verdict
      - ``SIGNOFF PASS``
-     - not entered: the release run had not ended when this page was written;
-       the sign-off of 318ec7f on the same layout read SIGNOFF FAIL on stale
-       pending rows, with slack and electrical open
+     - ``SIGNOFF OPEN``: 26 checks passed; open: slack (hold) and
+       electrical (slew and capacitance), both listed as pending
    * - Cycles per codeword, sustained workload
      - at most 8,400
      - 7,595

@@ -170,3 +170,17 @@ and 66.9 ps at FF, N8's tree unchanged. ``make views`` and ``make
 views_check`` on the final database: ``VIEWS CHECK PASS`` (LEF 819 pins,
 netlist 36 ports, Liberty 84 figures at each of SS, TT and FF, largest
 difference 5.4, 3.7 and 2.8 ps).
+
+Release run
+-----------
+
+With the stale rows removed and the figures recorded, ``make signoff`` ran
+again from a clean checkout of da42b29 beside the locked limits, over the
+same build folder: every stage, the final one included, was reused by its
+stamp, and the sign-off took 76 minutes on 8 threads. Its figures equal the
+first run's, and its verdict line::
+
+    SIGNOFF OPEN ds_fec (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run's ``--record`` wrote ``runs/signoff.csv`` again with the same
+content.

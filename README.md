@@ -44,7 +44,7 @@ The signal layers of N8's routed GDS are shown in `doc/ds_fec_routed.png`
 | Setup and hold in `shift` mode | no violation | setup met; hold as in functional mode | N9 sign-off |
 | DRC, LVS | clean | DRC passes on the window sample (154 of 770 windows); LVS: no open or short, no database wire missing from the GDS (the kit has no LVS deck; metal traced to the cells' pins) | N9 sign-off |
 | Views | built and checked | `VIEWS CHECK PASS`: LEF 819 pins, netlist 36 ports, Liberty 84 figures a corner at SS, TT and FF (largest difference 5.4 ps) | N9 (`make views_check`) |
-| Full `signoff run` | SIGNOFF PASS | see the state below | N9 sign-off (`make signoff` from a clean checkout) |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open: slack (hold) and electrical, both pending | N9 sign-off (`make signoff` from a clean checkout of da42b29) |
 Figures that rest on the fakeram models, which have a typical view only, are
 estimates. Run N8 is the 36-lane RTL of 33c9a69 laid out with the flow of
 4d4c117. Run N9 takes N8's detailed route and fill through the ECO and final
@@ -77,7 +77,7 @@ check passes on a fresh synthesis since register arrays are mapped to flops
 before `synth` (`runs/rtl_check.rst`).
 
 The last full sign-off is that of run N9, `make signoff` from a clean
-checkout of the release commit da42b29, which had not ended when this was written; the last that ended is that of 318ec7f, on the same layout (below). N9 is N8's detailed
+checkout of the release commit da42b29 (76 minutes on 8 threads): SIGNOFF OPEN, 26 checks passed, open: slack (hold) and electrical (slew and capacitance), both in `signoff/pending`; record N/A, since the run wrote its figures. N9 is N8's detailed
 route and fill with a new ECO and final stage. N8's sign-off had found
 37,456 router-rule markers, 61 nets without wires and a hold miss of
 28.0 ps at FF; all three came from N8's ECO session, which extracted
@@ -235,7 +235,7 @@ This runs the testbench through `signoff run signoff/ds_fec.toml --only
 lock,design,bench,mutants`, the unit testbenches and the model's self-tests,
 the flow through global placement, `signoff run --early` on the placed
 database, and the floorplan and scan check. `.ci/run` calls it on a clean
-checkout. On 15 cores with an empty HOME and `THREADS=4` it took 19 minutes (at 1bfa870).
+checkout. On 15 cores with an empty HOME and `THREADS=4` it took 19 minutes (at 968a013).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
 `make picture`, `make unit` (the unit benches and the model's self-test) and
