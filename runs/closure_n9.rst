@@ -184,3 +184,7 @@ first run's, and its verdict line::
 
 The run's ``--record`` wrote ``runs/signoff.csv`` again with the same
 content.
+
+The release run's ``make checks`` gave the same results as listed above
+(``CHECKS FAIL: utilization mac``), and ``doc/stall_broadcast.rst`` is
+generated from its ``check_broadcast`` report.

@@ -91,7 +91,7 @@ DRC on its window sample, the grid, parasitics, IR drop (VDD 1.52%,
 VSS 1.58%), clocks and the views check passes on all three Liberty corners.
 An earlier sign-off of the same layout from 318ec7f read SIGNOFF FAIL only
 because `signoff/pending` still held rows for checks that now pass; those
-rows are gone. The project's checks on N9's final layout (`make checks` after the sign-off of 318ec7f): scan shift (16 chains, 24,393 flops), reset (three power-up orders, 9 control outputs known), SLVT 6.8%, through bus (273 bits, 2 stages) and broadcast (458 nets, worst +12.1 ps, no exception) pass; utilization (56.7%) and `check_mac` (14 misses) fail.
+rows are gone. The project's checks on N9's final layout (`make checks` after the release run's sign-off, the same results as after that of 318ec7f): scan shift (16 chains, 24,393 flops), reset (three power-up orders, 9 control outputs known), SLVT 6.8%, through bus (273 bits, 2 stages) and broadcast (458 nets, worst +12.1 ps, no exception) pass; utilization (56.7%) and `check_mac` (14 misses) fail.
 
 Known weaknesses:
 
