@@ -73,3 +73,14 @@ report_design_area
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout}
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+
+# Slew, capacitance and fanout on the extraction, both corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Hold with scan_enable held at 1, on the functional constraints: the
+# register-to-register scan hops of shift mode
+set_case_analysis 1 [get_ports scan_enable]
+puts "Shift mode"
+report_worst_slack -min
+report_checks -path_delay min -scenes slow -format end -group_path_count 3
+report_checks -path_delay min -scenes fast -format end -group_path_count 3
