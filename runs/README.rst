@@ -253,6 +253,16 @@ utilization of the core.
      - N8's route, unchanged
      - 41,386 um2, 57%
      - ``closure_n9.rst``
+   * - N10
+     - 33c9a69 (36 lanes), N8's tree, flow of 585a983
+     - global route (tie split, design repair, targeted hold room), detailed route, ECO, final, GDS, full sign-off
+     - -22.6 at global route, -8.9 before the ECO, +10.1 final (flow's extraction)
+     - -46.5 at global route, 0 final
+     - +3.5 at global route, -4.0 at FF final
+     - 0
+     - 0 router markers (seven passes, 1 h 45 min)
+     - 41,681 um2, 57%
+     - ``closure_n10.rst``
    * - F1
      - df8bdef (flow 7133b3c, floorplan a7a2772)
      - global route
@@ -300,8 +310,8 @@ than the 45-lane one.
 
 Other records: ``schedule.rst`` (the decoder schedule and its cycle figures),
 ``lanes.rst`` (the lane count), ``floorplan36.rst`` (the 36-lane floorplan,
-runs F1 and F2), ``first_36_lanes.rst`` (runs N6 and N7), ``closure_n8.rst`` (run N8, the clock tree's skew and the repair at global route), ``closure_n9.rst`` (run N9, the causes of N8's routing and LVS failures and the ECO), ``views.rst`` (the hand-off views built
+runs F1 and F2), ``first_36_lanes.rst`` (runs N6 and N7), ``closure_n8.rst`` (run N8, the clock tree's skew and the repair at global route), ``closure_n9.rst`` (run N9, the causes of N8's routing and LVS failures and the ECO), ``closure_n10.rst`` (run N10, repair before detailed routing), ``views.rst`` (the hand-off views built
 from N3 and their checks), ``rtl_check.rst`` (the sign-off rtl check
 and the synthesis of register arrays) and ``build.rst`` (the stage stamps).
 ``signoff.csv`` is written by the sign-off's ``--record`` (``make signoff``)
-and holds the figures of the last full sign-off, run N9's.
+and holds the figures of the last full sign-off, run N10's.

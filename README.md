@@ -29,37 +29,41 @@ The signal layers of N8's routed GDS are shown in `doc/ds_fec_routed.png`
 | Starting utilization | 52% | 51.9% (floorplan check, cells and taps 15,539 um2, macros 22,360 um2) | N7's placement, used by N8 |
 | Region density after global placement | at most about 60% | west 24.1%, middle 36.2%, east 35.0% of the free area (36 lanes) | F2 |
 | Outline | about 1.6:1, long sides north and south; die at most 77,000 um2 | die 346.1 x 217.9 um, 75,409 um2 | N8 |
-| `core_clk` at SS | 888.8 ps, no violation | sign-off: +7.7 ps (met at every corner, both modes); +10.1 ps on the flow's extraction after the ECO | N9 sign-off; N9 (final stage) |
-| Hold | no violation | sign-off: -8.9 ps at SS and -2.0 ps at TT on one scan hop (a lane register straight into `cross_result[26]`'s SI), -5.8 ps at FF on 22 channel-buffer write-data endpoints | N9 sign-off |
-| `core_clk` skew | 80 ps | 83.4 ps at SS and 66.9 ps at FF extracted; 68.3 and 64.6 ps on the global route's estimate | N9 (`make skew`, N8's tree) |
-| Clock slew | 60 ps at TT (sign-off) | within the limit on every clock pin (the clocks check passes) | N9 sign-off |
+| `core_clk` at SS | 888.8 ps, no violation | sign-off: met at every corner, both modes; +10.1 ps on the flow's extraction after the ECO | N10 sign-off; N10 (final stage) |
+| Hold | no violation | sign-off: met at SS and TT; -4.0 ps at FF on 15 of 50,770 endpoints (23.6 ps in all; worst the magnitude memory's `we_in`), both modes | N10 sign-off |
+| `core_clk` skew | 80 ps | 90.6 ps at SS and 69.6 ps at FF extracted (N9: 83.4 and 66.9 ps) | N10 (`make skew`, N8's tree) |
+| Clock slew | 60 ps at TT (sign-off) | within the limit on every clock pin (the clocks check passes) | N10 sign-off |
 | Global-route overflow | none | 0 | N8 |
-| Detailed route | clean | 0 markers after nine passes (2 h 15 min on 10 threads, 41.8 GB); sign-off's routing check: 0 markers, 0 opens, 0 shorts | N8; N9 sign-off |
+| Detailed route | clean | 0 markers after seven passes (1 h 45 min on 10 threads, 41.9 GB); sign-off's routing check passes | N10; N10 sign-off |
 | Signal layers | M2 to M7 | M2 to M7 | N8 |
-| Utilization | at most 54% (project check) | 56.7% on the final layout (hold and tree cells on top of 51.9% at the start) | N9 (`check_utilization`) |
-| SLVT share | at most 35% of cells | 6.8% of standard cells | N9 (`check_vt`) |
-| Slew | Liberty's limits | 297 pins over the slew limit at SS, the worst one tie cell driving 176 constant loads (5.99 ns); 2 pins over the capacitance limit (`cfg_rdata[31]`, 58.7 fF) | N9 sign-off |
-| Static IR drop | 3% per rail | VDD 1.52%, VSS 1.58% (static, ideal supplies on the M7 pins; an estimate) | N9 sign-off |
-| Workload power | reported | 150.75 mW (an estimate: the memories' power is the specification's) | N9 sign-off |
-| Setup and hold in `shift` mode | no violation | setup met; hold as in functional mode | N9 sign-off |
-| DRC, LVS | clean | DRC passes on the window sample (154 of 770 windows); LVS: no open or short, no database wire missing from the GDS (the kit has no LVS deck; metal traced to the cells' pins) | N9 sign-off |
-| Views | built and checked | `VIEWS CHECK PASS`: LEF 819 pins, netlist 36 ports, Liberty 84 figures a corner at SS, TT and FF (largest difference 5.4 ps) | N9 (`make views_check`) |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open: slack (hold) and electrical, both pending | N9 sign-off (`make signoff` from a clean checkout of da42b29) |
+| Utilization | at most 54% (project check) | 57.1% on the final layout (hold, repair and tree cells on top of 51.9% at the start; N9: 56.7%) | N10 (`check_utilization`) |
+| SLVT share | at most 35% of cells | 6.8% of standard cells | N9 (`check_vt`; not yet run on N10) |
+| Slew | Liberty's limits | 22 pins over the slew limit at SS, worst 0.402 ns against 0.32 ns; no capacitance or fanout violation (N9: 297 pins, worst 5.99 ns on the one tie cell) | N10 sign-off |
+| Static IR drop | 3% per rail | VDD 1.50%, VSS 1.64% (static, ideal supplies on the M7 pins; an estimate) | N10 sign-off |
+| Workload power | reported | 150.84 mW (an estimate: the memories' power is the specification's) | N10 sign-off |
+| Setup and hold in `shift` mode | no violation | setup met; hold as in functional mode | N10 sign-off |
+| DRC, LVS | clean | DRC passes on the window sample (154 of 770 windows); LVS passes (the kit has no LVS deck; metal traced to the cells' pins) | N10 sign-off |
+| Views | built and checked | `VIEWS CHECK PASS`: LEF 819 pins, netlist 36 ports, Liberty 84 figures a corner at SS, TT and FF (largest difference 5.4 ps); not yet built from N10 | N9 (`make views_check`) |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open: slack (hold at FF) and electrical (slew at SS), both pending | N10 sign-off (`make signoff` from a clean checkout of 585a983) |
 Figures that rest on the fakeram models, which have a typical view only, are
 estimates. Run N8 is the 36-lane RTL of 33c9a69 laid out with the flow of
 4d4c117. Run N9 takes N8's detailed route and fill through the ECO and final
-stages of 318ec7f (132 threshold-voltage swaps, no place or wire changed),
-and its sign-off is `make signoff` from a clean checkout (`runs/closure_n9.rst`).
+stages of 318ec7f (132 threshold-voltage swaps, no place or wire changed).
+Run N10 takes N8's clock tree through the global-route stage of 585a983
+(tie nets split, slew and capacitance repaired, room for hold at the
+memories' inputs and the scan hops between clock leaves), a new detailed
+route, the ECO and the final stage, and its sign-off is `make signoff`
+from a clean checkout of 585a983 (`runs/closure_n10.rst`).
 Runs are recorded in `runs/`.
 
 ## State
 
-The design is not signed off. Release 1.0 is commit da42b29, released from
-the best routed layout with these items open: hold -8.9 ps at SS and
--5.8 ps at FF, 297 pins over the slew limit and 2 over the capacitance
-limit, `core_clk` skew 83.4 ps at SS (limit 80 ps), utilization 56.7%
-(limit 54%) and `check_mac` (14 misses); each has its figure and cause in
-`signoff/pending` and below, and the release notes list them. RTL freeze is declared again at commit
+The design is not signed off. Release 1.0 is commit da42b29 (run N9). The
+last full sign-off is that of run N10 at 585a983, whose items open are:
+hold -4.0 ps at FF on 15 endpoints, 22 pins over the slew limit at SS,
+`core_clk` skew 90.6 ps at SS (limit 80 ps), utilization 57.1% (limit 54%)
+and `check_mac` (14 misses); each has its figure and cause in
+`signoff/pending` and below. RTL freeze is declared again at commit
 33c9a69, which holds 36 lanes with nine SRAMs and the register bridge that
 takes either reset first. Later RTL changes need a reason from a report, a
 review or a failing test, recorded in `runs/`. The lane count went from 45
@@ -76,22 +80,25 @@ passes every run at 36 lanes with 7,595 cycles a codeword. The sign-off rtl
 check passes on a fresh synthesis since register arrays are mapped to flops
 before `synth` (`runs/rtl_check.rst`).
 
-The last full sign-off is that of run N9, `make signoff` from a clean
-checkout of the release commit da42b29 (76 minutes on 8 threads): SIGNOFF OPEN, 26 checks passed, open: slack (hold) and electrical (slew and capacitance), both in `signoff/pending`; record N/A, since the run wrote its figures. N9 is N8's detailed
-route and fill with a new ECO and final stage. N8's sign-off had found
-37,456 router-rule markers, 61 nets without wires and a hold miss of
-28.0 ps at FF; all three came from N8's ECO session, which extracted
-parasitics into the database that it then wrote (OpenRCX drops the router's
-patches) and left 61 nets without wires, one of them the write-data net
-behind the FF hold miss (`runs/closure_n9.rst`). The ECO now chooses
-threshold-voltage swaps on parasitics extracted in a session of its own and
-applies them to the filled database, failing on any net without a wire.
-On N9 sign-off passes setup at every corner (+7.7 ps at SS), routing, LVS,
-DRC on its window sample, the grid, parasitics, IR drop (VDD 1.52%,
-VSS 1.58%), clocks and the views check passes on all three Liberty corners.
-An earlier sign-off of the same layout from 318ec7f read SIGNOFF FAIL only
-because `signoff/pending` still held rows for checks that now pass; those
-rows are gone. The project's checks on N9's final layout (`make checks` after the release run's sign-off, the same results as after that of 318ec7f): scan shift (16 chains, 24,393 flops), reset (three power-up orders, 9 control outputs known), SLVT 6.8%, through bus (273 bits, 2 stages) and broadcast (458 nets, worst +12.1 ps, no exception) pass; utilization (56.7%) and `check_mac` (14 misses) fail.
+The last full sign-off is that of run N10, `make signoff` from a clean
+checkout of 585a983 (85 minutes on 8 threads): SIGNOFF OPEN, 26 checks passed, open: slack (hold) and electrical (slew), both in `signoff/pending`; record N/A, since the run wrote its figures. Setup
+is met at every corner in both modes; hold misses only at FF, by up to
+4.0 ps on 15 of 50,770 endpoints, and slew only at SS, on 22 pins (worst
+0.402 ns against 0.32 ns); routing, LVS, DRC on its window sample, the grid,
+parasitics, IR drop (VDD 1.50%, VSS 1.64%), clocks and power (150.84 mW) pass.
+Against N9 (hold -8.9 ps at SS and -5.8 ps at FF, 297 slew pins with the
+worst 5.99 ns), the global-route stage now splits the tie nets, repairs slew
+and capacitance on the global routes, and gives hold repair room at the
+memories' inputs and on the scan hops between clock leaves; the hold
+endpoints left met a 10 ps margin on the global routes' parasitics and
+miss by up to 4 ps on the extraction, and no slower flavour kept setup in
+the ECO. They and the slew pins need a few cells on the routed layout.
+`make skew` on N10 reads 90.6 ps at SS and 69.6 ps at FF;
+`check_utilization` reads 57.1%. The project's other checks (scan, reset,
+SLVT, through bus, broadcast, `check_mac`) were last run on N9's final
+layout and not yet on N10's. N9's sign-off (release 1.0) had passed
+setup at +7.7 ps, routing, LVS, DRC, the grid, parasitics, IR drop and
+clocks, with hold and electrical open (`runs/closure_n9.rst`).
 
 Known weaknesses:
 
@@ -111,30 +118,28 @@ Known weaknesses:
 * `scan_enable` is driven by a tree of 1,318 buffers built in detailed
   placement (`runs/scan_enable.rst`), routed in N8. Its slew at sign-off is
   in the table's slew row.
-* `core_clk` skew on the extracted final layout is 83.4 ps at SS, 3.4 ps
-  over the limit, against 68.3 ps on the global route's estimate. Its
-  earliest 76 registers are `load_data` registers under six leaf buffers of
-  one gated branch (572.6 to 575.2 ps, the next register at 586.5 ps). An
-  ECO that put a pad ahead of each of those leaves gave 70.4 ps before
-  routing, but its route did not converge (`runs/closure_n9.rst`). Hold and
-  tree cells take the placement from 51.9% to 56.7%, over the 54% that the
-  utilization check allows.
+* `core_clk` skew on N10's extracted final layout is 90.6 ps at SS, over
+  the 80 ps limit (N9: 83.4 ps), with N8's tree. On N9's extraction its
+  earliest 76 registers were `load_data` registers under six leaf buffers
+  of one gated branch; on the global routes' estimate those leaves are not
+  apart from the rest, so padding them at global route was left out
+  (`runs/closure_n10.rst`). Hold, repair and tree cells take the placement
+  from 51.9% to 57.1%, over the 54% that the utilization check allows.
 * The layout picture writes its labels in capitals, because KLayout's
   built-in font has no lower case, so the port prefixes read `SC_`, `MAC_`
   and so on.
 * The ECO stage swaps threshold voltage only, chosen on extracted
   parasitics in one session and applied to the filled database in another
-  (run N9). An ECO that inserted 383 hold buffers and 6 clock pads and routed
-  their 1,046 nets again did not converge: each router pass took 39 minutes
-  over the whole block, 4,538 markers were left after two passes (2,999 of
-  them M1 spacing, which no pass reduced), and the third pass stopped on a
-  pin without access point (DRT-1231). So the hold misses of N9 (-8.9 ps at
-  SS on a scan hop, -5.8 ps at FF on 22 channel-buffer write-data endpoints)
-  and the slew misses have no repair on the routed layout.
-* One `TIELOx1` drives 176 constant loads across the die (unused memory
-  write-data bits and one register, 954 fF, 5.99 ns of slew), because the
-  floorplan stage does not split tie fanout. The other slew misses are on
-  register-port nets of `cfg_clk`, whose cause is not traced.
+  (run N9). An ECO on N8's layout that inserted 383 hold buffers and 6 clock
+  pads and routed their 1,046 nets again did not converge: each router pass
+  took 39 minutes over the whole block, 4,538 markers were left after two
+  passes (2,999 of them M1 spacing, which no pass reduced), and the third
+  pass stopped on a pin without access point (DRT-1231). N10 moves the
+  repairs before detailed routing instead; the last 15 hold endpoints and
+  22 slew pins of N10 have no repair on the routed layout yet.
+* The tie nets are split at global route since N10 (45 tie cells, loads
+  within 10 um sharing one); `repair_tie_fanout` stops on this database
+  with a floating-point exception in the placer's legality check.
 * The sign-off rtl check passes on N9's final netlist, since synthesis maps
   every register array to flops before `synth` (`runs/rtl_check.rst`).
 * `check_mac` fails on N8 and N9: each of the 14 `mac_info_bits` registers has
