@@ -13,7 +13,10 @@
 # the detailed router took 39 minutes over the whole block, 4,538 markers
 # were left after two passes (2,999 of them M1 spacing, which no pass
 # reduced), and the third pass stopped on a pin without access point
-# (DRT-1231). Buffers are therefore left to the stages before detailed
+# (DRT-1231). On run N10's layout three delay cells, with the guides of
+# every other net cleared, again took the router over the whole block: 1,327
+# markers after 30% of its first pass, 12 minutes in on 8 threads, where it
+# was stopped. Buffers are therefore left to the stages before detailed
 # routing.
 
 set corner_tags {slow SS fast FF}
@@ -55,12 +58,25 @@ protect_clock_network
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -sequence vt_swap -repair_tns 100 -verbose
 
-# Hold: swap cells of the failing paths to slower flavours where setup allows
+# Slew: swap the drivers of pins over the limit to the fastest flavour where
+# hold allows. Run N10's sign-off found 22 such pins at SS (worst 0.402 ns at
+# the C input of an AO22 that an R-flavour AO22x1 drives); swapping that
+# driver to SL read 0.291 ns on the same parasitics.
 source $::env(PROJECT_DIR)/flow/scripts/hold_vt.tcl
+slew_vt_swap
+
+# Hold: swap cells of the failing paths to slower flavours where setup allows.
+# On run N10's layout the launching registers of the failing paths were L
+# and their logic R: a register swapped from L to R gained 7 to 10 ps of hold
+# at FF (the magnitude memory's write enable from -4.0 to +6.2 ps) and lost
+# at most 11.5 ps of setup on its own input.
 unset_case_analysis [get_ports scan_enable]
 set_false_path -from [get_ports scan_enable]
 hold_vt_swap 5 2
 set_case_analysis 0 [get_ports scan_enable]
+
+# Slower flavours can raise slews again
+slew_vt_swap
 
 puts "After the ECO"
 report_worst_slack -max

@@ -1,19 +1,57 @@
-# Hold repair by threshold voltage
+# Hold and slew repair by threshold voltage
+#
+# The kit's flavours from fastest to slowest are SL (super-low threshold),
+# L (low) and R (regular). A swap keeps the cell's footprint, pins and
+# routing, so it needs no new routing.
 #
 # hold_vt_swap takes the cells of each path that misses hold by less than
-# margin_ps and swaps them one flavour slower (SL to R, R to L), keeping a
-# swap only where the path's hold slack rises and the worst setup slack of
-# the block stays at or above floor_ps (or where it was). Registers, clock
-# cells and dont_touch cells are left alone.
+# margin_ps and swaps them one flavour slower, the launching register
+# included, keeping a swap only where the path's hold slack rises, the
+# block's total negative hold slack does not fall, and the worst setup slack
+# of the block stays at or above floor_ps (or where it was). Clock cells,
+# memories and dont_touch cells are left alone.
+#
+# slew_vt_swap takes the driver of each pin over its slew limit at the slow
+# corner and swaps it to the fastest flavour, keeping a swap only where the
+# driven net's slew falls and the block's total negative hold slack does not.
+#
+# Up to run N10 the slower flavour of R was taken to be L, which is faster,
+# and registers were left out: the ECO kept 0 of 14 swaps, since each made
+# hold worse (an inverter R to L took the magnitude memory's write enable
+# from -4.0 to -8.9 ps at FF), and the margin was read in seconds where the
+# library's unit is the picosecond, so only endpoints below 0 were taken.
 
-proc hold_vt_slower {master_name} {
-  if {[regsub {_ASAP7_75t_SL$} $master_name {_ASAP7_75t_R} slower]} {
-    return $slower
-  }
-  if {[regsub {_ASAP7_75t_R$} $master_name {_ASAP7_75t_L} slower]} {
-    return $slower
+proc vt_flavour_swap {master_name from to} {
+  if {[regsub "_ASAP7_75t_${from}\$" $master_name "_ASAP7_75t_${to}" swapped]} {
+    return $swapped
   }
   return ""
+}
+
+proc hold_vt_slower {master_name} {
+  foreach {from to} {SL L L R} {
+    set slower [vt_flavour_swap $master_name $from $to]
+    if {$slower ne ""} {
+      return $slower
+    }
+  }
+  return ""
+}
+
+proc vt_fastest {master_name} {
+  foreach from {L R} {
+    set faster [vt_flavour_swap $master_name $from SL]
+    if {$faster ne ""} {
+      return $faster
+    }
+  }
+  return ""
+}
+
+# Replace a cell's master by the flavour named, from the first library that
+# has it; the STA corners map it to their own libraries
+proc vt_replace {sta_name master_name} {
+  replace_cell [get_cells [string map {[ \\[ ] \\]} $sta_name]] [lindex [get_lib_cells */$master_name] 0]
 }
 
 proc hold_vt_swap {margin_ps floor_ps} {
@@ -21,8 +59,9 @@ proc hold_vt_swap {margin_ps floor_ps} {
   set kept 0
   set tried 0
   for {set pass 1} {$pass <= 3} {incr pass} {
+    # find_timing_paths takes the slack in the library's unit, ps
     set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max [expr {$margin_ps * 1e-12}]]
+      -slack_max $margin_ps]
     puts "Hold by threshold voltage, pass $pass: [llength $ends] endpoints under $margin_ps ps"
     if {![llength $ends]} {
       break
@@ -33,7 +72,7 @@ proc hold_vt_swap {margin_ps floor_ps} {
       set endpoint [get_full_name [[$end path] pin]]
       set cells {}
       foreach pin [[$end path] pins] {
-        # The driver pins of the path's standard cells
+        # The driver pins of the path's cells, the launching register's too
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
           continue
@@ -48,26 +87,29 @@ proc hold_vt_swap {margin_ps floor_ps} {
       foreach {db_name sta_name} $cells {
         set inst [$block findInst $db_name]
         set master [$inst getMaster]
-        if {[$inst isDoNotTouch] || [$master isSequential] || [$master isBlock]} {
+        if {[$inst isDoNotTouch] || [$master isBlock]} {
           continue
         }
         set slower [hold_vt_slower [$master getName]]
         if {$slower eq "" || [get_lib_cells -quiet */$slower] eq ""} {
           continue
         }
-        set cell [get_cells [string map {[ \\[ ] \\]} $sta_name]]
         set setup_before [sta::worst_slack_cmd max]
+        set tns_before [sta::total_negative_slack_cmd min]
         set hold_before [get_property [sta::find_pin $endpoint] slack_min]
         set old [$master getName]
-        replace_cell $cell [lindex [get_lib_cells */$slower] 0]
+        vt_replace $sta_name $slower
         incr tried
         set setup_after [sta::worst_slack_cmd max]
+        set tns_after [sta::total_negative_slack_cmd min]
         set hold_after [get_property [sta::find_pin $endpoint] slack_min]
-        if {$hold_after > $hold_before && ($setup_after >= $floor_ps * 1e-12 || $setup_after >= $setup_before)} {
+        if {$hold_after > $hold_before && $tns_after >= $tns_before
+            && ($setup_after >= $floor_ps * 1e-12 || $setup_after >= $setup_before)} {
+          puts "Hold swap kept: $db_name $old to $slower, $endpoint $hold_before to $hold_after ps"
           incr kept
           incr kept_in_pass
         } else {
-          replace_cell $cell [lindex [get_lib_cells */$old] 0]
+          vt_replace $sta_name $old
         }
       }
     }
@@ -76,5 +118,63 @@ proc hold_vt_swap {margin_ps floor_ps} {
     }
   }
   puts "Hold by threshold voltage: $kept of $tried swaps kept"
+  return $kept
+}
+
+# Pins over their slew limit, from the checker's report (the slow corner's
+# slews are the largest)
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc slew_vt_swap {} {
+  set block [ord::get_db_block]
+  set kept 0
+  set tried 0
+  set violators [slew_violators]
+  puts "Slew by threshold voltage: [llength $violators] pins over the limit"
+  set drivers {}
+  foreach name $violators {
+    set pin [sta::find_pin $name]
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] 1
+    }
+  }
+  foreach driver [dict keys $drivers] {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $driver]]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] || [$master isBlock]} {
+      continue
+    }
+    set faster [vt_fastest [$master getName]]
+    if {$faster eq "" || [get_lib_cells -quiet */$faster] eq ""} {
+      continue
+    }
+    set sta_name [get_full_name [[sta::find_pin $driver] instance]]
+    set slew_before [get_property [sta::find_pin $driver] slew_max]
+    set tns_before [sta::total_negative_slack_cmd min]
+    set old [$master getName]
+    vt_replace $sta_name $faster
+    incr tried
+    set slew_after [get_property [sta::find_pin $driver] slew_max]
+    set tns_after [sta::total_negative_slack_cmd min]
+    if {$slew_after < $slew_before && $tns_after >= $tns_before} {
+      puts "Slew swap kept: [$inst getName] $old to $faster, $driver $slew_before to $slew_after ps"
+      incr kept
+    } else {
+      vt_replace $sta_name $old
+    }
+  }
+  puts "Slew by threshold voltage: $kept of $tried swaps kept, [llength [slew_violators]] pins left over the limit"
   return $kept
 }
