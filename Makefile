@@ -39,7 +39,7 @@ INPUTS_route := flow/scripts/detail_route.tcl
 SETTINGS_route = ROUTE_END_ITER=$(ROUTE_END_ITER)
 INPUTS_fill := flow/scripts/fill.tcl
 INPUTS_eco_extract := flow/scripts/eco_extract.tcl
-INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/hold_vt.tcl flow/scripts/clock_network.tcl
+INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/hold_vt.tcl flow/scripts/skew_vt.tcl flow/scripts/clock_network.tcl
 SETTINGS_eco = ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 INPUTS_final := flow/scripts/final.tcl
 SETTINGS_final = FINAL_INPUT=$(FINAL_INPUT)

@@ -46,23 +46,29 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Keep the clock trees as built
+# The global router must be in incremental mode while cells change, or a
+# swap stops in its callback (signal 11 in GlobalRouter::addDirtyNet)
+global_route -start_incremental
+source $::env(PROJECT_DIR)/flow/scripts/hold_vt.tcl
+source $::env(PROJECT_DIR)/flow/scripts/skew_vt.tcl
+
+# Skew: the clock buffers of registers that arrive more than 70 ps after the
+# earliest register go to the fastest flavour (the project's limit is 80 ps)
+skew_vt_swap core_clk 70
+
+# Keep the clock trees as built from here on
 source $::env(PROJECT_DIR)/flow/scripts/clock_network.tcl
 protect_clock_network
 
 # Setup: swap to faster flavours, with a margin for the difference between
 # this extraction and sign-off's (in run N8 the flow read +0.14 ps where
-# sign-off read -4.8 ps). The global router must be in incremental mode
-# while cells change, or the swap stops in its callback (signal 11 in
-# GlobalRouter::addDirtyNet).
-global_route -start_incremental
+# sign-off read -4.8 ps)
 repair_timing -setup -setup_margin 10 -sequence vt_swap -repair_tns 100 -verbose
 
 # Slew: swap the drivers of pins over the limit to the fastest flavour where
 # hold allows. Run N10's sign-off found 22 such pins at SS (worst 0.402 ns at
 # the C input of an AO22 that an R-flavour AO22x1 drives); swapping that
 # driver to SL read 0.291 ns on the same parasitics.
-source $::env(PROJECT_DIR)/flow/scripts/hold_vt.tcl
 slew_vt_swap
 
 # Hold: swap cells of the failing paths to slower flavours where setup allows.

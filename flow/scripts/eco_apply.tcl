@@ -38,7 +38,11 @@ foreach line [split [string trim [read $stream]] \n] {
   if {$master eq "NULL"} {
     error "ECO swap: no master $new"
   }
+  # Clock buffers carry the tree stages' dont_touch mark, which bars a swap
+  set dont_touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $inst swapMaster $master
+  $inst setDoNotTouch $dont_touch
   incr count
 }
 close $stream
