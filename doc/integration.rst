@@ -8,12 +8,14 @@ downstream OFDM channel. This guide tells you what the block needs from the
 chip and what it gives you in return: its views, pins, clocks, resets,
 through bus, scan, power and memories.
 
-The figures of this guide come from run N9, the release run. N9 is run N8's
-layout (the 36-lane RTL of commit 33c9a69 with nine memories, taken through
-detailed routing and fill by the flow of commit 4d4c117) with the ECO and
-final stage of commit 318ec7f, which swap the threshold voltage of 132 cells
-and change no place, pin or wire. Figures marked N8 (outline, pins, straps,
-clock tree, scan chains) are therefore those of N9 as well. Every timing,
+The figures of this guide come from run N11, the release run. N11 is run
+N10's layout (the 36-lane RTL of commit 33c9a69 with nine memories, N8's
+floorplan, placement and clock tree, taken through global and detailed
+routing and fill by the flow of commit 585a983) with the ECO and final
+stage of commit 41cc984, which swap the threshold-voltage flavour of 148
+cells and change no place, pin or wire. Figures marked N8 (outline, pins,
+straps, clock tree, scan chains) are therefore those of N11 as well, but
+for the flavour of 11 clock buffers. Every timing,
 power and memory figure rests on the memories' models, which have a typical
 view only, and is therefore an estimate.
 
@@ -57,9 +59,10 @@ nets and the uncertainties under Clocks.
 
 A view's clock-to-output is the late one, and the block's early
 clock-to-output is lower. Hold at the top on paths from the block's outputs
-is therefore optimistic when you time against the views. On N9's views the
-early clock-to-output lies up to 34.9 ps below the late one at SS, 25.5 ps
-at TT and 20.4 ps at FF, at ``scan_out[0]`` (``make views_check``). Time
+is therefore optimistic when you time against the views. On N11's views the
+early clock-to-output lies up to 34.6 ps below the late one at SS and
+25.1 ps at TT (at ``mac_valid``), and 20.0 ps at FF (at ``scan_out[0]``)
+(``make views_check``). Time
 hold on those paths flat, with the netlist and SPEF, or keep a margin of
 that size.
 
@@ -106,7 +109,7 @@ the north and south edges (N8):
      - ``cfg_``, ``core_clk``, ``core_rst_n``, ``scan_``
 
 The order and position of every pin are in the pin map (Pin map of ds_fec),
-which is generated from the final DEF of N9. Neighbouring pins stand at
+which is generated from the final DEF of N11. Neighbouring pins stand at
 least 0.096 um apart (N8), on M4 and M5 tracks with an offset of 0.012 um
 and a pitch of 0.048 um from the block's origin.
 
@@ -163,43 +166,43 @@ the clock pin to the registers, is:
      - Mean, for the budgets (ps)
    * - ``core_clk``
      - SS
-     - 493.8
-     - 597.7
-     - 554.2
+     - 492.4
+     - 583.7
+     - 546.7
    * - ``core_clk``
      - TT
-     - 388.9
-     - 476.3
-     - 434.6
+     - 389.0
+     - 469.0
+     - 428.0
    * - ``core_clk``
      - FF
-     - 329.0
-     - 407.4
-     - 366.7
+     - 329.3
+     - 404.1
+     - 360.5
    * - ``cfg_clk``
      - SS
-     - 254.6
-     - 350.7
-     - 277.1
+     - 263.5
+     - 353.0
+     - 282.2
    * - ``cfg_clk``
      - TT
-     - 205.1
-     - 283.4
-     - 221.9
+     - 213.3
+     - 285.7
+     - 226.8
    * - ``cfg_clk``
      - FF
-     - 176.6
-     - 246.6
-     - 190.5
+     - 182.7
+     - 248.7
+     - 195.2
 
-All figures of this table are estimates from N9. The first two columns are
+All figures of this table are estimates from N11. The first two columns are
 the rising clock tree paths of the Liberty views, and the mean is the one
 that each corner's views session prints. Balance your tree so that the
 registers that exchange data with the block are clocked at the block's mean
 arrival of that corner.
 
-Inside the block, ``core_clk`` skew on N9's extracted layout (``make skew``)
-is 83.4 ps at SS, over the block's limit of 80 ps, and 66.9 ps at FF.
+Inside the block, ``core_clk`` skew on N11's extracted layout (``make skew``)
+is 68.4 ps at SS and 62.8 ps at FF, within the block's limit of 80 ps.
 
 The block was closed against these budgets outside it, each counted from the
 mean clock arrival at the block's registers, not from the clock pin:
@@ -256,8 +259,8 @@ contract. In shift mode every port has 2 ns.
 
 The through bus's input budget has little margin left. In N8 its worst
 path, from ``thru_in_data[18]`` to the first stage, missed setup at SS by
-4.8 ps at sign-off; N9's ECO took the block's worst setup slack at SS to
-+7.7 ps at sign-off (estimate), so your logic must not take more than the
+4.8 ps at sign-off; N11's sign-off reads the block's worst setup slack at
+SS as +10.1 ps (estimate), so your logic must not take more than the
 490 ps.
 
 Resets

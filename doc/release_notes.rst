@@ -1,27 +1,29 @@
-ds_fec release 1.0
+ds_fec release 1.1
 ==================
 
-Release 1.0 hands ``ds_fec``, the downstream demapper and LDPC/BCH decoder
+Release 1.1 hands ``ds_fec``, the downstream demapper and LDPC/BCH decoder
 of the DOCSIS 3.1 cable-modem chip, to the chip's top level as a flat ASAP7
 hard macro. It decodes the downstream (16200, 14400) LDPC code and the
 (14400, 14232) BCH code with 36 lanes and nine fakeram memories, on
 ``core_clk`` (1.125 GHz) and ``cfg_clk`` (200 MHz), and carries two stages of
 the MAC's upstream-transmit bus. The chip holds two instances.
 
-**Release 1.0 is not signed off.** Its sign-off verdict is SIGNOFF OPEN, not
-SIGNOFF PASS: hold misses by up to 8.9 ps and 297 pins are over the slew limit (see What
-is open). It is the best routed layout of the design, and it is released so
-that the top level can start with real views.
+**Release 1.1 is signed off.** ``make signoff`` from a clean checkout of its
+layout's commit gives SIGNOFF PASS: 28 checks passed and none is open. Two
+of the project's own checks still fail (utilization and ``check_mac``, see
+What is open). It replaces release 1.0, whose verdict was SIGNOFF OPEN.
 
 Contents
 --------
 
-Release 1.0 is commit da42b29. Its layout is run N9: the RTL of commit
-33c9a69 (36 lanes, nine memories), taken through detailed routing and fill
-by the flow of commit 4d4c117 (run N8), and through the ECO and final stage
-of the release commit, which swap the threshold voltage of 132 cells and
-change no place, pin or wire. Its sign-off is ``make signoff`` from a clean
-checkout of the release commit.
+Release 1.1 is tag ``1.1``. Its layout is run N11: the RTL of commit 33c9a69
+(36 lanes, nine memories), with N8's floorplan, placement and clock tree,
+taken through global and detailed routing and fill by the flow of commit
+585a983 (run N10), and through the ECO and final stage of commit 41cc984,
+which swap the threshold-voltage flavour of 148 cells (11 of them clock
+buffers) and change no place, pin or wire. Its sign-off is ``make signoff``
+from a clean checkout of 41cc984; the tagged commit adds records and
+documents only.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +67,7 @@ OpenROAD session of its own, with one corner loaded. The integration guide
 (Integrating ds_fec, Views) says what each view holds and what it leaves to
 the top.
 
-On N9's views ``make views_check`` ended ``VIEWS CHECK PASS``. The LEF
+On N11's views ``make views_check`` ended ``VIEWS CHECK PASS``. The LEF
 matched the DEF on all 819 pins (346.086 x 217.890 um, 32 straps each of
 ``VDD`` and ``VSS`` on M7), the netlist matched the RTL on its 36 ports, and
 the Liberty views matched OpenSTA on the routed block on 84 figures a
@@ -74,9 +76,9 @@ corner, both arcs of ``cfg_rst_n`` among them:
 =======  ========  ============================================
 Corner   Figures   Largest difference
 =======  ========  ============================================
-SS       84        5.4 ps (``sc_ready`` clock-to-output, 0.7%)
-TT       84        3.7 ps (``sc_ready`` clock-to-output)
-FF       84        2.8 ps (``sc_ready`` clock-to-output)
+SS       84        6.2 ps (``sc_ready`` clock-to-output)
+TT       84        4.2 ps (``sc_ready`` clock-to-output)
+FF       84        3.2 ps (``sc_ready`` clock-to-output)
 =======  ========  ============================================
 
 What is closed
@@ -87,19 +89,20 @@ What is closed
   matches the bit-true model in the unit and top-level testbenches.
 * The interface is that of the interface description, including the through
   bus's fixed two cycles on every bit and the reset rules.
-* Sign-off passes setup at SS, TT and FF in both modes (+7.7 ps at SS),
-  routing (no marker, open or short), LVS (no open net; the kit has no LVS
-  deck, so the metal was traced to the cells' pins), DRC on the sampled
-  windows, the supply grid, the static IR drop (VDD 1.52%, VSS 1.58%), clock
-  slew, crossings, equivalence of the final netlist with synthesis and with
-  the RTL, the testbench, coverage and mutants.
+* Sign-off passes every check: setup and hold at SS, TT and FF in both
+  modes, slew and capacitance, routing (no marker, open or short), LVS (no
+  open net; the kit has no LVS deck, so the metal was traced to the cells'
+  pins), DRC on the sampled windows, the supply grid, the static IR drop,
+  clock slew, crossings, equivalence of the final netlist with synthesis
+  and with the RTL, the testbench, coverage and mutants.
+* ``core_clk`` skew is within its 80 ps at SS and FF (``make skew``).
 * The views are built and checked (above).
 * The die is 75,409 um2, within the 77,000 um2 goal.
 
 Release figures
 ---------------
 
-Every figure of this table is from run N9. The timing, skew, power and IR
+Every figure of this table is from run N11. The timing, skew, power and IR
 figures rest on the memories' typical-only models and are estimates.
 
 .. list-table::
@@ -108,11 +111,11 @@ figures rest on the memories' typical-only models and are estimates.
 
    * - Target
      - Limit
-     - N9
+     - N11
    * - Sign-off verdict
      - ``SIGNOFF PASS``
-     - ``SIGNOFF OPEN``: 26 checks passed; open: slack (hold) and
-       electrical (slew and capacitance), both listed as pending
+     - ``SIGNOFF PASS``: 28 checks passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults, record
    * - Cycles per codeword, sustained workload
      - at most 8,400
      - 7,595
@@ -121,62 +124,54 @@ figures rest on the memories' typical-only models and are estimates.
      - 13,266 cycles
    * - Setup slack
      - no violation
-     - +7.7 ps at SS (sign-off, both modes)
+     - +10.1 ps at SS (sign-off, both modes)
    * - Hold slack
      - no violation
-     - -8.9 ps at SS and -2.0 ps at TT (one scan hop), -5.8 ps at FF
-       (22 channel-buffer write-data endpoints), sign-off
+     - +10.7 ps at SS, +8.7 ps at TT, +3.4 ps at FF (sign-off, both modes)
    * - ``core_clk`` skew (``make skew``)
      - 80 ps
-     - 83.4 ps at SS (fails), 66.9 ps at FF
+     - 68.4 ps at SS, 62.8 ps at FF
    * - Slew and capacitance
      - Liberty's limits
-     - 297 pins over the slew limit at SS, 2 over the capacitance limit
+     - no pin over either limit
    * - Static IR drop
      - 3% of the supply on each rail
-     - VDD 1.52%, VSS 1.58%
+     - VDD 1.50%, VSS 1.74%
    * - Power on the sustained workload
      - reported
-     - 150.75 mW
+     - 150.87 mW
    * - Die area
      - at most 77,000 um2
      - 75,409 um2 (346.086 x 217.890 um)
    * - Utilization (``check_utilization``)
      - at most 54%
-     - 56.7% (fails)
+     - 57.1% (fails)
    * - Project checks (``make checks``)
      - ``CHECKS PASS``
-     - ``CHECKS FAIL: utilization mac`` (scan, reset, SLVT 6.8%, through bus and broadcast pass)
+     - ``CHECKS FAIL: utilization mac`` (scan, reset, SLVT 6.7%, through bus and broadcast pass)
    * - View checks (``make views_check``)
      - ``VIEWS CHECK PASS``
      - ``VIEWS CHECK PASS``
    * - Stall and broadcast nets (``check_broadcast``)
      - no negative slack
-     - 0 of 458 nets miss, worst ``u_core.rotation_high[6]`` at +12.1 ps
+     - 0 of 458 nets miss, worst ``u_core.rotation_high[]`` at +13.3 ps
    * - Release run and commit
      -
-     - N9, ``make signoff`` from a clean checkout of da42b29
+     - N11, ``make signoff`` from a clean checkout of 41cc984
 
 What is open
 ------------
 
-* Hold misses by 8.9 ps at SS and 2.0 ps at TT on one scan hop (a lane
-  register's output straight into ``cross_result[26]``'s scan input) and by
-  up to 5.8 ps at FF on 22 channel-buffer write-data endpoints. The ECO
-  swaps threshold voltage only, because its routed variant with hold
-  buffers did not converge.
-* 297 pins are over the slew limit at SS. The worst is one tie cell that
-  drives 176 constant loads across the die, because the floorplan stage does
-  not split tie fanout; the others are register-port nets on ``cfg_clk``.
-  ``cfg_rdata[31]`` and the core reset synchronizer's first stage are over
-  the capacitance limit.
-* ``core_clk`` skew is 83.4 ps at SS, 3.4 ps over its limit.
-* Utilization is 56.7% against the project's limit of 54%.
+* Utilization is 57.1% against the project's limit of 54% (52% at the
+  start of placement, with the hold, repair and tree cells on top).
 * ``check_mac`` finds 14 misses. Each ``mac_info_bits`` register has 4 logic
   cells after ``mac_ready`` (the port's open term, the load, the hold mux and
   the synchronous reset), where the specification allows 3. The fix is an
   RTL change that lets ``mac_ready`` select between next values computed
-  from registered state.
+  from registered state; it needs a layout from a new synthesis.
+* ``core_clk`` skew meets its limit through the ECO's swaps of 11 clock
+  buffers; the tree itself, estimated at global route, does not show the
+  ten late registers that those buffers serve.
 * The code tables, the positions of the absent bits of a shortened codeword
   and the constellation mappings are not confirmed against the DOCSIS 3.1
   Physical Layer Specification (specification, Open items).
@@ -188,4 +183,13 @@ What is open
   cells that the chip must fill.
 * The Liberty views carry no clock uncertainty or on-chip variation and one
   clock-to-output per output (the late one), as OpenSTA writes them; the
-  early one lies up to 34.9 ps lower at SS.
+  early one lies up to 34.6 ps lower at SS.
+
+Release 1.0
+-----------
+
+Release 1.0 (commit da42b29, run N9) was not signed off: SIGNOFF OPEN, with
+hold missed by up to 8.9 ps, 297 pins over the slew limit and ``core_clk``
+skew at 83.4 ps. Release 1.1 has the same RTL, floorplan, pins, straps and
+clock tree; its placement and routing are new (run N10), so the views of
+1.0 must be replaced as a set.

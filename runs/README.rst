@@ -263,6 +263,16 @@ utilization of the core.
      - 0 router markers (seven passes, 1 h 45 min)
      - 41,681 um2, 57%
      - ``closure_n10.rst``
+   * - N11
+     - 33c9a69 (36 lanes), N10's route and fill, flow of 41cc984
+     - ECO (threshold voltage: skew, setup, slew, hold), final, GDS, full sign-off
+     - -8.9 before the ECO, +10.1 final (flow's extraction)
+     - -21.7 before the ECO, 0 final
+     - +5.0 at FF final
+     - not rerun
+     - N10's route, unchanged
+     - 41,681 um2, 57%
+     - ``closure_n11.rst``
    * - F1
      - df8bdef (flow 7133b3c, floorplan a7a2772)
      - global route
@@ -310,8 +320,8 @@ than the 45-lane one.
 
 Other records: ``schedule.rst`` (the decoder schedule and its cycle figures),
 ``lanes.rst`` (the lane count), ``floorplan36.rst`` (the 36-lane floorplan,
-runs F1 and F2), ``first_36_lanes.rst`` (runs N6 and N7), ``closure_n8.rst`` (run N8, the clock tree's skew and the repair at global route), ``closure_n9.rst`` (run N9, the causes of N8's routing and LVS failures and the ECO), ``closure_n10.rst`` (run N10, repair before detailed routing), ``views.rst`` (the hand-off views built
+runs F1 and F2), ``first_36_lanes.rst`` (runs N6 and N7), ``closure_n8.rst`` (run N8, the clock tree's skew and the repair at global route), ``closure_n9.rst`` (run N9, the causes of N8's routing and LVS failures and the ECO), ``closure_n10.rst`` (run N10, repair before detailed routing), ``closure_n11.rst`` (run N11, skew, slew and hold by threshold voltage on the routed layout), ``views.rst`` (the hand-off views built
 from N3 and their checks), ``rtl_check.rst`` (the sign-off rtl check
 and the synthesis of register arrays) and ``build.rst`` (the stage stamps).
 ``signoff.csv`` is written by the sign-off's ``--record`` (``make signoff``)
-and holds the figures of the last full sign-off, run N10's.
+and holds the figures of the last full sign-off, run N11's.

@@ -10,9 +10,9 @@ carries two register stages of the MAC's upstream-transmit bus. It is a flat
 ASAP7 macro with nine fakeram SRAMs, on `core_clk` (1.125 GHz) and
 `cfg_clk` (200 MHz).
 
-![Final layout of the 36-lane RTL, run N8 (run N9 keeps every place and wire of it), drawn by make picture: the nine memories in brown with their names, input unit green, decoder blue, BCH and MAC port purple, registers orange, through bus red in its outlined column, other logic grey, and the ports at the die edges labelled by interface](doc/ds_fec_layout.png)
+![Final layout of the 36-lane RTL, run N11 (N10's placement and routing; the ECO swaps flavours only), drawn by make picture: the nine memories in brown with their names, input unit green, decoder blue, BCH and MAC port purple, registers orange, through bus red in its outlined column, other logic grey, and the ports at the die edges labelled by interface](doc/ds_fec_layout.png)
 
-The signal layers of N8's routed GDS are shown in `doc/ds_fec_routed.png`
+The signal layers of N11's routed GDS are shown in `doc/ds_fec_routed.png`
 (`make picture_routed`).
 
 ## Targets and results
@@ -29,22 +29,22 @@ The signal layers of N8's routed GDS are shown in `doc/ds_fec_routed.png`
 | Starting utilization | 52% | 51.9% (floorplan check, cells and taps 15,539 um2, macros 22,360 um2) | N7's placement, used by N8 |
 | Region density after global placement | at most about 60% | west 24.1%, middle 36.2%, east 35.0% of the free area (36 lanes) | F2 |
 | Outline | about 1.6:1, long sides north and south; die at most 77,000 um2 | die 346.1 x 217.9 um, 75,409 um2 | N8 |
-| `core_clk` at SS | 888.8 ps, no violation | sign-off: met at every corner, both modes; +10.1 ps on the flow's extraction after the ECO | N10 sign-off; N10 (final stage) |
-| Hold | no violation | sign-off: met at SS and TT; -4.0 ps at FF on 15 of 50,770 endpoints (23.6 ps in all; worst the magnitude memory's `we_in`), both modes | N10 sign-off |
-| `core_clk` skew | 80 ps | 90.6 ps at SS and 69.6 ps at FF extracted (N9: 83.4 and 66.9 ps) | N10 (`make skew`, N8's tree) |
-| Clock slew | 60 ps at TT (sign-off) | within the limit on every clock pin (the clocks check passes) | N10 sign-off |
+| `core_clk` at SS | 888.8 ps, no violation | sign-off: met at every corner, both modes (+10.1 ps at SS); +10.1 ps on the flow's extraction | N11 sign-off; N11 (final stage) |
+| Hold | no violation | sign-off: met at SS, TT and FF in both modes (+10.7 ps at SS, +8.7 ps at TT, +3.4 ps at FF) | N11 sign-off |
+| `core_clk` skew | 80 ps | 68.4 ps at SS and 62.8 ps at FF extracted (N10: 90.6 and 69.6 ps), after 11 clock buffers were swapped to SL | N11 (`make skew`, N8's tree) |
+| Clock slew | 60 ps at TT (sign-off) | within the limit on every clock pin (the clocks check passes) | N11 sign-off |
 | Global-route overflow | none | 0 | N8 |
-| Detailed route | clean | 0 markers after seven passes (1 h 45 min on 10 threads, 41.9 GB); sign-off's routing check passes | N10; N10 sign-off |
+| Detailed route | clean | 0 markers after seven passes (1 h 45 min on 10 threads, 41.9 GB); sign-off's routing check passes | N10; N11 sign-off |
 | Signal layers | M2 to M7 | M2 to M7 | N8 |
-| Utilization | at most 54% (project check) | 57.1% on the final layout (hold, repair and tree cells on top of 51.9% at the start; N9: 56.7%) | N10 (`check_utilization`) |
-| SLVT share | at most 35% of cells | 6.8% of standard cells | N9 (`check_vt`; not yet run on N10) |
-| Slew | Liberty's limits | 22 pins over the slew limit at SS, worst 0.402 ns against 0.32 ns; no capacitance or fanout violation (N9: 297 pins, worst 5.99 ns on the one tie cell) | N10 sign-off |
-| Static IR drop | 3% per rail | VDD 1.50%, VSS 1.64% (static, ideal supplies on the M7 pins; an estimate) | N10 sign-off |
-| Workload power | reported | 150.84 mW (an estimate: the memories' power is the specification's) | N10 sign-off |
-| Setup and hold in `shift` mode | no violation | setup met; hold as in functional mode | N10 sign-off |
-| DRC, LVS | clean | DRC passes on the window sample (154 of 770 windows); LVS passes (the kit has no LVS deck; metal traced to the cells' pins) | N10 sign-off |
-| Views | built and checked | `VIEWS CHECK PASS`: LEF 819 pins, netlist 36 ports, Liberty 84 figures a corner at SS, TT and FF (largest difference 5.4 ps); not yet built from N10 | N9 (`make views_check`) |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open: slack (hold at FF) and electrical (slew at SS), both pending | N10 sign-off (`make signoff` from a clean checkout of 585a983) |
+| Utilization | at most 54% (project check) | 57.1% on the final layout (hold, repair and tree cells on top of 51.9% at the start; N9: 56.7%) | N11 (`check_utilization`) |
+| SLVT share | at most 35% of cells | 6.7% of standard cells (7,934 of 119,203) | N11 (`check_vt`) |
+| Slew | Liberty's limits | no pin over the slew or capacitance limit at any corner in either mode (N10: 22 slew pins at SS, worst 0.402 ns against 0.32 ns) | N11 sign-off |
+| Static IR drop | 3% per rail | VDD 1.50%, VSS 1.74% (static, ideal supplies on the M7 pins; an estimate) | N11 sign-off |
+| Workload power | reported | 150.87 mW (an estimate: the memories' power is the specification's) | N11 sign-off |
+| Setup and hold in `shift` mode | no violation | setup and hold met | N11 sign-off |
+| DRC, LVS | clean | DRC passes on the window sample (154 of 770 windows); LVS passes (the kit has no LVS deck; metal traced to the cells' pins) | N11 sign-off |
+| Views | built and checked | `VIEWS CHECK PASS`: LEF 819 pins, netlist 36 ports, Liberty 84 figures a corner at SS, TT and FF (largest difference 6.2 ps, `sc_ready` at SS) | N11 (`make views_check`) |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | N11 sign-off (`make signoff` from a clean checkout of 41cc984) |
 Figures that rest on the fakeram models, which have a typical view only, are
 estimates. Run N8 is the 36-lane RTL of 33c9a69 laid out with the flow of
 4d4c117. Run N9 takes N8's detailed route and fill through the ECO and final
@@ -52,26 +52,29 @@ stages of 318ec7f (132 threshold-voltage swaps, no place or wire changed).
 Run N10 takes N8's clock tree through the global-route stage of 585a983
 (tie nets split, slew and capacitance repaired, room for hold at the
 memories' inputs and the scan hops between clock leaves), a new detailed
-route, the ECO and the final stage, and its sign-off is `make signoff`
-from a clean checkout of 585a983 (`runs/closure_n10.rst`).
-Runs are recorded in `runs/`.
+route, the ECO and the final stage (`runs/closure_n10.rst`). Run N11 takes
+N10's detailed route and fill through the ECO and final stages of 41cc984
+(148 threshold-voltage swaps, 11 of them clock buffers, no place or wire
+changed), and its sign-off is `make signoff` from a clean checkout of
+41cc984 (`runs/closure_n11.rst`). Runs are recorded in `runs/`.
 
 ## State
 
-The design is not signed off. Release 1.0 is commit da42b29 (run N9). The
-last full sign-off is that of run N10 at 585a983, whose items open are:
-hold -4.0 ps at FF on 15 endpoints, 22 pins over the slew limit at SS,
-`core_clk` skew 90.6 ps at SS (limit 80 ps), utilization 57.1% (limit 54%)
-and `check_mac` (14 misses); each has its figure and cause in
-`signoff/pending` and below. RTL freeze is declared again at commit
-33c9a69, which holds 36 lanes with nine SRAMs and the register bridge that
-takes either reset first. Later RTL changes need a reason from a report, a
-review or a failing test, recorded in `runs/`. The lane count went from 45
-to 36 because at 45 lanes the block synthesized to 103,808 cells with eleven
-SRAMs against the planned 36 lanes and nine SRAMs (`runs/lanes.rst`). The
-change was reviewed before its RTL and its nine findings are in the design
-review. The bridge change removed the interface's rule on the order in which
-the resets are released (run B1, `runs/reset_bridge.rst`).
+The layout of run N11 is signed off: `make signoff` from a clean checkout
+of 41cc984 gives SIGNOFF PASS. Release 1.1 is that layout; release 1.0 was
+commit da42b29 (run N9). The last full sign-off
+is that of run N11 at 41cc984. The project's own checks that still fail
+are utilization (57.1%, limit 54%) and `check_mac` (14 misses); each has
+its figure and cause in `signoff/pending` and below. RTL freeze is
+declared again at commit 33c9a69, which holds 36 lanes with nine SRAMs and
+the register bridge that takes either reset first. Later RTL changes need
+a reason from a report, a review or a failing test, recorded in `runs/`.
+The lane count went from 45 to 36 because at 45 lanes the block
+synthesized to 103,808 cells with eleven SRAMs against the planned 36
+lanes and nine SRAMs (`runs/lanes.rst`). The change was reviewed before
+its RTL and its nine findings are in the design review. The bridge change
+removed the interface's rule on the order in which the resets are
+released (run B1, `runs/reset_bridge.rst`).
 
 The block decodes the downstream code: its matrix, encoder and BCH code
 match GNU Radio's DVB encoders bit for bit, and the RTL matches the bit-true
@@ -80,31 +83,36 @@ passes every run at 36 lanes with 7,595 cycles a codeword. The sign-off rtl
 check passes on a fresh synthesis since register arrays are mapped to flops
 before `synth` (`runs/rtl_check.rst`).
 
-The last full sign-off is that of run N10, `make signoff` from a clean
-checkout of 585a983 (85 minutes on 8 threads): SIGNOFF OPEN, 26 checks passed, open: slack (hold) and electrical (slew), both in `signoff/pending`; record N/A, since the run wrote its figures. Setup
-is met at every corner in both modes; hold misses only at FF, by up to
-4.0 ps on 15 of 50,770 endpoints, and slew only at SS, on 22 pins (worst
-0.402 ns against 0.32 ns); routing, LVS, DRC on its window sample, the grid,
-parasitics, IR drop (VDD 1.50%, VSS 1.64%), clocks and power (150.84 mW) pass.
-Against N9 (hold -8.9 ps at SS and -5.8 ps at FF, 297 slew pins with the
-worst 5.99 ns), the global-route stage now splits the tie nets, repairs slew
-and capacitance on the global routes, and gives hold repair room at the
-memories' inputs and on the scan hops between clock leaves; the hold
-endpoints left met a 10 ps margin on the global routes' parasitics and
-miss by up to 4 ps on the extraction, and no slower flavour kept setup in
-the ECO. They and the slew pins need a few cells on the routed layout.
-`make skew` on N10 reads 90.6 ps at SS and 69.6 ps at FF;
-`check_utilization` reads 57.1%. The project's other checks (scan, reset,
-SLVT, through bus, broadcast, `check_mac`) were last run on N9's final
-layout and not yet on N10's. N9's sign-off (release 1.0) had passed
-setup at +7.7 ps, routing, LVS, DRC, the grid, parasitics, IR drop and
-clocks, with hold and electrical open (`runs/closure_n9.rst`).
+The last full sign-off is that of run N11, `make signoff` from a clean
+checkout of 41cc984 (8 threads): SIGNOFF PASS, 28 checks passed (not applicable: frozen, antenna,
+rebuilt, levels, faults, and record, since the run wrote its figures), in
+80 minutes. Setup is met at every corner in both modes (+10.1 ps at SS),
+hold too (+10.7 ps at SS, +8.7 ps at TT, +3.4 ps at FF), no pin is over a
+slew or capacitance limit, and routing, LVS, DRC on its window sample, the
+grid, parasitics, IR drop (VDD 1.50%, VSS 1.74%), clocks and power
+(150.87 mW) pass. Run N11 takes N10's detailed
+route and fill through a new ECO that swaps threshold-voltage flavours
+only, so no cell, place or wire changed (`runs/closure_n11.rst`): 11 clock
+buffers of the latest registers to SL (skew 90.6 to 68.4 ps at SS, 69.6 to
+62.8 ps at FF), 63 cells to faster flavours for setup, 10 drivers of
+slew violators to SL (22 pins to none), and 65 cells, mostly the launching
+registers of the failing paths, to slower flavours for hold (-4.0 to
++5.0 ps at FF). N10's ECO had found no hold swap because its script took
+the flavours in the wrong order (L is faster than R, not slower). A routed
+ECO with new cells was probed on N10's layout and left out: with three
+delay cells and the guides of every other net cleared, the router's first
+pass still swept the whole block (1,327 markers at 30%). `make checks` on
+N11's final layout: `CHECKS FAIL: utilization mac`. Scan (16 chains, 24,393 flops),
+reset (three power-up orders, 9 control outputs known), SLVT (6.7%),
+through bus (273 bits, two stages) and broadcast (458 nets, worst +13.3 ps
+at `u_core.rotation_high`) pass; utilization (57.1%) and `check_mac`
+(14 misses) fail.
 
 Known weaknesses:
 
 * The register bridge ignores the crossing request while `cfg_rst_n` is
   low, so the resets can be released in either order (run B1,
-  `runs/reset_bridge.rst`). The four-state reset check passes on N9's final
+  `runs/reset_bridge.rst`). The four-state reset check passes on N11's final
   netlist with scan, but it drives no register traffic. The top-level
   testbench is two-state, so in the `reset_sweep` run an unrequested commit
   shows only as a wrong decode or as `sc_ready` falling before the first
@@ -113,42 +121,44 @@ Known weaknesses:
   arrives (6 of the first 12 seeds of the `reset_sweep` run), because they are
   gated by a reset copy that is random at time 0. The run uses seed 4, which
   passes them and is the seed that exposed the old bridge.
-* The scan check passes on N9's final netlist (16 chains, 24,393 flops,
+* The scan check passes on N11's final netlist (16 chains, 24,393 flops,
   one driver on each `scan_out`).
 * `scan_enable` is driven by a tree of 1,318 buffers built in detailed
   placement (`runs/scan_enable.rst`), routed in N8. Its slew at sign-off is
   in the table's slew row.
-* `core_clk` skew on N10's extracted final layout is 90.6 ps at SS, over
-  the 80 ps limit (N9: 83.4 ps), with N8's tree. On N9's extraction its
-  earliest 76 registers were `load_data` registers under six leaf buffers
-  of one gated branch; on the global routes' estimate those leaves are not
-  apart from the rest, so padding them at global route was left out
-  (`runs/closure_n10.rst`). Hold, repair and tree cells take the placement
-  from 51.9% to 57.1%, over the 54% that the utilization check allows.
+* `core_clk` skew meets its 80 ps limit on N11's extracted layout (68.4 ps
+  at SS, 62.8 ps at FF) only after the ECO swapped 11 clock buffers to SL;
+  the tree itself (N8's) spreads the registers over 90.6 ps at SS, with ten
+  registers under five leaf nets 6 to 23 ps after the rest, and its
+  estimate at global route does not show them apart. The tree's estimate
+  and the extracted figure are therefore not within a few ps of each
+  other. Hold, repair and tree cells take the placement from 51.9% to
+  57.1%, over the 54% that the utilization check allows.
 * The layout picture writes its labels in capitals, because KLayout's
   built-in font has no lower case, so the port prefixes read `SC_`, `MAC_`
   and so on.
-* The ECO stage swaps threshold voltage only, chosen on extracted
+* The ECO stage swaps threshold-voltage flavours only, chosen on extracted
   parasitics in one session and applied to the filled database in another
-  (run N9). An ECO on N8's layout that inserted 383 hold buffers and 6 clock
-  pads and routed their 1,046 nets again did not converge: each router pass
-  took 39 minutes over the whole block, 4,538 markers were left after two
-  passes (2,999 of them M1 spacing, which no pass reduced), and the third
-  pass stopped on a pin without access point (DRT-1231). N10 moves the
-  repairs before detailed routing instead; the last 15 hold endpoints and
-  22 slew pins of N10 have no repair on the routed layout yet.
+  (run N9). An ECO on N8's layout that inserted 383 hold buffers and 6
+  clock pads and routed their 1,046 nets again did not converge (each
+  router pass took 39 minutes over the whole block, and the third stopped
+  on a pin without access point, DRT-1231), and on N10's layout three
+  delay cells with the guides of all other nets cleared again took the
+  router over the whole block. A layout that the swaps cannot mend needs
+  its repairs before detailed routing.
 * The tie nets are split at global route since N10 (45 tie cells, loads
   within 10 um sharing one); `repair_tie_fanout` stops on this database
   with a floating-point exception in the placer's legality check.
-* The sign-off rtl check passes on N9's final netlist, since synthesis maps
+* The sign-off rtl check passes on N11's final netlist, since synthesis maps
   every register array to flops before `synth` (`runs/rtl_check.rst`).
-* `check_mac` fails on N8 and N9: each of the 14 `mac_info_bits` registers has
+* `check_mac` fails on N8 to N11: each of the 14 `mac_info_bits` registers has
   four logic cells after `mac_ready` (NOR2 for the port's open term, AO21 for
   the load, NAND2 and OA211 for the hold mux and the synchronous reset),
   where the specification allows three. The other slice registers have three.
   The RTL describes every slice register alike, so the depth is the mapper's
   choice. A fix must let `mac_ready` select between two next values computed
-  from registered state, which is an RTL change after the freeze.
+  from registered state, which is an RTL change after the freeze and needs a
+  layout from a new synthesis.
 * Four mutants survive the top-level testbench in the 36-lane mutant runs at
   fd44e7c and 1416677, with the bars met. No input at the ports reaches any of
   them:
@@ -201,7 +211,7 @@ Known weaknesses:
   at about 38% with its memory against 53% in the other regions. Global
   placement packs cells to its density target of 60% in places, while the
   free area holds them at 33% on average.
-* The static drop of N9's sign-off (VDD 1.52%, VSS 1.58%) is computed with
+* The static drop of N11's sign-off (VDD 1.50%, VSS 1.74%) is computed with
   ideal supplies on the 32 M7 pin shapes of each rail and the
   specification's memory power. An earlier estimate on F2's global route,
   with the tool's default activity, read 4.04% in the BCH decoder's XOR
@@ -217,7 +227,7 @@ Known weaknesses:
 | `doc/integration.rst` | integration guide for the chip's top level: views, pins, clocks, resets, through bus, scan, power, memories, the two instances |
 | `doc/pin_map.rst` | every pin in order along each edge (generated by `tools/make_pin_map.py`, `make pin_map`) |
 | `doc/stall_broadcast.rst` | slack and reach of the decoder's stall and broadcast nets (generated by `tools/make_stall_broadcast.py`, `make stall_broadcast`) |
-| `doc/release_notes.rst` | release 1.0: contents, views, what is closed and open; the figures come from the release run |
+| `doc/release_notes.rst` | release 1.1: contents, views, what is closed and open; the figures come from the release run |
 | `runs/` | run table and records of the runs that decided something |
 | `signoff/pending` | every target not yet met, with its figure |
 
@@ -237,7 +247,7 @@ make ci
 ```
 
 This runs the testbench through `signoff run signoff/ds_fec.toml --only
-lock,design,bench,mutants`, the unit testbenches and the model's self-tests,
+lock,design,bench,mutants,coverage`, the unit testbenches and the model's self-tests,
 the flow through global placement, `signoff run --early` on the placed
 database, and the floorplan and scan check. `.ci/run` calls it on a clean
 checkout. On 15 cores with an empty HOME and `THREADS=4` it took 19 minutes (at 968a013).
