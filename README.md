@@ -250,7 +250,7 @@ This runs the testbench through `signoff run signoff/ds_fec.toml --only
 lock,design,bench,mutants,coverage`, the unit testbenches and the model's self-tests,
 the flow through global placement, `signoff run --early` on the placed
 database, and the floorplan and scan check. `.ci/run` calls it on a clean
-checkout. On 15 cores with an empty HOME and `THREADS=4` it took 19 minutes (at 968a013).
+checkout. On 15 cores with an empty HOME and `THREADS=4` it took 20 minutes (at 41cc984).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
 `make picture`, `make unit` (the unit benches and the model's self-test) and
