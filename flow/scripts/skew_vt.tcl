@@ -8,9 +8,10 @@
 # A swap keeps the cell's footprint, pins and routing.
 #
 # On run N10's extracted layout ten registers under five leaf nets lay 6 to
-# 23 ps beyond the rest at SS (clock_split buffers that drive one register
-# each behind the lane 12 clock gate's leaf, and a leaf of five registers),
-# and set the skew at 90.6 ps; the rest of the registers spread over 67.8 ps.
+# 23 ps beyond the rest at SS (three clock_split buffers of one or two
+# registers behind one leaf of lane 12's clock gate, one behind two
+# clock_pad buffers in lane 31, and a leaf of five registers), and set the
+# skew at 90.6 ps; the rest of the registers spread over 67.8 ps.
 
 # Clock pins of the edge-triggered registers of a clock, memories and clock
 # gates left out, as the skew check counts them
