@@ -11,7 +11,8 @@ the MAC's upstream-transmit bus. The chip holds two instances.
 **Release 1.1 is signed off.** ``make signoff`` from a clean checkout of its
 layout's commit gives SIGNOFF PASS: 28 checks passed and none is open. Two
 of the project's own checks still fail (utilization and ``check_mac``, see
-What is open). It replaces release 1.0, whose verdict was SIGNOFF OPEN.
+What is open). ``signoff run --release`` on the same checkout and build,
+with the release bars, also gives SIGNOFF PASS (29 checks passed). It replaces release 1.0, whose verdict was SIGNOFF OPEN.
 
 Contents
 --------

@@ -151,6 +151,10 @@ lane 12 branch whose buffer went to SL. Every figure rests on the
 fakerams' typical-only models and is an estimate. ``runs/signoff.csv``
 holds the run's recorded figures.
 
+``signoff run signoff/ds_fec.toml --release`` on the same checkout and
+build, with the release bars, gave ``SIGNOFF PASS ds_fec: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`` (71 minutes).
+
 After the sign-off, ``make checks`` ran on the same final layout:
 ``CHECKS FAIL: utilization mac``. Scan (16 chains, 24,393 flops),
 reset (three power-up orders, 9 control outputs known), SLVT (6.7%),

@@ -90,7 +90,9 @@ rebuilt, levels, faults, and record, since the run wrote its figures), in
 hold too (+10.7 ps at SS, +8.7 ps at TT, +3.4 ps at FF), no pin is over a
 slew or capacitance limit, and routing, LVS, DRC on its window sample, the
 grid, parasitics, IR drop (VDD 1.50%, VSS 1.74%), clocks and power
-(150.87 mW) pass. Run N11 takes N10's detailed
+(150.87 mW) pass. `signoff run signoff/ds_fec.toml --release` on the same
+checkout and build, with the release bars, also gives SIGNOFF PASS (29
+passed, the recorded figures compared). Run N11 takes N10's detailed
 route and fill through a new ECO that swaps threshold-voltage flavours
 only, so no cell, place or wire changed (`runs/closure_n11.rst`): 11 clock
 buffers of the latest registers to SL (skew 90.6 to 68.4 ps at SS, 69.6 to
