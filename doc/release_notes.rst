@@ -23,8 +23,8 @@ taken through global and detailed routing and fill by the flow of commit
 585a983 (run N10), and through the ECO and final stage of commit 41cc984,
 which swap the threshold-voltage flavour of 148 cells (11 of them clock
 buffers) and change no place, pin or wire. Its sign-off is ``make signoff``
-from a clean checkout of 41cc984; the tagged commit adds records and
-documents only.
+from a clean checkout of 41cc984; the tagged commit adds records, documents and a
+comment in ``skew_vt.tcl`` only.
 
 .. list-table::
    :header-rows: 1
