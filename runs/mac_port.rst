@@ -118,3 +118,52 @@ routing have not been run on it, so the setup slack of the port path after
 layout is not known. Which registers the check counts as the slice is
 decided by their names (``mac_``, ``stat_`` and the slice instance's path),
 and the synthesis script's selection uses the same names.
+
+Depth after the first layouts (M2)
+----------------------------------
+
+On the layout netlists of runs N8 to N11, ``check_mac`` failed with 14
+misses: each ``mac_info_bits`` register had four logic cells between
+``mac_ready`` and its D pin (NOR2 for the port's open term, AO21 for the
+load, NAND2 and OA211 for the hold mux and the synchronous reset), one over
+the specification's three. The mapper had folded ``mac_ready`` into the
+register enable ahead of the hold mux and the reset.
+
+The change (commit 75509bc, merged for run N12) gives every register that
+``mac_ready`` reaches a taken and a held next value, reset included, both
+computed from registered state and the beat inputs, and ``mac_ready``
+selects between them with and-or terms. The two values carry a keep
+attribute and the select is not a mux, so that register optimization
+cannot rebuild an enable from ``mac_ready``. Ports and register names are
+unchanged. Reason for the change after the freeze: the failing check on
+four layout netlists.
+
+Equivalence with the previous RTL was proven in Yosys two ways:
+``equiv_make`` with ``equiv_simple`` and ``equiv_induct`` matched and
+proved all 179 register and output bits, and a miter (``miter -equiv
+-flatten -make_assert``, ``sat -prove-asserts -set-init-zero -seq 20
+-tempinduct``) was proven by induction at length 3. A copy with a wrong
+held data value left 64 unproven equivalence cells and failed a bounded
+miter (``sat -seq 6``), as it should.
+
+The slice synthesized alone with the steps of the synthesis script and the
+SS libraries, traced by ``flow/checks/mac_port.py``:
+
+================  ====================  ==============
+Libraries         Before                After
+================  ====================  ==============
+RVT               4 cells, 85 misses    3 cells, PASS
+LVT RVT SLVT      4 cells, 85 misses    3 cells, PASS
+================  ====================  ==============
+
+The slice's area goes from 105.7 to 155.5 um2 (RVT). On the full block's
+synthesis of run N12 (``make synth`` on the merged RTL), the check reads::
+
+   [mac] read 95826 cells
+   [mac] mac_ready reaches 93 pins of 93 cells through at most 2 logic cells
+   [mac] 178 slice registers by name, none of them behind a clock gate
+   [mac] RESULT PASS: mac_ready reaches only slice registers, through at most 3 logic cells, and the slice is ungated
+
+The BCH unit testbench passes its five suites and fails the wrong-data
+copy. ``.ci/run`` on a clean clone of the merged commit (empty HOME,
+THREADS=4) is recorded with run N12.

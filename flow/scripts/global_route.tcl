@@ -162,8 +162,8 @@ unset_clock_uncertainty -setup $memory_clocks
 # uncertainty on their capture clocks in this session only: in run N9 such a
 # hop, a lane register's QN straight into cross_result[26] SI, met hold here
 # and missed it by 8.9 ps at SS on the extracted layout, where its capture
-# clock came 116 ps after its launch clock. The restitched chains have 2,699
-# such hops among 24,393 flops.
+# clock came 116 ps after its launch clock. The script counts such hops below
+# (1,873 among 24,393 flops in run N12).
 set hop_clocks {}
 foreach inst [$block getInsts] {
   set scan_in [$inst findITerm SI]
@@ -214,7 +214,14 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/5_1_grt_incremental_congestion.rpt
+# The incremental router ends with a short budget for removing overflow: in
+# run N12 it stopped with GRT-0116 after the 4,028 cells of this stage were
+# placed, where the full route above had ended without overflow on 116,436
+# nets in 33 seconds. Its congestion is written, and all nets are then routed
+# again from the start with the full budget, which stops the stage if
+# overflow remains.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_grt_incremental_congestion.rpt
+global_route -congestion_report_file $build/5_1_grt_congestion_final.rpt -congestion_iterations 30 -verbose
 
 # Report both corners in functional mode
 estimate_parasitics -global_routing
