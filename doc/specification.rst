@@ -465,8 +465,13 @@ gate's clock pin is early by the depth of the tree below it, and an enable
 driven by the port would lose that time. The port path has 888.8 - 445 - 27 =
 416.8 ps inside the block for the input buffer, at most three logic cells and
 the register's setup, less any lead of the slice's clock over the mean
-arrival. ``make check_mac`` checks the reach and depth of ``mac_ready`` in a
-stage netlist.
+arrival. To keep the mapper from folding ``mac_ready`` into a register
+enable ahead of the hold mux and the reset, every register that
+``mac_ready`` reaches has a taken and a held next value, reset included,
+computed from registered state and the beat inputs; the two carry a keep
+attribute, and ``mac_ready`` selects between them with and-or terms.
+``make check_mac`` checks the reach and depth of ``mac_ready`` in a stage
+netlist.
 
 Clocks and resets
 -----------------

@@ -66,9 +66,12 @@ commit da42b29 (run N9). The last full sign-off
 is that of run N11 at 41cc984. The project's own checks that still fail
 are utilization (57.1%, limit 54%) and `check_mac` (14 misses); each has
 its figure and cause in `signoff/pending` and below. RTL freeze is
-declared again at commit 33c9a69, which holds 36 lanes with nine SRAMs and
-the register bridge that takes either reset first. Later RTL changes need
-a reason from a report, a review or a failing test, recorded in `runs/`.
+declared again at commit 4155d92: the RTL of 33c9a69 (36 lanes with nine
+SRAMs and the register bridge that takes either reset first) with the MAC
+port slice's depth fix merged, whose reason is `check_mac` failing on the
+layouts of N8 to N11 (record M2 in `runs/mac_port.rst`). Later RTL changes
+need a reason from a report, a review or a failing test, recorded in
+`runs/`.
 The lane count went from 45 to 36 because at 45 lanes the block
 synthesized to 103,808 cells with eleven SRAMs against the planned 36
 lanes and nine SRAMs (`runs/lanes.rst`). The change was reviewed before
@@ -153,14 +156,16 @@ Known weaknesses:
   with a floating-point exception in the placer's legality check.
 * The sign-off rtl check passes on N11's final netlist, since synthesis maps
   every register array to flops before `synth` (`runs/rtl_check.rst`).
-* `check_mac` fails on N8 to N11: each of the 14 `mac_info_bits` registers has
-  four logic cells after `mac_ready` (NOR2 for the port's open term, AO21 for
-  the load, NAND2 and OA211 for the hold mux and the synchronous reset),
-  where the specification allows three. The other slice registers have three.
-  The RTL describes every slice register alike, so the depth is the mapper's
-  choice. A fix must let `mac_ready` select between two next values computed
-  from registered state, which is an RTL change after the freeze and needs a
-  layout from a new synthesis.
+* `check_mac` failed on N8 to N11: each of the 14 `mac_info_bits` registers
+  had four logic cells after `mac_ready` (NOR2 for the port's open term,
+  AO21 for the load, NAND2 and OA211 for the hold mux and the synchronous
+  reset), where the specification allows three, because the mapper folded
+  `mac_ready` into the register enable. Since 4155d92 every slice register
+  that `mac_ready` reaches selects between a taken and a held next value,
+  both computed from registered state and kept through synthesis; the
+  change was proven equivalent to the old slice in Yosys (record M2 in
+  `runs/mac_port.rst`). On N12's synthesis `mac_ready` reaches its
+  registers through at most two logic cells.
 * Four mutants survive the top-level testbench in the 36-lane mutant runs at
   fd44e7c and 1416677, with the bars met. No input at the ports reaches any of
   them:
