@@ -273,6 +273,16 @@ utilization of the core.
      - N10's route, unchanged
      - 41,681 um2, 57%
      - ``closure_n11.rst``
+   * - N12
+     - 4155d92 (36 lanes, MAC slice fix), flow of f1007e2, from synthesis
+     - synthesis to GDS, full sign-off
+     - -25.6 at global route, -36.2 before the ECO, +10.4 final (flow's extraction), +0.58 at sign-off
+     - -241.2 at global route, 0 final
+     - -3.1 at global route, +1.83 at sign-off
+     - 0
+     - 0 router markers (seven passes, 1 h 43 min)
+     - 41,652 um2, 57%
+     - ``closure_n12.rst``
    * - F1
      - df8bdef (flow 7133b3c, floorplan a7a2772)
      - global route
@@ -320,8 +330,8 @@ than the 45-lane one.
 
 Other records: ``schedule.rst`` (the decoder schedule and its cycle figures),
 ``lanes.rst`` (the lane count), ``floorplan36.rst`` (the 36-lane floorplan,
-runs F1 and F2), ``first_36_lanes.rst`` (runs N6 and N7), ``closure_n8.rst`` (run N8, the clock tree's skew and the repair at global route), ``closure_n9.rst`` (run N9, the causes of N8's routing and LVS failures and the ECO), ``closure_n10.rst`` (run N10, repair before detailed routing), ``closure_n11.rst`` (run N11, skew, slew and hold by threshold voltage on the routed layout), ``views.rst`` (the hand-off views built
+runs F1 and F2), ``first_36_lanes.rst`` (runs N6 and N7), ``closure_n8.rst`` (run N8, the clock tree's skew and the repair at global route), ``closure_n9.rst`` (run N9, the causes of N8's routing and LVS failures and the ECO), ``closure_n10.rst`` (run N10, repair before detailed routing), ``closure_n11.rst`` (run N11, skew, slew and hold by threshold voltage on the routed layout), ``closure_n12.rst`` (run N12, the MAC slice fix laid out from synthesis), ``views.rst`` (the hand-off views built
 from N3 and their checks), ``rtl_check.rst`` (the sign-off rtl check
 and the synthesis of register arrays) and ``build.rst`` (the stage stamps).
 ``signoff.csv`` is written by the sign-off's ``--record`` (``make signoff``)
-and holds the figures of the last full sign-off, run N11's.
+and holds the figures of the last full sign-off, run N12's.

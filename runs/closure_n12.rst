@@ -141,3 +141,78 @@ are two demapper registers (-3.1 ps) and three memory data inputs (-2.1 to
 -1.1 ps). Detailed routing was started on these figures, since N11 met
 setup and hold at sign-off from -22.6 and +3.5 ps here through the
 routed parasitics and the ECO's swaps.
+
+Detailed route
+--------------
+
+The detailed route (10 threads) ended with no marker after seven passes,
+in 1 h 43 min at a peak of 44.2 GB (N10: seven passes, 1 h 45 min, 41.9 GB)::
+
+   [INFO DRT-0199]   Number of violations = 30371.
+   [INFO DRT-0199]   Number of violations = 3711.
+   [INFO DRT-0199]   Number of violations = 2134.
+   [INFO DRT-0199]   Number of violations = 93.
+   [INFO DRT-0199]   Number of violations = 24.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+
+ECO and final stage
+-------------------
+
+The ECO of N11 ran unchanged on the extraction of the filled layout
+(10 threads)::
+
+   Skew by threshold voltage: 24083 registers, latest arrival 558.4 to 655.3 ps, skew 96.8 ps, target 70.0 ps
+   Skew by threshold voltage: 28 of 30 swaps kept, latest arrival 558.4 to 628.3 ps, skew 69.9 ps
+   [INFO RSZ-0051] Resized 44 instances: 0 up, 0 up match, 0 down, 44 VT
+   Slew by threshold voltage: 11 of 11 swaps kept, 0 pins left over the limit
+   Hold by threshold voltage: 88 of 88 swaps kept
+   ECO swaps: 170 cells
+
+By flavour: 53 R to SL and 30 L to SL (clock buffers, setup and slew),
+69 L to R, 17 SL to L and 1 SL to R (hold). Six of the clock-buffer swaps
+are in the trunk above lane 23 (``clkbuf_1_1_0_core_clk_regs`` down to
+``clkbuf_4_10_0_core_clk_regs``), so they move about half of the registers.
+
+==============================  ==========================  ==========================
+Figure                          N11                         N12
+==============================  ==========================  ==========================
+Setup, SS (final stage)         +10.1 ps                    +10.4 ps
+Hold, FF (final stage)          +5.0 ps                     -10.5 ps (see below)
+Slew over the limit             none                        none
+Cell area                       41,681 um2                  41,652 um2
+==============================  ==========================  ==========================
+
+The final stage's hold figure is not sign-off's. Its worst endpoints are
+the through bus's first stage (``u_thru.stage1_data[51]`` D, -10.5 ps at
+FF), whose input delay counts from a reference register that the SDC
+chose when the stage read it, before the extraction was loaded. On the
+extraction that register (``u_core.g_lane[12].u_lane.delta_in[0]``) is
+clocked at 318.3 ps at FF, where the registers' mean early arrival is
+335.8 ps. ``signoff run signoff/ds_fec.toml --only slack`` on the same
+final layout (19 minutes) passed all 36 items, with a worst setup slack of
++0.58 ps and a worst hold slack of +1.83 ps. The flow's stages read the
+constraints before the parasitics in ``setup.tcl``, which every stage
+sources, so a change there reruns the whole flow; it was left for a later
+run.
+
+``make skew`` on the final layout with its extraction:
+
+=============  ==================  ==================
+Corner         N11                 N12
+=============  ==================  ==================
+SS, late       68.4 ps             69.9 ps
+SS, early      63.4 ps             62.3 ps
+FF, late       62.8 ps             83.3 ps (FAIL)
+FF, early      55.2 ps             65.8 ps
+=============  ==================  ==================
+
+At FF the latest registers are the delay registers of lanes 4 to 6 under
+the leaves ``clkbuf_leaf_58__081119_`` to ``clkbuf_leaf_63__081119_`` of
+one clock gate (441.5 ps, against 358.2 ps for the earliest); 76 registers
+are more than 78 ps after the earliest, all under those six leaves. At SS
+the same registers arrive at 622 to 628 ps, near the latest. The ratio of
+FF to SS arrival runs from 0.624 to 0.703 over the registers, and that
+branch is at the top of it. The ECO's skew step reads the latest arrival
+over both corners, which is always SS's, so it never saw the FF spread.

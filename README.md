@@ -10,9 +10,9 @@ carries two register stages of the MAC's upstream-transmit bus. It is a flat
 ASAP7 macro with nine fakeram SRAMs, on `core_clk` (1.125 GHz) and
 `cfg_clk` (200 MHz).
 
-![Final layout of the 36-lane RTL, run N11 (N10's placement and routing; the ECO swaps flavours only), drawn by make picture: the nine memories in brown with their names, input unit green, decoder blue, BCH and MAC port purple, registers orange, through bus red in its outlined column, other logic grey, and the ports at the die edges labelled by interface](doc/ds_fec_layout.png)
+![Final layout of the 36-lane RTL, run N12, drawn by make picture: the nine memories in brown with their names, input unit green, decoder blue, BCH and MAC port purple, registers orange, through bus red in its outlined column, other logic grey, and the ports at the die edges labelled by interface](doc/ds_fec_layout.png)
 
-The signal layers of N11's routed GDS are shown in `doc/ds_fec_routed.png`
+The signal layers of N12's routed GDS are shown in `doc/ds_fec_routed.png`
 (`make picture_routed`).
 
 ## Targets and results
@@ -117,7 +117,7 @@ Known weaknesses:
 
 * The register bridge ignores the crossing request while `cfg_rst_n` is
   low, so the resets can be released in either order (run B1,
-  `runs/reset_bridge.rst`). The four-state reset check passes on N11's final
+  `runs/reset_bridge.rst`). The four-state reset check passes on N12's final
   netlist with scan, but it drives no register traffic. The top-level
   testbench is two-state, so in the `reset_sweep` run an unrequested commit
   shows only as a wrong decode or as `sc_ready` falling before the first
@@ -126,19 +126,30 @@ Known weaknesses:
   arrives (6 of the first 12 seeds of the `reset_sweep` run), because they are
   gated by a reset copy that is random at time 0. The run uses seed 4, which
   passes them and is the seed that exposed the old bridge.
-* The scan check passes on N11's final netlist (16 chains, 24,393 flops,
+* The scan check passes on N12's final netlist (16 chains, 24,393 flops,
   one driver on each `scan_out`).
 * `scan_enable` is driven by a tree of 1,318 buffers built in detailed
   placement (`runs/scan_enable.rst`), routed in N8. Its slew at sign-off is
   in the table's slew row.
-* `core_clk` skew meets its 80 ps limit on N11's extracted layout (68.4 ps
-  at SS, 62.8 ps at FF) only after the ECO swapped 11 clock buffers to SL;
-  the tree itself (N8's) spreads the registers over 90.6 ps at SS, with ten
-  registers under five leaf nets 6 to 23 ps after the rest, and its
-  estimate at global route does not show them apart. The tree's estimate
-  and the extracted figure are therefore not within a few ps of each
-  other. Hold, repair and tree cells take the placement from 51.9% to
-  57.1%, over the 54% that the utilization check allows.
+* `core_clk` skew on N12's extracted layout is 69.9 ps at SS but 83.3 ps
+  at FF, over the 80 ps limit (`make skew`). The ECO swapped 28 clock
+  buffers to SL and took SS from 96.8 to 69.9 ps, but it reads the latest
+  arrival over both corners, which is always the SS one. At FF the delay
+  registers of lanes 4 to 6 under six leaves of one clock gate arrive last
+  (441.5 ps, against 358.2 ps for the earliest register). On N11's layout
+  the estimate at global route and the extraction agreed on skew within
+  0.8 ps (89.8 and 90.6 ps at SS) and the placement estimate read 78.1 ps,
+  while both estimates put every register 30 to 54 ps later on average than
+  the extraction (`runs/closure_n12.rst`). Hold, repair and tree cells take
+  the placement from 51.9% to 57.1%, over the 54% that the utilization
+  check allows. A tree limited to BUFx4 to BUFx12 buffers, tried on N12's
+  placement, came out larger (2,064 against 1,676 um2).
+* The flow's stages read the constraints before the parasitics, so the
+  port budgets' reference register is chosen on unannotated delays. On
+  N12's final layout the final stage's report gives -10.5 ps of hold at the
+  through bus's inputs at FF, where sign-off, which measures the mean clock
+  arrival on its own extraction, finds hold met. Sign-off's figures are the
+  ones in the table.
 * The layout picture writes its labels in capitals, because KLayout's
   built-in font has no lower case, so the port prefixes read `SC_`, `MAC_`
   and so on.
@@ -154,7 +165,7 @@ Known weaknesses:
 * The tie nets are split at global route since N10 (45 tie cells, loads
   within 10 um sharing one); `repair_tie_fanout` stops on this database
   with a floating-point exception in the placer's legality check.
-* The sign-off rtl check passes on N11's final netlist, since synthesis maps
+* The sign-off rtl check passes on N12's final netlist, since synthesis maps
   every register array to flops before `synth` (`runs/rtl_check.rst`).
 * `check_mac` failed on N8 to N11: each of the 14 `mac_info_bits` registers
   had four logic cells after `mac_ready` (NOR2 for the port's open term,
@@ -257,7 +268,7 @@ This runs the testbench through `signoff run signoff/ds_fec.toml --only
 lock,design,bench,mutants,coverage`, the unit testbenches and the model's self-tests,
 the flow through global placement, `signoff run --early` on the placed
 database, and the floorplan and scan check. `.ci/run` calls it on a clean
-checkout. On 15 cores with an empty HOME and `THREADS=4` it took 20 minutes (at 41cc984).
+checkout. On 15 cores with an empty HOME and `THREADS=4` it took 15 minutes (at d9168c7).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
 `make picture`, `make unit` (the unit benches and the model's self-test) and
