@@ -216,3 +216,97 @@ the same registers arrive at 622 to 628 ps, near the latest. The ratio of
 FF to SS arrival runs from 0.624 to 0.703 over the registers, and that
 branch is at the top of it. The ECO's skew step reads the latest arrival
 over both corners, which is always SS's, so it never saw the FF spread.
+
+Sign-off
+--------
+
+``make signoff`` ran from a clean checkout of d9168c7 beside the locked
+limits. Every stage was reused by its stamp, and the sign-off took 63
+minutes on 8 threads::
+
+    PASS  lock, size, structure, design, bench, equiv, placement, coverage, mutants, gatesim, lvs, grid, drc, rtl, crossings, power, macros
+    PASS  parasitics, electrical, slack (36 of 36), corners, ir, exceptions, clocks, constrained, sdc, routing, goals
+    SIGNOFF PASS ds_fec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================  ===============================  ===============================
+Figure                     N11 sign-off                     N12 sign-off
+=========================  ===============================  ===============================
+Verdict                    SIGNOFF PASS (28 passed)         SIGNOFF PASS (28 passed)
+Synthesis cells (count)    95,716                           95,817
+Setup, SS / TT / FF        +10.1 ps at SS                   +0.6 / +120.7 / +175.2 ps
+Hold, SS / TT / FF         +10.7 / +8.7 / +3.4 ps           +7.1 / +8.9 / +1.8 ps
+Slew over the limit        none                             none
+Clock skew (sign-off)      75.1 ps                          74.6 ps
+Clock slew                 51.7 ps                          47.9 ps
+IR drop, VDD / VSS         1.50% / 1.74%                    1.32% / 1.32%
+Workload power             150.87 mW                        149.95 mW
+Wire length                1,110,890 um                     1,092,383 um
+=========================  ===============================  ===============================
+
+Setup and hold are the worst of both modes at each corner; shift mode has
+the same hold figures. The worst setup path at SS is a through-bus input,
+``thru_in_side[0]`` to ``u_thru.stage1_side[0]`` (+0.6 ps), and the worst
+hold path at FF runs from ``u_core.g_lane[13].u_lane.delay[228]`` to
+``u_core.g_lane[13].u_lane.app_out[5]`` (+1.8 ps). The through bus's first
+stage is clocked late by the tree's padding, and its inputs carry hold
+delay cells, so its setup at SS and its hold at FF leave little between
+them. The power, IR and memory-path figures rest on the fakerams'
+typical-only models and are estimates. ``runs/signoff.csv`` holds the
+run's recorded figures.
+
+On the same build, ``make views`` and ``make views_check`` ended
+``VIEWS CHECK PASS``: the LEF's 819 pins equal the final DEF's, the
+netlist has the RTL's 36 ports, and the Liberty views' 84 port figures a
+corner agree with OpenSTA on the routed block within 4.7 ps (SS,
+``sc_ready`` output rise), 2.6 ps at FF.
+
+Project checks
+--------------
+
+``make checks`` (inside ``make signoff``) on the final layout::
+
+   [scan] RESULT PASS: 16 chains, 24393 flops, 0 misses
+   [reset] RESULT PASS: 3 power-up orders, 9 control outputs, 0 unknown after reset
+   [vt] RESULT PASS: SLVT 6.8% within 35%
+   [util] RESULT FAIL: utilization 57.1%, 1 misses
+   [thru] RESULT PASS: 273 of 273 bits through exactly 2 register stages
+   [broadcast] RESULT FAIL: 458 nets, 1 misses
+   [mac] RESULT PASS: mac_ready reaches only slice registers, through at most 3 logic cells, and the slice is ungated
+   CHECKS FAIL: utilization broadcast
+
+``check_mac`` passes for the first time on a layout netlist: ``mac_ready``
+reaches its 93 pins through at most two logic cells. Utilization is 57.1%
+(clock 7,318 cells, hold 9,342, repair 4,464), with region densities of
+32.1% west, 45.9% middle and 40.6% east.
+
+The broadcast check's one miss was ``u_core.update_position[7]`` at
+-396.4 ps. In N12 that register ends scan chain 4, so its output also
+drives ``scan_out[4]``, whose output budget counts from the registers' mean
+clock arrival once the tree is built. The check read the constraints before
+it knew that the database had a tree, so the budget counted from the ideal
+clock edge, about 596 ps early; the flow's final stage reads the same path
+at +199.4 ps. The check now reads the constraints again with the tree
+marked built before it propagates the clocks.
+
+``make check_broadcast`` with the fix, on the same final layout::
+
+   [broadcast] propagated clocks (2599 tree buffers), constraints read with the tree built
+   kept u_core.update_position[7]            u_core.update_position[7]                       199.4      8      8     0    0  none
+   [broadcast] RESULT PASS: 458 nets, 0 misses
+
+The worst net is ``u_core.rotation_high[12]`` at +13.2 ps, as before the
+fix. The other checks were not run again; ``make checks`` as a whole now
+fails only on utilization.
+
+Open after N12
+--------------
+
+* Utilization 57.1% against the check's 54% (``signoff/pending``).
+* ``make skew`` at FF, 83.3 ps against 80 ps (``signoff/pending``). A skew
+  step per corner is the next ECO change; ``report_clock_latency -scenes
+  fast`` reads the FF latencies in the ECO's two-corner session.
+* The flow's stages read the constraints before the parasitics, which
+  makes the final stage's port-path figures differ from sign-off's (above).
+* Sign-off's setup slack is +0.6 ps at SS, on the through bus's first
+  stage, which the padding clocks late and whose inputs carry hold delay
+  cells.

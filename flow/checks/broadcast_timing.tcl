@@ -14,12 +14,7 @@ set ::env(STAGE_INPUT) [file tail $::env(CHECK_DB)]
 set ::env(THREADS) 1
 puts "\[broadcast\] database $::env(CHECK_DB)"
 source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
-if {[info exists ::env(CHECK_EXTRA_SDC)]} {
-  puts "\[broadcast\] extra constraints $::env(CHECK_EXTRA_SDC)"
-  read_sdc $::env(CHECK_EXTRA_SDC)
-}
 set block [ord::get_db_block]
-set period [get_property [get_clocks core_clk] period]
 
 # Use the built tree where there is one
 set tree_buffers 0
@@ -28,12 +23,24 @@ foreach inst [$block getInsts] {
     incr tree_buffers
   }
 }
+# Read the constraints again with the tree marked built, so that the port
+# budgets count from the registers' mean clock arrival, as in the flow's
+# stages after the tree. Read before the mark, an output budget counted from
+# the ideal edge and gave a register at the end of a scan chain -396.4 ps
+# on N12's final layout, where the flow read +199.4 ps.
 if {$tree_buffers} {
+  set ::clock_tree_built 1
+  read_constraints
   set_propagated_clock [all_clocks]
-  puts "\[broadcast\] propagated clocks ($tree_buffers tree buffers)"
+  puts "\[broadcast\] propagated clocks ($tree_buffers tree buffers), constraints read with the tree built"
 } else {
   puts "\[broadcast\] ideal clocks (no clock tree in the database)"
 }
+if {[info exists ::env(CHECK_EXTRA_SDC)]} {
+  puts "\[broadcast\] extra constraints $::env(CHECK_EXTRA_SDC)"
+  read_sdc $::env(CHECK_EXTRA_SDC)
+}
+set period [get_property [get_clocks core_clk] period]
 
 # Take parasitics from a SPEF beside the database, else extract routed wires, else estimate from placement
 set spef [file rootname $::env(CHECK_DB)].spef

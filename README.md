@@ -25,26 +25,26 @@ The signal layers of N12's routed GDS are shown in `doc/ds_fec_routed.png`
 | Codewords | the downstream code | equal to GNU Radio's DVB-S2 short-frame rate 8/9 encoders, BCH and LDPC | `tests/model/test_downstream_code.py` |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 (4 survivors listed below) | `signoff --only mutants` at fd44e7c |
 | Coverage | 90% of lines and branches | 98.8% of lines (1,608 of 1,627), 96.4% of branches (802 of 832) | `signoff --only coverage` at fd44e7c |
-| Cells | about 50,000 (estimate); sign-off bar 1.5 x 100,000 after synthesis | 94,477 after synthesis (24,399 flip-flops), with nine macros | L36 (`make synth` at df8bdef) |
+| Cells | about 50,000 (estimate); sign-off bar 1.5 x 100,000 after synthesis | 95,826 after synthesis (24,393 scan flops after the swap), with nine macros; 95,817 by sign-off's count | N12 (`make synth` at 4155d92) |
 | Starting utilization | 52% | 51.9% (floorplan check, cells and taps 15,539 um2, macros 22,360 um2) | N7's placement, used by N8 |
 | Region density after global placement | at most about 60% | west 24.1%, middle 36.2%, east 35.0% of the free area (36 lanes) | F2 |
 | Outline | about 1.6:1, long sides north and south; die at most 77,000 um2 | die 346.1 x 217.9 um, 75,409 um2 | N8 |
-| `core_clk` at SS | 888.8 ps, no violation | sign-off: met at every corner, both modes (+10.1 ps at SS); +10.1 ps on the flow's extraction | N11 sign-off; N11 (final stage) |
-| Hold | no violation | sign-off: met at SS, TT and FF in both modes (+10.7 ps at SS, +8.7 ps at TT, +3.4 ps at FF) | N11 sign-off |
-| `core_clk` skew | 80 ps | 68.4 ps at SS and 62.8 ps at FF extracted (N10: 90.6 and 69.6 ps), after 11 clock buffers were swapped to SL | N11 (`make skew`, N8's tree) |
-| Clock slew | 60 ps at TT (sign-off) | within the limit on every clock pin (the clocks check passes) | N11 sign-off |
-| Global-route overflow | none | 0 | N8 |
-| Detailed route | clean | 0 markers after seven passes (1 h 45 min on 10 threads, 41.9 GB); sign-off's routing check passes | N10; N11 sign-off |
-| Signal layers | M2 to M7 | M2 to M7 | N8 |
-| Utilization | at most 54% (project check) | 57.1% on the final layout (hold, repair and tree cells on top of 51.9% at the start; N9: 56.7%) | N11 (`check_utilization`) |
-| SLVT share | at most 35% of cells | 6.7% of standard cells (7,934 of 119,203) | N11 (`check_vt`) |
-| Slew | Liberty's limits | no pin over the slew or capacitance limit at any corner in either mode (N10: 22 slew pins at SS, worst 0.402 ns against 0.32 ns) | N11 sign-off |
-| Static IR drop | 3% per rail | VDD 1.50%, VSS 1.74% (static, ideal supplies on the M7 pins; an estimate) | N11 sign-off |
-| Workload power | reported | 150.87 mW (an estimate: the memories' power is the specification's) | N11 sign-off |
-| Setup and hold in `shift` mode | no violation | setup and hold met | N11 sign-off |
-| DRC, LVS | clean | DRC passes on the window sample (154 of 770 windows); LVS passes (the kit has no LVS deck; metal traced to the cells' pins) | N11 sign-off |
-| Views | built and checked | `VIEWS CHECK PASS`: LEF 819 pins, netlist 36 ports, Liberty 84 figures a corner at SS, TT and FF (largest difference 6.2 ps, `sc_ready` at SS) | N11 (`make views_check`) |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | N11 sign-off (`make signoff` from a clean checkout of 41cc984) |
+| `core_clk` at SS | 888.8 ps, no violation | sign-off: met at every corner, both modes (+0.6 ps at SS, on the through bus's first stage); +10.4 ps on the flow's extraction | N12 sign-off; N12 (final stage) |
+| Hold | no violation | sign-off: met at SS, TT and FF in both modes (+7.1 ps at SS, +8.9 ps at TT, +1.8 ps at FF) | N12 sign-off |
+| `core_clk` skew | 80 ps | 69.9 ps at SS but 83.3 ps at FF extracted, after 28 clock buffers were swapped to SL (SS 96.8 ps before); open | N12 (`make skew`) |
+| Clock slew | 60 ps at TT (sign-off) | 47.9 ps, the worst clock pin (the clocks check passes) | N12 sign-off |
+| Global-route overflow | none | 0 | N12 |
+| Detailed route | clean | 0 markers after seven passes (1 h 43 min on 10 threads, 44.2 GB); sign-off's routing check passes | N12; N12 sign-off |
+| Signal layers | M2 to M7 | M2 to M7 | N12 |
+| Utilization | at most 54% (project check) | 57.1% on the final layout (hold, repair and tree cells on top of 51.9% at the start); open | N12 (`check_utilization`) |
+| SLVT share | at most 35% of cells | 6.8% of standard cells (8,110 of 119,194) | N12 (`check_vt`) |
+| Slew | Liberty's limits | no pin over the slew or capacitance limit at any corner in either mode | N12 sign-off |
+| Static IR drop | 3% per rail | VDD 1.32%, VSS 1.32% (static, ideal supplies on the M7 pins; an estimate) | N12 sign-off |
+| Workload power | reported | 149.95 mW (an estimate: the memories' power is the specification's) | N12 sign-off |
+| Setup and hold in `shift` mode | no violation | setup and hold met (hold as in functional mode) | N12 sign-off |
+| DRC, LVS | clean | DRC passes on the window sample (154 of 770 windows); LVS passes (the kit has no LVS deck; metal traced to the cells' pins, 0 shorts, 0 of 120,186 nets open) | N12 sign-off |
+| Views | built and checked | `VIEWS CHECK PASS`: LEF 819 pins, netlist 36 ports, Liberty 84 figures a corner at SS, TT and FF (largest difference 4.7 ps, `sc_ready` at SS) | N12 (`make views_check`) |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | N12 sign-off (`make signoff` from a clean checkout of d9168c7) |
 Figures that rest on the fakeram models, which have a typical view only, are
 estimates. Run N8 is the 36-lane RTL of 33c9a69 laid out with the flow of
 4d4c117. Run N9 takes N8's detailed route and fill through the ECO and final
@@ -56,16 +56,22 @@ route, the ECO and the final stage (`runs/closure_n10.rst`). Run N11 takes
 N10's detailed route and fill through the ECO and final stages of 41cc984
 (148 threshold-voltage swaps, 11 of them clock buffers, no place or wire
 changed), and its sign-off is `make signoff` from a clean checkout of
-41cc984 (`runs/closure_n11.rst`). Runs are recorded in `runs/`.
+41cc984 (`runs/closure_n11.rst`). Run N12 is the RTL of 4155d92, with the
+MAC slice's depth fix, laid out from synthesis with the flow of f1007e2,
+which differs from N11's only in ending the global route with a full
+route (`runs/closure_n12.rst`); its sign-off is `make signoff` from a clean
+checkout of d9168c7. Runs are recorded in `runs/`.
 
 ## State
 
-The layout of run N11 is signed off: `make signoff` from a clean checkout
-of 41cc984 gives SIGNOFF PASS. Release 1.1 is that layout; release 1.0 was
-commit da42b29 (run N9). The last full sign-off
-is that of run N11 at 41cc984. The project's own checks that still fail
-are utilization (57.1%, limit 54%) and `check_mac` (14 misses); each has
-its figure and cause in `signoff/pending` and below. RTL freeze is
+The layout of run N12 is signed off: `make signoff` from a clean checkout
+of d9168c7 gives SIGNOFF PASS. Release 1.1 is run N11's layout (tag `1.1`,
+the RTL before the MAC slice fix); release 1.0 was commit da42b29 (run N9).
+The last full sign-off is that of run N12 at d9168c7. The project's own
+checks that still fail on N12 are utilization (57.1%, limit 54%) and
+`make skew` at FF (83.3 ps, limit 80 ps); each has its figure and cause in
+`signoff/pending` and below, so the design is not closed against every
+project check. RTL freeze is
 declared again at commit 4155d92: the RTL of 33c9a69 (36 lanes with nine
 SRAMs and the register bridge that takes either reset first) with the MAC
 port slice's depth fix merged, whose reason is `check_mac` failing on the
@@ -86,32 +92,26 @@ passes every run at 36 lanes with 7,595 cycles a codeword. The sign-off rtl
 check passes on a fresh synthesis since register arrays are mapped to flops
 before `synth` (`runs/rtl_check.rst`).
 
-The last full sign-off is that of run N11, `make signoff` from a clean
-checkout of 41cc984 (8 threads): SIGNOFF PASS, 28 checks passed (not applicable: frozen, antenna,
-rebuilt, levels, faults, and record, since the run wrote its figures), in
-80 minutes. Setup is met at every corner in both modes (+10.1 ps at SS),
-hold too (+10.7 ps at SS, +8.7 ps at TT, +3.4 ps at FF), no pin is over a
-slew or capacitance limit, and routing, LVS, DRC on its window sample, the
-grid, parasitics, IR drop (VDD 1.50%, VSS 1.74%), clocks and power
-(150.87 mW) pass. `signoff run signoff/ds_fec.toml --release` on the same
-checkout and build, with the release bars, also gives SIGNOFF PASS (29
-passed, the recorded figures compared). Run N11 takes N10's detailed
-route and fill through a new ECO that swaps threshold-voltage flavours
-only, so no cell, place or wire changed (`runs/closure_n11.rst`): 11 clock
-buffers of the latest registers to SL (skew 90.6 to 68.4 ps at SS, 69.6 to
-62.8 ps at FF), 63 cells to faster flavours for setup, 10 drivers of
-slew violators to SL (22 pins to none), and 65 cells, mostly the launching
-registers of the failing paths, to slower flavours for hold (-4.0 to
-+5.0 ps at FF). N10's ECO had found no hold swap because its script took
-the flavours in the wrong order (L is faster than R, not slower). A routed
-ECO with new cells was probed on N10's layout and left out: with three
-delay cells and the guides of every other net cleared, the router's first
-pass still swept the whole block (1,327 markers at 30%). `make checks` on
-N11's final layout: `CHECKS FAIL: utilization mac`. Scan (16 chains, 24,393 flops),
-reset (three power-up orders, 9 control outputs known), SLVT (6.7%),
-through bus (273 bits, two stages) and broadcast (458 nets, worst +13.3 ps
-at `u_core.rotation_high`) pass; utilization (57.1%) and `check_mac`
-(14 misses) fail.
+The last full sign-off is that of run N12, `make signoff` from a clean
+checkout of d9168c7 (8 threads): SIGNOFF PASS, 28 checks passed (not
+applicable: frozen, antenna, rebuilt, levels, faults, and record, since the
+run wrote its figures), in 63 minutes. Setup is met at every corner in both
+modes (+0.6 ps at SS, on a through-bus input), hold too (+7.1 ps at SS,
++8.9 ps at TT, +1.8 ps at FF), no pin is over a slew or capacitance limit,
+and routing, LVS, DRC on its window sample, the grid, parasitics, IR drop
+(VDD 1.32%, VSS 1.32%), clocks and power (149.95 mW) pass. Run N12 took
+the merged RTL through every stage: the global route ended without
+overflow after the stage's new full route, the detailed route ended with
+no marker after seven passes, and the ECO swapped 170 cells between
+threshold-voltage flavours (28 clock buffers for skew, 44 for setup, 11
+slew drivers, 88 for hold). `make checks` on N12's final layout: scan (16
+chains, 24,393 flops), reset (three power-up orders, 9 control outputs
+known), SLVT (6.8%), through bus (273 bits, two stages), broadcast (458
+nets) and `check_mac` (at most two logic cells after `mac_ready`) pass;
+utilization (57.1%) fails. The broadcast check first failed on one net
+(-396.4 ps at the end of a scan chain), because it read the port budgets
+before marking the tree built; after that fix it passes, worst +13.2 ps at
+`u_core.rotation_high` (`runs/closure_n12.rst`).
 
 Known weaknesses:
 
@@ -229,7 +229,7 @@ Known weaknesses:
   at about 38% with its memory against 53% in the other regions. Global
   placement packs cells to its density target of 60% in places, while the
   free area holds them at 33% on average.
-* The static drop of N11's sign-off (VDD 1.50%, VSS 1.74%) is computed with
+* The static drop of N12's sign-off (VDD 1.32%, VSS 1.32%) is computed with
   ideal supplies on the 32 M7 pin shapes of each rail and the
   specification's memory power. An earlier estimate on F2's global route,
   with the tool's default activity, read 4.04% in the BCH decoder's XOR
@@ -245,7 +245,7 @@ Known weaknesses:
 | `doc/integration.rst` | integration guide for the chip's top level: views, pins, clocks, resets, through bus, scan, power, memories, the two instances |
 | `doc/pin_map.rst` | every pin in order along each edge (generated by `tools/make_pin_map.py`, `make pin_map`) |
 | `doc/stall_broadcast.rst` | slack and reach of the decoder's stall and broadcast nets (generated by `tools/make_stall_broadcast.py`, `make stall_broadcast`) |
-| `doc/release_notes.rst` | release 1.1: contents, views, what is closed and open; the figures come from the release run |
+| `doc/release_notes.rst` | release 1.1 (run N11): contents, views, what is closed and open; the figures come from the release run |
 | `runs/` | run table and records of the runs that decided something |
 | `signoff/pending` | every target not yet met, with its figure |
 
