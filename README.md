@@ -147,9 +147,8 @@ Known weaknesses:
 * The flow's stages read the constraints before the parasitics, so the
   port budgets' reference register is chosen on unannotated delays. On
   N12's final layout the final stage's report gives -10.5 ps of hold at the
-  through bus's inputs at FF, where sign-off, which measures the mean clock
-  arrival on its own extraction, finds hold met. Sign-off's figures are the
-  ones in the table.
+  through bus's inputs at FF, where sign-off finds hold met (+1.8 ps at
+  FF). Sign-off's figures are the ones in the table.
 * The layout picture writes its labels in capitals, because KLayout's
   built-in font has no lower case, so the port prefixes read `SC_`, `MAC_`
   and so on.
