@@ -52,9 +52,11 @@ global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/scripts/hold_vt.tcl
 source $::env(PROJECT_DIR)/flow/scripts/skew_vt.tcl
 
-# Skew: the clock buffers of registers that arrive more than 70 ps after the
-# earliest register go to the fastest flavour (the project's limit is 80 ps)
-skew_vt_swap core_clk 70
+# Skew: the clock buffers and gates of registers that arrive more than 70 ps
+# after the earliest register at either corner go to the fastest flavour (the
+# project's limit is 80 ps at SS and at FF). Run N12 read this at SS alone
+# and came out at 69.9 ps there but 83.3 ps at FF.
+skew_vt_swap core_clk 70 {slow fast}
 
 # Keep the clock trees as built from here on
 source $::env(PROJECT_DIR)/flow/scripts/clock_network.tcl
