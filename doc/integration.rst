@@ -8,16 +8,15 @@ downstream OFDM channel. This guide tells you what the block needs from the
 chip and what it gives you in return: its views, pins, clocks, resets,
 through bus, scan, power and memories.
 
-The figures of this guide come from run N11, the release run. N11 is run
-N10's layout (the 36-lane RTL of commit 33c9a69 with nine memories, N8's
-floorplan, placement and clock tree, taken through global and detailed
-routing and fill by the flow of commit 585a983) with the ECO and final
-stage of commit 41cc984, which swap the threshold-voltage flavour of 148
-cells and change no place, pin or wire. Figures marked N8 (outline, pins,
-straps, clock tree, scan chains) are therefore those of N11 as well, but
-for the flavour of 11 clock buffers. Every timing,
-power and memory figure rests on the memories' models, which have a typical
-view only, and is therefore an estimate.
+The figures of this guide come from run N13, the release run. N13 is run
+N12's layout (the 36-lane RTL of commit 4155d92 with nine memories, laid out
+from synthesis to fill by the flow of commit f1007e2 on N8's floorplan) with
+the ECO and final stage of commit 59ca325, which swap the threshold-voltage
+flavour of 193 cells and change no place, pin or wire. Figures marked N8
+(outline, pins, straps, memories) hold for N13 as well: N13's pin map and
+the straps of its abstract equal those of the earlier releases. Every
+timing, power and memory figure rests on the memories' models, which have a
+typical view only, and is therefore an estimate.
 
 Views
 -----
@@ -59,10 +58,9 @@ nets and the uncertainties under Clocks.
 
 A view's clock-to-output is the late one, and the block's early
 clock-to-output is lower. Hold at the top on paths from the block's outputs
-is therefore optimistic when you time against the views. On N11's views the
-early clock-to-output lies up to 34.6 ps below the late one at SS and
-25.1 ps at TT (at ``mac_valid``), and 20.0 ps at FF (at ``scan_out[0]``)
-(``make views_check``). Time
+is therefore optimistic when you time against the views. On N13's views the
+early clock-to-output lies up to 34.0 ps below the late one at SS, 25.2 ps
+at TT and 20.5 ps at FF, each at ``scan_out[0]`` (``make views_check``). Time
 hold on those paths flat, with the netlist and SPEF, or keep a margin of
 that size.
 
@@ -109,7 +107,7 @@ the north and south edges (N8):
      - ``cfg_``, ``core_clk``, ``core_rst_n``, ``scan_``
 
 The order and position of every pin are in the pin map (Pin map of ds_fec),
-which is generated from the final DEF of N11. Neighbouring pins stand at
+which is generated from the final DEF of N13. Neighbouring pins stand at
 least 0.096 um apart (N8), on M4 and M5 tracks with an offset of 0.012 um
 and a pitch of 0.048 um from the block's origin.
 
@@ -166,43 +164,43 @@ the clock pin to the registers, is:
      - Mean, for the budgets (ps)
    * - ``core_clk``
      - SS
-     - 492.4
-     - 583.7
-     - 546.7
+     - 478.7
+     - 568.5
+     - 529.0
    * - ``core_clk``
      - TT
-     - 389.0
-     - 469.0
-     - 428.0
+     - 374.2
+     - 455.1
+     - 414.9
    * - ``core_clk``
      - FF
-     - 329.3
-     - 404.1
-     - 360.5
+     - 314.9
+     - 398.5
+     - 350.3
    * - ``cfg_clk``
      - SS
-     - 263.5
-     - 353.0
-     - 282.2
+     - 249.2
+     - 301.3
+     - 268.1
    * - ``cfg_clk``
      - TT
-     - 213.3
-     - 285.7
-     - 226.8
+     - 197.9
+     - 238.7
+     - 212.8
    * - ``cfg_clk``
      - FF
-     - 182.7
-     - 248.7
-     - 195.2
+     - 169.4
+     - 204.4
+     - 182.2
 
-All figures of this table are estimates from N11. The first two columns are
+All figures of this table are estimates from N13. The first two columns are
 the rising clock tree paths of the Liberty views, and the mean is the one
 that each corner's views session prints. Balance your tree so that the
 registers that exchange data with the block are clocked at the block's mean
 arrival of that corner.
 
-Inside the block, ``core_clk`` skew on N11's extracted layout (``make skew``)
-is 68.4 ps at SS and 62.8 ps at FF, within the block's limit of 80 ps.
+Inside the block, ``core_clk`` skew on N13's extracted layout (``make skew``)
+is 69.9 ps at SS and 71.8 ps at FF, within the block's limit of 80 ps.
 
 The block was closed against these budgets outside it, each counted from the
 mean clock arrival at the block's registers, not from the clock pin:
@@ -259,9 +257,9 @@ contract. In shift mode every port has 2 ns.
 
 The through bus's input budget has little margin left. In N8 its worst
 path, from ``thru_in_data[18]`` to the first stage, missed setup at SS by
-4.8 ps at sign-off; N11's sign-off reads the block's worst setup slack at
-SS as +10.1 ps (estimate), so your logic must not take more than the
-490 ps.
+4.8 ps at sign-off; N13's sign-off reads the block's worst setup slack at
+SS as +3.0 ps (estimate), on the path from ``thru_in_side[0]``, so your
+logic must not take more than the 490 ps.
 
 Resets
 ------
@@ -342,18 +340,19 @@ Hold it at 0 in functional mode. During shift both clocks run at 100 MHz.
      - 310
      - ``scan_in[15]``, ``scan_out[15]``
 
-These lengths are from the scan check on N8's final netlist, 24,393 flops in
-all, which shifted every chain with no wrong bit. The scan flops have an
+These lengths are from the scan check on N13's final netlist, 24,393 flops
+in all, which shifted every chain with no wrong bit. The scan flops have an
 inverting output, so a chain with an odd number of inversions delivers its
-data inverted at ``scan_out``. In N8 this is chain 14 (1,599 inversions),
+data inverted at ``scan_out``. In N13 this is chain 14 (1,599 inversions),
 and the other chains deliver their data true.
 
-``scan_enable`` is buffered inside the block. A tree of 1,317 buffers (one
-root at the east-edge pin, 25 trunk, 137 branch and 1,154 leaf buffers)
-drives its 24,691 loads in N8, and the pin capacitance in the SS Liberty
-view is 3.38 fF (N8), so an ordinary cell of yours can drive it. Each
-``scan_out`` port has one driver in N8, as both the scan check and the
-sign-off's structure check find.
+``scan_enable`` is buffered inside the block. A tree of 1,302 buffers (one
+root at the east-edge pin, 23 trunk, 135 branch and 1,137 leaf buffers, and
+6 that the repair after it added) drives its 24,691 loads in N13 (built in
+N12's placement), and the pin
+capacitance in the SS Liberty view is 3.34 fF (N13), so an ordinary cell of
+yours can drive it. Each ``scan_out`` port has one driver in N13, as both
+the scan check and the sign-off's structure check find.
 
 Power
 -----
@@ -374,16 +373,16 @@ yours.
      - Value
      - Run
    * - Static IR drop inside the block
-     - VDD 1.52%, VSS 1.58% of the supply (limit 3% on each rail), static,
+     - VDD 1.32%, VSS 1.32% of the supply (limit 3% on each rail), static,
        with ideal supplies on the 32 M7 pin shapes of each rail
-     - N9, ``make signoff`` (its ir check)
+     - N13, ``make signoff`` (its ir check)
    * - Share of the chip's drop budget used by the block
-     - about half of the 3% that the specification allows each rail,
+     - less than half of the 3% that the specification allows each rail,
        leaving the rest to the chip's grid down to the block's straps
-     - follows from N9's IR drop
+     - follows from N13's IR drop
    * - Power on the sustained workload
-     - 150.75 mW (an estimate)
-     - N9, ``make signoff`` (its power check)
+     - 150.11 mW (an estimate)
+     - N13, ``make signoff`` (its power check)
 
 The drop is computed with 4 mW for each 256x256 memory and 2 mW for each
 256x128, as the specification gives them. Two instances draw from the

@@ -1,30 +1,32 @@
-ds_fec release 1.1
+ds_fec release 1.2
 ==================
 
-Release 1.1 hands ``ds_fec``, the downstream demapper and LDPC/BCH decoder
+Release 1.2 hands ``ds_fec``, the downstream demapper and LDPC/BCH decoder
 of the DOCSIS 3.1 cable-modem chip, to the chip's top level as a flat ASAP7
 hard macro. It decodes the downstream (16200, 14400) LDPC code and the
 (14400, 14232) BCH code with 36 lanes and nine fakeram memories, on
 ``core_clk`` (1.125 GHz) and ``cfg_clk`` (200 MHz), and carries two stages of
 the MAC's upstream-transmit bus. The chip holds two instances.
 
-**Release 1.1 is signed off.** ``make signoff`` from a clean checkout of its
-layout's commit gives SIGNOFF PASS: 28 checks passed and none is open. Two
-of the project's own checks still fail (utilization and ``check_mac``, see
-What is open). ``signoff run --release`` on the same checkout and build,
-with the release bars, also gives SIGNOFF PASS (29 checks passed). It replaces release 1.0, whose verdict was SIGNOFF OPEN.
+**Release 1.2 passes sign-off, but is not signed off against all of its
+targets.** ``make signoff`` from a clean checkout of its layout's commit
+gives SIGNOFF PASS: 28 checks passed and none is open. ``signoff run --release`` on the same
+checkout and build, with the release bars, also gives SIGNOFF PASS (29
+checks passed).
+One of the project's own checks still fails: utilization is 57.1% against
+its limit of 54% (see What is open). It replaces release 1.1, whose RTL had
+the MAC port slice before its depth fix.
 
 Contents
 --------
 
-Release 1.1 is tag ``1.1``. Its layout is run N11: the RTL of commit 33c9a69
-(36 lanes, nine memories), with N8's floorplan, placement and clock tree,
-taken through global and detailed routing and fill by the flow of commit
-585a983 (run N10), and through the ECO and final stage of commit 41cc984,
-which swap the threshold-voltage flavour of 148 cells (11 of them clock
-buffers) and change no place, pin or wire. Its sign-off is ``make signoff``
-from a clean checkout of 41cc984; the tagged commit adds records, documents and a
-comment in ``skew_vt.tcl`` only.
+Release 1.2 is tag ``1.2``. Its layout is run N13: the RTL of commit
+4155d92 (36 lanes, nine memories, the MAC port slice's depth fix), laid out
+from synthesis to fill by the flow of commit f1007e2 (run N12), and taken
+through the ECO and final stage of commit 59ca325, which swap the
+threshold-voltage flavour of 193 cells (39 of them clock buffers) and change
+no place, pin or wire. Its sign-off is ``make signoff`` from a clean
+checkout of 59ca325; the tagged commit adds records and documents only.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +70,7 @@ OpenROAD session of its own, with one corner loaded. The integration guide
 (Integrating ds_fec, Views) says what each view holds and what it leaves to
 the top.
 
-On N11's views ``make views_check`` ended ``VIEWS CHECK PASS``. The LEF
+On N13's views ``make views_check`` ended ``VIEWS CHECK PASS``. The LEF
 matched the DEF on all 819 pins (346.086 x 217.890 um, 32 straps each of
 ``VDD`` and ``VSS`` on M7), the netlist matched the RTL on its 36 ports, and
 the Liberty views matched OpenSTA on the routed block on 84 figures a
@@ -77,9 +79,9 @@ corner, both arcs of ``cfg_rst_n`` among them:
 =======  ========  ============================================
 Corner   Figures   Largest difference
 =======  ========  ============================================
-SS       84        6.2 ps (``sc_ready`` clock-to-output)
-TT       84        4.2 ps (``sc_ready`` clock-to-output)
-FF       84        3.2 ps (``sc_ready`` clock-to-output)
+SS       84        4.75 ps (``sc_ready`` clock-to-output)
+TT       84        3.3 ps (``sc_ready`` clock-to-output)
+FF       84        2.6 ps (``sc_ready`` clock-to-output)
 =======  ========  ============================================
 
 What is closed
@@ -97,13 +99,15 @@ What is closed
   clock slew, crossings, equivalence of the final netlist with synthesis
   and with the RTL, the testbench, coverage and mutants.
 * ``core_clk`` skew is within its 80 ps at SS and FF (``make skew``).
+* ``mac_ready`` reaches only the MAC port slice's registers, through at
+  most two logic cells (``check_mac``), which release 1.1 missed.
 * The views are built and checked (above).
 * The die is 75,409 um2, within the 77,000 um2 goal.
 
 Release figures
 ---------------
 
-Every figure of this table is from run N11. The timing, skew, power and IR
+Every figure of this table is from run N13. The timing, skew, power and IR
 figures rest on the memories' typical-only models and are estimates.
 
 .. list-table::
@@ -112,7 +116,7 @@ figures rest on the memories' typical-only models and are estimates.
 
    * - Target
      - Limit
-     - N11
+     - N13
    * - Sign-off verdict
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``: 28 checks passed; not applicable: frozen,
@@ -125,22 +129,23 @@ figures rest on the memories' typical-only models and are estimates.
      - 13,266 cycles
    * - Setup slack
      - no violation
-     - +10.1 ps at SS (sign-off, both modes)
+     - +3.0 ps at SS, +121.3 ps at TT, +176.3 ps at FF (sign-off, both
+       modes)
    * - Hold slack
      - no violation
-     - +10.7 ps at SS, +8.7 ps at TT, +3.4 ps at FF (sign-off, both modes)
+     - +5.0 ps at SS, +10.9 ps at TT, +2.3 ps at FF (sign-off, both modes)
    * - ``core_clk`` skew (``make skew``)
      - 80 ps
-     - 68.4 ps at SS, 62.8 ps at FF
+     - 69.9 ps at SS, 71.8 ps at FF
    * - Slew and capacitance
      - Liberty's limits
      - no pin over either limit
    * - Static IR drop
      - 3% of the supply on each rail
-     - VDD 1.50%, VSS 1.74%
+     - VDD 1.32%, VSS 1.32%
    * - Power on the sustained workload
      - reported
-     - 150.87 mW
+     - 150.11 mW
    * - Die area
      - at most 77,000 um2
      - 75,409 um2 (346.086 x 217.890 um)
@@ -149,30 +154,33 @@ figures rest on the memories' typical-only models and are estimates.
      - 57.1% (fails)
    * - Project checks (``make checks``)
      - ``CHECKS PASS``
-     - ``CHECKS FAIL: utilization mac`` (scan, reset, SLVT 6.7%, through bus and broadcast pass)
+     - ``CHECKS FAIL: utilization`` (scan, reset, SLVT 6.8%, through bus,
+       broadcast and ``check_mac`` pass)
    * - View checks (``make views_check``)
      - ``VIEWS CHECK PASS``
      - ``VIEWS CHECK PASS``
    * - Stall and broadcast nets (``check_broadcast``)
      - no negative slack
-     - 0 of 458 nets miss, worst ``u_core.rotation_high[]`` at +13.3 ps
+     - 0 of 458 nets miss, worst ``u_core.u_output.offset[]`` at +18.1 ps
    * - Release run and commit
      -
-     - N11, ``make signoff`` from a clean checkout of 41cc984
+     - N13, ``make signoff`` from a clean checkout of 59ca325
 
 What is open
 ------------
 
 * Utilization is 57.1% against the project's limit of 54% (52% at the
-  start of placement, with the hold, repair and tree cells on top).
-* ``check_mac`` finds 14 misses. Each ``mac_info_bits`` register has 4 logic
-  cells after ``mac_ready`` (the port's open term, the load, the hold mux and
-  the synchronous reset), where the specification allows 3. The fix is an
-  RTL change that lets ``mac_ready`` select between next values computed
-  from registered state; it needs a layout from a new synthesis.
-* ``core_clk`` skew meets its limit through the ECO's swaps of 11 clock
-  buffers; the tree itself, estimated at global route, does not show the
-  ten late registers that those buffers serve.
+  start of placement, with the hold, repair and tree cells on top). Three
+  attempts at a smaller clock tree on N12's placement took off at most
+  161 um2 of the 2,263 um2 needed, and two of them broke skew.
+* Setup at SS has 3.0 ps left, on the through bus's first stage, whose
+  inputs carry hold delay cells and which the tree's padding clocks late.
+  The through bus's input budget (Integrating ds_fec, Clocks) is therefore
+  the block's side of a contract with little margin.
+* The flow's stages read the constraints before the parasitics, so their
+  own reports of the through bus's port paths differ from sign-off's (the
+  final stage reports a hold miss of 13.85 ps there, which sign-off does
+  not find). Sign-off's figures are the ones in the table.
 * The code tables, the positions of the absent bits of a shortened codeword
   and the constellation mappings are not confirmed against the DOCSIS 3.1
   Physical Layer Specification (specification, Open items).
@@ -184,13 +192,15 @@ What is open
   cells that the chip must fill.
 * The Liberty views carry no clock uncertainty or on-chip variation and one
   clock-to-output per output (the late one), as OpenSTA writes them; the
-  early one lies up to 34.6 ps lower at SS.
+  early one lies up to 34.0 ps lower at SS.
 
-Release 1.0
------------
+Earlier releases
+----------------
 
+Release 1.1 (tag ``1.1``, run N11) was signed off with the RTL before the
+MAC port slice's depth fix, and its ``check_mac`` failed. Release 1.2 has a
+new synthesis, placement, clock tree and routing (run N12) on the same
+floorplan, pins and straps, so the views of 1.1 must be replaced as a set.
 Release 1.0 (commit da42b29, run N9) was not signed off: SIGNOFF OPEN, with
 hold missed by up to 8.9 ps, 297 pins over the slew limit and ``core_clk``
-skew at 83.4 ps. Release 1.1 has the same RTL, floorplan, pins, straps and
-clock tree; its placement and routing are new (run N10), so the views of
-1.0 must be replaced as a set.
+skew at 83.4 ps.

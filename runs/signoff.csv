@@ -8,11 +8,11 @@ ds_fec,core_area_um2,72991
 ds_fec,die_area_um2,75408.7
 ds_fec,excepted_endpoints,1232
 ds_fec,exceptions,14
-ds_fec,hold_slack_ns,0.001831
+ds_fec,hold_slack_ns,0.002264
 ds_fec,max_delays_ns,12.6664
 ds_fec,period_ns,0.8888
-ds_fec,power_mw,149.95
-ds_fec,setup_slack_ns,0.000584
+ds_fec,power_mw,150.114
+ds_fec,setup_slack_ns,0.003041
 ds_fec,synth_cells,95817
 ds_fec,timed_endpoints,102906
 ds_fec,wire_length_um,1.09238e+06

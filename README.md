@@ -13,7 +13,9 @@ ASAP7 macro with nine fakeram SRAMs, on `core_clk` (1.125 GHz) and
 ![Final layout of the 36-lane RTL, run N12, drawn by make picture: the nine memories in brown with their names, input unit green, decoder blue, BCH and MAC port purple, registers orange, through bus red in its outlined column, other logic grey, and the ports at the die edges labelled by interface](doc/ds_fec_layout.png)
 
 The signal layers of N12's routed GDS are shown in `doc/ds_fec_routed.png`
-(`make picture_routed`).
+(`make picture_routed`). Run N13 has N12's placement and wires, with 193
+cells swapped to another threshold-voltage flavour, so both pictures show
+it as well.
 
 ## Targets and results
 
@@ -29,22 +31,22 @@ The signal layers of N12's routed GDS are shown in `doc/ds_fec_routed.png`
 | Starting utilization | 52% | 51.9% (floorplan check, cells and taps 15,539 um2, macros 22,360 um2) | N7's placement, used by N8 |
 | Region density after global placement | at most about 60% | west 24.1%, middle 36.2%, east 35.0% of the free area (36 lanes) | F2 |
 | Outline | about 1.6:1, long sides north and south; die at most 77,000 um2 | die 346.1 x 217.9 um, 75,409 um2 | N8 |
-| `core_clk` at SS | 888.8 ps, no violation | sign-off: met at every corner, both modes (+0.6 ps at SS, on the through bus's first stage); +10.4 ps on the flow's extraction | N12 sign-off; N12 (final stage) |
-| Hold | no violation | sign-off: met at SS, TT and FF in both modes (+7.1 ps at SS, +8.9 ps at TT, +1.8 ps at FF) | N12 sign-off |
-| `core_clk` skew | 80 ps | 69.9 ps at SS but 83.3 ps at FF extracted, after 28 clock buffers were swapped to SL (SS 96.8 ps before); open | N12 (`make skew`) |
-| Clock slew | 60 ps at TT (sign-off) | 47.9 ps, the worst clock pin (the clocks check passes) | N12 sign-off |
-| Global-route overflow | none | 0 | N12 |
-| Detailed route | clean | 0 markers after seven passes (1 h 43 min on 10 threads, 44.2 GB); sign-off's routing check passes | N12; N12 sign-off |
+| `core_clk` at SS | 888.8 ps, no violation | sign-off: met at every corner, both modes (+3.0 ps at SS, on the through bus's first stage; +121.3 ps at TT, +176.3 ps at FF); +10.1 ps on the flow's extraction | N13 sign-off; N13 (final stage) |
+| Hold | no violation | sign-off: met at SS, TT and FF in both modes (+5.0 ps at SS, +10.9 ps at TT, +2.3 ps at FF) | N13 sign-off |
+| `core_clk` skew | 80 ps | 69.9 ps at SS and 71.8 ps at FF extracted, after 39 clock buffers were swapped to SL (SS 96.8 ps and FF 83.3 ps before) | N13 (`make skew`) |
+| Clock slew | 60 ps at TT (sign-off) | 47.9 ps, the worst clock pin (the clocks check passes) | N13 sign-off |
+| Global-route overflow | none | 0 | N12 (N13 is N12's route) |
+| Detailed route | clean | 0 markers after seven passes (1 h 43 min on 10 threads, 44.2 GB); sign-off's routing check passes | N12; N13 sign-off |
 | Signal layers | M2 to M7 | M2 to M7 | N12 |
-| Utilization | at most 54% (project check) | 57.1% on the final layout (hold, repair and tree cells on top of 51.9% at the start); open | N12 (`check_utilization`) |
-| SLVT share | at most 35% of cells | 6.8% of standard cells (8,110 of 119,194) | N12 (`check_vt`) |
-| Slew | Liberty's limits | no pin over the slew or capacitance limit at any corner in either mode | N12 sign-off |
-| Static IR drop | 3% per rail | VDD 1.32%, VSS 1.32% (static, ideal supplies on the M7 pins; an estimate) | N12 sign-off |
-| Workload power | reported | 149.95 mW (an estimate: the memories' power is the specification's) | N12 sign-off |
-| Setup and hold in `shift` mode | no violation | setup and hold met (hold as in functional mode) | N12 sign-off |
-| DRC, LVS | clean | DRC passes on the window sample (154 of 770 windows); LVS passes (the kit has no LVS deck; metal traced to the cells' pins, 0 shorts, 0 of 120,186 nets open) | N12 sign-off |
-| Views | built and checked | `VIEWS CHECK PASS`: LEF 819 pins, netlist 36 ports, Liberty 84 figures a corner at SS, TT and FF (largest difference 4.7 ps, `sc_ready` at SS) | N12 (`make views_check`) |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | N12 sign-off (`make signoff` from a clean checkout of d9168c7) |
+| Utilization | at most 54% (project check) | 57.1% on the final layout (hold, repair and tree cells on top of 51.9% at the start); open after three attempts at a smaller tree | N13 (`check_utilization`) |
+| SLVT share | at most 35% of cells | 6.8% of standard cells (8,133 of 119,194) | N13 (`check_vt`) |
+| Slew | Liberty's limits | no pin over the slew or capacitance limit at any corner in either mode | N13 sign-off |
+| Static IR drop | 3% per rail | VDD 1.32%, VSS 1.32% (static, ideal supplies on the M7 pins; an estimate) | N13 sign-off |
+| Workload power | reported | 150.11 mW (an estimate: the memories' power is the specification's) | N13 sign-off |
+| Setup and hold in `shift` mode | no violation | setup and hold met (hold as in functional mode) | N13 sign-off |
+| DRC, LVS | clean | DRC passes on the window sample (154 of 770 windows); LVS passes (the kit has no LVS deck; metal traced to the cells' pins, 0 shorts, 0 of 120,186 nets open) | N13 sign-off |
+| Views | built and checked | `VIEWS CHECK PASS`: LEF 819 pins, netlist 36 ports, Liberty 84 figures a corner at SS, TT and FF (largest difference 4.75 ps, `sc_ready` at SS) | N13 (`make views_check`) |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | N13 sign-off (`make signoff` from a clean checkout of 59ca325) |
 Figures that rest on the fakeram models, which have a typical view only, are
 estimates. Run N8 is the 36-lane RTL of 33c9a69 laid out with the flow of
 4d4c117. Run N9 takes N8's detailed route and fill through the ECO and final
@@ -60,18 +62,24 @@ changed), and its sign-off is `make signoff` from a clean checkout of
 MAC slice's depth fix, laid out from synthesis with the flow of f1007e2,
 which differs from N11's only in ending the global route with a full
 route (`runs/closure_n12.rst`); its sign-off is `make signoff` from a clean
-checkout of d9168c7. Runs are recorded in `runs/`.
+checkout of d9168c7. Run N13 takes N12's detailed route and fill through
+the ECO and final stages of 59ca325, whose skew step reads each corner on
+its own (193 threshold-voltage swaps, 39 of them clock buffers, no place or
+wire changed); its sign-off is `make signoff` from a clean checkout of
+59ca325 (`runs/closure_n13.rst`). Runs are recorded in `runs/`.
 
 ## State
 
-The layout of run N12 is signed off: `make signoff` from a clean checkout
-of d9168c7 gives SIGNOFF PASS. Release 1.1 is run N11's layout (tag `1.1`,
-the RTL before the MAC slice fix); release 1.0 was commit da42b29 (run N9).
-The last full sign-off is that of run N12 at d9168c7. The project's own
-checks that still fail on N12 are utilization (57.1%, limit 54%) and
-`make skew` at FF (83.3 ps, limit 80 ps); each has its figure and cause in
-`signoff/pending` and below, so the design is not closed against every
-project check. RTL freeze is
+`make signoff` from a clean checkout of 59ca325 (run N13) gives SIGNOFF
+PASS, but the design is not signed off against all of its targets: the
+project's utilization check fails on N13 (57.1%, limit 54%) after three
+attempts at a smaller clock tree, and that miss stands in `signoff/pending`
+with its figure and cause (and below). Every other check passes; `make
+skew` passes at SS and FF since the ECO's skew step reads each corner
+(`runs/closure_n13.rst`). Release 1.2 is run N13's layout (tag `1.2`); `signoff run --release` on
+the sign-off's checkout and build gives SIGNOFF PASS (29 passed). Release 1.1 is run N11's layout
+(tag `1.1`, the RTL before the MAC slice fix); release 1.0 was commit
+da42b29 (run N9). The last full sign-off is that of run N13 at 59ca325. RTL freeze is
 declared again at commit 4155d92: the RTL of 33c9a69 (36 lanes with nine
 SRAMs and the register bridge that takes either reset first) with the MAC
 port slice's depth fix merged, whose reason is `check_mac` failing on the
@@ -92,32 +100,32 @@ passes every run at 36 lanes with 7,595 cycles a codeword. The sign-off rtl
 check passes on a fresh synthesis since register arrays are mapped to flops
 before `synth` (`runs/rtl_check.rst`).
 
-The last full sign-off is that of run N12, `make signoff` from a clean
-checkout of d9168c7 (8 threads): SIGNOFF PASS, 28 checks passed (not
+The last full sign-off is that of run N13, `make signoff` from a clean
+checkout of 59ca325 (8 threads): SIGNOFF PASS, 28 checks passed (not
 applicable: frozen, antenna, rebuilt, levels, faults, and record, since the
-run wrote its figures), in 63 minutes. Setup is met at every corner in both
-modes (+0.6 ps at SS, on a through-bus input), hold too (+7.1 ps at SS,
-+8.9 ps at TT, +1.8 ps at FF), no pin is over a slew or capacitance limit,
+run wrote its figures), in 62 minutes. Setup is met at every corner in both
+modes (+3.0 ps at SS, on a through-bus input), hold too (+5.0 ps at SS,
++10.9 ps at TT, +2.3 ps at FF), no pin is over a slew or capacitance limit,
 and routing, LVS, DRC on its window sample, the grid, parasitics, IR drop
-(VDD 1.32%, VSS 1.32%), clocks and power (149.95 mW) pass. Run N12 took
+(VDD 1.32%, VSS 1.32%), clocks and power (150.11 mW) pass. Run N12 took
 the merged RTL through every stage: the global route ended without
-overflow after the stage's new full route, the detailed route ended with
-no marker after seven passes, and the ECO swapped 170 cells between
-threshold-voltage flavours (28 clock buffers for skew, 44 for setup, 11
-slew drivers, 88 for hold). `make checks` on N12's final layout: scan (16
-chains, 24,393 flops), reset (three power-up orders, 9 control outputs
-known), SLVT (6.8%), through bus (273 bits, two stages), broadcast (458
-nets) and `check_mac` (at most two logic cells after `mac_ready`) pass;
-utilization (57.1%) fails. The broadcast check first failed on one net
-(-396.4 ps at the end of a scan chain), because it read the port budgets
-before marking the tree built; after that fix it passes, worst +13.2 ps at
-`u_core.rotation_high` (`runs/closure_n12.rst`).
+overflow after the stage's new full route and the detailed route ended with
+no marker after seven passes. Run N13's ECO on N12's filled layout swapped
+193 cells between threshold-voltage flavours (39 clock buffers for skew at
+both corners, 56 for setup, 11 slew drivers, 88 for hold), and `make skew`
+on its extracted final layout reads 69.9 ps at SS and 71.8 ps at FF (N12:
+83.3 ps at FF). `make checks` on N13's final layout: scan (16 chains,
+24,393 flops), reset (three power-up orders, 9 control outputs known), SLVT
+(6.8%), through bus (273 bits, two stages), broadcast (458 nets, worst
++18.1 ps at `u_core.u_output.offset`) and `check_mac` (at most two logic
+cells after `mac_ready`) pass; utilization (57.1%) fails
+(`runs/closure_n13.rst`).
 
 Known weaknesses:
 
 * The register bridge ignores the crossing request while `cfg_rst_n` is
   low, so the resets can be released in either order (run B1,
-  `runs/reset_bridge.rst`). The four-state reset check passes on N12's final
+  `runs/reset_bridge.rst`). The four-state reset check passes on N13's final
   netlist with scan, but it drives no register traffic. The top-level
   testbench is two-state, so in the `reset_sweep` run an unrequested commit
   shows only as a wrong decode or as `sc_ready` falling before the first
@@ -126,29 +134,38 @@ Known weaknesses:
   arrives (6 of the first 12 seeds of the `reset_sweep` run), because they are
   gated by a reset copy that is random at time 0. The run uses seed 4, which
   passes them and is the seed that exposed the old bridge.
-* The scan check passes on N12's final netlist (16 chains, 24,393 flops,
+* The scan check passes on N13's final netlist (16 chains, 24,393 flops,
   one driver on each `scan_out`).
-* `scan_enable` is driven by a tree of 1,318 buffers built in detailed
-  placement (`runs/scan_enable.rst`), routed in N8. Its slew at sign-off is
-  in the table's slew row.
-* `core_clk` skew on N12's extracted layout is 69.9 ps at SS but 83.3 ps
-  at FF, over the 80 ps limit (`make skew`). The ECO swapped 28 clock
-  buffers to SL and took SS from 96.8 to 69.9 ps, but it reads the latest
-  arrival over both corners, which is always the SS one. At FF the delay
-  registers of lanes 4 to 6 under six leaves of one clock gate arrive last
-  (441.5 ps, against 358.2 ps for the earliest register). On N11's layout
-  the estimate at global route and the extraction agreed on skew within
-  0.8 ps (89.8 and 90.6 ps at SS) and the placement estimate read 78.1 ps,
-  while both estimates put every register 30 to 54 ps later on average than
-  the extraction (`runs/closure_n12.rst`). Hold, repair and tree cells take
-  the placement from 51.9% to 57.1%, over the 54% that the utilization
-  check allows. A tree limited to BUFx4 to BUFx12 buffers, tried on N12's
-  placement, came out larger (2,064 against 1,676 um2).
+* `scan_enable` is driven by a tree of 1,302 buffers built in detailed
+  placement (`runs/scan_enable.rst`; N12's placement, used by N13). Its slew
+  at sign-off is in the table's slew row.
+* `core_clk` skew on N13's extracted layout is 69.9 ps at SS and 71.8 ps
+  at FF (`make skew`). It rests on the ECO's swaps of 39 clock buffers to
+  SL, chosen on the ECO's extraction one corner at a time; before them the
+  skew was 96.8 ps at SS and 83.3 ps at FF. The FF-late registers are the
+  delay registers of lanes 4 to 6 under six leaves of one clock gate, which
+  are near the latest at SS too; the input of one of those leaves has the
+  block's worst slew at TT and FF (285 ps at FF, limit 320 ps). On N11's
+  layout the estimate at global route and the extraction agreed on skew
+  within 0.8 ps (89.8 and 90.6 ps at SS) and the placement estimate read
+  78.1 ps, while both estimates put every register 30 to 54 ps later on
+  average than the extraction (`runs/closure_n12.rst`).
+* Hold, repair and tree cells take the placement from 51.9% to 57.1%, over
+  the 54% that the utilization check allows, that is 2,263 um2 of cells
+  too many. At the tree stage N12 adds 3,074 um2 (tree buffers and dummy
+  loads 1,339 um2, padding 337 um2, hold 676 um2, repair 723 um2), against
+  about 1,600 um2 of tree and hold cells that the check's limit assumed.
+  Three attempts at a smaller tree on N12's placement missed: BUFx4 to
+  BUFx12 buffers made the tree larger (2,064 against 1,676 um2), and
+  clusters of up to 25 sinks, or no dummy loads, took off about 160 um2
+  each and broke skew at the tree stage (208.6 and 137.2 ps at SS), their
+  padding's second pass leaving registers far past its ceiling
+  (`runs/closure_n13.rst`).
 * The flow's stages read the constraints before the parasitics, so the
   port budgets' reference register is chosen on unannotated delays. On
-  N12's final layout the final stage's report gives -10.5 ps of hold at the
-  through bus's inputs at FF, where sign-off finds hold met (+1.8 ps at
-  FF). Sign-off's figures are the ones in the table.
+  N13's final layout the final stage's report gives -13.85 ps of hold at
+  the through bus's inputs at FF (N12: -10.5 ps), where sign-off finds hold
+  met (+2.3 ps at FF). Sign-off's figures are the ones in the table.
 * The layout picture writes its labels in capitals, because KLayout's
   built-in font has no lower case, so the port prefixes read `SC_`, `MAC_`
   and so on.
@@ -164,7 +181,7 @@ Known weaknesses:
 * The tie nets are split at global route since N10 (45 tie cells, loads
   within 10 um sharing one); `repair_tie_fanout` stops on this database
   with a floating-point exception in the placer's legality check.
-* The sign-off rtl check passes on N12's final netlist, since synthesis maps
+* The sign-off rtl check passes on N13's final netlist, since synthesis maps
   every register array to flops before `synth` (`runs/rtl_check.rst`).
 * `check_mac` failed on N8 to N11: each of the 14 `mac_info_bits` registers
   had four logic cells after `mac_ready` (NOR2 for the port's open term,
@@ -228,7 +245,7 @@ Known weaknesses:
   at about 38% with its memory against 53% in the other regions. Global
   placement packs cells to its density target of 60% in places, while the
   free area holds them at 33% on average.
-* The static drop of N12's sign-off (VDD 1.32%, VSS 1.32%) is computed with
+* The static drop of N13's sign-off (VDD 1.32%, VSS 1.32%) is computed with
   ideal supplies on the 32 M7 pin shapes of each rail and the
   specification's memory power. An earlier estimate on F2's global route,
   with the tool's default activity, read 4.04% in the BCH decoder's XOR
@@ -244,7 +261,7 @@ Known weaknesses:
 | `doc/integration.rst` | integration guide for the chip's top level: views, pins, clocks, resets, through bus, scan, power, memories, the two instances |
 | `doc/pin_map.rst` | every pin in order along each edge (generated by `tools/make_pin_map.py`, `make pin_map`) |
 | `doc/stall_broadcast.rst` | slack and reach of the decoder's stall and broadcast nets (generated by `tools/make_stall_broadcast.py`, `make stall_broadcast`) |
-| `doc/release_notes.rst` | release 1.1 (run N11): contents, views, what is closed and open; the figures come from the release run |
+| `doc/release_notes.rst` | release 1.2 (run N13): contents, views, what is closed and open; the figures come from the release run |
 | `runs/` | run table and records of the runs that decided something |
 | `signoff/pending` | every target not yet met, with its figure |
 
@@ -267,7 +284,8 @@ This runs the testbench through `signoff run signoff/ds_fec.toml --only
 lock,design,bench,mutants,coverage`, the unit testbenches and the model's self-tests,
 the flow through global placement, `signoff run --early` on the placed
 database, and the floorplan and scan check. `.ci/run` calls it on a clean
-checkout. On 15 cores with an empty HOME and `THREADS=4` it took 15 minutes (at d9168c7).
+checkout. On 15 cores with an empty HOME and `THREADS=4` it took 20 minutes at 59ca325, with a
+sign-off running beside it (15 minutes alone at d9168c7).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
 `make picture`, `make unit` (the unit benches and the model's self-test) and
