@@ -169,6 +169,25 @@ figures rest on the memories' typical-only models and are estimates.
 What is open
 ------------
 
+* Release 1.2's SIGNOFF PASS holds for the build folder that runs N12 and
+  N13 made, not for what its commit rebuilds. ``make signoff THREADS=10``
+  from a clean checkout of cf12227 with an empty build folder, on another
+  machine of the same kind, rebuilt synthesis, the outline and the clock
+  tree exactly as N12 and then diverged at global route (4,065 cells added
+  or changed against N12's 4,028), because the thread count was not part of
+  the build. Its ECO found one pin over the slew limit that no swap could
+  mend and went on, and its sign-off failed electrical on that pin:
+
+  ::
+
+     Slew by threshold voltage: 0 of 0 swaps kept, 1 pins left over the limit
+     fail slew/func/SS: 1 pins over; worst _102567_/C 0.3228 ns (at most 0.32)
+     SIGNOFF FAIL ds_fec (not signed off): 26 passed; failed: electrical
+
+  The flow after this release pins each stage's thread count, stops the ECO
+  stage on any violation that it leaves, and repairs slew before detailed
+  routing with a margin for the routed parasitics. The proof that the fixed
+  flow rebuilds is the next release run from an empty build folder.
 * Utilization is 57.1% against the project's limit of 54% (52% at the
   start of placement, with the hold, repair and tree cells on top). Three
   attempts at a smaller clock tree on N12's placement took off at most

@@ -70,6 +70,21 @@ wire changed); its sign-off is `make signoff` from a clean checkout of
 
 ## State
 
+Release 1.2's SIGNOFF PASS holds for the build folder that runs N12 and N13
+made, not for what its commit rebuilds. `make signoff THREADS=10` from a
+clean checkout of cf12227 with an empty build folder, on another machine of
+the same kind, diverged from N12 at global route (4,065 cells added or
+changed against 4,028, since no stage's thread count was pinned), and its
+ECO left one pin over the slew limit and went on. Its sign-off ended:
+
+```
+fail slew/func/SS: 1 pins over; worst _102567_/C 0.3228 ns (at most 0.32)
+SIGNOFF FAIL ds_fec (not signed off): 26 passed; failed: electrical
+```
+
+That miss stands in `signoff/pending` (row `rebuild`) until a release run
+from an empty build folder passes with the fixed flow.
+
 `make signoff` from a clean checkout of 59ca325 (run N13) gives SIGNOFF
 PASS, but the design is not signed off against all of its targets: the
 project's utilization check fails on N13 (57.1%, limit 54%) after three
