@@ -315,3 +315,96 @@ case below held for that source.
      - Figures rederived at 36 lanes and named by their run.
      - This review of the documents against the generator's and the
        testbenches' output at df8bdef.
+
+Review of the max-log change
+----------------------------
+
+The change of the demapper to max-log soft bits, an ECO after release 1.2,
+was reviewed before its RTL from the requirements, the specification, the
+interface description and the input unit's RTL. Figures called stand-alone
+come from a synthesis of the released demapper and of the planned datapath
+on their own, with the flow's ABC script and the SS libraries and without
+placement, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - Each of the 12 bit datapaths gets a 6x12 and a 16x8 multiplier, where
+       the released demapper has one 12x8 multiplier per axis. Stand-alone,
+       the planned datapath at the released depth takes 2,412 um2 and 1,916
+       flops against 792 um2 and 982 flops. The floorplan stage sizes the
+       core at 52% from the netlist, so N12's netlist with this growth gives
+       a die of 353.9 x 222.8 um (78,823 um2), over the outline goal of
+       77,000 um2. Kept at the released die, placement would start at about
+       54.2% against 52% plus or minus 1. Operands sized for each bit still
+       take 1,739 um2 (die 77,486 um2).
+     - high
+     - The goal leaves about 769 um2 for added cells and their scan growth,
+       and the datapath must be cut below that before its RTL. Sizing each
+       bit's operands by its own bound is not enough alone. Sharing the bit
+       datapaths over two cycles per subcarrier would halve the multipliers
+       (a 4096-QAM codeword of 1,350 subcarriers then takes 2,700 cycles).
+       Open until measured.
+     - Synthesis-and-timing run of the new demapper at SS, for the added
+       area against 769 um2.
+   * - D2
+     - The axis size is known only at stage 3, after the profile read, so
+       the index, both multipliers and the rounding all come after it. The
+       released multiplier runs at stage 1, ahead of the size. One bit in
+       one cycle takes 1,232 ps stand-alone (6x12 511 ps, 16x8 627 ps), so
+       the chain needs at least four stages and the released depth (output
+       at stage 10) has none to spare. At that depth seven register groups
+       of the planned datapath have +106 to +187 ps stand-alone (+160 ps at
+       the worst with sized operands). The released demapper's worst stage
+       has +217 ps in the same setup and +37.9 ps at SS in N13's sign-off, and
+       the same loss of 179 ps puts the new stages near -73 ps (-19 ps
+       sized).
+     - medium
+     - Add stages until each stage has at least +217 ps stand-alone. Every
+       demapper register loads only on ``advance``, and the transposer's
+       two-entry queue covers the registered ``advance`` at any depth, so
+       extra stages need no buffer and leave ``sc_ready`` as released. Each
+       stage adds one cycle of latency (lone codeword 13,266 of 14,000
+       cycles), and its flops count against D1. The loading code must still
+       be decoded at stage 2, because the profile group register is
+       refilled by the read after next.
+     - Synthesis-and-timing run of the new demapper at SS, with +217 ps
+       per stage as its bar.
+   * - D3
+     - The plan gives the index ``i_j`` 5 bits (at most 31), which holds only
+       after the clip. Before it, ``|z_0| >> 6`` is 32 at ``y`` = -2048 on a
+       6-bit axis (the I axis of 2048-QAM, both axes of 4096-QAM). A 5-bit
+       index wraps to 0 and gives ``L_0`` = -2048 instead of -33,792, so
+       the LLR is -1 instead of -15 at reliability 1 and -14 instead of -15
+       at 14. The clip itself changes no value for any ``y``, ``m`` and
+       ``j``, because the outermost region ends at full scale and both
+       indices give the same ``L_0`` at -2048, so no input can test it.
+     - medium
+     - Drop the clip and keep the index in 6 bits (``i_j`` at most 32,
+       ``i_j + 1`` at most 33). The specification gives ``L_j`` with the
+       unclipped index.
+     - Input unit testbench's full-range comparison, whose reliabilities
+       must include one of 14 or less, since from 15 up the wrong value
+       saturates to -15 as well.
+   * - D4
+     - The definition takes its labels from the model's modulator, which
+       derives them from the demapper's own metrics, the function that the
+       change rewrites. A model with the sign of ``L_j`` turned for every
+       ``j`` of 1 and up relabels the modulator, and the exhaustive check
+       then finds no miss (61,326 misses against the released labels). The
+       top-level runs, whose modulator takes the same labels, would not see
+       it either.
+     - low
+     - Take the labels of the self-test and the modulator from a fixed
+       table, the released decisions (a binary-reflected Gray code with the
+       first bit 0 for a positive amplitude), and give that labelling in the
+       specification.
+     - None as planned. The model's self-test covers it once its labels are
+       fixed, and it must then fail on the sign change above.
