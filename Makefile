@@ -276,8 +276,10 @@ check_thru: $(CHECKS_NETLIST)
 check_mac: $(CHECKS_NETLIST)
 	python3 flow/checks/mac_port.py $(CHECKS_NETLIST) --work $(CHECKS_OUT)/mac
 
+# The start of placement is the scan stage's database beside the checked one
 check_utilization:
-	$(CHECK_ENV) CHECK_DB=$(CHECKS_DB) openroad -exit -no_init -threads 1 flow/checks/utilization.tcl
+	$(CHECK_ENV) CHECK_DB=$(CHECKS_DB) CHECK_START_DB=$(dir $(CHECKS_DB))3_scan.odb \
+	  openroad -exit -no_init -threads 1 flow/checks/utilization.tcl
 
 check_broadcast:
 	mkdir -p $(CHECKS_OUT)
