@@ -73,13 +73,13 @@ proc cell_class {inst} {
     return taps
   } elseif {[regexp {^(FILLER|DECAP)} $type]} {
     return fill
-  } elseif {[regexp {^(clk|clock|memory_clock)} $name]} {
+  } elseif {[regexp {^(clk|clock|memory_clock|delaybuf)} $name]} {
     return clock
   } elseif {[regexp {^hold} $name]} {
     return hold
   } elseif {[regexp {^(input|output)[0-9]} $name]} {
     return ports
-  } elseif {[regexp {^(rebuffer|split|load_slew|max_length|wire|delaybuf)} $name]} {
+  } elseif {[regexp {^(rebuffer|split|load_slew|max_length|wire)} $name]} {
     return repair
   } elseif {[string match scan_enable_* $name]} {
     return scan
