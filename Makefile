@@ -290,10 +290,15 @@ check_broadcast:
 clean:
 	rm -rf $(BUILD)
 
-# Layout picture of the routed design, signal layers only
+# Layout picture of the routed design: signal wires on M5 to M7 from the final
+# GDS, over the memories placed as in the final DEF (PAGE_RUN names the run)
 ROUTED_PICTURE ?= doc/ds_fec_routed.png
+MEMORY_LEFS := $(foreach macro,fakeram7_256x256 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
 picture_routed: $(BUILD)/6_final.gds flow/scripts/picture_routed.py
-	klayout -zz -rd gds_file=$(BUILD)/6_final.gds -rd png_file=$(ROUTED_PICTURE) -r flow/scripts/picture_routed.py
+	@test -n "$(PAGE_RUN)" || { echo "picture_routed: name the run, PAGE_RUN=..."; exit 1; }
+	klayout -zz -rd gds_file=$(BUILD)/6_final.gds -rd def_file=$(BUILD)/6_final.def -rd lef_files="$(MEMORY_LEFS)" \
+	  -rd title="ds_fec routed, run $(PAGE_RUN): signal wires on M5 to M7 over the memories, supply straps grey" \
+	  -rd png_file=$(ROUTED_PICTURE) -r flow/scripts/picture_routed.py
 
 # Layout picture of the placed design
 # Draw the database found in the build folder, and build it only when it is
