@@ -167,7 +167,7 @@ limits, so the lock check read nothing (N/A). Lines of the summary::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked limits beside the checkout, so nothing was compared)
     PASS  size         2 of 2 items passed, 64 s
     FAIL  structure    7 of 8 items passed, 69 s
     PASS  design       14 of 14 items passed, 77 s
