@@ -53,10 +53,15 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
+# Judge the specification's 52%, not the target that the floorplan recorded,
+# so that a floorplan sized for another utilization fails here too
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-check [expr {abs($utilization - $utilization_target) <= 0.01}] \
-  [format "utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2), planned %.0f%% +- 1" \
-    [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $utilization_target}]]
+set specified_utilization 0.52
+check [expr {abs($utilization_target - $specified_utilization) < 1e-6}] \
+  [format "floorplan sized for %.1f%% (specification %.0f%%)" [expr {100 * $utilization_target}] [expr {100 * $specified_utilization}]]
+check [expr {abs($utilization - $specified_utilization) <= 0.01}] \
+  [format "utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2), specification %.0f%% +- 1" \
+    [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $specified_utilization}]]
 
 # Macros: count, region, orientation, flush edges and keep-outs
 puts "Macros"

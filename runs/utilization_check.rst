@@ -225,3 +225,24 @@ Not run or not checked
 * N13's figures come from its databases in the build folder as links, and
   the check and ``make checks`` were not run on a layout rebuilt from a clean
   checkout.
+
+Floorplan check in CI
+---------------------
+
+The floorplan check that CI runs after global placement compared the
+utilization with the target that the floorplan stage records in the
+database, so a floorplan sized for another utilization passed it. It now
+judges the specification's 52% and fails when the recorded target differs.
+On run U1's scan database (sized for 56%) it gives::
+
+   FAIL  floorplan sized for 56.0% (specification 52%)
+   FAIL  utilization 55.8% (cells and taps 15552 um2, macros 22360 um2), specification 52% +- 1
+
+and on N13's global placement::
+
+   ok    floorplan sized for 52.0% (specification 52%)
+   ok    utilization 51.9% (cells and taps 15558 um2, macros 22360 um2), specification 52% +- 1
+   FLOORPLAN CHECK PASS
+
+U1 has no global placement, so the check read its scan database, and its
+other lines were not judged.
