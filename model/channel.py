@@ -3,9 +3,7 @@
 import numpy as np
 
 from model.code import PARITY_BITS_SENT
-from model.demapper import (
-    SAMPLE_BITS, SUBCARRIERS, Subcarrier, axis_metrics, axis_split, bits_per_subcarrier,
-)
+from model.demapper import SAMPLE_BITS, SUBCARRIERS, Subcarrier, axis_split, bits_per_subcarrier
 
 SAMPLE_MAX = (1 << (SAMPLE_BITS - 1)) - 1
 
@@ -15,15 +13,14 @@ def unit(bits):
 
 
 def _axis_levels(bits):
-    """Amplitude of every bit pattern (first bit most significant), taken from the demapper's
-    own decisions at the ideal points so that modulator and demapper agree by construction."""
+    """Amplitude of every bit pattern (first bit most significant). Level k, counted from the most
+    negative, carries the complement of the reflected binary code of k, so the first bit is 0
+    for a positive amplitude and each later bit is 0 on the inner half of the fold before it."""
     levels = {}
     for k in range(1 << bits):
-        amplitude = (2 * k + 1 - (1 << bits)) * unit(bits)
-        pattern = tuple(int(metric < 0) for metric in axis_metrics(amplitude, bits))
-        levels[pattern] = amplitude
-    if len(levels) != 1 << bits:
-        raise ValueError(f"demapper decisions for {bits} bits are not a one-to-one mapping")
+        label = ~(k ^ (k >> 1)) & ((1 << bits) - 1)
+        pattern = tuple(label >> (bits - 1 - j) & 1 for j in range(bits))
+        levels[pattern] = (2 * k + 1 - (1 << bits)) * unit(bits)
     return levels
 
 

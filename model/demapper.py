@@ -1,5 +1,6 @@
 """Demapper and codeword framing"""
 
+import functools
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -25,14 +26,45 @@ def axis_split(bits):
 
 
 def axis_metrics(sample, bits):
-    """Simplified max-log metrics L_0..L_(m-1) of one axis, positive for bit 0."""
+    """Max-log metrics L_0..L_(m-1) of one axis, positive for bit 0."""
+    return list(_max_log(int(sample), bits))
+
+
+@functools.cache
+def _max_log(sample, bits):
+    """Search the axis's levels: for each bit, the squared distance to the nearest level with the
+    bit set less that to the nearest with it clear, in units of 4 u (so L_0 = y next to zero)."""
+    # Import the modulator here, because it imports this module for the sample format.
+    from model.channel import AXIS_LEVELS
+
     if bits == 0:
-        return []
+        return ()
     unit = 1 << (SAMPLE_BITS - 1 - bits)
-    metrics = [int(sample)]
-    for j in range(1, bits):
-        metrics.append((unit << (bits - j)) - abs(metrics[-1]))
-    return metrics
+    metrics = []
+    for j in range(bits):
+        nearest = {value: min((sample - amplitude) ** 2 for pattern, amplitude in AXIS_LEVELS[bits].items()
+                              if pattern[j] == value)
+                   for value in (0, 1)}
+        metric, remainder = divmod(nearest[1] - nearest[0], 4 * unit)
+        if remainder:
+            raise ValueError(f"distance difference at {sample} is not a multiple of 4 u")
+        metrics.append(metric)
+    return tuple(metrics)
+
+
+def folded_metrics(sample, bits):
+    """The same metrics in the demapper's integer form: (z_j, i_j, L_j) for each bit, with z_j
+    the fold chain and i_j the index of the level pair nearest to it, clipped at the outermost."""
+    unit = 1 << (SAMPLE_BITS - 1 - bits)
+    steps = []
+    fold = int(sample)
+    for j in range(bits):
+        if j:
+            fold = (1 << (SAMPLE_BITS - 1 - j)) - abs(fold)
+        index = min(abs(fold) >> (SAMPLE_BITS - bits), (1 << (bits - 1 - j)) - 1)
+        magnitude = (index + 1) * (abs(fold) - index * unit)
+        steps.append((fold, index, -magnitude if fold < 0 else magnitude))
+    return steps
 
 
 def scale(metric, reliability, bits):

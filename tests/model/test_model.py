@@ -307,24 +307,36 @@ def test_bch_shortened():
         assert result.failed and result.corrected == 0
 
 
-# (code, I, Q, reliability, LLRs), worked by hand
+# (code, I, Q, reliability, LLRs)
 DEMAPPER_EXAMPLES = [
     (0, 700, -300, 200, []),
     (1, 700, -300, 200, []),
     (2, -2048, 2047, 255, []),
     (3, 5, 5, 1, []),
     (4, 300, -700, 2, [5, 11, -11, 5]),
-    (5, -100, 1800, 3, [-1, 11, -5, 15, -15]),
-    (6, 640, -128, 4, [10, 6, 2, -2, 14, -6]),
-    (7, -1000, 96, 5, [-10, 0, 5, -2, 2, 15, -8]),
-    (8, 1152, -1920, 6, [14, -2, 5, -2, -15, -11, -5, -2]),
+    (5, -100, 1800, 3, [-1, 15, -5, 15, -15]),
+    (6, 640, -128, 4, [12, 6, 2, -2, 15, -6]),
+    (7, -1000, 96, 5, [-15, 0, 7, -2, 2, 15, -8]),
+    (8, 1152, -1920, 6, [15, -2, 6, -2, -15, -15, -6, -2]),
     (9, 2047, -2048, 255, [15, -15, -15, -15, -15, -15, -15, -15, -15]),
-    (10, 0, 33, 16, [0, 15, -8, -4, -2, 1, 15, -7, -3, -1]),
-    (11, -1500, 700, 100, [-15, -15, 2, 11, -4, -1, 15, 15, 15, 7, 6]),
-    (12, 1000, -37, 255, [15, 3, 15, -15, -13, -5, -5, 15, -15, -15, -11, -3]),
+    (10, 0, 33, 16, [0, 15, -15, -6, -2, 1, 15, -15, -5, -1]),
+    (11, -1500, 700, 100, [-15, -15, 2, 15, -6, -1, 15, 15, 15, 7, 6]),
+    (12, 1000, -37, 255, [15, 3, 15, -15, -15, -5, -5, 15, -15, -15, -15, -3]),
     (13, 100, 100, 100, []),
     (14, 0, 0, 0, []),
     (15, -1, -1, 255, []),
+]
+
+# (m, y, reliability, L_0..L_(m-1), LLRs), rows of the specification's worked cases
+AXIS_EXAMPLES = [
+    (2, 1536, 1, [2048, -512], [15, -4]),
+    (6, 2016, 1, [32768, -8192, -2048, -512, -128, -32], [15, -4, -1, 0, 0, 0]),
+    (6, 512, 255, [2304, 2304, 0, 640, -192, -64], [15, 15, 0, 15, -15, -8]),
+    (2, 64, 1, [64, 960], [1, 8]),
+    (2, -64, 1, [-64, 960], [-1, 8]),
+    (2, 63, 1, [63, 961], [0, 8]),
+    (6, -2048, 255, [-33792, -8704, -2304, -640, -192, -64], [-15, -15, -15, -15, -15, -8]),
+    (6, -2048, 0, [-33792, -8704, -2304, -640, -192, -64], [0] * 6),
 ]
 
 
@@ -332,6 +344,30 @@ def test_demapper_examples():
     for loading, i, q, reliability, expected in DEMAPPER_EXAMPLES:
         assert demapper.demap(i, q, reliability, loading) == expected, loading
     assert demapper.demap(-2048, -2048, 0, 12) == [0] * 12
+    for bits, sample, reliability, metrics, llrs in AXIS_EXAMPLES:
+        assert demapper.axis_metrics(sample, bits) == metrics, (bits, sample)
+        assert [demapper.scale(metric, reliability, bits) for metric in metrics] == llrs, (bits, sample)
+
+
+def test_max_log():
+    samples = range(-(1 << (demapper.SAMPLE_BITS - 1)), 1 << (demapper.SAMPLE_BITS - 1))
+
+    # work the 16-QAM axis by hand: L_0 = y, or 2y -+ 2u outside 2u, and L_1 = 2u - |y|
+    for sample in samples:
+        first = sample if abs(sample) <= 1024 else 2 * sample - (1024 if sample > 0 else -1024)
+        assert demapper.axis_metrics(sample, 2) == [first, 1024 - abs(sample)], sample
+
+    # compare the integer form with the search for every input, axis size and bit
+    for bits in range(1, 7):
+        largest = 0
+        for sample in samples:
+            steps = demapper.folded_metrics(sample, bits)
+            metrics = [metric for _, _, metric in steps]
+            assert metrics == demapper.axis_metrics(sample, bits), (bits, sample, metrics)
+            assert all(abs(fold) <= 2048 and index <= 31 for fold, index, _ in steps)
+            largest = max([largest] + [abs(metric) for metric in metrics])
+        assert largest <= 33792 and largest * 255 < 1 << 24
+        print(f"  {bits} bits: integer form equals max-log at {len(samples)} inputs, largest |L| {largest}")
 
 
 def test_modulator_round_trip():
