@@ -10,6 +10,7 @@ module input_tb;
   localparam int CODEWORD_WORDS = COLUMNS * WORDS;
   localparam int SCRIPT_LIMIT  = 1 << 18;
   localparam int EXPECT_LIMIT  = 64 * CODEWORD_WORDS;
+  localparam int SWEEP_LIMIT   = 1 << 21;
   localparam int TIMEOUT       = 1_000_000;
 
   localparam logic [3:0] COMMAND_SUBCARRIER = 4'd0;
@@ -18,6 +19,7 @@ module input_tb;
   localparam logic [3:0] COMMAND_RESET      = 4'd3;
   localparam logic [3:0] COMMAND_MODE       = 4'd4;
   localparam logic [3:0] COMMAND_WAIT_READY = 4'd5;
+  localparam logic [3:0] COMMAND_SWEEP      = 4'd6;
   localparam logic [3:0] COMMAND_END        = 4'd15;
 
   logic                  clk = 1'b0;
@@ -48,6 +50,8 @@ module input_tb;
   logic [DATA_BITS-1:0]  expected [EXPECT_LIMIT];
   logic [13:0]           expected_info_bits [64];
   logic [31:0]           expected_codewords [1];
+  logic [125:0]          sweep [SWEEP_LIMIT];
+  logic [31:0]           sweep_sizes [3];
 
   int                    errors;
   int                    cycle;
@@ -68,6 +72,11 @@ module input_tb;
   int                    rate_start [64];
   int                    rate_ready [64];
   int                    seed;
+  int                    sweep_count;
+  int                    sweep_passes;
+  int                    sweep_codewords;
+  longint                sweep_items;
+  longint                timeout = TIMEOUT;
 
   always #1 clk = ~clk;
 
@@ -99,7 +108,7 @@ module input_tb;
   // Count cycles
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (cycle > TIMEOUT) begin
+    if (cycle > timeout) begin
       $display("FAIL: timeout at cycle %0d, %0d codewords loaded", cycle, loaded);
       $display("  sc_ready %0d, advance %0d, segment %0d, flush %0d, remaining %0d, lane %0d, block %0d, head %0d/%0d",
                sc_ready, u_input.u_transposer.advance, u_input.u_transposer.segment, u_input.u_transposer.flush,
@@ -130,7 +139,7 @@ module input_tb;
       accepted++;
       if (sc_cw_start) begin
         started++;
-        if (back_to_back == 1 && fast_load == 1 && rate_starts < 64) begin
+        if (back_to_back == 1 && fast_load == 1 && rate_starts < 64 && started > sweep_codewords) begin
           rate_start[rate_starts] = cycle;
           rate_starts++;
         end
@@ -219,21 +228,27 @@ module input_tb;
     end
   endtask
 
+  function automatic int expected_info(input int number);
+    if (number < sweep_codewords)
+      return BCH_INFO;
+    return int'(expected_info_bits[(number - sweep_codewords) % 64]);
+  endfunction
+
   initial begin : loader
     int delay;
     wait (reset == 1'b0);
     forever begin
       @(negedge clk);
       if (cb_cw_ready && !reset && hold_load == 0) begin
-        if (fast_load == 1 && back_to_back == 1 && rate_readies < 64) begin
+        if (fast_load == 1 && back_to_back == 1 && rate_readies < 64 && loaded >= sweep_codewords) begin
           rate_ready[rate_readies] = cycle;
           rate_readies++;
         end
         delay = fast_load == 1 ? 0 : $urandom_range(0, 300);
         repeat (delay) @(negedge clk);
-        if (cb_cw_info_bits != expected_info_bits[loaded % 64]) begin
+        if (cb_cw_info_bits != expected_info(loaded)) begin
           $display("ERROR: codeword %0d: cb_cw_info_bits %0d, expected %0d", loaded, cb_cw_info_bits,
-                   expected_info_bits[loaded % 64]);
+                   expected_info(loaded));
           errors++;
         end
         load_start = 1'b1;
@@ -255,7 +270,8 @@ module input_tb;
         end
         load_read = 1'b0;
         repeat (4) @(negedge clk);
-        $display("cycle %0d: codeword %0d loaded (K %0d)", cycle, loaded, expected_info_bits[loaded % 64]);
+        if (loaded >= sweep_codewords)
+          $display("cycle %0d: codeword %0d loaded (K %0d)", cycle, loaded, expected_info(loaded));
         loaded++;
       end
     end
@@ -275,9 +291,9 @@ module input_tb;
       check_block[stage] <= check_block[stage-1];
       check_word[stage]  <= check_word[stage-1];
     end
-    if (check_valid[2]) begin
+    if (check_valid[2] && loading >= sweep_codewords) begin
       int line;
-      line = loading * CODEWORD_WORDS + check_block[2] * WORDS + check_word[2];
+      line = (loading - sweep_codewords) * CODEWORD_WORDS + check_block[2] * WORDS + check_word[2];
       if (load_data !== expected[line]) begin
         if (errors < 20) begin
           $display("ERROR: codeword %0d block %0d word %0d differs", loading, check_block[2], check_word[2]);
@@ -291,6 +307,125 @@ module input_tb;
       end
     end
   end
+
+  // Compare the demapper's items with the model during the sweep
+  logic   sweep_driving = 1'b0;
+  longint item_number;
+  longint sweep_llrs;
+  longint sweep_mismatches;
+  int     count_mismatches;
+  int     pass_llrs;
+  int     pass_mismatches;
+  int     pass_stalls;
+  int     pass_gaps;
+  int     segment_items;
+  int     segment_llrs;
+  int     segment_mismatches;
+  int     shown [13];
+  longint code_llrs [13];
+  longint code_mismatches [13];
+  longint slot_mismatches [13][12];
+
+  function automatic string order_name(input int code);
+    return $sformatf("%0d-QAM (code %0d)", 1 << code, code);
+  endfunction
+
+  function automatic string bit_name(input int code, input int slot);
+    int i_bits;
+    i_bits = (code + 1) / 2;
+    return slot < i_bits ? $sformatf("I bit %0d", slot) : $sformatf("Q bit %0d", slot - i_bits);
+  endfunction
+
+  task automatic check_item();
+    logic [125:0] entry;
+    int           code;
+    int           number;
+    logic [4:0]   got;
+    logic [4:0]   want;
+    number = int'(item_number % longint'(sweep_count));
+    entry  = sweep[number];
+    code   = int'(entry[125:122]);
+    if (int'(u_input.item_count) != code) begin
+      $display("MISMATCH: %s, I %0d Q %0d, reliability %0d: item count %0d, model %0d", order_name(code),
+               $signed(entry[11:0]), $signed(entry[23:12]), entry[31:24], u_input.item_count, code);
+      count_mismatches++;
+      errors++;
+    end
+    for (int slot = 0; slot < code; slot++) begin
+      got  = u_input.item_llr[5*slot +: 5];
+      want = entry[62 + 5*slot +: 5];
+      segment_llrs++;
+      code_llrs[code]++;
+      if (got !== want) begin
+        if (shown[code] < 4)
+          $display("MISMATCH: %s, I %0d Q %0d, reliability %0d, %s: demapper %0d, model %0d", order_name(code),
+                   $signed(entry[11:0]), $signed(entry[23:12]), entry[31:24], bit_name(code, slot),
+                   $signed(got), $signed(want));
+        shown[code]++;
+        segment_mismatches++;
+        code_mismatches[code]++;
+        slot_mismatches[code][slot]++;
+        errors++;
+      end
+    end
+    segment_items++;
+    item_number++;
+
+    // Report each order as it completes, then the pass
+    if (number == sweep_count - 1 || int'(sweep[number + 1][125:122]) != code) begin
+      $display("cycle %0d: sweep pass %0d, %s: %0d subcarriers, %0d LLRs, %0d mismatches", cycle,
+               int'((item_number - 1) / sweep_count) + 1, order_name(code), segment_items, segment_llrs,
+               segment_mismatches);
+      pass_llrs += segment_llrs;
+      pass_mismatches += segment_mismatches;
+      segment_items = 0;
+      segment_llrs = 0;
+      segment_mismatches = 0;
+    end
+    if (number == sweep_count - 1) begin
+      $display("cycle %0d: sweep pass %0d done: %0d subcarriers, %0d LLRs, %0d mismatches, advance low %0d cycles, sc_valid low %0d cycles",
+               cycle, int'(item_number / sweep_count), sweep_count, pass_llrs, pass_mismatches, pass_stalls,
+               pass_gaps);
+      sweep_llrs += pass_llrs;
+      sweep_mismatches += pass_mismatches;
+      pass_llrs = 0;
+      pass_mismatches = 0;
+      pass_stalls = 0;
+      pass_gaps = 0;
+      for (int order = 0; order < 13; order++)
+        shown[order] = 0;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (sweep_driving) begin
+      pass_stalls += int'(!u_input.advance);
+      pass_gaps += int'(!sc_valid);
+    end
+    if (!reset && item_number < sweep_items && u_input.advance && u_input.item_valid)
+      check_item();
+  end
+
+  // Drive one subcarrier, with random gaps unless back to back
+  task automatic drive_subcarrier(input logic [61:0] data);
+    if (back_to_back != 1) begin
+      while ($urandom_range(0, 7) == 0) begin
+        sc_valid = 1'b0;
+        @(negedge clk);
+      end
+    end
+    sc_valid        = 1'b1;
+    sc_i            = data[11:0];
+    sc_q            = data[23:12];
+    sc_reliability  = data[31:24];
+    sc_index        = data[44:32];
+    sc_profile      = data[46:45];
+    sc_cw_info_bits = data[60:47];
+    sc_cw_start     = data[61];
+    while (!sc_ready)
+      @(negedge clk);
+    @(negedge clk);
+  endtask
 
   // Drive the script
   initial begin : driver
@@ -325,8 +460,29 @@ module input_tb;
     $readmemh("expected.hex", expected);
     $readmemh("expected_info.hex", expected_info_bits);
     $readmemh("expected_count.hex", expected_codewords);
-    codewords = int'(expected_codewords[0]);
-    $display("testbench: %0d codewords expected", codewords);
+    $readmemh("sweep_count.hex", sweep_sizes);
+    $readmemh("sweep.hex", sweep);
+
+    // Stop unless every sweep entry was read
+    // A line that was never read holds loading code 0 in a two-state simulator, not X.
+    if ($isunknown({sweep_sizes[0], sweep_sizes[1], sweep_sizes[2]}) || sweep_sizes[0] == 0
+        || sweep_sizes[0] > SWEEP_LIMIT || sweep_sizes[1] == 0) begin
+      $display("FAIL: sweep_count.hex could not be read");
+      $fatal(1, "input unit test failed");
+    end
+    for (int entry = 0; entry < int'(sweep_sizes[0]); entry++)
+      if ($isunknown(sweep[entry]) || sweep[entry][125:122] < 4'd4 || sweep[entry][125:122] > 4'd12) begin
+        $display("FAIL: sweep.hex entry %0d could not be read", entry);
+        $fatal(1, "input unit test failed");
+      end
+    sweep_count = int'(sweep_sizes[0]);
+    sweep_passes = int'(sweep_sizes[1]);
+    sweep_codewords = sweep_passes * int'(sweep_sizes[2]);
+    sweep_items = longint'(sweep_passes) * sweep_count;
+    timeout = TIMEOUT + 4 * sweep_items;
+    codewords = sweep_codewords + int'(expected_codewords[0]);
+    $display("testbench: %0d codewords expected, %0d of them in %0d sweep passes of %0d subcarriers", codewords,
+             sweep_codewords, sweep_passes, sweep_count);
 
     repeat (10) @(negedge clk);
     reset = 1'b0;
@@ -345,24 +501,14 @@ module input_tb;
       if (command == COMMAND_END || $isunknown(command))
         break;
       case (command)
-        COMMAND_SUBCARRIER: begin
-          if (back_to_back != 1) begin
-            while ($urandom_range(0, 7) == 0) begin
-              sc_valid = 1'b0;
-              @(negedge clk);
-            end
-          end
-          sc_valid        = 1'b1;
-          sc_i            = data[11:0];
-          sc_q            = data[23:12];
-          sc_reliability  = data[31:24];
-          sc_index        = data[44:32];
-          sc_profile      = data[46:45];
-          sc_cw_info_bits = data[60:47];
-          sc_cw_start     = data[61];
-          while (!sc_ready)
-            @(negedge clk);
-          @(negedge clk);
+        COMMAND_SUBCARRIER:
+          drive_subcarrier(data[61:0]);
+        COMMAND_SWEEP: begin
+          $display("cycle %0d: sweep pass %0d, %0d subcarriers", cycle, argument, sweep_count);
+          sweep_driving = 1'b1;
+          for (int entry = 0; entry < sweep_count; entry++)
+            drive_subcarrier(sweep[entry][61:0]);
+          sweep_driving = 1'b0;
         end
         COMMAND_BARRIER: begin
           sc_valid = 1'b0;
@@ -421,6 +567,24 @@ module input_tb;
       $display("ERROR: an unexpected codeword is ready");
       errors++;
     end
+
+    // Sum up the sweep
+    for (int code = 4; code <= 12; code++) begin
+      $display("sweep %s: %0d LLRs, %0d mismatches", order_name(code), code_llrs[code], code_mismatches[code]);
+      for (int slot = 0; slot < code; slot++)
+        if (slot_mismatches[code][slot] != 0)
+          $display("  %s: %0d mismatches", bit_name(code, slot), slot_mismatches[code][slot]);
+    end
+    if (item_number < sweep_items) begin
+      $display("ERROR: the demapper gave %0d of the sweep's %0d items", item_number, sweep_items);
+      errors++;
+    end
+    if (item_number == sweep_items && sweep_mismatches == 0 && count_mismatches == 0)
+      $display("SWEEP PASS: %0d passes of %0d subcarriers, %0d LLRs compared, 0 mismatches", sweep_passes,
+               sweep_count, sweep_llrs);
+    else
+      $display("SWEEP FAIL: %0d of %0d items seen, %0d of %0d LLRs differ, %0d item counts differ", item_number,
+               sweep_items, sweep_mismatches, sweep_llrs, count_mismatches);
     if (errors != 0) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1, "input unit test failed");

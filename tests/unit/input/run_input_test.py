@@ -13,16 +13,24 @@ import numpy as np
 REPOSITORY = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(REPOSITORY))
 
-from model.code import BCH_INFO_BITS, BLOCKS, CIRCULANT, LANES, PARITY_BITS_SENT, WORDS  # noqa: E402
+from model.code import BCH_INFO_BITS, BLOCKS, CIRCULANT, LANES, LLR_MAX, PARITY_BITS_SENT, WORDS  # noqa: E402
 from model.demapper import (  # noqa: E402
-    PROFILES, SUBCARRIERS, Subcarrier, bits_per_subcarrier, effective_info_bits, frame, profile_words,
+    PROFILES, SAMPLE_BITS, SUBCARRIERS, Subcarrier, axis_metrics, axis_split, bits_per_subcarrier, demap,
+    effective_info_bits, frame, profile_words,
 )
 
-SUBCARRIER, BARRIER, PROFILE, RESET, MODE, WAIT_READY, END = 0, 1, 2, 3, 4, 5, 15
+SUBCARRIER, BARRIER, PROFILE, RESET, MODE, WAIT_READY, SWEEP, END = 0, 1, 2, 3, 4, 5, 6, 15
 MODE_BACK_TO_BACK, MODE_FAST_LOAD, MODE_BACKGROUND, MODE_HOLD_LOAD = 1, 2, 4, 8
 
 SPECIAL_INFO_BITS = [1, 2, 7, 8, 63, 64, 65, 191, 192, 193, 359, 360, 361, 1000, 8000, 13000,
                      14039, 14040, 14231, 14232, 0, 14233, 16383]
+
+SWEEP_RELIABILITIES = [0, 1, 2, 3, 15, 16, 64, 85, 127, 128, 129, 170, 192, 254, 255]
+SWEEP_RELIABILITIES_QUICK = [0, 1, 127, 128, 255]
+SWEEP_OTHER_AXIS = [-2048, -1, 0, 1, 2047]
+SWEEP_PROFILE = 2
+SWEEP_PASSES = 2
+AMPLITUDES = range(-(1 << (SAMPLE_BITS - 1)), 1 << (SAMPLE_BITS - 1))
 
 RTL = ["ds_fec_pkg.sv", "ds_fec_sram_256x256.sv", "ds_fec_profile_mem.sv", "ds_fec_demapper.sv",
        "ds_fec_transposer.sv", "ds_fec_chanbuf.sv", "ds_fec_input.sv"]
@@ -32,6 +40,65 @@ def pack(subcarrier):
     return ((subcarrier.i & 0xFFF) | (subcarrier.q & 0xFFF) << 12 | subcarrier.reliability << 24
             | subcarrier.index << 32 | subcarrier.profile << 45 | subcarrier.info_bits << 47
             | int(subcarrier.start) << 61)
+
+
+def sweep_entries(profiles, reliabilities):
+    """Subcarriers that take one axis through every amplitude for each loading code and
+    reliability, with the other axis on a few values, framed into full codewords."""
+    places = {code: [index for index in range(SUBCARRIERS) if profiles[SWEEP_PROFILE, index] == code]
+              for code in range(4, 13)}
+    plan = []
+    for code in range(4, 13):
+        for axis in range(2):
+            for reliability in reliabilities:
+                for number, amplitude in enumerate(AMPLITUDES):
+                    other = SWEEP_OTHER_AXIS[number % len(SWEEP_OTHER_AXIS)]
+                    i, q = (amplitude, other) if axis == 0 else (other, amplitude)
+                    plan.append((code, i, q, reliability))
+
+    # frame the plan into codewords of K = 14232, then fill the last one
+    sent_total = BCH_INFO_BITS + PARITY_BITS_SENT
+    entries = []
+    used = {code: 0 for code in places}
+    sent = 0
+    number = 0
+    while number < len(plan) or sent:
+        if number < len(plan):
+            code, i, q, reliability = plan[number]
+        else:
+            code = 12
+            i = (number * 1237) % 4096 - 2048
+            q = (number * 2731) % 4096 - 2048
+            reliability = reliabilities[number % len(reliabilities)]
+        index = places[code][used[code] % len(places[code])]
+        used[code] += 1
+        start = sent == 0
+        subcarrier = Subcarrier(i, q, reliability, SWEEP_PROFILE, index, start, BCH_INFO_BITS if start else 0)
+        entries.append((subcarrier, code, demap(i, q, reliability, code)))
+        sent += code
+        if sent >= sent_total:
+            sent = 0
+        number += 1
+    codewords = sum(1 for subcarrier, _, _ in entries if subcarrier.start)
+    return entries, codewords
+
+
+def rounding_counts(entries):
+    """LLRs of the sweep whose product falls exactly half way, and saturated LLRs."""
+    metrics = {}
+    halves = 0
+    saturated = 0
+    for subcarrier, code, llrs in entries:
+        i_bits, q_bits = axis_split(code)
+        for sample, bits in ((subcarrier.i, i_bits), (subcarrier.q, q_bits)):
+            if (sample, bits) not in metrics:
+                metrics[sample, bits] = axis_metrics(sample, bits)
+            shift = 5 + bits
+            for metric in metrics[sample, bits]:
+                product = abs(metric) * subcarrier.reliability
+                halves += product % (1 << shift) == 1 << (shift - 1)
+        saturated += sum(abs(llr) == LLR_MAX for llr in llrs)
+    return halves, saturated
 
 
 def chanbuf_words(llr):
@@ -135,6 +202,21 @@ def generate(seed, folder, quick):
     script = []
     expected = []
 
+    # every amplitude of each order, at full rate and then with gaps
+    reliabilities = SWEEP_RELIABILITIES_QUICK if quick else SWEEP_RELIABILITIES
+    entries, sweep_codewords = sweep_entries(profiles, reliabilities)
+    halves, saturated = rounding_counts(entries)
+    llrs = sum(len(values) for _, _, values in entries)
+    print(f"  sweep: loading codes 4 to 12, both axes, {len(AMPLITUDES)} amplitudes, "
+          f"reliabilities {', '.join(map(str, reliabilities))}")
+    print(f"  sweep: {len(entries)} subcarriers, {llrs} LLRs ({halves} rounding halves, {saturated} saturated), "
+          f"{sweep_codewords} codewords a pass, {SWEEP_PASSES} passes")
+    swept = SWEEP_PASSES * sweep_codewords
+    for number, mode in enumerate([MODE_BACK_TO_BACK | MODE_FAST_LOAD, MODE_BACKGROUND]):
+        script.append((MODE, mode, 0))
+        script.append((SWEEP, number + 1, 0))
+        script.append((BARRIER, (number + 1) * sweep_codewords, 0))
+
     def section(subcarriers, drop_last=False):
         codewords = frame(subcarriers, profile_words(profiles))
         if drop_last:
@@ -147,12 +229,12 @@ def generate(seed, folder, quick):
     # full rate, every bit of profile 0
     script.append((MODE, MODE_BACK_TO_BACK | MODE_FAST_LOAD, 0))
     section(stream.junk(3) + sum((stream.codeword(0, BCH_INFO_BITS) for _ in range(2 if quick else 4)), []))
-    script.append((BARRIER, len(expected), 0))
+    script.append((BARRIER, swept + len(expected), 0))
 
     # random traffic with profile rewrites in the background
     script.append((MODE, MODE_BACKGROUND, 0))
     section(random_codewords(stream, rng, 3 if quick else 8, [0, 1, 2, 3]))
-    script.append((BARRIER, len(expected), 0))
+    script.append((BARRIER, swept + len(expected), 0))
 
     # change some profile words between codewords
     for _ in range(8 if quick else 24):
@@ -161,7 +243,7 @@ def generate(seed, folder, quick):
         profiles[profile, first:first + 64] = [rng.randrange(16) for _ in range(64)]
         script.append((PROFILE, address, profile_words(profiles)[address]))
     section(random_codewords(stream, rng, 2 if quick else 5, [1, 2, 3]))
-    script.append((BARRIER, len(expected), 0))
+    script.append((BARRIER, swept + len(expected), 0))
 
     # reset with a complete codeword in the buffer and the next one blocked
     script.append((MODE, MODE_HOLD_LOAD | MODE_BACK_TO_BACK, 0))
@@ -195,8 +277,15 @@ def generate(seed, folder, quick):
             file.write(f"{value:04x}\n")
     with open(folder / "expected_count.hex", "w") as file:
         file.write(f"{len(expected):08x}\n")
+    with open(folder / "sweep.hex", "w") as file:
+        for subcarrier, code, values in entries:
+            slots = sum((value & 31) << (5 * slot) for slot, value in enumerate(values))
+            file.write(f"{(code << 60 | slots) << 62 | pack(subcarrier):032x}\n")
+    with open(folder / "sweep_count.hex", "w") as file:
+        file.write(f"{len(entries):08x}\n{SWEEP_PASSES:08x}\n{sweep_codewords:08x}\n")
     subcarriers = sum(1 for command, _, _ in script if command == SUBCARRIER)
-    print(f"generated {subcarriers} subcarriers, {len(expected)} expected codewords")
+    print(f"generated {subcarriers} subcarriers and {SWEEP_PASSES} x {len(entries)} in the sweep, "
+          f"{len(expected)} expected codewords after the sweep's {swept}")
     return len(expected)
 
 
