@@ -28,7 +28,7 @@ module ds_fec_demapper
   logic              valid         [1:LAST-1];
   logic              start         [1:LAST-1];
   logic [13:0]       info_bits     [1:LAST-1];
-  logic [7:0]        reliability   [1:6];
+  logic [7:0]        reliability   [1:5];
   logic [2:0]        code_select   [1:2];
   logic              group_slot    [1:2];
   logic [2:0]        axis_bits     [2][3:LAST-1];
@@ -38,45 +38,59 @@ module ds_fec_demapper
   logic              code_used;
   logic [LLR_BITS-1:0] llr         [2][6];
 
-  // Scale by the reliability first, then run the recursion on the products:
-  // L_j * w = (w << (11 - j)) - |L_(j-1) * w|, so only one multiplier per axis is needed.
-  function automatic logic signed [19:0] fold(input logic signed [19:0] previous,
-                                              input logic [7:0] weight,
-                                              input int step);
-    logic signed [19:0] level;
-    logic               negative;
-    level    = 20'(weight) << (11 - step);
-    negative = previous[19];
-    return level + (previous ^ {20{~negative}}) + {19'd0, ~negative};
+  // Add three rows into a sum row and a carry row
+  function automatic logic [1:0][23:0] compress(input logic [23:0] first,
+                                                input logic [23:0] second,
+                                                input logic [23:0] third);
+    logic [1:0][23:0] result;
+    result[0] = first ^ second ^ third;
+    result[1] = ((first & second) | (first & third) | (second & third)) << 1;
+    return result;
   endfunction
 
-  // Split rounding: shift and carry first, increment and sign second
-  // A negative value is taken as its ones' complement, so the half-way carry
-  // is the all-ones test of the bits shifted out.
-  function automatic logic [7:0] round_first(input logic signed [19:0] value,
-                                             input logic [2:0] bits);
-    logic        negative;
-    logic [19:0] magnitude;
-    logic [13:0] shifted;
-    logic        low_ones;
-    negative  = value[19];
-    magnitude = value ^ {20{negative}};
-    case (bits)
-      3'd3:    begin shifted = 14'(magnitude[19:7]);  low_ones = &magnitude[6:0]; end
-      3'd4:    begin shifted = 14'(magnitude[19:8]);  low_ones = &magnitude[7:0]; end
-      3'd5:    begin shifted = 14'(magnitude[19:9]);  low_ones = &magnitude[8:0]; end
-      3'd6:    begin shifted = 14'(magnitude[19:10]); low_ones = &magnitude[9:0]; end
-      default: begin shifted = magnitude[19:6];       low_ones = &magnitude[5:0]; end
-    endcase
-    return {negative, negative & low_ones, |shifted[13:5], shifted[4:0]};
+  // Reduce six rows to two in three levels
+  function automatic logic [1:0][23:0] reduce_six(input logic [5:0][23:0] rows);
+    logic [1:0][23:0] low;
+    logic [1:0][23:0] high;
+    logic [1:0][23:0] joined;
+    low    = compress(rows[0], rows[1], rows[2]);
+    high   = compress(rows[3], rows[4], rows[5]);
+    joined = compress(low[0], low[1], high[0]);
+    return compress(joined[0], joined[1], high[1]);
   endfunction
 
-  function automatic logic [LLR_BITS-1:0] round_last(input logic [7:0] first);
-    logic [5:0] sum;
-    logic [3:0] magnitude;
-    sum       = 6'(first[4:0]) + 6'd1 + 6'(first[6]);
-    magnitude = (first[5] | sum[5]) ? 4'd15 : sum[4:1];
-    return first[7] ? -{1'b0, magnitude} : {1'b0, magnitude};
+  // Reduce eight rows to two in four levels
+  function automatic logic [1:0][23:0] reduce_eight(input logic [7:0][23:0] rows);
+    logic [1:0][23:0] low;
+    logic [1:0][23:0] middle;
+    logic [1:0][23:0] high;
+    logic [1:0][23:0] joined;
+    logic [1:0][23:0] merged;
+    low    = compress(rows[0], rows[1], rows[2]);
+    middle = compress(rows[3], rows[4], rows[5]);
+    high   = compress(middle[1], rows[6], rows[7]);
+    joined = compress(low[0], low[1], middle[0]);
+    merged = compress(joined[0], joined[1], high[0]);
+    return compress(merged[0], merged[1], high[1]);
+  endfunction
+
+  // Multiply a remainder by its pair number, index + 1
+  function automatic logic [1:0][23:0] weigh(input logic [23:0] remainder,
+                                             input logic [4:0]  index);
+    logic [5:0][23:0] rows;
+    rows[0] = remainder;
+    for (int row = 1; row < 6; row++)
+      rows[row] = index[row-1] ? remainder << (row - 1) : 24'd0;
+    return reduce_six(rows);
+  endfunction
+
+  // Multiply a metric by the reliability
+  function automatic logic [1:0][23:0] scale(input logic [23:0] metric,
+                                             input logic [7:0]  weight);
+    logic [7:0][23:0] rows;
+    for (int row = 0; row < 8; row++)
+      rows[row] = weight[row] ? metric << row : 24'd0;
+    return reduce_eight(rows);
   endfunction
 
   // Control pipeline
@@ -107,7 +121,7 @@ module ds_fec_demapper
       out_info_bits <= info_bits[LAST-1];
 
       reliability[1] <= in_reliability;
-      for (int stage = 2; stage <= 6; stage++)
+      for (int stage = 2; stage <= 5; stage++)
         reliability[stage] <= reliability[stage-1];
 
       code_select[1] <= in_code_select;
@@ -140,61 +154,151 @@ module ds_fec_demapper
   // Axis datapaths
   for (genvar axis = 0; axis < 2; axis++) begin : g_axis
     logic signed [11:0] sample;
-    logic signed [15:0] product_low;
-    logic signed [15:0] product_high;
-    logic signed [15:0] product_low_next;
-    logic signed [15:0] product_high_next;
-    logic signed [19:0] metric      [6];
-    logic signed [19:0] metric_hold;
-    logic [7:0]         first       [6];
-    logic [LLR_BITS-1:0] value      [6][5:9];
+    logic signed [11:0] sample_hold;
+    logic        [11:0] amplitude;
+    logic               sample_negative;
 
     assign sample = axis == 0 ? in_i : in_q;
 
-    // Multiply in two halves
-    assign product_low_next  = sample * $signed({1'b0, in_reliability[3:0]});
-    assign product_high_next = sample * $signed({1'b0, in_reliability[7:4]});
+    // Hold the sample while its loading is read
+    always_ff @(posedge clk) begin
+      if (advance)
+        sample_hold <= sample;
+    end
 
+    // Take the absolute value
     always_ff @(posedge clk) begin
       if (advance) begin
-        product_low  <= product_low_next;
-        product_high <= product_high_next;
+        amplitude       <= sample_hold[11] ? 12'(-sample_hold) : 12'(sample_hold);
+        sample_negative <= sample_hold[11];
       end
     end
 
-    // Run the recursion one step a stage
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        metric[0]   <= 20'(product_low) + (20'(product_high) <<< 4);
-        metric_hold <= metric[0];
-        metric[1]   <= fold(metric[0], reliability[2], 1);
-        for (int step = 2; step < 6; step++)
-          metric[step] <= fold(metric[step-1], reliability[step+1], step);
+    // One max-log metric per bit position
+    for (genvar slot = 0; slot < 6; slot++) begin : g_slot
+      localparam int DISTANCE_BITS  = 12 - slot;
+      localparam int INDEX_BITS     = slot < 5 ? 5 - slot : 1;
+      localparam int REMAINDER_BITS = slot == 0 ? 11 : 12 - slot;
+      localparam int METRIC_BITS    = slot == 5 ? 7 : 16 - 2 * slot;
+      localparam int PRODUCT_BITS   = METRIC_BITS + 8;
+
+      logic [DISTANCE_BITS-1:0]  distance;
+      logic [DISTANCE_BITS-2:0]  distance_held;
+      logic [DISTANCE_BITS-2:0]  index_next;
+      logic [INDEX_BITS-1:0]     index;
+      logic [REMAINDER_BITS-1:0] remainder;
+      logic [1:0][23:0]          metric_reduced;
+      logic [METRIC_BITS-1:0]    metric_sum;
+      logic [METRIC_BITS-1:0]    metric_carry;
+      logic [METRIC_BITS-1:0]    metric;
+      (* keep *) logic [7:0]     weight;
+      logic [1:0][23:0]          product_reduced;
+      logic [PRODUCT_BITS-1:0]   product_sum;
+      logic [PRODUCT_BITS-1:0]   product_carry;
+      logic [PRODUCT_BITS-1:0]   product;
+      logic [PRODUCT_BITS-1:0]   product_shifted;
+      logic [3:0]                rounded;
+      logic [LLR_BITS-1:0]       value;
+      logic                      negative [3:8];
+
+      // Fold the amplitude
+      // The chain z_j = 2^(11-j) - |z_(j-1)| makes |z_j| the distance from |y|
+      // to the nearest odd multiple of 2^(11-j), so each position is taken from
+      // the low bits of |y| at once instead of through up to five adders. Its
+      // sign differs from the chain's only where |z_j| is 0, which gives LLR 0.
+      if (slot == 0) begin : g_first
+        always_ff @(posedge clk) begin
+          if (advance) begin
+            distance    <= amplitude;
+            negative[3] <= sample_negative;
+          end
+        end
+      end else begin : g_later
+        logic [DISTANCE_BITS-2:0] low;
+        logic [DISTANCE_BITS-1:0] distance_next;
+        logic                     negative_next;
+
+        assign low           = amplitude[DISTANCE_BITS-2:0];
+        assign distance_next = amplitude[DISTANCE_BITS-1] ? {1'b0, low} : DISTANCE_BITS'(1 << (DISTANCE_BITS - 1)) - {1'b0, low};
+
+        if (slot == 1) begin : g_second
+          assign negative_next = amplitude[11] | amplitude[10];
+        end else begin : g_rest
+          assign negative_next = amplitude[DISTANCE_BITS] ~^ amplitude[DISTANCE_BITS-1];
+        end
+
+        always_ff @(posedge clk) begin
+          if (advance) begin
+            distance    <= distance_next;
+            negative[3] <= negative_next;
+          end
+        end
       end
-    end
 
-    // Round each metric once its axis size is known
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        first[0] <= round_first(metric_hold, axis_bits[axis][3]);
-        first[1] <= round_first(metric[1], axis_bits[axis][3]);
-        for (int step = 2; step < 6; step++)
-          first[step] <= round_first(metric[step], axis_bits[axis][step+2]);
+      // Find the nearest level pair
+      // The index is taken from the distance held below 2^(11-j), which clips
+      // it at the outermost pair for the one distance that reaches the limit.
+      assign distance_held = distance[DISTANCE_BITS-2:0] | {(DISTANCE_BITS-1){distance[DISTANCE_BITS-1]}};
+      assign index_next    = distance_held >> (4'd12 - 4'(axis_bits[axis][3]));
 
-        value[0][5] <= round_last(first[0]);
-        value[1][5] <= round_last(first[1]);
-        for (int step = 2; step < 6; step++)
-          value[step][step+4] <= round_last(first[step]);
-
-        for (int step = 0; step < 5; step++)
-          for (int stage = 6; stage <= 9; stage++)
-            if (stage > step + 4)
-              value[step][stage] <= value[step][stage-1];
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          index     <= INDEX_BITS'(index_next);
+          remainder <= REMAINDER_BITS'(distance - (DISTANCE_BITS'(index_next) << (4'd11 - 4'(axis_bits[axis][3]))));
+        end
       end
-    end
 
-    for (genvar step = 0; step < 6; step++) begin : g_value
-      assign llr[axis][step] = value[step][9];
+      // Weight the remainder by its pair
+      // Both multiplies end in carry-save form and their two rows are added in
+      // the next stage, to keep a multiply and its carry chain out of one stage.
+      assign metric_reduced = weigh(24'(remainder), 5'(index));
+
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          metric_sum   <= METRIC_BITS'(metric_reduced[0]);
+          metric_carry <= METRIC_BITS'(metric_reduced[1]);
+          metric       <= metric_sum + metric_carry;
+        end
+      end
+
+      // Scale by the reliability
+      // Each position loads its own copy of the reliability, to keep the
+      // multiplier rows off one wide fanout.
+      always_ff @(posedge clk) begin
+        if (advance)
+          weight <= reliability[5];
+      end
+
+      assign product_reduced = scale(24'(metric), weight);
+
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          product_sum   <= PRODUCT_BITS'(product_reduced[0]);
+          product_carry <= PRODUCT_BITS'(product_reduced[1]);
+          product       <= product_sum + product_carry;
+        end
+      end
+
+      // Round to nearest and saturate
+      // The magnitude (product + 2^(4+m)) >> (5+m) is the product shifted by
+      // 4+m, plus one, halved, so a shifted value from 31 up saturates.
+      assign product_shifted = product >> (4'd4 + 4'(axis_bits[axis][8]));
+      assign rounded         = product_shifted > PRODUCT_BITS'(30) ? 4'd15 : product_shifted[4:1] + 4'(product_shifted[0]);
+
+      always_ff @(posedge clk) begin
+        if (advance)
+          value <= negative[8] ? -{1'b0, rounded} : {1'b0, rounded};
+      end
+
+      // Carry the sign alongside
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          for (int stage = 4; stage <= 8; stage++)
+            negative[stage] <= negative[stage-1];
+        end
+      end
+
+      assign llr[axis][slot] = value;
     end
   end
 
