@@ -1,7 +1,6 @@
 # Final database, netlist, parasitics and timing
 
-set corner_tags {slow SS fast FF}
-set clock_tree_built 1
+set corner_tags {slow SS typical TT fast FF}
 source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -51,36 +50,63 @@ foreach lib [$db getLibs] {
 }
 write_verilog -remove_cells $physical $build/6_final.v
 
-# Extract parasitics. The kit has one set of extraction rules, so both
-# corners read the same SPEF.
+# Extract parasitics. The kit has one set of extraction rules, so every
+# corner reads the same SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_final.spef
+proc read_parasitics {spef} {
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $spef
+  }
 }
+read_parasitics $build/6_final.spef
 
-# Report both corners in functional mode
+# Read the constraints again on the annotated delays, as sign-off does. The
+# port budgets count from the register nearest the mean clock arrival, and
+# on N13's layout the choice made before the parasitics gave -13.85 ps of
+# hold at FF on the through bus, where sign-off's worst hold is +2.3 ps. The
+# SDC's set_load is timed wrongly until the SPEF is read again.
+set ::clock_tree_built 1
+read_constraints
+read_parasitics $build/6_final.spef
+
+# Report every corner in functional mode
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   puts "Corner $corner"
   report_checks -path_delay min_max -scenes $corner -format slack_only
+}
+# With the three corners in one session OpenSTA can miss a path that a
+# session of one corner finds (N13: hold at FF +4.26 ps here, +2.26 ps in
+# sign-off and in eco_check.tcl)
+foreach corner {slow typical fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "Functional mode, corner %s: worst setup slack %.2f ps, worst hold slack %.2f ps" $corner \
+    [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
 }
 report_design_area
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout}
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 
-# Slew, capacitance and fanout on the extraction, both corners
+# Slew, capacitance and fanout on the extraction, every corner
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Hold with scan_enable held at 1, on the functional constraints: the
-# register-to-register scan hops of shift mode
-set_case_analysis 1 [get_ports scan_enable]
+# Time shift-mode hold with scan_enable free on the functional constraints,
+# which covers the scan hops and the functional paths together. Held at 1,
+# scan_enable holds the clock gates' SE pins at 1, OpenSTA then passes no
+# clock edge through them, and every gated register goes untimed (on N13's
+# layout 36.27 ps at SS, where sign-off's shift mode reads +5.0 ps).
+unset_case_analysis [get_ports scan_enable]
+set_false_path -from [get_ports scan_enable]
 puts "Shift mode"
 report_worst_slack -min
-report_checks -path_delay min -scenes slow -format end -group_path_count 3
-report_checks -path_delay min -scenes fast -format end -group_path_count 3
+foreach corner {slow typical fast} {
+  puts [format "Shift mode, corner %s: worst hold slack %.2f ps" $corner \
+    [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12}]]
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 3
+}
