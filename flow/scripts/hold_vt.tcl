@@ -14,6 +14,8 @@
 # slew_vt_swap takes the driver of each pin over its slew limit at the slow
 # corner and swaps it to the fastest flavour, keeping a swap only where the
 # driven net's slew falls and the block's total negative hold slack does not.
+# Every pin left over the limit is printed with its driver and the reason
+# that the step had no move for it.
 #
 # Up to run N10 the slower flavour of R was taken to be L, which is faster,
 # and registers were left out: the ECO kept 0 of 14 swaps, since each made
@@ -121,16 +123,17 @@ proc hold_vt_swap {margin_ps floor_ps} {
   return $kept
 }
 
-# Pins over their slew limit, from the checker's report (the slow corner's
-# slews are the largest)
+# Pins over their slew limit, from the checker's report, each with its limit
+# and slew in ps (the slow corner's slews are the largest)
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin limit slew]
+        && ![dict exists $pins $pin]} {
+      dict set pins $pin [list $limit $slew]
     }
   }
   return $pins
@@ -141,23 +144,49 @@ proc slew_vt_swap {} {
   set kept 0
   set tried 0
   set violators [slew_violators]
-  puts "Slew by threshold voltage: [llength $violators] pins over the limit"
+  puts "Slew by threshold voltage: [dict size $violators] pins over the limit"
+
+  # Find the driver of each pin; a net that a port drives has no driver cell
   set drivers {}
-  foreach name $violators {
+  set pin_driver {}
+  foreach name [dict keys $violators] {
     set pin [sta::find_pin $name]
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver ne ""} {
       dict set drivers [get_full_name $driver] 1
+      dict set pin_driver $name [get_full_name $driver]
     }
   }
+
+  # Try the fastest flavour on each driver, and note why a driver has no move
+  set reasons {}
   foreach driver [dict keys $drivers] {
     set iterm [sta::sta_to_db_pin [sta::find_pin $driver]]
+    if {$iterm eq "NULL"} {
+      dict set reasons $driver "the driver is not a cell of the layout"
+      continue
+    }
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[$inst isDoNotTouch] || [$master isBlock]} {
+    if {[$master isBlock]} {
+      dict set reasons $driver "the driver is a memory"
+      continue
+    }
+    if {[$inst isDoNotTouch]} {
+      dict set reasons $driver "the driver is dont_touch (clock network)"
       continue
     }
     set faster [vt_fastest [$master getName]]
-    if {$faster eq "" || [get_lib_cells -quiet */$faster] eq ""} {
+    if {$faster eq ""} {
+      if {[string match *_SL [$master getName]]} {
+        dict set reasons $driver "the driver is already the fastest flavour"
+      } else {
+        dict set reasons $driver "the driver has no SL flavour"
+      }
+      continue
+    }
+    if {[get_lib_cells -quiet */$faster] eq ""} {
+      dict set reasons $driver "no library loaded has $faster"
       continue
     }
     set sta_name [get_full_name [[sta::find_pin $driver] instance]]
@@ -170,11 +199,38 @@ proc slew_vt_swap {} {
     set tns_after [sta::total_negative_slack_cmd min]
     if {$slew_after < $slew_before && $tns_after >= $tns_before} {
       puts "Slew swap kept: [$inst getName] $old to $faster, $driver $slew_before to $slew_after ps"
+      dict set reasons $driver "still over the limit after the swap to SL"
       incr kept
     } else {
       vt_replace $sta_name $old
+      if {$slew_after >= $slew_before} {
+        dict set reasons $driver [format "SL gives %.1f ps at the driver against %.1f ps" $slew_after $slew_before]
+      } else {
+        dict set reasons $driver [format "a swap to SL would break hold by %.2f ps of total negative slack (%.2f to %.2f ps)" \
+          [expr {($tns_before - $tns_after) * 1e12}] [expr {$tns_before * 1e12}] [expr {$tns_after * 1e12}]]
+      }
     }
   }
-  puts "Slew by threshold voltage: $kept of $tried swaps kept, [llength [slew_violators]] pins left over the limit"
+
+  # Name every pin still over the limit, its driver and the reason
+  set left [slew_violators]
+  dict for {name figures} $left {
+    lassign $figures limit slew
+    set pin [sta::find_pin $name]
+    set memory_input ""
+    if {![$pin is_top_level_port] && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      set memory_input ", a memory input"
+    }
+    if {![dict exists $pin_driver $name]} {
+      puts "Slew left over the limit: $name$memory_input, $slew ps (limit $limit ps): the net has no driver cell"
+      continue
+    }
+    set driver [dict get $pin_driver $name]
+    set iterm [sta::sta_to_db_pin [sta::find_pin $driver]]
+    set description [expr {$iterm eq "NULL" ? $driver : "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"}]
+    set reason [expr {[dict exists $reasons $driver] ? [dict get $reasons $driver] : "the pin was not over the limit before the step"}]
+    puts "Slew left over the limit: $name$memory_input, $slew ps (limit $limit ps), driver $description: $reason"
+  }
+  puts "Slew by threshold voltage: $kept of $tried swaps kept, [dict size $left] pins left over the limit"
   return $kept
 }
