@@ -39,7 +39,7 @@ INPUTS_route := flow/scripts/detail_route.tcl
 SETTINGS_route = ROUTE_END_ITER=$(ROUTE_END_ITER)
 INPUTS_fill := flow/scripts/fill.tcl
 INPUTS_eco_extract := flow/scripts/eco_extract.tcl
-INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/hold_vt.tcl flow/scripts/skew_vt.tcl flow/scripts/clock_network.tcl
+INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/hold_vt.tcl flow/scripts/skew_vt.tcl flow/scripts/clock_network.tcl flow/scripts/eco_check.tcl
 SETTINGS_eco = ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 INPUTS_final := flow/scripts/final.tcl
 SETTINGS_final = FINAL_INPUT=$(FINAL_INPUT)
@@ -118,9 +118,17 @@ $(BUILD)/6_1_fill.odb: $(BUILD)/5_2_route.odb $(STAMPS)/fill
 $(BUILD)/6_2_eco_input.spef: $(BUILD)/6_1_fill.odb $(STAMPS)/eco_extract
 	$(STAGE) STAGE_INPUT=6_1_fill.odb $(OPENROAD) flow/scripts/eco_extract.tcl -log $(BUILD)/6_2_eco_extract.log
 
+# The swapped layout is then checked on the same parasitics, one mode and
+# corner a session as in sign-off. On any violation left the database is
+# moved to 6_2_eco_failed.odb, so that no later make takes it as up to date.
 $(BUILD)/6_2_eco.odb: $(BUILD)/6_1_fill.odb $(if $(ECO_SPEF_DIR),,$(BUILD)/6_2_eco_input.spef) $(STAMPS)/eco
 	$(STAGE) STAGE_INPUT=6_1_fill.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(OPENROAD) flow/scripts/eco.tcl -log $(BUILD)/6_2_eco.log
 	$(STAGE) STAGE_INPUT=6_1_fill.odb $(OPENROAD) flow/scripts/eco_apply.tcl -log $(BUILD)/6_2_eco_apply.log
+	status=0; for mode in func shift; do for corner in SS TT FF; do \
+	  $(STAGE) STAGE_INPUT=6_2_eco.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_CHECK_MODE=$$mode ECO_CHECK_CORNER=$$corner \
+	    $(OPENROAD) flow/scripts/eco_check.tcl -log $(BUILD)/6_2_eco_check_$${mode}_$$corner.log || status=1; \
+	done; done; \
+	if [ $$status -ne 0 ]; then mv -f $@ $(BUILD)/6_2_eco_failed.odb; echo "ECO check failed, database moved to $(BUILD)/6_2_eco_failed.odb"; exit 1; fi
 
 # FINAL_INPUT=6_1_fill.odb leaves the ECO out
 FINAL_INPUT ?= 6_2_eco.odb
