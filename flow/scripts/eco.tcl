@@ -19,22 +19,37 @@
 # was stopped. Buffers are therefore left to the stages before detailed
 # routing.
 
-set corner_tags {slow SS fast FF}
-set clock_tree_built 1
+set corner_tags {slow SS typical TT fast FF}
 source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # Read extracted parasitics: a sign-off run's where one is given, else those
 # of eco_extract.tcl
-if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
-  read_spef -corner slow [lindex [glob $::env(ECO_SPEF_DIR)/SS*.spef] 0]
-  read_spef -corner fast [lindex [glob $::env(ECO_SPEF_DIR)/FF*.spef] 0]
-} else {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/6_2_eco_input.spef
+set spef_files {}
+foreach {corner tag} $corner_tags {
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    dict set spef_files $corner [lindex [glob $::env(ECO_SPEF_DIR)/${tag}*.spef] 0]
+  } else {
+    dict set spef_files $corner $build/6_2_eco_input.spef
   }
 }
+proc read_parasitics {spef_files} {
+  dict for {corner spef} $spef_files {
+    read_spef -corner $corner $spef
+  }
+}
+read_parasitics $spef_files
+
+# Read the constraints again on the annotated delays, as sign-off does, so
+# that the port budgets count from the register nearest the mean clock
+# arrival of this extraction. Chosen before the parasitics, the reference
+# gave N13's final stage -13.85 ps of hold at FF on the through bus, where
+# sign-off's worst hold is +2.3 ps. The SDC's set_load is timed wrongly until
+# the SPEF is read again.
+set ::clock_tree_built 1
+read_constraints
+read_parasitics $spef_files
 puts "Before the ECO"
 report_worst_slack -max
 report_worst_slack -min
