@@ -153,15 +153,21 @@ exit status 2.
 The slew step's messages
 ------------------------
 
-No pin was left over the limit in N13c, so the messages were tried on
-N13's ECO database with an SDC limit of 300 ps set for the trial (run E3,
-a session of its own that wrote nothing)::
+No pin was left over the limit in N13c, so the messages were tried with an
+SDC limit set for the trial (run E3, two sessions that wrote nothing). At
+300 ps on N13's ECO database the step kept 16 of 16 swaps and left 3 pins,
+all behind one SL register. At 270 ps on N13c's database it kept 69 of 69
+swaps and left 18 pins::
 
-   Slew by threshold voltage: 41 pins over the limit
-   Slew left over the limit: _107944_/A, 314.23 ps (limit 300.00 ps), driver load_data\[5\]$_DFFE_PP_ (SDFHx1_ASAP7_75t_SL): the driver is already the fastest flavour
-   Slew by threshold voltage: 16 of 16 swaps kept, 3 pins left over the limit
+   Slew by threshold voltage: 190 pins over the limit
+   Slew left over the limit: _107944_/A, 314.23 ps (limit 270.00 ps), driver load_data\[5\]$_DFFE_PP_ (SDFHx1_ASAP7_75t_SL): the driver is already the fastest flavour
+   Slew left over the limit: clkbuf_leaf_61__081119_/A, 284.83 ps (limit 270.00 ps), driver clkbuf_3_5_0__081119_ (BUFx24_ASAP7_75t_SL): the driver is dont_touch (clock network)
+   Slew left over the limit: _102306_/A, 276.30 ps (limit 270.00 ps), driver u_input.u_profile.read_slice\[0\]$_SDFFCE_PP0P_ (SDFHx1_ASAP7_75t_SL): still over the limit after the swap to SL
+   Slew by threshold voltage: 69 of 69 swaps kept, 18 pins left over the limit
 
-The other reasons were not reached.
+Of the 18, 11 have an SL driver already, 6 a clock driver and 1 a driver
+that the step had just swapped. The memory, hold-loss and no-driver reasons
+were not reached.
 
 ECO on N13's filled database (N13c)
 -----------------------------------
