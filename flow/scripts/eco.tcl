@@ -80,7 +80,22 @@ protect_clock_network
 # Setup: swap to faster flavours, with a margin for the difference between
 # this extraction and sign-off's (in run N8 the flow read +0.14 ps where
 # sign-off read -4.8 ps)
+# Hold delay cells keep their master through this step. On N13's filled
+# layout (run N13c) it swapped the delay cell hold13593 (HB4xp67, R) for an
+# SL BUFx4 of the same footprint, and the hold step could not give the delay
+# back: u_thru.stage1_valid missed hold by 1.29 ps at FF.
+set delay_cells {}
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend delay_cells $inst
+  }
+}
+puts "Delay cells held through the setup step: [llength $delay_cells]"
 repair_timing -setup -setup_margin 10 -sequence vt_swap -repair_tns 100 -verbose
+foreach inst $delay_cells {
+  $inst setDoNotTouch 0
+}
 
 # Slew: swap the drivers of pins over the limit to the fastest flavour where
 # hold allows. Run N10's sign-off found 22 such pins at SS (worst 0.402 ns at
