@@ -227,6 +227,61 @@ BUFx4 swaps, N13's 15. In shift mode the endpoint is not below +2.10 ps.
 The shift constraints choose their reference register while ``scan_enable``
 is held at 1, and this was not traced further.
 
+Delay cells through the setup step (N13d)
+-----------------------------------------
+
+The setup step now keeps the master of every delay cell whose output has
+less than 45 ps of hold slack, about the delay that a BUFx4 gives up against
+an HB4xp67 at FF. A first version that kept all 8,585 delay cells left setup
+at -11.35 ps after the ECO, because the delay cells on the through bus's
+inputs also sit on its setup paths, and it was stopped before its check.
+With the 45 ps bar, 2,929 delay cells are kept, and the ECO on N13's
+filled layout (run N13d, 8 threads) makes 180 swaps and passes its check in
+all six sessions::
+
+   Delay cells held through the setup step: 2929
+   ECO swaps: 180 cells
+   [eco_check] func SS setup: worst slack 10.11 ps, 0 endpoints below zero
+   [eco_check] func SS hold: worst slack 5.05 ps, 0 endpoints below zero
+   [eco_check] func SS slew: 0 pins over the limit, nearest _102306_/A 318.01 of 320.00 ps
+   [eco_check] func TT setup: worst slack 125.80 ps, 0 endpoints below zero
+   [eco_check] func TT hold: worst slack 10.87 ps, 0 endpoints below zero
+   [eco_check] func FF setup: worst slack 178.20 ps, 0 endpoints below zero
+   [eco_check] func FF hold: worst slack 2.26 ps, 0 endpoints below zero
+   [eco_check] func FF slew: 0 pins over the limit, nearest clkbuf_leaf_61__081119_/A 284.83 of 320.00 ps
+   [eco_check] shift FF hold: worst slack 2.26 ps, 0 endpoints below zero
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup step
+     - Swaps
+     - Setup at SS
+     - Hold at FF
+     - Check
+   * - N13c
+     - every delay cell free
+     - 181
+     - +10.11 ps
+     - -1.29 ps
+     - FAIL
+   * - N13d, first version
+     - all 8,585 delay cells kept
+     - 187
+     - -11.35 ps (ECO session)
+     - not checked
+     - stopped
+   * - N13d
+     - 2,929 delay cells under 45 ps of hold kept
+     - 180
+     - +10.11 ps
+     - +2.26 ps
+     - PASS
+
+N13d's database was not taken through the final stage or sign-off; N13's
+released layout is unchanged.
+
 Not checked
 -----------
 

@@ -80,13 +80,23 @@ protect_clock_network
 # Setup: swap to faster flavours, with a margin for the difference between
 # this extraction and sign-off's (in run N8 the flow read +0.14 ps where
 # sign-off read -4.8 ps)
-# Hold delay cells keep their master through this step. On N13's filled
-# layout (run N13c) it swapped the delay cell hold13593 (HB4xp67, R) for an
-# SL BUFx4 of the same footprint, and the hold step could not give the delay
-# back: u_thru.stage1_valid missed hold by 1.29 ps at FF.
+# Hold delay cells with less than 45 ps of hold slack keep their master
+# through this step, since a BUFx4 in place of an HB4xp67 gives up about
+# that much delay at FF. On N13's filled layout (run N13c) the step swapped
+# the delay cell hold13593 for an SL BUFx4, and the hold step could not give
+# the delay back: u_thru.stage1_valid missed hold by 1.29 ps at FF. Holding
+# every delay cell (8,585) left setup at -11.35 ps (run N13d).
 set delay_cells {}
 foreach inst [$block getInsts] {
-  if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+  if {![string match HB* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[get_property $output slack_min] < 45} {
     $inst setDoNotTouch 1
     lappend delay_cells $inst
   }
