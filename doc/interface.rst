@@ -210,8 +210,9 @@ core domain.
 A codeword's last beat is offered at most 14,000 ``core_clk`` cycles after
 its last subcarrier was taken, whether or not another codeword follows, when
 ``mac_ready`` stays 1 and the previous codeword has left. The load, five
-iterations and the output pass take about 7,900 cycles and the BCH decoder
-about 5,330, and the testbench measured 13,266 cycles at df8bdef.
+iterations and the output pass take about 7,900 cycles, the BCH decoder about
+5,330 and the demapper's pipeline 7, and the testbench measured 13,263 cycles
+at b52ab37.
 
 While ``mac_ready`` is 0, the block goes on decoding until the hard-decision
 memory, the decoder and the channel buffer are full. They hold four codewords,
