@@ -114,29 +114,58 @@ puts "Before repair at global route"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+
+# Record every cell's master, to count and place what repair changes
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
 }
+proc changed {masters inst} {
+  set name [$inst getName]
+  expr {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]}
+}
+proc changed_count {masters} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    incr count [changed $masters $inst]
+  }
+  return $count
+}
+set block [ord::get_db_block]
+set before [cell_masters]
 global_route -start_incremental
 
 # Keep the clock trees as built
 source $::env(PROJECT_DIR)/flow/scripts/clock_network.tcl
 protect_clock_network
 
-# Slew, capacitance and fanout, with margins for the difference between these
-# parasitics and the extracted ones. In run N9 sign-off found 297 pins over
-# the slew limit at SS, most of them flop outputs whose scan hop the tree
-# stage restitched after the design repair of placement (u_regs.core_in_reset
-# SI 0.84 ns), and two over the capacitance limit.
+# Repair slew, capacitance and fanout with margins for the rise from these
+# parasitics to the extracted ones. On run N12's layout the extraction before
+# the ECO raised slew at SS by up to 69.4% over this stage's estimate on pins
+# near their limit (_107180_/B, 138.0 to 233.7 ps), and net capacitance by up
+# to 24.5% (_144865_/Y, 15.1 to 18.9 fF), so slew is repaired to 59% of its
+# limit (1 / 1.694) and capacitance to 80% (1 / 1.245).
 # The clock gates' enables are data nets: repair may buffer them, but the
 # gates keep dont_touch otherwise (RSZ-3006 on u_bridge.capture, whose loads
 # include a gate's ENA). Every ICG master is dont_use, so none is resized.
+# The case analysis on scan_enable is lifted during repair, because repair
+# skips a net that the constraints hold constant, and shift mode drives the
+# scan enable tree.
+set slew_margin 41
+set cap_margin 20
 set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
-unset_dont_touch $clock_gates
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-set_dont_touch $clock_gates
+proc repair_electrical {} {
+  global clock_gates slew_margin cap_margin
+  unset_dont_touch $clock_gates
+  unset_case_analysis [get_ports scan_enable]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+  set_case_analysis 0 [get_ports scan_enable]
+  set_dont_touch $clock_gates
+}
+repair_electrical
 
 # Setup in functional mode; the ECO stage swaps threshold voltage on the
 # extracted layout for what is left. The memories' inputs are repaired to
@@ -193,38 +222,98 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set_case_analysis 0 [get_ports scan_enable]
 unset_clock_uncertainty -hold $hop_clocks
 
-# Place the new and changed cells on free sites, the others locked
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    incr changed
-  }
-}
-puts "Cells added or changed at global route: $changed"
-set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement {60 60}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-# The incremental router ends with a short budget for removing overflow: in
+puts "Cells added or changed by design, setup and hold repair: [changed_count $before]"
+
+# Repair slew and capacitance again, because setup and hold repair add and
+# resize cells without a slew check. Run N12's stage ended with a hold
+# buffer's net at 376 ps of slew (limit 320 ps).
+repair_electrical
+
+# Place the cells that changed since the masters given on free sites, the
+# others locked, and route their nets. After the stage's repair the
+# incremental router's short budget for removing overflow is not enough: in
 # run N12 it stopped with GRT-0116 after the 4,028 cells of this stage were
 # placed, where the full route above had ended without overflow on 116,436
-# nets in 33 seconds. Its congestion is written, and all nets are then routed
+# nets in 33 seconds. Its congestion is then written, and all nets are routed
 # again from the start with the full budget, which stops the stage if
 # overflow remains.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_grt_incremental_congestion.rpt
-global_route -congestion_report_file $build/5_1_grt_congestion_final.rpt -congestion_iterations 30 -verbose
+proc place_and_route {masters full_route} {
+  global build
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![changed $masters $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement -max_displacement {60 60}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  if {$full_route} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_grt_incremental_congestion.rpt
+    global_route -congestion_report_file $build/5_1_grt_congestion_final.rpt -congestion_iterations 30 -verbose
+  } else {
+    global_route -end_incremental -congestion_report_file $build/5_1_grt_round_congestion.rpt
+  }
+  estimate_parasitics -global_routing
+}
+place_and_route $before 1
+
+# List the data pins whose slew or load lies within the margin of its limit
+# at either corner. Clock pins are only counted, since the trees stay as built.
+proc crowded_pins {slew_margin cap_margin} {
+  set crowded {}
+  set clock_pins 0
+  foreach scene {slow fast} {
+    foreach {check margin} [list max_slew $slew_margin max_capacitance $cap_margin] {
+      sta::redirect_string_begin
+      report_check_types -$check -max_count 10000000 -scenes $scene
+      set text [sta::redirect_string_end]
+      foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\((MET|VIOLATED)\)} $line -> name limit value]
+            || $value <= $limit * (1 - $margin / 100.0)} {
+          continue
+        }
+        if {[sta::is_clock [sta::find_pin $name]]} {
+          incr clock_pins
+          continue
+        }
+        lappend crowded [list [expr {$value / $limit}] $scene $check $name $value $limit]
+      }
+    }
+  }
+  puts "Pins within $slew_margin% of the slew limit or $cap_margin% of the capacitance limit: [llength $crowded] data pins, $clock_pins clock pins"
+  foreach item [lrange [lsort -real -decreasing -index 0 $crowded] 0 9] {
+    lassign $item ratio scene check name value limit
+    puts [format "  %-4s %-15s %-45s %7.2f of %7.2f" $scene $check $name $value $limit]
+  }
+  return $crowded
+}
+
+# Repair what the final routes leave within the margins, in at most three
+# rounds, and stop the stage if pins remain. A round changes a few cells and
+# ends with the incremental route alone, because a full route moves enough
+# other nets to take new pins into the margin: on run N12's database each of
+# two rounds with a full route left about 30 pins there.
+set round 0
+while {[llength [crowded_pins $slew_margin $cap_margin]]} {
+  incr round
+  if {$round > 3} {
+    error "data pins left within the slew or capacitance margin after three repair rounds"
+  }
+  set round_masters [cell_masters]
+  global_route -start_incremental
+  repair_electrical
+  puts "Repair round $round: [changed_count $round_masters] cells added or changed"
+  place_and_route $round_masters 0
+}
+puts "Cells added or changed at global route: [changed_count $before]"
 
 # Report both corners in functional mode
-estimate_parasitics -global_routing
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
