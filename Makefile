@@ -1,7 +1,8 @@
 # ds_fec build
 
 FLOW_HOME ?= /opt/orfs/flow
-THREADS ?= 8
+# Threads outside the stages (checks, skew, views, pictures)
+THREADS ?= 4
 BUILD := build/flow
 ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/ds_fec/base
@@ -48,8 +49,50 @@ SETTINGS_final = FINAL_INPUT=$(FINAL_INPUT)
 FORCE:
 $(STAMPS)/%: FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(INPUTS_$*) && echo '$(SETTINGS_$*)'; } | sha256sum > $@.new
+	@{ sha256sum $(INPUTS_$*) && echo '$(SETTINGS_$*) THREADS=$(THREADS_$*)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of stage $* changed"; fi
+
+# Threads per stage
+# Each stage runs at its own count whatever THREADS says, and its stamp holds
+# the count, so that another count reruns it: a rebuild of cf12227 on 10
+# threads repaired other cells at global route than N12 did on 8. The stages
+# that CI runs wrote the same logs and synthesis database on 4 threads as on
+# 8, and the later ones keep the counts of runs N12 and N13. The detailed
+# route holds about 41 GB on any count and each thread adds 0.3 to 0.36 GB at
+# its peak (N12: 44.2 GB on 10), and CI peaks at 6.1 GB, so on the machine's
+# 48.3 GB no count leaves room beside CI and one thread leaves the most
+# (runs/threads_slew.rst).
+THREADS_synth := 4
+THREADS_floorplan := 4
+THREADS_macros := 4
+THREADS_pdn := 4
+THREADS_scan := 4
+THREADS_place_global := 4
+THREADS_place_detail := 8
+THREADS_tree := 8
+THREADS_cts := 8
+THREADS_grt := 8
+THREADS_route := 1
+THREADS_fill := 10
+THREADS_eco_extract := 10
+THREADS_eco := 8
+THREADS_final := 8
+
+$(BUILD)/1_synth.v: private override THREADS = $(THREADS_synth)
+$(BUILD)/2_floorplan.odb: private override THREADS = $(THREADS_floorplan)
+$(BUILD)/2_macros.odb: private override THREADS = $(THREADS_macros)
+$(BUILD)/2_pdn.odb: private override THREADS = $(THREADS_pdn)
+$(BUILD)/3_scan.odb: private override THREADS = $(THREADS_scan)
+$(BUILD)/3_place_global.odb: private override THREADS = $(THREADS_place_global)
+$(BUILD)/3_place_detail.odb: private override THREADS = $(THREADS_place_detail)
+$(BUILD)/4_1_tree.odb: private override THREADS = $(THREADS_tree)
+$(BUILD)/4_cts.odb: private override THREADS = $(THREADS_cts)
+$(BUILD)/5_1_grt.odb: private override THREADS = $(THREADS_grt)
+$(BUILD)/5_2_route.odb: private override THREADS = $(THREADS_route)
+$(BUILD)/6_1_fill.odb: private override THREADS = $(THREADS_fill)
+$(BUILD)/6_2_eco_input.spef: private override THREADS = $(THREADS_eco_extract)
+$(BUILD)/6_2_eco.odb: private override THREADS = $(THREADS_eco)
+$(BUILD)/6_final.odb: private override THREADS = $(THREADS_final)
 
 # Synthesis
 synth: $(BUILD)/1_synth.v
