@@ -60,8 +60,9 @@ $(STAMPS)/%: FORCE
 # 8, and the later ones keep the counts of runs N12 and N13. The detailed
 # route holds about 41 GB on any count and each thread adds 0.3 to 0.36 GB at
 # its peak (N12: 44.2 GB on 10), and CI peaks at 6.1 GB, so on the machine's
-# 48.3 GB no count leaves room beside CI and one thread leaves the most
-# (runs/threads_slew.rst).
+# 48.3 GB no count leaves room beside CI: CI must not run beside a detailed
+# route. It keeps N12's 10 threads (1 h 43 min), since one thread, which
+# would save about 3 GB, would take about 15 hours (runs/threads_slew.rst).
 THREADS_synth := 4
 THREADS_floorplan := 4
 THREADS_macros := 4
@@ -72,7 +73,7 @@ THREADS_place_detail := 8
 THREADS_tree := 8
 THREADS_cts := 8
 THREADS_grt := 8
-THREADS_route := 1
+THREADS_route := 10
 THREADS_fill := 10
 THREADS_eco_extract := 10
 THREADS_eco := 8
