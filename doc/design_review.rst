@@ -351,9 +351,13 @@ placement, so they are estimates.
        bit's operands by its own bound is not enough alone. Sharing the bit
        datapaths over two cycles per subcarrier would halve the multipliers
        (a 4096-QAM codeword of 1,350 subcarriers then takes 2,700 cycles).
-       Open until measured.
-     - Synthesis-and-timing run of the new demapper at SS, for the added
-       area against 769 um2.
+       The RTL keeps one subcarrier a cycle instead: radix-4 recoding of
+       ``i_j + 1``, products exact only below saturation, one weight register
+       an axis and no registered carry-save rows.
+     - Stand-alone synthesis of the RTL (run S2): 1,100.9 um2 and 786 flops
+       against 821.8 um2 and 984 released (S1, the first version, took
+       1,603.3 um2 and gave a 77,106 um2 die). N14's floorplan stage: die
+       347.382 x 218.700 um, 75,972 um2.
    * - D2
      - The axis size is known only at stage 3, after the profile read, so
        the index, both multipliers and the rounding all come after it. The
@@ -375,8 +379,10 @@ placement, so they are estimates.
        cycles), and its flops count against D1. The loading code must still
        be decoded at stage 2, because the profile group register is
        refilled by the read after next.
-     - Synthesis-and-timing run of the new demapper at SS, with +217 ps
-       per stage as its bar.
+     - Stand-alone synthesis and timing at SS (run S2): 7 stages, worst
+       +299.9 ps, and +322.4 ps with its inputs registered (released
+       +276.6 ps in the same setup). N14's placement times the demapper with
+       the block.
    * - D3
      - The plan gives the index ``i_j`` 5 bits (at most 31), which holds only
        after the clip. Before it, ``|z_0| >> 6`` is 32 at ``y`` = -2048 on a
@@ -387,12 +393,12 @@ placement, so they are estimates.
        ``j``, because the outermost region ends at full scale and both
        indices give the same ``L_0`` at -2048, so no input can test it.
      - medium
-     - Drop the clip and keep the index in 6 bits (``i_j`` at most 32,
-       ``i_j + 1`` at most 33). The specification gives ``L_j`` with the
-       unclipped index.
-     - Input unit testbench's full-range comparison, whose reliabilities
-       must include one of 14 or less, since from 15 up the wrong value
-       saturates to -15 as well.
+     - The specification keeps the clip and notes that it changes no value
+       and keeps ``i_j`` to 5 bits. The RTL takes the index from the fold
+       distance capped below ``2^(11 - j)``, so it cannot wrap.
+     - Input unit testbench's full-range comparison, with reliabilities 1,
+       2 and 3 among its 15 (0 mismatches at y = -2048 on every 6-bit
+       axis).
    * - D4
      - The definition takes its labels from the model's modulator, which
        derives them from the demapper's own metrics, the function that the
@@ -406,5 +412,7 @@ placement, so they are estimates.
        table, the released decisions (a binary-reflected Gray code with the
        first bit 0 for a positive amplitude), and give that labelling in the
        specification.
-     - None as planned. The model's self-test covers it once its labels are
-       fixed, and it must then fail on the sign change above.
+     - The modulator's labels are the complement of the reflected binary
+       code of the level index, stated in the specification and no longer
+       taken from the demapper. With the sign of every later bit turned, the
+       model's self-test fails (15 passed, 6 failed).

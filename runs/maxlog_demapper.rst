@@ -1,0 +1,119 @@
+Max-log demapper (S1, S2, N14)
+==============================
+
+Cause
+-----
+
+The requirements (Function, Demapper) ask for max-log LLRs. Up to release
+1.2 the demapper computed the simplified form for Gray PAM (``L_0 = y``,
+``L_j = 2^(m-j) u - |L_(j-1)|``), which equals max-log only next to the
+decision boundaries. On a 16-QAM axis at the outer level ``y = 3u`` it gave
+``3u`` where max-log gives ``4u``, and the first bit of a 4096-QAM axis had a
+slope of 1 where max-log has up to 32. The specification (Demapper, Soft
+bits) now defines the soft bits as max-log, and the model computes them by a
+search over the levels.
+
+Change
+------
+
+The demapper computes the specification's integer form (Demapper, Integer
+form). The fold distances ``|z_j|`` are taken from the low bits of ``|y|``,
+the pair index is clipped by capping the distance below ``2^(11-j)``, and the
+pair number ``i_j + 1`` is recoded into radix-4 digits of -2 to 2, so that the
+metric takes at most three rows. Each axis scales the reliability to
+``w = r 2^(6-m)``, with ``3r`` shared by both axes, so the LLR is always read
+from the same product bit. The product is exact below ``2^15`` only: every
+row is nonnegative, so a bit at or above ``2^15`` sets a flag that saturates
+the LLR, as any product at or above ``15.5 x 2^(5+m)`` does. The carry-save
+rows of the metric and of the product are not registered, and the pipeline
+has 7 stages where it had 10. Ports, scaling, rounding, saturation and the
+absent code are unchanged.
+
+A first version (S1) kept the 10 stages with registered carry-save rows and
+a reliability copy for each bit. It was correct but put the die over the
+outline goal, so S2 replaced it before any layout.
+
+Figures
+-------
+
+Stand-alone figures come from a synthesis of the demapper alone with the
+flow's settings and OpenSTA at SS (888.8 ps, 27 ps setup uncertainty, no
+wire load), so they are estimates. The floorplan figures come from the
+floorplan stage, which sizes the core for 52% at the start of placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - S1 (16a26df)
+     - S2 (b52ab37)
+   * - Demapper cells, stand-alone
+     - 6,377
+     - 11,861
+     - 9,036
+   * - Demapper area, stand-alone
+     - 821.8 um2
+     - 1,603.3 um2
+     - 1,100.9 um2
+   * - Demapper flops
+     - 984
+     - 1,751
+     - 786
+   * - Worst path, stand-alone
+     - +305.4 ps
+     - +455.1 ps
+     - +299.9 ps
+   * - Worst path, inputs registered
+     - +276.6 ps
+     - +420.5 ps
+     - +322.4 ps
+   * - Cells before scan (floorplan stage)
+     - 13,582 um2
+     - 14,367 um2
+     - 13,884 um2
+   * - Die (floorplan stage)
+     - 75,409 um2
+     - 77,106 um2
+     - 75,972 um2 (347.382 x 218.700 um)
+   * - Latency, subcarrier to LLR item
+     - 10 cycles
+     - 10 cycles
+     - 7 cycles
+
+S1's die was over the specification's 77,000 um2::
+
+   Cells 14367 um2, scan growth 1834 um2 (25160 flops), macros 22360 um2
+   Die 349.974 x 220.320 um, 77106 um2
+
+and N14's floorplan stage, on S2's RTL, gives::
+
+   Cells 13884 um2, scan growth 1764 um2 (24195 flops), macros 22360 um2
+   Core 73530 um2 needed, 343.062 x 214.380 um given
+   Die 347.382 x 218.700 um, 75972 um2
+
+Tests
+-----
+
+The input unit testbench sweeps every 12-bit amplitude of both axes of
+every loading code at 15 reliabilities, at full rate and with gaps and
+backpressure, and compares every LLR at the demapper's output with the
+model::
+
+   SWEEP PASS: 2 passes of 1107135 subcarriers, 17723880 LLRs compared, 0 mismatches
+
+The released RTL fails the same sweep against the max-log model (2,640,730
+of 17,723,880 LLRs differ, all outside the innermost region). The model's
+self-test compares the integer form with the search for every 12-bit input,
+axis size and bit (``21 passed, 0 failed``), and fails when the simplified
+form, a wrong shift, a missing clip or labels with the sign of every later
+bit turned are put in. The top-level testbench's stream cases decode to the
+same MAC beats with either form, so only the input unit testbench and the
+decoder case see the demapper's arithmetic.
+
+Not checked
+-----------
+
+* The stand-alone figures leave out placement and wires. N14's placement
+  is the first layout of S2.
+* The effect on decoding is in the soft bits record (``soft_bits.rst``).
