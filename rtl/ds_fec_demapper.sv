@@ -262,8 +262,6 @@ module ds_fec_demapper
     logic               sample_negative [2:3];
     logic [11:0]        weight_next;
     logic [13:1]        weight_triple_next;
-    logic [11:0]        weight;
-    logic [13:1]        weight_triple;
 
     assign sample = axis == 0 ? in_i : in_q;
 
@@ -298,10 +296,21 @@ module ds_fec_demapper
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        weight        <= weight_next;
-        weight_triple <= weight_triple_next;
+    // Load one weight copy for each two positions
+    // Each copy feeds only its positions' multiplier rows, to keep them off
+    // one wide fanout. Position j serves axes of more than j bits only, whose
+    // weight has at most 13 - j bits.
+    for (genvar pair = 0; pair < 3; pair++) begin : g_pair
+      localparam int WEIGHT_BITS = pair == 0 ? 12 : 13 - 2 * pair;
+
+      (* keep *) logic [WEIGHT_BITS-1:0] weight;
+      (* keep *) logic [WEIGHT_BITS+1:1] weight_triple;
+
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          weight        <= weight_next[WEIGHT_BITS-1:0];
+          weight_triple <= weight_triple_next[WEIGHT_BITS+1:1];
+        end
       end
     end
 
@@ -312,7 +321,6 @@ module ds_fec_demapper
       localparam int DIGITS         = (INDEX_BITS + 2) / 2;
       localparam int REMAINDER_BITS = slot == 0 ? 11 : 12 - slot;
       localparam int METRIC_BITS    = slot == 5 ? 7 : 16 - 2 * slot;
-      localparam int WEIGHT_BITS    = slot < 2 ? 12 : 13 - slot;
       localparam int ROWS           = (METRIC_BITS + 1) / 2;
 
       logic [DISTANCE_BITS-1:0]  distance;
@@ -391,9 +399,7 @@ module ds_fec_demapper
       end
 
       // Scale by the reliability
-      // Position j only serves axes of more than j bits, whose weight has at
-      // most 13 - j bits.
-      assign product = scale(16'(metric), 12'(weight[WEIGHT_BITS-1:0]), 14'({weight_triple[WEIGHT_BITS+1:1], weight[0]}), ROWS);
+      assign product = scale(16'(metric), 12'(g_pair[slot/2].weight), 14'({g_pair[slot/2].weight_triple, g_pair[slot/2].weight[0]}), ROWS);
 
       always_ff @(posedge clk) begin
         if (advance) begin
