@@ -355,8 +355,8 @@ placement, so they are estimates.
        ``i_j + 1``, products exact only below saturation, one weight register
        an axis and no registered carry-save rows.
      - Stand-alone synthesis of the RTL: 1,131.7 um2 and 870 flops at
-       2af57cd (run S3) against 821.8 um2 and 984 released (S1, the first
-       version, took 1,603.3 um2 and gave a 77,106 um2 die). S3's floorplan
+       2af57cd (run DM3) against 821.8 um2 and 984 released (DM1, the first
+       version, took 1,603.3 um2 and gave a 77,106 um2 die). DM3's floorplan
        stage: die 347.814 x 218.970 um, 76,161 um2.
    * - D2
      - The axis size is known only at stage 3, after the profile read, so
@@ -379,9 +379,9 @@ placement, so they are estimates.
        cycles), and its flops count against D1. The loading code must still
        be decoded at stage 2, because the profile group register is
        refilled by the read after next.
-     - Stand-alone synthesis and timing at SS (run S3): 7 stages, worst
+     - Stand-alone synthesis and timing at SS (run DM3): 7 stages, worst
        +285.1 ps, and +290.5 ps with its inputs registered (released
-       +276.6 ps in the same setup); the demapper's worst after S3's
+       +276.6 ps in the same setup); the demapper's worst after DM3's
        placement is +36.66 ps.
    * - D3
      - The plan gives the index ``i_j`` 5 bits (at most 31), which holds only

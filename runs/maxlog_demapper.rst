@@ -1,5 +1,5 @@
-Max-log demapper (S1 to S3, N14)
-================================
+Max-log demapper (DM1 to DM3, N14)
+==================================
 
 Cause
 -----
@@ -29,14 +29,14 @@ rows of the metric and of the product are not registered, and the pipeline
 has 7 stages where it had 10. Ports, scaling, rounding, saturation and the
 absent code are unchanged.
 
-A first version (S1) kept the 10 stages with registered carry-save rows and
+A first version (DM1) kept the 10 stages with registered carry-save rows and
 a reliability copy for each bit. It was correct but put the die over the
-outline goal, so S2 replaced it before any layout. After S2's placement the
+outline goal, so DM2 replaced it before any layout. After DM2's placement the
 demapper's worst path was -2.47 ps at SS, from ``g_axis[0].weight[3]`` to
 ``g_slot[4].overflow``, with 179 ps in the weight register's fanout to six
-bit positions. S3 gives each two bit positions their own copy of the
+bit positions. DM3 gives each two bit positions their own copy of the
 weight, which takes the demapper's worst after placement to +36.66 ps. The
-RTL freeze is declared at S3.
+RTL freeze is declared at DM3.
 
 Figures
 -------
@@ -51,9 +51,9 @@ floorplan stage, which sizes the core for 52% at the start of placement.
 
    * - Figure
      - Release 1.2
-     - S1 (16a26df)
-     - S2 (b52ab37)
-     - S3 (2af57cd)
+     - DM1 (16a26df)
+     - DM2 (b52ab37)
+     - DM3 (2af57cd)
    * - Demapper cells, stand-alone
      - 6,377
      - 11,861
@@ -100,26 +100,26 @@ floorplan stage, which sizes the core for 52% at the start of placement.
      - 7 cycles
      - 7 cycles
 
-S1's die was over the specification's 77,000 um2::
+DM1's die was over the specification's 77,000 um2::
 
    Cells 14367 um2, scan growth 1834 um2 (25160 flops), macros 22360 um2
    Die 349.974 x 220.320 um, 77106 um2
 
-N14's floorplan stage, on S2's RTL, gives::
+N14's floorplan stage, on DM2's RTL, gives::
 
    Cells 13884 um2, scan growth 1764 um2 (24195 flops), macros 22360 um2
    Core 73530 um2 needed, 343.062 x 214.380 um given
    Die 347.382 x 218.700 um, 75972 um2
 
-and S3's floorplan stage (``make place`` at 2af57cd, 4 threads)::
+and DM3's floorplan stage (``make place`` at 2af57cd, 4 threads)::
 
    Cells 13918 um2, scan growth 1770 um2 (24279 flops), macros 22360 um2
    Core 73607 um2 needed, 343.494 x 214.650 um given
    Die 347.814 x 218.970 um, 76161 um2
 
-After S3's placement the block's worst path is -2.45 ps, inside the
+After DM3's placement the block's worst path is -2.45 ps, inside the
 transposer (``residue_count[0]`` to ``head_llr[12]``), whose RTL did not
-change; the same path had +16.12 ps on S1's placement.
+change; the same path had +16.12 ps on DM1's placement.
 
 Tests
 -----
@@ -138,7 +138,7 @@ axis size and bit (``21 passed, 0 failed``), and fails when the simplified
 form, a wrong shift, a missing clip or labels with the sign of every later
 bit turned are put in. The top-level testbench's stream cases decode to the
 same MAC beats with either form, so only the input unit testbench and the
-decoder case see the demapper's arithmetic. At S3 the top-level testbench
+decoder case see the demapper's arithmetic. At DM3 the top-level testbench
 gives ``bench_codeword_cycles=7595`` and ``bench_lone_latency_cycles=13263``
 (13,266 with the 10-stage demapper). Mutants: 29 of 30 and 18 of 20 caught;
 coverage 99.3% of lines (1,671 of 1,683) and 97.9% of branches (826 of
@@ -153,9 +153,9 @@ Not checked
 * The stand-alone figures leave out placement and wires, and vary by
   about 30 um2 and tens of ps between near-equal RTL, since synthesis trades
   slack for area.
-* N14 is a layout of S2 (b52ab37), started before S3; S3 has been placed
+* N14 is a layout of DM2 (b52ab37), started before DM3; DM3 has been placed
   but not taken through the tree or routing.
-* The committed input unit sweep uses 15 reliabilities. A comparison of S3
-  with S2 over all 256 reliabilities (9,551,872 subcarriers, 0 mismatches
+* The committed input unit sweep uses 15 reliabilities. A comparison of DM3
+  with DM2 over all 256 reliabilities (9,551,872 subcarriers, 0 mismatches
   in counted slots) was run once and is not part of the testbenches.
 * The effect on decoding is in the soft bits record (``soft_bits.rst``).
