@@ -2,7 +2,7 @@
 
 `ds_fec` is the downstream forward-error-correction block of a DOCSIS 3.1
 cable-modem chip, one instance per OFDM channel. It demaps equalized
-subcarriers (zero-bit and 16- to 4096-QAM) to 5-bit LLRs, decodes the
+subcarriers (zero-bit and 16- to 4096-QAM) to 5-bit max-log LLRs, decodes the
 downstream (16200, 14400) rate 8/9 LDPC code with layered offset min-sum over
 36 lanes and five iterations, corrects up to 12 errors with the (14400, 14232)
 BCH code, and streams the information bits to the MAC 64 bits a beat. It also
@@ -12,25 +12,28 @@ ASAP7 macro with nine fakeram SRAMs, on `core_clk` (1.125 GHz) and
 
 ![Final layout of the 36-lane RTL, run N12, drawn by make picture: the nine memories in brown with their names, input unit green, decoder blue, BCH and MAC port purple, registers orange, through bus red in its outlined column, other logic grey, and the ports at the die edges labelled by interface](doc/ds_fec_layout.png)
 
-The signal layers of N12's routed GDS are shown in `doc/ds_fec_routed.png`
-(`make picture_routed`). Run N13 has N12's placement and wires, with 193
-cells swapped to another threshold-voltage flavour, so both pictures show
-it as well.
+The M5 to M7 signal wires of N13's routed GDS, with the nine memories
+outlined and named, are shown in `doc/ds_fec_routed.png` (`make
+picture_routed PAGE_RUN=N13`). Run N13 has N12's placement and wires, with
+193 cells swapped to another threshold-voltage flavour, so both pictures
+show it. Both show release 1.2, whose demapper computes the simplified soft
+bits; the max-log RTL of 2af57cd has not been routed yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | at most 8,400 cycles per codeword | 7,595 (0 stall cycles, 0 bank conflicts) | bench `test=workload` at df8bdef |
-| Lone codeword latency | at most 14,000 cycles (specified here) | 13,266 | bench `test=lone` at df8bdef |
+| Lone codeword latency | at most 14,000 cycles (specified here) | 13,263 (13,266 with the 10-stage demapper of release 1.2) | bench `test=lone` at 2af57cd |
 | Through-bus latency | fixed, at most 3 cycles, equal on every bit | 2 cycles on every bit | bench `test=thru` |
 | Codewords | the downstream code | equal to GNU Radio's DVB-S2 short-frame rate 8/9 encoders, BCH and LDPC | `tests/model/test_downstream_code.py` |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 (4 survivors listed below) | `signoff --only mutants` at fd44e7c |
-| Coverage | 90% of lines and branches | 98.8% of lines (1,608 of 1,627), 96.4% of branches (802 of 832) | `signoff --only coverage` at fd44e7c |
-| Cells | about 50,000 (estimate); sign-off bar 1.5 x 100,000 after synthesis | 95,826 after synthesis (24,393 scan flops after the swap), with nine macros; 95,817 by sign-off's count | N12 (`make synth` at 4155d92) |
+| Soft bits | max-log, scaled, rounded to nearest, saturated to 5 bits | equal to the model's search over the levels for every 12-bit amplitude of both axes of every loading code at 15 reliabilities (17,723,880 LLRs, 0 mismatches) | input unit testbench at 2af57cd |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 (3 survivors listed below) | `signoff --only mutants` at 2af57cd |
+| Coverage | 90% of lines and branches | 99.3% of lines (1,671 of 1,683), 97.9% of branches (826 of 844) | `signoff --only coverage` at 2af57cd |
+| Cells | about 50,000 (estimate); sign-off bar 1.5 x 100,000 after synthesis | 95,826 after synthesis (24,393 scan flops after the swap), with nine macros; 95,817 by sign-off's count; 98,948 with the max-log demapper of b52ab37 | N12 (`make synth` at 4155d92); N14 |
 | Starting utilization | 52% | 51.95% at the start of placement (cells after scan, taps and macros over the core), within the 0.14 points that whole rows and sites give | N13 (`check_utilization`, N12's floorplan) |
 | Region density after global placement | at most about 60% | west 24.1%, middle 36.2%, east 35.0% of the free area (36 lanes) | F2 |
-| Outline | about 1.6:1, long sides north and south; die at most 77,000 um2 | die 346.1 x 217.9 um, 75,409 um2 | N8 |
+| Outline | about 1.6:1, long sides north and south; die at most 77,000 um2 | die 346.1 x 217.9 um, 75,409 um2; with the max-log demapper of 2af57cd the floorplan stage gives 347.8 x 219.0 um, 76,161 um2 | N12's floorplan; DM3 (`runs/maxlog_demapper.rst`) |
 | `core_clk` at SS | 888.8 ps, no violation | sign-off: met at every corner, both modes (+3.0 ps at SS, on the through bus's first stage; +121.3 ps at TT, +176.3 ps at FF); +10.1 ps on the flow's extraction | N13 sign-off; N13 (final stage) |
 | Hold | no violation | sign-off: met at SS, TT and FF in both modes (+5.0 ps at SS, +10.9 ps at TT, +2.3 ps at FF) | N13 sign-off |
 | `core_clk` skew | 80 ps | 69.9 ps at SS and 71.8 ps at FF extracted, after 39 clock buffers were swapped to SL (SS 96.8 ps and FF 83.3 ps before) | N13 (`make skew`) |
@@ -70,6 +73,21 @@ wire changed); its sign-off is `make signoff` from a clean checkout of
 
 ## State
 
+The design is not signed off at its present RTL. Since release 1.2 the
+demapper computes max-log soft bits, as the requirements (Function,
+Demapper) ask, in place of the simplified Gray PAM form, which differed in
+the outer regions of every order (`runs/maxlog_demapper.rst`, `runs/soft_bits.rst`).
+This functional change is made in the RTL itself and laid out again from
+synthesis, since the outline, the pins and the demapper's pipeline all
+change. RTL freeze is declared again at commit 2af57cd, with that reason.
+The change was reviewed before its RTL (design review D1 to D4), and its
+first version was cut from 1,603 to 1,132 um2 (demapper alone) so that the
+die stays within the 77,000 um2 goal (76,161 um2 at the floorplan stage).
+Run N14 laid out the demapper of b52ab37, one commit before the freeze,
+to global route with the fixed flow (`runs/maxlog_demapper.rst`); no
+routed layout or sign-off of the max-log RTL exists yet, and release 1.2
+(the simplified demapper) is the last signed layout.
+
 Release 1.2's SIGNOFF PASS holds for the build folder that runs N12 and N13
 made, not for what its commit rebuilds. `make signoff THREADS=10` from a
 clean checkout of cf12227 with an empty build folder, on another machine of
@@ -83,7 +101,32 @@ SIGNOFF FAIL ds_fec (not signed off): 26 passed; failed: electrical
 ```
 
 That miss stands in `signoff/pending` (row `rebuild`) until a release run
-from an empty build folder passes with the fixed flow.
+from an empty build folder passes with the fixed flow. The flow now:
+
+* pins each stage's thread count in the Makefile and hashes it into the
+  stage's stamp (`runs/threads_slew.rst`). The detailed route runs on 10
+  threads; about 41 GB of its peak is the design's on any count, so CI
+  (6.1 GB at its peak) must not run beside it;
+* repairs slew and capacitance at global route to a margin taken from the
+  largest rise between that stage's estimate and the extraction on N12,
+  again after setup and hold repair (`runs/threads_slew.rst`);
+* stops the ECO stage on any setup, hold, slew or capacitance violation
+  left at SS, TT or FF in either mode on its own extraction, one corner and
+  mode a session (it fails on N13's filled layout before the swaps and
+  passes after them, runs E1, E2 and N13d in `runs/eco_check.rst`), and
+  keeps the delay cells with under 45 ps of hold out of the ECO's setup
+  step, which had swapped one for a BUFx4 (run N13c);
+* reads the constraints again after the parasitics in the ECO and final
+  stages, and the final stage then agrees with sign-off within 2.0 ps at
+  SS, TT and FF on N13's layout (run N13b, `runs/eco_check.rst`; it read
+  -13.85 ps of hold at FF on the through bus before, where sign-off finds
+  +6.1 ps on that pin);
+* judges utilization at the start of placement against the specification's
+  52%, in `check_utilization` and in CI's floorplan check
+  (`runs/utilization_check.rst`);
+* pads the through bus's first stage 25 ps short of the tree's target, so
+  that fewer of its inputs need two hold delay cells (run U2,
+  `runs/utilization_check.rst`; shown at the tree stage only).
 
 `make signoff` from a clean checkout of 59ca325 (run N13) gives SIGNOFF
 PASS on the kept build folder, and `make checks` on N13's final layout
@@ -94,13 +137,13 @@ skew` passes at SS and FF since the ECO's skew step reads each corner
 (`runs/closure_n13.rst`). Release 1.2 is run N13's layout (tag `1.2`); `signoff run --release` on
 the sign-off's checkout and build gives SIGNOFF PASS (29 passed). Release 1.1 is run N11's layout
 (tag `1.1`, the RTL before the MAC slice fix); release 1.0 was commit
-da42b29 (run N9). The last full sign-off is that of run N13 at 59ca325. RTL freeze is
-declared again at commit 4155d92: the RTL of 33c9a69 (36 lanes with nine
-SRAMs and the register bridge that takes either reset first) with the MAC
-port slice's depth fix merged, whose reason is `check_mac` failing on the
-layouts of N8 to N11 (record M2 in `runs/mac_port.rst`). Later RTL changes
-need a reason from a report, a review or a failing test, recorded in
-`runs/`.
+da42b29 (run N9). The last full sign-off is that of run N13 at 59ca325. Release 1.2's RTL
+froze at commit 4155d92: the RTL of 33c9a69 (36 lanes with nine SRAMs and
+the register bridge that takes either reset first) with the MAC port
+slice's depth fix merged, whose reason is `check_mac` failing on the
+layouts of N8 to N11 (record M2 in `runs/mac_port.rst`). The present
+freeze is at 2af57cd (above). Later RTL changes need a reason from a
+report, a review or a failing test, recorded in `runs/`.
 The lane count went from 45 to 36 because at 45 lanes the block
 synthesized to 103,808 cells with eleven SRAMs against the planned 36
 lanes and nine SRAMs (`runs/lanes.rst`). The change was reviewed before
@@ -172,11 +215,17 @@ Known weaknesses:
   at a smaller tree on N12's placement did not reach it
   (`runs/closure_n13.rst`). The check now judges the start of placement
   and reports the final figure (`runs/utilization_check.rst`).
-* The flow's stages read the constraints before the parasitics, so the
-  port budgets' reference register is chosen on unannotated delays. On
-  N13's final layout the final stage's report gives -13.85 ps of hold at
-  the through bus's inputs at FF (N12: -10.5 ps), where sign-off finds hold
-  met (+2.3 ps at FF). Sign-off's figures are the ones in the table.
+* The stages before detailed routing still read the constraints before
+  their parasitics estimate. The ECO and final stages read them again after
+  the SPEF, and on N13's layout the final stage agrees with sign-off within
+  2.0 ps (run N13b). With three corners in one session the final stage
+  picks the port budgets' reference across all corners (1.7 ps of setup at
+  SS) and OpenSTA times one lane path at FF through the other output edge
+  (+4.26 against +2.26 ps of hold), so the ECO's own check times one corner
+  a session; the ECO still chooses its swaps with three corners loaded.
+* The ECO's setup step swaps cells of the same footprint between functions
+  as well as flavours (HB4xp67 to BUFx4, 15 times in N13). Delay cells with
+  under 45 ps of hold are kept out of it since run N13d.
 * The layout picture writes its labels in capitals, because KLayout's
   built-in font has no lower case, so the port prefixes read `SC_`, `MAC_`
   and so on.
@@ -204,8 +253,9 @@ Known weaknesses:
   change was proven equivalent to the old slice in Yosys (record M2 in
   `runs/mac_port.rst`). On N12's synthesis `mac_ready` reaches its
   registers through at most two logic cells.
-* Four mutants survive the top-level testbench in the 36-lane mutant runs at
-  fd44e7c and 1416677, with the bars met. No input at the ports reaches any of
+* Four mutants survived the top-level testbench in the 36-lane mutant runs at
+  fd44e7c and 1416677, with the bars met. At 2af57cd three survive and the
+  first below was proved equivalent. No input at the ports reaches any of
   them:
   * `u_core.state[0]` stuck at 0 in the transfer compare of `output_done`
     makes the start state step the output pass. The decoder leaves the
