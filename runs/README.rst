@@ -293,6 +293,66 @@ utilization of the core.
      - N12's route, unchanged
      - 41,652 um2, 57%
      - ``closure_n13.rst``
+   * - N13b
+     - 4155d92, N13's ECO database, final stage of 6e5ec55
+     - final stage
+     - +1.33 (+3.04 at SS one corner a session, as sign-off)
+     - 0
+     - +4.26 at FF (+2.26 one corner a session, as sign-off)
+     - 0
+     - N12's route, unchanged
+     - 41,652 um2, 57%
+     - ``eco_check.rst``
+   * - N13c
+     - 4155d92, N13's fill, ECO of ad09476
+     - ECO, check failed
+     - -36.2 before, +10.11 after
+     - 0 after
+     - -19.39 before, -1.29 at FF after
+     - 0
+     - N12's route, unchanged
+     - 41,652 um2, 57%
+     - ``eco_check.rst``
+   * - N13d
+     - 4155d92, N13's fill, ECO of aa05888
+     - ECO, check passed
+     - +10.11
+     - 0
+     - +2.26 at FF
+     - 0
+     - N12's route, unchanged
+     - 41,652 um2, 57%
+     - ``eco_check.rst``
+   * - U1
+     - 4155d92 (N12's synthesis), floorplan sized for 56%
+     - scan
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 55.82% at the start
+     - ``utilization_check.rst``
+   * - U2
+     - N12's placement, tree stage of 95cd26e
+     - tree and repair
+     - -31.3 on the through bus's inputs (placement estimate)
+     - -955
+     - +3.0 (block), +14.4 at FF on those inputs
+     - not run
+     - not run
+     - 56.5%
+     - ``utilization_check.rst``
+   * - DM1 to DM3
+     - 16a26df, b52ab37, 2af57cd (demapper alone, and floorplan)
+     - synthesis, floorplan, placement
+     - demapper +455.1, +299.9, +285.1 alone
+     - not read
+     - not read
+     - not run
+     - not run
+     - die 77,106, 75,972, 76,161 um2
+     - ``maxlog_demapper.rst``
    * - F1
      - df8bdef (flow 7133b3c, floorplan a7a2772)
      - global route
@@ -343,7 +403,7 @@ Other records: ``schedule.rst`` (the decoder schedule and its cycle figures),
 runs F1 and F2), ``first_36_lanes.rst`` (runs N6 and N7), ``closure_n8.rst`` (run N8, the clock tree's skew and the repair at global route), ``closure_n9.rst`` (run N9, the causes of N8's routing and LVS failures and the ECO), ``closure_n10.rst`` (run N10, repair before detailed routing), ``closure_n11.rst`` (run N11, skew, slew and hold by threshold voltage on the routed layout), ``closure_n12.rst`` (run N12, the MAC slice fix laid out from synthesis), ``closure_n13.rst`` (run N13, skew at each corner in the ECO, and three attempts at a smaller tree), ``views.rst`` (the hand-off views built
 from N3 and their checks), ``rtl_check.rst`` (the sign-off rtl check
 and the synthesis of register arrays), ``build.rst`` (the stage stamps) and
-``soft_bits.rst`` (decoding with the simplified and the max-log soft bits, in
+``eco_check.rst`` (runs N13b to N13d and E1 to E3, the ECO check and the constraints read after the parasitics), ``utilization_check.rst`` (runs U1 and U2, the utilization check and the through bus's input margin), ``maxlog_demapper.rst`` (runs DM1 to DM3 and N14, the max-log demapper), ``soft_bits.rst`` (decoding with the simplified and the max-log soft bits, in
 the model).
 ``signoff.csv`` is written by the sign-off's ``--record`` (``make signoff``)
 and holds the figures of the last full sign-off, run N13's.
