@@ -229,22 +229,14 @@ proc drives_tree {inst} {
   }
   return 0
 }
-
-# Pad the through bus's first stage to 25 ps short of the target. Its input
-# delays count from the mean arrival, and at the mean its hold at FF needs a
-# little more delay than one HB4xp67 gives beside the repair's 10 ps margin,
-# so in N12 the repair put two on 272 of the 273 inputs (231 ps at SS, setup
-# +3.0 ps at sign-off). Sign-off allows port registers 44.4 ps from the mean.
-set first_stage_lead 25.0
 proc pad_clock {clock share} {
-  global dbu targets pad_history first_stage_lead
+  global dbu targets pad_history
   sta::worst_slack_cmd max
 
   # Group the flops by the leaf buffer or clock gate that drives them
   set loads {}
   set split_pins {}
   set times {}
-  set first_stage {}
   set arrivals {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
@@ -266,9 +258,6 @@ proc pad_clock {clock share} {
       dict set loads $key [list [list [clock_input $driver]] [$driver getLocation] BUFx2_ASAP7_75t_L]
     }
     dict lappend times $key $time
-    if {[string match u_thru.stage1_* [[sta::sta_to_db_inst [$pin instance]] getName]]} {
-      dict set first_stage $key 1
-    }
   }
   set arrivals [lsort -real $arrivals]
   if {![info exists targets($clock)]} {
@@ -292,12 +281,11 @@ proc pad_clock {clock share} {
       lassign $pad_history($key) last_mean last_count
       set gain [expr {max(5.0, ($mean - $last_mean) / $last_count)}]
     }
-    set group_target [expr {[dict exists $first_stage $key] ? $target - $first_stage_lead : $target}]
-    set count [expr {min(int(($group_target - $mean) / $gain + 0.5), int(($ceiling - $latest) / $gain))}]
+    set count [expr {min(int(($target - $mean) / $gain + 0.5), int(($ceiling - $latest) / $gain))}]
     if {$split} {
       set count [expr {min($count, 1)}]
     }
-    if {$group_target - $mean <= 12.0 || $count < 1 || [lindex $pins 0] eq ""} {
+    if {$target - $mean <= 12.0 || $count < 1 || [lindex $pins 0] eq ""} {
       continue
     }
     set pad_history($key) [list $mean $count]
@@ -311,10 +299,6 @@ proc pad_clock {clock share} {
   }
   puts [format "Clock %s: target %.1f ps, ceiling %.1f ps, flops from %.1f to %.1f ps, %d buffers" \
     $clock $target $ceiling [lindex $arrivals 0] [lindex $arrivals end] $inserted]
-  if {[dict size $first_stage]} {
-    puts [format "Clock %s: %d groups of the through bus's first stage aimed at %.1f ps" \
-      $clock [dict size $first_stage] [expr {$target - $first_stage_lead}]]
-  }
   return $inserted
 }
 
