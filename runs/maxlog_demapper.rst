@@ -121,6 +121,60 @@ After DM3's placement the block's worst path is -2.45 ps, inside the
 transposer (``residue_count[0]`` to ``head_llr[12]``), whose RTL did not
 change; the same path had +16.12 ps on DM1's placement.
 
+Run N14
+-------
+
+N14 laid out DM2's RTL (b52ab37) from synthesis to global route with the
+flow of 38c88f0, which carries the pinned thread counts, the first margin
+repair at global route (94267ac) and the through bus's first-stage lead in
+the tree stage (95cd26e). It was started before DM3 and stopped at global
+route, so it judges the flow, not the frozen RTL. Synthesis gave 98,948
+cells (N12: 95,826), the floorplan the die above, and the placement a worst
+setup of -2.47 ps at SS on placement parasitics (the weight fanout that DM3
+mends). After the tree's repair the worst setup was -5.65 ps and the worst
+hold -16.77 ps at the channel buffer's write data (N12: -51.77 and
++3.01 ps).
+
+The global route ended without overflow (1,355,184 um of wire, M2 39.8%,
+M3 42.1%), with 5,852 cells added or changed (N12: 4,028) and 42,310 um2 of
+cells (58%). Read again with the constraints after the estimate, in a
+session of its own on the stage's database::
+
+   Constraints read after the estimate
+   worst slack max -43.09
+   worst slack min -9.51
+   u_thru.stage1_data[49]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1379.24 1422.34  -43.09 (VIOLATED)
+   u_input.u_chanbuf.u_ram_even.u_macro/wd_in[115] (fakeram7_256x256)  546.08  536.57   -9.51 (VIOLATED)
+   u_input.u_profile.u_ram_high.u_macro/wd_in[210] (fakeram7_256x256)  554.98  545.57   -9.41 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the end of global route
+     - N12 (release 1.2's RTL)
+     - N14
+   * - Worst setup at SS
+     - -25.6 ps
+     - -43.09 ps, through-bus inputs (TNS -514 ps)
+   * - Worst hold
+     - -3.1 ps
+     - -9.51 ps at FF, channel-buffer and profile memory inputs
+   * - Cells added or changed
+     - 4,028
+     - 5,852
+   * - Overflow
+     - 0
+     - 0
+
+Every one of the eight worst setup endpoints is a through-bus input, so
+the first-stage lead that the tree stage now gives (run U2) costs those
+inputs more setup than the hold cells it saves give back at this stage; U2
+showed its gain at the tree stage only. The hold misses sit on memory write
+data whose setup is also near zero, which the stage's hold repair may not
+break. N14 is not routed, and its figures decide two things for the next
+layout run: whether the first-stage lead stays, and the repair order at
+global route (run G2, ``threads_slew.rst``).
+
 Tests
 -----
 

@@ -246,3 +246,17 @@ and on N13's global placement::
 
 U1 has no global placement, so the check read its scan database, and its
 other lines were not judged.
+
+The first-stage lead taken out
+------------------------------
+
+Run N14 (the max-log demapper's RTL to global route, ``maxlog_demapper.rst``)
+carried the lead. At the end of its global route, with the constraints read
+again after the estimate, the eight worst setup endpoints were all
+through-bus inputs, from -28.3 to -43.09 ps at SS. The worst,
+``thru_in_data[49]``, still had two HB4xp67 cells (120.2 and 130.3 ps at
+SS), and its first-stage register was clocked at 535.7 ps against the
+reference register's 642.8 ps. The lead therefore cost these inputs setup
+and did not save their hold cells, so it was taken out of the tree stage
+again. The through bus's input margin stays as in release 1.2 (+3.0 ps of
+setup at SS at sign-off) and is still open.

@@ -124,9 +124,6 @@ from an empty build folder passes with the fixed flow. The flow now:
 * judges utilization at the start of placement against the specification's
   52%, in `check_utilization` and in CI's floorplan check
   (`runs/utilization_check.rst`);
-* pads the through bus's first stage 25 ps short of the tree's target, so
-  that fewer of its inputs need two hold delay cells (run U2,
-  `runs/utilization_check.rst`; shown at the tree stage only).
 
 `make signoff` from a clean checkout of 59ca325 (run N13) gives SIGNOFF
 PASS on the kept build folder, and `make checks` on N13's final layout
