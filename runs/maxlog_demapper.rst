@@ -171,9 +171,8 @@ the first-stage lead that the tree stage now gives (run U2) costs those
 inputs more setup than the hold cells it saves give back at this stage; U2
 showed its gain at the tree stage only. The hold misses sit on memory write
 data whose setup is also near zero, which the stage's hold repair may not
-break. N14 is not routed, and its figures decide two things for the next
-layout run: whether the first-stage lead stays, and the repair order at
-global route (run G2, ``threads_slew.rst``).
+break. On these figures the first-stage lead was taken out of the tree stage
+again (``utilization_check.rst``). N14 is not routed.
 
 Tests
 -----
