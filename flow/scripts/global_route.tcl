@@ -186,6 +186,13 @@ set_clock_uncertainty -setup 57 $memory_clocks
 repair_timing -setup -repair_tns 100 -verbose
 unset_clock_uncertainty -setup $memory_clocks
 
+# Repair slew and capacitance again before hold, because setup repair adds
+# and resizes cells without a slew check, and a slew repair after hold repair
+# can speed up a short path. In run G1 that order buffered the QN net of
+# u_core.g_lane[24].u_lane.marker and left its path to app_out[5] at -18.6 ps
+# of hold at FF.
+repair_electrical
+
 # Hold for both modes as after the tree, with a 10 ps margin. The scan hops
 # from one clock leaf to another get 15 ps more, through an extra hold
 # uncertainty on their capture clocks in this session only: in run N9 such a
@@ -208,26 +215,24 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Scan hops between clock leaves: [llength $hop_clocks]"
-# A pin's uncertainty takes the place of its clock's 8 ps
-set_clock_uncertainty -hold 23 $hop_clocks
-unset_case_analysis [get_ports scan_enable]
 set_false_path -from [get_ports scan_enable]
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 60 -verbose
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
-# What the delay cells left, with plain buffers, whose delay grows less from
-# FF to SS (see cts_repair.tcl)
-repair_timing -hold -hold_margin 10 -max_buffer_percent 60 -verbose
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-set_case_analysis 0 [get_ports scan_enable]
-unset_clock_uncertainty -hold $hop_clocks
-
-puts "Cells added or changed by design, setup and hold repair: [changed_count $before]"
-
-# Repair slew and capacitance again, because setup and hold repair add and
-# resize cells without a slew check. Run N12's stage ended with a hold
-# buffer's net at 376 ps of slew (limit 320 ps).
-repair_electrical
+proc repair_hold {} {
+  global hop_clocks
+  # A pin's uncertainty takes the place of its clock's 8 ps
+  set_clock_uncertainty -hold 23 $hop_clocks
+  unset_case_analysis [get_ports scan_enable]
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 60 -verbose
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+  # What the delay cells left, with plain buffers, whose delay grows less from
+  # FF to SS (see cts_repair.tcl)
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 60 -verbose
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+  set_case_analysis 0 [get_ports scan_enable]
+  unset_clock_uncertainty -hold $hop_clocks
+}
+repair_hold
+puts "Cells added or changed by repair: [changed_count $before]"
 
 # Place the cells that changed since the masters given on free sites, the
 # others locked, and route their nets. After the stage's repair the
@@ -295,10 +300,11 @@ proc crowded_pins {slew_margin cap_margin} {
 }
 
 # Repair what the final routes leave within the margins, in at most three
-# rounds, and stop the stage if pins remain. A round changes a few cells and
-# ends with the incremental route alone, because a full route moves enough
-# other nets to take new pins into the margin: on run N12's database each of
-# two rounds with a full route left about 30 pins there.
+# rounds, and stop the stage if pins remain. Each round repairs hold after
+# slew, as above. A round changes a few cells and ends with the incremental
+# route alone, because a full route moves enough other nets to take new pins
+# into the margin: on run N12's database each of two rounds with a full
+# route left about 30 pins there.
 set round 0
 while {[llength [crowded_pins $slew_margin $cap_margin]]} {
   incr round
@@ -308,6 +314,7 @@ while {[llength [crowded_pins $slew_margin $cap_margin]]} {
   set round_masters [cell_masters]
   global_route -start_incremental
   repair_electrical
+  repair_hold
   puts "Repair round $round: [changed_count $round_masters] cells added or changed"
   place_and_route $round_masters 0
 }
