@@ -142,6 +142,26 @@ global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/scripts/clock_network.tcl
 protect_clock_network
 
+# Find the scan hops from one clock leaf to another for hold repair below,
+# before any repair here, because slew repair buffers long hops and so hides
+# their launching register (in run G2, counted after it, 1,832 hops against
+# N12's 1,873)
+set hop_clocks {}
+foreach inst [$block getInsts] {
+  set scan_in [$inst findITerm SI]
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$scan_in getNet] getFirstDriverInst]
+  if {$driver eq "NULL" || [$driver findITerm CLK] eq "NULL"} {
+    continue
+  }
+  if {[[$driver findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+    lappend hop_clocks [sta::find_pin "[$inst getName]/CLK"]
+  }
+}
+puts "Scan hops between clock leaves: [llength $hop_clocks]"
+
 # Repair slew, capacitance and fanout with margins for the rise from these
 # parasitics to the extracted ones. On run N12's layout the extraction before
 # the ECO raised slew at SS by up to 69.4% over this stage's estimate on pins
@@ -198,23 +218,8 @@ repair_electrical
 # uncertainty on their capture clocks in this session only: in run N9 such a
 # hop, a lane register's QN straight into cross_result[26] SI, met hold here
 # and missed it by 8.9 ps at SS on the extracted layout, where its capture
-# clock came 116 ps after its launch clock. The script counts such hops below
+# clock came 116 ps after its launch clock. The hops are counted above
 # (1,873 among 24,393 flops in run N12).
-set hop_clocks {}
-foreach inst [$block getInsts] {
-  set scan_in [$inst findITerm SI]
-  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
-    continue
-  }
-  set driver [[$scan_in getNet] getFirstDriverInst]
-  if {$driver eq "NULL" || [$driver findITerm CLK] eq "NULL"} {
-    continue
-  }
-  if {[[$driver findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
-    lappend hop_clocks [sta::find_pin "[$inst getName]/CLK"]
-  }
-}
-puts "Scan hops between clock leaves: [llength $hop_clocks]"
 set_false_path -from [get_ports scan_enable]
 proc repair_hold {} {
   global hop_clocks
