@@ -353,6 +353,36 @@ utilization of the core.
      - not run
      - die 77,106, 75,972, 76,161 um2
      - ``maxlog_demapper.rst``
+   * - G1
+     - 4155d92, N12's tree, global route of 94267ac (8 threads)
+     - global route
+     - -27.24
+     - not read
+     - -18.56 at FF
+     - 0
+     - not run
+     - 5,699 cells added or changed
+     - ``threads_slew.rst``
+   * - G2
+     - 4155d92, N12's tree, global route of 0431c79 (8 threads)
+     - global route
+     - -27.24
+     - not read
+     - +10.00
+     - 0
+     - not run
+     - 5,916 cells added or changed
+     - ``threads_slew.rst``
+   * - N14
+     - b52ab37 (max-log demapper, DM2), flow of 38c88f0
+     - global route
+     - -43.09 (through-bus inputs; constraints read after the estimate)
+     - -514
+     - -9.51 at FF
+     - 0
+     - not run
+     - 42,310 um2, 58%; die 75,972 um2
+     - ``maxlog_demapper.rst``
    * - F1
      - df8bdef (flow 7133b3c, floorplan a7a2772)
      - global route
