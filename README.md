@@ -107,9 +107,13 @@ from an empty build folder passes with the fixed flow. The flow now:
   stage's stamp (`runs/threads_slew.rst`). The detailed route runs on 10
   threads; about 41 GB of its peak is the design's on any count, so CI
   (6.1 GB at its peak) must not run beside it;
-* repairs slew and capacitance at global route to a margin taken from the
-  largest rise between that stage's estimate and the extraction on N12,
-  again after setup and hold repair (`runs/threads_slew.rst`);
+* repairs slew to 59% and capacitance to 80% of their limits at global
+  route, from the largest rise between that stage's estimate and the
+  extraction on N12 (+69.4% and +24.5%), before setup repair, again before
+  hold repair, and in up to three rounds after the final route; on N12's
+  tree (run G2) no data pin is left within the margin and hold ends at
+  +10.0 ps (N12: -3.1 ps), with setup -27.2 ps (N12: -25.6 ps) and 1,888
+  more cells added or changed (`runs/threads_slew.rst`);
 * stops the ECO stage on any setup, hold, slew or capacitance violation
   left at SS, TT or FF in either mode on its own extraction, one corner and
   mode a session (it fails on N13's filled layout before the swaps and
