@@ -346,8 +346,12 @@ This runs the testbench through `signoff run signoff/ds_fec.toml --only
 lock,design,bench,mutants,coverage`, the unit testbenches and the model's self-tests,
 the flow through global placement, `signoff run --early` on the placed
 database, and the floorplan and scan check. `.ci/run` calls it on a clean
-checkout. On 15 cores with an empty HOME and `THREADS=4` it took 20 minutes at 59ca325, with a
-sign-off running beside it (15 minutes alone at d9168c7).
+checkout. Each stage runs at the thread count pinned in the Makefile
+(synthesis to global placement 4, the tree and global route 8, the
+detailed route 10, the ECO and final stages 8), whatever `THREADS` says,
+and a changed count reruns the stage. On 15 cores with an empty HOME `.ci/run`
+took 17 min 50 s at e79f436, with other jobs on the machine. CI must not run
+beside a detailed route, which holds about 41 GB of the machine's 48 GB.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
 `make picture`, `make unit` (the unit benches and the model's self-test) and
