@@ -416,3 +416,70 @@ placement, so they are estimates.
        code of the level index, stated in the specification and no longer
        taken from the demapper. With the sign of every later bit turned, the
        model's self-test fails (15 passed, 6 failed).
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was reviewed after its sign-off, with a rebuild from an empty
+build folder on another machine of the same kind. The table keeps each
+finding with the run that shows its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - ``make signoff THREADS=10`` from a clean checkout of cf12227 with an
+       empty build folder diverged from N12 at global route (4,065 cells
+       added or changed against 4,028), its ECO left ``_102567_/C`` at
+       0.3228 ns against 0.32 ns and went on, and sign-off failed
+       electrical.
+     - high
+     - Thread counts pinned per stage and hashed into the stamps; the ECO
+       stage stops on any setup, hold, slew or capacitance violation left
+       at SS, TT or FF in either mode; slew and capacitance repaired at
+       global route to 59% and 80% of their limits; the slew step prints
+       the driver and the reason when it has no move.
+     - ``runs/threads_slew.rst`` (G2: no data pin within the margin, hold
+       +10.0 ps); ``runs/eco_check.rst`` (E2 fails, E1 and N13d pass). The
+       proof of the rebuild is the next release run from an empty build
+       folder.
+   * - V2
+     - The final stage read the constraints before the parasitics, so the
+       port budgets' reference was chosen on unannotated delays: -13.85 ps
+       of hold at FF on ``u_thru.stage1_data[51]`` where sign-off finds hold
+       met.
+     - medium
+     - The ECO and final stages read the constraints again after the SPEF.
+     - Run N13b: within 2.0 ps of sign-off at SS, TT and FF
+       (``runs/eco_check.rst``).
+   * - V3
+     - The utilization check held the final layout to 54%, a bar that the
+       specification does not set, and CI's floorplan check judged the
+       floorplan's own recorded target.
+     - medium
+     - Both judge the start of placement against the specification's 52%
+       (0.14 points from whole rows and sites in the project check).
+     - Run U1 fails (55.82%); N13 passes (51.95%, final 57.1%);
+       ``runs/utilization_check.rst``.
+   * - V4
+     - The routed picture showed no layer legibly, a record named a folder
+       outside the repository, and the specification's outline was run
+       F1's.
+     - low
+     - M5 to M7 panels over the named memories; the record reworded; the
+       outline of N12's floorplan.
+     - ``doc/ds_fec_routed.png`` from N13's GDS.
+   * - V5
+     - Setup at SS is +3.0 ps on ``thru_in_side[0]``, set by two HB4xp67
+       hold cells on most through-bus inputs (231 of 264 ps at SS).
+     - low
+     - A first-stage lead in the tree stage was tried (run U2) and taken
+       out again, since on N14's global route it cost those inputs setup
+       (-43.09 ps) without saving their hold cells. Open.
+     - ``runs/utilization_check.rst``; run N14.
