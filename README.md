@@ -84,9 +84,12 @@ The change was reviewed before its RTL (design review D1 to D4), and its
 first version was cut from 1,603 to 1,132 um2 (demapper alone) so that the
 die stays within the 77,000 um2 goal (76,161 um2 at the floorplan stage).
 Run N14 laid out the demapper of b52ab37, one commit before the freeze,
-to global route with the fixed flow (`runs/maxlog_demapper.rst`); no
-routed layout or sign-off of the max-log RTL exists yet, and release 1.2
-(the simplified demapper) is the last signed layout.
+to global route with the flow of 38c88f0 (no overflow, setup -43.09 ps at
+SS on through-bus inputs, hold -9.51 ps at FF on memory write data), and
+the flow was changed after it (the repair order of run G2, the through
+bus's first-stage lead taken out; `runs/maxlog_demapper.rst`). No routed
+layout or sign-off of the max-log RTL exists yet, and release 1.2 (the
+simplified demapper) is the last signed layout.
 
 Release 1.2's SIGNOFF PASS holds for the build folder that runs N12 and N13
 made, not for what its commit rebuilds. `make signoff THREADS=10` from a
