@@ -373,6 +373,16 @@ utilization of the core.
      - not run
      - 5,916 cells added or changed
      - ``threads_slew.rst``
+   * - G3
+     - 4155d92, N12's tree, global route of 7fb23d1 (8 threads)
+     - global route
+     - -24.5
+     - -291.2
+     - +10.0
+     - 0
+     - not run
+     - 5,946 cells added or changed, 41,797 um2
+     - ``threads_slew.rst``
    * - N14
      - b52ab37 (max-log demapper, DM2), flow of 38c88f0
      - global route
@@ -433,7 +443,7 @@ Other records: ``schedule.rst`` (the decoder schedule and its cycle figures),
 runs F1 and F2), ``first_36_lanes.rst`` (runs N6 and N7), ``closure_n8.rst`` (run N8, the clock tree's skew and the repair at global route), ``closure_n9.rst`` (run N9, the causes of N8's routing and LVS failures and the ECO), ``closure_n10.rst`` (run N10, repair before detailed routing), ``closure_n11.rst`` (run N11, skew, slew and hold by threshold voltage on the routed layout), ``closure_n12.rst`` (run N12, the MAC slice fix laid out from synthesis), ``closure_n13.rst`` (run N13, skew at each corner in the ECO, and three attempts at a smaller tree), ``views.rst`` (the hand-off views built
 from N3 and their checks), ``rtl_check.rst`` (the sign-off rtl check
 and the synthesis of register arrays), ``build.rst`` (the stage stamps) and
-``threads_slew.rst`` (runs G1 and G2, the thread counts and the slew margin at global route), ``eco_check.rst`` (runs N13b to N13d and E1 to E3, the ECO check and the constraints read after the parasitics), ``utilization_check.rst`` (runs U1 and U2, the utilization check and the through bus's input margin), ``maxlog_demapper.rst`` (runs DM1 to DM3 and N14, the max-log demapper), ``soft_bits.rst`` (decoding with the simplified and the max-log soft bits, in
+``threads_slew.rst`` (runs G1 to G3, the thread counts and the slew margin at global route), ``eco_check.rst`` (runs N13b to N13d and E1 to E3, the ECO check and the constraints read after the parasitics), ``utilization_check.rst`` (runs U1 and U2, the utilization check and the through bus's input margin), ``maxlog_demapper.rst`` (runs DM1 to DM3 and N14, the max-log demapper), ``soft_bits.rst`` (decoding with the simplified and the max-log soft bits, in
 the model).
 ``signoff.csv`` is written by the sign-off's ``--record`` (``make signoff``)
 and holds the figures of the last full sign-off, run N13's.

@@ -244,6 +244,21 @@ capture clock came 0.75 ps earlier. The 50 clock pins above 59% of the
 slew limit are tree pins, which the stage keeps as built, and on N12 the
 clock pins near the limit fell from the estimate to the extraction.
 
+Run G3
+------
+
+Commit 7fb23d1 finds the scan hops between clock leaves before the stage's
+first slew repair, which buffered long hops and hid 41 of them in G2 (1,832
+against N12's 1,873). Run G3 is the stage of 7fb23d1, run as G1 (1 h 8 min,
+4.8 GB peak)::
+
+   Pins within 41% of the slew limit or 20% of the capacitance limit: 76 data pins, 49 clock pins
+   Repair round 1: 279 cells added or changed
+   Pins within 41% of the slew limit or 20% of the capacitance limit: 0 data pins, 49 clock pins
+
+It counts 1,904 hops, adds or changes 5,946 cells, and ends with setup at
+-24.5 ps (TNS -291.2 ps), hold at +10.0 ps, no overflow and 41,797 um2.
+
 Before and after
 ----------------
 
@@ -283,10 +298,8 @@ Not checked
   rests on the logs of routes on 8 and 10 threads only.
 * CI was measured once, with other jobs on the machine, and its stages
   before this change ran on 4 threads too.
-* Commit 7fb23d1 finds the scan hops between clock leaves before this
-  stage's first slew repair, which buffers long hops and hid 41 of them in
-  G2 (1,832 against N12's 1,873). No run of the stage with it had ended
-  when this record was written.
+* The stage counts a hop only where a flop drives the SI net directly, so
+  of the 2,669 hops behind N12's tree 765 get no extra hold uncertainty.
 * Run N14 (``maxlog_demapper.rst``) ran the stage as in G1 (94267ac), on
   the max-log demapper's RTL, and ended with hold at -9.51 ps at FF on
   memory write data; G2's order was not yet in its flow.

@@ -114,9 +114,10 @@ from an empty build folder passes with the fixed flow. The flow now:
   route, from the largest rise between that stage's estimate and the
   extraction on N12 (+69.4% and +24.5%), before setup repair, again before
   hold repair, and in up to three rounds after the final route; on N12's
-  tree (run G2) no data pin is left within the margin and hold ends at
-  +10.0 ps (N12: -3.1 ps), with setup -27.2 ps (N12: -25.6 ps) and 1,888
-  more cells added or changed (`runs/threads_slew.rst`);
+  tree (run G3, the stage as it stands) no data pin is left within the
+  margin and hold ends at +10.0 ps (N12: -3.1 ps), with setup -24.5 ps
+  (N12: -25.6 ps) and 1,918 more cells added or changed, 145 um2
+  (`runs/threads_slew.rst`);
 * stops the ECO stage on any setup, hold, slew or capacitance violation
   left at SS, TT or FF in either mode on its own extraction, one corner and
   mode a session (it fails on N13's filled layout before the swaps and
