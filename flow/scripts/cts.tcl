@@ -33,9 +33,16 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets
 
 # Hang each memory on the net that feeds the nearest leaf, through a buffer of
-# its own at the clock pin. On the leaf itself the memory's wire, up to 135 um,
+# its own beside that leaf's buffer, so that the wire to the memory's clock pin
+# is the buffer's own net. On the leaf itself the memory's wire, up to 135 um,
 # slowed the leaf's flops and the memory pin to 190 ps of slew, and its clock
-# came 40 ps later than the leaf's flops.
+# came 40 ps later than the leaf's flops. With the buffer at the clock pin
+# instead, the wire sat on the net that feeds the leaf buffers: in run N15 the
+# 65 um to u_core.u_magnitude drew the global route of that net, whose eleven
+# leaf buffers span 106 x 82 um, into one trunk past the memory, and five leaf
+# inputs read up to 380.7 ps of slew at SS at global route (limit 320 ps).
+# Beside the leaf buffer, the same placement read 157.4 ps on that net, and
+# 139.6 ps at the worst memory clock pin.
 proc tree_leaves {net} {
   set leaves {}
   set pending [list $net]
@@ -91,18 +98,22 @@ foreach entry $memory_clocks {
     }
   }
   set feed $best
-  if {$best ne $root} {
-    set feed [[[[leaf_driver $best] getInst] findITerm A] getNet]
-  }
   set buffer [odb::dbInst_create $block $memory_buffer memory_clock_$index]
-  $buffer setLocation [expr {$x - [$memory_buffer getWidth]}] [expr {$y - [$memory_buffer getHeight] / 2}]
+  if {$best ne $root} {
+    set leaf_buffer [[leaf_driver $best] getInst]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    lassign [$leaf_buffer getLocation] leaf_x leaf_y
+    $buffer setLocation [expr {$leaf_x - [$memory_buffer getWidth]}] $leaf_y
+  } else {
+    $buffer setLocation [expr {$x - [$memory_buffer getWidth]}] [expr {$y - [$memory_buffer getHeight] / 2}]
+  }
   $buffer setPlacementStatus PLACED
   set clock_net [odb::dbNet_create $block memory_clock_${index}_out]
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $clock_net
   $iterm connect $clock_net
   incr index
-  puts [format "Clocked %s from %s through %s, leaf driver %.1f um away" \
+  puts [format "Clocked %s from %s through %s, %.1f um from the nearest leaf buffer" \
     [[$iterm getInst] getName] [$feed getName] [$buffer getName] [expr {$best_distance / double($dbu)}]]
 }
 

@@ -274,10 +274,13 @@ proc place_and_route {masters full_route} {
 place_and_route $before 1
 
 # List the data pins whose slew or load lies within the margin of its limit
-# at either corner. Clock pins are only counted, since the trees stay as built.
+# at either corner. Clock pins are only counted, since the trees stay as built,
+# and those over the limit itself are kept for the check at the end.
 proc crowded_pins {slew_margin cap_margin} {
+  global clock_over
   set crowded {}
   set clock_pins 0
+  set clock_over {}
   foreach scene {slow fast} {
     foreach {check margin} [list max_slew $slew_margin max_capacitance $cap_margin] {
       sta::redirect_string_begin
@@ -290,6 +293,9 @@ proc crowded_pins {slew_margin cap_margin} {
         }
         if {[sta::is_clock [sta::find_pin $name]]} {
           incr clock_pins
+          if {$value > $limit} {
+            lappend clock_over [list [expr {$value / $limit}] $scene $check $name $value $limit]
+          }
           continue
         }
         lappend crowded [list [expr {$value / $limit}] $scene $check $name $value $limit]
@@ -324,6 +330,20 @@ while {[llength [crowded_pins $slew_margin $cap_margin]]} {
   place_and_route $round_masters 0
 }
 puts "Cells added or changed at global route: [changed_count $before]"
+
+# Stop the stage on a clock pin over its slew or capacitance limit. No later
+# step mends one: repair keeps off the trees and the ECO swaps no clock cell
+# for slew. On N12's layout the extraction read the clock pins' slew within
+# 2.4% of this stage's estimate (runs/threads_slew.rst), so a clock pin over
+# the limit here fails sign-off's electrical check after the detailed route.
+if {[llength $clock_over]} {
+  foreach item [lrange [lsort -real -decreasing -index 0 $clock_over] 0 9] {
+    lassign $item ratio scene check name value limit
+    puts [format "  %-4s %-15s %-45s %7.2f of %7.2f" $scene $check $name $value $limit]
+  }
+  write_db $build/5_1_grt_failed.odb
+  error "[llength $clock_over] clock pins over the slew or capacitance limit at global route (database in 5_1_grt_failed.odb)"
+}
 
 # Report both corners in functional mode
 report_clock_skew
