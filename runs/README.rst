@@ -393,6 +393,36 @@ utilization of the core.
      - not run
      - 42,310 um2, 58%; die 75,972 um2
      - ``maxlog_demapper.rst``
+   * - N15
+     - 2af57cd, flow of 94f7ad1, clean checkout and empty build folder
+     - detailed route, stopped
+     - -31.26 (through-bus input)
+     - -108.91
+     - +8.80 at FF
+     - 0
+     - not run
+     - 42,243 um2, 57%; die 76,161 um2; seven clock pins over the slew limit
+     - ``closure_n15.rst``
+   * - G15
+     - N15's tree, global route of 27831c1 (8 threads)
+     - global route, stopped by its clock-pin check
+     - -31.26
+     - -108.91
+     - +8.80 at FF
+     - 0
+     - not run
+     - 13 clock pins over the limit, counted at each corner
+     - ``closure_n15.rst``
+   * - F15
+     - N15's placement, tree and later stages of 27831c1
+     - global route (detailed route running)
+     - -32.75 (through-bus input)
+     - -68.85
+     - +8.24 at FF
+     - 0
+     - not run
+     - 42,216 um2, 57%; worst clock pin 176.8 ps
+     - ``closure_n15.rst``
    * - F1
      - df8bdef (flow 7133b3c, floorplan a7a2772)
      - global route
@@ -443,7 +473,7 @@ Other records: ``schedule.rst`` (the decoder schedule and its cycle figures),
 runs F1 and F2), ``first_36_lanes.rst`` (runs N6 and N7), ``closure_n8.rst`` (run N8, the clock tree's skew and the repair at global route), ``closure_n9.rst`` (run N9, the causes of N8's routing and LVS failures and the ECO), ``closure_n10.rst`` (run N10, repair before detailed routing), ``closure_n11.rst`` (run N11, skew, slew and hold by threshold voltage on the routed layout), ``closure_n12.rst`` (run N12, the MAC slice fix laid out from synthesis), ``closure_n13.rst`` (run N13, skew at each corner in the ECO, and three attempts at a smaller tree), ``views.rst`` (the hand-off views built
 from N3 and their checks), ``rtl_check.rst`` (the sign-off rtl check
 and the synthesis of register arrays), ``build.rst`` (the stage stamps) and
-``threads_slew.rst`` (runs G1 to G3, the thread counts and the slew margin at global route), ``eco_check.rst`` (runs N13b to N13d and E1 to E3, the ECO check and the constraints read after the parasitics), ``utilization_check.rst`` (runs U1 and U2, the utilization check and the through bus's input margin), ``maxlog_demapper.rst`` (runs DM1 to DM3 and N14, the max-log demapper), ``soft_bits.rst`` (decoding with the simplified and the max-log soft bits, in
+``threads_slew.rst`` (runs G1 to G3, the thread counts and the slew margin at global route), ``eco_check.rst`` (runs N13b to N13d and E1 to E3, the ECO check and the constraints read after the parasitics), ``utilization_check.rst`` (runs U1 and U2, the utilization check and the through bus's input margin), ``maxlog_demapper.rst`` (runs DM1 to DM3 and N14, the max-log demapper), ``closure_n15.rst`` (runs N15, G15 and F15, the max-log RTL from an empty build folder and the memory clock buffers), ``soft_bits.rst`` (decoding with the simplified and the max-log soft bits, in
 the model).
 ``signoff.csv`` is written by the sign-off's ``--record`` (``make signoff``)
 and holds the figures of the last full sign-off, run N13's.

@@ -30,10 +30,10 @@ bits; the max-log RTL of 2af57cd has not been routed yet.
 | Soft bits | max-log, scaled, rounded to nearest, saturated to 5 bits | equal to the model's search over the levels for every 12-bit amplitude of both axes of every loading code at 15 reliabilities (17,723,880 LLRs, 0 mismatches) | input unit testbench at 2af57cd |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 (3 survivors listed below) | `signoff --only mutants` at 2af57cd |
 | Coverage | 90% of lines and branches | 99.3% of lines (1,671 of 1,683), 97.9% of branches (826 of 844) | `signoff --only coverage` at 2af57cd |
-| Cells | about 50,000 (estimate); sign-off bar 1.5 x 100,000 after synthesis | 95,826 after synthesis (24,393 scan flops after the swap), with nine macros; 95,817 by sign-off's count; 98,948 with the max-log demapper of b52ab37 | N12 (`make synth` at 4155d92); N14 |
-| Starting utilization | 52% | 51.95% at the start of placement (cells after scan, taps and macros over the core), within the 0.14 points that whole rows and sites give | N13 (`check_utilization`, N12's floorplan) |
+| Cells | about 50,000 (estimate); sign-off bar 1.5 x 100,000 after synthesis | 95,826 after synthesis (24,393 scan flops after the swap), with nine macros; 95,817 by sign-off's count; 99,210 with the max-log demapper of 2af57cd (24,279 flops) | N12 (`make synth` at 4155d92); N15 |
+| Starting utilization | 52% | 51.95% at the start of placement (cells after scan, taps and macros over the core), within the 0.14 points that whole rows and sites give; 51.88% with the max-log demapper | N13 (`check_utilization`, N12's floorplan); N15 |
 | Region density after global placement | at most about 60% | west 24.1%, middle 36.2%, east 35.0% of the free area (36 lanes) | F2 |
-| Outline | about 1.6:1, long sides north and south; die at most 77,000 um2 | die 346.1 x 217.9 um, 75,409 um2; with the max-log demapper of 2af57cd the floorplan stage gives 347.8 x 219.0 um, 76,161 um2 | N12's floorplan; DM3 (`runs/maxlog_demapper.rst`) |
+| Outline | about 1.6:1, long sides north and south; die at most 77,000 um2 | die 346.1 x 217.9 um, 75,409 um2; with the max-log demapper of 2af57cd the floorplan stage gives 347.8 x 219.0 um, 76,161 um2 | N12's floorplan; DM3 and N15 (`runs/closure_n15.rst`) |
 | `core_clk` at SS | 888.8 ps, no violation | sign-off: met at every corner, both modes (+3.0 ps at SS, on the through bus's first stage; +121.3 ps at TT, +176.3 ps at FF); +10.1 ps on the flow's extraction | N13 sign-off; N13 (final stage) |
 | Hold | no violation | sign-off: met at SS, TT and FF in both modes (+5.0 ps at SS, +10.9 ps at TT, +2.3 ps at FF) | N13 sign-off |
 | `core_clk` skew | 80 ps | 69.9 ps at SS and 71.8 ps at FF extracted, after 39 clock buffers were swapped to SL (SS 96.8 ps and FF 83.3 ps before) | N13 (`make skew`) |
@@ -87,9 +87,20 @@ Run N14 laid out the demapper of b52ab37, one commit before the freeze,
 to global route with the flow of 38c88f0 (no overflow, setup -43.09 ps at
 SS on through-bus inputs, hold -9.51 ps at FF on memory write data), and
 the flow was changed after it (the repair order of run G2, the through
-bus's first-stage lead taken out; `runs/maxlog_demapper.rst`). No routed
-layout or sign-off of the max-log RTL exists yet, and release 1.2 (the
-simplified demapper) is the last signed layout.
+bus's first-stage lead taken out; `runs/maxlog_demapper.rst`). Run N15,
+`make signoff` from a clean checkout of 94f7ad1 with an empty build
+folder, was stopped in the detailed route: its global route left seven
+leaf-buffer inputs of `core_clk` over the slew limit (up to 392.3 ps at FF,
+limit 320 ps), all on the net that fed the buffer at `u_core.u_magnitude`'s
+clock pin, which no later step mends. Since 27831c1 the tree stage puts each
+memory's clock buffer beside the leaf buffer that it hangs from, and the
+global-route stage stops on any clock pin over its limit (run G15 shows it
+stopping on N15's tree). Run F15 took N15's placement through the fixed
+tree to global route with no clock pin within the slew margin (worst
+176.8 ps), no overflow, setup -32.75 ps on a through-bus input and hold
++8.24 ps (`runs/closure_n15.rst`). No routed layout or sign-off of the
+max-log RTL exists yet, and release 1.2 (the simplified demapper) is the
+last signed layout.
 
 Release 1.2's SIGNOFF PASS holds for the build folder that runs N12 and N13
 made, not for what its commit rebuilds. `make signoff THREADS=10` from a
@@ -132,6 +143,10 @@ from an empty build folder passes with the fixed flow. The flow now:
 * judges utilization at the start of placement against the specification's
   52%, in `check_utilization` and in CI's floorplan check
   (`runs/utilization_check.rst`);
+* puts each memory's clock buffer beside the leaf buffer whose input net it
+  hangs from, so that the wire to the memory is the buffer's own net, and
+  stops the global-route stage on any clock pin over its slew or
+  capacitance limit (runs N15, G15 and F15, `runs/closure_n15.rst`).
 
 `make signoff` from a clean checkout of 59ca325 (run N13) gives SIGNOFF
 PASS on the kept build folder, and `make checks` on N13's final layout
