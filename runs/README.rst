@@ -414,14 +414,14 @@ utilization of the core.
      - 13 clock pins over the limit, counted at each corner
      - ``closure_n15.rst``
    * - F15
-     - N15's placement, tree and later stages of 27831c1
-     - global route (detailed route running)
-     - -32.75 (through-bus input)
-     - -68.85
-     - +8.24 at FF
+     - N15's placement, tree and later stages of 27831c1 (ECO stage of the next commit)
+     - ECO, stopped by its check
+     - -32.75 at global route (through-bus input); -6.23 after the ECO
+     - -68.85 at global route
+     - +8.24 at FF at global route; +9.83 at SS after the ECO
      - 0
-     - not run
-     - 42,216 um2, 57%; worst clock pin 176.8 ps
+     - 0 markers after seven passes
+     - 42,216 um2, 57%; worst clock pin 176.8 ps at global route
      - ``closure_n15.rst``
    * - F1
      - df8bdef (flow 7133b3c, floorplan a7a2772)

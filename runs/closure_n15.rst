@@ -191,5 +191,63 @@ of setup at SS (-32.75 ps and +54.28 ps with the constraints read before
 the estimate, as the stage reads them, so the order of reading explains
 about 5 ps of it). The new delay cell has more than the 45 ps of hold that
 the ECO's setup step requires before it may swap a delay cell, so the ECO
-may mend this path by a swap; whether it does is F15's ECO result below.
+may mend this path by a swap; F15's ECO below shows what it could do.
+
+Detailed route and ECO
+----------------------
+
+F15's detailed route (10 threads) ended with no marker after seven passes
+(31,736 after the first; N12: 30,371) in 1 h 58 min, at a peak of 43.3 GB.
+On the ECO's extraction, with the constraints read after the parasitics::
+
+   Before the ECO
+   worst slack max -20.90
+   worst slack min -4.47
+   tns max -40.36
+
+The skew step swapped four clock buffers to SL (SS 82.1 to 69.1 ps, FF
+68.8 ps). The setup step then read +1.46 ps, but two of its 49 swaps
+changed a cell's size: ``input259`` and ``input327``, the BUFx2 at two
+through-bus inputs, became BUFx3 (SL), since the ``vt_swap`` sequence also
+takes another drive strength. Applied to the filled database they
+overlapped the filler beside each, and ``eco_apply.tcl`` stopped::
+
+   input259 (BUFx3_ASAP7_75t_SL) overlaps FILLER_767_5785 (FILLER_ASAP7_75t_L)
+   input327 (BUFx3_ASAP7_75t_SL) overlaps FILLER_771_5943 (FILLER_ASAP7_75t_L)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The ECO stage now undoes each setup swap that changes a cell's size, holds
+the cell and runs the setup step again, up to three times
+(``flow/scripts/eco.tcl``). Run again on F15's filled layout, it undid the
+two and the second setup pass found nothing else on that path::
+
+   Setup swap undone, size changes: input259 BUFx2_ASAP7_75t_L to BUFx3_ASAP7_75t_SL
+   Setup swap undone, size changes: input327 BUFx2_ASAP7_75t_L to BUFx3_ASAP7_75t_SL
+   After the ECO
+   worst slack max -6.92
+   worst slack min 2.08
+   ECO swaps: 146 cells
+
+and the ECO check stopped the stage (its own extraction, one corner and
+mode a session)::
+
+   [eco_check] func SS setup: worst slack -6.23 ps, 1 endpoints below zero
+   [eco_check]   u_thru.stage1_data[46]$_DFFE_PP_/D -6.23 ps
+   [eco_check] func SS hold: worst slack 9.83 ps, 0 endpoints below zero
+   [eco_check] func SS slew: 0 pins over the limit, nearest _112552_/B 268.86 of 320.00 ps
+   [eco_check] RESULT FAIL: func mode at SS, 1 of 4 items violated (setup)
+
+So after the tree fix the layout fails on one through-bus input, whose
+path carries two HB4xp67 delay cells held through the setup step (under
+45 ps of hold each) and a BUFx2 that no swap of the same size speeds up
+enough. Slew, capacitance and hold pass at SS. The cause lies before the
+detailed route, in the global-route stage's setup and hold repairs on the
+through bus's input paths (above); it is not fixed in this record.
+
+Not done
+--------
+
+* No sign-off run was made on N15 or F15.
+* The fix of the through-bus input paths at global route, and a release
+  run from an empty build folder with it, are still to come.
 

@@ -103,7 +103,44 @@ foreach inst [$block getInsts] {
 }
 puts "Delay cells held through the setup step: [llength $delay_cells]"
 repair_timing -setup -setup_margin 10 -sequence vt_swap -repair_tns 100 -verbose
-foreach inst $delay_cells {
+
+# Undo each swap of the setup step that changes a cell's size, hold the cell,
+# and run the step again, up to three times. The vt_swap sequence can also
+# take another drive strength: in run F15 it made input259 and input327, the
+# BUFx2 at two through-bus inputs, BUFx3 (SL), which overlapped the filler
+# beside each and stopped eco_apply.tcl's placement check.
+proc undo_resizes {before} {
+  set db [ord::get_db]
+  set undone {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    set old [$db findMaster [dict get $before $name]]
+    set new [$inst getMaster]
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      puts "Setup swap undone, size changes: $name [$old getName] to [$new getName]"
+      $inst swapMaster $old
+      $inst setDoNotTouch 1
+      lappend undone $inst
+    }
+  }
+  return $undone
+}
+set held_sizes [undo_resizes $before]
+for {set round 1} {$round <= 3 && [llength $held_sizes]} {incr round} {
+  repair_timing -setup -setup_margin 10 -sequence vt_swap -repair_tns 100 -verbose
+  set undone [undo_resizes $before]
+  lappend held_sizes {*}$undone
+  if {![llength $undone]} {
+    break
+  }
+}
+if {[llength [undo_resizes $before]]} {
+  error "the setup step still changes cell sizes after three rounds"
+}
+foreach inst [concat $delay_cells $held_sizes] {
   $inst setDoNotTouch 0
 }
 

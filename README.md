@@ -96,11 +96,15 @@ clock pin, which no later step mends. Since 27831c1 the tree stage puts each
 memory's clock buffer beside the leaf buffer that it hangs from, and the
 global-route stage stops on any clock pin over its limit (run G15 shows it
 stopping on N15's tree). Run F15 took N15's placement through the fixed
-tree to global route with no clock pin within the slew margin (worst
+tree with no clock pin within the slew margin at global route (worst
 176.8 ps), no overflow, setup -32.75 ps on a through-bus input and hold
-+8.24 ps (`runs/closure_n15.rst`). No routed layout or sign-off of the
-max-log RTL exists yet, and release 1.2 (the simplified demapper) is the
-last signed layout.
++8.24 ps there, and a detailed route with no marker. Its ECO stage stopped
+on one through-bus input, `u_thru.stage1_data[46]`, at -6.23 ps of setup at
+SS, once the swaps that changed a cell's size were undone
+(`runs/closure_n15.rst`); the cause is in the global-route stage's repairs
+of the through bus's input paths and is not yet fixed. No signed layout of
+the max-log RTL exists yet, and release 1.2 (the simplified demapper) is
+the last signed layout.
 
 Release 1.2's SIGNOFF PASS holds for the build folder that runs N12 and N13
 made, not for what its commit rebuilds. `make signoff THREADS=10` from a
@@ -146,7 +150,9 @@ from an empty build folder passes with the fixed flow. The flow now:
 * puts each memory's clock buffer beside the leaf buffer whose input net it
   hangs from, so that the wire to the memory is the buffer's own net, and
   stops the global-route stage on any clock pin over its slew or
-  capacitance limit (runs N15, G15 and F15, `runs/closure_n15.rst`).
+  capacitance limit (runs N15, G15 and F15, `runs/closure_n15.rst`);
+* undoes every ECO setup swap that changes a cell's size, which the filled
+  layout cannot take (run F15).
 
 `make signoff` from a clean checkout of 59ca325 (run N13) gives SIGNOFF
 PASS on the kept build folder, and `make checks` on N13's final layout
