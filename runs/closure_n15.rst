@@ -236,6 +236,11 @@ mode a session)::
    [eco_check] func SS hold: worst slack 9.83 ps, 0 endpoints below zero
    [eco_check] func SS slew: 0 pins over the limit, nearest _112552_/B 268.86 of 320.00 ps
    [eco_check] RESULT FAIL: func mode at SS, 1 of 4 items violated (setup)
+   ...
+   ECO check failed, database moved to build/flow/6_2_eco_failed.odb
+
+The other five sessions passed (functional mode at TT and FF, shift mode at
+SS, TT and FF); the worst hold was +2.08 ps at FF in functional mode.
 
 So after the tree fix the layout fails on one through-bus input, whose
 path carries two HB4xp67 delay cells held through the setup step (under
