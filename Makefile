@@ -35,7 +35,7 @@ INPUTS_place_global := flow/scripts/place_global.tcl flow/scripts/scan_chain.tcl
 INPUTS_place_detail := flow/scripts/place_detail.tcl flow/scripts/scan_enable.tcl flow/scripts/cluster.tcl
 INPUTS_tree := flow/scripts/cts.tcl flow/scripts/scan_chain.tcl flow/scripts/cluster.tcl flow/scripts/clock_network.tcl
 INPUTS_cts := flow/scripts/cts_repair.tcl flow/scripts/clock_network.tcl
-INPUTS_grt := flow/scripts/global_route.tcl flow/scripts/clock_network.tcl flow/scripts/cluster.tcl
+INPUTS_grt := flow/scripts/global_route.tcl flow/scripts/clock_network.tcl flow/scripts/cluster.tcl flow/scripts/hold_trim.tcl
 INPUTS_route := flow/scripts/detail_route.tcl
 SETTINGS_route = ROUTE_END_ITER=$(ROUTE_END_ITER)
 INPUTS_fill := flow/scripts/fill.tcl

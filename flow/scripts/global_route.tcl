@@ -221,6 +221,7 @@ repair_electrical
 # clock came 116 ps after its launch clock. The hops are counted above
 # (1,873 among 24,393 flops in run N12).
 set_false_path -from [get_ports scan_enable]
+source $::env(PROJECT_DIR)/flow/scripts/hold_trim.tcl
 proc repair_hold {} {
   global hop_clocks
   # A pin's uncertainty takes the place of its clock's 8 ps
@@ -232,6 +233,12 @@ proc repair_hold {} {
   # What the delay cells left, with plain buffers, whose delay grows less from
   # FF to SS (see cts_repair.tcl)
   repair_timing -hold -hold_margin 10 -max_buffer_percent 60 -verbose
+  # Give back the delay that hold does not need on paths under 15 ps of
+  # setup, down to the same hold margin (hold_trim.tcl). The 15 ps are the
+  # ECO's setup margin of 10 ps and the 5 ps that run F15 read between
+  # this stage's order of reading the constraints and sign-off's.
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*}]
+  trim_delay_cells 15 10
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
   set_case_analysis 0 [get_ports scan_enable]
   unset_clock_uncertainty -hold $hop_clocks
