@@ -158,6 +158,9 @@ slew_vt_swap
 unset_case_analysis [get_ports scan_enable]
 set_false_path -from [get_ports scan_enable]
 hold_vt_swap 5 2
+# Memory inputs that no slower flavour mends: the memory's clock buffer to
+# the fastest flavour (hold_vt.tcl)
+memory_clock_hold_swap 5 2
 set_case_analysis 0 [get_ports scan_enable]
 
 # Slower flavours can raise slews again

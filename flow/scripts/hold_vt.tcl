@@ -234,3 +234,71 @@ proc slew_vt_swap {} {
   puts "Slew by threshold voltage: $kept of $tried swaps kept, [dict size $left] pins left over the limit"
   return $kept
 }
+
+# memory_clock_hold_swap takes each memory input that is still under
+# margin_ps of hold after hold_vt_swap and swaps the buffer that drives the
+# memory's clock pin to the fastest flavour, so that the memory samples
+# earlier. A swap is kept only where the pin's hold slack rises, the block's
+# total negative hold slack does not fall, and the worst setup slack stays at
+# or above floor_ps (or where it was). In run N16 the hold step left
+# u_core.u_sign.u_ram's write data at -0.01 ps at FF with every cell of the
+# path already at the slowest flavour (register, HB4xp67 and INVx1 all R),
+# while its setup slack was 640 ps; the memory's clock buffer drove 26 fF
+# of wire with 86 ps of delay at FF. The buffer is a clock cell, held
+# dont_touch since the skew step, and is released for the swap alone.
+proc memory_clock_hold_swap {margin_ps floor_ps} {
+  set block [ord::get_db_block]
+  set kept 0
+  set tried 0
+  set buffers {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                 -slack_max $margin_ps] {
+    set iterm [sta::sta_to_db_pin [[$end path] pin]]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set memory [$iterm getInst]
+    set clock_net [[$memory findITerm clk] getNet]
+    set driver ""
+    foreach load [$clock_net getITerms] {
+      if {[$load getIoType] eq "OUTPUT"} {
+        set driver [$load getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    dict lappend buffers [$driver getName] [get_full_name [[$end path] pin]]
+  }
+  puts "Memory clock buffers behind memory inputs under $margin_ps ps of hold: [dict size $buffers]"
+  dict for {name endpoints} $buffers {
+    set inst [$block findInst $name]
+    set old [[$inst getMaster] getName]
+    set faster [vt_fastest $old]
+    if {$faster eq "" || [get_lib_cells -quiet */$faster] eq ""} {
+      puts "Memory clock buffer $name ($old) has no faster flavour"
+      continue
+    }
+    set endpoint [lindex $endpoints 0]
+    set setup_before [sta::worst_slack_cmd max]
+    set tns_before [sta::total_negative_slack_cmd min]
+    set hold_before [get_property [sta::find_pin $endpoint] slack_min]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    vt_replace $name $faster
+    incr tried
+    set setup_after [sta::worst_slack_cmd max]
+    set tns_after [sta::total_negative_slack_cmd min]
+    set hold_after [get_property [sta::find_pin $endpoint] slack_min]
+    if {$hold_after > $hold_before && $tns_after >= $tns_before
+        && ($setup_after >= $floor_ps * 1e-12 || $setup_after >= $setup_before)} {
+      puts "Memory clock swap kept: $name $old to $faster, $endpoint $hold_before to $hold_after ps"
+      incr kept
+    } else {
+      vt_replace $name $old
+    }
+    $inst setDoNotTouch $held
+  }
+  puts "Memory clock swaps: $kept of $tried kept"
+  return $kept
+}
