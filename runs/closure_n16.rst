@@ -119,3 +119,142 @@ and capacitance margins, 5,346 cells added or changed (F15: 5,205),
 (-4.06 ps) and one through-bus input, ``u_thru.stage1_data[77]``
 (-2.79 ps); the worst hold is a channel-buffer memory's write data at
 +8.98 ps at FF. The stage took 62 minutes on 8 threads.
+
+Detailed route and ECO of N16
+-----------------------------
+
+The detailed route (10 threads) ended with no marker after eight passes
+(31,881 after the first; F15: 31,736) in 2 h 15 min, at a peak of 42.2 GB.
+On the ECO's extraction, with the constraints read after the parasitics::
+
+   Before the ECO
+   worst slack max -5.81
+   worst slack min -6.14
+   tns max -5.81
+
+(F15: -20.90 and -4.47 ps). The skew step swapped three clock buffers to SL
+(SS 77.3 to 67.3 ps, FF 61.3 ps), the setup step swapped four cells (one
+HB4xp67 with more than 45 ps of hold became a BUFx4 of the same footprint;
+no size change to undo), and the hold step kept 110 of 111 swaps, 94 of them
+registers from L to R. The ECO then read +2.19 ps of setup and -0.01 ps of
+hold, and its check stopped the stage at FF in both modes::
+
+   [eco_check] func FF hold: worst slack -0.01 ps, 1 endpoints below zero
+   [eco_check]   u_core.u_sign.u_ram.u_macro/wd_in[181] -0.01 ps
+   [eco_check] RESULT FAIL: func mode at FF, 1 of 4 items violated (hold)
+   ...
+   ECO check failed, database moved to build/flow/6_2_eco_failed.odb
+
+The other four sessions passed (worst setup at SS +2.19 ps, worst hold at
+SS and TT +12.52 and +12.30 ps). So N16, the third attempt at a layout of
+the frozen RTL from an empty build folder, stopped at the ECO after
+4 h 2 min, and ``make signoff`` ended there with no sign-off.
+
+The failing path, read at FF alone on the ECO's extraction (one corner, the
+constraints read after the SPEF, as the check reads them)::
+
+   u_core.sign_write_data[181]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)   319.56
+   .../QN (SDFHx1_ASAP7_75t_R)                          33.69       353.26
+   hold12288/Y (HB4xp67_ASAP7_75t_R)                    56.67       409.92
+   _134723_/Y (INVx1_ASAP7_75t_R)                       34.45       444.37
+   u_core.u_sign.u_ram.u_macro/wd_in[181]                3.73       448.11
+   ...
+   clkbuf_4_1__f_core_clk_regs/Y (BUFx24_ASAP7_75t_L)               302.07
+   memory_clock_4/Y (BUFx8_ASAP7_75t_L)       26.07 fF  86.28       388.36
+   u_core.u_sign.u_ram.u_macro/clk                       6.80       395.16
+   library hold time                                    50.00       448.12
+   slack (VIOLATED)                                                  -0.01
+
+Every cell of the data path was already at the slowest flavour (R; the hold
+step had just moved the register from L), and the path has 640 ps of setup.
+The memory's clock buffer, which the tree stage places beside its leaf
+buffer (27831c1), drives 26 fF of wire with 86 ps of delay at FF, so the
+memory samples late. Seven of the sign memory's write-data pins were among
+the eight worst hold endpoints.
+
+Fix (0b1d70e): after the hold step, ``memory_clock_hold_swap``
+(``flow/scripts/hold_vt.tcl``) takes each memory input still under 5 ps of
+hold and swaps the buffer at that memory's clock pin to the fastest
+flavour, with the hold step's rule for keeping a swap (the pin's hold rises,
+the total negative hold slack does not fall, the worst setup stays at 2 ps
+or where it was). The buffer is released from dont_touch for that swap
+alone.
+
+I did not change the global-route stage for these pins. Its hold repair
+left the worst memory input at +8.98 ps there, and the extraction read the
+same pin group 15 ps lower; a larger hold margin on the memories' clock
+pins at global route, as the scan hops between clock leaves have, would
+cost no setup on paths with 640 ps to spare, but it changes the layout
+from global route on and was not tried.
+
+Run E16: N16's filled layout through the ECO of 0b1d70e
+-------------------------------------------------------
+
+E16 copies N16's build folder (its stamps and every database up to the fill
+and the ECO's extraction) into a new folder beside a clean checkout of
+0b1d70e, so that ``make eco`` reran the ECO stage alone (``Inputs of stage
+eco changed``; 19 min on 8 threads). Its skew, setup and hold steps made
+the same swaps as N16's, and the new step then kept its one swap::
+
+   Memory clock buffers behind memory inputs under 5 ps of hold: 1
+   Memory clock swap kept: memory_clock_4 BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_SL, u_core.u_sign.u_ram.u_macro/wd_in[181] -0.013517 to 5.667550 ps
+   After the ECO
+   worst slack max 2.19
+   worst slack min 3.37
+   ECO swaps: 118 cells
+
+and the ECO check passed in all six sessions (func and shift at SS, TT and
+FF): worst setup +2.19 ps at SS, worst hold +3.37 ps at FF, +12.52 ps at SS
+and +12.30 ps at TT, no slew or capacitance violation. The final stage read
+the same +2.19 and +3.37 ps, with 42,215 um2 of standard cells (57%).
+
+``make skew SKEW_INPUT=6_final.odb SKEW_SPEF=build/flow/6_final.spef`` on
+E16's final layout::
+
+   late: 23969 registers, insertion 542.9 to 610.1 ps, skew 67.3 ps
+   PASS core_clk skew at corner SS
+   late: 23969 registers, insertion 344.1 to 405.4 ps, skew 61.3 ps
+   PASS core_clk skew at corner FF
+
+``make picture_routed PAGE_RUN=E16 ROUTED_PICTURE=runs/e16_routed.png``
+drew E16's signal wires on M5 to M7 over the memories
+(``runs/e16_routed.png``).
+
+Sign-off of E16
+---------------
+
+``make signoff`` on E16's build folder (a clean checkout of 0b1d70e) ran
+the final stage and the GDS, then ``signoff run signoff/ds_fec.toml
+--record`` (77 minutes, beside CI and ``make skew`` for part of it)::
+
+   PASS  size, structure, design, equiv, coverage, bench, mutants, gatesim, grid, lvs, drc, rtl, placement, power, macros
+   PASS  parasitics, electrical, slack (36 of 36), corners, crossings, ir, exceptions, clocks, constrained, sdc, routing, goals
+   SIGNOFF PASS ds_fec: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` is not applicable because that checkout has no lock folder beside
+it. From the run's timing reports and ``runs/signoff.csv``:
+
+=========================  ===============================  ===============================
+Figure                     N13 sign-off (release 1.2)       E16 sign-off
+=========================  ===============================  ===============================
+Verdict                    SIGNOFF PASS (28 passed)         SIGNOFF PASS (27 passed)
+Synthesis cells (count)    95,817                           99,201
+Setup, SS / TT / FF        +3.0 / +121.3 / +176.3 ps        +2.2 / +126.3 / +183.7 ps
+Hold, SS / TT / FF         +5.0 / +10.9 / +2.3 ps           +12.5 / +12.3 / +3.4 ps
+IR drop, VDD / VSS         1.32% / 1.32%                    2.21% / 2.76%
+Workload power             150.11 mW                        150.99 mW
+Wire length                1,092,383 um                     1,110,590 um
+Die                        75,409 um2                       76,161 um2
+=========================  ===============================  ===============================
+
+Setup and hold are the worst of both modes at each corner (shift mode has
+the same hold figures). The power, IR and memory-path figures rest on the
+fakerams' typical-only models and are estimates. The worst static drop rose
+from 1.32% to 2.76% on VSS with the same grid and a similar average drop
+(1.40 mV against 1.39 mV); I did not look for where the worst node lies.
+
+E16 is not a release run: its stages up to the fill and the ECO's
+extraction are N16's, taken over through the stamps. The release run is
+``make signoff`` from a clean checkout with an empty build folder; with the
+flow of 0b1d70e it is expected to repeat N16 and E16, apart from the
+one-cell difference at detailed placement seen between N15 and N16.

@@ -1,18 +1,18 @@
 name,figure,value
 ds_fec,bench_bank_conflicts,0
 ds_fec,bench_codeword_cycles,7595
-ds_fec,bench_lone_latency_cycles,13266
+ds_fec,bench_lone_latency_cycles,13263
 ds_fec,bench_stall_cycles,0
-ds_fec,cell_area_um2,19093
-ds_fec,core_area_um2,72991
-ds_fec,die_area_um2,75408.7
+ds_fec,cell_area_um2,19647.8
+ds_fec,core_area_um2,73731
+ds_fec,die_area_um2,76160.8
 ds_fec,excepted_endpoints,1232
 ds_fec,exceptions,14
-ds_fec,hold_slack_ns,0.002264
+ds_fec,hold_slack_ns,0.003374
 ds_fec,max_delays_ns,12.6664
 ds_fec,period_ns,0.8888
-ds_fec,power_mw,150.114
-ds_fec,setup_slack_ns,0.003041
-ds_fec,synth_cells,95817
-ds_fec,timed_endpoints,102906
-ds_fec,wire_length_um,1.09238e+06
+ds_fec,power_mw,150.985
+ds_fec,setup_slack_ns,0.002192
+ds_fec,synth_cells,99201
+ds_fec,timed_endpoints,102444
+ds_fec,wire_length_um,1.11059e+06

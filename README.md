@@ -17,7 +17,7 @@ outlined and named, are shown in `doc/ds_fec_routed.png` (`make
 picture_routed PAGE_RUN=N13`). Run N13 has N12's placement and wires, with
 193 cells swapped to another threshold-voltage flavour, so both pictures
 show it. Both show release 1.2, whose demapper computes the simplified soft
-bits; the max-log RTL of 2af57cd has not been routed yet.
+bits; the max-log RTL of 2af57cd is routed in runs N16 and E16, which are not released.
 
 ## Targets and results
 
@@ -30,16 +30,16 @@ bits; the max-log RTL of 2af57cd has not been routed yet.
 | Soft bits | max-log, scaled, rounded to nearest, saturated to 5 bits | equal to the model's search over the levels for every 12-bit amplitude of both axes of every loading code at 15 reliabilities (17,723,880 LLRs, 0 mismatches) | input unit testbench at 2af57cd |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 (3 survivors listed below) | `signoff --only mutants` at 2af57cd |
 | Coverage | 90% of lines and branches | 99.3% of lines (1,671 of 1,683), 97.9% of branches (826 of 844) | `signoff --only coverage` at 2af57cd |
-| Cells | about 50,000 (estimate); sign-off bar 1.5 x 100,000 after synthesis | 95,826 after synthesis (24,393 scan flops after the swap), with nine macros; 95,817 by sign-off's count; 99,210 with the max-log demapper of 2af57cd (24,279 flops) | N12 (`make synth` at 4155d92); N15 |
+| Cells | about 50,000 (estimate); sign-off bar 1.5 x 100,000 after synthesis | 95,826 after synthesis (24,393 scan flops after the swap), with nine macros; 95,817 by sign-off's count; 99,210 with the max-log demapper of 2af57cd (24,279 flops) | N12 (`make synth` at 4155d92); N15 and N16 |
 | Starting utilization | 52% | 51.95% at the start of placement (cells after scan, taps and macros over the core), within the 0.14 points that whole rows and sites give; 51.88% with the max-log demapper | N13 (`check_utilization`, N12's floorplan); N15 |
 | Region density after global placement | at most about 60% | west 24.1%, middle 36.2%, east 35.0% of the free area (36 lanes) | F2 |
 | Outline | about 1.6:1, long sides north and south; die at most 77,000 um2 | die 346.1 x 217.9 um, 75,409 um2; with the max-log demapper of 2af57cd the floorplan stage gives 347.8 x 219.0 um, 76,161 um2 | N12's floorplan; DM3 and N15 (`runs/closure_n15.rst`) |
 | `core_clk` at SS | 888.8 ps, no violation | sign-off: met at every corner, both modes (+3.0 ps at SS, on the through bus's first stage; +121.3 ps at TT, +176.3 ps at FF); +10.1 ps on the flow's extraction | N13 sign-off; N13 (final stage) |
 | Hold | no violation | sign-off: met at SS, TT and FF in both modes (+5.0 ps at SS, +10.9 ps at TT, +2.3 ps at FF) | N13 sign-off |
-| `core_clk` skew | 80 ps | 69.9 ps at SS and 71.8 ps at FF extracted, after 39 clock buffers were swapped to SL (SS 96.8 ps and FF 83.3 ps before) | N13 (`make skew`) |
+| `core_clk` skew | 80 ps | 69.9 ps at SS and 71.8 ps at FF extracted, after 39 clock buffers were swapped to SL (SS 96.8 ps and FF 83.3 ps before); max-log RTL: 67.3 ps at SS and 61.3 ps at FF after 3 swaps | N13 (`make skew`); E16 (`make skew`) |
 | Clock slew | 60 ps at TT (sign-off) | 47.9 ps, the worst clock pin (the clocks check passes) | N13 sign-off |
-| Global-route overflow | none | 0 | N12 (N13 is N12's route) |
-| Detailed route | clean | 0 markers after seven passes (1 h 43 min on 10 threads, 44.2 GB); sign-off's routing check passes | N12; N13 sign-off |
+| Global-route overflow | none | 0; max-log RTL: 0 | N12 (N13 is N12's route); N16 |
+| Detailed route | clean | 0 markers after seven passes (1 h 43 min on 10 threads, 44.2 GB); sign-off's routing check passes; max-log RTL: 0 markers after eight passes (2 h 15 min, 42.2 GB) | N12; N13 sign-off; N16 |
 | Signal layers | M2 to M7 | M2 to M7 | N12 |
 | Utilization of the final layout | reported (tree, hold and repair cells go into the whitespace) | 57.1% (3,733 um2 of clock, hold, repair, port, scan-enable and tie cells on top of the start) | N13 (`check_utilization`) |
 | SLVT share | at most 35% of cells | 6.8% of standard cells (8,133 of 119,194) | N13 (`check_vt`) |
@@ -101,10 +101,32 @@ tree with no clock pin within the slew margin at global route (worst
 +8.24 ps there, and a detailed route with no marker. Its ECO stage stopped
 on one through-bus input, `u_thru.stage1_data[46]`, at -6.23 ps of setup at
 SS, once the swaps that changed a cell's size were undone
-(`runs/closure_n15.rst`); the cause is in the global-route stage's repairs
-of the through bus's input paths and is not yet fixed. No signed layout of
-the max-log RTL exists yet, and release 1.2 (the simplified demapper) is
-the last signed layout.
+(`runs/closure_n15.rst`). Those inputs carried whole HB4xp67 delay cells
+from the hold repairs (+52 ps of hold at FF against -28 ps of setup at SS on
+`stage1_data[72]` at global route). Since 582dea3 the global-route stage
+trims the delay cells on every path under 15 ps of setup back to 10 ps of
+hold (`flow/scripts/hold_trim.tcl`; on F15's global route, run T15, worst
+setup -32.75 to -0.21 ps with hold unchanged at +8.24 ps). Run N16, `make
+signoff` from a clean checkout of 582dea3 with an empty build folder at the
+pinned thread counts, was meant as release 1.3's run: its global route ended
+with no overflow, setup -5.03 ps and hold +8.98 ps, and its detailed route
+with no marker, but its ECO stage stopped on one memory input,
+`u_core.u_sign.u_ram.u_macro/wd_in[181]`, at -0.01 ps of hold at FF, whose
+path cells were all at the slowest flavour while the memory's clock buffer
+drove 26 fF with 86 ps of delay. Since 0b1d70e the ECO swaps such a
+memory's clock buffer to the fastest flavour; run E16, N16's filled layout
+through the ECO of 0b1d70e, passed the ECO's check in all six sessions
+(setup +2.19 ps at SS, hold +3.37 ps at FF; `runs/closure_n16.rst`).
+`make signoff` on E16's build folder (the final stage and GDS of
+0b1d70e, then the sign-off) gave `SIGNOFF PASS ds_fec: 27 passed` (not
+applicable: lock, since that checkout has no lock folder beside it, frozen,
+antenna, rebuilt, levels, faults, record): setup +2.2 ps at SS, +126.3 ps
+at TT, +183.7 ps at FF, hold +12.5, +12.3 and +3.4 ps, static IR drop
+VDD 2.21% and VSS 2.76% (limit 3%), 150.99 mW on the workload (estimates),
+and `make skew` reads 67.3 ps at SS and 61.3 ps at FF. E16 is not a release run, since its build folder holds
+N16's stages before the ECO, so no signed layout of the max-log RTL from an
+empty build folder exists yet, and release 1.2 (the simplified demapper)
+is the last released layout.
 
 Release 1.2's SIGNOFF PASS holds for the build folder that runs N12 and N13
 made, not for what its commit rebuilds. `make signoff THREADS=10` from a
@@ -152,7 +174,11 @@ from an empty build folder passes with the fixed flow. The flow now:
   stops the global-route stage on any clock pin over its slew or
   capacitance limit (runs N15, G15 and F15, `runs/closure_n15.rst`);
 * undoes every ECO setup swap that changes a cell's size, which the filled
-  layout cannot take (run F15).
+  layout cannot take (run F15);
+* trims the delay cells on every path under 15 ps of setup at global route
+  back to 10 ps of hold (run T15, `runs/closure_n16.rst`);
+* swaps a memory's clock buffer to the fastest flavour in the ECO where a
+  memory input stays under 5 ps of hold after the hold step (run E16).
 
 `make signoff` from a clean checkout of 59ca325 (run N13) gives SIGNOFF
 PASS on the kept build folder, and `make checks` on N13's final layout
@@ -163,7 +189,7 @@ skew` passes at SS and FF since the ECO's skew step reads each corner
 (`runs/closure_n13.rst`). Release 1.2 is run N13's layout (tag `1.2`); `signoff run --release` on
 the sign-off's checkout and build gives SIGNOFF PASS (29 passed). Release 1.1 is run N11's layout
 (tag `1.1`, the RTL before the MAC slice fix); release 1.0 was commit
-da42b29 (run N9). The last full sign-off is that of run N13 at 59ca325. Release 1.2's RTL
+da42b29 (run N9). The last full sign-off of a released layout is that of run N13 at 59ca325; the last full sign-off is E16's (the max-log RTL, not released, above). Release 1.2's RTL
 froze at commit 4155d92: the RTL of 33c9a69 (36 lanes with nine SRAMs and
 the register bridge that takes either reset first) with the MAC port
 slice's depth fix merged, whose reason is `check_mac` failing on the
@@ -184,7 +210,7 @@ passes every run at 36 lanes with 7,595 cycles a codeword. The sign-off rtl
 check passes on a fresh synthesis since register arrays are mapped to flops
 before `synth` (`runs/rtl_check.rst`).
 
-The last full sign-off is that of run N13, `make signoff` from a clean
+The last full sign-off of a released layout is that of run N13, `make signoff` from a clean
 checkout of 59ca325 (8 threads): SIGNOFF PASS, 28 checks passed (not
 applicable: frozen, antenna, rebuilt, levels, faults, and record, since the
 run wrote its figures), in 62 minutes. Setup is met at every corner in both
@@ -264,6 +290,16 @@ Known weaknesses:
   delay cells with the guides of all other nets cleared again took the
   router over the whole block. A layout that the swaps cannot mend needs
   its repairs before detailed routing.
+* A rebuild at the pinned thread counts is not exact in every stage: from
+  the same global placement, N16's detailed placement (8 threads) mirrored
+  39,928 cells where N15's mirrored 39,929, and the global route's first
+  slew repair then found 1,152 violations against F15's 1,151
+  (`runs/closure_n16.rst`). The cause was not looked for.
+* The memories' write-data pins lose about 15 ps of hold from the global
+  route's estimate to the extraction (the sign memory's in N16), where
+  their paths have over 600 ps of setup. Hold repair at global route gives
+  them the same 10 ps margin as other pins; the ECO mends what is left by
+  flavour swaps, the memory's clock buffer included since 0b1d70e.
 * The tie nets are split at global route since N10 (45 tie cells, loads
   within 10 um sharing one); `repair_tie_fanout` stops on this database
   with a floating-point exception in the placer's legality check.
@@ -375,7 +411,7 @@ checkout. Each stage runs at the thread count pinned in the Makefile
 (synthesis to global placement 4, the tree and global route 8, the
 detailed route 10, the ECO and final stages 8), whatever `THREADS` says,
 and a changed count reruns the stage. On 15 cores with an empty HOME `.ci/run`
-took 17 min 50 s at e79f436, with other jobs on the machine. CI must not run
+took 17 min 25 s at 582dea3, beside the synthesis and placement of a layout run. CI must not run
 beside a detailed route, which holds about 41 GB of the machine's 48 GB.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
