@@ -56,6 +56,29 @@ proc vt_replace {sta_name master_name} {
   replace_cell [get_cells [string map {[ \\[ ] \\]} $sta_name]] [lindex [get_lib_cells */$master_name] 0]
 }
 
+# Swap a cell to the master named and keep the swap only where the
+# endpoint's hold slack rises, the block's total negative hold slack does not
+# fall, and the worst setup slack stays at or above floor_ps (or where it
+# was); otherwise restore the old master. The variable named by change_var
+# gets the endpoint's hold slack before and after, in ps.
+proc hold_swap_kept {sta_name old new endpoint floor_ps change_var} {
+  upvar 1 $change_var change
+  set setup_before [sta::worst_slack_cmd max]
+  set tns_before [sta::total_negative_slack_cmd min]
+  set hold_before [get_property [sta::find_pin $endpoint] slack_min]
+  vt_replace $sta_name $new
+  set setup_after [sta::worst_slack_cmd max]
+  set tns_after [sta::total_negative_slack_cmd min]
+  set hold_after [get_property [sta::find_pin $endpoint] slack_min]
+  set change "$hold_before to $hold_after"
+  if {$hold_after > $hold_before && $tns_after >= $tns_before
+      && ($setup_after >= $floor_ps * 1e-12 || $setup_after >= $setup_before)} {
+    return 1
+  }
+  vt_replace $sta_name $old
+  return 0
+}
+
 proc hold_vt_swap {margin_ps floor_ps} {
   set block [ord::get_db_block]
   set kept 0
@@ -96,22 +119,12 @@ proc hold_vt_swap {margin_ps floor_ps} {
         if {$slower eq "" || [get_lib_cells -quiet */$slower] eq ""} {
           continue
         }
-        set setup_before [sta::worst_slack_cmd max]
-        set tns_before [sta::total_negative_slack_cmd min]
-        set hold_before [get_property [sta::find_pin $endpoint] slack_min]
         set old [$master getName]
-        vt_replace $sta_name $slower
         incr tried
-        set setup_after [sta::worst_slack_cmd max]
-        set tns_after [sta::total_negative_slack_cmd min]
-        set hold_after [get_property [sta::find_pin $endpoint] slack_min]
-        if {$hold_after > $hold_before && $tns_after >= $tns_before
-            && ($setup_after >= $floor_ps * 1e-12 || $setup_after >= $setup_before)} {
-          puts "Hold swap kept: $db_name $old to $slower, $endpoint $hold_before to $hold_after ps"
+        if {[hold_swap_kept $sta_name $old $slower $endpoint $floor_ps change]} {
+          puts "Hold swap kept: $db_name $old to $slower, $endpoint $change ps"
           incr kept
           incr kept_in_pass
-        } else {
-          vt_replace $sta_name $old
         }
       }
     }
@@ -280,22 +293,12 @@ proc memory_clock_hold_swap {margin_ps floor_ps} {
       continue
     }
     set endpoint [lindex $endpoints 0]
-    set setup_before [sta::worst_slack_cmd max]
-    set tns_before [sta::total_negative_slack_cmd min]
-    set hold_before [get_property [sta::find_pin $endpoint] slack_min]
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
-    vt_replace $name $faster
     incr tried
-    set setup_after [sta::worst_slack_cmd max]
-    set tns_after [sta::total_negative_slack_cmd min]
-    set hold_after [get_property [sta::find_pin $endpoint] slack_min]
-    if {$hold_after > $hold_before && $tns_after >= $tns_before
-        && ($setup_after >= $floor_ps * 1e-12 || $setup_after >= $setup_before)} {
-      puts "Memory clock swap kept: $name $old to $faster, $endpoint $hold_before to $hold_after ps"
+    if {[hold_swap_kept $name $old $faster $endpoint $floor_ps change]} {
+      puts "Memory clock swap kept: $name $old to $faster, $endpoint $change ps"
       incr kept
-    } else {
-      vt_replace $name $old
     }
     $inst setDoNotTouch $held
   }
