@@ -258,3 +258,8 @@ extraction are N16's, taken over through the stamps. The release run is
 ``make signoff`` from a clean checkout with an empty build folder; with the
 flow of 0b1d70e it is expected to repeat N16 and E16, apart from the
 one-cell difference at detailed placement seen between N15 and N16.
+
+After E16, the keep-or-restore rule that the hold step and the memory clock
+step shared line for line became one procedure (``hold_swap_kept``). Run
+V16 reran the ECO stage with it on a copy of E16's build folder: the same
+118 swaps (``6_2_eco_swaps.txt`` equal) and the same swap lines in the log.
