@@ -263,3 +263,30 @@ After E16, the keep-or-restore rule that the hold step and the memory clock
 step shared line for line became one procedure (``hold_swap_kept``). Run
 V16 reran the ECO stage with it on a copy of E16's build folder: the same
 118 swaps (``6_2_eco_swaps.txt`` equal) and the same swap lines in the log.
+
+Project checks on E16
+---------------------
+
+``make signoff`` then ran ``make checks`` on E16's final layout::
+
+   [scan] RESULT PASS: 16 chains, 24279 flops, 0 misses
+   [reset] RESULT PASS: 3 power-up orders, 9 control outputs, 0 unknown after reset
+   [vt] RESULT PASS: SLVT 7.3% within 35%
+   [util] RESULT PASS: start 51.88% (52% +- 0.14), final 57.3%, 0 misses
+   [thru] RESULT PASS: 273 of 273 bits through exactly 2 register stages
+   [broadcast] RESULT PASS: 458 nets, 0 misses
+   [mac] mac_ready reaches 93 pins of 93 cells through at most 4 logic cells
+   [mac] MISS 4 logic cells before mac_data[10]$_DFF_P_ pin D
+   ...
+   [mac] RESULT FAIL: 18 misses
+   CHECKS FAIL: mac
+
+(worst broadcast net ``u_core.sign_select[34]`` at +12.7 ps). ``check_mac``
+fails on 18 ``mac_data`` registers (bits 8 to 23, 25 and 26), each with four
+logic cells after ``mac_ready`` where the specification allows three. The
+same check on the synthesis netlist of the frozen RTL (``1_synth.v``, before
+any layout step) finds the same 18 misses, so the extra cell comes from
+synthesis, not from repair; on release 1.2's synthesis ``mac_ready``
+reached its registers through at most two cells. The max-log RTL did not
+change the MAC port slice, so the mapper has restructured it; I did not
+trace which cells it chose. This is open: no fix is made here.

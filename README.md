@@ -123,7 +123,12 @@ applicable: lock, since that checkout has no lock folder beside it, frozen,
 antenna, rebuilt, levels, faults, record): setup +2.2 ps at SS, +126.3 ps
 at TT, +183.7 ps at FF, hold +12.5, +12.3 and +3.4 ps, static IR drop
 VDD 2.21% and VSS 2.76% (limit 3%), 150.99 mW on the workload (estimates),
-and `make skew` reads 67.3 ps at SS and 61.3 ps at FF. E16 is not a release run, since its build folder holds
+and `make skew` reads 67.3 ps at SS and 61.3 ps at FF. `make checks` on
+E16 passes scan, reset, SLVT (7.3%), utilization (51.88% at the start,
+57.3% final), through bus and broadcast, and fails `check_mac`: 18
+`mac_data` registers have four logic cells after `mac_ready` where the
+specification allows three, already in the synthesis netlist of 2af57cd
+(release 1.2's had at most two). E16 is not a release run, since its build folder holds
 N16's stages before the ECO, so no signed layout of the max-log RTL from an
 empty build folder exists yet, and release 1.2 (the simplified demapper)
 is the last released layout.
@@ -300,6 +305,13 @@ Known weaknesses:
   their paths have over 600 ps of setup. Hold repair at global route gives
   them the same 10 ps margin as other pins; the ECO mends what is left by
   flavour swaps, the memory's clock buffer included since 0b1d70e.
+* `check_mac` fails on the max-log RTL's synthesis (18 `mac_data`
+  registers with four logic cells after `mac_ready`, limit three; run E16,
+  `runs/closure_n16.rst`). The MAC port slice's RTL is that of release 1.2,
+  which passed with at most two; the mapper's choice was not traced.
+* The worst static drop of E16's sign-off is 2.76% on VSS against 1.32% in
+  N13, with the same grid and a similar average drop; where the worst node
+  lies was not looked at.
 * The tie nets are split at global route since N10 (45 tie cells, loads
   within 10 um sharing one); `repair_tie_fanout` stops on this database
   with a floating-point exception in the placer's legality check.
