@@ -18,7 +18,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 .PHONY: synth floorplan macros pdn scan place_global place_detail place cts grt route fill eco final gds views views_check pin_map stall_broadcast skew signoff early check bench unit cases schedule ci picture clean \
-  checks check_scan check_reset check_vt check_utilization check_thru check_broadcast check_mac
+  checks check_scan check_reset check_vt check_utilization check_thru check_broadcast check_mac check_skew
 
 # Input stamps. Each stage depends on the stamp of its own inputs, which is
 # rewritten only when their content changes, so a checkout laid anew over a
@@ -298,7 +298,7 @@ CHECKS_STAGE ?= 6_final
 CHECKS_DB ?= $(BUILD)/$(CHECKS_STAGE).odb
 CHECKS_OUT ?= build/checks
 CHECKS_NETLIST ?= $(CHECKS_OUT)/$(CHECKS_STAGE).v
-CHECK_LIST := scan reset vt utilization thru broadcast mac
+CHECK_LIST := scan reset vt utilization thru broadcast mac skew
 CHECK_ENV = cd $(CURDIR) && PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME)
 
 # Write the netlist of a stage database
@@ -332,6 +332,16 @@ check_mac: $(CHECKS_NETLIST)
 check_utilization:
 	$(CHECK_ENV) CHECK_DB=$(CHECKS_DB) CHECK_START_DB=$(dir $(CHECKS_DB))3_scan.odb \
 	  openroad -exit -no_init -threads 1 flow/checks/utilization.tcl
+
+# Skew of the checked layout with the SPEF written beside it, at both corners
+CHECKS_SPEF ?= $(CHECKS_DB:.odb=.spef)
+check_skew:
+	mkdir -p $(CHECKS_OUT)
+	status=0; for corner in SS FF; do \
+	  $(CHECK_ENV) FLOW_BUILD=$(dir $(CHECKS_DB)) THREADS=$(THREADS) STAGE_INPUT=$(notdir $(CHECKS_DB)) \
+	    SKEW_CORNER=$$corner SKEW_SPEF=$(CHECKS_SPEF) SKEW_LIMIT=$(SKEW_LIMIT) \
+	    $(OPENROAD) flow/scripts/clock_skew.tcl -log $(CHECKS_OUT)/skew_$$corner.log || status=1; \
+	done; exit $$status
 
 check_broadcast:
 	mkdir -p $(CHECKS_OUT)

@@ -42,6 +42,7 @@ module ds_fec
 );
 
   logic [4:0]                  core_reset;
+  logic                        core_reset_early;
   logic                        cfg_reset;
 
   logic                        prof_write_req;
@@ -87,19 +88,22 @@ module ds_fec
   ) u_core_reset (
     .clk           (core_clk),
     .reset_n_async (core_rst_n),
-    .reset         (core_reset)
+    .reset         (core_reset),
+    .reset_early   (core_reset_early)
   );
 
   ds_fec_reset_sync u_cfg_reset (
     .clk           (cfg_clk),
     .reset_n_async (cfg_rst_n),
-    .reset         (cfg_reset)
+    .reset         (cfg_reset),
+    .reset_early   ()
   );
 
   // Demapper, transposer and channel buffer
   ds_fec_input u_input (
     .clk                (core_clk),
     .reset              (core_reset[0]),
+    .reset_early        (core_reset_early),
     .sc_valid           (sc_valid),
     .sc_ready           (sc_ready),
     .sc_i               (sc_i),

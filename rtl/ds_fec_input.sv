@@ -5,6 +5,7 @@ module ds_fec_input
 (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       reset_early,
   input  logic                       sc_valid,
   output logic                       sc_ready,
   input  logic [11:0]                sc_i,
@@ -55,7 +56,7 @@ module ds_fec_input
   // sc_ready only rises when the pipeline advances in the next cycle, so the
   // input register never has to hold a subcarrier while it is being reloaded.
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset || reset_early)
       sc_ready <= 1'b0;
     else
       sc_ready <= advance_next & ~prof_write_req;

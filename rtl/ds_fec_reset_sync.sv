@@ -5,7 +5,8 @@ module ds_fec_reset_sync #(
 ) (
   input  logic              clk,
   input  logic              reset_n_async,
-  output logic [COPIES-1:0] reset
+  output logic [COPIES-1:0] reset,
+  output logic              reset_early
 );
 
   logic reset_n_sync;
@@ -17,6 +18,11 @@ module ds_fec_reset_sync #(
     .async_in (reset_n_async),
     .sync_out (reset_n_sync)
   );
+
+  // Close a port one edge ahead of the copies. A port flop cleared only by
+  // its copy loads its open value at the edge at which the domain enters
+  // reset, and would then take a transfer at the next edge.
+  assign reset_early = !reset_n_sync;
 
   // Drive each unit from its own copy, so that the placer can put every copy
   // beside its loads and no single flop spans the die. Each copy is a register

@@ -83,6 +83,7 @@ module input_tb;
   ds_fec_input u_input (
     .clk                (clk),
     .reset              (reset),
+    .reset_early        (1'b0),
     .sc_valid           (sc_valid),
     .sc_ready           (sc_ready),
     .sc_i               (sc_i),

@@ -74,13 +74,15 @@ module regs_tb;
   ds_fec_reset_sync u_core_reset (
     .clk           (core_clk),
     .reset_n_async (core_rst_n),
-    .reset         (core_reset)
+    .reset         (core_reset),
+    .reset_early   ()
   );
 
   ds_fec_reset_sync u_cfg_reset (
     .clk           (cfg_clk),
     .reset_n_async (cfg_rst_n),
-    .reset         (cfg_reset)
+    .reset         (cfg_reset),
+    .reset_early   ()
   );
 
   ds_fec_regs u_regs (
