@@ -255,12 +255,17 @@ skew: $(BUILD)/$(SKEW_INPUT) flow/scripts/clock_skew.tcl
 	    $(OPENROAD) flow/scripts/clock_skew.tcl -log $(BUILD)/skew_$$corner.log || status=1; \
 	done; exit $$status
 
-# Full sign-off from synthesis, then the project's own checks
+# Full sign-off from synthesis, with the project's own checks beside it
 # The run writes its figures to runs/signoff.csv (--record), which is
-# committed with the run that made it
+# committed with the run that made it. The checks only read the final
+# results, so they run at the same time and print their log at the end.
 signoff: $(BUILD)/6_final.gds
+	mkdir -p $(CHECKS_OUT)
+	$(MAKE) --no-print-directory checks > $(CHECKS_OUT)/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/ds_fec.toml --record --out build/signoff/full; status=$$?; \
-	$(MAKE) checks && exit $$status
+	wait $$checks; checks_status=$$?; \
+	cat $(CHECKS_OUT)/checks.log; \
+	test $$status -eq 0 && test $$checks_status -eq 0
 
 # Floorplan and scan check on the globally placed design
 CHECK_INPUT ?= 3_place_global.odb

@@ -436,11 +436,14 @@ shift through all 16 chains, known control outputs after the minimum resets
 in either order of release,
 the SLVT share, utilization and region density, the register stages of the
 through bus, the slack and reach of the decoder's stall and broadcast nets,
-and the reach of `mac_ready` (only the MAC port slice's registers, at most
-three logic cells, no clock gate). Each has a target of its own (`make
-check_scan`, `check_reset`, `check_vt`, `check_utilization`, `check_thru`,
-`check_broadcast`, `check_mac`), and
-`CHECKS_STAGE=3_place_detail` points them at another stage. The whole set
+the reach of `mac_ready` (only the MAC port slice's registers, at most
+three logic cells, no clock gate), and `core_clk` skew at the flops at SS and
+FF with the extracted parasitics written beside the database
+(`build/flow/6_final.spef`, limit 80 ps). Each has a target of its own
+(`make check_scan`, `check_reset`, `check_vt`, `check_utilization`,
+`check_thru`, `check_broadcast`, `check_mac`, `check_skew`), and
+`CHECKS_STAGE=3_place_detail` points them at another stage (`check_skew`
+then needs `CHECKS_SPEF`, since only the final stage writes a SPEF). The whole set
 takes about 15 minutes on one thread, most of it in the scan shift.
 
 The layout targets follow the stages: `make cts` (tree, padding and repair),
@@ -452,9 +455,10 @@ the Liberty views' port arcs with OpenSTA on the routed block at each corner,
 and the netlist's ports with the RTL. `make pin_map` and `make
 stall_broadcast` regenerate their pages (`PAGE_RUN` names the run). `make skew` checks `core_clk` skew at the
 flops at SS and FF (`SKEW_INPUT`, `SKEW_SPEF`, `SKEW_LIMIT`, default 80 ps).
-`make signoff` builds everything from synthesis to GDS, ECO included, runs
-`signoff run signoff/ds_fec.toml` into `build/signoff/full`, and then
-`make checks`.
+`make signoff` builds everything from synthesis to GDS, ECO included, and
+runs `signoff run signoff/ds_fec.toml` into `build/signoff/full` with `make
+checks` beside it (log in `build/checks/checks.log`). It fails when either
+fails.
 
 A stage reruns when the content of its inputs changes, not their dates. Each
 stage depends on a stamp in `build/flow/stamps/` that holds the hash of its
