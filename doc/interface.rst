@@ -4,7 +4,7 @@ Interface of ds_fec
 This page gives everything that is seen at the ports of ``ds_fec``: the
 signals, the transfer rules, the registers, the resets, and the outcome
 wherever two requests meet on one resource. The function behind the ports is
-in the specification (``specification.rst``).
+in the Downstream FEC block specification.
 
 Ports
 -----
@@ -177,12 +177,14 @@ subcarrier a cycle. ``sc_ready`` can fall at any time, for example while the
 transposer writes a column block, while the channel buffer holds a codeword
 that the decoder has not yet loaded, or while a profile write is pending. You
 must hold the subcarrier's fields stable while ``sc_valid`` is 1 and
-``sc_ready`` is 0.
+``sc_ready`` is 0. You may lower ``sc_valid`` before the subcarrier is taken,
+and it is then not taken.
 
 Set ``sc_cw_start`` on the subcarrier that carries a codeword's first bit and
 give ``K`` on ``sc_cw_info_bits`` with it. A value of 0 or above 14,232 is
-taken as 14,232. The demapping, framing and shortening rules are in the
-specification.
+taken as 14,232. A start on a zero-bit subcarrier starts the codeword with
+the next subcarrier's bits. The demapping, framing and shortening rules are
+in the specification.
 
 MAC port
 --------
@@ -209,14 +211,16 @@ core domain.
 
 A codeword's last beat is offered at most 14,000 ``core_clk`` cycles after
 its last subcarrier was taken, whether or not another codeword follows, when
-``mac_ready`` stays 1 and the previous codeword has left. The load, five
-iterations and the output pass take about 7,900 cycles, the BCH decoder about
-5,330 and the demapper's pipeline 7, and the testbench measured 13,263 cycles
-at b52ab37.
+``mac_ready`` stays 1 and the MAC took the previous codeword's last beat
+before this codeword's last subcarrier was taken. The load, five iterations
+and the output pass take about 7,900 cycles, the BCH decoder about 5,330 and
+the demapper's pipeline 7, and the testbench measured 13,263 cycles at
+b52ab37.
 
 While ``mac_ready`` is 0, the block goes on decoding until the hard-decision
-memory, the decoder and the channel buffer are full. They hold four codewords,
-counting the one at the port, and the transposer holds part of a fifth.
+memory, the decoder and the channel buffer are full. They hold at least four
+codewords, counting the one at the port, and more when the codewords are short
+(up to seven of one beat). The transposer holds part of the next.
 ``sc_ready`` then stays 0 until the MAC takes beats again, and no codeword is
 lost or reordered however long the MAC waits.
 
@@ -228,9 +232,10 @@ Register port
 
 An access starts when you raise ``cfg_req`` with ``cfg_write``, ``cfg_addr``
 and ``cfg_wdata``. Hold all of them until you sample ``cfg_ack`` as 1. The
-access completes at that edge, and ``cfg_rdata`` is valid in that cycle for a
-read (0 otherwise). ``cfg_ack`` is 1 for exactly one cycle per access. If
-``cfg_req`` is still 1 in the cycle after the ack, a new access starts.
+access completes at that edge. ``cfg_rdata`` is valid in that cycle for a
+read and is 0 in every other cycle. ``cfg_ack`` is 1 for exactly one cycle per
+access. If ``cfg_req`` is still 1 in the cycle after the ack, a new access
+starts.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +256,8 @@ read (0 otherwise). ``cfg_ack`` is 1 for exactly one cycle per access. If
    * - 0x0010
      - ``PROFILE_ADDRESS``
      - RW
-     - bits 8:0, profile memory word: ``profile * 128 + index / 64``
+     - bits 8:0, profile memory word ``profile * 128 + index / 64``. Bits
+       31:9 are ignored and read 0.
    * - 0x0020 to 0x003C
      - ``PROFILE_DATA0`` to ``PROFILE_DATA7``
      - RW
@@ -283,12 +289,16 @@ read (0 otherwise). ``cfg_ack`` is 1 for exactly one cycle per access. If
    * - 0x0094
      - ``LAST_CODEWORD_CYCLES``
      - RO
-     - core cycles between the last two last beats taken by the MAC
+     - ``core_clk`` cycles from the edge at which the MAC took the
+       next-to-last last beat to the edge at which it took the last
 
 Reads of other addresses return 0 and writes to them are ignored, and both are
-acknowledged. ``LAST_CODEWORD_CYCLES`` reads 0 until the second codeword after
-a core reset. The counters are 32 bits wide, wrap, and are cleared by a reset
-of the core domain.
+acknowledged. A read of ``PROFILE_COMMIT`` returns 0, and writes to the RO
+registers are ignored. ``LAST_CODEWORD_CYCLES`` reads 0 until the second
+codeword after a core reset. The counters are 32 bits wide, wrap, and are
+cleared by a reset of the core domain. A counter read returns the count of one
+``core_clk`` cycle between the request and the acknowledge, and a last beat is
+counted from the second ``core_clk`` edge after the MAC takes it.
 
 Profile word ``a`` holds the loading codes of 64 subcarriers: the code of
 subcarrier ``index`` of profile ``p`` is at bits ``4 (index mod 64) + 3`` to
@@ -296,8 +306,11 @@ subcarrier ``index`` of profile ``p`` is at bits ``4 (index mod 64) + 3`` to
 cleared by either reset and is undefined after power-up, so you must load all
 profiles that the traffic uses.
 
-A commit and each counter read cross to ``core_clk``, so they are acknowledged
-a few cycles later than the other registers (4 to 5 ``cfg_clk`` cycles).
+A commit and each counter read cross to ``core_clk``, so they take longer than
+the other registers. Counted from the edge that first samples the request to
+the edge that samples ``cfg_ack``, the other registers take 1 ``cfg_clk``
+cycle and a commit or counter read 4 to 5, or up to 6 when it starts in the
+cycle after the acknowledge of another commit or counter read.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -312,9 +325,12 @@ Requests that meet
      - The block stops taking subcarriers while the write is pending and
        writes in the first cycle without a demapper read, at most 4 cycles
        after the request reaches the core domain. A subcarrier taken before the
-       commit is acknowledged may be demapped with the old or the new word: the
-       order is free. Change a profile that the traffic is using only between
-       codewords, or write a profile that is not in use and switch to it.
+       commit is requested is demapped with the old word once ``sc_ready`` has
+       been 1 at a later edge, and any other subcarrier taken before the
+       acknowledge may be demapped with either word. Change a profile that the
+       traffic is using only between codewords, once ``sc_ready`` has been 1
+       after the last subcarrier of the earlier codeword was taken, or write a
+       profile that is not in use and switch to it.
    * - The load of the next codeword and the output pass of the last
      - They run together, one APP read and one APP write a cycle, always in
        different banks. The output pass reads each word before the load
@@ -325,18 +341,19 @@ Requests that meet
        reset. A commit is then performed once. A counter read returns the
        cleared value.
    * - Any access while the register domain is in reset
-     - ``cfg_ack`` stays 0 and the request is not taken.
+     - The request is not taken until the register domain has left reset (see
+       Resets).
 
 Resets
 ------
 
-Each reset pin is sampled by its own synchronizer, so the domain enters reset
-on the third rising edge of its clock after the pin falls and leaves it on the
-third edge after the pin rises. The ports close one edge later: a transfer can
-still take place at the fourth edge after the pin falls, and a subcarrier taken
-there is dropped. From the fifth edge ``sc_ready``, ``mac_valid`` and
-``cfg_ack`` stay 0 until the domain has left reset. Hold each pin low for at
-least 8 cycles of its own clock, which is the minimum length of either reset.
+Each reset pin is sampled by a synchronizer in its own domain. In this section
+an edge is a rising edge of the domain's own clock, and edges are numbered
+from the change of the pin, which falls or rises between edge 0 and edge 1.
+The domain enters reset on the third edge after the pin falls, and its flops
+take their reset values on the fourth. It leaves reset on the third edge after
+the pin rises. Hold each pin low for at least 8 cycles of its own clock, which
+is the minimum length of either reset.
 
 At power-up, assert both resets. You can release them in either order. Later
 you can assert either reset alone, or both with any overlap and in any order
@@ -353,11 +370,14 @@ register domain's state before that domain has been reset.
    * - ``core_rst_n``
      - Every codeword in flight is dropped: subcarriers not yet decoded, the
        decoder's and the BCH decoder's work and the codeword at the MAC port.
-       The counters are cleared. ``sc_ready`` and ``mac_valid`` are 0 while the
-       domain is in reset. The profile memory, the register block and the
-       through bus are not affected. A register access in flight waits for the
-       reset to end (see above). A commit that was already written when the
-       reset arrived is written a second time with the same data.
+       ``mac_info_bits`` and the counters take the value 0 at the fourth
+       ``core_clk`` edge after the pin falls, and ``STATUS`` bit 0 follows the
+       domain's reset state within 3 ``cfg_clk`` cycles. ``sc_ready`` and
+       ``mac_valid`` close and open as given below. The profile memory, the
+       register block and the through bus are not affected. A register access
+       in flight waits for the reset to end (see Requests that meet). A commit
+       that was already written when the reset arrived is written a second
+       time with the same data.
    * - ``cfg_rst_n``
      - The register block and the register side of the crossing are reset.
        The staged profile word and ``PROFILE_ADDRESS`` keep their values,
@@ -367,10 +387,48 @@ register domain's state before that domain has been reset.
        second time with the same data. Decoding, the MAC port and the through
        bus are not affected.
 
-After either reset ends, the first access is taken in the first cycle: a
-subcarrier offered in the first core cycle after the domain leaves reset is
-accepted when ``sc_ready`` is 1, and a register request in the first cycle
-after the register domain leaves reset is served.
+Ports around a reset
+~~~~~~~~~~~~~~~~~~~~
+
+Each port closes and opens at these edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 34 30
+
+   * - Port
+     - Last transfer after the pin falls
+     - Held at 0
+     - First transfer after the pin rises
+   * - ``sc_ready``
+     - third edge
+     - from the fourth edge after the fall to the fourth edge after the rise
+     - fifth ``core_clk`` edge at the earliest
+   * - ``mac_valid``
+     - fourth edge
+     - from the fifth edge until the domain has left reset
+     - first beat of a codeword that starts after the reset
+   * - ``cfg_ack``
+     - fourth edge
+     - from the fifth edge until the domain has left reset
+     - fifth ``cfg_clk`` edge at the earliest
+
+A subcarrier taken at the third edge after ``core_rst_n`` falls, or earlier,
+is part of the traffic in flight, which the reset drops. Keep any subcarrier
+that you offer from the fourth edge on, and offer it again after the reset. A
+commit that waited for the reset keeps ``sc_ready`` at 0 longer.
+
+At the fourth edge after ``core_rst_n`` falls, ``mac_valid`` can still offer a
+beat that the port register held before the reset, and the MAC takes it if
+``mac_ready`` is 1. No later beat of its codeword follows (see MAC port).
+
+A ``cfg_ack`` at the fourth edge after ``cfg_rst_n`` falls acknowledges an
+access performed at the third edge. A read returns valid data in
+``cfg_rdata``, a write to ``PROFILE_ADDRESS`` or a ``PROFILE_DATA`` register is
+kept, and a commit or counter read has completed. The register port serves a
+request from the first cycle after the domain has left reset. A request
+sampled at the fourth edge after the pin rises is therefore acknowledged at
+the fifth, unless it is a commit or counter read.
 
 Through bus
 -----------

@@ -10,8 +10,8 @@ its outline. The chip holds two instances, one per downstream channel.
 The block is one flat ASAP7 macro with two clocks. It is signed off at the
 slow corner (SS, 0.63 V, 100 C), with hold also checked at the fast corner.
 The ports, registers and the outcome of every request are given in the
-interface description (``interface.rst``). This document gives the function
-bit by bit, the structure, the clocking and the floorplan.
+interface document (Interface of ds_fec). This document gives the function bit
+by bit, the structure, the clocking and the floorplan.
 
 Data flow
 ---------
@@ -648,10 +648,13 @@ the lanes' output register and the bank input registers. A read 34 or 35 slots
 after the read that last wrote its word back is stalled, and one 33 slots or
 fewer after it is never scheduled. The generated schedule keeps every such
 pair at least 36 slots apart, so the sustained workload runs without a stall.
-An iteration takes 1,400 slots, exactly 200 sign-memory words, and a codeword
-takes 7,595 cycles when the next one is buffered and 7,919 from the start of
-its load to its last hard decision when it is alone (schedule generator's
-cycle model, equal within a cycle to the decoder unit testbench at df8bdef).
+An iteration takes 1,400 slots, exactly 200 sign-memory words. A codeword
+takes 7,595 cycles for every ``K`` when the next one is buffered, and 7,919
+from the start of its load to its last hard decision when it is alone
+(schedule generator's cycle model, equal within a cycle to the decoder unit
+testbench at df8bdef). The last beats of codewords of unequal ``K`` leave at
+other spacings, because the BCH decoder and the output take longer for a
+larger ``K``.
 
 Memories
 --------
@@ -787,7 +790,10 @@ bounded by ``set_max_delay`` with the hold check removed.
 Each reset is asserted asynchronously at its pin and sampled by a two-flop
 synchronizer in its own domain. Every other flip-flop that needs a reset has a
 synchronous one, because no scan flop of the library has an asynchronous
-reset. The through-bus stages and the lanes' delay lines have no reset.
+reset. The ``sc_ready`` flop is also cleared from the synchronizer's second
+stage, so it takes 0 on the third edge after the pin falls, one edge ahead of
+the other flops, and no subcarrier is taken at an edge at which the domain is
+in reset. The through-bus stages and the lanes' delay lines have no reset.
 
 A reset of one domain leaves the other domain running. The register crossing
 is a four-phase handshake: the register block raises a request and holds its
