@@ -80,11 +80,11 @@
       "+test=bch",
       "+test=lone",
       "+test=core_reset",
+      "+test=reset_ports",
       "+test=cfg_reset",
       "+test=both_resets",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+4",
       "+test=registers",
-      "+test=thru",
       "+test=backpressure"
     ]
   },

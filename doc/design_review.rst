@@ -66,8 +66,9 @@ the design carries, and the test or run that covers it.
      - medium
      - No reset on the through bus; valid flops clocked every cycle, outside
        the data clock gate.
-     - ``core_reset`` and ``thru`` runs: numbered words across a core reset
-       pulse leave exactly two cycles later; a one-word burst gives one word.
+     - ``core_reset`` and ``reset_ports`` runs (the latter ends with the
+       through-bus test): numbered words across core reset pulses leave
+       exactly two cycles later; a one-word burst gives one word.
    * - R7
      - A core reset during a codeword's output joins two codewords at the MAC.
      - medium

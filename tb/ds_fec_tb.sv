@@ -304,6 +304,11 @@ module ds_fec_tb;
   logic core_window = 1'b0;
   logic core_started = 1'b0;
 
+  // Edges at which the subcarrier port must be closed, from the fourth after core_rst_n falls
+  int port_closed_edges = 0;
+  int port_offered_edges = 0;
+  int port_taken_third = 0;
+
   // Subcarrier feeder
 
   int feed_position = 0;
@@ -317,6 +322,7 @@ module ds_fec_tb;
   logic feed_restart_on_reset = 1'b0;
   int feed_restart_codeword = -1;
   int feed_accepted = 0;
+  int feed_starts = 0;
   longint feed_last_accept_cycle = 0;
   int expected_queue [$];
 
@@ -356,7 +362,8 @@ module ds_fec_tb;
   logic [15:0] thru_side_history [2];
 
   // The domain enters reset on the third edge after the pin falls, so registered outputs are low from
-  // the fifth sampled edge on, and stay low through the fourth edge after the pin rises.
+  // the fifth sampled edge on, and stay low through the fourth edge after the pin rises. sc_ready is
+  // low one edge earlier, from the fourth edge after the pin falls.
   task automatic track_core_reset();
     if (!core_rst_n) begin
       core_low_edges++;
@@ -375,9 +382,24 @@ module ds_fec_tb;
       core_started = 1'b1;
   endtask
 
+  // The subcarrier port closes at the fourth edge after core_rst_n falls, the other core ports at the fifth
   task automatic check_core_window();
+    if (core_started && !core_rst_n && core_low_edges == 3)
+      port_taken_third += int'(sc_valid && sc_ready);
+    if (core_started && (core_window || !core_rst_n && core_low_edges == 4)) begin
+      port_closed_edges++;
+      port_offered_edges += int'(sc_valid);
+    end
+    if (core_started && !core_rst_n && core_low_edges == 4 && sc_ready) begin
+      if (sc_valid)
+        fail("a subcarrier was taken at the fourth core_clk edge after core_rst_n fell");
+      else
+        fail("sc_ready is 1 at the fourth core_clk edge after core_rst_n fell");
+    end
     if (core_window) begin
-      if (sc_ready)
+      if (sc_ready && sc_valid)
+        fail("a subcarrier was taken while the core domain is in reset");
+      else if (sc_ready)
         fail("sc_ready is 1 while the core domain is in reset");
       if (mac_valid)
         fail("mac_valid is 1 while the core domain is in reset");
@@ -409,8 +431,10 @@ module ds_fec_tb;
 
     accepted = sc_valid && sc_ready && !core_window && core_started;
     if (accepted) begin
-      if (sc_cw_start)
+      if (sc_cw_start) begin
         expected_queue.push_back(sc_codeword[feed_position]);
+        feed_starts++;
+      end
       feed_accepted++;
       feed_last_accept_cycle = core_cycle;
       feed_position++;
@@ -1168,6 +1192,140 @@ module ds_fec_tb;
       fail("the codeword cut at beat 100 was not dropped");
   endtask
 
+  // Core resets of the minimum length at random phases while subcarriers are offered without a gap and
+  // the through bus carries a word in every cycle. The port checks run at every edge: sc_ready is 0
+  // from the fourth edge after core_rst_n falls until the fourth edge after it rises. The through-bus
+  // test follows, so that this run also stands for it.
+  localparam int PORT_RESETS = 36;
+  localparam int PORT_WAIT_LIMIT = 20000;
+
+  logic port_wrap = 1'b0;
+
+  // Offer the case again from its first subcarrier, with no gap, once its last one is offered
+  task automatic wrap_feed();
+    while (port_wrap) begin
+      @(negedge core_clk);
+      if (port_wrap && !feed_jump_request && feed_position == sc_total - 1 && sc_valid) begin
+        feed_jump_target = 0;
+        feed_jump_request = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic test_reset_ports();
+    int taken;
+    int starts_start;
+    int point;
+    int waited;
+    int period_ps;
+    int fall_ps;
+    int rise_ps;
+    int codeword;
+    int first_offered;
+    int closed_start;
+    int offered_start;
+    int third_start;
+    longint start;
+
+    if (codeword_total < 3) begin
+      fail("reset_ports needs a case with three codewords");
+      return;
+    end
+    mac_ready_percent = 100;
+    feed_gap_percent = 0;
+    feed_pause_in_reset = 1'b0;
+    feed_restart_on_reset = 1'b1;
+    thru_mode = 3;
+    load_profiles(0, codeword_total);
+    start_feed(0, codeword_total);
+    start = core_cycle;
+    while (feed_accepted == 0 && core_cycle - start < PORT_WAIT_LIMIT)
+      @(negedge core_clk);
+    if (feed_accepted == 0) begin
+      fail("reset_ports: the port took no subcarrier");
+      return;
+    end
+    note($sformatf("subcarriers offered without a gap, %0d core resets of %0d cycles follow", PORT_RESETS, CORE_RESET_CYCLES));
+
+    period_ps = 2 * int'(core_period_ns * 500.0);
+    closed_start = port_closed_edges;
+    offered_start = port_offered_edges;
+    third_start = port_taken_third;
+    first_offered = 0;
+    port_wrap = 1'b1;
+    fork
+      wrap_feed();
+    join_none
+
+    for (int r = 0; r < PORT_RESETS; r++) begin
+      wait_core_domain_running();
+
+      // Fall with a codeword's first subcarrier offered, a few cycles after the port opens, or later.
+      // The pin rises at the same point of the period or later, so that it is low for at least 8 cycles.
+      point = r % 3;
+      fall_ps = 1 + sequence_below(period_ps - 1);
+      rise_ps = fall_ps + sequence_below(period_ps - fall_ps);
+      if (point == 1)
+        core_wait(sequence_below(24));
+      else if (point == 2)
+        core_wait(sequence_below(3000));
+      waited = 0;
+      forever begin
+        @(posedge core_clk);
+        #(real'(fall_ps) / 1000.0);
+        if (point != 0 || sc_valid && sc_cw_start || waited >= PORT_WAIT_LIMIT)
+          break;
+        waited++;
+      end
+      if (point == 0 && !(sc_valid && sc_cw_start))
+        fail($sformatf("reset %0d: no codeword's first subcarrier was offered in %0d cycles", r + 1, PORT_WAIT_LIMIT));
+
+      first_offered += int'(sc_valid && sc_cw_start);
+      core_rst_n = 1'b0;
+      codeword = sc_codeword[feed_position];
+      note($sformatf("reset %0d of %0d: core_rst_n falls %0d ps after a core_clk edge with subcarrier %0d of codeword %0d offered, sc_ready %b",
+                     r + 1, PORT_RESETS, fall_ps, codeword >= 0 ? feed_position - codeword_first_sc[codeword] : feed_position,
+                     codeword, sc_ready));
+      repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+      #(real'(rise_ps) / 1000.0);
+      core_rst_n = 1'b1;
+    end
+    wait_core_domain_running();
+
+    note($sformatf("%0d core resets, %0d with a codeword's first subcarrier offered at the fall, %0d with a subcarrier taken at the third edge",
+                   PORT_RESETS, first_offered, port_taken_third - third_start));
+    note($sformatf("%0d edges checked with the subcarrier port closed, %0d of them with a subcarrier offered",
+                   port_closed_edges - closed_start, port_offered_edges - offered_start));
+    if (port_offered_edges - offered_start != port_closed_edges - closed_start)
+      fail("sc_valid was not held at 1 through every reset");
+    if (port_taken_third == third_start)
+      fail("no reset fell while the port was taking subcarriers");
+
+    // Every codeword taken after the last reset decodes: the rest of the case, then all of it once more
+    taken = done_since_reset + expected_queue.size() + int'(mac_open);
+    starts_start = feed_starts;
+    port_wrap = 1'b0;
+    note($sformatf("feeding from codeword %0d to the end of the case, then the whole case", feed_restart_codeword));
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1)
+        start_feed(0, codeword_total);
+      start = core_cycle;
+      while ((feed_position < sc_total || feed_jump_request) && core_cycle - start < 16000 * codeword_total)
+        @(negedge core_clk);
+      if (feed_position < sc_total || feed_jump_request)
+        fail($sformatf("reset_ports: subcarrier %0d of %0d offered after %0d cycles", feed_position, sc_total, core_cycle - start));
+    end
+    taken += feed_starts - starts_start;
+    note($sformatf("%0d codewords taken after the last reset", taken));
+    wait_codewords(done_total + taken - done_since_reset, 20000 + 12000 * codeword_total, "reset_ports");
+    check_drained("reset_ports");
+    check_counters("reset_ports");
+
+    // The through bus, which has carried a word in every cycle across the resets
+    note($sformatf("through bus: %0d words checked across the resets", thru_words_out));
+    test_thru();
+  endtask
+
   task automatic test_cfg_reset();
     logic [31:0] value;
     logic done;
@@ -1645,7 +1803,7 @@ module ds_fec_tb;
       "workload", "loadings", "shortened", "bch", "lone": case_name = test_name;
       "core_reset", "backpressure": case_name = "bch";
       "cfg_reset": case_name = "shortened";
-      "both_resets", "reset_sweep": case_name = "shortened";
+      "both_resets", "reset_sweep", "reset_ports": case_name = "shortened";
       "registers": case_name = "workload";
       default: case_name = "";
     endcase
@@ -1658,6 +1816,8 @@ module ds_fec_tb;
     watchdog_limit = 40000 + 14000 * codeword_total;
     if (test_name == "registers" || test_name == "lone")
       watchdog_limit = 60000;
+    if (test_name == "reset_ports")
+      watchdog_limit = 160000;
     if (test_name == "backpressure")
       watchdog_limit += 3 * HOLD_CYCLES;
 
@@ -1683,6 +1843,7 @@ module ds_fec_tb;
       "loadings", "shortened", "bch": run_case_stream(1'b0);
       "lone": test_lone();
       "core_reset": test_core_reset();
+      "reset_ports": test_reset_ports();
       "cfg_reset": test_cfg_reset();
       "both_resets": test_both_resets();
       "reset_sweep": test_reset_sweep();

@@ -25,7 +25,7 @@ bits; the max-log RTL of 2af57cd is routed in runs N16 and E16, which are not re
 |---|---|---|---|
 | Throughput, sustained workload | at most 8,400 cycles per codeword | 7,595 (0 stall cycles, 0 bank conflicts) | bench `test=workload` at df8bdef |
 | Lone codeword latency | at most 14,000 cycles (specified here) | 13,263 (13,266 with the 10-stage demapper of release 1.2) | bench `test=lone` at 2af57cd |
-| Through-bus latency | fixed, at most 3 cycles, equal on every bit | 2 cycles on every bit | bench `test=thru` |
+| Through-bus latency | fixed, at most 3 cycles, equal on every bit | 2 cycles on every bit | bench `test=reset_ports`, which ends with the through-bus test (`test=thru` alone runs it too) |
 | Codewords | the downstream code | equal to GNU Radio's DVB-S2 short-frame rate 8/9 encoders, BCH and LDPC | `tests/model/test_downstream_code.py` |
 | Soft bits | max-log, scaled, rounded to nearest, saturated to 5 bits | equal to the model's search over the levels for every 12-bit amplitude of both axes of every loading code at 15 reliabilities (17,723,880 LLRs, 0 mismatches) | input unit testbench at 2af57cd |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 (3 survivors listed below) | `signoff --only mutants` at 2af57cd |
