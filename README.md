@@ -360,6 +360,11 @@ Known weaknesses:
   selected, so synthesis removes the MAC port slice's enables with `dffunmap`
   before the pass. The slice's registers are found by name, in synthesis and
   in `check_mac` alike.
+* The `reset_ports` run resets the core domain faster than a codeword
+  decodes, so it checks decoding only after its last reset. It checks
+  `mac_valid` from the fifth edge after the fall, as every run does, and no
+  run aims at a `cfg_ack` at the fourth `cfg_clk` edge after `cfg_rst_n`
+  falls, which the interface's Resets section gives from the RTL.
 * The top-level testbench never stalls the decoder; stalls and the freeze
   hold register are exercised only by the decoder unit testbench.
 * The two parity-rearrangement codewords of the `bch` case are each tuned to
