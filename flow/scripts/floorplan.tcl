@@ -36,8 +36,12 @@ set aspect 1.6
 set halo 2.0
 set column_height [expr {2 * 84.0 + 2 * $halo}]
 set core_height [expr {max(sqrt($core_area / $aspect), $column_height)}]
-set core_height [expr {ceil($core_height / 0.27) * 0.27}]
-set core_width [expr {ceil($core_height * $aspect / 0.054) * 0.054}]
+
+# Round to whole rows and sites, to the nearest rather than up. Rounding up
+# alone puts the start up to 0.14 points under 52%, the whole tolerance, and
+# the tap estimate's error then takes it outside.
+set core_height [expr {round($core_height / 0.27) * 0.27}]
+set core_width [expr {round($core_height * $aspect / 0.054) * 0.054}]
 puts [format "Core %.0f um2 needed, %.3f x %.3f um given" $core_area $core_width $core_height]
 
 # Create die, core and tracks
