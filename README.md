@@ -36,7 +36,7 @@ bits; the max-log RTL of 2af57cd is routed in runs N16 and E16, which are not re
 | Outline | about 1.6:1, long sides north and south; die at most 77,000 um2 | die 346.1 x 217.9 um, 75,409 um2; with the max-log demapper of 2af57cd the floorplan stage gives 347.8 x 219.0 um, 76,161 um2 | N12's floorplan; DM3 and N15 (`runs/closure_n15.rst`) |
 | `core_clk` at SS | 888.8 ps, no violation | sign-off: met at every corner, both modes (+3.0 ps at SS, on the through bus's first stage; +121.3 ps at TT, +176.3 ps at FF); +10.1 ps on the flow's extraction | N13 sign-off; N13 (final stage) |
 | Hold | no violation | sign-off: met at SS, TT and FF in both modes (+5.0 ps at SS, +10.9 ps at TT, +2.3 ps at FF) | N13 sign-off |
-| `core_clk` skew | 80 ps | 69.9 ps at SS and 71.8 ps at FF extracted, after 39 clock buffers were swapped to SL (SS 96.8 ps and FF 83.3 ps before); max-log RTL: 67.3 ps at SS and 61.3 ps at FF after 3 swaps | N13 (`make skew`); E16 (`make skew`) |
+| `core_clk` skew | 80 ps | 69.9 ps at SS and 71.8 ps at FF extracted, after 39 clock buffers were swapped to SL (SS 96.8 ps and FF 83.3 ps before); RTL of 98b170c: 70.0 ps at SS and 67.5 ps at FF after 21 swaps (92.1 and 76.2 ps before) | N13 (`make skew`); N17 (`check_skew`) |
 | Clock slew | 60 ps at TT (sign-off) | 47.9 ps, the worst clock pin (the clocks check passes) | N13 sign-off |
 | Global-route overflow | none | 0; max-log RTL: 0 | N12 (N13 is N12's route); N16 |
 | Detailed route | clean | 0 markers after seven passes (1 h 43 min on 10 threads, 44.2 GB); sign-off's routing check passes; max-log RTL: 0 markers after eight passes (2 h 15 min, 42.2 GB) | N12; N13 sign-off; N16 |
@@ -73,7 +73,24 @@ wire changed); its sign-off is `make signoff` from a clean checkout of
 
 ## State
 
-The design is not signed off at its present RTL. Since release 1.2 the
+The design is not signed off at its present RTL and flow. The RTL of
+98b170c closes the subcarrier port one edge ahead of the core reset copies,
+so that no subcarrier is taken at an edge at which the core domain is in
+reset. It is the only RTL change since the freeze at 2af57cd, and its reason
+is the testbench run `reset_ports`, which fails without it
+(`runs/reset_ports.rst`). Run N17, `make signoff` from a clean checkout of
+98b170c with an empty build folder, gave `SIGNOFF PASS ds_fec: 27 passed`
+(setup +10.6 ps at SS, hold +5.2 ps at FF, IR drop VDD 1.87% and VSS
+1.85%, 151.14 mW, estimates where the memories count). Its `make checks` passes
+every check but `check_utilization`, whose start of placement was 51.86%
+against 52% within 0.14 points; since 3b36472 the floorplan rounds the core
+to the nearest whole rows and sites (51.99% on N17's synthesis), which
+changes the layout from the floorplan on. `core_clk` skew on N17's
+extracted layout is 70.0 ps at SS and 67.5 ps at FF (`check_skew`, now part
+of `make checks` and so of `make signoff`). The sign-off of the present
+commit needs a new run from a clean checkout.
+
+Since release 1.2 the
 demapper computes max-log soft bits, as the requirements (Function,
 Demapper) ask, in place of the simplified Gray PAM form, which differed in
 the outer regions of every order (`runs/maxlog_demapper.rst`, `runs/soft_bits.rst`).
@@ -305,10 +322,12 @@ Known weaknesses:
   their paths have over 600 ps of setup. Hold repair at global route gives
   them the same 10 ps margin as other pins; the ECO mends what is left by
   flavour swaps, the memory's clock buffer included since 0b1d70e.
-* `check_mac` fails on the max-log RTL's synthesis (18 `mac_data`
+* `check_mac` failed on the synthesis of 2af57cd (18 `mac_data`
   registers with four logic cells after `mac_ready`, limit three; run E16,
-  `runs/closure_n16.rst`). The MAC port slice's RTL is that of release 1.2,
-  which passed with at most two; the mapper's choice was not traced.
+  `runs/closure_n16.rst`) and passes on that of 98b170c and on N17's final
+  layout (at most three). The MAC port slice's RTL is that of release 1.2
+  in both; the mapper's choice was not traced, so another synthesis can
+  give four again.
 * The worst static drop of E16's sign-off is 2.76% on VSS against 1.32% in
   N13, with the same grid and a similar average drop; where the worst node
   lies was not looked at.
