@@ -8,15 +8,12 @@ downstream OFDM channel. This guide tells you what the block needs from the
 chip and what it gives you in return: its views, pins, clocks, resets,
 through bus, scan, power and memories.
 
-The figures of this guide come from run N13, the release run. N13 is run
-N12's layout (the 36-lane RTL of commit 4155d92 with nine memories, laid out
-from synthesis to fill by the flow of commit f1007e2 on N8's floorplan) with
-the ECO and final stage of commit 59ca325, which swap the threshold-voltage
-flavour of 193 cells and change no place, pin or wire. Figures marked N8
-(outline, pins, straps, memories) hold for N13 as well: N13's pin map and
-the straps of its abstract equal those of the earlier releases. Every
-timing, power and memory figure rests on the memories' models, which have a
-typical view only, and is therefore an estimate.
+The figures of this guide come from run N18, the layout of release 1.3:
+``make signoff`` from a clean checkout of 22f878e (the RTL of 98b170c, the
+flow of 3b36472) with an empty build folder, and the views that ``make
+views`` wrote from its final database. Every timing, power and memory figure
+rests on the memories' models, which have a typical view only, and is
+therefore an estimate.
 
 Views
 -----
@@ -58,9 +55,9 @@ nets and the uncertainties under Clocks.
 
 A view's clock-to-output is the late one, and the block's early
 clock-to-output is lower. Hold at the top on paths from the block's outputs
-is therefore optimistic when you time against the views. On N13's views the
-early clock-to-output lies up to 34.0 ps below the late one at SS, 25.2 ps
-at TT and 20.5 ps at FF, each at ``scan_out[0]`` (``make views_check``). Time
+is therefore optimistic when you time against the views. On N18's views the
+early clock-to-output lies up to 35.5 ps below the late one at SS, 26.4 ps
+at TT and 21.1 ps at FF, each at ``scan_out[0]`` (``make views_check``). Time
 hold on those paths flat, with the netlist and SPEF, or keep a margin of
 that size.
 
@@ -70,12 +67,12 @@ same extraction under three names.
 Outline and pins
 ----------------
 
-The outline of N8 is 346.086 x 217.890 um (75,409 um2), within the
+The outline of N18 is 347.328 x 218.700 um (75,961 um2), within the
 sign-off's outline goal of 77,000 um2. The block's standard-cell rows start
-2.16 um inside the outline on every side (N8).
+2.16 um inside the outline on every side.
 
 The pins lie on the outline, on M4 on the west and east edges and on M5 on
-the north and south edges (N8):
+the north and south edges:
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +104,8 @@ the north and south edges (N8):
      - ``cfg_``, ``core_clk``, ``core_rst_n``, ``scan_``
 
 The order and position of every pin are in the pin map (Pin map of ds_fec),
-which is generated from the final DEF of N13. Neighbouring pins stand at
-least 0.096 um apart (N8), on M4 and M5 tracks with an offset of 0.012 um
+which is generated from the final DEF of N18. Neighbouring pins stand at
+least 0.096 um apart, on M4 and M5 tracks with an offset of 0.012 um
 and a pitch of 0.048 um from the block's origin.
 
 The abstract obstructs M1 to M7 over the whole outline, so your wires can
@@ -117,8 +114,8 @@ from the outline on every side, the same distance that the block keeps
 between its rows and the outline, so that cells on both sides of the edge
 stand as far apart as they do inside the block. Leave your router the tracks
 just outside each pin edge to reach the pins, in particular the 64
-subcarrier pins, which fill 6.05 um of the west edge, from y = 104.41 to
-110.46 um (N8).
+subcarrier pins, which fill 6.05 um of the west edge, from y = 105.28 to
+111.32 um.
 
 Clocks
 ------
@@ -164,43 +161,43 @@ the clock pin to the registers, is:
      - Mean, for the budgets (ps)
    * - ``core_clk``
      - SS
-     - 478.7
-     - 568.5
-     - 529.0
+     - 452.7
+     - 539.3
+     - 502.2
    * - ``core_clk``
      - TT
-     - 374.2
-     - 455.1
-     - 414.9
+     - 357.5
+     - 429.2
+     - 392.5
    * - ``core_clk``
      - FF
-     - 314.9
-     - 398.5
-     - 350.3
+     - 299.7
+     - 368.1
+     - 330.0
    * - ``cfg_clk``
      - SS
-     - 249.2
-     - 301.3
-     - 268.1
+     - 272.8
+     - 373.7
+     - 301.4
    * - ``cfg_clk``
      - TT
-     - 197.9
-     - 238.7
-     - 212.8
+     - 217.6
+     - 300.8
+     - 241.3
    * - ``cfg_clk``
      - FF
-     - 169.4
-     - 204.4
-     - 182.2
+     - 185.9
+     - 260.9
+     - 207.3
 
-All figures of this table are estimates from N13. The first two columns are
+All figures of this table are estimates from N18. The first two columns are
 the rising clock tree paths of the Liberty views, and the mean is the one
 that each corner's views session prints. Balance your tree so that the
 registers that exchange data with the block are clocked at the block's mean
 arrival of that corner.
 
-Inside the block, ``core_clk`` skew on N13's extracted layout (``make skew``)
-is 69.9 ps at SS and 71.8 ps at FF, within the block's limit of 80 ps.
+Inside the block, ``core_clk`` skew on N18's extracted layout (``check_skew``)
+is 70.0 ps at SS and 53.3 ps at FF, within the block's limit of 80 ps.
 
 The block was closed against these budgets outside it, each counted from the
 mean clock arrival at the block's registers, not from the clock pin:
@@ -255,10 +252,9 @@ give the exact requirement at each pin against the clock pin, so you should
 time the chip with them and read the budgets as the block's side of the
 contract. In shift mode every port has 2 ns.
 
-The through bus's input budget has little margin left. In N8 its worst
-path, from ``thru_in_data[18]`` to the first stage, missed setup at SS by
-4.8 ps at sign-off; N13's sign-off reads the block's worst setup slack at
-SS as +3.0 ps (estimate), on the path from ``thru_in_side[0]``, so your
+The through bus's input budget has little margin left. N18's sign-off
+reads the block's worst setup slack at SS as +10.6 ps (estimate), on the
+path from ``thru_in_valid`` to the clock gate of the first stage, so your
 logic must not take more than the 490 ps.
 
 Resets
@@ -279,20 +275,24 @@ crossing ignores the crossing request while ``cfg_rst_n``, synchronized on
    * - Reset
      - Effect when asserted alone
    * - ``core_rst_n``
-     - Every codeword in flight is dropped and the counters are cleared.
-       ``sc_ready`` and ``mac_valid`` are 0 while the domain is in reset. The
-       profile memory, the register block and the through bus are not
-       affected, and a register access in flight waits for the reset to end.
+     - Every codeword in flight is dropped, and ``mac_info_bits`` and the
+       counters take the value 0. ``sc_ready`` is 0 from the fourth
+       ``core_clk`` edge after the pin falls, and ``mac_valid`` from the
+       fifth, until the domain has left reset. The profile memory, the
+       register block and the through bus are not affected, and a register
+       access in flight waits for the reset to end.
    * - ``cfg_rst_n``
      - The register block and the register side of the crossing are reset,
-       and ``cfg_ack`` stays 0. The staged profile word and
+       and ``cfg_ack`` is 0 from the fifth ``cfg_clk`` edge after the pin
+       falls until the domain has left reset. The staged profile word and
        ``PROFILE_ADDRESS`` keep their values. Decoding, the MAC port and the
        through bus are not affected.
 
-The outcome of an access that meets a reset is given in the interface
-description (Interface of ds_fec, Resets). In the Liberty views the reset
-pins have setup arcs only, as the block times them to their synchronizers
-with a bound of two ``core_clk`` periods and no hold check.
+The edges at which each port closes and opens, and the outcome of an access
+that meets a reset, are given in the interface description (Interface of
+ds_fec, Resets). In the Liberty views the reset pins have setup arcs only,
+as the block times them to their synchronizers with a bound of two
+``core_clk`` periods and no hold check.
 
 Through bus
 -----------
@@ -304,8 +304,8 @@ stages. ``thru_out_valid``, ``thru_out_data`` and ``thru_out_side`` repeat
 first stage sits near the north edge and the second near the south edge.
 
 The 273 ``thru_in_`` pins on the north edge stand at the same x as their
-``thru_out_`` pins on the south edge, from x = 297.276 to 323.388 um (N8,
-checked by the pin map's generator). An instance placed directly south of
+``thru_out_`` pins on the south edge, from x = 298.524 to 324.636 um
+(checked by the pin map's generator). An instance placed directly south of
 another, in the same orientation and at the same x, therefore meets the upper instance's
 ``thru_out_`` pins with its own ``thru_in_`` pins, and the bus passes both
 instances in four cycles. The budgets of the through bus (490 ps in, 445 ps
@@ -329,37 +329,36 @@ Hold it at 0 in functional mode. During shift both clocks run at 100 MHz.
      - Ports
    * - 0 to 13
      - ``core_clk``
-     - 1,606
+     - 1,598
      - ``scan_in[0]`` to ``[13]``, ``scan_out[0]`` to ``[13]``
    * - 14
      - ``core_clk``
-     - 1,599
+     - 1,597
      - ``scan_in[14]``, ``scan_out[14]``
    * - 15
      - ``cfg_clk``
      - 310
      - ``scan_in[15]``, ``scan_out[15]``
 
-These lengths are from the scan check on N13's final netlist, 24,393 flops
+These lengths are from the scan check on N18's final netlist, 24,279 flops
 in all, which shifted every chain with no wrong bit. The scan flops have an
 inverting output, so a chain with an odd number of inversions delivers its
-data inverted at ``scan_out``. In N13 this is chain 14 (1,599 inversions),
+data inverted at ``scan_out``. In N18 this is chain 14 (1,597 inversions),
 and the other chains deliver their data true.
 
-``scan_enable`` is buffered inside the block. A tree of 1,302 buffers (one
-root at the east-edge pin, 23 trunk, 135 branch and 1,137 leaf buffers, and
-6 that the repair after it added) drives its 24,691 loads in N13 (built in
-N12's placement), and the pin
-capacitance in the SS Liberty view is 3.34 fF (N13), so an ordinary cell of
-yours can drive it. Each ``scan_out`` port has one driver in N13, as both
-the scan check and the sign-off's structure check find.
+``scan_enable`` is buffered inside the block. A tree of 21 trunk, 133
+branch and 1,137 leaf buffers, built in detailed placement, drives its
+24,577 loads in N18, and the pin capacitance in the SS Liberty view is
+3.40 fF, so an ordinary cell of yours can drive it. Each
+``scan_out`` port has one driver in N18, as both the scan check and the
+sign-off's structure check find.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, as vertical straps on
-M7 over the height of the standard-cell rows (y from 2.151 to 215.739 um).
-N8 has 32 straps of each, 0.544 um wide, with one pair every 10.8 um. The
+M7 over the height of the standard-cell rows (y from 2.151 to 216.549 um).
+N18 has 32 straps of each, 0.544 um wide, with one pair every 10.8 um. The
 first ``VSS`` strap is centred at x = 4.160 um and the first ``VDD`` strap
 at x = 4.928 um. Connect the chip's M8 grid to every strap with vias on V7.
 The block's signal wiring ends at M7, so M8 and M9 over the outline are
@@ -373,16 +372,16 @@ yours.
      - Value
      - Run
    * - Static IR drop inside the block
-     - VDD 1.32%, VSS 1.32% of the supply (limit 3% on each rail), static,
+     - VDD 2.00%, VSS 1.73% of the supply (limit 3% on each rail), static,
        with ideal supplies on the 32 M7 pin shapes of each rail
-     - N13, ``make signoff`` (its ir check)
+     - N18, ``make signoff`` (its ir check)
    * - Share of the chip's drop budget used by the block
-     - less than half of the 3% that the specification allows each rail,
+     - two thirds of the 3% that the specification allows each rail,
        leaving the rest to the chip's grid down to the block's straps
-     - follows from N13's IR drop
+     - follows from N18's IR drop
    * - Power on the sustained workload
-     - 150.11 mW (an estimate)
-     - N13, ``make signoff`` (its power check)
+     - 150.84 mW (an estimate)
+     - N18, ``make signoff`` (its power check)
 
 The drop is computed with 4 mW for each 256x256 memory and 2 mW for each
 256x128, as the specification gives them. Two instances draw from the
@@ -400,7 +399,7 @@ wrapper:
 
    * - Memory
      - Macro
-     - Count in N8
+     - Count
    * - APP, two banks
      - ``fakeram7_256x256``
      - 2
@@ -420,7 +419,7 @@ wrapper:
      - ``fakeram_256x128``
      - 1
 
-The nine memories of N8 are seven ``fakeram7_256x256`` and two
+The nine memories are seven ``fakeram7_256x256`` and two
 ``fakeram_256x128``. The fakerams ship no layout, so ``ds_fec.gds`` holds
 each of them as an empty cell named after its macro at its place. You must
 merge a layout for each of these two cells into the chip's GDS before DRC
@@ -439,7 +438,7 @@ origin on a multiple of 0.048 um in x and y, so that its M4 and M5 pins sit
 on the chip's tracks, and keep the 2.16 um keep-out around each outline. The
 two instances may abut north to south to chain the through bus, as described
 under Through bus, or stand apart, each with its own through-bus wiring.
-Note that the outline's height in N8 (217.890 um) is not a multiple of
+Note that the outline's height in N18 (218.700 um) is not a multiple of
 0.048 um, so of two abutting instances only one can have its origin on that
 grid in y, and the other's M4 pins on the west and east edges stand off the
 chip's M4 tracks.

@@ -1,32 +1,47 @@
-ds_fec release 1.2
+ds_fec release 1.3
 ==================
 
-Release 1.2 hands ``ds_fec``, the downstream demapper and LDPC/BCH decoder
+Release 1.3 hands ``ds_fec``, the downstream demapper and LDPC/BCH decoder
 of the DOCSIS 3.1 cable-modem chip, to the chip's top level as a flat ASAP7
 hard macro. It decodes the downstream (16200, 14400) LDPC code and the
 (14400, 14232) BCH code with 36 lanes and nine fakeram memories, on
 ``core_clk`` (1.125 GHz) and ``cfg_clk`` (200 MHz), and carries two stages of
 the MAC's upstream-transmit bus. The chip holds two instances.
 
-**Release 1.2 passes sign-off, but is not signed off against all of its
-targets.** ``make signoff`` from a clean checkout of its layout's commit
-gives SIGNOFF PASS: 28 checks passed and none is open. ``signoff run --release`` on the same
-checkout and build, with the release bars, also gives SIGNOFF PASS (29
-checks passed).
-One of the project's own checks still fails: utilization is 57.1% against
-its limit of 54% (see What is open). It replaces release 1.1, whose RTL had
-the MAC port slice before its depth fix.
+**Release 1.3 is signed off.** ``make signoff`` from a clean checkout of
+22f878e with an empty build folder gives ``SIGNOFF PASS ds_fec: 28
+passed``, and the project's own checks, which it runs beside the sign-off,
+give ``CHECKS PASS``. ``signoff run --release`` on the same checkout and
+build gives ``SIGNOFF PASS ds_fec: 29 passed``. Every figure that rests on
+the memories' typical-only models is an estimate.
+
+What changed since release 1.2
+------------------------------
+
+* The demapper computes max-log soft bits, as the requirements (Function,
+  Demapper) ask, in place of the simplified Gray PAM form of release 1.2,
+  which differed in the outer regions of every order. Its pipeline, the
+  lone codeword latency (13,263 cycles, 13,266 before) and the die change
+  with it.
+* ``sc_ready`` is 0 from the fourth ``core_clk`` edge after ``core_rst_n``
+  falls, one edge earlier than in release 1.2, which could take a
+  subcarrier at that edge and drop it. The interface description (Interface
+  of ds_fec, Resets) gives each port's last transfer, closed edges and first
+  transfer around a reset.
+* The layout is new from synthesis: outline, pin positions, clock trees and
+  routing differ, so the views of release 1.2 must be replaced as a set.
+  The die is 347.328 x 218.700 um (75,961 um2), against 346.086 x 217.890 um.
+* The sign-off comes from an empty build folder. Release 1.2's held for the
+  build folder of the runs that made it, and a rebuild of its commit failed
+  on one pin's slew.
 
 Contents
 --------
 
-Release 1.2 is tag ``1.2``. Its layout is run N13: the RTL of commit
-4155d92 (36 lanes, nine memories, the MAC port slice's depth fix), laid out
-from synthesis to fill by the flow of commit f1007e2 (run N12), and taken
-through the ECO and final stage of commit 59ca325, which swap the
-threshold-voltage flavour of 193 cells (39 of them clock buffers) and change
-no place, pin or wire. Its sign-off is ``make signoff`` from a clean
-checkout of 59ca325; the tagged commit adds records and documents only.
+Release 1.3's layout is run N18: ``make signoff`` from a clean checkout of
+22f878e (the RTL of 98b170c, the flow of 3b36472) with an empty build
+folder, at the thread counts pinned in the Makefile. The commit that records
+the run adds records and documents only.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +85,8 @@ OpenROAD session of its own, with one corner loaded. The integration guide
 (Integrating ds_fec, Views) says what each view holds and what it leaves to
 the top.
 
-On N13's views ``make views_check`` ended ``VIEWS CHECK PASS``. The LEF
-matched the DEF on all 819 pins (346.086 x 217.890 um, 32 straps each of
+On N18's views ``make views_check`` ended ``VIEWS CHECK PASS``. The LEF
+matched the DEF on all 819 pins (347.328 x 218.700 um, 32 straps each of
 ``VDD`` and ``VSS`` on M7), the netlist matched the RTL on its 36 ports, and
 the Liberty views matched OpenSTA on the routed block on 84 figures a
 corner, both arcs of ``cfg_rst_n`` among them:
@@ -79,9 +94,9 @@ corner, both arcs of ``cfg_rst_n`` among them:
 =======  ========  ============================================
 Corner   Figures   Largest difference
 =======  ========  ============================================
-SS       84        4.75 ps (``sc_ready`` clock-to-output)
-TT       84        3.3 ps (``sc_ready`` clock-to-output)
-FF       84        2.6 ps (``sc_ready`` clock-to-output)
+SS       84        4.08 ps (``sc_ready`` clock-to-output)
+TT       84        2.76 ps (``sc_ready`` clock-to-output)
+FF       84        2.03 ps (``sc_ready`` clock-to-output)
 =======  ========  ============================================
 
 What is closed
@@ -89,25 +104,30 @@ What is closed
 
 * The function is that of the specification: the decoder, the BCH decoder
   and the model match GNU Radio's DVB encoders bit for bit, and the RTL
-  matches the bit-true model in the unit and top-level testbenches.
-* The interface is that of the interface description, including the through
-  bus's fixed two cycles on every bit and the reset rules.
+  matches the bit-true model in the unit and top-level testbenches, with
+  max-log soft bits equal to the model's search over the levels.
+* The top-level testbench checks the interface description's transfers,
+  including the through bus's fixed two cycles on every bit and the
+  subcarrier port's closing at the fourth edge of a core reset (run
+  ``reset_ports``); no run aims at ``cfg_ack`` at the fourth ``cfg_clk``
+  edge of a register reset (README, Known weaknesses).
 * Sign-off passes every check: setup and hold at SS, TT and FF in both
   modes, slew and capacitance, routing (no marker, open or short), LVS (no
   open net; the kit has no LVS deck, so the metal was traced to the cells'
   pins), DRC on the sampled windows, the supply grid, the static IR drop,
   clock slew, crossings, equivalence of the final netlist with synthesis
-  and with the RTL, the testbench, coverage and mutants.
-* ``core_clk`` skew is within its 80 ps at SS and FF (``make skew``).
-* ``mac_ready`` reaches only the MAC port slice's registers, through at
-  most two logic cells (``check_mac``), which release 1.1 missed.
+  and with the RTL, the testbench, coverage and mutants, and the lock of
+  the specification's limits.
+* The project's checks pass: scan shift, known control outputs after the
+  resets, SLVT share, utilization at the start of placement, the through
+  bus's stages, the stall and broadcast nets, ``mac_ready``'s reach, and
+  ``core_clk`` skew within 80 ps at SS and FF.
 * The views are built and checked (above).
-* The die is 75,409 um2, within the 77,000 um2 goal.
 
 Release figures
 ---------------
 
-Every figure of this table is from run N13. The timing, skew, power and IR
+Every figure of this table is from run N18. The timing, skew, power and IR
 figures rest on the memories' typical-only models and are estimates.
 
 .. list-table::
@@ -116,110 +136,101 @@ figures rest on the memories' typical-only models and are estimates.
 
    * - Target
      - Limit
-     - N13
+     - N18
    * - Sign-off verdict
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``: 28 checks passed; not applicable: frozen,
        antenna, rebuilt, levels, faults, record
+   * - Release bars (``signoff run --release``)
+     - ``SIGNOFF PASS``, nothing open
+     - ``SIGNOFF PASS``: 29 checks passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults
    * - Cycles per codeword, sustained workload
      - at most 8,400
      - 7,595
    * - Lone codeword latency
      - at most 14,000 cycles
-     - 13,266 cycles
+     - 13,263 cycles
    * - Setup slack
      - no violation
-     - +3.0 ps at SS, +121.3 ps at TT, +176.3 ps at FF (sign-off, both
+     - +10.6 ps at SS, +110.6 ps at TT, +168.8 ps at FF (sign-off, both
        modes)
    * - Hold slack
      - no violation
-     - +5.0 ps at SS, +10.9 ps at TT, +2.3 ps at FF (sign-off, both modes)
-   * - ``core_clk`` skew (``make skew``)
+     - +18.1 ps at SS, +11.0 ps at TT, +1.9 ps at FF (sign-off, both modes)
+   * - ``core_clk`` skew (``check_skew``)
      - 80 ps
-     - 69.9 ps at SS, 71.8 ps at FF
+     - 70.0 ps at SS, 53.3 ps at FF
+   * - Clock slew
+     - 60 ps at TT
+     - 59.4 ps
    * - Slew and capacitance
      - Liberty's limits
      - no pin over either limit
    * - Static IR drop
      - 3% of the supply on each rail
-     - VDD 1.32%, VSS 1.32%
+     - VDD 2.00%, VSS 1.73%
    * - Power on the sustained workload
      - reported
-     - 150.11 mW
+     - 150.84 mW
    * - Die area
      - at most 77,000 um2
-     - 75,409 um2 (346.086 x 217.890 um)
-   * - Utilization (``check_utilization``)
-     - at most 54%
-     - 57.1% (fails)
+     - 75,961 um2 (347.328 x 218.700 um)
+   * - Utilization at the start of placement (``check_utilization``)
+     - 52% within 0.14 points
+     - 51.99% (57.2% in the final layout)
+   * - SLVT share (``check_vt``)
+     - at most 35% of cells
+     - 7.3%
    * - Project checks (``make checks``)
      - ``CHECKS PASS``
-     - ``CHECKS FAIL: utilization`` (scan, reset, SLVT 6.8%, through bus,
-       broadcast and ``check_mac`` pass)
+     - ``CHECKS PASS`` (scan, reset, SLVT, utilization, through bus,
+       broadcast, ``check_mac``, skew)
    * - View checks (``make views_check``)
      - ``VIEWS CHECK PASS``
      - ``VIEWS CHECK PASS``
    * - Stall and broadcast nets (``check_broadcast``)
      - no negative slack
-     - 0 of 458 nets miss, worst ``u_core.u_output.offset[]`` at +18.1 ps
+     - 0 of 458 nets miss, worst ``u_core.rotation_high[6]`` at +15.0 ps
    * - Release run and commit
      -
-     - N13, ``make signoff`` from a clean checkout of 59ca325
+     - N18, ``make signoff`` from a clean checkout of 22f878e
 
 What is open
 ------------
 
-* Release 1.2's SIGNOFF PASS holds for the build folder that runs N12 and
-  N13 made, not for what its commit rebuilds. ``make signoff THREADS=10``
-  from a clean checkout of cf12227 with an empty build folder, on another
-  machine of the same kind, rebuilt synthesis, the outline and the clock
-  tree exactly as N12 and then diverged at global route (4,065 cells added
-  or changed against N12's 4,028), because the thread count was not part of
-  the build. Its ECO found one pin over the slew limit that no swap could
-  mend and went on, and its sign-off failed electrical on that pin:
-
-  ::
-
-     Slew by threshold voltage: 0 of 0 swaps kept, 1 pins left over the limit
-     fail slew/func/SS: 1 pins over; worst _102567_/C 0.3228 ns (at most 0.32)
-     SIGNOFF FAIL ds_fec (not signed off): 26 passed; failed: electrical
-
-  The flow after this release pins each stage's thread count, stops the ECO
-  stage on any violation that it leaves, and repairs slew before detailed
-  routing with a margin for the routed parasitics. The proof that the fixed
-  flow rebuilds is the next release run from an empty build folder.
-* Utilization is 57.1% against the project's limit of 54% (52% at the
-  start of placement, with the hold, repair and tree cells on top). Three
-  attempts at a smaller clock tree on N12's placement took off at most
-  161 um2 of the 2,263 um2 needed, and two of them broke skew.
-* Setup at SS has 3.0 ps left, on the through bus's first stage, whose
-  inputs carry hold delay cells and which the tree's padding clocks late.
-  The through bus's input budget (Integrating ds_fec, Clocks) is therefore
-  the block's side of a contract with little margin.
-* The flow's stages read the constraints before the parasitics, so their
-  own reports of the through bus's port paths differ from sign-off's (the
-  final stage reports a hold miss of 13.85 ps there, which sign-off does
-  not find). Sign-off's figures are the ones in the table.
+* Three mutants survive the top-level testbench with the bars met, none of
+  them reachable from the ports (README, Known weaknesses), and the
+  top-level testbench never stalls the decoder. Stalls are exercised by the
+  decoder unit testbench only.
+* N18 is one rebuild of the flow from an empty build folder. The stages at
+  pinned thread counts are not exact in every step (one cell's mirroring
+  differed between two detailed placements of the same global placement),
+  so a rebuild on another machine may give other figures.
+* Setup at SS has +10.6 ps left, on the through-bus input
+  ``thru_in_valid`` at its first stage's clock gate, and hold at FF +1.9 ps;
+  the worst clock pin's slew at TT is 59.4 ps against 60 ps. The through
+  bus's input budget (Integrating ds_fec, Clocks) is therefore the block's
+  side of a contract with little margin.
 * The code tables, the positions of the absent bits of a shortened codeword
   and the constellation mappings are not confirmed against the DOCSIS 3.1
   Physical Layer Specification (specification, Open items).
-* Four mutants survive the top-level testbench with the bars met, and the
-  top-level testbench never stalls the decoder. Stalls are exercised by the
-  decoder unit testbench only.
 * The memories' Liberty views are typical only, so every timing figure
   through a memory is an estimate, and the GDS holds the memories as empty
   cells that the chip must fill.
 * The Liberty views carry no clock uncertainty or on-chip variation and one
   clock-to-output per output (the late one), as OpenSTA writes them; the
-  early one lies up to 34.0 ps lower at SS.
+  early one lies up to 35.5 ps lower at SS.
 
 Earlier releases
 ----------------
 
-Release 1.1 (tag ``1.1``, run N11) was signed off with the RTL before the
-MAC port slice's depth fix, and its ``check_mac`` failed. Release 1.2 has a
-new synthesis, placement, clock tree and routing (run N12) on the same
-floorplan, pins and straps, so the views of 1.1 must be replaced as a set.
-Release 1.0 (commit da42b29, run N9) was not signed off: SIGNOFF OPEN, with
-hold missed by up to 8.9 ps, 297 pins over the slew limit and ``core_clk``
-skew at 83.4 ps.
+Release 1.2 (run N13, recorded in commit cf12227) had the simplified soft
+bits. Its SIGNOFF PASS held for the build folder of runs N12 and N13, and
+its own utilization check failed at 57.1% against a limit of 54% that the
+specification no longer plans. Release 1.1 (run N11, recorded in commit
+52be9bd) was signed off with the RTL before the MAC port slice's depth fix,
+and its
+``check_mac`` failed. Release 1.0 (commit da42b29, run N9) was not signed
+off: SIGNOFF OPEN, with hold missed by up to 8.9 ps, 297 pins over the slew
+limit and ``core_clk`` skew at 83.4 ps.

@@ -846,7 +846,7 @@ The floorplan stage measures the synthesized netlist and adds the growth of
 the scan swap (each DFFHQN becomes the SDFH of the same drive). Taps are
 allowed 0.31% of the core, their share in the first layout of the 45-lane
 design. The figures below are those of the released layout's floorplan stage
-(run N12), with the taps counted in its scan database.
+(run N18), with the taps counted in its scan database.
 
 .. list-table::
    :header-rows: 1
@@ -854,34 +854,34 @@ design. The figures below are those of the released layout's floorplan stage
    * - Item
      - Area (um2)
    * - Cells after synthesis
-     - 13,582
-   * - Scan growth, 24,393 flops
-     - 1,778
+     - 13,897
+   * - Scan growth, 24,279 flops
+     - 1,770
    * - Taps (measured after the grid)
-     - 199
+     - 200
    * - Memories: 7 x 256x256 (33.25 x 84 um), 2 x 256x128 (16.72 x 84 um)
      - 22,360
    * - Total
-     - 37,919
+     - 38,227
 
-The cells, scan growth and memories (37,720 um2) divided by 52% less the tap
-allowance need 72,973 um2 of core. At 1.6:1 the height is rounded up to whole
-rows (0.27 um) and the width to whole sites (0.054 um), which gives a core of
-341.766 x 213.570 um (72,991 um2) and a starting utilization of 51.95%. A
-margin of 2.16 um on each side makes the die 346.086 x 217.890 um, or
-75,409 um2, which is 1,591 um2 under the limit of 77,000 um2. Planning about
-1,000 um2 of hold buffers and 600 um2 of clock tree into the outline as well,
-as for the 45-lane design, would have given a die of about 78,600 um2, over
-the limit.
+The cells, scan growth and memories (38,027 um2) divided by 52% less the
+tap allowance need 73,568 um2 of core. At 1.6:1 the height is rounded to
+the nearest whole row (0.27 um) and the width to the nearest whole site
+(0.054 um), which gives a core of 343.008 x 214.380 um (73,534 um2) and a
+starting utilization of 51.99%. A margin of 2.16 um on each side makes the
+die 347.328 x 218.700 um, or 75,961 um2, which is 1,039 um2 under the limit
+of 77,000 um2. Planning about 1,000 um2 of hold buffers and 600 um2 of clock
+tree into the outline as well, as for the 45-lane design, would have put the
+die over the limit.
 
-The rounding can only enlarge the core. The height grows by less than one row
-``r`` and the width by less than 1.6 ``r`` plus one site ``s``, so the core
-exceeds the area that 52% needs by less than 2 ``r`` / ``H`` + ``s`` / ``W``
-of itself (0.27% for this core of height ``H`` and width ``W``). The starting
-utilization therefore lies at most 0.14 points below 52%. The utilization
-check holds the scan database, the start of placement, to 52% within
-0.14 points on either side, the upper side allowing for the tap estimate
-(0.27% measured against 0.31% allowed).
+The rounding moves the height by at most half a row ``r`` and the width by at
+most 0.8 ``r`` plus half a site ``s``, so the core differs from the area that
+52% needs by at most ``r`` / ``H`` + ``s`` / 2 ``W`` of itself (0.13% for
+this core of height ``H`` and width ``W``). The starting utilization
+therefore lies within 0.07 points of 52% on either side, before the error of
+the tap estimate (0.31% of the core allowed, 0.27% placed). The
+utilization check holds the scan database, the start of placement, to 52%
+within 0.14 points on either side.
 
 Two stacked memories with their halos need 172 um of height, so the core
 height leaves a corridor of about 45 um between the north and south memory

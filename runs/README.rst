@@ -463,6 +463,16 @@ utilization of the core.
      - 0 markers after seven passes
      - 42,172 um2, 57%; die 76,161 um2; 94 delay cells trimmed at global route; 79 swaps in the ECO
      - ``reset_ports.rst``
+   * - N18
+     - 22f878e (RTL of 98b170c, flow of 3b36472), clean checkout and empty build folder; release 1.3
+     - sign-off: SIGNOFF PASS (28 passed; ``--release`` 29 passed); ``make checks`` CHECKS PASS; ``make views_check`` VIEWS CHECK PASS
+     - -3.97 at global route (memory write data); +10.6 at sign-off
+     - -19.34 at global route
+     - +7.74 at FF at global route; +1.9 at FF at sign-off
+     - 0
+     - 0 markers after seven passes
+     - 42,093 um2, 57%; die 75,961 um2; 179 delay cells trimmed at global route; 84 swaps in the ECO
+     - ``release_n18.rst``
    * - F1
      - df8bdef (flow 7133b3c, floorplan a7a2772)
      - global route
@@ -513,7 +523,7 @@ Other records: ``schedule.rst`` (the decoder schedule and its cycle figures),
 runs F1 and F2), ``first_36_lanes.rst`` (runs N6 and N7), ``closure_n8.rst`` (run N8, the clock tree's skew and the repair at global route), ``closure_n9.rst`` (run N9, the causes of N8's routing and LVS failures and the ECO), ``closure_n10.rst`` (run N10, repair before detailed routing), ``closure_n11.rst`` (run N11, skew, slew and hold by threshold voltage on the routed layout), ``closure_n12.rst`` (run N12, the MAC slice fix laid out from synthesis), ``closure_n13.rst`` (run N13, skew at each corner in the ECO, and three attempts at a smaller tree), ``views.rst`` (the hand-off views built
 from N3 and their checks), ``rtl_check.rst`` (the sign-off rtl check
 and the synthesis of register arrays), ``build.rst`` (the stage stamps) and
-``threads_slew.rst`` (runs G1 to G3, the thread counts and the slew margin at global route), ``eco_check.rst`` (runs N13b to N13d and E1 to E3, the ECO check and the constraints read after the parasitics), ``utilization_check.rst`` (runs U1 and U2, the utilization check and the through bus's input margin), ``maxlog_demapper.rst`` (runs DM1 to DM3 and N14, the max-log demapper), ``closure_n15.rst`` (runs N15, G15 and F15, the max-log RTL from an empty build folder and the memory clock buffers), ``closure_n16.rst`` (runs T15, N16 and E16, the delay-cell trim at global route and the memory clock buffer swap in the ECO), ``reset_ports.rst`` (run N17, the subcarrier port at a core reset and the skew check in ``make signoff``), ``soft_bits.rst`` (decoding with the simplified and the max-log soft bits, in
+``threads_slew.rst`` (runs G1 to G3, the thread counts and the slew margin at global route), ``eco_check.rst`` (runs N13b to N13d and E1 to E3, the ECO check and the constraints read after the parasitics), ``utilization_check.rst`` (runs U1 and U2, the utilization check and the through bus's input margin), ``maxlog_demapper.rst`` (runs DM1 to DM3 and N14, the max-log demapper), ``closure_n15.rst`` (runs N15, G15 and F15, the max-log RTL from an empty build folder and the memory clock buffers), ``closure_n16.rst`` (runs T15, N16 and E16, the delay-cell trim at global route and the memory clock buffer swap in the ECO), ``reset_ports.rst`` (run N17, the subcarrier port at a core reset and the skew check in ``make signoff``), ``release_n18.rst`` (run N18, release 1.3), ``soft_bits.rst`` (decoding with the simplified and the max-log soft bits, in
 the model).
 ``signoff.csv`` is written by the sign-off's ``--record`` (``make signoff``)
-and holds the figures of the last full sign-off, run N17's (not a release).
+and holds the figures of the last full sign-off, run N18's (release 1.3).
